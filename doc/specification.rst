@@ -1,0 +1,441 @@
+Blueschist-CPI specification
+============================
+
+Blueschist-CPI is the coherent preamble integrator of the receive chain. It
+takes six complex 6-bit samples per ``clk_smp`` cycle from the AFE, puts them on
+the transmitter's timing and carrier, folds up to 256 preamble symbols into 508
+complex lags, and correlates the fold with the ternary preamble code. The
+result is a 508-tap channel response, which is streamed to the ranging engine
+with its first path marked and can be read by the host.
+
+The block is one flat level in sky130hd, top module ``cpi``, with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. This document is the
+implementation plan. It gives the arithmetic exactly, so that the reference
+model (``model/cpi_model.py``) and the RTL produce the same bits. Ports,
+registers and the ordering of requests are in the interface description.
+
+Normal operation
+----------------
+
+The host programs the code, the symbol count and the scaling through the
+register port, then sets ``CTRL.enable``. For each frame the narrowband link
+sends a seed on the offset input: the arrival time of the first preamble chip
+and the carrier offset. The front end waits for that chip on the sample bus,
+folds the requested number of symbols into the six lane macros and then copies
+the sum of the lanes into the copy macro in ``clk_sys``. The correlator turns
+the copy into the channel response in the response macro, and the tap output
+streams it.
+
+Frames overlap. The fold of frame n+1 starts once the copy of frame n has
+finished, so the correlation and the stream of frame n run while frame n+1 is
+folded.
+
+Sample bus and chip count
+-------------------------
+
+Lane k of ``smp_data`` is bits 12k+11 to 12k, with I in the low six bits and Q
+in the high six, both two's complement. Lane 0 is the earliest chip of the
+cycle. The samples of one cycle are numbered 6c to 6c+5 along the stream.
+
+The chip count is a 16-bit counter that is 0 at lane 0 of the first
+``smp_valid`` cycle after ``clk_smp`` leaves reset and advances by 6 in every
+later ``smp_valid`` cycle, modulo 65,536. ``smp_valid`` must stay low until the
+reset has ended, and must then stay high. A low cycle after the first valid one
+sets ``STATUS.gap``, abandons a frame in flight and freezes the chip count for
+that cycle.
+
+The seed's ``ofs_time`` gives the first chip's sample position against the chip
+count, in chips with 8 fractional bits: ``T = ofs_time[23:8]`` and
+``F = ofs_time[7:0]``. The frame starts in the first cycle, after the seed has
+reached ``clk_smp``, whose chip count C satisfies ``(T - C) mod 65536 < 6``.
+The window offset of the frame is then ``w = (T - C) mod 65536``, from 0 to 5,
+and it holds for the whole frame. A seed reaches ``clk_smp`` at most 12
+``clk_smp`` cycles after its handshake, so a sender must give a time at least
+96 chips ahead of the chip count at the handshake. A later time still starts a
+frame, one counter period (10,923 cycles) late.
+
+Front end
+---------
+
+The front end cycles are numbered j = 0, 1, 2 from the frame's first cycle. In
+cycle j lane k works on sample position ``n = C_j + w + k``, where ``C_j`` is
+the chip count of that cycle. All widths below are two's complement unless
+stated, and ``>>>`` is an arithmetic shift, which rounds toward minus infinity.
+
+Interpolator
+~~~~~~~~~~~~
+
+The piecewise-parabolic Farrow interpolator (alpha 0.5) uses the samples
+``xm = x[n-1]``, ``x0 = x[n]``, ``x1 = x[n+1]`` and ``x2 = x[n+2]`` of its lane
+and the cycle's fractional delay ``mu`` (8 bits, unsigned, a fraction of one
+sample). I and Q are processed alike::
+
+    a = xm - x0 - x1 + x2                  (9 bits, twice the square term)
+    b = 3*x1 - x2 - x0 - xm                (10 bits, twice the linear term)
+    t = b*256 + mu*a                       (19 bits)
+    y = (x0*131072 + mu*t + 4096) >>> 13   (11 bits, 4 fractional bits)
+
+``y`` equals ``x0`` at mu 0 and approaches ``x1`` as mu approaches 256. Its
+magnitude is at most 1.5 times the largest input, so 11 bits never overflow.
+The three lines are the three pipeline stages.
+
+Derotator
+~~~~~~~~~
+
+The carrier NCO advances ``f = ofs_freq`` (24 bits, signed, in units of
+2^-24 cycle per chip) for every chip. Lane k of cycle j uses the phase
+``p = (6*j*f + k*f) mod 2^24``. The table address is ``a = p[23:16]``, with
+quadrant ``q = a[7:6]`` and index ``i = a[5:0]``. The quarter table holds
+``Q[i] = round(127*sin(2*pi*i/256))`` for i = 0 to 64, rounded half away from
+zero (``Q[64] = 127``).
+
+=========  ============  ============
+quadrant   sine s        cosine c
+=========  ============  ============
+0          ``Q[i]``      ``Q[64-i]``
+1          ``Q[64-i]``   ``-Q[i]``
+2          ``-Q[i]``     ``-Q[64-i]``
+3          ``-Q[64-i]``  ``Q[i]``
+=========  ============  ============
+
+The sample is turned back by the phase and rounded to 8 bits with one
+fractional bit::
+
+    zi = yi*c + yq*s
+    zq = yq*c - yi*s
+    z  = sat127((z + 512) >>> 10)          for each of zi and zq
+
+``sat127`` limits to the range -127 to 127, so the fold never sees -128. The
+table, the products and the rounding are the three pipeline stages.
+
+Timing loop
+~~~~~~~~~~~
+
+The timing loop holds a 24-bit fractional-delay accumulator ``acc`` (unsigned,
+units of 2^-24 sample) and a rate ``integ`` (signed, 2^-24 sample per chip,
+limited to -2^20 to 2^20-1). ``mu`` is ``acc[23:16]``.
+
+At the frame's start::
+
+    acc   = F * 65536
+    integ = clamp((ofs_freq * CHIP_RATIO) >>> 16)
+    P     = 0
+
+``CHIP_RATIO`` is a register (unsigned, 16 bits) holding the ratio of the chip
+rate to the carrier frequency times 65,536: 5,041 on channel 5, where the
+carrier is 13 times the chip rate. A positive ``ofs_freq`` lets the delay grow.
+
+In every later cycle j::
+
+    sum   = acc + 6*integ_j + kick_j       (unreduced)
+    up    = sum >= 2^24
+    down  = sum < 0
+    acc   = sum mod 2^24
+    step  = 6 - up + down
+    P_j   = (P_(j-1) + step) mod 508
+
+``integ_j`` and ``kick_j`` are the loop filter's values for cycle j (see
+below). A sum never leaves -2^24 to 2^25, so at most one wrap happens in a
+cycle. An upward wrap moves the interpolation point back by one sample with
+the window offset fixed, so lane 0 repeats the chip of the previous cycle's
+lane 5. The pointer then steps by 5 and lane 0 of that cycle is not used. A
+downward wrap skips a chip and the pointer steps by 7, so one lag receives no
+sample in that symbol.
+
+Lane k of cycle j adds its sample to lag ``(P_j + k) mod 508``. Lane 0 is
+suppressed in a cycle with an upward wrap. Every other lane is used.
+
+Symbols
+~~~~~~~
+
+Cycle j (j of 1 or more) starts a new symbol if ``P_(j-1) + step_j >= 508``.
+Cycle 0 starts symbol 0. The frame folds every cycle of symbols 0 to N-1, where
+N is ``SYMBOLS + 1``, and stops before the cycle that would start symbol N. The
+lanes of a symbol's last cycle whose lag wraps past 507 belong to that symbol,
+so lags 0 to 4 can receive N+1 samples. With samples limited to 127 a lag sums
+to at most 257 x 127 = 32,639, and a 16-bit field never overflows.
+
+A frame of 256 symbols takes 21,675 cycles of 6 samples at step 6.
+
+Code correlators
+~~~~~~~~~~~~~~~~
+
+The code has 127 ternary chips ``c[i]`` (-1, 0, +1), one on every fourth lag:
+the code weight of lag l is ``c[l/4]`` where l mod 4 is 0, and 0 elsewhere.
+For each symbol and each used lane with lag l and sample z the correlators
+add::
+
+    prompt += weight(l) * z
+    early  += weight((l + 1) mod 508) * z
+    late   += weight((l - 1) mod 508) * z
+
+I and Q are summed apart, each in 16 bits (at most 129 code chips of 127 each).
+At the end of the symbol the discriminator is::
+
+    mag(v) = max(|vi|, |vq|) + (min(|vi|, |vq|) >> 1)
+    D      = mag(late) - mag(early)
+
+The prompt sum is kept for the status and the bench, and does not steer the
+loop.
+
+Loop filter
+~~~~~~~~~~~
+
+With ``kp = LOOP[3:0]`` and ``ki = LOOP[7:4]``, a symbol's discriminator
+updates the loop once::
+
+    kick  = clamp((D * 1024) >>> kp, -2^22, 2^22 - 1)
+    integ = clamp(integ + ((D * 16) >>> ki), -2^20, 2^20 - 1)
+
+Both take effect in the accumulator sum of cycle ``j_e + 13``, where ``j_e`` is
+the symbol's last cycle. ``kick`` is added in that one cycle only, and the new
+``integ`` is used from that cycle on. The thirteen cycles are the loop
+latency, counted from the symbol's last sample at the interpolator to the new
+delay there: three in the interpolator, three in the derotator, one for the
+late correlator's last chip, three for the correlator sum and the
+discriminator, two in the loop filter and one for the accumulator update. The
+limit for loop stability is 16 cycles. An update whose cycle falls after the
+frame's end is dropped.
+
+The accumulator, the wrap decision and the pointer step are computed in one
+cycle from registered inputs. Their results are registered once for each lane,
+so that no net fans out to all six lanes.
+
+Fold
+----
+
+Each lane keeps its partial sums in its own macro, one word per lag: I in bits
+15 to 0 and Q in bits 31 to 16. The lane reads the word on port 1, captures it
+in the next cycle, adds the sample and writes port 0 two cycles after the read.
+A lane returns to a lag only after 84 cycles, so a read never sees a pending
+write. Because the copy writes zero behind itself, the fold only adds.
+
+After a reset of ``clk_smp`` or ``clk_sys``, every lane is cleared (512
+cycles) before the next seed is taken.
+
+Copy
+----
+
+When the fold ends, the copy reads the six lanes at each lag from 0 to 507,
+adds them (19 bits for each of I and Q), writes zero back to each lane and
+pushes the scaled sum into the copy FIFO. With ``s = SCALE[1:0]``::
+
+    word = sat16((sum + 2^(s-1)) >>> s)    for s of 1 to 3
+    word = sat16(sum)                      for s of 0
+
+The FIFO holds eight words and crosses to ``clk_sys`` with Gray-coded
+pointers. ``clk_sys`` writes each word to the copy macro at its lag. The copy
+waits while the copy macro is still in use by the correlation of the previous
+frame, and it takes about 520 ``clk_sys`` cycles when the macro is free.
+
+Correlator
+----------
+
+The copy holds ``F[l]`` for l of 0 to 507. The channel response is::
+
+    R[tau] = sum over i of c[i] * F[(4*i + tau) mod 508],    tau = 0 .. 507
+
+The taps are taken in four classes by tau mod 4. For class r and tau = 4t+r
+this is a circular correlation of length 127 with ``G_r[j] = F[4j + r]``::
+
+    R[4t + r] = sum over j of c[(j - t) mod 127] * G_r[j]
+
+One pass streams the 127 words of one class from port 1 of the copy macro past
+``TAPS`` accumulators, each holding a rotation of the code, and adds or
+subtracts each word (24 bits for each of I and Q). A class takes
+``ceil(127 / TAPS)`` passes. At the end of a pass the finished taps are scaled
+into a holding bank::
+
+    tap = sat16(R >>> SCALE[11:8])         (shift 0 to 8; 9 to 15 act as 8)
+
+The bank is written to the response macro during the next pass, and after the
+last pass. A response takes ``4 * ceil(127 / TAPS)`` passes of 127 cycles plus
+at most four cycles each, 4,064 to 4,192 ``clk_sys`` cycles at ``TAPS`` = 16.
+The register ``RESPONSE_CYCLES`` gives the count of the last response, from the
+correlator's start to the last tap written.
+
+The correlator starts when the copy is complete and the response macro is
+free: no stream is running and no hold is granted. It releases the copy macro
+when its last pass has read it.
+
+Response and tap output
+-----------------------
+
+While the taps are scaled, the peak magnitude of the response is tracked with
+the same ``mag`` as the loop (at most 49,152). When the response is complete
+the threshold is ``(peak * FIRST_PATH[7:0]) >> 8``. The tap output then streams
+taps 0 to 507 on the tap port. ``tap_first`` marks the first tap whose
+magnitude reaches the threshold. ``PEAK`` and ``FIRST_INDEX`` keep the figures
+of the last complete response.
+
+A host read of the response macro has priority on port 1 and stalls the
+stream for one cycle. A host read of a tap's I half latches its Q half, so the
+two halves always come from one word. The hold bit protects a readback: a
+hold is granted only between complete responses, and while it is granted the
+correlator starts no new response. ``STATUS.hold_granted`` shows the grant.
+
+Clocks
+------
+
+=========  ==========================  ==============================
+clock      period                      domain
+=========  ==========================  ==============================
+clk_smp    12.019 ns (83.2 MHz)        front end, fold, lane macros, copy read
+clk_sys    15.625 ns (64 MHz)          offset input, copy write, correlator,
+                                       response, tap output, copy and
+                                       response macros
+clk_reg    62.5 ns (16 MHz at most)    registers
+clk_shift  40 ns (25 MHz)              scan shift, and clk_reg's domain in
+                                       capture
+=========  ==========================  ==============================
+
+The three functional clocks are asynchronous to each other. Setup uncertainty
+is 3% of each period (0.361, 0.469, 1.875 and 1.2 ns) and hold uncertainty
+50 ps.
+
+Crossings
+~~~~~~~~~
+
+Every crossing uses one of three schemes: a two-flop synchronizer for a single
+bit, a toggle handshake with held data, or the copy FIFO.
+
+==========================  ==============  ===========  ===============
+crossing                    from            to           scheme
+==========================  ==============  ===========  ===============
+offset seed                 clk_sys         clk_smp      toggle, held data
+configuration (front end)   clk_reg         clk_smp      toggle, held data
+configuration (back end)    clk_reg         clk_sys      toggle, held data
+status and results          clk_smp,        clk_reg      toggle, held data
+                            clk_sys
+response readback           clk_reg         clk_sys      toggle, held data
+fold copy                   clk_smp         clk_sys      Gray-coded FIFO
+front end idle and ready    clk_smp         clk_sys      synchronizer
+copy macro free             clk_sys         clk_smp      synchronizer
+==========================  ==============  ===========  ===============
+
+Each crossing is timed with ``set_max_delay -ignore_clock_latency`` at the
+smaller of the two periods and ``set_false_path -hold``.
+
+Resets
+------
+
+Each domain has its own reset pin, ``rst_smp_n``, ``rst_sys_n`` and
+``rst_reg_n``. A domain's own reset is asserted asynchronously and released
+through a two-flop synchronizer. The flops of a crossing are also cleared by
+the other domain's reset, which is synchronized into this domain in both its
+assertion and its release and applied synchronously, so that a reset of one
+domain never clears a flop that feeds running logic in another at an
+arbitrary time. Incoming toggles and pointers pass one more flop than the
+remote reset, so the reset takes effect first and no stray toggle is seen.
+
+The minimum length of each reset is four cycles of the slowest functional
+clock in use, 250 ns at ``clk_reg``. Every synchronizer, pipeline and
+handshake that the reset must clear does so within that time. The lane clear
+that follows a ``clk_smp`` or ``clk_sys`` reset takes 512 further ``clk_smp``
+cycles, during which ``ofs_ready`` stays low.
+
+=============  ===================================================
+reset alone    effect
+=============  ===================================================
+rst_smp_n      The fold and copy in flight are abandoned, and so is a
+               correlation in progress. The lanes are cleared. A
+               finished response and its stream are kept. The
+               registers keep their values, and the whole
+               configuration is sent to ``clk_smp`` again before
+               ``ofs_ready`` can rise.
+rst_sys_n      The offset handshake, the copy, the correlation, the
+               response and the stream are abandoned, and the copy
+               and response macros are free again. The front end
+               abandons its frame and clears the lanes. The
+               configuration is sent to ``clk_sys`` again. A host
+               access to ``clk_sys`` that was pending is sent again
+               once the reset has ended, and acknowledged when it
+               completes.
+rst_reg_n      The registers return to their reset values, a pending
+               access is dropped, and the configuration is sent to
+               both domains again. Frames in flight continue with the
+               configuration they started with.
+=============  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``ofs_ready`` is low until ``clk_sys`` and ``clk_smp`` are out of reset, both
+hold a configuration, the lanes are clear and ``CTRL.enable`` is set.
+``tap_valid`` is low while ``clk_sys`` is in reset. ``reg_ack`` is low while
+``clk_reg`` is in reset, and an access to a domain in reset waits until that
+domain has left reset.
+
+Modes
+-----
+
+=========  ===========  =========  ===============================================
+mode       test_mode    scan_en    clocks
+=========  ===========  =========  ===============================================
+func       0            0          clk_smp, clk_sys, clk_reg
+shift      1            1          clk_shift on every register; clk_smp and
+                                   clk_sys on the switch synchronizers only
+capture    1            0          clk_smp and clk_sys at the functional period;
+                                   clk_shift for clk_reg's domain and the switches
+=========  ===========  =========  ===============================================
+
+Each fast clock has its own clock controller: a glitch-free switch between the
+functional clock and ``clk_shift``, followed by a clock gate on the switch's
+output, so both paths pass the same gate. ``clk_reg``'s domain has a static
+clock multiplexer on ``test_mode`` followed by its own gate.
+
+In shift the switches select ``clk_shift``. All three gates open together, on
+the same ``clk_shift`` edge, at a fixed count of ``clk_shift`` cycles after
+``scan_en`` rises, which is longer than the slowest switch handover. In
+capture the switches select the functional clocks, and the gate of the domain
+that ``test_domain`` selects (01 ``clk_smp``, 10 ``clk_sys``) opens for
+exactly two rising edges at the functional period once the switch reports the
+selection. With ``test_domain`` 11 the ``clk_reg`` gate passes ``clk_shift``
+pulses in capture. The handover counts are given in the integration notes.
+
+Scan has eight chains of equal length (within 10%), stitched by placement,
+with a lockup latch wherever a chain passes between clock domains.
+
+Floorplan
+---------
+
+The core is about 2.2 mm wide and 2.86 mm high (1.3:1, the long edge on the
+west), set by 45% utilization of cells, taps and macros. The eight macros
+cover 2.28 mm2, so the floorplan follows the data flow and the macro pins.
+
+=========================================  ==============================  ============
+block                                      place (core, um, lower left)    orientation
+=========================================  ==============================  ============
+front end (sample input to derotator,      x 0 to 420, y 0 to 1820         cells
+timing loop, code correlator)
+lane macros 0, 2, 4                        x 520, y 143, 702 and 1261      R0
+lane macros 1, 3, 5                        x 1345, y 143, 702 and 1261     R0
+response macro                             x 520, y 1820                   R0
+copy macro                                 x 1345, y 1820                  R0
+copy read and FIFO                         below the copy macro            cells
+correlator, response, tap output           north strip above y 2379        cells
+registers, test, clk_reg multiplexer       along the north edge            cells
+=========================================  ==============================  ============
+
+The macro rows are 558.9 um apart (81 rows of 6.9 um), which leaves 142 um
+channels, and each macro's top edge sits 0.8 um above a multiple of 6.9 um.
+Every macro has a channel on all four sides. Signals route on met1 to met4,
+and met5 carries the power straps, which are the block's supply pins.
+
+Sizes
+-----
+
+==============================  ==========================================
+figure                          plan
+==============================  ==========================================
+cells                           about 38,000 at ``TAPS`` = 16
+flip-flops                      about 8,500, chains of about 1,100
+response                        4,064 to 4,192 ``clk_sys`` cycles
+fold                            6 samples every ``clk_smp`` cycle
+copy                            about 520 ``clk_sys`` cycles
+clock insertion                 at most 3.5 ns through the controller
+clock skew                      at most 0.6 ns per fast domain
+controller legs                 within 0.3 ns
+IR drop                         at most 3% on VDD and on VSS
+==============================  ==========================================
+
+The SRAM has a typical Liberty only, so every slow and fast corner figure that
+involves a macro is an estimate, timed with a 10% derate.
