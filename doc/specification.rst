@@ -54,6 +54,11 @@ and it holds for the whole frame. A seed reaches ``clk_smp`` at most 12
 96 chips ahead of the chip count at the handshake. A later time still starts a
 frame, one counter period (10,923 cycles) late.
 
+The code correlators of the timing loop sit at lag 0 and one chip either side,
+so ``ofs_time`` must point at the path that the loop is to track, normally the
+first path. A seed that points several chips before it lets the loop follow a
+sidelobe.
+
 Front end
 ---------
 
