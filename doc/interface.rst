@@ -75,8 +75,9 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
 stable and holds them until ``reg_ack``. ``reg_ack`` is high for one
 ``clk_reg`` cycle, and ``reg_rdata`` holds the read data in that cycle (0 for a
 write). The host lowers ``reg_req`` in the cycle after ``reg_ack``, and the
-port takes no new access until it has seen ``reg_req`` low. Registers local to
-``clk_reg`` answer in two cycles. A read of ``TAP_I`` crosses to ``clk_sys`` and
+port takes no new access until it has seen ``reg_req`` low. For registers local to
+``clk_reg``, ``reg_ack`` is high in the second ``clk_reg`` cycle after the first
+cycle in which ``reg_req`` is high. A read of ``TAP_I`` crosses to ``clk_sys`` and
 answers within 12 ``clk_reg`` cycles, or after the reset of ``clk_sys`` has
 ended. Addresses not listed read 0 and ignore writes.
 

@@ -310,7 +310,9 @@ crossing                    from            to           scheme
 offset seed                 clk_sys         clk_smp      toggle, held data
 configuration (front end)   clk_reg         clk_smp      toggle, held data
 configuration (back end)    clk_reg         clk_sys      toggle, held data
-status and results          clk_smp,        clk_reg      toggle, held data
+status bits                 clk_smp,        clk_reg      synchronizer
+                            clk_sys
+gap flag and results        clk_smp,        clk_reg      toggle, held data
                             clk_sys
 response readback           clk_reg         clk_sys      toggle, held data
 fold copy                   clk_smp         clk_sys      Gray-coded FIFO
@@ -365,6 +367,9 @@ rst_reg_n      The registers return to their reset values, a pending
 No port accepts a transfer while the logic behind it is in reset.
 ``ofs_ready`` is low until ``clk_sys`` and ``clk_smp`` are out of reset, both
 hold a configuration, the lanes are clear and ``CTRL.enable`` is set.
+Because the clk_smp reset reaches ``clk_sys`` through a two-flop
+synchronizer, ``ofs_ready`` falls within three ``clk_sys`` cycles of
+``rst_smp_n`` being asserted, and a seed taken in that window is dropped.
 ``tap_valid`` is low while ``clk_sys`` is in reset. ``reg_ack`` is low while
 ``clk_reg`` is in reset, and an access to a domain in reset waits until that
 domain has left reset.

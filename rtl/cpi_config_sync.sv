@@ -1,0 +1,101 @@
+module cpi_config_sync #(
+  parameter int WIDTH = 1
+) (
+  // source side
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             src_remote_clear,
+  input  logic             src_send,
+  input  logic [WIDTH-1:0] src_data,
+  output logic             src_busy,
+
+  // destination side
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  input  logic             dst_remote_clear,
+  input  logic             dst_allow,
+  output logic             dst_load,
+  output logic             dst_valid,
+  output logic [WIDTH-1:0] dst_data
+);
+
+  logic             request;
+  logic             request_seen;
+  logic             acknowledge;
+  logic             acknowledge_seen;
+  logic [WIDTH-1:0] held;
+  logic             take;
+
+  // request toggle and held data
+  always_ff @(posedge src_clk or negedge src_rst_n) begin
+    if (!src_rst_n) begin
+      request <= 1'b0;
+    end else if (src_remote_clear) begin
+      request <= 1'b0;
+    end else if (src_send && !src_busy) begin
+      request <= !request;
+    end
+  end
+
+  // held data stays put until the acknowledge returns, so the destination may sample it late
+  always_ff @(posedge src_clk) begin
+    if (src_send && !src_busy) begin
+      held <= src_data;
+    end
+  end
+
+  // toggles take one stage more than the remote reset, so a reset of the far side clears first
+  cpi_sync #(
+    .WIDTH  (1),
+    .STAGES (3)
+  ) u_acknowledge_sync (
+    .clk   (src_clk),
+    .rst_n (src_rst_n),
+    .clear (src_remote_clear),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  assign src_busy = (request != acknowledge_seen) || src_remote_clear;
+
+  cpi_sync #(
+    .WIDTH  (1),
+    .STAGES (3)
+  ) u_request_sync (
+    .clk   (dst_clk),
+    .rst_n (dst_rst_n),
+    .clear (dst_remote_clear),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  assign take = (request_seen != acknowledge) && dst_allow && !dst_remote_clear;
+
+  // acknowledge toggle
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      acknowledge <= 1'b0;
+      dst_load <= 1'b0;
+    end else if (dst_remote_clear) begin
+      acknowledge <= 1'b0;
+      dst_load <= 1'b0;
+    end else begin
+      dst_load <= take;
+      if (take) begin
+        acknowledge <= request_seen;
+      end
+    end
+  end
+
+  // a remote reset keeps the last value, so a frame in flight keeps its configuration
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
+      dst_valid <= 1'b0;
+      dst_data <= '0;
+    end else if (take) begin
+      dst_valid <= 1'b1;
+      dst_data <= held;
+    end
+  end
+
+endmodule
