@@ -113,8 +113,8 @@ bit  name              meaning
 0    ``ready``         the front end would take a seed (as ``ofs_ready``)
 1    ``folding``       a frame is waiting for its first chip or folding
 2    ``copying``       a copy is in progress
-3    ``correlating``   the correlator is running
-4    ``streaming``     the tap output is streaming
+3    ``correlating``   the correlator is running, until the peak is known
+4    ``streaming``     the first-path search and the stream, until tap 507 is taken
 5    ``hold_granted``  a hold is granted; the response macro is stable
 6    ``gap``           ``smp_valid`` fell after the first valid cycle; write 1 to clear
 7    ``smp_reset``     clk_smp is in reset or clearing its lanes

@@ -248,16 +248,17 @@ this is a circular correlation of length 127 with ``G_r[j] = F[4j + r]``::
 One pass streams the 127 words of one class from port 1 of the copy macro past
 ``TAPS`` accumulators, each holding a rotation of the code, and adds or
 subtracts each word (24 bits for each of I and Q). A class takes
-``ceil(127 / TAPS)`` passes. At the end of a pass the finished taps are scaled
-into a holding bank::
+``ceil(127 / TAPS)`` passes. The passes follow each other without a gap. At
+the end of a pass the finished sums are moved into a holding bank, and each is
+scaled as it is written to the response macro during the next pass::
 
     tap = sat16(R >>> SCALE[11:8])         (shift 0 to 8; 9 to 15 act as 8)
 
-The bank is written to the response macro during the next pass, and after the
-last pass. A response takes ``4 * ceil(127 / TAPS)`` passes of 127 cycles plus
-at most four cycles each, 4,064 to 4,192 ``clk_sys`` cycles at ``TAPS`` = 16.
-The register ``RESPONSE_CYCLES`` gives the count of the last response, from the
-correlator's start to the last tap written.
+The taps of the last pass are written in the cycles after it. With
+``L = 127 - (ceil(127 / TAPS) - 1) * TAPS``, the number of taps in the last pass
+of a class, ``RESPONSE_CYCLES`` is ``508 * ceil(127 / TAPS) + L + 6``, which
+gives 4,085 cycles at ``TAPS`` = 16. The count includes the cycle in which the
+correlator starts and the cycle in which the last tap is written.
 
 The correlator starts when the copy is complete and the response macro is
 free: no stream is running and no hold is granted. It releases the copy macro
@@ -267,11 +268,15 @@ Response and tap output
 -----------------------
 
 While the taps are scaled, the peak magnitude of the response is tracked with
-the same ``mag`` as the loop (at most 49,152). When the response is complete
-the threshold is ``(peak * FIRST_PATH[7:0]) >> 8``. The tap output then streams
-taps 0 to 507 on the tap port. ``tap_first`` marks the first tap whose
-magnitude reaches the threshold. ``PEAK`` and ``FIRST_INDEX`` keep the figures
-of the last complete response.
+the same ``mag`` as the loop (at most 49,152). When the last tap has been
+written, the threshold is ``(peak * FIRST_PATH[7:0]) >> 8``. The tap output
+reads the response macro from tap 0 until the first tap whose magnitude
+reaches the threshold, which is the first path. The peak tap always reaches
+it, so the search ends by then. ``PEAK``, ``FIRST_INDEX`` and
+``RESPONSE_CYCLES`` are then updated together and ``FRAME_COUNT`` advances, at
+most 525 ``clk_sys`` cycles after the last write plus one cycle for each host
+read in that time. The stream of taps 0 to 507 then starts, and ``tap_first``
+marks the first-path tap.
 
 A host read of the response macro has priority on port 1 and stalls the
 stream for one cycle. A host read of a tap's I half latches its Q half, so the

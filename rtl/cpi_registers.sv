@@ -47,7 +47,6 @@ module cpi_registers
   input  logic                     st_streaming,
   input  logic                     st_hold_granted,
   input  logic                     result_valid,
-  input  logic                     result_first_update,
   input  logic [15:0]              result_peak,
   input  logic [LAG_BITS-1:0]      result_first_index,
   input  logic [15:0]              result_cycles,
@@ -74,8 +73,8 @@ module cpi_registers
   localparam logic [3:0] ADDRESS_CODE_PAGE = 4'h1;
 
   localparam int SMP_CONFIG_BITS = 1 + 8 + 4 + 4 + 16 + 2 + 2 * CODE_CHIPS;
-  localparam int SYS_CONFIG_BITS = 1 + 1 + 4 + 8 + 2 * CODE_CHIPS;
-  localparam int RESULT_BITS = 1 + 16 + LAG_BITS + 16;
+  localparam int SYS_CONFIG_BITS = 1 + 4 + 8 + 2 * CODE_CHIPS;
+  localparam int RESULT_BITS = 16 + LAG_BITS + 16;
 
   typedef enum logic [1:0] {
     PORT_IDLE,
@@ -126,7 +125,6 @@ module cpi_registers
   logic       gap_event;
 
   logic                   result_pending;
-  logic                   result_new_frame;
   logic                   result_busy;
   logic                   result_load;
   logic [RESULT_BITS-1:0] result_data;
@@ -341,7 +339,7 @@ module cpi_registers
     .src_rst_n        (rst_n),
     .src_remote_clear (sys_clear),
     .src_send         (sys_dirty),
-    .src_data         ({ctrl_enable, ctrl_hold, tap_shift, first_path, code_chips}),
+    .src_data         ({ctrl_enable, tap_shift, first_path, code_chips}),
     .src_busy         (sys_busy),
     .dst_clk          (sys_clk),
     .dst_rst_n        (sys_rst_n),
@@ -349,7 +347,20 @@ module cpi_registers
     .dst_allow        (sys_idle),
     .dst_load         (),
     .dst_valid        (sys_cfg_valid),
-    .dst_data         ({sys_cfg_enable, sys_cfg_hold, sys_cfg_tap_shift, sys_cfg_first_path, sys_cfg_code})
+    .dst_data         ({sys_cfg_enable, sys_cfg_tap_shift, sys_cfg_first_path, sys_cfg_code})
+  );
+
+  // hold request
+  // the hold bypasses the idle-gated transfer, so a request is seen while a copy waits for the correlator
+  cpi_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_hold_sync (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .clear (sys_remote_clear),
+    .d     (ctrl_hold),
+    .q     (sys_cfg_hold)
   );
 
   // status
@@ -409,24 +420,17 @@ module cpi_registers
   assign gap_event = gap_toggle_seen != gap_toggle_last;
 
   // results
-  // the first-path update of a response may follow its result closely, so both wait here in turn
+  // a result may follow the previous one closely, so it waits here until the transfer is free
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       result_pending <= 1'b0;
-      result_new_frame <= 1'b0;
     end else if (sys_remote_clear) begin
       result_pending <= 1'b0;
-      result_new_frame <= 1'b0;
     end else begin
-      if (result_valid || result_first_update) begin
+      if (result_valid) begin
         result_pending <= 1'b1;
       end else if (!result_busy) begin
         result_pending <= 1'b0;
-      end
-      if (result_valid) begin
-        result_new_frame <= 1'b1;
-      end else if (result_pending && !result_busy) begin
-        result_new_frame <= 1'b0;
       end
     end
   end
@@ -438,7 +442,7 @@ module cpi_registers
     .src_rst_n        (sys_rst_n),
     .src_remote_clear (sys_remote_clear),
     .src_send         (result_pending),
-    .src_data         ({result_new_frame, result_peak, result_first_index, result_cycles}),
+    .src_data         ({result_peak, result_first_index, result_cycles}),
     .src_busy         (result_busy),
     .dst_clk          (clk),
     .dst_rst_n        (rst_n),
@@ -452,7 +456,7 @@ module cpi_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
-    end else if (result_load && result_data[RESULT_BITS-1]) begin
+    end else if (result_load) begin
       frame_count <= frame_count + 1'b1;
     end
   end

@@ -1,0 +1,177 @@
+module cpi_code_correlator
+  import cpi_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                gclk,
+  input  logic                                rst_n,
+  input  logic                                kill,
+  input  logic [2*CODE_CHIPS-1:0]             cfg_code,
+
+  input  logic [LANES-1:0]                    select_valid,
+  input  logic [LAG_BITS-1:0]                 select_pointer,
+  input  logic [LANES-1:0][2*DEROT_BITS-1:0]  lane_sample,
+  input  logic                                symbol_start,
+  input  logic                                symbol_end,
+
+  output logic signed [FIELD_BITS-1:0]        discriminator,
+  output logic                                discriminator_valid
+);
+
+  localparam int CHIP_BITS = $clog2(CODE_CHIPS);
+  localparam int MAGNITUDE_BITS = FIELD_BITS - 1;
+  localparam int EARLY = 0;
+  localparam int PROMPT = 1;
+  localparam int LATE = 2;
+
+  logic [2*CODE_CHIPS+3:0]          code_wrapped;
+  logic [CHIP_BITS-1:0]             base;
+  logic [1:0]                       phase;
+  logic [2:0][1:0]                  chips;
+  logic [1:0]                       residue [3];
+  logic [1:0]                       first [3];
+  logic                             first_high [3];
+  logic [1:0]                       first_chip [3];
+  logic [1:0]                       second_chip [3];
+
+  logic [1:0]                       first_lane [3];
+  logic                             first_use [3];
+  logic                             first_negate [3];
+  logic                             second_lane [3];
+  logic                             second_use [3];
+  logic                             second_negate [3];
+
+  logic signed [DEROT_BITS-1:0]     z [LANES][2];
+  logic signed [DEROT_BITS:0]       first_term [3][2];
+  logic signed [DEROT_BITS:0]       second_term [3][2];
+  logic signed [FIELD_BITS-1:0]     sum [3][2];
+
+  logic [MAGNITUDE_BITS-1:0]        early_abs [2];
+  logic [MAGNITUDE_BITS-1:0]        late_abs [2];
+  logic [MAGNITUDE_BITS-1:0]        early_magnitude;
+  logic [MAGNITUDE_BITS-1:0]        late_magnitude;
+  logic                             abs_valid;
+  logic                             magnitude_valid;
+
+  // chips met by the six lanes
+  // Lane k has lag P+k and meets chip (P+k+1)>>2, so the lanes of one cycle
+  // see at most three chips from P>>2 on. Chips 0 and 1 repeat after chip 126
+  // for the wrap at lag 507.
+  assign code_wrapped = {cfg_code[3:0], cfg_code};
+  assign base = select_pointer[LAG_BITS-1:2];
+  assign phase = select_pointer[1:0];
+  assign chips = code_wrapped[2*base +: 6];
+
+  // lanes of each correlator
+  // The correlator that adds chip i at lag 4i+r takes lane (r - P) mod 4 and
+  // that lane plus four, so at most two lanes reach it in a cycle.
+  assign residue[EARLY] = 2'd3;
+  assign residue[PROMPT] = 2'd0;
+  assign residue[LATE] = 2'd1;
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      first[x] = residue[x] - phase;
+      first_high[x] = {1'b0, phase} + {1'b0, first[x]} + 3'd1 >= 3'd4;
+      first_chip[x] = first_high[x] ? chips[1] : chips[0];
+      second_chip[x] = first_high[x] ? chips[2] : chips[1];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int x = 0; x < 3; x++) begin
+      first_lane[x] <= first[x];
+      first_use[x] <= select_valid[{1'b0, first[x]}] & first_chip[x][0];
+      first_negate[x] <= first_chip[x][1];
+      second_lane[x] <= first[x][0];
+      second_use[x] <= !first[x][1] & select_valid[4 + first[x][0]] & second_chip[x][0];
+      second_negate[x] <= second_chip[x][1];
+    end
+  end
+
+  // symbol sums
+  for (genvar k = 0; k < LANES; k++) begin : lane
+    assign z[k][0] = lane_sample[k][DEROT_BITS-1:0];
+    assign z[k][1] = lane_sample[k][2*DEROT_BITS-1:DEROT_BITS];
+  end
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      for (int part = 0; part < 2; part++) begin
+        first_term[x][part] = (DEROT_BITS+1)'(z[{1'b0, first_lane[x]}][part]);
+        second_term[x][part] = (DEROT_BITS+1)'(z[4 + int'(second_lane[x])][part]);
+        if (!first_use[x]) begin
+          first_term[x][part] = '0;
+        end else if (first_negate[x]) begin
+          first_term[x][part] = -first_term[x][part];
+        end
+        if (!second_use[x]) begin
+          second_term[x][part] = '0;
+        end else if (second_negate[x]) begin
+          second_term[x][part] = -second_term[x][part];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int x = 0; x < 3; x++) begin
+      for (int part = 0; part < 2; part++) begin
+        sum[x][part] <= (symbol_start ? '0 : sum[x][part]) + FIELD_BITS'(first_term[x][part]) + FIELD_BITS'(second_term[x][part]);
+      end
+    end
+  end
+
+  // discriminator from the finished early and late sums
+  always_ff @(posedge gclk) begin
+    if (symbol_end) begin
+      for (int part = 0; part < 2; part++) begin
+        early_abs[part] <= absolute(sum[EARLY][part]);
+        late_abs[part] <= absolute(sum[LATE][part]);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (abs_valid) begin
+      early_magnitude <= magnitude(early_abs[0], early_abs[1]);
+      late_magnitude <= magnitude(late_abs[0], late_abs[1]);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (magnitude_valid) begin
+      discriminator <= $signed({1'b0, late_magnitude}) - $signed({1'b0, early_magnitude});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abs_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
+      discriminator_valid <= 1'b0;
+    end else if (kill) begin
+      abs_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
+      discriminator_valid <= 1'b0;
+    end else begin
+      abs_valid <= symbol_end;
+      magnitude_valid <= abs_valid;
+      discriminator_valid <= magnitude_valid;
+    end
+  end
+
+  // a sum never reaches -32768, so its magnitude fits 15 bits
+  function automatic logic [MAGNITUDE_BITS-1:0] absolute(input logic signed [FIELD_BITS-1:0] value);
+    absolute = MAGNITUDE_BITS'(value < 0 ? -value : value);
+  endfunction
+
+  function automatic logic [MAGNITUDE_BITS-1:0] magnitude(input logic [MAGNITUDE_BITS-1:0] first_value,
+                                                          input logic [MAGNITUDE_BITS-1:0] second_value);
+    if (first_value > second_value) begin
+      magnitude = first_value + (second_value >> 1);
+    end else begin
+      magnitude = second_value + (first_value >> 1);
+    end
+  endfunction
+
+endmodule

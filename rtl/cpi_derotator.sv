@@ -1,0 +1,185 @@
+module cpi_derotator
+  import cpi_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                          clk,
+  input  logic                          phase_load,
+  input  logic [PHASE_BITS-1:0]         seed_freq,
+  input  logic [1:0][INTERP_BITS-1:0]   y,
+  output logic [1:0][DEROT_BITS-1:0]    z
+);
+
+  localparam int TRIG_BITS = 8;
+  localparam int PRODUCT_BITS = INTERP_BITS + TRIG_BITS - 1;
+  localparam int SUM_BITS = PRODUCT_BITS + 1;
+  localparam int ROUNDED_BITS = SUM_BITS - 10;
+  localparam logic signed [ROUNDED_BITS-1:0] LIMIT = ROUNDED_BITS'(127);
+
+  logic [PHASE_BITS-1:0]          phase;
+  logic [7:0]                     address;
+  logic [1:0]                     quadrant;
+  logic [6:0]                     index;
+  logic signed [TRIG_BITS-1:0]    rising;
+  logic signed [TRIG_BITS-1:0]    falling;
+  logic signed [TRIG_BITS-1:0]    sine;
+  logic signed [TRIG_BITS-1:0]    cosine;
+
+  logic signed [TRIG_BITS-1:0]    sine_1;
+  logic signed [TRIG_BITS-1:0]    cosine_1;
+  logic signed [INTERP_BITS-1:0]  yi_1;
+  logic signed [INTERP_BITS-1:0]  yq_1;
+
+  logic signed [PRODUCT_BITS-1:0] yi_cosine_2;
+  logic signed [PRODUCT_BITS-1:0] yq_sine_2;
+  logic signed [PRODUCT_BITS-1:0] yq_cosine_2;
+  logic signed [PRODUCT_BITS-1:0] yi_sine_2;
+
+  logic signed [SUM_BITS-1:0]     sum [2];
+  logic signed [ROUNDED_BITS-1:0] rounded [2];
+
+  function automatic logic [6:0] quarter(input logic [6:0] point);
+    case (point)
+      7'd0: quarter = 7'd0;
+      7'd1: quarter = 7'd3;
+      7'd2: quarter = 7'd6;
+      7'd3: quarter = 7'd9;
+      7'd4: quarter = 7'd12;
+      7'd5: quarter = 7'd16;
+      7'd6: quarter = 7'd19;
+      7'd7: quarter = 7'd22;
+      7'd8: quarter = 7'd25;
+      7'd9: quarter = 7'd28;
+      7'd10: quarter = 7'd31;
+      7'd11: quarter = 7'd34;
+      7'd12: quarter = 7'd37;
+      7'd13: quarter = 7'd40;
+      7'd14: quarter = 7'd43;
+      7'd15: quarter = 7'd46;
+      7'd16: quarter = 7'd49;
+      7'd17: quarter = 7'd51;
+      7'd18: quarter = 7'd54;
+      7'd19: quarter = 7'd57;
+      7'd20: quarter = 7'd60;
+      7'd21: quarter = 7'd63;
+      7'd22: quarter = 7'd65;
+      7'd23: quarter = 7'd68;
+      7'd24: quarter = 7'd71;
+      7'd25: quarter = 7'd73;
+      7'd26: quarter = 7'd76;
+      7'd27: quarter = 7'd78;
+      7'd28: quarter = 7'd81;
+      7'd29: quarter = 7'd83;
+      7'd30: quarter = 7'd85;
+      7'd31: quarter = 7'd88;
+      7'd32: quarter = 7'd90;
+      7'd33: quarter = 7'd92;
+      7'd34: quarter = 7'd94;
+      7'd35: quarter = 7'd96;
+      7'd36: quarter = 7'd98;
+      7'd37: quarter = 7'd100;
+      7'd38: quarter = 7'd102;
+      7'd39: quarter = 7'd104;
+      7'd40: quarter = 7'd106;
+      7'd41: quarter = 7'd107;
+      7'd42: quarter = 7'd109;
+      7'd43: quarter = 7'd111;
+      7'd44: quarter = 7'd112;
+      7'd45: quarter = 7'd113;
+      7'd46: quarter = 7'd115;
+      7'd47: quarter = 7'd116;
+      7'd48: quarter = 7'd117;
+      7'd49: quarter = 7'd118;
+      7'd50: quarter = 7'd120;
+      7'd51: quarter = 7'd121;
+      7'd52: quarter = 7'd122;
+      7'd53: quarter = 7'd122;
+      7'd54: quarter = 7'd123;
+      7'd55: quarter = 7'd124;
+      7'd56: quarter = 7'd125;
+      7'd57: quarter = 7'd125;
+      7'd58: quarter = 7'd126;
+      7'd59: quarter = 7'd126;
+      7'd60: quarter = 7'd126;
+      7'd61: quarter = 7'd127;
+      7'd62: quarter = 7'd127;
+      7'd63: quarter = 7'd127;
+      7'd64: quarter = 7'd127;
+      default: quarter = 7'd0;
+    endcase
+  endfunction
+
+  // carrier phase of this lane, k*f at the frame start and 6f per cycle
+  always_ff @(posedge clk) begin
+    if (phase_load) begin
+      phase <= seed_freq * PHASE_BITS'(LANE);
+    end else begin
+      phase <= phase + seed_freq * PHASE_BITS'(LANES);
+    end
+  end
+
+  // stage 1: sine and cosine
+  assign address = phase[PHASE_BITS-1 -: 8];
+  assign quadrant = address[7:6];
+  assign index = {1'b0, address[5:0]};
+  assign rising = $signed({1'b0, quarter(index)});
+  assign falling = $signed({1'b0, quarter(7'd64 - index)});
+
+  always_comb begin
+    case (quadrant)
+      2'd0: begin
+        sine = rising;
+        cosine = falling;
+      end
+      2'd1: begin
+        sine = falling;
+        cosine = -rising;
+      end
+      2'd2: begin
+        sine = -rising;
+        cosine = -falling;
+      end
+      default: begin
+        sine = -falling;
+        cosine = rising;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    sine_1 <= sine;
+    cosine_1 <= cosine;
+    yi_1 <= y[0];
+    yq_1 <= y[1];
+  end
+
+  // stage 2: products
+  always_ff @(posedge clk) begin
+    yi_cosine_2 <= PRODUCT_BITS'(yi_1) * PRODUCT_BITS'(cosine_1);
+    yq_sine_2 <= PRODUCT_BITS'(yq_1) * PRODUCT_BITS'(sine_1);
+    yq_cosine_2 <= PRODUCT_BITS'(yq_1) * PRODUCT_BITS'(cosine_1);
+    yi_sine_2 <= PRODUCT_BITS'(yi_1) * PRODUCT_BITS'(sine_1);
+  end
+
+  // stage 3: rounding and saturation
+  always_comb begin
+    sum[0] = SUM_BITS'(yi_cosine_2) + SUM_BITS'(yq_sine_2) + SUM_BITS'(512);
+    sum[1] = SUM_BITS'(yq_cosine_2) - SUM_BITS'(yi_sine_2) + SUM_BITS'(512);
+    for (int part = 0; part < 2; part++) begin
+      rounded[part] = sum[part][SUM_BITS-1:10];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      if (rounded[part] > LIMIT) begin
+        z[part] <= DEROT_BITS'(127);
+      end else if (rounded[part] < -LIMIT) begin
+        z[part] <= DEROT_BITS'(-127);
+      end else begin
+        z[part] <= rounded[part][DEROT_BITS-1:0];
+      end
+    end
+  end
+
+endmodule

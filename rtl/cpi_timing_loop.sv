@@ -1,0 +1,278 @@
+module cpi_timing_loop
+  import cpi_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              gclk,
+  input  logic                              rst_n,
+  input  logic                              kill,
+
+  input  logic                              rate_start,
+  input  logic                              load,
+  input  logic [7:0]                        seed_fraction,
+  input  logic [PHASE_BITS-1:0]             seed_freq,
+  input  logic [15:0]                       cfg_chip_ratio,
+  input  logic [3:0]                        cfg_kp,
+  input  logic [3:0]                        cfg_ki,
+  input  logic [7:0]                        cfg_symbols,
+
+  input  logic signed [FIELD_BITS-1:0]      discriminator,
+  input  logic                              discriminator_valid,
+
+  output logic [LANES-1:0][MU_BITS-1:0]     lane_mu,
+  output logic [LANES-1:0][LAG_BITS-1:0]    lane_lag,
+  output logic [LANES-1:0]                  lane_valid,
+  output logic                              frame_first,
+  output logic                              boundary,
+  output logic                              frame_end
+);
+
+  localparam int ACC_BITS = 24;
+  localparam int SUM_BITS = ACC_BITS + 2;
+  localparam int INTEG_BITS = 21;
+  localparam int KICK_BITS = 23;
+  localparam int INCREMENT_BITS = FIELD_BITS + 4;
+  localparam int PRODUCT_BITS = PHASE_BITS + 16;
+  localparam int SHIFTED_BITS = FIELD_BITS + 10;
+  localparam int STEP_MIN = LANES - 1;
+  localparam int CANDIDATES = LANES + 2;
+  localparam logic [LAG_BITS:0] LAG_COUNT = (LAG_BITS + 1)'(LAGS);
+
+  localparam logic signed [INTEG_BITS-1:0] INTEG_MAX = {1'b0, {(INTEG_BITS-1){1'b1}}};
+  localparam logic signed [INTEG_BITS-1:0] INTEG_MIN = {1'b1, {(INTEG_BITS-1){1'b0}}};
+  localparam logic signed [KICK_BITS-1:0]  KICK_MAX = {1'b0, {(KICK_BITS-1){1'b1}}};
+  localparam logic signed [KICK_BITS-1:0]  KICK_MIN = {1'b1, {(KICK_BITS-1){1'b0}}};
+
+  logic [2:0]                         rate_step;
+  logic [7:0]                         ratio_byte;
+  logic signed [PHASE_BITS+8:0]       rate_part;
+  logic signed [PHASE_BITS+8:0]       rate_low;
+  logic signed [PHASE_BITS+8:0]       rate_high;
+  logic signed [PRODUCT_BITS-1:0]     rate_product;
+  logic signed [PRODUCT_BITS-17:0]    rate_shifted;
+  logic signed [INTEG_BITS-1:0]       seed_rate;
+
+  logic signed [SHIFTED_BITS-1:0]     kick_shifted;
+  logic signed [INCREMENT_BITS-1:0]   increment_shifted;
+  logic signed [KICK_BITS-1:0]        kick_1;
+  logic signed [INCREMENT_BITS-1:0]   increment_1;
+  logic                               filter_valid;
+  logic signed [INTEG_BITS+1:0]       integ_sum;
+  logic signed [INTEG_BITS-1:0]       integ;
+  logic signed [KICK_BITS-1:0]        kick;
+
+  logic [ACC_BITS-1:0]                acc;
+  logic [LAG_BITS-1:0]                pointer;
+  logic [7:0]                         symbol_count;
+  logic                               running;
+
+  logic signed [SUM_BITS-1:0]         sum;
+  logic                               up;
+  logic                               down;
+  logic [LAG_BITS:0]                  raw [CANDIDATES];
+  logic [LAG_BITS-1:0]                wrapped [CANDIDATES];
+  logic                               new_symbol;
+  logic                               last_symbol;
+  logic                               end_of_frame;
+  logic [LANES-1:0][LAG_BITS-1:0]     lag_next;
+
+  // seed rate, (ofs_freq * CHIP_RATIO) >>> 16, one byte of CHIP_RATIO per cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_step <= '0;
+    end else begin
+      rate_step <= {rate_step[1:0], rate_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ratio_byte <= rate_start ? cfg_chip_ratio[7:0] : cfg_chip_ratio[15:8];
+  end
+
+  assign rate_part = $signed(seed_freq) * $signed({1'b0, ratio_byte});
+
+  always_ff @(posedge clk) begin
+    if (rate_step[0]) begin
+      rate_low <= rate_part;
+    end
+    if (rate_step[1]) begin
+      rate_high <= rate_part;
+    end
+  end
+
+  assign rate_product = PRODUCT_BITS'(rate_low) + (PRODUCT_BITS'(rate_high) <<< 8);
+  assign rate_shifted = (PRODUCT_BITS-16)'(rate_product >>> 16);
+
+  always_ff @(posedge clk) begin
+    if (rate_step[2]) begin
+      if (rate_shifted > (PRODUCT_BITS-16)'(INTEG_MAX)) begin
+        seed_rate <= INTEG_MAX;
+      end else if (rate_shifted < (PRODUCT_BITS-16)'(INTEG_MIN)) begin
+        seed_rate <= INTEG_MIN;
+      end else begin
+        seed_rate <= rate_shifted[INTEG_BITS-1:0];
+      end
+    end
+  end
+
+  // loop filter stage 1: kick and increment
+  assign kick_shifted = (SHIFTED_BITS'(discriminator) <<< 10) >>> cfg_kp;
+  assign increment_shifted = (INCREMENT_BITS'(discriminator) <<< 4) >>> cfg_ki;
+
+  always_ff @(posedge gclk) begin
+    if (discriminator_valid) begin
+      if (kick_shifted > SHIFTED_BITS'(KICK_MAX)) begin
+        kick_1 <= KICK_MAX;
+      end else if (kick_shifted < SHIFTED_BITS'(KICK_MIN)) begin
+        kick_1 <= KICK_MIN;
+      end else begin
+        kick_1 <= kick_shifted[KICK_BITS-1:0];
+      end
+      increment_1 <= increment_shifted;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filter_valid <= 1'b0;
+    end else if (kill) begin
+      filter_valid <= 1'b0;
+    end else begin
+      filter_valid <= discriminator_valid;
+    end
+  end
+
+  // loop filter stage 2: rate update, kick held for one accumulator cycle
+  assign integ_sum = (INTEG_BITS+2)'(integ) + (INTEG_BITS+2)'(increment_1);
+
+  always_ff @(posedge gclk) begin
+    if (load) begin
+      integ <= seed_rate;
+      kick <= '0;
+    end else if (filter_valid) begin
+      if (integ_sum > (INTEG_BITS+2)'(INTEG_MAX)) begin
+        integ <= INTEG_MAX;
+      end else if (integ_sum < (INTEG_BITS+2)'(INTEG_MIN)) begin
+        integ <= INTEG_MIN;
+      end else begin
+        integ <= integ_sum[INTEG_BITS-1:0];
+      end
+      kick <= kick_1;
+    end else begin
+      kick <= '0;
+    end
+  end
+
+  // accumulator, wrap and pointer step
+  assign sum = $signed({2'b00, acc}) + SUM_BITS'(integ) * SUM_BITS'(6) + SUM_BITS'(kick);
+  assign up = !sum[SUM_BITS-1] && sum[SUM_BITS-2];
+  assign down = sum[SUM_BITS-1];
+
+  // P+5 to P+12 cover every lane at every step
+  always_comb begin
+    for (int d = 0; d < CANDIDATES; d++) begin
+      raw[d] = {1'b0, pointer} + (LAG_BITS + 1)'(STEP_MIN + d);
+      wrapped[d] = raw[d] >= LAG_COUNT ? LAG_BITS'(raw[d] - LAG_COUNT) : raw[d][LAG_BITS-1:0];
+    end
+  end
+
+  always_comb begin
+    if (up) begin
+      new_symbol = raw[0] >= LAG_COUNT;
+    end else if (down) begin
+      new_symbol = raw[2] >= LAG_COUNT;
+    end else begin
+      new_symbol = raw[1] >= LAG_COUNT;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (up) begin
+        lag_next[k] = wrapped[k];
+      end else if (down) begin
+        lag_next[k] = wrapped[k + 2];
+      end else begin
+        lag_next[k] = wrapped[k + 1];
+      end
+    end
+  end
+
+  assign last_symbol = symbol_count == cfg_symbols;
+  assign end_of_frame = new_symbol & last_symbol;
+
+  // accumulator
+  always_ff @(posedge gclk) begin
+    if (load) begin
+      acc <= {seed_fraction, 16'h0000};
+      pointer <= '0;
+    end else begin
+      acc <= sum[ACC_BITS-1:0];
+      pointer <= lag_next[0];
+    end
+  end
+
+  // per-lane replicas
+  // keep stops synthesis from merging the copies back into one register
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (load) begin
+        lane_mu[k] <= seed_fraction;
+        lane_lag[k] <= LAG_BITS'(k);
+      end else begin
+        lane_mu[k] <= sum[ACC_BITS-1 -: MU_BITS];
+        lane_lag[k] <= lag_next[k];
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+    end else if (kill) begin
+      lane_valid <= '0;
+    end else if (load) begin
+      lane_valid <= '1;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_valid[k] <= running && !end_of_frame && (k != 0 || !up);
+      end
+    end
+  end
+
+  // frame progress and tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      symbol_count <= '0;
+      frame_first <= 1'b0;
+      boundary <= 1'b0;
+      frame_end <= 1'b0;
+    end else if (kill) begin
+      running <= 1'b0;
+      symbol_count <= '0;
+      frame_first <= 1'b0;
+      boundary <= 1'b0;
+      frame_end <= 1'b0;
+    end else if (load) begin
+      running <= 1'b1;
+      symbol_count <= '0;
+      frame_first <= 1'b1;
+      boundary <= 1'b0;
+      frame_end <= 1'b0;
+    end else if (running) begin
+      if (new_symbol) begin
+        symbol_count <= symbol_count + 8'd1;
+      end
+      if (end_of_frame) begin
+        running <= 1'b0;
+      end
+      frame_first <= 1'b0;
+      boundary <= new_symbol & !end_of_frame;
+      frame_end <= end_of_frame;
+    end else begin
+      frame_first <= 1'b0;
+      boundary <= 1'b0;
+      frame_end <= 1'b0;
+    end
+  end
+
+endmodule
