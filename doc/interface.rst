@@ -107,9 +107,9 @@ address  name                 access  reset      fields
 
 ``STATUS`` fields, each synchronized into ``clk_reg``:
 
-===  ================  =========================================================
+===  ================  ================================================================
 bit  name              meaning
-===  ================  =========================================================
+===  ================  ================================================================
 0    ``ready``         the front end would take a seed (as ``ofs_ready``)
 1    ``folding``       a frame is waiting for its first chip or folding
 2    ``copying``       a copy is in progress
@@ -119,7 +119,7 @@ bit  name              meaning
 6    ``gap``           ``smp_valid`` fell after the first valid cycle; write 1 to clear
 7    ``smp_reset``     clk_smp is in reset or clearing its lanes
 8    ``sys_reset``     clk_sys is in reset
-===  ================  =========================================================
+===  ================  ================================================================
 
 In ``CODEm`` bits 2i+1 to 2i hold chip 8m+i: 01 for +1, 11 for -1, 00 and 10
 for 0. Chip 127 does not exist, and its field reads back as written.
