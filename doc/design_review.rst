@@ -65,7 +65,7 @@ id     severity  failing case                                     fix           
 S1     high      ``ofs_time`` counted from an internal event      ``ofs_time`` is taken against a free-running     Every model-checked testbench run: the bench
                  (the first valid cycle after arming) that the    16-bit chip count that starts at the first      keeps ``smp_valid`` high from the first cycle
                  sender cannot see. The same seed could start     ``smp_valid`` cycle after the clk_smp reset.     and offers each seed well before its time.
-                 the fold 6 chips apart, beyond the loop's reach. ``smp_valid`` stays low until then.
+                 the fold 6 chips apart, past the loop's reach.   ``smp_valid`` stays low until then.
 S2     high      After a capture, the clk_reg segment of a chain  All three gates open on the same clk_shift       The controller simulation (common release of
                  shifted while the fast domains' switches were    edge, a fixed count after ``scan_en`` rises,     the three gates) and the scan shift simulation
                  still handing over, so captured bits were lost.  longer than the slowest handover.                after scan insertion.
