@@ -63,7 +63,7 @@ Second review
 id     severity  failing case                                     fix                                              covered by
 =====  ========  ===============================================  ===============================================  ===============================================
 S1     high      ``ofs_time`` counted from an internal event      ``ofs_time`` is taken against a free-running     Every model-checked testbench run: the bench
-                 (the first valid cycle after arming) that the    16-bit chip count that starts at the first      keeps ``smp_valid`` high from the first cycle
+                 (the first valid cycle after arming) that the    16-bit chip count that starts at the first       keeps ``smp_valid`` high from the first cycle
                  sender cannot see. The same seed could start     ``smp_valid`` cycle after the clk_smp reset.     and offers each seed well before its time.
                  the fold 6 chips apart, past the loop's reach.   ``smp_valid`` stays low until then.
 S2     high      After a capture, the clk_reg segment of a chain  All three gates open on the same clk_shift       The controller simulation (common release of
@@ -77,7 +77,7 @@ S4     medium    A reset of clk_smp or clk_sys alone returned     The host's reg
                  that domain's configuration copy to its reset    another domain's reset. After a clk_smp or       each reset alone is checked against the model
                  value with no resend, so later frames ran with   clk_sys reset the whole configuration is sent    with the programmed code and symbol count.
                  the wrong code and symbol count.                 again before ``ofs_ready`` can rise.
-S5     medium    A hold set during a correlation gave the host a  A hold is granted only between complete         Testbench run ``test=readback``: with the hold
+S5     medium    A hold set during a correlation gave the host a  A hold is granted only between complete          Testbench run ``test=readback``: with the hold
                  mixture of two frames' taps.                     responses and blocks the next response's         granted, a full readback equals one streamed
                                                                   writes. ``STATUS.hold_granted`` shows it.        response.
 S6     medium    A host read interrupted by a clk_sys reset was   The pending access is kept in clk_reg state,     Testbench run ``test=resets``: a register read
