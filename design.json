@@ -81,10 +81,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=ppm +seed=2",
+      "+test=seed_edges +seed=3",
+      "+test=readback +seed=4",
+      "+test=resets +seed=5 +verilator+rand+reset+2",
+      "+test=sweep_seed +seed=6",
+      "+test=sweep_copy +seed=7",
+      "+test=sweep_readback +seed=8",
+      "+test=scan_modes +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,6 +15,7 @@ cpi_model.py, and NAME.txt describes it for people.
 
 import argparse
 import math
+import re
 import shutil
 import sys
 import time
@@ -49,8 +50,9 @@ REQUIRED_GAP = 300
 SEED_TRANSFER = 12
 SEED_LEAD = 16
 
-# 32 passes of 127 cycles plus 4 each at TAPS 16, with the start and the release
-RESPONSE_WORST_SYS = 4224
+# passes of 127 cycles plus 4 each, with the start and the release, at the package's TAPS
+PACKAGE_TAPS = int(re.search(r"localparam int TAPS = (\d+);", (ROOT / "rtl" / "cpi_pkg.sv").read_text()).group(1))
+RESPONSE_WORST_SYS = 4 * -(-127 // PACKAGE_TAPS) * 131 + 96
 
 # the chip count meets a seed's time once every 10,922 or 10,923 cycles, so a seed
 # that arrives further ahead of its start would start the frame a period early

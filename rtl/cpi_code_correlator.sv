@@ -43,14 +43,19 @@ module cpi_code_correlator
   logic signed [DEROT_BITS-1:0]     z [LANES][2];
   logic signed [DEROT_BITS:0]       first_term [3][2];
   logic signed [DEROT_BITS:0]       second_term [3][2];
+  logic signed [DEROT_BITS:0]       first_addend [3][2];
+  logic signed [DEROT_BITS:0]       second_addend [3][2];
+  logic                             sum_start;
+  logic                             sum_end;
   logic signed [FIELD_BITS-1:0]     sum [3][2];
 
   logic [MAGNITUDE_BITS-1:0]        early_abs [2];
   logic [MAGNITUDE_BITS-1:0]        late_abs [2];
-  logic [MAGNITUDE_BITS-1:0]        early_magnitude;
-  logic [MAGNITUDE_BITS-1:0]        late_magnitude;
-  logic                             abs_valid;
-  logic                             magnitude_valid;
+  logic [MAGNITUDE_BITS-1:0]        early_larger;
+  logic [MAGNITUDE_BITS-1:0]        early_smaller;
+  logic [MAGNITUDE_BITS-1:0]        late_larger;
+  logic [MAGNITUDE_BITS-1:0]        late_smaller;
+  logic                             order_valid;
 
   // chips met by the six lanes
   // Lane k has lag P+k and meets chip (P+k+1)>>2, so the lanes of one cycle
@@ -116,62 +121,72 @@ module cpi_code_correlator
   always_ff @(posedge gclk) begin
     for (int x = 0; x < 3; x++) begin
       for (int part = 0; part < 2; part++) begin
-        sum[x][part] <= (symbol_start ? '0 : sum[x][part]) + FIELD_BITS'(first_term[x][part]) + FIELD_BITS'(second_term[x][part]);
+        first_addend[x][part] <= first_term[x][part];
+        second_addend[x][part] <= second_term[x][part];
       end
-    end
-  end
-
-  // discriminator from the finished early and late sums
-  always_ff @(posedge gclk) begin
-    if (symbol_end) begin
-      for (int part = 0; part < 2; part++) begin
-        early_abs[part] <= absolute(sum[EARLY][part]);
-        late_abs[part] <= absolute(sum[LATE][part]);
-      end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (abs_valid) begin
-      early_magnitude <= magnitude(early_abs[0], early_abs[1]);
-      late_magnitude <= magnitude(late_abs[0], late_abs[1]);
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (magnitude_valid) begin
-      discriminator <= $signed({1'b0, late_magnitude}) - $signed({1'b0, early_magnitude});
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      abs_valid <= 1'b0;
-      magnitude_valid <= 1'b0;
+      sum_start <= 1'b0;
+      sum_end <= 1'b0;
+    end else if (kill) begin
+      sum_start <= 1'b0;
+      sum_end <= 1'b0;
+    end else begin
+      sum_start <= symbol_start;
+      sum_end <= symbol_end;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int x = 0; x < 3; x++) begin
+      for (int part = 0; part < 2; part++) begin
+        sum[x][part] <= (sum_start ? '0 : sum[x][part]) + FIELD_BITS'(first_addend[x][part]) + FIELD_BITS'(second_addend[x][part]);
+      end
+    end
+  end
+
+  // discriminator from the finished early and late sums
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      early_abs[part] = absolute(sum[EARLY][part]);
+      late_abs[part] = absolute(sum[LATE][part]);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (sum_end) begin
+      early_larger <= early_abs[0] > early_abs[1] ? early_abs[0] : early_abs[1];
+      early_smaller <= early_abs[0] > early_abs[1] ? early_abs[1] : early_abs[0];
+      late_larger <= late_abs[0] > late_abs[1] ? late_abs[0] : late_abs[1];
+      late_smaller <= late_abs[0] > late_abs[1] ? late_abs[1] : late_abs[0];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (order_valid) begin
+      discriminator <= FIELD_BITS'(late_larger) + FIELD_BITS'(late_smaller >> 1) - FIELD_BITS'(early_larger) - FIELD_BITS'(early_smaller >> 1);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_valid <= 1'b0;
       discriminator_valid <= 1'b0;
     end else if (kill) begin
-      abs_valid <= 1'b0;
-      magnitude_valid <= 1'b0;
+      order_valid <= 1'b0;
       discriminator_valid <= 1'b0;
     end else begin
-      abs_valid <= symbol_end;
-      magnitude_valid <= abs_valid;
-      discriminator_valid <= magnitude_valid;
+      order_valid <= sum_end;
+      discriminator_valid <= order_valid;
     end
   end
 
   // a sum never reaches -32768, so its magnitude fits 15 bits
   function automatic logic [MAGNITUDE_BITS-1:0] absolute(input logic signed [FIELD_BITS-1:0] value);
     absolute = MAGNITUDE_BITS'(value < 0 ? -value : value);
-  endfunction
-
-  function automatic logic [MAGNITUDE_BITS-1:0] magnitude(input logic [MAGNITUDE_BITS-1:0] first_value,
-                                                          input logic [MAGNITUDE_BITS-1:0] second_value);
-    if (first_value > second_value) begin
-      magnitude = first_value + (second_value >> 1);
-    end else begin
-      magnitude = second_value + (first_value >> 1);
-    end
   endfunction
 
 endmodule

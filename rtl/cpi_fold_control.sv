@@ -29,7 +29,7 @@ module cpi_fold_control
   output logic        gap_pulse
 );
 
-  // lane pipelines finish their writes within this many cycles of the last lane_valid
+  // cycles for the lane writes in flight to land
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
 
   typedef enum logic [2:0] {
@@ -65,7 +65,7 @@ module cpi_fold_control
       previous_valid <= 1'b0;
     end else begin
       if (sample_valid) begin
-        chip_count <= chip_count + 16'd6;
+        chip_count <= chip_count + 16'(LANES);
         started <= 1'b1;
       end
       previous_valid <= sample_valid;
@@ -74,8 +74,11 @@ module cpi_fold_control
 
   assign gap = started & !sample_valid;
   assign distance = seed_chip - chip_count;
-  // The first two cycles of WAIT are skipped, so that the seed rate is ready at the load.
-  assign match = (state == WAIT) && settle_count >= 3'd2 && sample_valid && (distance < 16'd6);
+
+  // seed match
+  // A match in the first two cycles of WAIT is ignored so that the seed rate is
+  // ready at the load. Such a seed starts its frame one counter period late.
+  assign match = (state == WAIT) && settle_count >= 3'd2 && sample_valid && (distance < 16'(LANES));
 
   // frame state
   assign settled = settle_count == SETTLE_CYCLES;

@@ -18,7 +18,7 @@ package cpi_pkg;
   localparam int MAX_SYMBOLS = 256;
 
   // correlator
-  localparam int TAPS = 16;
+  localparam int TAPS = 8;
   localparam int TAP_ACC_BITS = 24;
   localparam int PASSES_PER_CLASS = (CODE_CHIPS + TAPS - 1) / TAPS;
   localparam int PASSES = SPREAD * PASSES_PER_CLASS;

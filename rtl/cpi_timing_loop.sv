@@ -68,8 +68,8 @@ module cpi_timing_loop
   logic signed [SUM_BITS-1:0]         sum;
   logic                               up;
   logic                               down;
-  logic [LAG_BITS:0]                  raw [CANDIDATES];
-  logic [LAG_BITS-1:0]                wrapped [CANDIDATES];
+  logic [LAG_BITS:0]                  ahead [CANDIDATES];
+  logic [LAG_BITS-1:0]                ahead_lag [CANDIDATES];
   logic                               new_symbol;
   logic                               last_symbol;
   logic                               end_of_frame;
@@ -163,33 +163,33 @@ module cpi_timing_loop
   end
 
   // accumulator, wrap and pointer step
-  assign sum = $signed({2'b00, acc}) + SUM_BITS'(integ) * SUM_BITS'(6) + SUM_BITS'(kick);
+  assign sum = $signed({2'b00, acc}) + SUM_BITS'(integ) * SUM_BITS'(LANES) + SUM_BITS'(kick);
   assign up = !sum[SUM_BITS-1] && sum[SUM_BITS-2];
   assign down = sum[SUM_BITS-1];
 
-  // P+5 to P+12 cover every lane at every step
+  // lags P+5 to P+12 cover every lane at every step
   always_comb begin
     for (int d = 0; d < CANDIDATES; d++) begin
-      raw[d] = {1'b0, pointer} + (LAG_BITS + 1)'(STEP_MIN + d);
-      wrapped[d] = raw[d] >= LAG_COUNT ? LAG_BITS'(raw[d] - LAG_COUNT) : raw[d][LAG_BITS-1:0];
+      ahead[d] = {1'b0, pointer} + (LAG_BITS + 1)'(STEP_MIN + d);
+      ahead_lag[d] = ahead[d] >= LAG_COUNT ? LAG_BITS'(ahead[d] - LAG_COUNT) : ahead[d][LAG_BITS-1:0];
     end
   end
 
   always_comb begin
     if (up) begin
-      new_symbol = raw[0] >= LAG_COUNT;
+      new_symbol = ahead[0] >= LAG_COUNT;
     end else if (down) begin
-      new_symbol = raw[2] >= LAG_COUNT;
+      new_symbol = ahead[2] >= LAG_COUNT;
     end else begin
-      new_symbol = raw[1] >= LAG_COUNT;
+      new_symbol = ahead[1] >= LAG_COUNT;
     end
     for (int k = 0; k < LANES; k++) begin
       if (up) begin
-        lag_next[k] = wrapped[k];
+        lag_next[k] = ahead_lag[k];
       end else if (down) begin
-        lag_next[k] = wrapped[k + 2];
+        lag_next[k] = ahead_lag[k + 2];
       end else begin
-        lag_next[k] = wrapped[k + 1];
+        lag_next[k] = ahead_lag[k + 1];
       end
     end
   end

@@ -1,0 +1,1601 @@
+`timescale 1ns/1ps
+
+module cpi_tb;
+
+  localparam int LAGS = cpi_pkg::LAGS;
+  localparam int TAPS = cpi_pkg::TAPS;
+  localparam int PASSES = cpi_pkg::PASSES;
+
+  localparam real SYS_PERIOD = 15.625;
+  localparam real REG_PERIOD = 62.5;
+  localparam real SHIFT_PERIOD = 40.0;
+  localparam real RESET_MIN = 250.0;
+  localparam int LANE_CLEAR = 512;
+
+  // inputs change this long after their clock edge
+  localparam real SMP_DRIVE = 3.0;
+  localparam real SYS_DRIVE = 4.0;
+  localparam real REG_DRIVE = 15.0;
+
+  // clk_smp cycles of smp_valid low after rst_smp_n is released
+  localparam int SMP_QUIET = 6;
+
+  // clk_sys edges that ofs_ready may need to see a clk_smp reset through its synchronizer
+  localparam int SYNC_EDGES = 4;
+
+  // lateness allowed on STATUS.folding after the planned fold end, in clk_smp cycles
+  localparam int FOLD_SLACK = 96;
+
+  // registers
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] STATUS = 8'h01;
+  localparam logic [7:0] SYMBOLS = 8'h02;
+  localparam logic [7:0] LOOP = 8'h03;
+  localparam logic [7:0] CHIP_RATIO = 8'h04;
+  localparam logic [7:0] SCALE = 8'h05;
+  localparam logic [7:0] FIRST_PATH = 8'h06;
+  localparam logic [7:0] TAP_INDEX = 8'h07;
+  localparam logic [7:0] TAP_I = 8'h08;
+  localparam logic [7:0] TAP_Q = 8'h09;
+  localparam logic [7:0] PEAK = 8'h0a;
+  localparam logic [7:0] FIRST_INDEX = 8'h0b;
+  localparam logic [7:0] RESPONSE_CYCLES = 8'h0c;
+  localparam logic [7:0] FRAME_COUNT = 8'h0d;
+  localparam logic [7:0] CODE0 = 8'h10;
+
+  // status bits
+  localparam int READY_BIT = 0;
+  localparam int FOLDING_BIT = 1;
+  localparam int CORRELATING_BIT = 3;
+  localparam int STREAMING_BIT = 4;
+  localparam int HOLD_BIT = 5;
+  localparam int GAP_BIT = 6;
+  localparam int SMP_RESET_BIT = 7;
+  localparam int SYS_RESET_BIT = 8;
+
+  // reset selections
+  localparam int SMP = 1;
+  localparam int SYS = 2;
+  localparam int REG = 4;
+  localparam int ALL = 7;
+
+  // traffic phases for a reset
+  localparam int FOLD = 0;
+  localparam int COPY = 1;
+  localparam int CORRELATION = 2;
+  localparam int STREAM = 3;
+
+  // ports
+  logic clk_smp = 1'b0;
+  logic clk_sys = 1'b0;
+  logic clk_reg = 1'b0;
+  logic clk_shift = 1'b0;
+  logic smp_valid = 1'b0;
+  logic [71:0] smp_data = '0;
+  logic ofs_valid = 1'b0;
+  logic ofs_ready;
+  logic [23:0] ofs_time = '0;
+  logic [23:0] ofs_freq = '0;
+  logic tap_valid;
+  logic tap_ready = 1'b0;
+  logic [31:0] tap_data;
+  logic [8:0] tap_index;
+  logic tap_first;
+  logic reg_req = 1'b0;
+  logic reg_ack;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [15:0] reg_wdata = '0;
+  logic [15:0] reg_rdata;
+  logic rst_smp_n = 1'b1;
+  logic rst_sys_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [1:0] test_domain = 2'b00;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  cpi dut (
+    .clk_smp,
+    .smp_valid,
+    .smp_data,
+    .clk_sys,
+    .ofs_valid,
+    .ofs_ready,
+    .ofs_time,
+    .ofs_freq,
+    .tap_valid,
+    .tap_ready,
+    .tap_data,
+    .tap_index,
+    .tap_first,
+    .clk_reg,
+    .reg_req,
+    .reg_ack,
+    .reg_write,
+    .reg_addr,
+    .reg_wdata,
+    .reg_rdata,
+    .rst_smp_n,
+    .rst_sys_n,
+    .rst_reg_n,
+    .clk_shift,
+    .test_mode,
+    .scan_en,
+    .test_domain,
+    .scan_in,
+    .scan_out
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  int unsigned seed = 1;
+  real smp_period = 12.019;
+  logic settings_done = 1'b0;
+
+  // random numbers
+  int unsigned random_state = 1;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    int unsigned span;
+    int unsigned value;
+
+    span = high - low + 1;
+    value = random32();
+    return low + int'(value % span);
+  endfunction
+
+  // reporting
+  int errors = 0;
+  logic finished = 1'b0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 50 && !finished)
+      $display("%0.3f ns: ERROR %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    if (!finished)
+      $display("%0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // $finish takes effect at the end of the time step, so later lines are held back
+  function automatic void finish_bench();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endfunction
+
+  function automatic void abort(string text);
+    errors++;
+    if (!finished)
+      $display("%0.3f ns: ERROR %s", $realtime, text);
+    finish_bench();
+  endfunction
+
+  // case files
+  localparam int SMP_LINES_MAX = 65536;
+  localparam int FRAMES_MAX = 16;
+  localparam int TAP_LINES_MAX = FRAMES_MAX * LAGS;
+  localparam int CFG_LINES_MAX = 64;
+
+  // the top bit of each word marks a line that the file did not fill
+  logic [72:0] smp_file [SMP_LINES_MAX];
+  logic [44:0] tap_file [TAP_LINES_MAX];
+  logic [64:0] seed_file [FRAMES_MAX];
+  logic [32:0] plan_file [FRAMES_MAX];
+  logic [48:0] info_file [FRAMES_MAX];
+  logic [24:0] cfg_file [CFG_LINES_MAX];
+
+  string case_name = "";
+  int smp_lines = 0;
+  int frames = 0;
+  int cfg_lines = 0;
+  int offer_cycle [FRAMES_MAX];
+  int start_cycle [FRAMES_MAX];
+  int frame_symbols [FRAMES_MAX];
+  logic [15:0] frame_peak [FRAMES_MAX];
+  logic [8:0] frame_first [FRAMES_MAX];
+  logic [23:0] seed_time [FRAMES_MAX];
+  logic [23:0] seed_freq [FRAMES_MAX];
+
+  function automatic int fold_cycles(int symbols);
+    return (LAGS * symbols + 5) / 6;
+  endfunction
+
+  function automatic string case_file(string name, string kind);
+    return {case_dir, "/", name, ".", kind, ".hex"};
+  endfunction
+
+  task automatic load_case(string name);
+    int tap_lines;
+
+    for (int i = 0; i < SMP_LINES_MAX; i++)
+      smp_file[i] = {1'b1, 72'd0};
+    for (int i = 0; i < TAP_LINES_MAX; i++)
+      tap_file[i] = {1'b1, 44'd0};
+    for (int i = 0; i < FRAMES_MAX; i++) begin
+      seed_file[i] = {1'b1, 64'd0};
+      plan_file[i] = {1'b1, 32'd0};
+      info_file[i] = {1'b1, 48'd0};
+    end
+    for (int i = 0; i < CFG_LINES_MAX; i++)
+      cfg_file[i] = {1'b1, 24'd0};
+
+    $readmemh(case_file(name, "smp"), smp_file);
+    $readmemh(case_file(name, "taps"), tap_file);
+    $readmemh(case_file(name, "seed"), seed_file);
+    $readmemh(case_file(name, "plan"), plan_file);
+    $readmemh(case_file(name, "info"), info_file);
+    $readmemh(case_file(name, "cfg"), cfg_file);
+
+    smp_lines = 0;
+    while (smp_lines < SMP_LINES_MAX && !smp_file[smp_lines][72])
+      smp_lines++;
+    tap_lines = 0;
+    while (tap_lines < TAP_LINES_MAX && !tap_file[tap_lines][44])
+      tap_lines++;
+    frames = 0;
+    while (frames < FRAMES_MAX && !info_file[frames][48])
+      frames++;
+    cfg_lines = 0;
+    while (cfg_lines < CFG_LINES_MAX && !cfg_file[cfg_lines][24] && cfg_file[cfg_lines][23:0] != 24'hffffff)
+      cfg_lines++;
+
+    if (smp_lines == 0 || frames == 0)
+      abort($sformatf("case %s: no samples or no frames in %s", name, case_dir));
+    if (tap_lines != frames * LAGS)
+      abort($sformatf("case %s: %0d tap lines for %0d frames", name, tap_lines, frames));
+    if (cfg_lines == CFG_LINES_MAX || cfg_file[cfg_lines][24])
+      abort($sformatf("case %s: the register list does not end with FFFFFF", name));
+
+    for (int f = 0; f < frames; f++) begin
+      if (seed_file[f][64] || plan_file[f][32])
+        abort($sformatf("case %s: frame %0d has no seed or no plan", name, f));
+      offer_cycle[f] = int'(seed_file[f][63:48]);
+      seed_freq[f] = seed_file[f][47:24];
+      seed_time[f] = seed_file[f][23:0];
+      start_cycle[f] = int'(plan_file[f][31:16]);
+      frame_peak[f] = info_file[f][47:32];
+      frame_first[f] = info_file[f][24:16];
+      frame_symbols[f] = int'(info_file[f][15:0]);
+      for (int i = 0; i < LAGS; i++)
+        if (tap_file[f * LAGS + i][41:33] != 9'(i))
+          abort($sformatf("case %s: frame %0d line %0d holds tap %0d", name, f, i, tap_file[f * LAGS + i][41:33]));
+    end
+
+    case_name = name;
+    note($sformatf("case %s: %0d frames, %0d sample cycles", name, frames, smp_lines));
+  endtask
+
+  // clocks
+  logic shift_clock_on = 1'b0;
+
+  initial begin
+    wait (settings_done);
+    #(smp_period * real'(random_range(0, 999)) / 1000.0);
+    forever begin
+      clk_smp = 1'b1;
+      #(smp_period / 2.0);
+      clk_smp = 1'b0;
+      #(smp_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    #(SYS_PERIOD * real'(random_range(0, 999)) / 1000.0);
+    forever begin
+      clk_sys = 1'b1;
+      #(SYS_PERIOD / 2.0);
+      clk_sys = 1'b0;
+      #(SYS_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    #(REG_PERIOD * real'(random_range(0, 999)) / 1000.0);
+    forever begin
+      clk_reg = 1'b1;
+      #(REG_PERIOD / 2.0);
+      clk_reg = 1'b0;
+      #(REG_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (shift_clock_on);
+      clk_shift = 1'b1;
+      #(SHIFT_PERIOD / 2.0);
+      clk_shift = 1'b0;
+      #(SHIFT_PERIOD / 2.0);
+    end
+  end
+
+  // resets
+  real smp_assert_time = -1.0e9;
+  real smp_release_time = -1.0e9;
+  real sys_assert_time = -1.0e9;
+  real sys_release_time = -1.0e9;
+  real reg_release_time = -1.0e9;
+  int ready_block_cycle = -1;
+
+  function automatic void assert_reset(int which);
+    if (which & SMP) begin
+      rst_smp_n = 1'b0;
+      smp_assert_time = $realtime;
+    end
+    if (which & SYS) begin
+      rst_sys_n = 1'b0;
+      sys_assert_time = $realtime;
+    end
+    if (which & REG)
+      rst_reg_n = 1'b0;
+    if (which & (SMP | SYS))
+      ready_block_cycle = -1;
+  endfunction
+
+  function automatic void release_reset(int which);
+    if (which & SMP) begin
+      rst_smp_n = 1'b1;
+      smp_release_time = $realtime;
+    end
+    if (which & SYS) begin
+      rst_sys_n = 1'b1;
+      sys_release_time = $realtime;
+    end
+    if (which & REG) begin
+      rst_reg_n = 1'b1;
+      reg_release_time = $realtime;
+      shadow_reset();
+      frame_count_base = streams_started;
+      gap_known = 1'b0;
+    end
+  endfunction
+
+  task automatic pulse_reset(int which, real length);
+    assert_reset(which);
+    #(length);
+    release_reset(which);
+  endtask
+
+  // sample bus
+  logic samples_on = 1'b0;
+  logic drivers_frozen = 1'b0;
+  logic gap_request = 1'b0;
+  int driven_cycle = -1;
+  int quiet_cycles = 0;
+  int segment_base = 0;
+  int segment_id = 0;
+
+  initial begin
+    wait (settings_done);
+    forever begin
+      int line;
+
+      @(posedge clk_smp);
+      #(SMP_DRIVE);
+      if (!drivers_frozen) begin
+        if (!rst_smp_n) begin
+          smp_valid = 1'b0;
+          driven_cycle = -1;
+          quiet_cycles = SMP_QUIET;
+        end else if (quiet_cycles > 0 || !samples_on || gap_request) begin
+          if (quiet_cycles > 0)
+            quiet_cycles--;
+          else if (samples_on)
+            gap_request = 1'b0;
+          smp_valid = 1'b0;
+          smp_data = {random32(), random32(), 8'(random32())};
+        end else begin
+          driven_cycle++;
+          line = driven_cycle - segment_base;
+          smp_valid = 1'b1;
+          smp_data = (line >= 0 && line < smp_lines) ? smp_file[line][71:0] : 72'd0;
+        end
+      end
+    end
+  end
+
+  // offset input
+  logic seed_pending = 1'b0;
+  logic [23:0] pending_time = '0;
+  logic [23:0] pending_freq = '0;
+  int pending_block = -1;
+  int seeds_taken = 0;
+  int seed_take_cycle = 0;
+  real seed_take_time = 0.0;
+
+  initial begin
+    wait (settings_done);
+    forever begin
+      @(posedge clk_sys);
+      #(SYS_DRIVE);
+      if (!drivers_frozen) begin
+        if (seed_pending) begin
+          ofs_valid = 1'b1;
+          ofs_time = pending_time;
+          ofs_freq = pending_freq;
+        end else begin
+          ofs_valid = 1'b0;
+          ofs_time = 24'(random32());
+          ofs_freq = 24'(random32());
+        end
+      end
+    end
+  end
+
+  function automatic void offer_seed(logic [23:0] time_word, logic [23:0] freq, int block_until);
+    pending_time = time_word;
+    pending_freq = freq;
+    pending_block = block_until;
+    seed_pending = 1'b1;
+  endfunction
+
+  // tap_ready: 0 always high, 1 random runs
+  int ready_mode = 0;
+  int ready_run = 0;
+
+  initial begin
+    wait (settings_done);
+    forever begin
+      @(posedge clk_sys);
+      #(SYS_DRIVE);
+      if (!drivers_frozen) begin
+        if (ready_mode == 0) begin
+          tap_ready = 1'b1;
+        end else if (ready_run > 0) begin
+          ready_run--;
+        end else begin
+          tap_ready = (random32() % 3) != 0;
+          ready_run = random_range(0, 6);
+        end
+      end
+    end
+  end
+
+  // offset and tap port checks
+  logic monitors_on = 1'b0;
+  int smp_reset_edges = 0;
+  logic ready_last = 1'b0;
+  logic seed_taken_last = 1'b0;
+  int ready_rises = 0;
+
+  int expect_frames [$];
+  logic streams_lenient = 1'b0;
+  int tap_next = 0;
+  int stream_frame = -1;
+  int stream_firsts = 0;
+  int stream_mismatches = 0;
+  int streams_started = 0;
+  int streams_done = 0;
+  int streams_cut = 0;
+  logic tap_held = 1'b0;
+  logic [41:0] held_word = '0;
+  logic [31:0] stream_taps [LAGS];
+  logic [31:0] last_stream_taps [LAGS];
+  int last_stream_frame = -1;
+
+  function automatic void check_offset_port();
+    if (ofs_ready) begin
+      if (!rst_sys_n)
+        fail("ofs_ready is high while rst_sys_n is asserted");
+      else if (!rst_smp_n && smp_reset_edges > SYNC_EDGES)
+        fail($sformatf("ofs_ready is still high %0d clk_sys cycles into a clk_smp reset", smp_reset_edges));
+      if (seed_taken_last)
+        fail("ofs_ready is still high in the cycle after a seed was taken");
+    end
+
+    // rises that come too early
+    if (ofs_ready && !ready_last) begin
+      ready_rises++;
+      if ($realtime < smp_release_time + real'(LANE_CLEAR) * smp_period)
+        fail($sformatf("ofs_ready rose %0.1f ns after rst_smp_n was released, before a 512-cycle lane clear can end", $realtime - smp_release_time));
+      else if ($realtime < sys_assert_time + real'(LANE_CLEAR) * smp_period)
+        fail($sformatf("ofs_ready rose %0.1f ns after rst_sys_n was asserted, before a 512-cycle lane clear can end", $realtime - sys_assert_time));
+      else if (ready_block_cycle >= 0 && driven_cycle < ready_block_cycle)
+        fail($sformatf("ofs_ready rose at sample cycle %0d, before the fold of the last seed can end at %0d", driven_cycle, ready_block_cycle));
+    end
+    ready_last = ofs_ready;
+    seed_taken_last = ofs_valid && ofs_ready;
+    if (ofs_valid && ofs_ready) begin
+      seeds_taken++;
+      seed_pending = 1'b0;
+      seed_take_cycle = driven_cycle;
+      seed_take_time = $realtime;
+      ready_block_cycle = pending_block;
+    end
+  endfunction
+
+  function automatic void accept_tap(logic [8:0] index, logic first, logic [31:0] data);
+    logic [44:0] expected;
+
+    if (tap_next == 0) begin
+      if (expect_frames.size() > 0) begin
+        stream_frame = expect_frames.pop_front();
+      end else begin
+        stream_frame = -1;
+        if (!streams_lenient)
+          fail("a response streams while no frame is in flight");
+      end
+      streams_started++;
+      stream_firsts = 0;
+      stream_mismatches = 0;
+    end
+
+    if (index != 9'(tap_next)) begin
+      fail($sformatf("tap %0d taken where tap %0d was due", index, tap_next));
+      tap_next = int'(index);
+    end
+    if (tap_next >= LAGS) begin
+      fail($sformatf("tap index %0d is past the response", tap_next));
+      tap_next = LAGS - 1;
+    end
+
+    stream_taps[tap_next] = data;
+    if (first)
+      stream_firsts++;
+    if (stream_frame >= 0) begin
+      expected = tap_file[stream_frame * LAGS + tap_next];
+      if (expected[32:0] != {first, data}) begin
+        stream_mismatches++;
+        if (stream_mismatches <= 6)
+          fail($sformatf("case %s frame %0d tap %0d: expected I %0d Q %0d first %0d, seen I %0d Q %0d first %0d",
+                         case_name, stream_frame, tap_next,
+                         $signed(expected[15:0]), $signed(expected[31:16]), expected[32],
+                         $signed(data[15:0]), $signed(data[31:16]), first));
+      end
+    end
+
+    tap_next++;
+    if (tap_next == LAGS) begin
+      if (stream_firsts != 1)
+        fail($sformatf("tap_first marked %0d taps of the response, not one", stream_firsts));
+      if (stream_frame >= 0 && stream_mismatches > 0)
+        fail($sformatf("case %s frame %0d: %0d of 508 taps differ from the model", case_name, stream_frame, stream_mismatches));
+      else if (stream_frame >= 0)
+        note($sformatf("case %s frame %0d: 508 taps equal the model", case_name, stream_frame));
+      last_stream_taps = stream_taps;
+      last_stream_frame = stream_frame;
+      stream_frame = -1;
+      tap_next = 0;
+      streams_done++;
+    end
+  endfunction
+
+  function automatic void check_tap_port();
+    if (!rst_sys_n) begin
+      if (tap_valid)
+        fail("tap_valid is high while rst_sys_n is asserted");
+      if (tap_next != 0) begin
+        note($sformatf("response stream cut at tap %0d by the clk_sys reset", tap_next));
+        tap_next = 0;
+        stream_frame = -1;
+        streams_cut++;
+      end
+      tap_held = 1'b0;
+      return;
+    end
+
+    if (tap_held) begin
+      if (!tap_valid)
+        fail($sformatf("tap_valid fell while tap %0d was offered and not taken", held_word[41:33]));
+      else if ({tap_index, tap_first, tap_data} != held_word)
+        fail($sformatf("tap %0d changed while tap_ready was low", held_word[41:33]));
+    end
+    if (tap_valid && tap_ready)
+      accept_tap(tap_index, tap_first, tap_data);
+    tap_held = tap_valid && !tap_ready;
+    held_word = {tap_index, tap_first, tap_data};
+  endfunction
+
+  always @(posedge clk_sys) begin
+    smp_reset_edges = rst_smp_n ? 0 : smp_reset_edges + 1;
+    if (monitors_on) begin
+      check_offset_port();
+      check_tap_port();
+    end
+  end
+
+  function automatic void clear_monitors();
+    expect_frames.delete();
+    tap_next = 0;
+    stream_frame = -1;
+    tap_held = 1'b0;
+    ready_block_cycle = -1;
+    seed_taken_last = 1'b0;
+    ready_last = 1'b0;
+  endfunction
+
+  // register port
+  logic reg_dropped = 1'b0;
+  logic [15:0] reg_result = '0;
+  logic reg_req_last = 1'b0;
+  logic reg_ack_last = 1'b0;
+  int frame_count_base = 0;
+  logic gap_known = 1'b0;
+  logic gap_expected = 1'b0;
+
+  logic [15:0] shadow_value [256];
+  logic [15:0] shadow_mask [256];
+
+  function automatic void shadow_reset();
+    for (int a = 0; a < 256; a++) begin
+      shadow_value[a] = 16'h0000;
+      shadow_mask[a] = 16'hffff;
+    end
+    shadow_mask[STATUS] = 16'h0000;
+    shadow_mask[TAP_I] = 16'h0000;
+    shadow_mask[TAP_Q] = 16'h0000;
+    shadow_mask[PEAK] = 16'h0000;
+    shadow_mask[FIRST_INDEX] = 16'h0000;
+    shadow_mask[RESPONSE_CYCLES] = 16'h0000;
+    shadow_mask[FRAME_COUNT] = 16'h0000;
+    shadow_mask[CTRL] = 16'h0003;
+    shadow_mask[SYMBOLS] = 16'h00ff;
+    shadow_value[SYMBOLS] = 16'h00ff;
+    shadow_mask[LOOP] = 16'h00ff;
+    shadow_value[LOOP] = 16'h00a4;
+    shadow_value[CHIP_RATIO] = 16'h13b1;
+    shadow_mask[SCALE] = 16'h0f03;
+    shadow_value[SCALE] = 16'h0803;
+    shadow_mask[FIRST_PATH] = 16'h00ff;
+    shadow_value[FIRST_PATH] = 16'h0080;
+    shadow_mask[TAP_INDEX] = 16'h01ff;
+  endfunction
+
+  function automatic logic listed(logic [7:0] addr);
+    return addr <= FRAME_COUNT || (addr >= CODE0 && addr <= CODE0 + 8'd15);
+  endfunction
+
+  function automatic void shadow_write(logic [7:0] addr, logic [15:0] data);
+    if (addr == STATUS) begin
+      if (data[GAP_BIT]) begin
+        gap_known = 1'b1;
+        gap_expected = 1'b0;
+      end
+    end else if (listed(addr) && shadow_mask[addr] != 16'h0000) begin
+      shadow_value[addr] = data & shadow_mask[addr];
+    end
+  endfunction
+
+  function automatic void shadow_read(logic [7:0] addr, logic [15:0] data);
+    if (shadow_mask[addr] != 16'h0000 && (data & shadow_mask[addr]) != shadow_value[addr])
+      fail($sformatf("register 0x%02x reads 0x%04x, expected 0x%04x in the bits 0x%04x", addr, data, shadow_value[addr], shadow_mask[addr]));
+    if (addr == STATUS && gap_known && data[GAP_BIT] != gap_expected)
+      fail($sformatf("STATUS.gap reads %0d, expected %0d", data[GAP_BIT], gap_expected));
+    if (addr == TAP_Q && shadow_mask[TAP_INDEX] != 16'h0000) begin
+      if (shadow_value[TAP_INDEX] < 16'd507)
+        shadow_value[TAP_INDEX]++;
+      else if (shadow_value[TAP_INDEX] == 16'd507)
+        shadow_value[TAP_INDEX] = 16'd0;
+      else
+        shadow_mask[TAP_INDEX] = 16'h0000;
+    end
+  endfunction
+
+  always @(posedge clk_reg) begin
+    if (monitors_on) begin
+      if (reg_ack && !rst_reg_n)
+        fail("reg_ack is high while rst_reg_n is asserted");
+      if (reg_ack && reg_ack_last)
+        fail("reg_ack is high for more than one clk_reg cycle");
+      if (reg_ack && !reg_req_last)
+        fail("reg_ack rose with no request");
+    end
+    reg_req_last = reg_req;
+    reg_ack_last = reg_ack;
+  end
+
+  task automatic reg_tick();
+    @(posedge clk_reg);
+    #(REG_DRIVE);
+  endtask
+
+  // one process serves every access, so that its body is built once
+  logic host_busy = 1'b0;
+  logic host_go = 1'b0;
+  logic host_write = 1'b0;
+  logic [7:0] host_addr = '0;
+  logic [15:0] host_data = '0;
+
+  task automatic reg_access(logic write, logic [7:0] addr, logic [15:0] data);
+    while (host_busy)
+      wait (!host_busy);
+    host_busy = 1'b1;
+    host_write = write;
+    host_addr = addr;
+    host_data = data;
+    host_go = 1'b1;
+    wait (!host_go);
+    host_busy = 1'b0;
+  endtask
+
+  initial begin
+    wait (settings_done);
+    forever begin
+      int cycles;
+      int sys_cycles;
+      logic crossing;
+      logic after_release;
+
+      wait (host_go);
+      reg_tick();
+      while (!rst_reg_n)
+        reg_tick();
+
+      crossing = !host_write && host_addr == TAP_I;
+      after_release = $realtime < reg_release_time + 3.0 * REG_PERIOD;
+      reg_req = 1'b1;
+      reg_write = host_write;
+      reg_addr = host_addr;
+      reg_wdata = host_write ? host_data : 16'(random32());
+      reg_dropped = 1'b0;
+      cycles = 0;
+      sys_cycles = 0;
+
+      forever begin
+        reg_tick();
+        cycles++;
+        if (!rst_reg_n) begin
+          reg_dropped = 1'b1;
+          break;
+        end
+        if (reg_ack)
+          break;
+        if (!rst_sys_n || $realtime < sys_release_time + 4.0 * REG_PERIOD)
+          sys_cycles = 0;
+        else
+          sys_cycles++;
+        if ((!crossing && cycles >= 40) || (crossing && sys_cycles >= 60) || cycles >= 2000)
+          abort($sformatf("register access to 0x%02x (%s) hangs after %0d clk_reg cycles", host_addr, host_write ? "write" : "read", cycles));
+      end
+
+      if (!reg_dropped) begin
+        reg_result = reg_rdata;
+        // the two-flop release of clk_reg's own reset can delay the first access by two cycles
+        if (!crossing && cycles > (after_release ? 4 : 2))
+          fail($sformatf("access to register 0x%02x took %0d clk_reg cycles, not two", host_addr, cycles));
+        if (crossing && sys_cycles > 12)
+          fail($sformatf("TAP_I read took %0d clk_reg cycles, more than 12", sys_cycles));
+        if (crossing && !rst_sys_n && $realtime - sys_assert_time > 3.0 * REG_PERIOD)
+          fail("TAP_I read acknowledged while clk_sys is in reset");
+        if (host_write && reg_rdata != 16'h0000)
+          fail($sformatf("reg_rdata is 0x%04x with the acknowledge of a write", reg_rdata));
+        if (host_write)
+          shadow_write(host_addr, host_data);
+        else
+          shadow_read(host_addr, reg_result);
+      end
+
+      reg_req = 1'b0;
+      reg_write = 1'(random32());
+      reg_addr = 8'(random32());
+      reg_wdata = 16'(random32());
+      host_go = 1'b0;
+    end
+  end
+
+  task automatic write_register(logic [7:0] addr, logic [15:0] data);
+    reg_access(1'b1, addr, data);
+  endtask
+
+  task automatic read_register(logic [7:0] addr, output logic [15:0] data);
+    reg_access(1'b0, addr, 16'h0000);
+    data = reg_result;
+  endtask
+
+  task automatic write_configuration();
+    logic ctrl_written;
+
+    ctrl_written = 1'b0;
+    for (int i = 0; i < cfg_lines; i++) begin
+      write_register(cfg_file[i][23:16], cfg_file[i][15:0]);
+      if (cfg_file[i][23:16] == CTRL)
+        ctrl_written = 1'b1;
+    end
+    if (!ctrl_written)
+      write_register(CTRL, 16'h0001);
+  endtask
+
+  // frames of the loaded case
+  function automatic logic [23:0] shifted_time(int f, int base);
+    return {seed_time[f][23:8] + 16'(6 * base), seed_time[f][7:0]};
+  endfunction
+
+  task automatic offer_case_seeds(int count, int base, int id, logic first_now);
+    for (int f = 0; f < count; f++) begin
+      int taken;
+      int latest;
+
+      if (!(f == 0 && first_now)) begin
+        wait (driven_cycle >= base + offer_cycle[f] || segment_id != id);
+        if (segment_id != id)
+          return;
+        @(posedge clk_sys);
+      end
+      taken = seeds_taken;
+      offer_seed(shifted_time(f, base), seed_freq[f], base + start_cycle[f] + fold_cycles(frame_symbols[f]) - 4);
+      wait (seeds_taken > taken || segment_id != id);
+      if (segment_id != id) begin
+        seed_pending = 1'b0;
+        return;
+      end
+      latest = base + start_cycle[f] - 16;
+      if (seed_take_cycle > latest)
+        fail($sformatf("case %s frame %0d: seed taken at sample cycle %0d, later than %0d", case_name, f, seed_take_cycle - base, start_cycle[f] - 16));
+    end
+  endtask
+
+  task automatic start_case(int count, int base, logic first_now);
+    segment_id++;
+    segment_base = base;
+    for (int f = 0; f < count; f++)
+      expect_frames.push_back(f);
+    fork
+      offer_case_seeds(count, base, segment_id, first_now);
+    join_none
+  endtask
+
+  task automatic wait_streams(int count, real limit_ns, string what);
+    real deadline;
+
+    deadline = $realtime + limit_ns;
+    while (streams_done < count) begin
+      if ($realtime > deadline)
+        abort($sformatf("%s: %0d of %0d responses streamed within %0.0f us", what, streams_done, count, limit_ns / 1000.0));
+      #(200.0);
+    end
+  endtask
+
+  task automatic wait_expected(real limit_ns, string what);
+    real deadline;
+
+    deadline = $realtime + limit_ns;
+    while (expect_frames.size() > 0 || tap_next != 0) begin
+      if ($realtime > deadline)
+        abort($sformatf("%s: %0d frames still expected after %0.0f us", what, expect_frames.size(), limit_ns / 1000.0));
+      #(200.0);
+    end
+  endtask
+
+  function automatic real frame_limit(int f, int base);
+    int remaining;
+
+    remaining = base + start_cycle[f] + fold_cycles(frame_symbols[f]) - driven_cycle;
+    if (remaining < 0)
+      remaining = 0;
+    return real'(remaining) * smp_period + 150000.0;
+  endfunction
+
+  int last_response_cycles = 0;
+
+  task automatic check_results(int f, logic count_frames);
+    logic [15:0] value;
+
+    read_register(PEAK, value);
+    if (value != frame_peak[f])
+      fail($sformatf("case %s frame %0d: PEAK reads %0d, the model gives %0d", case_name, f, value, frame_peak[f]));
+    read_register(FIRST_INDEX, value);
+    if (value[8:0] != frame_first[f])
+      fail($sformatf("case %s frame %0d: FIRST_INDEX reads %0d, the model gives %0d", case_name, f, value[8:0], frame_first[f]));
+    read_register(RESPONSE_CYCLES, value);
+    last_response_cycles = int'(value);
+    if (last_response_cycles < PASSES * 127 || last_response_cycles > PASSES * 131)
+      fail($sformatf("RESPONSE_CYCLES reads %0d, outside %0d to %0d", last_response_cycles, PASSES * 127, PASSES * 131));
+    if (count_frames) begin
+      read_register(FRAME_COUNT, value);
+      if (value != 16'(streams_started - frame_count_base))
+        fail($sformatf("FRAME_COUNT reads %0d after %0d responses", value, streams_started - frame_count_base));
+    end
+    read_register(STATUS, value);
+  endtask
+
+  task automatic play_case(string name, int count, logic count_frames);
+    int done;
+    int base;
+
+    load_case(name);
+    if (count == 0 || count > frames)
+      count = frames;
+    done = streams_done;
+    base = driven_cycle + 1;
+    start_case(count, base, 1'b0);
+    write_configuration();
+    for (int f = 0; f < count; f++) begin
+      wait_streams(done + f + 1, frame_limit(f, base), $sformatf("case %s frame %0d", name, f));
+      check_results(f, count_frames);
+    end
+  endtask
+
+  // power-on
+  task automatic power_on();
+    #(1.0 + real'(random_range(0, 20)));
+    assert_reset(ALL);
+    #(RESET_MIN);
+    clear_monitors();
+    monitors_on = 1'b1;
+    #(real'(random_range(0, 40)));
+    release_reset(ALL);
+    samples_on = 1'b1;
+  endtask
+
+  task automatic measure_folds(int base, int count);
+    for (int f = 0; f < count; f++) begin
+      int planned;
+      int first;
+      int seen;
+      int elapsed;
+      logic high_seen;
+      logic [15:0] value;
+
+      planned = fold_cycles(frame_symbols[f]);
+      first = base + start_cycle[f];
+      wait (driven_cycle >= first + planned - 48);
+      high_seen = 1'b0;
+      forever begin
+        read_register(STATUS, value);
+        seen = driven_cycle;
+        if (!value[FOLDING_BIT] || seen > first + planned + 400)
+          break;
+        high_seen = 1'b1;
+      end
+      elapsed = seen - first;
+      if (!high_seen)
+        fail($sformatf("frame %0d: STATUS.folding was already low %0d cycles after the start, the fold is planned for %0d", f, elapsed, planned));
+      else if (elapsed < planned - 2 || elapsed > planned + FOLD_SLACK)
+        fail($sformatf("frame %0d: STATUS.folding fell %0d cycles after the start, the fold is planned for %0d", f, elapsed, planned));
+      else
+        note($sformatf("frame %0d: STATUS.folding fell %0d cycles after the start, fold planned for %0d cycles", f, elapsed, planned));
+    end
+  endtask
+
+  // sustained workload
+  task automatic test_workload();
+    int base;
+    int done;
+
+    power_on();
+    load_case("workload");
+    ready_mode = 0;
+    done = streams_done;
+    base = driven_cycle + 1;
+    start_case(frames, base, 1'b0);
+    write_configuration();
+    fork
+      measure_folds(base, frames);
+    join_none
+    for (int f = 0; f < frames; f++) begin
+      wait_streams(done + f + 1, frame_limit(f, base), $sformatf("workload frame %0d", f));
+      check_results(f, 1'b1);
+    end
+    $display("FIGURE response_cycles %0d", last_response_cycles);
+    $display("FIGURE tap_accumulators %0d", TAPS);
+  endtask
+
+  // clock offsets at +40 and -40 ppm
+  task automatic test_ppm();
+    power_on();
+    ready_mode = 1;
+    play_case("ppm_plus", 0, 1'b1);
+    play_case("ppm_minus", 0, 1'b1);
+  endtask
+
+  // register file
+  task automatic check_register_file();
+    logic [7:0] writable [$];
+    logic [7:0] unused [$];
+    logic [15:0] value;
+
+    writable = '{CTRL, SYMBOLS, LOOP, CHIP_RATIO, SCALE, FIRST_PATH, TAP_INDEX};
+    for (int m = 0; m < 16; m++)
+      writable.push_back(CODE0 + 8'(m));
+    unused = '{8'h0e, 8'h0f, 8'h20, 8'(random_range(8'h21, 8'hff))};
+
+    foreach (writable[i]) begin
+      write_register(writable[i], 16'(random32()));
+      read_register(writable[i], value);
+    end
+    foreach (writable[i])
+      read_register(writable[i], value);
+    foreach (unused[i]) begin
+      write_register(unused[i], 16'(random32()));
+      read_register(unused[i], value);
+    end
+  endtask
+
+  task automatic check_gap();
+    logic [15:0] value;
+
+    read_register(STATUS, value);
+    gap_known = 1'b1;
+    gap_expected = 1'b0;
+    if (value[GAP_BIT])
+      fail("STATUS.gap is set with no gap on smp_valid");
+    gap_request = 1'b1;
+    wait (!gap_request);
+    repeat (4)
+      reg_tick();
+    gap_expected = 1'b1;
+    read_register(STATUS, value);
+    write_register(STATUS, 16'h0040);
+    read_register(STATUS, value);
+  endtask
+
+  // window offset and fractional delay at their ends
+  task automatic test_seed_edges();
+    power_on();
+    ready_mode = 1;
+    play_case("seed_edges", 0, 1'b1);
+    check_gap();
+    check_register_file();
+  endtask
+
+  // response readback with the hold bit clear and set
+  task automatic read_response(output logic [31:0] words [LAGS]);
+    logic [15:0] low;
+    logic [15:0] high;
+
+    write_register(TAP_INDEX, 16'h0000);
+    for (int i = 0; i < LAGS; i++) begin
+      read_register(TAP_I, low);
+      read_register(TAP_Q, high);
+      words[i] = {high, low};
+    end
+    read_register(TAP_INDEX, low);
+  endtask
+
+  function automatic logic [31:0] model_tap(int f, int i);
+    return tap_file[f * LAGS + i][31:0];
+  endfunction
+
+  task automatic test_readback();
+    logic [31:0] words [LAGS];
+    logic [15:0] value;
+    int done;
+    int started;
+    int base;
+    int from_first;
+    int from_second;
+    int held_streams;
+    int hold_tap;
+    int mismatches;
+    logic [31:0] expected;
+
+    power_on();
+    ready_mode = 1;
+    load_case("short");
+    if (frames < 2)
+      abort("case short needs two frames");
+
+    // reads during the stream and across the next frame
+    done = streams_done;
+    started = streams_started;
+    base = driven_cycle + 1;
+    start_case(2, base, 1'b0);
+    write_configuration();
+    wait (streams_started > started);
+    read_response(words);
+    from_first = 0;
+    from_second = 0;
+    for (int i = 0; i < LAGS; i++) begin
+      if (words[i] == model_tap(0, i))
+        from_first++;
+      else if (words[i] == model_tap(1, i))
+        from_second++;
+      else
+        fail($sformatf("readback tap %0d is 0x%08x, neither frame's (0x%08x, 0x%08x)", i, words[i], model_tap(0, i), model_tap(1, i)));
+    end
+    note($sformatf("readback without hold: %0d taps of frame 0 and %0d of frame 1", from_first, from_second));
+    wait_streams(done + 2, frame_limit(1, base), "short frame 1");
+    check_results(1, 1'b1);
+
+    // hold set while frame 0 streams
+    done = streams_done;
+    started = streams_started;
+    base = driven_cycle + 1;
+    start_case(2, base, 1'b0);
+    hold_tap = random_range(1, 300);
+    wait (streams_started > started && tap_next >= hold_tap || streams_done > done);
+    held_streams = streams_started;
+    note($sformatf("CTRL.hold set at tap %0d of the stream of frame 0", tap_next));
+    write_register(CTRL, 16'h0003);
+    do begin
+      read_register(STATUS, value);
+      if (value[HOLD_BIT] && streams_done == done)
+        fail("hold granted while the stream of frame 0 is running");
+    end while (!value[HOLD_BIT]);
+    if (streams_started != held_streams)
+      fail("the next response started after CTRL.hold was set during a stream, before the hold was granted");
+    held_streams = streams_started;
+    read_response(words);
+    mismatches = 0;
+    for (int i = 0; i < LAGS; i++) begin
+      expected = last_stream_frame >= 0 ? model_tap(last_stream_frame, i) : last_stream_taps[i];
+      if (words[i] != last_stream_taps[i] || words[i] != expected) begin
+        mismatches++;
+        if (mismatches <= 4)
+          fail($sformatf("held readback tap %0d is 0x%08x, streamed 0x%08x, model 0x%08x", i, words[i], last_stream_taps[i], expected));
+      end
+    end
+    if (mismatches == 0)
+      note($sformatf("held readback equals the %0d streamed taps of frame %0d", LAGS, last_stream_frame));
+    read_register(STATUS, value);
+    if (value[CORRELATING_BIT] || value[STREAMING_BIT])
+      fail($sformatf("STATUS 0x%04x shows a response running while hold is granted", value));
+    if (streams_started != held_streams)
+      fail("a response streamed while hold was granted");
+    write_register(CTRL, 16'h0001);
+    do
+      read_register(STATUS, value);
+    while (value[HOLD_BIT]);
+    wait_streams(done + 2, frame_limit(1, base), "short frame 1 after the hold");
+    check_results(1, 1'b1);
+  endtask
+
+  // resets in traffic
+  task automatic wait_for_phase(int phase, int base, int started, int done);
+    int planned;
+    int first;
+    int rises;
+    int target;
+
+    planned = fold_cycles(frame_symbols[0]);
+    first = base + start_cycle[0];
+    case (phase)
+      FOLD: begin
+        target = first + random_range(8, planned - 8);
+        wait (driven_cycle >= target);
+      end
+      COPY: begin
+        target = first + planned + random_range(4, 400);
+        wait (driven_cycle >= target);
+      end
+      CORRELATION: begin
+        wait (driven_cycle >= first);
+        rises = ready_rises;
+        wait (ready_rises > rises);
+        #(SYS_PERIOD * real'(random_range(200, 3500)));
+      end
+      default: begin
+        target = random_range(2, 480);
+        wait (streams_started > started && tap_next >= target || streams_done > done);
+      end
+    endcase
+  endtask
+
+  function automatic string reset_name(int which);
+    case (which)
+      SMP: return "rst_smp_n";
+      SYS: return "rst_sys_n";
+      REG: return "rst_reg_n";
+      default: return "all resets";
+    endcase
+  endfunction
+
+  function automatic string phase_name(int phase);
+    case (phase)
+      FOLD: return "fold";
+      COPY: return "copy";
+      CORRELATION: return "correlation";
+      default: return "stream";
+    endcase
+  endfunction
+
+  task automatic first_cycle_read(int which);
+    logic [15:0] value;
+
+    if (which & REG)
+      read_register(CTRL, value);
+    else
+      read_register(STATUS, value);
+  endtask
+
+  task automatic reset_in_traffic(int which, int phase);
+    int base;
+    int started;
+    int done;
+    int replay;
+    logic stream_running;
+
+    started = streams_started;
+    done = streams_done;
+    base = driven_cycle + 1;
+    start_case(1, base, 1'b0);
+    wait_for_phase(phase, base, started, done);
+    stream_running = streams_started > started && streams_done == done;
+    note($sformatf("%s for %0.0f ns in the %s of frame 0", reset_name(which), RESET_MIN, phase_name(phase)));
+
+    // what survives the reset
+    if (which & SYS)
+      expect_frames.delete();
+    else if ((which & SMP) && !stream_running)
+      expect_frames.delete();
+
+    segment_id++;
+    seed_pending = 1'b0;
+    assert_reset(which);
+    #(RESET_MIN);
+    release_reset(which);
+
+    // replay from a fresh chip count after clk_smp resets, with its seed in the first cycle
+    if (phase == FOLD && which == REG) begin
+      first_cycle_read(which);
+      write_configuration();
+    end else begin
+      replay = (which & SMP) ? -offer_cycle[0] : driven_cycle + 1 - offer_cycle[0];
+      start_case(1, replay, 1'b1);
+      first_cycle_read(which);
+      if (which & REG)
+        write_configuration();
+    end
+    wait_expected(frame_limit(0, driven_cycle) + 120000.0, $sformatf("after %s", reset_name(which)));
+    check_results(0, 1'b0);
+  endtask
+
+  task automatic long_reset_status(int which);
+    logic [15:0] value;
+    int bit_index;
+
+    bit_index = (which == SMP) ? SMP_RESET_BIT : SYS_RESET_BIT;
+    assert_reset(which);
+    #(8.0 * REG_PERIOD);
+    read_register(STATUS, value);
+    if (!value[bit_index])
+      fail($sformatf("STATUS 0x%04x does not show %s", value, reset_name(which)));
+    #(4.0 * REG_PERIOD);
+    release_reset(which);
+    #(real'(LANE_CLEAR + 64) * smp_period + 16.0 * REG_PERIOD);
+    read_register(STATUS, value);
+    if (value[bit_index] || value[SMP_RESET_BIT] || !value[READY_BIT])
+      fail($sformatf("STATUS reads 0x%04x after %s and its lane clear", value, reset_name(which)));
+  endtask
+
+  task automatic check_reset_values();
+    logic [15:0] value;
+    logic [7:0] results [$];
+
+    pulse_reset(REG, RESET_MIN);
+    read_register(PEAK, value);
+    for (int a = 0; a < 32; a++)
+      read_register(8'(a), value);
+    results = '{PEAK, FIRST_INDEX, RESPONSE_CYCLES, FRAME_COUNT};
+    foreach (results[i]) begin
+      read_register(results[i], value);
+      if (value != 16'h0000)
+        fail($sformatf("register 0x%02x reads 0x%04x after rst_reg_n, not 0", results[i], value));
+    end
+  endtask
+
+  task automatic test_resets();
+    int resets [5];
+    int phases [5];
+
+    power_on();
+    ready_mode = 0;
+    load_case("resets");
+    write_configuration();
+
+    resets = '{SMP, SYS, REG, REG, ALL};
+    foreach (phases[i])
+      phases[i] = random_range(FOLD, STREAM);
+    phases[2] = FOLD;
+    phases[3] = random_range(CORRELATION, STREAM);
+    for (int i = 4; i > 0; i--) begin
+      int j;
+      int swap;
+
+      j = random_range(0, i);
+      swap = resets[i];
+      resets[i] = resets[j];
+      resets[j] = swap;
+      swap = phases[i];
+      phases[i] = phases[j];
+      phases[j] = swap;
+    end
+    for (int i = 0; i < 5; i++)
+      reset_in_traffic(resets[i], phases[i]);
+
+    long_reset_status(SMP);
+    long_reset_status(SYS);
+    check_reset_values();
+  endtask
+
+  // reset sweeps over the cycles of a transfer
+  int configured_symbols = 1;
+  int dynamic_start = 0;
+  int dynamic_taken = 0;
+
+  function automatic void offer_dynamic_seed(int lead, logic fresh_count);
+    int window;
+    logic [15:0] chip;
+
+    dynamic_start = (fresh_count ? 0 : driven_cycle + 1) + lead;
+    dynamic_taken = seeds_taken;
+    window = random_range(0, 5);
+    chip = 16'(6 * dynamic_start + window);
+    offer_seed({chip, 8'(random32())}, 24'(random_range(-3000, 3000)), dynamic_start + fold_cycles(configured_symbols) - 4);
+  endfunction
+
+  task automatic wait_dynamic_take();
+    wait (seeds_taken > dynamic_taken);
+    if (seed_take_cycle > dynamic_start - 16)
+      fail($sformatf("seed taken at sample cycle %0d, later than %0d", seed_take_cycle, dynamic_start - 16));
+  endtask
+
+  task automatic finish_sweep(string what, logic dynamic_frame);
+    configured_symbols = 16;
+    load_case("resets");
+    write_configuration();
+    if (dynamic_frame) begin
+      wait_dynamic_take();
+      expect_frames.push_back(-1);
+      wait_expected(200000.0, {what, ", the frame after the sweep"});
+    end
+    start_case(1, driven_cycle + 1, 1'b0);
+    wait_expected(frame_limit(0, segment_base) + 120000.0, {what, ", the replay"});
+    check_results(0, 1'b0);
+  endtask
+
+  task automatic sweep_seed_handshake();
+    power_on();
+    ready_mode = 0;
+    load_case("resets");
+    write_configuration();
+    configured_symbols = frame_symbols[0];
+    offer_dynamic_seed(1300, 1'b0);
+
+    for (int which = SMP; which <= SYS; which++) begin
+      for (int k = 0; k < 24; k++) begin
+        real wait_ns;
+
+        wait_dynamic_take();
+        wait_ns = 12.5 * real'(k) + real'(random_range(0, 1000)) / 1000.0;
+        #(wait_ns);
+        assert_reset(which);
+        #(RESET_MIN);
+        release_reset(which);
+        offer_dynamic_seed(1300, which == SMP);
+        first_cycle_read(which);
+      end
+    end
+    finish_sweep("seed handshake sweep", 1'b1);
+  endtask
+
+  task automatic sweep_copy();
+    int offsets [$];
+
+    power_on();
+    ready_mode = 0;
+    load_case("resets");
+    write_configuration();
+    write_register(SYMBOLS, 16'h0000);
+    configured_symbols = 1;
+    for (int k = 0; k < 24; k++)
+      offsets.push_back(k);
+    repeat (4)
+      offsets.push_back(random_range(24, 700));
+
+    // the new symbol count must reach clk_smp before the first seed
+    #(2000.0);
+    offer_dynamic_seed(400, 1'b0);
+    for (int which = SMP; which <= SYS; which++) begin
+      foreach (offsets[k]) begin
+        int end_cycle;
+
+        wait_dynamic_take();
+        end_cycle = dynamic_start + fold_cycles(configured_symbols);
+        wait (driven_cycle >= end_cycle + offsets[k]);
+        #(smp_period * real'(random_range(0, 999)) / 1000.0);
+        assert_reset(which);
+        #(RESET_MIN);
+        release_reset(which);
+        offer_dynamic_seed(1300, which == SMP);
+        first_cycle_read(which);
+      end
+    end
+    finish_sweep("copy sweep", 1'b1);
+  endtask
+
+  task automatic sweep_readback();
+    logic [15:0] value;
+    logic [31:0] expected;
+    int tap;
+
+    power_on();
+    ready_mode = 0;
+    play_case("resets", 0, 1'b0);
+    configured_symbols = frame_symbols[0];
+
+    for (int which = SYS; which <= REG; which += 2) begin
+      for (int k = 0; k < 24; k++) begin
+        real raised;
+
+        tap = random_range(0, LAGS - 1);
+        write_register(TAP_INDEX, 16'(tap));
+        fork
+          read_register(TAP_I, value);
+          begin
+            wait (reg_req);
+            #(15.0 * real'(k) + real'(random_range(0, 1000)) / 1000.0);
+            assert_reset(which);
+            #(RESET_MIN);
+            release_reset(which);
+          end
+        join
+        if (which == SYS) begin
+          expected = model_tap(0, tap);
+          if (reg_dropped)
+            fail("TAP_I read dropped by a clk_sys reset");
+          else if (value != expected[15:0])
+            fail($sformatf("TAP_I of tap %0d read across rst_sys_n is 0x%04x, the response holds 0x%04x", tap, value, expected[15:0]));
+          read_register(TAP_Q, value);
+          if (value != expected[31:16])
+            fail($sformatf("TAP_Q of tap %0d read across rst_sys_n is 0x%04x, the response holds 0x%04x", tap, value, expected[31:16]));
+        end else begin
+          expected = model_tap(0, 0);
+          read_register(TAP_I, value);
+          if (value != expected[15:0])
+            fail($sformatf("TAP_I after rst_reg_n is 0x%04x, tap 0 holds 0x%04x", value, expected[15:0]));
+        end
+      end
+    end
+
+    // configuration transfers
+    write_configuration();
+    for (int which = SMP; which <= SYS; which++) begin
+      for (int k = 0; k < 12; k++) begin
+        write_register(SYMBOLS, 16'(random_range(0, 255)));
+        #(15.0 * real'(k) + real'(random_range(0, 1000)) / 1000.0);
+        pulse_reset(which, RESET_MIN);
+        #(1000.0);
+      end
+    end
+    finish_sweep("readback and configuration sweep", 1'b0);
+  endtask
+
+  // test mode
+  task automatic hold_outputs(logic [1:0] domain, int cycles);
+    logic [43:0] sys_outputs;
+    logic [16:0] reg_outputs;
+
+    sys_outputs = {ofs_ready, tap_valid, tap_data, tap_index, tap_first};
+    reg_outputs = {reg_ack, reg_rdata};
+    repeat (cycles) begin
+      @(posedge clk_shift or negedge clk_shift or posedge clk_smp or posedge clk_sys);
+      if (domain != 2'b10 && {ofs_ready, tap_valid, tap_data, tap_index, tap_first} != sys_outputs)
+        fail($sformatf("clk_sys outputs changed while capturing domain %b", domain));
+      if (domain != 2'b11 && {reg_ack, reg_rdata} != reg_outputs)
+        fail($sformatf("clk_reg outputs changed while capturing domain %b", domain));
+    end
+  endtask
+
+  task automatic shift(int cycles);
+    repeat (cycles) begin
+      @(posedge clk_shift);
+      #(SHIFT_PERIOD / 4.0);
+      scan_in = 8'(random32());
+    end
+  endtask
+
+  task automatic test_scan_modes();
+    logic [1:0] domains [$];
+
+    power_on();
+    ready_mode = 0;
+    play_case("short", 1, 1'b1);
+
+    // functional state is not judged from here until the next reset
+    monitors_on = 1'b0;
+    drivers_frozen = 1'b1;
+    shift_clock_on = 1'b1;
+    @(posedge clk_shift);
+    #(SHIFT_PERIOD / 4.0);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    shift(32);
+
+    domains = '{2'b01, 2'b10, 2'b11};
+    for (int i = 2; i > 0; i--) begin
+      int j;
+      logic [1:0] swap;
+
+      j = random_range(0, i);
+      swap = domains[i];
+      domains[i] = domains[j];
+      domains[j] = swap;
+    end
+    foreach (domains[i]) begin
+      test_domain = domains[i];
+      shift(8);
+      @(posedge clk_shift);
+      #(5.0 + real'(random_range(0, 2500)) / 100.0);
+      scan_en = 1'b0;
+      hold_outputs(domains[i], 48);
+      @(posedge clk_shift);
+      #(5.0 + real'(random_range(0, 2500)) / 100.0);
+      scan_en = 1'b1;
+      shift(24);
+    end
+
+    // back to functional mode through a reset
+    @(posedge clk_shift);
+    #(SHIFT_PERIOD / 4.0);
+    test_domain = 2'b00;
+    scan_en = 1'b0;
+    shift(8);
+    test_mode = 1'b0;
+    shift(4);
+    shift_clock_on = 1'b0;
+    assert_reset(ALL);
+    drivers_frozen = 1'b0;
+    #(RESET_MIN);
+    clear_monitors();
+    monitors_on = 1'b1;
+    release_reset(ALL);
+    play_case("short", 1, 1'b1);
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us;
+
+    wait (settings_done);
+    case (test_name)
+      "workload": limit_us = 1500.0;
+      "readback", "resets", "sweep_copy": limit_us = 2500.0;
+      default: limit_us = 1500.0;
+    endcase
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    abort($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit_us));
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    if (!$value$plusargs("period_ns=%f", smp_period))
+      smp_period = 12.019;
+    random_state = (seed * 32'h9e3779b9) ^ 32'h6a09e667;
+    if (random_state == 0)
+      random_state = 1;
+    shadow_reset();
+    note($sformatf("test %s, seed %0d, clk_smp period %0.3f ns, %0d tap accumulators", test_name, seed, smp_period, TAPS));
+    settings_done = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "ppm": test_ppm();
+      "seed_edges": test_seed_edges();
+      "readback": test_readback();
+      "resets": test_resets();
+      "sweep_seed": sweep_seed_handshake();
+      "sweep_copy": sweep_copy();
+      "sweep_readback": sweep_readback();
+      "scan_modes": test_scan_modes();
+      default: abort($sformatf("unknown test %s", test_name));
+    endcase
+
+    #(1000.0);
+    finish_bench();
+  end
+
+endmodule
