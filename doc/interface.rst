@@ -64,8 +64,8 @@ Each complete response is streamed as taps 0 to 507 in order. A tap is taken
 in a ``clk_sys`` cycle with ``tap_valid`` and ``tap_ready`` both high, and the
 tap port holds ``tap_data``, ``tap_index`` and ``tap_first`` stable while
 ``tap_valid`` is high and ``tap_ready`` low. ``tap_first`` is high with exactly
-one tap of each response. ``tap_valid`` can fall between taps for a cycle when
-the host reads the response macro. A new response is not started until the
+one tap of each response. ``tap_valid`` falls only after a tap has been taken, and
+can then stay low for a cycle when the host reads the response macro. A new response is not started until the
 stream of the previous one has ended.
 
 Register port
@@ -77,7 +77,9 @@ stable and holds them until ``reg_ack``. ``reg_ack`` is high for one
 write). The host lowers ``reg_req`` in the cycle after ``reg_ack``, and the
 port takes no new access until it has seen ``reg_req`` low. For registers local to
 ``clk_reg``, ``reg_ack`` is high in the second ``clk_reg`` cycle after the first
-cycle in which ``reg_req`` is high. A read of ``TAP_I`` crosses to ``clk_sys`` and
+cycle in which ``reg_req`` is high. An access that starts within three cycles
+of the release of ``rst_reg_n`` can take two cycles more, while the reset
+synchronizer releases the port. A read of ``TAP_I`` crosses to ``clk_sys`` and
 answers within 12 ``clk_reg`` cycles, or after the reset of ``clk_sys`` has
 ended. Addresses not listed read 0 and ignore writes.
 
@@ -116,7 +118,7 @@ bit  name              meaning
 3    ``correlating``   the correlator is running, until the peak is known
 4    ``streaming``     the first-path search and the stream, until tap 507 is taken
 5    ``hold_granted``  a hold is granted; the response macro is stable
-6    ``gap``           ``smp_valid`` fell after the first valid cycle; write 1 to clear
+6    ``gap``           ``smp_valid`` fell after the first valid cycle; write 1 to clear; 0 after reset
 7    ``smp_reset``     clk_smp is in reset or clearing its lanes
 8    ``sys_reset``     clk_sys is in reset
 ===  ================  ================================================================

@@ -40,9 +40,10 @@ cycle. The samples of one cycle are numbered 6c to 6c+5 along the stream.
 The chip count is a 16-bit counter that is 0 at lane 0 of the first
 ``smp_valid`` cycle after ``clk_smp`` leaves reset and advances by 6 in every
 later ``smp_valid`` cycle, modulo 65,536. ``smp_valid`` must stay low until the
-reset has ended, and must then stay high. A low cycle after the first valid one
-sets ``STATUS.gap``, abandons a frame in flight and freezes the chip count for
-that cycle.
+reset has ended and for at least four more ``clk_smp`` cycles, and must then
+stay high. A low cycle after the first valid one
+sets ``STATUS.gap``, abandons a frame in flight, clears the lanes and freezes
+the chip count for that cycle.
 
 The seed's ``ofs_time`` gives the first chip's sample position against the chip
 count, in chips with 8 fractional bits: ``T = ofs_time[23:8]`` and
@@ -282,7 +283,8 @@ A host read of the response macro has priority on port 1 and stalls the
 stream for one cycle. A host read of a tap's I half latches its Q half, so the
 two halves always come from one word. The hold bit protects a readback: a
 hold is granted only between complete responses, and while it is granted the
-correlator starts no new response. ``STATUS.hold_granted`` shows the grant.
+correlator starts no new response. A hold set before a stream ends is granted
+at that end, ahead of a response that is already waiting for the macro. ``STATUS.hold_granted`` shows the grant.
 
 Clocks
 ------
@@ -365,8 +367,12 @@ rst_sys_n      The offset handshake, the copy, the correlation, the
                completes.
 rst_reg_n      The registers return to their reset values, a pending
                access is dropped, and the configuration is sent to
-               both domains again. Frames in flight continue with the
-               configuration they started with.
+               both domains again. A frame's clk_smp configuration is
+               fixed when its fold starts, and its clk_sys
+               configuration when its correlation starts, so a frame
+               in its fold keeps its fold settings but is correlated
+               with the reset values unless the host writes the
+               configuration again before its copy ends.
 =============  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset.
