@@ -42,8 +42,9 @@ The chip count is a 16-bit counter that is 0 at lane 0 of the first
 later ``smp_valid`` cycle, modulo 65,536. ``smp_valid`` must stay low until the
 reset has ended and for at least four more ``clk_smp`` cycles, and must then
 stay high. A low cycle after the first valid one
-sets ``STATUS.gap``, abandons a frame in flight, clears the lanes and freezes
-the chip count for that cycle.
+sets ``STATUS.gap`` and freezes the chip count for that cycle. A frame that
+is waiting for its first chip or folding is abandoned and the lanes are
+cleared. A copy in progress does not use samples and finishes.
 
 The seed's ``ofs_time`` gives the first chip's sample position against the chip
 count, in chips with 8 fractional bits: ``T = ofs_time[23:8]`` and
@@ -53,7 +54,8 @@ The window offset of the frame is then ``w = (T - C) mod 65536``, from 0 to 5,
 and it holds for the whole frame. A seed reaches ``clk_smp`` at most 12
 ``clk_smp`` cycles after its handshake, so a sender must give a time at least
 96 chips ahead of the chip count at the handshake. A later time still starts a
-frame, one counter period (10,923 cycles) late.
+frame, one counter period (10,923 cycles) late. So does a seed whose first chip
+falls within two ``clk_smp`` cycles of its arrival in ``clk_smp``.
 
 The code correlators of the timing loop sit at lag 0 and one chip either side,
 so ``ofs_time`` must point at the path that the loop is to track, normally the
@@ -171,7 +173,6 @@ the code weight of lag l is ``c[l/4]`` where l mod 4 is 0, and 0 elsewhere.
 For each symbol and each used lane with lag l and sample z the correlators
 add::
 
-    prompt += weight(l) * z
     early  += weight((l + 1) mod 508) * z
     late   += weight((l - 1) mod 508) * z
 
@@ -181,8 +182,9 @@ At the end of the symbol the discriminator is::
     mag(v) = max(|vi|, |vq|) + (min(|vi|, |vq|) >> 1)
     D      = mag(late) - mag(early)
 
-The prompt sum is kept for the status and the bench, and does not steer the
-loop.
+The plan's prompt correlator is not built, because nothing reads it: the
+discriminator uses the early and late sums only.
+
 
 Loop filter
 ~~~~~~~~~~~

@@ -209,7 +209,8 @@ module cpi_timing_loop
   end
 
   // per-lane replicas
-  // keep stops synthesis from merging the copies back into one register
+  // keep stops synthesis from merging the copies back into one register, which
+  // would put all six lanes on one net again
   (* keep *)
   always_ff @(posedge gclk) begin
     for (int k = 0; k < LANES; k++) begin
@@ -272,6 +273,34 @@ module cpi_timing_loop
       frame_first <= 1'b0;
       boundary <= 1'b0;
       frame_end <= 1'b0;
+    end
+  end
+
+  // loop latency check
+  // a count of c at the filter's update is a latency of c + 3 cycles from the
+  // symbol's last sample at the interpolator, so 13 is the stability limit of 16
+  logic [4:0] latency_count;
+  logic       latency_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency_open <= 1'b0;
+      latency_count <= '0;
+    end else if (kill || filter_valid) begin
+      latency_open <= 1'b0;
+      latency_count <= '0;
+    end else if (boundary) begin
+      latency_open <= 1'b1;
+      latency_count <= 5'd1;
+    end else if (latency_open && latency_count != 5'd31) begin
+      latency_count <= latency_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (filter_valid) begin
+      assert (!latency_open || latency_count <= 5'd13)
+        else $error("loop update %0d cycles after the symbol's first cycle", latency_count);
     end
   end
 
