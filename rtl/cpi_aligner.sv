@@ -22,8 +22,8 @@ module cpi_aligner
   assign current = sample_data;
 
   // history of the sample stream
-  // It is reset because a frame that starts in the first valid cycle reads the
-  // sample before that cycle as zero.
+  // it is reset because a frame that starts in the first valid cycle reads the
+  // sample before that cycle as zero
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous <= '0;

@@ -58,17 +58,17 @@ module cpi_code_correlator
   logic                             order_valid;
 
   // chips met by the six lanes
-  // Lane k has lag P+k and meets chip (P+k+1)>>2, so the lanes of one cycle
-  // see at most three chips from P>>2 on. Chips 0 and 1 repeat after chip 126
-  // for the wrap at lag 507.
+  // lane k has lag P+k and meets chip (P+k+1)>>2, so the lanes of one cycle see
+  // at most three chips from P>>2 on. chips 0 and 1 repeat after chip 126 for
+  // the wrap at lag 507
   assign code_wrapped = {cfg_code[3:0], cfg_code};
   assign base = select_pointer[LAG_BITS-1:2];
   assign phase = select_pointer[1:0];
   assign chips = code_wrapped[2*base +: 6];
 
   // lanes of each correlator
-  // The correlator that adds chip i at lag 4i+r takes lane (r - P) mod 4 and
-  // that lane plus four, so at most two lanes reach it in a cycle.
+  // the correlator that adds chip i at lag 4i+r takes lane (r - P) mod 4 and
+  // that lane plus four, so at most two lanes reach it in a cycle
   assign residue[EARLY] = 2'd3;
   assign residue[PROMPT] = 2'd0;
   assign residue[LATE] = 2'd1;

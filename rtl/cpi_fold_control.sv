@@ -76,8 +76,8 @@ module cpi_fold_control
   assign distance = seed_chip - chip_count;
 
   // seed match
-  // A match in the first two cycles of WAIT is ignored so that the seed rate is
-  // ready at the load. Such a seed starts its frame one counter period late.
+  // a match in the first two cycles of WAIT is ignored so that the seed rate is
+  // ready at the load. such a seed starts its frame one counter period late
   assign match = (state == WAIT) && settle_count >= 3'd2 && sample_valid && (distance < 16'(LANES));
 
   // frame state

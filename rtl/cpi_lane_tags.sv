@@ -22,7 +22,7 @@ module cpi_lane_tags
   output logic                            fold_done
 );
 
-  // stage s holds the tags of the cycle whose samples are s cycles past the interpolator input
+  // stage s follows the interpolator input by s cycles
   localparam int STAGES = 6;
   localparam int LAST = STAGES - 1;
 

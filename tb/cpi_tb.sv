@@ -274,14 +274,97 @@ module cpi_tb;
       frame_peak[f] = info_file[f][47:32];
       frame_first[f] = info_file[f][24:16];
       frame_symbols[f] = int'(info_file[f][15:0]);
-      for (int i = 0; i < LAGS; i++)
+      for (int i = 0; i < LAGS; i++) begin
         if (tap_file[f * LAGS + i][41:33] != 9'(i))
           abort($sformatf("case %s: frame %0d line %0d holds tap %0d", name, f, i, tap_file[f * LAGS + i][41:33]));
+        if (tap_file[f * LAGS + i][32] != (9'(i) == frame_first[f]))
+          abort($sformatf("case %s: frame %0d tap %0d disagrees with the first path %0d", name, f, i, frame_first[f]));
+      end
     end
 
     case_name = name;
     note($sformatf("case %s: %0d frames, %0d sample cycles", name, frames, smp_lines));
   endtask
+
+  // first-path search
+  function automatic int tap_magnitude(logic [31:0] word);
+    int in_phase;
+    int quadrature;
+
+    in_phase = int'($signed(word[15:0]));
+    quadrature = int'($signed(word[31:16]));
+    if (in_phase < 0)
+      in_phase = -in_phase;
+    if (quadrature < 0)
+      quadrature = -quadrature;
+    if (in_phase > quadrature)
+      return in_phase + (quadrature >> 1);
+    return quadrature + (in_phase >> 1);
+  endfunction
+
+  function automatic int search_first(int f, int fraction);
+    int threshold;
+
+    threshold = (int'(frame_peak[f]) * fraction) >> 8;
+    for (int i = 0; i < LAGS; i++)
+      if (tap_magnitude(tap_file[f * LAGS + i][31:0]) >= threshold)
+        return i;
+    return -1;
+  endfunction
+
+  // FIRST_PATH that puts the threshold just above a tap with a negative I ahead of the first path
+  function automatic int edge_first_path(int f);
+    int best;
+    int best_margin;
+    int threshold;
+    int first;
+    int margin;
+    int peak;
+    logic [31:0] word;
+
+    peak = 0;
+    for (int i = 0; i < LAGS; i++)
+      if (tap_magnitude(tap_file[f * LAGS + i][31:0]) > peak)
+        peak = tap_magnitude(tap_file[f * LAGS + i][31:0]);
+    if (peak != int'(frame_peak[f]))
+      fail($sformatf("case %s frame %0d: the largest tap magnitude is %0d, the model's peak %0d", case_name, f, peak, frame_peak[f]));
+
+    best = -1;
+    best_margin = 1 << 30;
+    for (int fraction = 1; fraction < 256; fraction++) begin
+      threshold = (peak * fraction) >> 8;
+      first = search_first(f, fraction);
+      for (int i = 0; i < first; i++) begin
+        word = tap_file[f * LAGS + i][31:0];
+        margin = threshold - tap_magnitude(word);
+        if (word[15] && margin < best_margin) begin
+          best = fraction;
+          best_margin = margin;
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  // the case's register list with FIRST_PATH set, and the first paths that follow from it
+  function automatic void set_first_path(int fraction);
+    int line;
+
+    line = 0;
+    while (line < cfg_lines && cfg_file[line][23:16] != FIRST_PATH)
+      line++;
+    if (line == cfg_lines) begin
+      for (int i = cfg_lines + 1; i > 0; i--)
+        cfg_file[i] = cfg_file[i - 1];
+      cfg_lines++;
+      line = 0;
+    end
+    cfg_file[line] = {1'b0, FIRST_PATH, 16'(fraction)};
+    for (int f = 0; f < frames; f++) begin
+      frame_first[f] = 9'(search_first(f, fraction));
+      note($sformatf("case %s frame %0d: FIRST_PATH 0x%02x moves the first path to tap %0d", case_name, f, fraction, frame_first[f]));
+    end
+  endfunction
 
   // clocks
   logic shift_clock_on = 1'b0;
@@ -449,7 +532,7 @@ module cpi_tb;
     seed_pending = 1'b1;
   endfunction
 
-  // tap_ready: 0 always high, 1 random runs
+  // tap_ready: 0 always high, 1 random runs, 2 always low
   int ready_mode = 0;
   int ready_run = 0;
 
@@ -461,6 +544,8 @@ module cpi_tb;
       if (!drivers_frozen) begin
         if (ready_mode == 0) begin
           tap_ready = 1'b1;
+        end else if (ready_mode == 2) begin
+          tap_ready = 1'b0;
         end else if (ready_run > 0) begin
           ready_run--;
         end else begin
@@ -554,6 +639,7 @@ module cpi_tb;
       stream_firsts++;
     if (stream_frame >= 0) begin
       expected = tap_file[stream_frame * LAGS + tap_next];
+      expected[32] = tap_next == int'(frame_first[stream_frame]);
       if (expected[32:0] != {first, data}) begin
         stream_mismatches++;
         if (stream_mismatches <= 6)
@@ -909,10 +995,14 @@ module cpi_tb;
   endtask
 
   task automatic play_case(string name, int count, logic count_frames);
+    load_case(name);
+    play_loaded(count, count_frames);
+  endtask
+
+  task automatic play_loaded(int count, logic count_frames);
     int done;
     int base;
 
-    load_case(name);
     if (count == 0 || count > frames)
       count = frames;
     done = streams_done;
@@ -920,7 +1010,7 @@ module cpi_tb;
     start_case(count, base, 1'b0);
     write_configuration();
     for (int f = 0; f < count; f++) begin
-      wait_streams(done + f + 1, frame_limit(f, base), $sformatf("case %s frame %0d", name, f));
+      wait_streams(done + f + 1, frame_limit(f, base), $sformatf("case %s frame %0d", case_name, f));
       check_results(f, count_frames);
     end
   endtask
@@ -992,10 +1082,18 @@ module cpi_tb;
 
   // clock offsets at +40 and -40 ppm
   task automatic test_ppm();
+    int fraction;
+
     power_on();
     ready_mode = 1;
     play_case("ppm_plus", 0, 1'b1);
-    play_case("ppm_minus", 0, 1'b1);
+
+    load_case("ppm_minus");
+    fraction = edge_first_path(0);
+    if (fraction < 0)
+      abort("case ppm_minus has no tap with a negative I ahead of its first path");
+    set_first_path(fraction);
+    play_loaded(0, 1'b1);
   endtask
 
   // register file
@@ -1039,12 +1137,58 @@ module cpi_tb;
     read_register(STATUS, value);
   endtask
 
-  // window offset and fractional delay at their ends
+  // a gap abandons a frame that waits for its first chip or folds
+  task automatic abandon_by_gap(logic folding);
+    int base;
+    int taken;
+    int target;
+    int first;
+    logic [15:0] value;
+
+    taken = seeds_taken;
+    base = driven_cycle + 1;
+    first = base + start_cycle[0];
+    start_case(1, base, 1'b0);
+    wait (seeds_taken > taken);
+
+    // the seed reaches clk_smp within 12 cycles of its handshake
+    if (folding)
+      target = first + random_range(8, fold_cycles(frame_symbols[0]) - 8);
+    else
+      target = random_range(seed_take_cycle + 16, first - 8);
+    wait (driven_cycle >= target);
+    expect_frames.delete();
+    ready_block_cycle = -1;
+    gap_request = 1'b1;
+    wait (!gap_request);
+    note($sformatf("smp_valid low for a cycle, %0d cycles from the planned start of frame 0", driven_cycle - first));
+
+    repeat (4)
+      reg_tick();
+    gap_known = 1'b1;
+    gap_expected = 1'b1;
+    read_register(STATUS, value);
+    if (value[FOLDING_BIT])
+      fail($sformatf("STATUS 0x%04x still shows the frame folding after the gap", value));
+    write_register(STATUS, 16'h0040);
+  endtask
+
   task automatic test_seed_edges();
+    int done;
+
     power_on();
     ready_mode = 1;
     play_case("seed_edges", 0, 1'b1);
     check_gap();
+
+    // the replay needs the chip count to have stopped for each gap cycle
+    abandon_by_gap(1'b0);
+    abandon_by_gap(1'b1);
+    done = streams_done;
+    start_case(1, driven_cycle + 1, 1'b0);
+    wait_streams(done + 1, frame_limit(0, segment_base), "seed_edges frame 0 after two gaps");
+    check_results(0, 1'b1);
+
     check_register_file();
   endtask
 
@@ -1472,19 +1616,56 @@ module cpi_tb;
   endtask
 
   // test mode
-  task automatic hold_outputs(logic [1:0] domain, int cycles);
+  localparam real CAPTURE_TIME = 24.0 * SHIFT_PERIOD;
+
+  task automatic hold_outputs(logic [1:0] domain);
     logic [43:0] sys_outputs;
     logic [16:0] reg_outputs;
+    logic [8:0] index;
+    int steps;
+    real capture_end;
 
     sys_outputs = {ofs_ready, tap_valid, tap_data, tap_index, tap_first};
     reg_outputs = {reg_ack, reg_rdata};
-    repeat (cycles) begin
+    index = tap_index;
+    steps = 0;
+    capture_end = $realtime + CAPTURE_TIME;
+    while ($realtime < capture_end) begin
       @(posedge clk_shift or negedge clk_shift or posedge clk_smp or posedge clk_sys);
+      if (tap_index != index)
+        steps++;
+      index = tap_index;
       if (domain != 2'b10 && {ofs_ready, tap_valid, tap_data, tap_index, tap_first} != sys_outputs)
         fail($sformatf("clk_sys outputs changed while capturing domain %b", domain));
       if (domain != 2'b11 && {reg_ack, reg_rdata} != reg_outputs)
         fail($sformatf("clk_reg outputs changed while capturing domain %b", domain));
     end
+
+    // each clk_sys pulse takes at most one tap
+    if (domain == 2'b10 && steps > 2)
+      fail($sformatf("tap_index stepped %0d times in a clk_sys capture of two pulses", steps));
+    else if (domain == 2'b10)
+      note($sformatf("tap_index stepped %0d times in the clk_sys capture", steps));
+  endtask
+
+  // a read held over the capture, answered only when clk_reg's domain captures
+  task automatic request_in_capture(logic [1:0] domain);
+    int cycles;
+
+    @(posedge clk_shift);
+    #(SHIFT_PERIOD / 4.0);
+    reg_write = 1'b0;
+    reg_addr = CTRL;
+    reg_req = 1'b1;
+    cycles = 0;
+    while (real'(cycles + 3) * SHIFT_PERIOD < CAPTURE_TIME && !(domain == 2'b11 && reg_ack)) begin
+      @(posedge clk_shift);
+      #(SHIFT_PERIOD / 4.0);
+      cycles++;
+    end
+    if (domain == 2'b11 && reg_ack)
+      note($sformatf("read in the clk_reg capture acknowledged after %0d clk_shift cycles", cycles));
+    reg_req = 1'b0;
   endtask
 
   task automatic shift(int cycles);
@@ -1497,14 +1678,28 @@ module cpi_tb;
 
   task automatic test_scan_modes();
     logic [1:0] domains [$];
+    int base;
+    real deadline;
 
+    // the response waits at tap 0 with tap_ready low, so that taps flow in test mode
     power_on();
-    ready_mode = 0;
-    play_case("short", 1, 1'b1);
+    ready_mode = 2;
+    load_case("short");
+    base = driven_cycle + 1;
+    start_case(1, base, 1'b0);
+    write_configuration();
+    deadline = $realtime + frame_limit(0, base);
+    while (!tap_valid) begin
+      if ($realtime > deadline)
+        abort("case short frame 0: no tap offered");
+      #(200.0);
+    end
+    check_results(0, 1'b0);
 
     // functional state is not judged from here until the next reset
     monitors_on = 1'b0;
     drivers_frozen = 1'b1;
+    tap_ready = 1'b1;
     shift_clock_on = 1'b1;
     @(posedge clk_shift);
     #(SHIFT_PERIOD / 4.0);
@@ -1528,7 +1723,10 @@ module cpi_tb;
       @(posedge clk_shift);
       #(5.0 + real'(random_range(0, 2500)) / 100.0);
       scan_en = 1'b0;
-      hold_outputs(domains[i], 48);
+      fork
+        hold_outputs(domains[i]);
+        request_in_capture(domains[i]);
+      join
       @(posedge clk_shift);
       #(5.0 + real'(random_range(0, 2500)) / 100.0);
       scan_en = 1'b1;
@@ -1550,6 +1748,7 @@ module cpi_tb;
     clear_monitors();
     monitors_on = 1'b1;
     release_reset(ALL);
+    ready_mode = 0;
     play_case("short", 1, 1'b1);
   endtask
 
