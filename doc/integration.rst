@@ -67,3 +67,80 @@ clk_reg domain capture             with ``test_domain`` 11 every ``clk_shift``
 ``clk_shift`` must run through a capture, because the switches hand over on
 its falling edges. The eight scan chains are balanced within 10% and have
 lockup latches where they pass between clock domains.
+
+Constraints
+-----------
+
+The block is timed in three modes, each with its own SDC:
+``constraints/cpi_func.sdc``, ``constraints/cpi_shift.sdc`` and
+``constraints/cpi_capture.sdc``. Each mode file defines its clocks and holds
+the test pins by case analysis, then reads the shared parts.
+``cpi_common.sdc`` holds the drivers, loads, the design slew limit, the derates
+and the reset pins. ``cpi_test_pins.sdc`` holds the budgets of the scan and test
+pins, and ``cpi_tester_ports.sdc`` puts the functional pins on ``clk_shift`` in
+shift and capture. Port budgets come last and count from the mean clock arrival
+at the block's registers, except the sample bus, which is timed at its pins.
+
+=========  =========  =======  ==============================  ===================================
+mode       test_mode  scan_en  clocks at the ports             clocks at the controller outputs
+=========  =========  =======  ==============================  ===================================
+func       0          0        clk_smp, clk_sys, clk_reg,      the functional clocks, with
+                               clk_shift                       clk_shift stopped there
+shift      1          1        clk_shift, clk_smp, clk_sys     clk_shift_smp, clk_shift_sys
+capture    1          0        clk_smp, clk_sys, clk_shift     clk_smp_capture, clk_sys_capture
+=========  =========  =======  ==============================  ===================================
+
+``clk_shift`` is defined in functional operation as well, because the shift
+side of each clock switch and the test controller run on it. ``clk_reg`` is held
+low in shift and capture, where the clk_reg multiplexer selects ``clk_shift``.
+
+Test pin budgets
+~~~~~~~~~~~~~~~~
+
+The tester drives ``scan_in`` and ``test_domain`` and strobes ``scan_out`` on
+``clk_shift``. Of the 40 ns period, half is left to the chip outside the block
+on each side. An input may change at the ``clk_shift`` edge and must be stable
+20 ns after it, and ``scan_out`` is valid 20 ns before the next edge. Both count
+from the mean ``clk_shift`` arrival at the block's registers. ``test_mode`` and
+``scan_en`` must be static during a pattern and are held by case analysis. In
+shift and capture the functional pins have the same budget on ``clk_shift``. In
+functional operation the scan pins carry nothing, and their paths inside the
+block are bounded at the clk_smp period with no hold check.
+
+==========================  =========  ==========  ==========
+pins                        clock      input (ns)  output (ns)
+==========================  =========  ==========  ==========
+scan_in, test_domain        clk_shift  0 to 20
+scan_out                    clk_shift              0 to 20
+functional pins, in test    clk_shift  0 to 20     0 to 20
+==========================  =========  ==========  ==========
+
+Exceptions
+~~~~~~~~~~
+
+==============================================  ========  =====================================================
+exception                                       modes     reason
+==============================================  ========  =====================================================
+set_sense -stop_propagation of clk_shift at     func      the switch's AND-OR passes clk_shift to the gate
+the gate outputs of u_smp_clock and                       output although the switch selects the functional
+u_sys_clock                                               clock
+generated clocks at the same gate outputs       shift,    the gate opens only after the switch has handed
+                                                capture   over, so its output carries one clock, and defining
+                                                          it there stops the other
+set_max_delay -ignore_clock_latency at the      all       every crossing uses a listed scheme (synchronizer,
+smaller period, and set_false_path -hold,                 toggle handshake with held data, copy FIFO, switch
+between each pair of asynchronous clocks                  handover)
+set_max_delay 12.019 ns from rst_smp_n,         all       asynchronous reset pins, each reaching synchronizers
+rst_sys_n and rst_reg_n, no hold check                    in the clk_smp domain
+set_max_delay from scan_in and to scan_out,     func      scan pins carry nothing in functional operation
+the clk_smp period plus the 20 ns pin budget,
+no hold check
+==============================================  ========  =====================================================
+
+The SRAM has a typical view only, so its cell delays carry a derate of 10% and
+its setup checks are 10% tighter. Its Liberty limits the address and mask pins
+to a slew of 0.04 ns, the end of its table, which no cell meets. The design
+limit of 0.75 ns, the PDK's own flow setting for the library, holds them instead.
+
+The flow reads the functional SDC with ``scan_en`` free, so that its repair
+also fixes hold on the shift paths. Sign-off holds ``scan_en`` low in that mode.

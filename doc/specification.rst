@@ -393,7 +393,9 @@ Modes
 =========  ===========  =========  ===============================================
 mode       test_mode    scan_en    clocks
 =========  ===========  =========  ===============================================
-func       0            0          clk_smp, clk_sys, clk_reg
+func       0            0          clk_smp, clk_sys, clk_reg; clk_shift on the
+                                   shift side of the switches and the test
+                                   controller
 shift      1            1          clk_shift on every register; clk_smp and
                                    clk_sys on the switch synchronizers only
 capture    1            0          clk_smp and clk_sys at the functional period;

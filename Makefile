@@ -1,0 +1,147 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+
+BUILD_DIR ?= build/cpi
+THREADS ?= 8
+SYNTH_THREADS ?= 2
+SIGNOFF_THREADS ?= 2
+
+export BUILD_DIR THREADS
+
+# design sources
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+export RTL_FILES
+
+# constraints
+SDC_FUNC := constraints/cpi_func.sdc
+SDC_MODES := constraints/cpi_func.sdc constraints/cpi_shift.sdc constraints/cpi_capture.sdc
+SDC_ALL := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+export SDC_FILE := $(SDC_FUNC)
+export SDC_FILES := $(SDC_MODES)
+
+# run-time views of the SRAM
+MACRO := sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_LEF := $(BUILD_DIR)/macros/$(MACRO).lef
+export SRAM_LIB := $(BUILD_DIR)/macros/$(MACRO).lib
+
+SIGNOFF_CONFIG ?= signoff/cpi.toml
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(SIGNOFF_THREADS)
+
+STAGE := python3 flow/stage.py
+ORFS_WORK := $(BUILD_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/cpi/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(SYNTH_THREADS)
+
+LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-6]_*.tcl)))))
+
+.PHONY: all macros synth floorplan place place_global cts route final
+.PHONY: orfs-synth model bench early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+
+all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
+
+macros:
+	$(STAGE) macros --build $(BUILD_DIR) \
+	  --script flow/macros/sram_views.tcl \
+	  --input $(MACRO_SOURCE)/lef/$(MACRO).lef --input $(MACRO_SOURCE)/lib/$(MACRO)_TT_1p8V_25C.lib \
+	  --output $(SRAM_LEF) --output $(SRAM_LIB) \
+	  -- tclsh flow/macros/sram_views.tcl $(BUILD_DIR)/macros
+
+synth: macros
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, design.json is missing or empty"; exit 1; }
+	$(STAGE) 1_synth --build $(BUILD_DIR) \
+	  $(addprefix --input ,$(RTL_FILES) flow/config.mk $(SRAM_LEF) $(SRAM_LIB)) \
+	  --script $(SDC_FUNC) \
+	  --env ABC_AREA --env SYNTH_ARGS --env ADDER_MAP_FILE \
+	  --output $(BUILD_DIR)/1_synth.v \
+	  -- $(MAKE) --no-print-directory orfs-synth
+
+# ORFS decides by file dates, so its work area is cleared whenever the inputs' hash says to rebuild.
+orfs-synth:
+	rm -rf $(ORFS_WORK)
+	$(ORFS) synth
+	mkdir -p $(BUILD_DIR)/reports/1_synth
+	cp $(ORFS_WORK)/reports/sky130hd/cpi/base/synth_stat.txt $(ORFS_WORK)/reports/sky130hd/cpi/base/synth_check.txt $(BUILD_DIR)/reports/1_synth/
+	cp $(ORFS_RESULTS)/1_synth.sdc $(BUILD_DIR)/1_synth.sdc
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
+
+# each stage reads the previous one's database
+STAGE_INPUTS = flow/config.mk $(SRAM_LEF) $(SRAM_LIB)
+
+define run_stage
+$(STAGE) $(1) --build $(BUILD_DIR) \
+	  --script flow/stages/$(2).tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(3) $(STAGE_INPUTS)) \
+	  --env PLACE_STOP \
+	  --output $(BUILD_DIR)/$(1).odb \
+	  -- openroad -exit -no_init -threads $(THREADS) flow/stages/$(2).tcl
+endef
+
+floorplan: synth
+	$(call run_stage,2_floorplan,2_floorplan,$(BUILD_DIR)/1_synth.v)
+
+place: floorplan
+	$(call run_stage,3_place,3_place,$(BUILD_DIR)/2_floorplan.odb)
+
+place_global: floorplan
+	PLACE_STOP=global $(call run_stage,3_place_gp,3_place,$(BUILD_DIR)/2_floorplan.odb)
+
+cts: place
+	$(call run_stage,4_cts,4_cts,$(BUILD_DIR)/3_place.odb)
+
+route: cts
+	$(call run_stage,5_route,5_route,$(BUILD_DIR)/4_cts.odb)
+
+final: route
+	$(call run_stage,6_final,6_final,$(BUILD_DIR)/5_route.odb)
+
+2_floorplan: floorplan
+3_place: place
+4_cts: cts
+5_route: route
+6_final: final
+
+# checks
+validate:
+	signoff validate $(SIGNOFF_CONFIG)
+
+model:
+	python3 model/make_cases.py --check
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/cpi.bench
+
+early: place
+	$(SIGNOFF) --early $(BUILD_DIR)/3_place.odb
+
+early_global: place_global
+	$(SIGNOFF) --early $(BUILD_DIR)/3_place_gp.odb
+
+signoff: all
+	$(SIGNOFF)
+
+check_floorplan: place_global
+	PLACED_DB=$(BUILD_DIR)/3_place_gp.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Macros and supplies are judged on the floorplan, because global placement
+# leaves cells off the rows and on top of the macros.
+layout_floorplan: floorplan
+	$(SIGNOFF) --only macros,grid -D layout=2_floorplan --out build/signoff/cpi.layout
+
+power_sources: floorplan
+	PLACED_DB=$(BUILD_DIR)/2_floorplan.odb POWER_SOURCES=$(BUILD_DIR)/power_sources.toml openroad -exit -no_init scripts/power_sources.tcl
+
+CI_STEPS := bench place_global early_global layout_floorplan check_floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD_DIR) build/signoff/cpi build/signoff/cpi.bench build/signoff/cpi.early build/signoff/cpi.layout
