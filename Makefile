@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-6]_*.tcl)))))
 
 .PHONY: all macros synth floorplan place place_global cts route final
-.PHONY: orfs-synth model bench early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+.PHONY: orfs-synth model bench mutants early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
 
@@ -112,6 +112,10 @@ model:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/cpi.bench
 
+# the testbench passes, so its mutants run on every landing
+mutants:
+	$(SIGNOFF) --only mutants --out build/signoff/cpi.mutants
+
 early: place
 	$(SIGNOFF) --early $(BUILD_DIR)/3_place.odb
 
@@ -132,7 +136,7 @@ layout_floorplan: floorplan
 power_sources: floorplan
 	PLACED_DB=$(BUILD_DIR)/2_floorplan.odb POWER_SOURCES=$(BUILD_DIR)/power_sources.toml openroad -exit -no_init scripts/power_sources.tcl
 
-CI_STEPS := bench place_global early_global layout_floorplan check_floorplan
+CI_STEPS := model bench mutants place_global early_global layout_floorplan check_floorplan
 
 ci:
 	@passed=0; failed=0; \
