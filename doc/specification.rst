@@ -85,7 +85,9 @@ sample). I and Q are processed alike::
 
 ``y`` equals ``x0`` at mu 0 and approaches ``x1`` as mu approaches 256. Its
 magnitude is at most 1.5 times the largest input, so 11 bits never overflow.
-The three lines are the three pipeline stages.
+The pipeline forms ``mu*t`` as ``256*mu*b + (mu*mu)*a``, which has the same
+value. The first stage computes ``a``, ``b`` and ``mu*mu``, the second the
+products ``mu*b`` and ``(mu*mu)*a``, and the third the sum for ``y``.
 
 Derotator
 ~~~~~~~~~
@@ -114,7 +116,9 @@ fractional bit::
     z  = sat127((z + 512) >>> 10)          for each of zi and zq
 
 ``sat127`` limits to the range -127 to 127, so the fold never sees -128. The
-table, the products and the rounding are the three pipeline stages.
+first pipeline stage reads the table magnitudes ``Q[i]`` and ``Q[64-i]`` and
+applies the quadrant's signs to ``yi`` and ``yq``. The second forms the four
+products and the third the sums and the rounding.
 
 Timing loop
 ~~~~~~~~~~~
@@ -207,7 +211,9 @@ frame's end is dropped.
 
 The accumulator, the wrap decision and the pointer step are computed in one
 cycle from registered inputs. Their results are registered once for each lane,
-so that no net fans out to all six lanes.
+so that no net fans out to all six lanes. The loop filter keeps ``6*integ``
+and the cycle's addend ``6*integ + kick`` in registers, so the accumulator sum
+has two inputs.
 
 Fold
 ----

@@ -11,8 +11,9 @@ module cpi_derotator
 );
 
   localparam int TRIG_BITS = 8;
+  localparam int SIGNED_BITS = INTERP_BITS + 1;
   localparam int PRODUCT_BITS = INTERP_BITS + TRIG_BITS - 1;
-  localparam int SUM_BITS = PRODUCT_BITS + 1;
+  localparam int SUM_BITS = INTERP_BITS + TRIG_BITS;
   localparam int ROUNDED_BITS = SUM_BITS - 10;
   localparam logic signed [ROUNDED_BITS-1:0] LIMIT = ROUNDED_BITS'(127);
 
@@ -20,15 +21,17 @@ module cpi_derotator
   logic [7:0]                     address;
   logic [1:0]                     quadrant;
   logic [6:0]                     index;
-  logic signed [TRIG_BITS-1:0]    rising;
-  logic signed [TRIG_BITS-1:0]    falling;
-  logic signed [TRIG_BITS-1:0]    sine;
-  logic signed [TRIG_BITS-1:0]    cosine;
+  logic [6:0]                     index_rising;
+  logic [6:0]                     index_falling;
+  logic                           sine_negative;
+  logic                           cosine_negative;
 
-  logic signed [TRIG_BITS-1:0]    sine_1;
-  logic signed [TRIG_BITS-1:0]    cosine_1;
-  logic signed [INTERP_BITS-1:0]  yi_1;
-  logic signed [INTERP_BITS-1:0]  yq_1;
+  logic [6:0]                     sine_magnitude_1;
+  logic [6:0]                     cosine_magnitude_1;
+  logic signed [SIGNED_BITS-1:0]  yi_cosine_1;
+  logic signed [SIGNED_BITS-1:0]  yq_sine_1;
+  logic signed [SIGNED_BITS-1:0]  yq_cosine_1;
+  logic signed [SIGNED_BITS-1:0]  yi_sine_1;
 
   logic signed [PRODUCT_BITS-1:0] yi_cosine_2;
   logic signed [PRODUCT_BITS-1:0] yq_sine_2;
@@ -118,53 +121,38 @@ module cpi_derotator
     end
   end
 
-  // stage 1: sine and cosine
+  // stage 1: table magnitudes, signs applied to the sample
+  // the quadrant picks the table address rather than the table output, so
+  // that the table feeds its registers directly
   assign address = phase[PHASE_BITS-1 -: 8];
   assign quadrant = address[7:6];
   assign index = {1'b0, address[5:0]};
-  assign rising = $signed({1'b0, quarter(index)});
-  assign falling = $signed({1'b0, quarter(7'd64 - index)});
-
-  always_comb begin
-    case (quadrant)
-      2'd0: begin
-        sine = rising;
-        cosine = falling;
-      end
-      2'd1: begin
-        sine = falling;
-        cosine = -rising;
-      end
-      2'd2: begin
-        sine = -rising;
-        cosine = -falling;
-      end
-      default: begin
-        sine = -falling;
-        cosine = rising;
-      end
-    endcase
-  end
+  assign index_rising = index;
+  assign index_falling = 7'd64 - index;
+  assign sine_negative = quadrant[1];
+  assign cosine_negative = quadrant[1] ^ quadrant[0];
 
   always_ff @(posedge clk) begin
-    sine_1 <= sine;
-    cosine_1 <= cosine;
-    yi_1 <= y[0];
-    yq_1 <= y[1];
+    sine_magnitude_1 <= quarter(quadrant[0] ? index_falling : index_rising);
+    cosine_magnitude_1 <= quarter(quadrant[0] ? index_rising : index_falling);
+    yi_cosine_1 <= cosine_negative ? -SIGNED_BITS'($signed(y[0])) : SIGNED_BITS'($signed(y[0]));
+    yq_sine_1 <= sine_negative ? -SIGNED_BITS'($signed(y[1])) : SIGNED_BITS'($signed(y[1]));
+    yq_cosine_1 <= cosine_negative ? -SIGNED_BITS'($signed(y[1])) : SIGNED_BITS'($signed(y[1]));
+    yi_sine_1 <= sine_negative ? SIGNED_BITS'($signed(y[0])) : -SIGNED_BITS'($signed(y[0]));
   end
 
   // stage 2: products
   always_ff @(posedge clk) begin
-    yi_cosine_2 <= PRODUCT_BITS'(yi_1) * PRODUCT_BITS'(cosine_1);
-    yq_sine_2 <= PRODUCT_BITS'(yq_1) * PRODUCT_BITS'(sine_1);
-    yq_cosine_2 <= PRODUCT_BITS'(yq_1) * PRODUCT_BITS'(cosine_1);
-    yi_sine_2 <= PRODUCT_BITS'(yi_1) * PRODUCT_BITS'(sine_1);
+    yi_cosine_2 <= PRODUCT_BITS'(yi_cosine_1 * $signed({1'b0, cosine_magnitude_1}));
+    yq_sine_2 <= PRODUCT_BITS'(yq_sine_1 * $signed({1'b0, sine_magnitude_1}));
+    yq_cosine_2 <= PRODUCT_BITS'(yq_cosine_1 * $signed({1'b0, cosine_magnitude_1}));
+    yi_sine_2 <= PRODUCT_BITS'(yi_sine_1 * $signed({1'b0, sine_magnitude_1}));
   end
 
   // stage 3: rounding and saturation
   always_comb begin
     sum[0] = SUM_BITS'(yi_cosine_2) + SUM_BITS'(yq_sine_2) + SUM_BITS'(512);
-    sum[1] = SUM_BITS'(yq_cosine_2) - SUM_BITS'(yi_sine_2) + SUM_BITS'(512);
+    sum[1] = SUM_BITS'(yq_cosine_2) + SUM_BITS'(yi_sine_2) + SUM_BITS'(512);
     for (int part = 0; part < 2; part++) begin
       rounded[part] = sum[part][SUM_BITS-1:10];
     end

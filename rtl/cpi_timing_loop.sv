@@ -31,7 +31,13 @@ module cpi_timing_loop
   localparam int INTEG_BITS = 21;
   localparam int KICK_BITS = 23;
   localparam int INCREMENT_BITS = FIELD_BITS + 4;
-  localparam int PRODUCT_BITS = PHASE_BITS + 16;
+  localparam int CYCLE_RATE_BITS = INTEG_BITS + 3;
+  localparam int CYCLE_INCREMENT_BITS = INCREMENT_BITS + 3;
+  localparam int STEP_BITS = CYCLE_RATE_BITS + 1;
+  localparam int PART_BITS = PHASE_BITS + 4;
+  localparam int LOW_BITS = PHASE_BITS + 9;
+  localparam int PRODUCT_BITS = PHASE_BITS + 9;
+  localparam int SEED_BITS = PHASE_BITS;
   localparam int SHIFTED_BITS = FIELD_BITS + 10;
   localparam int STEP_MIN = LANES - 1;
   localparam int CANDIDATES = LANES + 2;
@@ -41,24 +47,35 @@ module cpi_timing_loop
   localparam logic signed [INTEG_BITS-1:0] INTEG_MIN = {1'b1, {(INTEG_BITS-1){1'b0}}};
   localparam logic signed [KICK_BITS-1:0]  KICK_MAX = {1'b0, {(KICK_BITS-1){1'b1}}};
   localparam logic signed [KICK_BITS-1:0]  KICK_MIN = {1'b1, {(KICK_BITS-1){1'b0}}};
+  localparam logic signed [CYCLE_RATE_BITS-1:0] CYCLE_RATE_MAX = CYCLE_RATE_BITS'(INTEG_MAX) * CYCLE_RATE_BITS'(LANES);
+  localparam logic signed [CYCLE_RATE_BITS-1:0] CYCLE_RATE_MIN = CYCLE_RATE_BITS'(INTEG_MIN) * CYCLE_RATE_BITS'(LANES);
 
   logic [2:0]                         rate_step;
-  logic [7:0]                         ratio_byte;
-  logic signed [PHASE_BITS+8:0]       rate_part;
-  logic signed [PHASE_BITS+8:0]       rate_low;
-  logic signed [PHASE_BITS+8:0]       rate_high;
+  logic signed [PART_BITS-1:0]        rate_part [2];
+  logic signed [LOW_BITS-1:0]         rate_low;
   logic signed [PRODUCT_BITS-1:0]     rate_product;
-  logic signed [PRODUCT_BITS-17:0]    rate_shifted;
+  logic signed [SEED_BITS-1:0]        rate_shifted;
+  logic                               rate_over;
+  logic                               rate_under;
   logic signed [INTEG_BITS-1:0]       seed_rate;
+  logic signed [CYCLE_RATE_BITS-1:0]  seed_cycle_rate;
 
   logic signed [SHIFTED_BITS-1:0]     kick_shifted;
   logic signed [INCREMENT_BITS-1:0]   increment_shifted;
   logic signed [KICK_BITS-1:0]        kick_1;
   logic signed [INCREMENT_BITS-1:0]   increment_1;
+  logic signed [CYCLE_INCREMENT_BITS-1:0] cycle_increment_1;
   logic                               filter_valid;
   logic signed [INTEG_BITS+1:0]       integ_sum;
+  logic                               integ_over;
+  logic                               integ_under;
   logic signed [INTEG_BITS-1:0]       integ;
-  logic signed [KICK_BITS-1:0]        kick;
+  logic signed [CYCLE_RATE_BITS-1:0]  cycle_rate_sum;
+  logic signed [STEP_BITS-1:0]        step_high;
+  logic signed [STEP_BITS-1:0]        step_low;
+  logic signed [STEP_BITS-1:0]        step_within;
+  logic signed [CYCLE_RATE_BITS-1:0]  cycle_rate;
+  logic signed [STEP_BITS-1:0]        cycle_step;
 
   logic [ACC_BITS-1:0]                acc;
   logic [LAG_BITS-1:0]                pointer;
@@ -75,7 +92,7 @@ module cpi_timing_loop
   logic                               end_of_frame;
   logic [LANES-1:0][LAG_BITS-1:0]     lag_next;
 
-  // seed rate, (ofs_freq * CHIP_RATIO) >>> 16, one byte of CHIP_RATIO per cycle
+  // seed rate, (ofs_freq * CHIP_RATIO) >>> 16, two nibbles of CHIP_RATIO per cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_step <= '0;
@@ -85,31 +102,39 @@ module cpi_timing_loop
   end
 
   always_ff @(posedge clk) begin
-    ratio_byte <= rate_start ? cfg_chip_ratio[7:0] : cfg_chip_ratio[15:8];
-  end
-
-  assign rate_part = $signed(seed_freq) * $signed({1'b0, ratio_byte});
-
-  always_ff @(posedge clk) begin
+    if (rate_start) begin
+      rate_part[0] <= PART_BITS'($signed(seed_freq)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[3:0]}));
+      rate_part[1] <= PART_BITS'($signed(seed_freq)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[7:4]}));
+    end
     if (rate_step[0]) begin
-      rate_low <= rate_part;
-    end
-    if (rate_step[1]) begin
-      rate_high <= rate_part;
+      rate_part[0] <= PART_BITS'($signed(seed_freq)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[11:8]}));
+      rate_part[1] <= PART_BITS'($signed(seed_freq)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[15:12]}));
+      rate_low <= LOW_BITS'(rate_part[0]) + (LOW_BITS'(rate_part[1]) <<< 4);
     end
   end
 
-  assign rate_product = PRODUCT_BITS'(rate_low) + (PRODUCT_BITS'(rate_high) <<< 8);
-  assign rate_shifted = (PRODUCT_BITS-16)'(rate_product >>> 16);
+  // rate_product holds the full product >>> 8
+  always_ff @(posedge clk) begin
+    if (rate_step[1]) begin
+      rate_product <= PRODUCT_BITS'(rate_low >>> 8) + PRODUCT_BITS'(rate_part[0]) + (PRODUCT_BITS'(rate_part[1]) <<< 4);
+    end
+  end
+
+  assign rate_shifted = SEED_BITS'(rate_product >>> 8);
+  assign rate_over = rate_shifted > SEED_BITS'(INTEG_MAX);
+  assign rate_under = rate_shifted < SEED_BITS'(INTEG_MIN);
 
   always_ff @(posedge clk) begin
     if (rate_step[2]) begin
-      if (rate_shifted > (PRODUCT_BITS-16)'(INTEG_MAX)) begin
+      if (rate_over) begin
         seed_rate <= INTEG_MAX;
-      end else if (rate_shifted < (PRODUCT_BITS-16)'(INTEG_MIN)) begin
+        seed_cycle_rate <= CYCLE_RATE_MAX;
+      end else if (rate_under) begin
         seed_rate <= INTEG_MIN;
+        seed_cycle_rate <= CYCLE_RATE_MIN;
       end else begin
         seed_rate <= rate_shifted[INTEG_BITS-1:0];
+        seed_cycle_rate <= CYCLE_RATE_BITS'(rate_shifted) * CYCLE_RATE_BITS'(LANES);
       end
     end
   end
@@ -128,6 +153,7 @@ module cpi_timing_loop
         kick_1 <= kick_shifted[KICK_BITS-1:0];
       end
       increment_1 <= increment_shifted;
+      cycle_increment_1 <= CYCLE_INCREMENT_BITS'(increment_shifted) * CYCLE_INCREMENT_BITS'(LANES);
     end
   end
 
@@ -142,28 +168,43 @@ module cpi_timing_loop
   end
 
   // loop filter stage 2: rate update, kick held for one accumulator cycle
+  // the accumulator adds cycle_step, which is 6*integ plus the kick. both are
+  // kept ready here, with the limits applied to 6*integ, so that the
+  // accumulator is a two-input add
   assign integ_sum = (INTEG_BITS+2)'(integ) + (INTEG_BITS+2)'(increment_1);
+  assign integ_over = integ_sum > (INTEG_BITS+2)'(INTEG_MAX);
+  assign integ_under = integ_sum < (INTEG_BITS+2)'(INTEG_MIN);
+  assign cycle_rate_sum = cycle_rate + CYCLE_RATE_BITS'(cycle_increment_1);
+  assign step_high = STEP_BITS'(CYCLE_RATE_MAX) + STEP_BITS'(kick_1);
+  assign step_low = STEP_BITS'(CYCLE_RATE_MIN) + STEP_BITS'(kick_1);
+  assign step_within = STEP_BITS'(cycle_rate) + STEP_BITS'(cycle_increment_1) + STEP_BITS'(kick_1);
 
   always_ff @(posedge gclk) begin
     if (load) begin
       integ <= seed_rate;
-      kick <= '0;
+      cycle_rate <= seed_cycle_rate;
+      cycle_step <= STEP_BITS'(seed_cycle_rate);
     end else if (filter_valid) begin
-      if (integ_sum > (INTEG_BITS+2)'(INTEG_MAX)) begin
+      if (integ_over) begin
         integ <= INTEG_MAX;
-      end else if (integ_sum < (INTEG_BITS+2)'(INTEG_MIN)) begin
+        cycle_rate <= CYCLE_RATE_MAX;
+        cycle_step <= step_high;
+      end else if (integ_under) begin
         integ <= INTEG_MIN;
+        cycle_rate <= CYCLE_RATE_MIN;
+        cycle_step <= step_low;
       end else begin
         integ <= integ_sum[INTEG_BITS-1:0];
+        cycle_rate <= cycle_rate_sum;
+        cycle_step <= step_within;
       end
-      kick <= kick_1;
     end else begin
-      kick <= '0;
+      cycle_step <= STEP_BITS'(cycle_rate);
     end
   end
 
   // accumulator, wrap and pointer step
-  assign sum = $signed({2'b00, acc}) + SUM_BITS'(integ) * SUM_BITS'(LANES) + SUM_BITS'(kick);
+  assign sum = $signed({2'b00, acc}) + SUM_BITS'(cycle_step);
   assign up = !sum[SUM_BITS-1] && sum[SUM_BITS-2];
   assign down = sum[SUM_BITS-1];
 
