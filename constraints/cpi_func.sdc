@@ -59,13 +59,13 @@ set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks {clk_smp clk_s
 
 # scan pins
 # The chains start and end in every domain, and in functional operation the
-# scan pins carry nothing. The bound adds the pins' 20 ns budget on clk_shift
+# scan pins and test_domain carry nothing. The bound adds the pins' 20 ns budget on clk_shift
 # to the clk_smp period, so the path inside the block is held to that period.
-set_max_delay 32.019 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 32.019 -ignore_clock_latency -from [get_ports {scan_in[*] test_domain[*]}]
 # same for the chain outputs
 set_max_delay 32.019 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # no hold check applies to scan pins that carry nothing
-set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*] test_domain[*]}]
 # same for the chain outputs
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
