@@ -51,6 +51,20 @@ set_false_path -hold -from [get_clocks clk_sys*] -to [get_clocks {clk_smp* clk_s
 # same for the crossings out of clk_shift
 set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks {clk_smp* clk_sys*}]
 
+# tester pins
+# In capture the tester drives and strobes the functional and scan pins on
+# clk_shift with a 20 ns budget, so each bound from or to a pin adds that budget
+# to the period of the domain behind it.
+set tester_inputs [get_ports {smp_valid smp_data[*] ofs_valid ofs_time[*] ofs_freq[*] tap_ready reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[*] test_domain[*]}]
+set tester_outputs [get_ports {ofs_ready tap_valid tap_data[*] tap_index[*] tap_first reg_ack reg_rdata[*] scan_out[*]}]
+set_max_delay 32.019 -ignore_clock_latency -from $tester_inputs -to [get_clocks clk_smp*]
+# same into clk_sys
+set_max_delay 35.625 -ignore_clock_latency -from $tester_inputs -to [get_clocks clk_sys*]
+# same out of clk_smp
+set_max_delay 32.019 -ignore_clock_latency -from [get_clocks clk_smp*] -to $tester_outputs
+# same out of clk_sys
+set_max_delay 35.625 -ignore_clock_latency -from [get_clocks clk_sys*] -to $tester_outputs
+
 source /opt/signoff/sdc.tcl
 source constraints/cpi_test_pins.sdc
 source constraints/cpi_tester_ports.sdc

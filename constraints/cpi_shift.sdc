@@ -47,6 +47,13 @@ set_false_path -hold -from [get_clocks {clk_smp clk_sys}] -to [get_clocks clk_sh
 # same in the other direction
 set_false_path -hold -from [get_clocks clk_shift*] -to [get_clocks {clk_smp clk_sys}]
 
+# test domain select
+# test_domain reaches the controllers' capture flops on the functional clocks,
+# with its 20 ns clk_shift budget, so the bound adds that budget to the period.
+set_max_delay 32.019 -ignore_clock_latency -from [get_ports {test_domain[*]}] -to [get_clocks clk_smp]
+# same for clk_sys
+set_max_delay 35.625 -ignore_clock_latency -from [get_ports {test_domain[*]}] -to [get_clocks clk_sys]
+
 source /opt/signoff/sdc.tcl
 source constraints/cpi_test_pins.sdc
 source constraints/cpi_tester_ports.sdc
