@@ -457,9 +457,11 @@ Sizes
 ==============================  ==========================================
 figure                          plan
 ==============================  ==========================================
-cells                           about 38,000 at ``TAPS`` = 16
-flip-flops                      about 8,500, chains of about 1,100
-response                        4,064 to 4,192 ``clk_sys`` cycles
+cells                           38,000 planned; 67,504 after the flow's first
+                                synthesis at ``TAPS`` = 8 (run synth-1)
+flip-flops                      eight scan chains of 1,022 each
+                                (run place-2)
+response                        8,141 ``clk_sys`` cycles at ``TAPS`` = 8
 fold                            6 samples every ``clk_smp`` cycle
 copy                            about 520 ``clk_sys`` cycles
 clock insertion                 at most 3.5 ns through the controller

@@ -29,13 +29,39 @@ stage, and the loop filter keeps ``6*integ`` and ``6*integ + kick`` in
 registers. The bits and the loop latency are unchanged (testbench, and a
 co-simulation of old and new modules over 3 million random cycles).
 
-======================================  =============  ==========================
-figure                                  place-1        after the fixes
-======================================  =============  ==========================
-WNS, functional, slow corner            -11.46 ns      see place-2
-worst clk_smp path                      -5.17 ns       see place-2
-hold, fast corner                       +0.11 ns       see place-2
-======================================  =============  ==========================
+Second placement
+----------------
 
-Not checked on this run: the shift and capture modes, routing congestion, and
-any clock tree.
+place-2 took the restructured RTL through the same stages (73,478 cells after
+synthesis, ``build/lead_cpi/3_place.odb``, picture
+``2026-12-24-place-2.png``). Its first timing report showed two more
+constraint faults of the same kind as the scan pins: ``test_domain`` into the
+controllers' capture flops (-9.46 ns in func and shift) and the tester's
+functional pins in capture (TNS -4,008 ns). The bounds from and to those pins
+now add their 20 ns budget.
+
+=============================  ==========  ==========  ==========================
+figure (slow corner, setup)    place-1     place-2     place-2, pin bounds fixed
+=============================  ==========  ==========  ==========================
+func, WNS                      -11.46 ns   -9.46 ns    -3.74 ns
+func, TNS                      -810.52 ns  -361.55 ns  -346.25 ns
+func, clk_smp worst path       -5.17 ns    -3.74 ns    -3.74 ns
+func, clk_sys worst path       +2.47 ns    +1.98 ns    +1.98 ns
+shift, WNS                     not run     -9.46 ns    met
+capture, WNS                   not run     -11.45 ns   -3.74 ns
+hold, fast corner, every mode  +0.11 ns    +0.05 ns    +0.05 ns
+=============================  ==========  ==========  ==========================
+
+The 332 failing endpoints of place-2 are all in the clk_smp front end: the
+interpolator's second stage ((mu*mu)*a, 112 endpoints), the timing loop's
+per-lane pointer and valid replicas (-3.74 ns, 53), its rate and step
+registers (56), and the derotator's phase and products (about 40). The
+replica path is mostly wire: the accumulator sits in the middle of a 1.8 mm
+front-end region and feeds six lanes. Running the central accumulator one
+cycle ahead, so that the replicas become plain register copies, is the next
+change; it moves the fold control's load and merges the loop filter's stages,
+so it needs a review of the loop's cycle count first.
+
+Not checked on these runs: repair_timing (placement runs repair_design only),
+routing congestion, and any clock tree. Timing uses placement parasitics and
+ideal clocks.

@@ -7,11 +7,13 @@ placement parasitics, unless the row says otherwise. Hold is at the fast
 corner. The records beside this table give the cause and the fix of each run
 that decided something.
 
-=====================  ==================  ========  ==========  =========  ========  =========  =====================  ========================
-run                    stage reached       WNS (ns)  TNS (ns)    hold (ns)  overflow  DRC count  area                   record
-=====================  ==================  ========  ==========  =========  ========  =========  =====================  ========================
-synth-1                synthesis           --        --          --         --        --         56,387 cells (TAPS 16)  ``2026-12-24-synth.rst``
+=====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================
+run                    stage reached       WNS (ns)  TNS (ns)    hold (ns)  overflow  DRC count  area                      record
+=====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================
+synth-1                synthesis           --        --          --         --        --         56,387 cells (TAPS 16)    ``2026-12-24-synth.rst``
                                                                                                  51,959 cells (TAPS 8)
-place-1                detailed placement  -11.46    -810.52     +0.11      not run   not run    43% of the core at      ``2026-12-24-place.rst``
+place-1                detailed placement  -11.46    -810.52     +0.11      not run   not run    43% of the core at        ``2026-12-24-place.rst``
                                                                                                  floorplan, 45% placed
-=====================  ==================  ========  ==========  =========  ========  =========  =====================  ========================
+place-2                detailed placement  -3.74     -346.25     +0.05      not run   not run    43% of the core at        ``2026-12-24-place.rst``
+                                                                                                 floorplan, 45% placed
+=====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================
