@@ -23,6 +23,9 @@ module cpi_tb;
   // clk_sys edges that ofs_ready may need to see a clk_smp reset through its synchronizer
   localparam int SYNC_EDGES = 4;
 
+  // clk_smp cycles from the end of a reset to the start of a frame seeded through it
+  localparam int CLEAR_LEAD = 48;
+
   // lateness allowed on STATUS.folding after the planned fold end, in clk_smp cycles
   localparam int FOLD_SLACK = 96;
 
@@ -563,6 +566,13 @@ module cpi_tb;
   logic seed_taken_last = 1'b0;
   int ready_rises = 0;
 
+  // clk_smp edges since both fast domains left reset, and their count at the last rise of ofs_ready
+  int clear_edges = 0;
+  int ready_rise_edges = 0;
+
+  always @(posedge clk_smp)
+    clear_edges = (rst_smp_n && rst_sys_n) ? clear_edges + 1 : 0;
+
   int expect_frames [$];
   logic streams_lenient = 1'b0;
   int tap_next = 0;
@@ -591,6 +601,7 @@ module cpi_tb;
     // rises that come too early
     if (ofs_ready && !ready_last) begin
       ready_rises++;
+      ready_rise_edges = clear_edges;
       if ($realtime < smp_release_time + real'(LANE_CLEAR) * smp_period)
         fail($sformatf("ofs_ready rose %0.1f ns after rst_smp_n was released, before a 512-cycle lane clear can end", $realtime - smp_release_time));
       else if ($realtime < sys_assert_time + real'(LANE_CLEAR) * smp_period)
@@ -1412,6 +1423,38 @@ module cpi_tb;
       fail($sformatf("STATUS reads 0x%04x after %s and its lane clear", value, reset_name(which)));
   endtask
 
+  // a seed held from the first cycle after the reset is taken only after the lane clear,
+  // and its frame, planned to start soon after, still matches the model
+  task automatic seed_after_clear(int which);
+    int start;
+    int base;
+    int taken;
+
+    wait_expected(200000.0, {"before the seed through ", reset_name(which)});
+    segment_id++;
+    seed_pending = 1'b0;
+    assert_reset(which);
+    #(RESET_MIN / 2.0);
+    if (which & SMP)
+      start = LANE_CLEAR + CLEAR_LEAD - SMP_QUIET;
+    else
+      start = driven_cycle + int'(RESET_MIN / (2.0 * smp_period)) + LANE_CLEAR + CLEAR_LEAD;
+    base = start - start_cycle[0];
+    taken = seeds_taken;
+    start_case(1, base, 1'b1);
+    #(RESET_MIN / 2.0);
+    release_reset(which);
+    wait (seeds_taken > taken || clear_edges > 4 * LANE_CLEAR);
+    if (seeds_taken == taken)
+      fail($sformatf("no seed taken %0d clk_smp cycles after %s", clear_edges, reset_name(which)));
+    else if (ready_rise_edges < LANE_CLEAR)
+      fail($sformatf("ofs_ready rose %0d clk_smp cycles after %s, inside the %0d-cycle lane clear", ready_rise_edges, reset_name(which), LANE_CLEAR));
+    else
+      note($sformatf("ofs_ready rose %0d clk_smp cycles after %s", ready_rise_edges, reset_name(which)));
+    wait_expected(frame_limit(0, base) + 120000.0, $sformatf("seed through %s", reset_name(which)));
+    check_results(0, 1'b0);
+  endtask
+
   task automatic check_reset_values();
     logic [15:0] value;
     logic [7:0] results [$];
@@ -1459,6 +1502,8 @@ module cpi_tb;
 
     long_reset_status(SMP);
     long_reset_status(SYS);
+    seed_after_clear(SMP);
+    seed_after_clear(SYS);
     check_reset_values();
   endtask
 
