@@ -1,12 +1,12 @@
 Blueschist-CPI design review
 ============================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-the faults that they could show, and the plan was fixed before the RTL was
-written. A second set of cases, found by reading the plan, was worked into the
-specification in the same way. Each row names the test or run that covers the
-case, and says so where that test has not been run yet.
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each fault that a case could show was fixed
+in the plan before the RTL was written. A second set of cases, found by
+reading the plan, was worked into the specification in the same way. Each row
+names the test or run that covers the case, and says so where that test has
+not been run yet.
 
 First review
 ------------
