@@ -1,4 +1,4 @@
-source [file dirname [info script]]/../flow/scan/clock_root.tcl
+source [file dirname [info script]]/../flow/scan/trace.tcl
 
 set passed 0
 set failed 0
@@ -275,10 +275,6 @@ verdict layers [expr {$min_layer eq "met1" && $max_layer eq "met4"}] \
 # scan chains
 # Repair and port buffers can sit anywhere along a chain, so the search
 # passes through them.
-proc is_buffer {inst} {
-  return [regexp {__(clk)?buf_|__dlygate|__dlymetal} [[$inst getMaster] getName]]
-}
-
 proc scan_next {net} {
   set sinks {}
   set ports [$net getBTerms]
@@ -294,17 +290,6 @@ proc scan_next {net} {
     }
   }
   return [list $sinks $ports]
-}
-
-proc data_source {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      return $driver
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return NULL
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]

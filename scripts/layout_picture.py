@@ -97,8 +97,8 @@ with tempfile.TemporaryDirectory() as work:
             if kind == "die":
                 die = db.Box(x0, y0, x1, y1)
 
-# Pins are a fraction of a micron wide, so they are drawn as marks that
-# reach 10 um into the die.
+# Pins are a fraction of a micron wide, so each is drawn as a mark 10 um
+# across.
 pins = top.shapes(layer_of["pin"])
 marks = [shape.bbox().enlarged(5000, 5000) for shape in pins.each()]
 pins.clear()

@@ -1,4 +1,4 @@
-source [file dirname [info script]]/clock_root.tcl
+source [file dirname [info script]]/trace.tcl
 
 set chain_count 8
 set bin_width 20.0
@@ -51,11 +51,7 @@ foreach inst [$block getInsts] {
 # synchronizer's first stage or alike, and must not end a chain.
 foreach domain [dict keys $domain_flops] {
   foreach inst [dict get $domain_flops $domain] {
-    set data_net [[$inst findITerm D] getNet]
-    if {$data_net eq "NULL"} {
-      continue
-    }
-    set driver [$data_net getFirstOutput]
+    set driver [data_source [[$inst findITerm D] getNet]]
     if {$driver eq "NULL"} {
       dict set first_stage [$inst getName] 1
       continue

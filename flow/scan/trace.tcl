@@ -38,3 +38,19 @@ proc clock_pin {inst} {
   }
   return NULL
 }
+
+proc is_buffer {inst} {
+  return [regexp {__(clk)?buf_|__dlygate|__dlymetal} [[$inst getMaster] getName]]
+}
+
+# the driver of a net, looking through buffers
+proc data_source {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return NULL
+}

@@ -17,13 +17,21 @@ repair_tie_fanout -separation 0 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/HI] 0]
 
 # global placement
-global_placement -density 0.5 -pad_left 1 -pad_right 1
+# Timing-driven placement took the worst functional path (the timing loop to
+# its lane replicas) from -5.2 to -2.3 ns but adds about 25 minutes, more than
+# CI's budget, so the stop after global placement places without it.
+set global_stop [expr {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"}]
+if {$global_stop} {
+  global_placement -density 0.5 -pad_left 1 -pad_right 1
+} else {
+  global_placement -density 0.5 -pad_left 1 -pad_right 1 -timing_driven
+}
 source $scan_dir/stitch.tcl
 global_connect
 check_macros
 check_supply global
 
-if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+if {$global_stop} {
   tee -file $report_dir/area_global.txt {report_design_area}
   write_db $build_dir/3_place_gp.odb
   exit
