@@ -428,26 +428,30 @@ with a lockup latch wherever a chain passes between clock domains.
 Floorplan
 ---------
 
-The core is about 2.2 mm wide and 2.86 mm high (1.3:1, the long edge on the
-west), set by 45% utilization of cells, taps and macros. The eight macros
+The core is 2300 um wide and 2989.28 um high (5000 sites by 1099 rows, 1.3:1,
+the long edge on the west), set by 45% utilization of cells, taps and macros
+with the first synthesized netlist; the planned 2.2 by 2.86 mm filled 49%. The eight macros
 cover 2.28 mm2, so the floorplan follows the data flow and the macro pins.
 
 =========================================  ==============================  ============
 block                                      place (core, um, lower left)    orientation
 =========================================  ==============================  ============
-front end (sample input to derotator,      x 0 to 420, y 0 to 1820         cells
+front end (sample input to derotator,      x 0 to 520, y 0 to 2380         cells
 timing loop, code correlator)
-lane macros 0, 2, 4                        x 520, y 143, 702 and 1261      R0
-lane macros 1, 3, 5                        x 1345, y 143, 702 and 1261     R0
-response macro                             x 520, y 1820                   R0
-copy macro                                 x 1345, y 1820                  R0
+lane macros 0, 2, 4                        x 620.08, y 146.08, 704.98      R0
+lane macros 1, 3, 5                        x 1445.32, same rows            R0
+response macro                             x 620.08, y 1822.78             R0
+copy macro                                 x 1445.32, y 1822.78            R0
 copy read and FIFO                         below the copy macro            cells
-correlator, response, tap output           north strip above y 2379        cells
+correlator, response, tap output           north strip above y 2381.68     cells
 registers, test, clk_reg multiplexer       along the north edge            cells
 =========================================  ==============================  ============
 
 The macro rows are 558.9 um apart (81 rows of 6.9 um), which leaves 142 um
-channels, and each macro's top edge sits 0.8 um above a multiple of 6.9 um.
+channels, and each macro's top edge sits 0.8 um above a multiple of 6.9 um in die
+coordinates (the core is offset by 10.12 um in x and 10.88 um in y), the
+global router's tile grid. The lane macros 0, 2 and 4 sit at y 146.08, 704.98
+and 1263.88.
 Every macro has a channel on all four sides. Signals route on met1 to met4,
 and met5 carries the power straps, which are the block's supply pins.
 

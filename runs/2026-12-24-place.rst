@@ -62,6 +62,28 @@ cycle ahead, so that the replicas become plain register copies, is the next
 change; it moves the fold control's load and merges the loop filter's stages,
 so it needs a review of the loop's cycle count first.
 
+Timing-driven placement
+-----------------------
+
+place-3 placed the same netlist with timing-driven global placement
+(``build/cpi/3_place.odb``, picture ``2026-12-24-place-3.png``). The stage took
+44 minutes against 9 without it, so CI's stop after global placement keeps the
+plain placer.
+
+=============================  ==========  ==========
+figure (slow corner, setup)    place-2     place-3
+=============================  ==========  ==========
+func, WNS                      -3.74 ns    -1.40 ns
+func, TNS                      -346.25 ns  -31.84 ns
+shift, WNS                     met         met
+capture, WNS                   -3.74 ns    -1.40 ns
+=============================  ==========  ==========
+
+The worst endpoints are still the timing loop's per-lane ``lane_valid`` and
+``lane_lag`` registers. A global route of place-3 on met1 to met4 showed no
+overflow (15% of the tracks used, 4.78 m of wire). Hold was not read on
+place-3.
+
 Not checked on these runs: repair_timing (placement runs repair_design only),
 routing congestion, and any clock tree. Timing uses placement parasitics and
 ideal clocks.

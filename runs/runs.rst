@@ -16,4 +16,6 @@ place-1                detailed placement  -11.46    -810.52     +0.11      not 
                                                                                                  floorplan, 45% placed
 place-2                detailed placement  -3.74     -346.25     +0.05      not run   not run    43% of the core at        ``2026-12-24-place.rst``
                                                                                                  floorplan, 45% placed
+place-3                detailed placement  -1.40     -31.84      not read   0         not run    45% placed                ``2026-12-24-place.rst``
+                       (timing-driven)
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================

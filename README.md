@@ -10,10 +10,10 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![placed layout, run place-2](runs/2026-12-24-place-2.png)
+![placed layout, run place-3](runs/2026-12-24-place-3.png)
 
 The design is **not signed off**. It is placed, not routed, and placed timing
-still fails in the clk_smp front end. The table gives each target against
+still fails by 1.40 ns in the clk_smp front end. The table gives each target against
 what has been measured so far, and the run that measured it. Timing figures
 use placement parasitics and ideal clocks, and every figure that involves an
 SRAM rests on its typical-only Liberty, so it is an estimate.
@@ -30,9 +30,9 @@ SRAM rests on its typical-only Liberty, so it is an estimate.
 | cells | 38,000 planned, 114,000 allowed | 67,504 at first flow synthesis, 73,478 now | synth-1, place-2 |
 | utilization | 45% starting | 43% at floorplan, 45% placed | place-2 |
 | outline | about 1.3:1, long edge west | core 2,300 x 2,989 um | place-2 |
-| setup, slow corner, func | 0 ns | -3.74 ns (clk_smp), clk_sys +1.98 ns | place-2 |
-| setup, slow corner, shift | 0 ns | met | place-2 |
-| setup, slow corner, capture | 0 ns | -3.74 ns (clk_smp) | place-2 |
+| setup, slow corner, func | 0 ns | -1.40 ns (clk_smp, TNS -31.84 ns) | place-3 |
+| setup, slow corner, shift | 0 ns | met | place-3 |
+| setup, slow corner, capture | 0 ns | -1.40 ns (clk_smp) | place-3 |
 | hold, fast corner | 0 ns | +0.05 ns | place-2 |
 | scan chains | eight, within 10% | eight of 1,022, 2 lockup latches | place-2 |
 | insertion delay, skew, controller legs | 3.5 ns, 0.6 ns, 0.3 ns | not measured, no clock tree | |
@@ -50,8 +50,8 @@ floorplan and the floorplan check.
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
-- Placed timing fails by 3.74 ns in the clk_smp front end, in the
-  interpolator's second stage and the timing loop's per-lane replicas. The
+- Placed timing fails by 1.40 ns in the clk_smp front end, at the timing
+  loop's per-lane replicas (run place-3, timing-driven placement). The
   next change runs the central accumulator one cycle ahead (run record
   `runs/2026-12-24-place.rst`).
 - Clock trees, routing, GDS, the hand-off views and `make signoff` are not
