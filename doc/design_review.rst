@@ -48,7 +48,7 @@ R7     medium    The fold was copied in clk_smp through a dual-   The lanes are 
 R8     medium    Macro rows 557 um apart left at most one row     Rows are 558.9 um apart (81 x 6.9 um), each top  The floorplan check in CI. Global route is not
                  with its top edge 0.8 um above the 6.9 um grid.  edge at 6.9n + 0.8 um.                           run yet.
 R9     medium    The Farrow filter needs about 21 ns at ss, not   Three Farrow stages. The loop budget is          The bit-exact model comparison in every
-                 two stages of 10 ns, and the loop latency was    recounted from the interpolator's input at 13    testbench run, the latency assertion in the
+                 two stages of 10 ns, and the loop latency was    recounted from the interpolator's input at 14    testbench run, the latency assertion in the
                  counted from the wrong point (15 cycles).        cycles.                                          timing loop, and placed slow-corner timing (run
                                                                                                                    place-1 failed; the stages were split again).
 R10    low       All taps finish together and the response macro  A holding bank of ``TAPS`` sums is written       The workload's ``response_cycles`` figure

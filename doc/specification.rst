@@ -199,21 +199,23 @@ updates the loop once::
     kick  = clamp((D * 1024) >>> kp, -2^22, 2^22 - 1)
     integ = clamp(integ + ((D * 16) >>> ki), -2^20, 2^20 - 1)
 
-Both take effect in the accumulator sum of cycle ``j_e + 13``, where ``j_e`` is
+Both take effect in the accumulator sum of cycle ``j_e + 14``, where ``j_e`` is
 the symbol's last cycle. ``kick`` is added in that one cycle only, and the new
-``integ`` is used from that cycle on. The thirteen cycles are the loop
+``integ`` is used from that cycle on. The fourteen cycles are the loop
 latency, counted from the symbol's last sample at the interpolator to the new
 delay there: three in the interpolator, three in the derotator, one for the
 late correlator's last chip, three for the correlator sum and the
-discriminator, two in the loop filter and one for the accumulator update. The
-limit for loop stability is 16 cycles. An update whose cycle falls after the
-frame's end is dropped.
+discriminator, two in the loop filter, one for the accumulator update and one
+for the copy to the lanes. The limit for loop stability is 16 cycles. An
+update whose cycle falls after the frame's end is dropped.
 
 The accumulator, the wrap decision and the pointer step are computed in one
-cycle from registered inputs. Their results are registered once for each lane,
-so that no net fans out to all six lanes. The loop filter keeps ``6*integ``
-and the cycle's addend ``6*integ + kick`` in registers, so the accumulator sum
-has two inputs.
+cycle from registered inputs, and their results are registered once beside
+the accumulator. Each lane takes a register copy of these values one cycle
+later, so that no net from the accumulator's logic reaches all six lanes, and
+the aligner's window has a second stage to match. The loop filter keeps
+``6*integ`` and the cycle's addend ``6*integ + kick`` in registers, so the
+accumulator sum has two inputs.
 
 Fold
 ----

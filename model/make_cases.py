@@ -631,7 +631,7 @@ def check_loop_timing():
     freq = ofs_freq_for(25.0)
     frame = model.run_frame(samples_i, samples_q, start, (LANES * start) << 8, freq, config, trace=True)
 
-    updates = {row[1] + 13: row for row in frame.symbol_trace}
+    updates = {row[1] + 14: row for row in frame.symbol_trace}
     if not any(row[8] for row in frame.symbol_trace):
         problems.append("no symbol moved the loop")
     integ = max(-(1 << 20), min((1 << 20) - 1, (model.signed(freq, 24) * config.chip_ratio) >> 16))

@@ -92,6 +92,13 @@ module cpi_timing_loop
   logic                               end_of_frame;
   logic [LANES-1:0][LAG_BITS-1:0]     lag_next;
 
+  logic [MU_BITS-1:0]                 central_mu;
+  logic [LANES-1:0][LAG_BITS-1:0]     central_lag;
+  logic [LANES-1:0]                   central_valid;
+  logic                               central_first;
+  logic                               central_boundary;
+  logic                               central_end;
+
   // seed rate, (ofs_freq * CHIP_RATIO) >>> 16, two nibbles of CHIP_RATIO per cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -249,19 +256,42 @@ module cpi_timing_loop
     end
   end
 
-  // per-lane replicas
-  // keep stops synthesis from merging the copies back into one register, which
-  // would put all six lanes on one net again
+  // central lane values
+  always_ff @(posedge gclk) begin
+    if (load) begin
+      central_mu <= seed_fraction;
+      for (int k = 0; k < LANES; k++) begin
+        central_lag[k] <= LAG_BITS'(k);
+      end
+    end else begin
+      central_mu <= sum[ACC_BITS-1 -: MU_BITS];
+      central_lag <= lag_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      central_valid <= '0;
+    end else if (kill) begin
+      central_valid <= '0;
+    end else if (load) begin
+      central_valid <= '1;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        central_valid[k] <= running && !end_of_frame && (k != 0 || !up);
+      end
+    end
+  end
+
+  // per-lane copies
+  // the lanes sit up to 1.8 mm apart, so each takes a plain register copy of the
+  // central values, one cycle later. keep stops synthesis from merging the
+  // copies back into one register
   (* keep *)
   always_ff @(posedge gclk) begin
     for (int k = 0; k < LANES; k++) begin
-      if (load) begin
-        lane_mu[k] <= seed_fraction;
-        lane_lag[k] <= LAG_BITS'(k);
-      end else begin
-        lane_mu[k] <= sum[ACC_BITS-1 -: MU_BITS];
-        lane_lag[k] <= lag_next[k];
-      end
+      lane_mu[k] <= central_mu;
+      lane_lag[k] <= central_lag[k];
     end
   end
 
@@ -271,35 +301,31 @@ module cpi_timing_loop
       lane_valid <= '0;
     end else if (kill) begin
       lane_valid <= '0;
-    end else if (load) begin
-      lane_valid <= '1;
     end else begin
-      for (int k = 0; k < LANES; k++) begin
-        lane_valid[k] <= running && !end_of_frame && (k != 0 || !up);
-      end
+      lane_valid <= central_valid;
     end
   end
 
-  // frame progress and tags
+  // frame progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       symbol_count <= '0;
-      frame_first <= 1'b0;
-      boundary <= 1'b0;
-      frame_end <= 1'b0;
+      central_first <= 1'b0;
+      central_boundary <= 1'b0;
+      central_end <= 1'b0;
     end else if (kill) begin
       running <= 1'b0;
       symbol_count <= '0;
-      frame_first <= 1'b0;
-      boundary <= 1'b0;
-      frame_end <= 1'b0;
+      central_first <= 1'b0;
+      central_boundary <= 1'b0;
+      central_end <= 1'b0;
     end else if (load) begin
       running <= 1'b1;
       symbol_count <= '0;
-      frame_first <= 1'b1;
-      boundary <= 1'b0;
-      frame_end <= 1'b0;
+      central_first <= 1'b1;
+      central_boundary <= 1'b0;
+      central_end <= 1'b0;
     end else if (running) begin
       if (new_symbol) begin
         symbol_count <= symbol_count + 8'd1;
@@ -307,19 +333,36 @@ module cpi_timing_loop
       if (end_of_frame) begin
         running <= 1'b0;
       end
-      frame_first <= 1'b0;
-      boundary <= new_symbol & !end_of_frame;
-      frame_end <= end_of_frame;
+      central_first <= 1'b0;
+      central_boundary <= new_symbol & !end_of_frame;
+      central_end <= end_of_frame;
     end else begin
+      central_first <= 1'b0;
+      central_boundary <= 1'b0;
+      central_end <= 1'b0;
+    end
+  end
+
+  // frame tags, aligned with the lane copies
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_first <= 1'b0;
       boundary <= 1'b0;
       frame_end <= 1'b0;
+    end else if (kill) begin
+      frame_first <= 1'b0;
+      boundary <= 1'b0;
+      frame_end <= 1'b0;
+    end else begin
+      frame_first <= central_first;
+      boundary <= central_boundary;
+      frame_end <= central_end;
     end
   end
 
   // loop latency check
-  // a count of c at the filter's update is a latency of c + 3 cycles from the
-  // symbol's last sample at the interpolator, so 13 is the stability limit of 16
+  // a count of c at the filter's update is a latency of c + 4 cycles from the
+  // symbol's last sample at the interpolator, so 12 is the stability limit of 16
   logic [4:0] latency_count;
   logic       latency_open;
 
@@ -340,7 +383,7 @@ module cpi_timing_loop
 
   always_ff @(posedge clk) begin
     if (filter_valid) begin
-      assert (!latency_open || latency_count <= 5'd13)
+      assert (!latency_open || latency_count <= 5'd12)
         else $error("loop update %0d cycles after the symbol's first cycle", latency_count);
     end
   end

@@ -23,7 +23,7 @@ SRAM rests on its typical-only Liberty, so it is an estimate.
 | function against the reference model | every tap bit-exact | 9 testbench runs pass, every tap checked | `signoff --only bench` |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
-| loop latency | at most 16 cycles | 13, asserted in the RTL | every testbench run |
+| loop latency | at most 16 cycles | 14, asserted in the RTL | every testbench run |
 | capture pulses, controller | exactly two, no runt | 363 patterns pass | `tests/clock_control/run.sh` |
 | coverage | 90% lines and branches | 98.3% lines, 98.4% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, CI rehearsal |
