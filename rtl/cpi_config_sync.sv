@@ -16,6 +16,7 @@ module cpi_config_sync #(
   input  logic             dst_allow,
   output logic             dst_load,
   output logic             dst_valid,
+  output logic             dst_pending,
   output logic [WIDTH-1:0] dst_data
 );
 
@@ -69,7 +70,8 @@ module cpi_config_sync #(
     .q     (request_seen)
   );
 
-  assign take = (request_seen != acknowledge) && dst_allow && !dst_remote_clear;
+  assign dst_pending = request_seen != acknowledge;
+  assign take = dst_pending && dst_allow && !dst_remote_clear;
 
   // acknowledge toggle
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin

@@ -77,6 +77,7 @@ module cpi_offset_in (
     .dst_allow        (1'b1),
     .dst_load         (seed_load),
     .dst_valid        (),
+    .dst_pending      (),
     .dst_data         ({seed_freq, seed_time})
   );
 

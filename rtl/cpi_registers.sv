@@ -111,6 +111,8 @@ module cpi_registers
   logic        gap;
 
   logic smp_dirty;
+  logic smp_cfg_loaded;
+  logic smp_cfg_pending;
   logic sys_dirty;
   logic smp_busy;
   logic sys_busy;
@@ -314,6 +316,10 @@ module cpi_registers
     end
   end
 
+  // A configuration that waits for the idle front end holds the seed back, so
+  // that the first idle cycles never offer a seed under the old CTRL.enable.
+  assign smp_cfg_valid = smp_cfg_loaded && !smp_cfg_pending;
+
   cpi_config_sync #(
     .WIDTH (SMP_CONFIG_BITS)
   ) u_smp_config_sync (
@@ -328,7 +334,8 @@ module cpi_registers
     .dst_remote_clear (smp_remote_clear),
     .dst_allow        (smp_idle),
     .dst_load         (),
-    .dst_valid        (smp_cfg_valid),
+    .dst_valid        (smp_cfg_loaded),
+    .dst_pending      (smp_cfg_pending),
     .dst_data         ({smp_cfg_enable, smp_cfg_symbols, smp_cfg_kp, smp_cfg_ki, smp_cfg_chip_ratio, smp_cfg_copy_shift, smp_cfg_code})
   );
 
@@ -347,6 +354,7 @@ module cpi_registers
     .dst_allow        (sys_idle),
     .dst_load         (),
     .dst_valid        (sys_cfg_valid),
+    .dst_pending      (),
     .dst_data         ({sys_cfg_enable, sys_cfg_tap_shift, sys_cfg_first_path, sys_cfg_code})
   );
 
@@ -450,6 +458,7 @@ module cpi_registers
     .dst_allow        (1'b1),
     .dst_load         (result_load),
     .dst_valid        (),
+    .dst_pending      (),
     .dst_data         (result_data)
   );
 
@@ -490,6 +499,7 @@ module cpi_registers
     .dst_allow        (1'b1),
     .dst_load         (rb_req),
     .dst_valid        (),
+    .dst_pending      (),
     .dst_data         (rb_addr)
   );
 
@@ -508,6 +518,7 @@ module cpi_registers
     .dst_allow        (1'b1),
     .dst_load         (reply_load),
     .dst_valid        (),
+    .dst_pending      (),
     .dst_data         (reply_data)
   );
 
