@@ -1038,34 +1038,33 @@ module cpi_tb;
     samples_on = 1'b1;
   endtask
 
-  task automatic measure_folds(int base, int count);
-    for (int f = 0; f < count; f++) begin
-      int planned;
-      int first;
-      int seen;
-      int elapsed;
-      logic high_seen;
-      logic [15:0] value;
+  task automatic measure_fold(int first, int planned, string what);
+    int seen;
+    int elapsed;
+    logic high_seen;
+    logic [15:0] value;
 
-      planned = fold_cycles(frame_symbols[f]);
-      first = base + start_cycle[f];
-      wait (driven_cycle >= first + planned - 48);
-      high_seen = 1'b0;
-      forever begin
-        read_register(STATUS, value);
-        seen = driven_cycle;
-        if (!value[FOLDING_BIT] || seen > first + planned + 400)
-          break;
-        high_seen = 1'b1;
-      end
-      elapsed = seen - first;
-      if (!high_seen)
-        fail($sformatf("frame %0d: STATUS.folding was already low %0d cycles after the start, the fold is planned for %0d", f, elapsed, planned));
-      else if (elapsed < planned - 2 || elapsed > planned + FOLD_SLACK)
-        fail($sformatf("frame %0d: STATUS.folding fell %0d cycles after the start, the fold is planned for %0d", f, elapsed, planned));
-      else
-        note($sformatf("frame %0d: STATUS.folding fell %0d cycles after the start, fold planned for %0d cycles", f, elapsed, planned));
+    wait (driven_cycle >= first + planned - 48);
+    high_seen = 1'b0;
+    forever begin
+      read_register(STATUS, value);
+      seen = driven_cycle;
+      if (!value[FOLDING_BIT] || seen > first + planned + 400)
+        break;
+      high_seen = 1'b1;
     end
+    elapsed = seen - first;
+    if (!high_seen)
+      fail($sformatf("%s: STATUS.folding was already low %0d cycles after the start, the fold is planned for %0d", what, elapsed, planned));
+    else if (elapsed < planned - 2 || elapsed > planned + FOLD_SLACK)
+      fail($sformatf("%s: STATUS.folding fell %0d cycles after the start, the fold is planned for %0d", what, elapsed, planned));
+    else
+      note($sformatf("%s: STATUS.folding fell %0d cycles after the start, fold planned for %0d cycles", what, elapsed, planned));
+  endtask
+
+  task automatic measure_folds(int base, int count);
+    for (int f = 0; f < count; f++)
+      measure_fold(base + start_cycle[f], fold_cycles(frame_symbols[f]), $sformatf("frame %0d", f));
   endtask
 
   // sustained workload
@@ -1658,6 +1657,31 @@ module cpi_tb;
       end
     end
     finish_sweep("readback and configuration sweep", 1'b0);
+    config_between_frames();
+  endtask
+
+  // a SYMBOLS write made while a frame runs is taken when the front end goes idle,
+  // so the next frame uses it even with its seed already waiting at the port
+  task automatic config_between_frames();
+    int first;
+
+    write_register(SYMBOLS, 16'h0000);
+    configured_symbols = 1;
+    #(2000.0);
+    offer_dynamic_seed(400, 1'b0);
+    wait_dynamic_take();
+    expect_frames.push_back(-1);
+    first = dynamic_start;
+
+    wait (driven_cycle >= first + 8);
+    write_register(SYMBOLS, 16'h000f);
+    configured_symbols = 16;
+    offer_dynamic_seed(first + fold_cycles(1) + 1300 - driven_cycle - 1, 1'b0);
+    note($sformatf("SYMBOLS 0x000f written at sample cycle %0d of a one-symbol frame, next seed planned for %0d", driven_cycle - first, dynamic_start));
+    wait_dynamic_take();
+    expect_frames.push_back(-1);
+    measure_fold(dynamic_start, fold_cycles(16), "frame seeded after a SYMBOLS write in the previous fold");
+    wait_expected(400000.0, "configuration between frames");
   endtask
 
   // test mode
