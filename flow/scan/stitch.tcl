@@ -205,10 +205,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
   # scan enable
   # Every run of 50 flops along the chain gets its own enable buffer at the
   # run's centre. On one net the 8,500 enable pins made repair_design run for
-  # over half an hour.
+  # over half an hour. The buffer and its net take different names, because a
+  # Verilog netlist may not declare one name twice.
   for {set first 0} {$first < [llength $chain]} {incr first $enable_run} {
     set run [lrange $chain $first [expr {$first + $enable_run - 1}]]
-    set buffer [odb::dbInst_create $block [$db findMaster $enable_cell] scan_enable_${k}_[expr {$first / $enable_run}]]
+    set buffer [odb::dbInst_create $block [$db findMaster $enable_cell] scan_enable_buffer_${k}_[expr {$first / $enable_run}]]
     [$buffer findITerm A] connect $scan_enable
     set run_net [new_net scan_enable_${k}_[expr {$first / $enable_run}]]
     [$buffer findITerm X] connect $run_net
