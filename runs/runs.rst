@@ -18,4 +18,6 @@ place-2                detailed placement  -3.74     -346.25     +0.05      not 
                                                                                                  floorplan, 45% placed
 place-3                detailed placement  -1.40     -31.84      not read   0         not run    45% placed                ``2026-12-24-place.rst``
                        (timing-driven)
+place-4                detailed placement  -0.25     -0.56       +0.11      not run   not run    73,554 cells,             ``2026-12-25-place.rst``
+                       (timing-driven)                                                           45% placed
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================

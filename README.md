@@ -10,10 +10,10 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![placed layout, run place-3](runs/2026-12-24-place-3.png)
+![placed layout, run place-4](runs/2026-12-25-place-4.png)
 
 The design is **not signed off**. It is placed, not routed, and placed timing
-still fails by 1.40 ns in the clk_smp front end. The table gives each target against
+misses by 0.25 ns (2% of the clk_smp period) at five front-end endpoints. The table gives each target against
 what has been measured so far, and the run that measured it. Timing figures
 use placement parasitics and ideal clocks, and every figure that involves an
 SRAM rests on its typical-only Liberty, so it is an estimate.
@@ -27,13 +27,13 @@ SRAM rests on its typical-only Liberty, so it is an estimate.
 | capture pulses, controller | exactly two, no runt | 363 patterns pass | `tests/clock_control/run.sh` |
 | coverage | 90% lines and branches | 98.3% lines, 98.4% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, CI rehearsal |
-| cells | 38,000 planned, 114,000 allowed | 67,504 at first flow synthesis, 73,478 now | synth-1, place-2 |
+| cells | 38,000 planned, 114,000 allowed | 67,504 at first flow synthesis, 73,554 now | synth-1, place-4 |
 | utilization | 45% starting | 43% at floorplan, 45% placed | place-2 |
 | outline | about 1.3:1, long edge west | core 2,300 x 2,989 um | place-2 |
-| setup, slow corner, func | 0 ns | -1.40 ns (clk_smp, TNS -31.84 ns) | place-3 |
-| setup, slow corner, shift | 0 ns | met | place-3 |
-| setup, slow corner, capture | 0 ns | -1.40 ns (clk_smp) | place-3 |
-| hold, fast corner | 0 ns | +0.05 ns | place-2 |
+| setup, slow corner, func | 0 ns | -0.25 ns (clk_smp, TNS -0.56 ns) | place-4 |
+| setup, slow corner, shift | 0 ns | met | place-4 |
+| setup, slow corner, capture | 0 ns | -0.25 ns (clk_smp) | place-4 |
+| hold, fast corner | 0 ns | +0.05 ns (shift), +0.11 ns (func) | place-4 |
 | scan chains | eight, within 10% | eight of 1,022, 2 lockup latches | place-2 |
 | insertion delay, skew, controller legs | 3.5 ns, 0.6 ns, 0.3 ns | not measured, no clock tree | |
 | static IR drop | 3% per rail | not measured, not routed | |
@@ -50,10 +50,11 @@ floorplan and the floorplan check.
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
-- Placed timing fails by 1.40 ns in the clk_smp front end, at the timing
-  loop's per-lane replicas (run place-3, timing-driven placement). The
-  next change runs the central accumulator one cycle ahead (run record
-  `runs/2026-12-24-place.rst`).
+- Placed timing misses by 0.25 ns at five clk_smp endpoints (the seed-rate
+  multiply and two derotators, run place-4), within the 5% that placement
+  was given. The lanes now take register copies of the timing loop's values,
+  which took the worst path from -1.40 ns (run record
+  `runs/2026-12-25-place.rst`).
 - Clock trees, routing, GDS, the hand-off views and `make signoff` are not
   written yet, so no whole sign-off run exists and RTL freeze is not declared.
 - The scan shift simulation through the chains is not written yet.
@@ -68,9 +69,13 @@ Weaknesses found so far and not yet answered by a test:
 
 - Zero-delay simulation cannot show metastability at the remote reset
   clears; the crossings check on the routed netlist is the next evidence.
-- Three mutants of the all-module draw survived the last CI rehearsal: a
-  lane-valid clear made harmless by the lane clear, a configuration load in
-  the seed cycle (which the interface allows), and the frame control's
-  branch for unused state codes, which a quieter run proved equivalent. In
-  the control draw a configuration resend flag stuck busy survived; it only
-  delays a transfer whose latency the documents do not bound.
+- Surviving mutants of the draws after the lane-copy change (28 of 30 and
+  18 of 20 killed): a lane-valid clear that the 512-cycle lane clear makes
+  harmless (`cpi_lane_tags`), a configuration load in the seed cycle, which
+  the interface allows (`cpi.sv`), the frame control's branch for unused
+  state codes, proved equivalent (`cpi_fold_control`), extra response reads
+  in the tap output's search, which after a clk_sys reset can end the search
+  up to five cycles early with the same result, earlier than nothing forbids
+  (`cpi_tap_output`), and a threshold step that is always set before use
+  (`cpi_tap_output`). The configuration resend stuck busy, which survived
+  before, is now killed by the readback sweep.
