@@ -34,10 +34,10 @@ ORFS_WORK := $(BUILD_DIR)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/cpi/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(SYNTH_THREADS)
 
-LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-6]_*.tcl)))))
+LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts route final
-.PHONY: orfs-synth model bench mutants early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+.PHONY: all macros synth floorplan place place_global cts route final gds views
+.PHONY: orfs-synth model bench coverage mutants early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
 
@@ -96,11 +96,43 @@ route: cts
 final: route
 	$(call run_stage,6_final,6_final,$(BUILD_DIR)/5_route.odb)
 
+# layout, merged with the cells' and the SRAM's own
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+GDS_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_SOURCE)/gds/$(MACRO).gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
+
+gds: final
+	$(STAGE) 6_final_gds --build $(BUILD_DIR) \
+	  $(addprefix --input ,scripts/stream_gds.py $(BUILD_DIR)/6_final.def $(PLATFORM_DIR)/sky130hd.lyt $(GDS_INPUTS) $(GDS_LEFS)) \
+	  --output $(BUILD_DIR)/6_final.gds \
+	  -- $(PYTHON_EXE) scripts/stream_gds.py --tech $(PLATFORM_DIR)/sky130hd.lyt --top cpi \
+	  --def $(BUILD_DIR)/6_final.def $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_INPUTS)) \
+	  --out $(BUILD_DIR)/6_final.gds
+
+# hand-off views, each in an openroad session of its own
+VIEWS := lef slow typical fast
+
+views: $(addprefix view-,$(VIEWS))
+
+view-lef: final
+	$(STAGE) 7_views_lef --build $(BUILD_DIR) --script flow/stages/7_views.tcl \
+	  $(addprefix --input ,$(BUILD_DIR)/6_final.odb $(STAGE_INPUTS)) \
+	  --output $(BUILD_DIR)/views/cpi.lef \
+	  -- env VIEW=lef openroad -exit -no_init -threads $(THREADS) flow/stages/7_views.tcl
+
+view-%: final
+	$(STAGE) 7_views_$* --build $(BUILD_DIR) \
+	  --script flow/stages/7_views.tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_$*.spef $(STAGE_INPUTS)) \
+	  --output $(BUILD_DIR)/views/cpi_$*.lib \
+	  -- env VIEW=$* openroad -exit -no_init -threads $(THREADS) flow/stages/7_views.tcl
+
 2_floorplan: floorplan
 3_place: place
 4_cts: cts
 5_route: route
 6_final: final
+7_views: views gds
 
 # checks
 validate:
@@ -111,6 +143,10 @@ model:
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/cpi.bench
+
+# from RTL freeze on, coverage runs on every landing
+coverage:
+	$(SIGNOFF) --only lock,design,coverage --out build/signoff/cpi.coverage
 
 # the testbench passes, so its mutants run on every landing
 mutants:
@@ -136,7 +172,7 @@ layout_floorplan: floorplan
 power_sources: floorplan
 	PLACED_DB=$(BUILD_DIR)/2_floorplan.odb POWER_SOURCES=$(BUILD_DIR)/power_sources.toml openroad -exit -no_init scripts/power_sources.tcl
 
-CI_STEPS := model bench mutants place_global early_global layout_floorplan check_floorplan
+CI_STEPS := model bench coverage mutants place_global early_global layout_floorplan check_floorplan
 
 ci:
 	@passed=0; failed=0; \

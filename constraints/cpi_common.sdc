@@ -1,5 +1,9 @@
 # drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The timing views leave the drivers to the integrator, so their sessions
+# skip the driving cells and keep the loads.
+if {![info exists ::env(VIEWS)]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # The SRAM Liberty limits its address and mask pins to 0.04 ns, the end of its

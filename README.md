@@ -75,7 +75,7 @@ Weaknesses found so far and not yet answered by a test:
   the interface allows (`cpi.sv`), the frame control's branch for unused
   state codes, proved equivalent (`cpi_fold_control`), extra response reads
   in the tap output's search, which after a clk_sys reset can end the search
-  up to five cycles early with the same result, earlier than nothing forbids
-  (`cpi_tap_output`), and a threshold step that is always set before use
+  up to five cycles early with the same result, which the documents allow
+  because they bound the results' latest time only (`cpi_tap_output`), and a threshold step that is always set before use
   (`cpi_tap_output`). The configuration resend stuck busy, which survived
   before, is now killed by the readback sweep.
