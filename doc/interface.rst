@@ -55,7 +55,8 @@ that cycle only. ``ofs_ready`` is high only when the front end would start a
 frame with the seed: both fast domains out of reset, the configuration
 received, the lanes clear, no frame in its fold or copy, and ``CTRL.enable``
 set. It falls in the cycle after a transfer and rises again when the frame's
-copy has finished. ``ofs_valid`` may be held high while ``ofs_ready`` is low.
+copy has finished, if the other conditions still hold. ``ofs_valid`` may be
+held high while ``ofs_ready`` is low.
 
 Tap output
 ~~~~~~~~~~
@@ -148,8 +149,11 @@ hold cleared                                  the grant falls, and the next resp
                                               start
 configuration write while a frame runs        taken by each domain when it is idle; a frame
                                               uses one configuration throughout
-configuration write and a seed in the same    order is free: the frame uses either the old
-short interval                                or the new configuration
+configuration write acknowledged at least     the next seed is taken under the new
+four ``clk_reg`` cycles before the frame's    configuration, and ``ofs_ready`` never rises
+copy ends                                     under the old one
+configuration write and a seed within four    order is free: the frame uses either the old
+``clk_reg`` cycles of each other              or the new configuration
 seed while a frame runs                       not possible: ``ofs_ready`` is low
 ``STATUS.gap`` set and cleared together       set wins
 ============================================  ===============================================

@@ -566,6 +566,10 @@ module cpi_tb;
   logic seed_taken_last = 1'b0;
   int ready_rises = 0;
 
+  // set while CTRL.enable is clear and a seed is held at the port
+  logic ready_barred = 1'b0;
+  int barred_cycle = 0;
+
   // clk_smp edges since both fast domains left reset, and their count at the last rise of ofs_ready
   int clear_edges = 0;
   int ready_rise_edges = 0;
@@ -608,6 +612,8 @@ module cpi_tb;
         fail($sformatf("ofs_ready rose %0.1f ns after rst_sys_n was asserted, before a 512-cycle lane clear can end", $realtime - sys_assert_time));
       else if (ready_block_cycle >= 0 && driven_cycle < ready_block_cycle)
         fail($sformatf("ofs_ready rose at sample cycle %0d, before the fold of the last seed can end at %0d", driven_cycle, ready_block_cycle));
+      if (ready_barred)
+        fail($sformatf("ofs_ready rose at sample cycle %0d with CTRL.enable clear since sample cycle %0d", driven_cycle, barred_cycle));
     end
     ready_last = ofs_ready;
     seed_taken_last = ofs_valid && ofs_ready;
@@ -1658,6 +1664,7 @@ module cpi_tb;
     end
     finish_sweep("readback and configuration sweep", 1'b0);
     config_between_frames();
+    enable_cleared_in_fold();
   endtask
 
   // a SYMBOLS write made while a frame runs is taken when the front end goes idle,
@@ -1682,6 +1689,67 @@ module cpi_tb;
     expect_frames.push_back(-1);
     measure_fold(dynamic_start, fold_cycles(16), "frame seeded after a SYMBOLS write in the previous fold");
     wait_expected(400000.0, "configuration between frames");
+  endtask
+
+  // clk_sys cycles from the end of a fold to the end of its stream when the copy macro is free:
+  // the copy, the response at TAPS accumulators, the first-path search and the stream
+  localparam int PASSES_PER_CLASS = cpi_pkg::PASSES_PER_CLASS;
+  localparam int RESPONSE_DOCUMENTED = LAGS * PASSES_PER_CLASS + 127 - (PASSES_PER_CLASS - 1) * TAPS + 6;
+  localparam int AFTER_FOLD = 520 + RESPONSE_DOCUMENTED + 525 + LAGS;
+
+  // CTRL.enable cleared early in a fold is taken when the front end goes idle, so the seed
+  // held at the port must wait through the copy, the response and well beyond
+  task automatic enable_cleared_in_fold();
+    int first;
+    int fold_end;
+    int base;
+    int taken;
+    real cleared;
+    real hold_end;
+    real enabled;
+    logic [15:0] value;
+
+    offer_dynamic_seed(400, 1'b0);
+    wait_dynamic_take();
+    expect_frames.push_back(-1);
+    first = dynamic_start;
+    fold_end = first + fold_cycles(configured_symbols);
+
+    wait (driven_cycle >= first + 8);
+    write_register(CTRL, 16'h0000);
+    cleared = $realtime;
+    barred_cycle = driven_cycle;
+    ready_barred = 1'b1;
+    offer_dynamic_seed(fold_end + 1300 - driven_cycle - 1, 1'b0);
+    note($sformatf("CTRL.enable cleared at sample cycle %0d of a %0d-cycle fold, next seed held at the port", driven_cycle - first, fold_end - first));
+
+    // twice the time to the end of the stream
+    wait (driven_cycle >= fold_end);
+    hold_end = $realtime + 2.0 * real'(AFTER_FOLD) * SYS_PERIOD;
+    while ($realtime < hold_end && seeds_taken == dynamic_taken)
+      #(200.0);
+
+    // what becomes of a seed taken here is not specified, so the run ends
+    if (seeds_taken != dynamic_taken)
+      abort($sformatf("seed taken at sample cycle %0d, %0d cycles after the fold end, with CTRL.enable clear", seed_take_cycle, seed_take_cycle - fold_end));
+    read_register(STATUS, value);
+    if (value[READY_BIT])
+      fail($sformatf("STATUS 0x%04x shows ready with CTRL.enable clear", value));
+    else
+      note($sformatf("no seed taken in the %0.0f us after CTRL.enable was cleared", ($realtime - cleared) / 1000.0));
+    wait_expected(200000.0, "the frames after CTRL.enable was cleared");
+
+    // the held seed becomes the case's frame 0, which must run once CTRL.enable is set
+    base = driven_cycle + 1 - offer_cycle[0];
+    taken = seeds_taken;
+    start_case(1, base, 1'b1);
+    ready_barred = 1'b0;
+    write_register(CTRL, 16'h0001);
+    enabled = $realtime;
+    wait (seeds_taken > taken);
+    note($sformatf("seed taken %0.0f ns after CTRL.enable was set", seed_take_time - enabled));
+    wait_expected(frame_limit(0, base) + 120000.0, "the frame seeded after CTRL.enable was set again");
+    check_results(0, 1'b0);
   endtask
 
   // test mode
@@ -1828,7 +1896,7 @@ module cpi_tb;
     wait (settings_done);
     case (test_name)
       "workload": limit_us = 1500.0;
-      "readback", "resets", "sweep_copy": limit_us = 2500.0;
+      "readback", "resets", "sweep_copy", "sweep_readback": limit_us = 2500.0;
       default: limit_us = 1500.0;
     endcase
     void'($value$plusargs("limit_us=%f", limit_us));
