@@ -37,6 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
 .PHONY: all macros synth floorplan place place_global cts route final gds views
+.PHONY: check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
@@ -97,6 +98,7 @@ final: route
 	$(call run_stage,6_final,6_final,$(BUILD_DIR)/5_route.odb)
 
 # layout, merged with the cells' and the SRAM's own
+PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 GDS_INPUTS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(MACRO_SOURCE)/gds/$(MACRO).gds
 GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF)
@@ -160,6 +162,23 @@ early_global: place_global
 
 signoff: all
 	$(SIGNOFF)
+
+# clock insertion, skew, controller legs and clock-pin slew, in func and capture at both corners
+check_clock: cts
+	scripts/check_clock.sh $(BUILD_DIR)/4_cts.odb
+
+check_clock_final: final
+	scripts/check_clock.sh $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_CORNER.spef
+
+test_check_clock: cts
+	tests/check_clock/run.sh
+
+# scan shift through every chain, at gate level, and the chain-length check
+scan_shift: final
+	SCAN_OUT=$(BUILD_DIR)/scan_shift tests/scan_shift/run.sh $(BUILD_DIR)/6_final.odb
+
+scan_shift_self_test: place
+	SCAN_OUT=$(BUILD_DIR)/scan_shift tests/scan_shift/run.sh --self-test $(BUILD_DIR)/3_place.odb
 
 check_floorplan: place_global
 	PLACED_DB=$(BUILD_DIR)/3_place_gp.odb openroad -exit -no_init scripts/check_floorplan.tcl

@@ -1,6 +1,9 @@
 include = "signoff/cpi.limits.toml"
 design = "design.json"
 
+# a flat 74,000-cell block with eight macros takes several times the tools' default time
+patience = 3
+
 [vars]
 build = "build/cpi"
 layout = "6_final"
