@@ -48,3 +48,28 @@ stage's repair_timing is expected to take them.
 
 Not checked on place-4: routing congestion, and anything that needs a clock
 tree.
+
+Configuration hold-back and scan names
+--------------------------------------
+
+place-5 placed the netlist after two more changes (73,594 cells): the
+front end's configuration counts as valid only when no new word waits, and
+the scan-enable buffers no longer share their nets' names, which had made the
+written netlist illegal Verilog (``2026-12-25-place-5.png``).
+
+================================  ==========  ==========
+figure                            place-4     place-5
+================================  ==========  ==========
+func, setup WNS, slow corner      -0.25 ns    -0.42 ns
+func, setup TNS, slow corner      -0.56 ns    -3.11 ns
+failing endpoints, func           5           14
+shift, setup WNS                  met         met
+capture, setup WNS                -0.25 ns    -0.42 ns
+hold, fast corner, every mode     +0.05 ns    +0.05 ns
+================================  ==========  ==========
+
+The failing endpoints are the same two groups as in place-4, the seed-rate
+partial products and the derotators' phase and cosine products, now spread
+over five derotators. The worst is 3.5% of the clk_smp period. The clock-tree
+stage's repair on this database (run cts-5, with propagated clocks) brought the
+slow corner to -0.36 ns and kept hold at +0.05 ns.

@@ -20,4 +20,6 @@ place-3                detailed placement  -1.40     -31.84      not read   0   
                        (timing-driven)
 place-4                detailed placement  -0.25     -0.56       +0.11      not run   not run    73,554 cells,             ``2026-12-25-place.rst``
                        (timing-driven)                                                           45% placed
+place-5                detailed placement  -0.42     -3.11       +0.05      not run   not run    73,594 cells,             ``2026-12-25-place.rst``
+                       (timing-driven)                                                           45% placed
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================

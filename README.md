@@ -10,10 +10,10 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![placed layout, run place-4](runs/2026-12-25-place-4.png)
+![placed layout, run place-5](runs/2026-12-25-place-5.png)
 
 The design is **not signed off**. It is placed, not routed, and placed timing
-misses by 0.25 ns (2% of the clk_smp period) at five front-end endpoints. The table gives each target against
+misses by 0.42 ns (3.5% of the clk_smp period) at 14 front-end endpoints. The table gives each target against
 what has been measured so far, and the run that measured it. Timing figures
 use placement parasitics and ideal clocks, and every figure that involves an
 SRAM rests on its typical-only Liberty, so it is an estimate.
@@ -27,13 +27,13 @@ SRAM rests on its typical-only Liberty, so it is an estimate.
 | capture pulses, controller | exactly two, no runt | 363 patterns pass | `tests/clock_control/run.sh` |
 | coverage | 90% lines and branches | 98.3% lines, 98.4% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, CI rehearsal |
-| cells | 38,000 planned, 114,000 allowed | 67,504 at first flow synthesis, 73,554 now | synth-1, place-4 |
+| cells | 38,000 planned, 114,000 allowed | 67,504 at first flow synthesis, 73,594 now | synth-1, place-5 |
 | utilization | 45% starting | 43% at floorplan, 45% placed | place-2 |
 | outline | about 1.3:1, long edge west | core 2,300 x 2,989 um | place-2 |
-| setup, slow corner, func | 0 ns | -0.25 ns (clk_smp, TNS -0.56 ns) | place-4 |
-| setup, slow corner, shift | 0 ns | met | place-4 |
-| setup, slow corner, capture | 0 ns | -0.25 ns (clk_smp) | place-4 |
-| hold, fast corner | 0 ns | +0.05 ns (shift), +0.11 ns (func) | place-4 |
+| setup, slow corner, func | 0 ns | -0.42 ns (clk_smp, TNS -3.11 ns) | place-5 |
+| setup, slow corner, shift | 0 ns | met | place-5 |
+| setup, slow corner, capture | 0 ns | -0.42 ns (clk_smp) | place-5 |
+| hold, fast corner | 0 ns | +0.05 ns (shift), +0.11 ns (func) | place-5 |
 | scan chains | eight, within 10% | eight of 1,022, 2 lockup latches | place-2 |
 | insertion delay, skew, controller legs | 3.5 ns, 0.6 ns, 0.3 ns | not measured, no clock tree | |
 | static IR drop | 3% per rail | not measured, not routed | |
@@ -50,14 +50,18 @@ floorplan and the floorplan check.
 
 Open, with their figures in `signoff/pending` and `runs/`:
 
-- Placed timing misses by 0.25 ns at five clk_smp endpoints (the seed-rate
-  multiply and two derotators, run place-4), within the 5% that placement
+- Placed timing misses by 0.42 ns at 14 clk_smp endpoints (the seed-rate
+  multiply and five derotators, run place-5), within the 5% that placement
   was given. The lanes now take register copies of the timing loop's values,
   which took the worst path from -1.40 ns (run record
   `runs/2026-12-25-place.rst`).
 - Clock trees, routing, GDS, the hand-off views and `make signoff` are not
   written yet, so no whole sign-off run exists and RTL freeze is not declared.
-- The scan shift simulation through the chains is not written yet.
+- The scan shift simulation (`make scan_shift`) and the clock script
+  (`make check_clock`) are written. The scan simulation passed on the placed
+  database of run place-3 (eight chains of 1,022); the clock script fails
+  on the first trial tree at the slow corner (clk_smp insertion 6.55 ns
+  against 3.5 ns, skew 1.35 ns against 0.6 ns) and passes at the fast one.
 - The cell count is 67,504 against the 38,000 of the plan; the six
   interpolators and derotators alone take about 30,000.
 - The plan's prompt correlator is not built, because the discriminator uses
