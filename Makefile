@@ -37,8 +37,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
 .PHONY: all macros synth floorplan place place_global cts route final gds views
-.PHONY: check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
-.PHONY: orfs-synth model bench coverage mutants early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+.PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
+.PHONY: orfs-synth model bench coverage mutants clock_control four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
 
@@ -146,6 +146,13 @@ model:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/cpi.bench
 
+# each clock controller over every trigger phase, and no unknown control output after reset
+clock_control:
+	bash tests/clock_control/run.sh
+
+four_state:
+	bash tests/four_state/run.sh
+
 # from RTL freeze on, coverage runs on every landing
 coverage:
 	$(SIGNOFF) --only lock,design,coverage --out build/signoff/cpi.coverage
@@ -160,8 +167,23 @@ early: place
 early_global: place_global
 	$(SIGNOFF) --early $(BUILD_DIR)/3_place_gp.odb
 
+# the whole sign-off, then the project's own scripts on the final layout
+SIGNOFF_STEPS := signoff_run check_clock_final scan_shift check_floorplan_final clock_control four_state
+
 signoff: all
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff_run: all
 	$(SIGNOFF)
+
+check_floorplan_final: final
+	PLACED_DB=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 # clock insertion, skew, controller legs and clock-pin slew, in func and capture at both corners
 check_clock: cts
@@ -191,7 +213,7 @@ layout_floorplan: floorplan
 power_sources: floorplan
 	PLACED_DB=$(BUILD_DIR)/2_floorplan.odb POWER_SOURCES=$(BUILD_DIR)/power_sources.toml openroad -exit -no_init scripts/power_sources.tcl
 
-CI_STEPS := model bench coverage mutants place_global early_global layout_floorplan check_floorplan
+CI_STEPS := model bench coverage mutants clock_control four_state place_global early_global layout_floorplan check_floorplan
 
 ci:
 	@passed=0; failed=0; \
