@@ -14,6 +14,9 @@ implementation plan. It gives the arithmetic exactly, so that the reference
 model (``model/cpi_model.py``) and the RTL produce the same bits. Ports,
 registers and the ordering of requests are in the interface description.
 
+The RTL is frozen at commit 9854c15. A later change to the RTL needs a reason
+from a report, a review or a failing test, and its commit gives that reason.
+
 Normal operation
 ----------------
 
@@ -431,9 +434,13 @@ Floorplan
 ---------
 
 The core is 2300 um wide and 2989.28 um high (5000 sites by 1099 rows, 1.3:1,
-the long edge on the west), set by 45% utilization of cells, taps and macros
-with the first synthesized netlist; the planned 2.2 by 2.86 mm filled 49%. The eight macros
-cover 2.28 mm2, so the floorplan follows the data flow and the macro pins.
+the long edge on the west), and the die 2320.24 um by 3011.04 um
+(6,986,335 um2). The outline is set by 45% utilization of cells, taps and
+macros. With the frozen netlist, its scan flops and the placement's repair
+buffers, they fill 45.4% of this core (run place-5: 0.774 mm2 of cells,
+0.074 mm2 of taps and 2.276 mm2 of macros), so the outline stands at RTL
+freeze. The eight macros cover 2.28 mm2, so the floorplan follows the data
+flow and the macro pins.
 
 =========================================  ==============================  ============
 block                                      place (core, um, lower left)    orientation

@@ -41,6 +41,10 @@ SRAM rests on its typical-only Liberty, so it is an estimate.
 
 ## Status
 
+The RTL is frozen at commit 9854c15. A later change to the RTL needs a reason
+from a report, a review or a failing test, and its commit gives that reason.
+From the freeze on, CI also runs coverage.
+
 The RTL, the reference model, the testbench with its mutants and coverage,
 the controller and four-state simulations, the three mode SDCs, synthesis,
 the floorplan, scan insertion and placement are in place. CI runs the model
@@ -55,8 +59,10 @@ Open, with their figures in `signoff/pending` and `runs/`:
   was given. The lanes now take register copies of the timing loop's values,
   which took the worst path from -1.40 ns (run record
   `runs/2026-12-25-place.rst`).
-- Clock trees, routing, GDS, the hand-off views and `make signoff` are not
-  written yet, so no whole sign-off run exists and RTL freeze is not declared.
+- The clock-tree, routing, final, GDS and view stages and `make signoff` are
+  written. A whole sign-off run of the frozen RTL is under way; on the
+  previous netlist the stages routed with no overflow and no routing
+  violation, and LVS and the router's checks passed.
 - The scan shift simulation (`make scan_shift`) and the clock script
   (`make check_clock`) are written. The scan simulation passed on the placed
   database of run place-3 (eight chains of 1,022); the clock script fails
