@@ -69,6 +69,91 @@ scheme = "qualified"
 from = ["u_copy_fifo.storage*"]
 reason = "copy FIFO words, read only behind the synchronized write pointer"
 
+# Gray pointers whose top bit synthesis merged with the binary count's
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_copy_fifo.write_binary[3]", "u_copy_fifo.read_binary[3]"]
+reason = "the copy FIFO's Gray pointers have the binary count's top bit, and synthesis keeps one register for both; each pointer passes a three-stage synchronizer"
+
+# handshake transfers (seed, configuration, results, replies, readback)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_offset_in.u_seed_sync.request", "u_offset_in.u_seed_sync.acknowledge",
+        "u_registers.u_smp_config_sync.request", "u_registers.u_smp_config_sync.acknowledge",
+        "u_registers.u_sys_config_sync.request", "u_registers.u_sys_config_sync.acknowledge",
+        "u_registers.u_result_sync.request", "u_registers.u_result_sync.acknowledge",
+        "u_registers.u_reply_sync.request", "u_registers.u_reply_sync.acknowledge",
+        "u_registers.u_readback_sync.request", "u_registers.u_readback_sync.acknowledge"]
+reason = "request and acknowledge toggles of the toggle handshakes, each through a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_offset_in.u_seed_sync.held*", "u_registers.u_smp_config_sync.held*", "u_registers.u_sys_config_sync.held*",
+        "u_registers.u_result_sync.held*", "u_registers.u_reply_sync.held*", "u_registers.u_readback_sync.held*"]
+reason = "words held in the sending domain until the acknowledge returns, and loaded only behind the synchronized request"
+
+# status and control levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_back_end.st_correlating", "u_back_end.st_hold_granted", "u_offset_in.ofs_ready",
+        "u_front_end.u_fold_control.seed_ready", "u_front_end.u_fold_control.st_clearing",
+        "u_front_end.u_fold_control.st_copying", "u_front_end.u_fold_control.st_folding",
+        "u_registers.ctrl_hold", "u_registers.gap_toggle"]
+reason = "status levels, the hold request and the gap toggle, each a register of its own domain through a two-stage synchronizer"
+
+# clock controllers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_clock.shift_stage[1]", "u_sys_clock.shift_stage[1]", "u_smp_clock.func_stage[1]", "u_sys_clock.func_stage[1]"]
+to = ["u_smp_clock.func_stage*", "u_sys_clock.func_stage*", "u_smp_clock.shift_stage*", "u_sys_clock.shift_stage*"]
+reason = "the glitch-free switch's cross-coupled select stages, two flops on each side"
+
+[[crossing]]
+scheme = "other"
+from = ["u_smp_clock.capture_open", "u_smp_clock.func_stage[1]", "u_smp_clock.mode_stage[1]",
+        "u_sys_clock.capture_open", "u_sys_clock.func_stage[1]", "u_sys_clock.mode_stage[1]", "u_test_clock.shift_open"]
+to = ["u_smp_clock.u_gate.gate.GATE", "u_sys_clock.u_gate.gate.GATE"]
+reason = "enables of the pulse gate behind the switch; they change on the falling edge of the clock that the switch passes, or while the switch passes no clock, so the gate's latch never sees them change while it is open. The controller simulation (tests/clock_control) shows exactly two full-width pulses and no runt for every trigger phase; this entry is not verified by the crossings check"
+
+[[crossing]]
+scheme = "static"
+from = ["test_domain"]
+reason = "test_domain is set by the tester before scan_en falls and held through the capture pulses (integration notes, test protocol); in functional operation it is unused"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_smp_n", "rst_sys_n"]
+to = ["u_smp_clock.*", "u_sys_clock.*"]
+modes = ["func"]
+reason = "the controllers' own registers take the pin reset directly; while test_mode is low each of them has its reset value as its next state (func_stage 11, shift_stage 00, mode_stage 00, pulse_count 3, capture_open 0), so the release cannot change them"
+
+# capture mode
+[[crossing]]
+scheme = "static"
+from = ["smp_valid", "smp_data*", "ofs_valid", "ofs_time*", "ofs_freq*", "tap_ready"]
+modes = ["capture"]
+reason = "in capture the tester holds the functional inputs steady from the last shift cycle through both capture pulses"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["tap_valid", "tap_first", "tap_index*", "tap_data*", "ofs_ready", "scan_out*"]
+modes = ["capture"]
+reason = "in capture the tester strobes the outputs only after the capture pulses, with the clocks stopped, and reads the captured state through the chains in shift"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the chain outputs carry nothing in functional operation"
+
+# reset clears between domains
+[[crossing]]
+scheme = "reset"
+from = ["u_smp_reset.stage[1]", "u_sys_reset.stage[1]", "u_reg_reset.stage[1]"]
+reason = "a domain's synchronized reset clears the other domains through a reset synchronizer in each, asserted asynchronously and released on the receiving clock"
+
 # asynchronous resets
 [[crossing]]
 scheme = "reset"
