@@ -21,17 +21,20 @@ R1     high      A wrap of mu both moved the window offset and    The window off
                  offset left its range.                           by 7.                                            ``test=seed_edges`` covers window offsets 0 and
                                                                                                                    5.
 R2     high      Lane macros 0 and 1 sat on the south core edge,  Every macro has a channel on all four sides.     The floorplan check in CI (keep-outs, no macro
-                 so their bottom-edge pins faced the boundary,    Rows are raised by one channel, and the front    edge on the boundary). Global route with no
-                 and the left-edge port 0 pins abutted the front  end ends short of the first column.              overflow at the macro edges is not run yet.
-                 end.
-R3     high      With each controller at its west pin, far        Each controller sits near its domain's load      The clock script on the clock-tree and routed
-                 clk_smp loads needed about 3.6 ns of insertion,  centroid, where its two legs match. clk_shift    databases. Not run yet: no clock tree exists.
-                 and the two controller paths could not match     enters mid-north. The gate follows the switch.
-                 within 0.3 ns.                                   The insertion budget is 3.0 ns.
+                 so their bottom-edge pins faced the boundary,    Rows are raised by one channel, and the front    edge on the boundary). Global route of run
+                 and the left-edge port 0 pins abutted the front  end ends short of the first column.              route-6 ended with no overflow, after 82 extra
+                 end.                                                                                              passes.
+R3     high      With each controller at its west pin, far        Each controller sits near its domain's load      The clock script (``make check_clock``) on the
+                 clk_smp loads needed about 3.6 ns of insertion,  centroid, where its two legs match. clk_shift    clock-tree and routed databases. On run cts-6
+                 and the two controller paths could not match     enters mid-north. The gate follows the switch.   the legs match within 0.08 ns, but at the slow
+                 within 0.3 ns.                                   The insertion budget is 3.0 ns.                  corner clk_smp has 6.80 ns of insertion and
+                                                                                                                   1.25 ns of skew, and clk_sys 4.79 ns and 1.03
+                                                                                                                   ns: open.
 R4     high      A glitch-free switch releases clk_shift only on  The gate follows the switch and opens only once  The controller simulation over every trigger
-                 its own edges, so four captures happened where   the switch reports its selection, then for       phase against clk_shift, and testbench run
-                 two were planned, and clk_reg's domain captured  exactly two edges. clk_reg's domain has its own  ``test=scan_modes``. The scan shift simulation
-                 in every pattern.                                gate. Handover counts are stated.                through every chain is not run yet.
+                 its own edges, so four captures happened where   the switch reports its selection, then for       phase against clk_shift, testbench run
+                 two were planned, and clk_reg's domain captured  exactly two edges. clk_reg's domain has its own  ``test=scan_modes``, and the scan shift
+                 in every pattern.                                gate. Handover counts are stated.                simulation (``make scan_shift``) through every
+                                                                                                                   chain.
 R5     high      A reset of one domain flipped a toggle, so the   Every crossing is reset from both domains.       Testbench runs ``test=resets``,
                  other side reloaded a stale seed or              ``ofs_ready`` waits for both domains and the     ``test=sweep_seed``, ``test=sweep_copy`` and
                  configuration. ``ofs_ready`` stayed high during  lane clear. A reset of either fast domain        ``test=sweep_readback``: each reset alone and
@@ -43,10 +46,10 @@ R6     medium    A host read could wait 508 cycles behind the     Host reads hav
                  next frame, with the two halves of a tap from    low-half read latches the high half.             back frames, hold set and clear.
                  different frames.
 R7     medium    The fold was copied in clk_smp through a dual-   The lanes are summed in clk_smp and passed       Every model-checked testbench run. The
-                 clock copy macro, though the copy belongs in     through an eight-word Gray-coded FIFO. The copy  crossings check needs the routed netlist and is
-                 clk_sys.                                         macro is written and read in clk_sys.            not run yet.
-R8     medium    Macro rows 557 um apart left at most one row     Rows are 558.9 um apart (81 x 6.9 um), each top  The floorplan check in CI. Global route is not
-                 with its top edge 0.8 um above the 6.9 um grid.  edge at 6.9n + 0.8 um.                           run yet.
+                 clock copy macro, though the copy belongs in     through an eight-word Gray-coded FIFO. The copy  crossings check on run cts-6 passes the FIFO's
+                 clk_sys.                                         macro is written and read in clk_sys.            pointer and word entries.
+R8     medium    Macro rows 557 um apart left at most one row     Rows are 558.9 um apart (81 x 6.9 um), each top  The floorplan check in CI, and global route of
+                 with its top edge 0.8 um above the 6.9 um grid.  edge at 6.9n + 0.8 um.                           runs route-0 and route-6 with no overflow.
 R9     medium    The Farrow filter needs about 21 ns at ss, not   Three Farrow stages. The loop budget is          The bit-exact model comparison in every
                  two stages of 10 ns, and the loop latency was    recounted from the interpolator's input at 14    testbench run, the latency assertion in the
                  counted from the wrong point (15 cycles).        cycles.                                          timing loop, and placed slow-corner timing (run
@@ -68,12 +71,13 @@ S1     high      ``ofs_time`` counted from an internal event      ``ofs_time`` i
                  the fold 6 chips apart, past the loop's reach.   ``smp_valid`` stays low until then.              ``test=seed_edges`` checks that a gap freezes
                                                                                                                    the count.
 S2     high      After a capture, the clk_reg segment of a chain  All three gates open on the same clk_shift       The controller simulation (common release of
-                 shifted while the fast domains' switches were    edge, a fixed count after ``scan_en`` rises,     the three gates). The scan shift simulation
-                 still handing over, so captured bits were lost.  longer than the slowest handover.                after scan insertion is not run yet.
+                 shifted while the fast domains' switches were    edge, a fixed count after ``scan_en`` rises,     the three gates), and the scan shift simulation
+                 still handing over, so captured bits were lost.  longer than the slowest handover.                through all eight chains (run place-3).
 S3     high      A reset of one domain asynchronously cleared     The other domain's reset is synchronized in      Testbench runs ``test=resets`` and the three
                  crossing flops read by running logic in another  both assertion and release and applied           sweeps. Zero-delay simulation cannot show
                  domain, at any time against its clock.           synchronously. Incoming toggles pass one more    metastability, so the structure is also for the
-                                                                  flop than the remote reset.                      crossings check, which is not run yet.
+                                                                  flop than the remote reset.                      crossings check, whose reset entries pass on
+                                                                                                                   run cts-6.
 S4     medium    A reset of clk_smp or clk_sys alone returned     The host's registers are never cleared by        Testbench run ``test=resets``: a frame after
                  that domain's configuration copy to its reset    another domain's reset. After a clk_smp or       each reset alone is checked against the model
                  value with no resend, so later frames ran with   clk_sys reset the whole configuration is sent    with the programmed code and symbol count.
