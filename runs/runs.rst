@@ -22,4 +22,12 @@ place-4                detailed placement  -0.25     -0.56       +0.11      not 
                        (timing-driven)                                                           45% placed
 place-5                detailed placement  -0.42     -3.11       +0.05      not run   not run    73,594 cells,             ``2026-12-25-place.rst``
                        (timing-driven)                                                           45% placed
+route-0                detailed routing    -2.33     -37.2       -0.05      0         0          previous netlist          ``2026-12-25-first-pass.rst``
+                       (trial), extracted                                                        (place-3)
+cts-6                  clock tree          -0.36     -1.73       +0.05      not run   not run    46% placed                ``2026-12-25-first-pass.rst``
+route-6                detailed routing,   -1.23     -31.75      -0.29      0         0          frozen netlist            ``2026-12-25-first-pass.rst``
+                       global-route RC                                                           (place-5)
+final-6                filler, GDS, views  -0.88     -22.25      -0.05      0         0          47% with diodes and       ``2026-12-25-first-pass.rst``
+                       and sign-off,                                                             repair
+                       extracted
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================

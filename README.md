@@ -10,34 +10,39 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![placed layout, run place-5](runs/2026-12-25-place-5.png)
+![final layout under its filler, run final-6](runs/2026-12-25-final-6.png)
 
-The design is **not signed off**. It is placed, not routed, and placed timing
-misses by 0.42 ns (3.5% of the clk_smp period) at 14 front-end endpoints. The table gives each target against
-what has been measured so far, and the run that measured it. Timing figures
-use placement parasitics and ideal clocks, and every figure that involves an
+The design is **not signed off**. The first full pass took the frozen RTL
+through placement, clock trees, routing, filler, GDS and the hand-off views,
+and ran the whole sign-off on it (run final-6, `runs/2026-12-25-first-pass.rst`).
+The verdict was SIGNOFF FAIL. Its failing items are the misses now listed in `signoff/pending`, and pending rows under which nothing failed any more, which are removed. The table gives each target against the
+figure measured, and the run that measured it. Every figure that involves an
 SRAM rests on its typical-only Liberty, so it is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 9 testbench runs pass, every tap checked | `signoff --only bench` |
+| function against the reference model | every tap bit-exact | 9 testbench runs pass, every tap checked; the final netlist passes them too | sign-off bench and gatesim, final-6 |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
 | loop latency | at most 16 cycles | 14, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | 363 patterns pass | `tests/clock_control/run.sh` |
-| coverage | 90% lines and branches | 98.3% lines, 98.4% branches | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, CI rehearsal |
-| cells | 38,000 planned, 114,000 allowed | 67,504 at first flow synthesis, 73,594 now | synth-1, place-5 |
-| utilization | 45% starting | 43% at floorplan, 45% placed | place-2 |
-| outline | about 1.3:1, long edge west | core 2,300 x 2,989 um | place-2 |
-| setup, slow corner, func | 0 ns | -0.42 ns (clk_smp, TNS -3.11 ns) | place-5 |
-| setup, slow corner, shift | 0 ns | met | place-5 |
-| setup, slow corner, capture | 0 ns | -0.42 ns (clk_smp) | place-5 |
-| hold, fast corner | 0 ns | +0.05 ns (shift), +0.11 ns (func) | place-5 |
-| scan chains | eight, within 10% | eight of 1,022, 2 lockup latches | place-2 |
-| insertion delay, skew, controller legs | 3.5 ns, 0.6 ns, 0.3 ns | not measured, no clock tree | |
-| static IR drop | 3% per rail | not measured, not routed | |
-| DRC, LVS, antennas | clean | not run, not routed | |
+| capture pulses, controller | exactly two, no runt | 363 patterns pass | `make clock_control` |
+| coverage | 90% lines and branches | passes | sign-off, final-6 |
+| power, workload | none set | 156.5 mW | sign-off, final-6 |
+| mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | sign-off, final-6 |
+| cells | 38,000 planned, 76,000 allowed | 73,586 after synthesis | final-6 |
+| utilization | 45% starting | 43.5% at floorplan, 45.4% placed, 47% final | place-5, final-6 |
+| outline | about 1.3:1, long edge west | core 2,300 x 2,989 um, die 6.99 mm2 | final-6 |
+| setup, every mode | 0 ns | -0.89 ns at ss in func and capture (66 endpoints); shift meets | final-6 |
+| hold, every mode | 0 ns | -0.23 ns at ss in func; -3.51 ns in shift at 698 endpoints | final-6 |
+| insertion delay, slow corner | 3.5 ns | clk_smp 8.27 ns, clk_sys 4.65 ns, clk_reg 3.16 ns | `make check_clock_final`, final-6 |
+| skew per fast domain | 0.6 ns | clk_smp 2.28 ns, clk_sys 1.04 ns (slow) | `make check_clock_final`, final-6 |
+| controller legs | 0.3 ns apart | 0.08 ns and 0.09 ns | `make check_clock_final`, final-6 |
+| clock-pin slew, typical | 150 ps | up to 279 ps at 13 of 8,371 pins | sign-off, final-6 |
+| scan chains | eight, within 10%, shift through each | eight of 1,043 to 1,044, each shifts exactly | `make scan_shift`, final-6 |
+| static IR drop | 3% per rail | 0.28% on VDD and on VSS, fed at both ends of each met5 strap | sign-off, final-6 |
+| antennas | none | 8 nets at macro inputs | sign-off, final-6 |
+| routing, DRC, LVS | clean | clean (the SRAMs are black boxes in DRC and LVS) | sign-off, final-6 |
+| crossings | every crossing listed and of its scheme | all but the tap output's decoded status (2 crossings) | sign-off, final-6 |
 
 ## Status
 
@@ -45,30 +50,26 @@ The RTL is frozen at commit 9854c15. A later change to the RTL needs a reason
 from a report, a review or a failing test, and its commit gives that reason.
 From the freeze on, CI also runs coverage.
 
-The RTL, the reference model, the testbench with its mutants and coverage,
-the controller and four-state simulations, the three mode SDCs, synthesis,
-the floorplan, scan insertion and placement are in place. CI runs the model
-check, the bench and its mutants, the flow through global placement,
-`signoff run --early` on the placed database, the macro and grid checks on the
-floorplan and the floorplan check.
+Every stage from synthesis to the hand-off views (LEF, Liberty at ss, tt
+and ff, netlists, SPEF per corner, the three SDCs) is built by `make`, and
+`make signoff` runs the whole sign-off and the project's own scripts. The
+misses of run final-6 stand in `signoff/pending` with their figures:
 
-Open, with their figures in `signoff/pending` and `runs/`:
-
-- Placed timing misses by 0.42 ns at 14 clk_smp endpoints (the seed-rate
-  multiply and five derotators, run place-5), within the 5% that placement
-  was given. The lanes now take register copies of the timing loop's values,
-  which took the worst path from -1.40 ns (run record
-  `runs/2026-12-25-place.rst`).
-- The clock-tree, routing, final, GDS and view stages and `make signoff` are
-  written. A whole sign-off run of the frozen RTL is under way; on the
-  previous netlist the stages routed with no overflow and no routing
-  violation, and LVS and the router's checks passed.
-- The scan shift simulation (`make scan_shift`) and the clock script
-  (`make check_clock`) are written. The scan simulation passed on the placed
-  database of run place-3 (eight chains of 1,022); the clock script fails
-  on the first trial tree at the slow corner (clk_smp insertion 6.55 ns
-  against 3.5 ns, skew 1.35 ns against 0.6 ns) and passes at the fast one.
-- The cell count is 67,504 against the 38,000 of the plan; the six
+- Clock trees miss insertion and skew at the slow corner. The controller's
+  switch and gate, the front end's module gate and five levels of clkbuf_16
+  take clk_smp to 6.8 ns before routing and 8.3 ns after it. Meeting
+  3.5 ns needs the module gate cloned at the leaves or merged into the
+  controller's gate, and a flatter tree.
+- Hold in shift mode fails at 698 endpoints by up to 3.5 ns, because in
+  shift every domain carries clk_shift through trees of different insertion.
+  The flow repairs hold in the functional mode only.
+- Setup misses by 0.89 ns and hold by 0.23 ns at the slow corner in func.
+- 8 nets into SRAM data pins break the antenna rule after three rounds of
+  repair, and slew and capacitance miss at 667 and 14 pins.
+- The tap output decodes its phase into the clk_sys status synchronizer
+  (`STATUS.streaming`), which the crossings check rejects. The fix registers
+  the decode in the RTL; it is the first change after freeze.
+- The cell count is 73,586 against the 38,000 of the plan; the six
   interpolators and derotators alone take about 30,000.
 - The plan's prompt correlator is not built, because the discriminator uses
   the early and late sums only.
@@ -78,14 +79,58 @@ Open, with their figures in `signoff/pending` and `runs/`:
 Weaknesses found so far and not yet answered by a test:
 
 - Zero-delay simulation cannot show metastability at the remote reset
-  clears; the crossings check on the routed netlist is the next evidence.
-- Surviving mutants of the draws after the lane-copy change (28 of 30 and
-  18 of 20 killed): a lane-valid clear that the 512-cycle lane clear makes
-  harmless (`cpi_lane_tags`), a configuration load in the seed cycle, which
-  the interface allows (`cpi.sv`), the frame control's branch for unused
-  state codes, proved equivalent (`cpi_fold_control`), extra response reads
-  in the tap output's search, which after a clk_sys reset can end the search
-  up to five cycles early with the same result, which the documents allow
-  because they bound the results' latest time only (`cpi_tap_output`), and a threshold step that is always set before use
-  (`cpi_tap_output`). The configuration resend stuck busy, which survived
-  before, is now killed by the readback sweep.
+  clears. The crossings check passes their structure.
+- Surviving mutants of the draws of run final-6 (27 of 30 and 18 of 20
+  killed): a
+  lane-valid clear that the 512-cycle lane clear makes harmless
+  (`cpi_lane_tags`), a configuration load in the seed cycle, which the
+  interface allows (`cpi.sv`), the frame control's branch for unused state
+  codes, proved equivalent (`cpi_fold_control`), extra response reads in the
+  tap output's search, which after a clk_sys reset can end the search up to
+  five cycles early with the same result, which the documents allow because
+  they bound the results' latest time only (`cpi_tap_output`), and a
+  threshold step that is always set before use (`cpi_tap_output`).
+- The crossings check takes the controllers' gate enables, test_domain and
+  the tester-held pins in capture on their written reasons; the controller
+  simulation covers the gate enables.
+
+## Layout of the repository
+
+| folder | contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file, top module `cpi` |
+| `tb/` | the self-checking top-level testbench and the quiet SRAM simulation model |
+| `model/` | the bit-accurate reference model and the test case generator |
+| `tests/cases/` | test cases generated by `model/make_cases.py` |
+| `tests/clock_control/`, `tests/four_state/` | the clock controller simulation and the four-state simulation |
+| `tests/scan_shift/`, `tests/check_clock/` | the scan shift simulation and the clock script's self-test |
+| `constraints/` | one SDC per mode (func, shift, capture) and their shared parts |
+| `flow/` | synthesis settings for OpenROAD-flow-scripts, and the own Tcl stages from floorplan to the hand-off views |
+| `scripts/` | the floorplan and clock checks, the GDS streamer, the layout picture, the IR feed points |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | the table of runs, run records and layout pictures |
+
+## Building and testing
+
+The tools are the ones installed on the machine: OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
+Icarus Verilog, KLayout (`$PYTHON_EXE` with the `klayout` module), Python 3
+with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
+`signoff` command, which the project needs and does not contain.
+
+| command | what it does |
+| --- | --- |
+| `make ci` | the test command: the CI steps, ending with a `N passed, N failed` line |
+| `make model` | regenerates every test case and compares it with `tests/cases/`, plus the model's self-checks |
+| `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
+| `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages; each reruns only when the content of its inputs changes |
+| `make gds`, `make views` | the GDS, and the LEF and one Liberty per corner |
+| `make check_clock`, `make scan_shift` | the clock script on the clock-tree database, and the scan shift simulation on the final one |
+| `make signoff` | every stage from the committed files, the whole sign-off, then the clock script, the scan shift simulation, the floorplan check and the two simulations |
+| `make` | every stage and view |
+
+The flow runs at 8 threads (`THREADS`), which its results depend on; a run
+at another count rebuilds from the floorplan. `build/` holds every result
+and is not committed.
