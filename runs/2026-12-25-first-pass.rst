@@ -111,3 +111,8 @@ mutants                        27 of 30, 18 of 20
 Not checked: the SRAMs inside (black boxes in DRC and LVS), glitch power,
 and the Liberty views against the flat timing of a parent, which does not
 exist yet.
+
+``make signoff`` ended with ``4 passed, 2 failed``: the sign-off run and
+the clock script failed, and the scan shift simulation, the floorplan check
+on the final database (8 of 8), the controller simulation and the
+four-state simulation passed.
