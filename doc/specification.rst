@@ -181,36 +181,79 @@ For each symbol and each used lane with lag l and sample z the correlators
 add::
 
     early  += weight((l + 1) mod 508) * z
+    prompt += weight(l) * z
     late   += weight((l - 1) mod 508) * z
 
-I and Q are summed apart, each in 16 bits (at most 129 code chips of 127 each).
-At the end of the symbol the discriminator is::
+I and Q are summed apart, each in 16 bits (at most 129 code chips of 127
+each, so a sum never reaches -32,768). At the end of the symbol the
+correlators give the discriminator ``D`` and the prompt magnitude ``M``::
 
     mag(v) = max(|vi|, |vq|) + (min(|vi|, |vq|) >> 1)
-    D      = mag(late) - mag(early)
+    D      = mag(late) - mag(early)        (16 bits, -24,574 to 24,574)
+    M      = mag(prompt)                   (15 bits, 0 to 24,574)
 
-The plan's prompt correlator is not built, because nothing reads it: the
-discriminator uses the early and late sums only.
+``D`` grows with the amplitude of the preamble, and so does ``M``. The loop
+divides ``D`` by ``M`` in powers of two, so that its gain does not depend on
+the signal level::
+
+    e  = position of the leading one of M  (bit index 0 to 14, 0 when M is 0)
+    s  = max(e, 6)
+    Dn = sat16((D * 1024) >>> s)           (16 bits)
+
+``sat16`` limits to the range -32,768 to 32,767. For ``s`` up to 10 the shift
+is exact (a left shift by ``10 - s``), and above 10 it rounds toward minus
+infinity. ``Dn`` equals ``D`` when ``M`` is from 1,024 to 2,047, so a ``LOOP``
+setting gives the same updates there as an unnormalized discriminator. A
+sample of x LSB leaves the derotator as about 2x, so with a code of 85
+non-zero chips ``M`` is about 170 times the amplitude of the tracked path, and
+this range is a path of about 6 to 12 LSB at the sample bus. A preamble twice
+as strong doubles ``D`` and raises ``s`` by one, so ``Dn`` stays the same.
+Because ``s`` is the leading-one position and not the exact logarithm, the
+gain for a given timing error varies by at most a factor of two between
+levels.
+
+A prompt magnitude below 64, zero included, is treated as 64 (``s`` is 6).
+This caps the normalization at 16 times the gain at 1,024, so that a symbol of
+noise, or a code that hardly meets the preamble, cannot drive the loop with
+unbounded gain. For ``s`` below 10, ``Dn`` saturates near ``|D| = 2^(s+5)``,
+which is more than 16 times ``M``. Note that ``M`` falls as the timing
+error approaches one chip, so the gain rises there, up to these two limits.
 
 
 Loop filter
 ~~~~~~~~~~~
 
-With ``kp = LOOP[3:0]`` and ``ki = LOOP[7:4]``, a symbol's discriminator
-updates the loop once::
+With ``kp = LOOP[3:0]`` and ``ki = LOOP[7:4]``, a symbol's normalized
+discriminator updates the loop once::
 
-    kick  = clamp((D * 1024) >>> kp, -2^22, 2^22 - 1)
-    integ = clamp(integ + ((D * 16) >>> ki), -2^20, 2^20 - 1)
+    kick  = clamp((Dn * 1024) >>> kp, -2^22, 2^22 - 1)
+    integ = clamp(integ + ((Dn * 16) >>> ki), -2^20, 2^20 - 1)
 
-Both take effect in the accumulator sum of cycle ``j_e + 14``, where ``j_e`` is
+Both take effect in the accumulator sum of cycle ``j_e + 15``, where ``j_e`` is
 the symbol's last cycle. ``kick`` is added in that one cycle only, and the new
-``integ`` is used from that cycle on. The fourteen cycles are the loop
+``integ`` is used from that cycle on. The fifteen cycles are the loop
 latency, counted from the symbol's last sample at the interpolator to the new
-delay there: three in the interpolator, three in the derotator, one for the
-late correlator's last chip, three for the correlator sum and the
-discriminator, two in the loop filter, one for the accumulator update and one
-for the copy to the lanes. The limit for loop stability is 16 cycles. An
-update whose cycle falls after the frame's end is dropped.
+delay there:
+
+====================================  ======
+step                                  cycles
+====================================  ======
+interpolator                          3
+derotator                             3
+late correlator's last chip           1
+correlator sums, ``D`` and ``M``      3
+leading one of ``M``, shift of ``D``  1
+loop filter                           2
+accumulator update                    1
+copy to the lanes                     1
+total                                 15
+====================================  ======
+
+The limit for loop stability is 16 cycles. The normalization has its own
+stage because a priority encoder over ``M``, a shift of ``D`` and the
+saturation do not fit the ``clk_smp`` period at the slow corner behind the
+additions that form ``D`` and ``M``. An update whose cycle falls after the
+frame's end is dropped.
 
 The accumulator, the wrap decision and the pointer step are computed in one
 cycle from registered inputs, and their results are registered once beside
