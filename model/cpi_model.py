@@ -30,7 +30,9 @@ SPREAD = 4
 COUNT_MODULO = 1 << 16
 ACC_MODULO = 1 << 24
 PHASE_MASK = (1 << 24) - 1
-LOOP_LATENCY = 14
+LOOP_LATENCY = 15
+SHIFT_FLOOR = 6
+REFERENCE_SHIFT = 10
 INTEG_LOW = -(1 << 20)
 INTEG_HIGH = (1 << 20) - 1
 KICK_LOW = -(1 << 22)
@@ -93,6 +95,11 @@ def magnitude(i, q):
     i = abs(i)
     q = abs(q)
     return max(i, q) + (min(i, q) >> 1)
+
+
+def normalize(discriminator, prompt_magnitude):
+    shift = max(prompt_magnitude.bit_length() - 1, SHIFT_FLOOR)
+    return sat16((discriminator << REFERENCE_SHIFT) >> shift)
 
 
 def make_quarter_table():
@@ -280,13 +287,16 @@ def front_end(frame, samples_i, samples_q, ofs_freq, config, trace):
             # symbol boundary
             if pointer + step >= LAGS:
                 discriminator = magnitude(late_i, late_q) - magnitude(early_i, early_q)
-                update_kick = clamp((discriminator * 1024) >> config.kp, KICK_LOW, KICK_HIGH)
-                update_increment = (discriminator * 16) >> config.ki
+                prompt_magnitude = magnitude(prompt_i, prompt_q)
+                normalized = normalize(discriminator, prompt_magnitude)
+                update_kick = clamp((normalized * 1024) >> config.kp, KICK_LOW, KICK_HIGH)
+                update_increment = (normalized * 16) >> config.ki
                 pending[cycle - 1 + LOOP_LATENCY] = (update_kick, update_increment)
                 if trace:
                     frame.symbol_trace.append(
                         (symbol, cycle - 1, early_i, early_q, prompt_i, prompt_q,
-                         late_i, late_q, discriminator, update_kick, update_increment))
+                         late_i, late_q, discriminator, prompt_magnitude, normalized,
+                         update_kick, update_increment))
                 symbol += 1
                 early_i = early_q = prompt_i = prompt_q = late_i = late_q = 0
                 if symbol == symbols:
@@ -480,7 +490,7 @@ def write_trace(path, frames):
         for number, frame in enumerate(frames):
             out.write(f"frame {number} start {frame.start_cycle} w {frame.window_offset} "
                       f"F {frame.fraction} cycles {frame.cycles}\n")
-            out.write("symbol last_cycle early_i early_q prompt_i prompt_q late_i late_q D kick increment\n")
+            out.write("symbol last_cycle early_i early_q prompt_i prompt_q late_i late_q D M Dn kick increment\n")
             for row in frame.symbol_trace:
                 out.write(" ".join(str(value) for value in row) + "\n")
             out.write("cycle acc integ kick pointer up down\n")

@@ -535,7 +535,9 @@ def check_noise_free_frame():
     problems = []
     code = preamble_code()
     symbols = 4
-    writes = [(model.SYMBOLS, symbols - 1), (model.SCALE, 0x0000)] + code_writes(code)
+    # no path sits at lag 0, so the normalized loop would follow a sidelobe. the
+    # slowest LOOP setting holds mu at 0, which the fold sum below relies on
+    writes = [(model.SYMBOLS, symbols - 1), (model.LOOP, 0x00FF), (model.SCALE, 0x0000)] + code_writes(code)
     config = model.Config.from_writes(writes)
     paths = [(5, complex(11, 3)), (10, complex(-6, 8)), (19, complex(4, -5)), (28, complex(2, 2))]
     start = 100
@@ -631,17 +633,24 @@ def check_loop_timing():
     freq = ofs_freq_for(25.0)
     frame = model.run_frame(samples_i, samples_q, start, (LANES * start) << 8, freq, config, trace=True)
 
-    updates = {row[1] + 14: row for row in frame.symbol_trace}
+    updates = {row[1] + 15: row for row in frame.symbol_trace}
     if not any(row[8] for row in frame.symbol_trace):
         problems.append("no symbol moved the loop")
+    for row in frame.symbol_trace:
+        prompt = model.magnitude(row[4], row[5])
+        shift = max(int(math.floor(math.log2(prompt))) if prompt else 0, 6)
+        normalized = max(-32768, min(32767, math.floor(row[8] * 1024 / 2 ** shift)))
+        if (row[9], row[10]) != (prompt, normalized):
+            problems.append(f"symbol {row[0]}: M {row[9]} Dn {row[10]}, expected {prompt} {normalized}")
+            break
     integ = max(-(1 << 20), min((1 << 20) - 1, (model.signed(freq, 24) * config.chip_ratio) >> 16))
     acc = 0
     for cycle, traced_acc, traced_integ, traced_kick, pointer, up, down in frame.cycle_trace:
         kick = 0
         if cycle in updates:
-            discriminator = updates[cycle][8]
-            kick = max(-(1 << 22), min((1 << 22) - 1, math.floor(discriminator * 1024 / 2 ** config.kp)))
-            integ = max(-(1 << 20), min((1 << 20) - 1, integ + math.floor(discriminator * 16 / 2 ** config.ki)))
+            normalized = updates[cycle][10]
+            kick = max(-(1 << 22), min((1 << 22) - 1, math.floor(normalized * 1024 / 2 ** config.kp)))
+            integ = max(-(1 << 20), min((1 << 20) - 1, integ + math.floor(normalized * 16 / 2 ** config.ki)))
         if cycle > 0:
             acc = (acc + 6 * integ + kick) % (1 << 24)
         if (traced_acc, traced_integ, traced_kick) != (acc, integ, kick):
@@ -651,10 +660,33 @@ def check_loop_timing():
     return problems
 
 
+def check_loop_level():
+    problems = []
+    code = preamble_code()
+    writes = [(model.SYMBOLS, 0)] + code_writes(code)
+    config = model.Config.from_writes(writes)
+    start = 100
+    raw = []
+    normalized = []
+    for amplitude in (3.0, 6.0, 12.0, 24.0):
+        stream = np.zeros(LANES * 1000, dtype=complex)
+        add_preamble(stream, LANES * start + 0.3, config.symbols, model.code_weights(code),
+                     [(0.0, complex(amplitude, 0))], 0.0, 0.0, LANES * start)
+        samples_i, samples_q = quantize(stream)
+        frame = model.run_frame(samples_i, samples_q, start, (LANES * start) << 8, 0, config, trace=True)
+        raw.append(frame.symbol_trace[0][8])
+        normalized.append(frame.symbol_trace[0][10])
+    if min(normalized) <= 0 or max(normalized) > 2 * min(normalized):
+        problems.append(f"Dn {normalized} over an eightfold amplitude range, D {raw}")
+    if max(raw) < 6 * min(raw):
+        problems.append(f"D {raw} does not follow the amplitude")
+    return problems
+
+
 def self_checks():
     return [(check.__name__[6:], check()) for check in
             (check_farrow, check_derotator, check_copy_scale, check_correlator, check_delta_taps,
-             check_noise_free_frame, check_pointer_steps, check_loop_timing)]
+             check_noise_free_frame, check_pointer_steps, check_loop_timing, check_loop_level)]
 
 
 def main():
