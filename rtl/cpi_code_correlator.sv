@@ -22,6 +22,11 @@ module cpi_code_correlator
   localparam int EARLY = 0;
   localparam int PROMPT = 1;
   localparam int LATE = 2;
+  localparam int SHIFT_FLOOR = 6;
+  localparam int SHIFT_REFERENCE = 10;
+  localparam int WIDE_BITS = FIELD_BITS + SHIFT_REFERENCE;
+  localparam logic signed [FIELD_BITS-1:0] FIELD_MAX = {1'b0, {(FIELD_BITS-1){1'b1}}};
+  localparam logic signed [FIELD_BITS-1:0] FIELD_MIN = {1'b1, {(FIELD_BITS-1){1'b0}}};
 
   logic [2*CODE_CHIPS+3:0]          code_wrapped;
   logic [CHIP_BITS-1:0]             base;
@@ -49,13 +54,20 @@ module cpi_code_correlator
   logic                             sum_end;
   logic signed [FIELD_BITS-1:0]     sum [3][2];
 
-  logic [MAGNITUDE_BITS-1:0]        early_abs [2];
-  logic [MAGNITUDE_BITS-1:0]        late_abs [2];
-  logic [MAGNITUDE_BITS-1:0]        early_larger;
-  logic [MAGNITUDE_BITS-1:0]        early_smaller;
-  logic [MAGNITUDE_BITS-1:0]        late_larger;
-  logic [MAGNITUDE_BITS-1:0]        late_smaller;
+  logic [MAGNITUDE_BITS-1:0]        part_abs [3][2];
+  logic [MAGNITUDE_BITS-1:0]        larger [3];
+  logic [MAGNITUDE_BITS-1:0]        smaller [3];
   logic                             order_valid;
+
+  logic signed [FIELD_BITS-1:0]     difference;
+  logic [MAGNITUDE_BITS-1:0]        prompt_magnitude;
+  logic                             magnitude_valid;
+
+  logic signed [WIDE_BITS-1:0]      difference_wide;
+  logic signed [FIELD_BITS-1:0]     candidate [SHIFT_FLOOR:MAGNITUDE_BITS-1];
+  logic [MAGNITUDE_BITS-1:SHIFT_FLOOR] leading;
+  logic                             above;
+  logic signed [FIELD_BITS-1:0]     normalized;
 
   // chips met by the six lanes
   // lane k has lag P+k and meets chip (P+k+1)>>2, so the lanes of one cycle see
@@ -148,45 +160,93 @@ module cpi_code_correlator
     end
   end
 
-  // discriminator from the finished early and late sums
+  // magnitudes of the finished sums
   always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      early_abs[part] = absolute(sum[EARLY][part]);
-      late_abs[part] = absolute(sum[LATE][part]);
+    for (int x = 0; x < 3; x++) begin
+      for (int part = 0; part < 2; part++) begin
+        part_abs[x][part] = absolute(sum[x][part]);
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
     if (sum_end) begin
-      early_larger <= early_abs[0] > early_abs[1] ? early_abs[0] : early_abs[1];
-      early_smaller <= early_abs[0] > early_abs[1] ? early_abs[1] : early_abs[0];
-      late_larger <= late_abs[0] > late_abs[1] ? late_abs[0] : late_abs[1];
-      late_smaller <= late_abs[0] > late_abs[1] ? late_abs[1] : late_abs[0];
+      for (int x = 0; x < 3; x++) begin
+        larger[x] <= part_abs[x][0] > part_abs[x][1] ? part_abs[x][0] : part_abs[x][1];
+        smaller[x] <= part_abs[x][0] > part_abs[x][1] ? part_abs[x][1] : part_abs[x][0];
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
     if (order_valid) begin
-      discriminator <= FIELD_BITS'(late_larger) + FIELD_BITS'(late_smaller >> 1) - FIELD_BITS'(early_larger) - FIELD_BITS'(early_smaller >> 1);
+      difference <= FIELD_BITS'(larger[LATE]) + FIELD_BITS'(smaller[LATE] >> 1) - FIELD_BITS'(larger[EARLY]) - FIELD_BITS'(smaller[EARLY] >> 1);
+      prompt_magnitude <= larger[PROMPT] + (smaller[PROMPT] >> 1);
+    end
+  end
+
+  // normalization by the prompt magnitude
+  // every shift of the difference is formed and saturated in parallel with the
+  // priority encoder, so the stage ends in a one-hot select
+  assign difference_wide = WIDE_BITS'(difference) <<< SHIFT_REFERENCE;
+
+  always_comb begin
+    for (int b = SHIFT_FLOOR; b < MAGNITUDE_BITS; b++) begin
+      candidate[b] = saturate(difference_wide >>> b);
+    end
+  end
+
+  always_comb begin
+    above = 1'b0;
+    for (int b = MAGNITUDE_BITS - 1; b > SHIFT_FLOOR; b--) begin
+      leading[b] = prompt_magnitude[b] & !above;
+      above = above | prompt_magnitude[b];
+    end
+    leading[SHIFT_FLOOR] = !above;
+  end
+
+  always_comb begin
+    normalized = '0;
+    for (int b = SHIFT_FLOOR; b < MAGNITUDE_BITS; b++) begin
+      normalized = normalized | (leading[b] ? candidate[b] : FIELD_BITS'(0));
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (magnitude_valid) begin
+      discriminator <= normalized;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       order_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
       discriminator_valid <= 1'b0;
     end else if (kill) begin
       order_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
       discriminator_valid <= 1'b0;
     end else begin
       order_valid <= sum_end;
-      discriminator_valid <= order_valid;
+      magnitude_valid <= order_valid;
+      discriminator_valid <= magnitude_valid;
     end
   end
 
   // a sum never reaches -32768, so its magnitude fits 15 bits
   function automatic logic [MAGNITUDE_BITS-1:0] absolute(input logic signed [FIELD_BITS-1:0] value);
     absolute = MAGNITUDE_BITS'(value < 0 ? -value : value);
+  endfunction
+
+  function automatic logic signed [FIELD_BITS-1:0] saturate(input logic signed [WIDE_BITS-1:0] value);
+    if (value > WIDE_BITS'(FIELD_MAX)) begin
+      saturate = FIELD_MAX;
+    end else if (value < WIDE_BITS'(FIELD_MIN)) begin
+      saturate = FIELD_MIN;
+    end else begin
+      saturate = value[FIELD_BITS-1:0];
+    end
   endfunction
 
 endmodule
