@@ -249,10 +249,10 @@ copy to the lanes                     1
 total                                 15
 ====================================  ======
 
-The limit for loop stability is 16 cycles. The normalization has its own
-stage because a priority encoder over ``M``, a shift of ``D`` and the
-saturation do not fit the ``clk_smp`` period at the slow corner behind the
-additions that form ``D`` and ``M``. An update whose cycle falls after the
+The limit for loop stability is 16 cycles. The normalization is given its
+own stage, so that the priority encoder over ``M``, the shift of ``D`` and the
+saturation do not follow the additions that form ``D`` and ``M`` in one
+``clk_smp`` cycle at the slow corner. An update whose cycle falls after the
 frame's end is dropped.
 
 The accumulator, the wrap decision and the pointer step are computed in one
