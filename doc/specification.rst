@@ -343,6 +343,146 @@ copy macro free             clk_sys         clk_smp      synchronizer
 Each crossing is timed with ``set_max_delay -ignore_clock_latency`` at the
 smaller of the two periods and ``set_false_path -hold``.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+Each fast clock runs from its pin along a leg to its clock controller, and
+from the controller's gate through one tree to every register and macro clock
+pin of its domain. The shift clock reaches each controller along a second
+leg of the same structure.
+
+A leg is a clkbuf_16 at the pin that drives the wire to the controller on
+met3 and met4, with a further clkbuf_16 after every 1,600 um of a longer leg.
+The clk_smp controller is placed where its functional leg from the west pin
+and its shift leg from the north pin are equally long, about 1,600 um each.
+The clk_sys controller is placed in the west half of the north strip, about
+900 um from both of its pins.
+
+The tree starts at the controller's gate, which drives the first-level
+clkbuf_16 placed beside it (six for clk_smp, four for clk_sys). Each of these
+drives one branch of at most 1,400 um to a region of loads and up to twelve
+second-level clkbuf_16, each of which drives at most five leaves over about
+250 um of wire. The branches of a domain are matched in length within 200 um
+and the second-level nets within 100 um. Legs and trunk nets are routed on
+met3 and met4 with a non-default rule of double width and double spacing,
+which must stay on these nets through routing.
+
+A leaf is a clkbuf_16 that drives at most 24 sinks over about 260 um of
+wire. Leaves are clustered separately for each clock-gating group, so no leaf
+drives both gated and ungated sinks. Every SRAM clock pin is a sink of a leaf
+of its own group.
+
+The module gates ``u_front_gate`` and ``u_back_gate`` are not placed at the
+root. After the tree is built, every leaf that drives only the module's
+registers is replaced by a clone of the module's gate (sdlclkp_4 on the same
+GATE and SCE nets), so the gate takes the place of a leaf buffer instead of
+adding a stage. A sdlclkp_4 drives less than a clkbuf_16, so a cloned gate
+drives at most 10 sinks. The front end needs about 310 clones for its 3,114
+sinks and the back end about 145 for its 1,429 (sink counts of run final-6).
+Each module's enable then drives all of its clones and is buffered as a
+signal net.
+
+The front end (sample inputs to the derotator, the timing loop and the code
+correlator) is packed beside the sample bus on the west edge, next to the
+lane macros, within 1,800 um (Manhattan) of the clk_smp controller's gate,
+so that no first-level branch exceeds 1,400 um. With the controller where
+run final-6 placed it (x 1,384, y 1,398), this keeps the west edge of the
+front end between about y 980 and y 1,810 and its east side at x 520 between
+y 460 and y 2,330. The back end (copy write,
+correlator, response and tap output) is placed beside the copy and response
+macros and in the north strip, within 1,400 um of the clk_sys controller.
+
+Insertion budget
+^^^^^^^^^^^^^^^^
+
+The budget is at ss with the 5% derate. Every figure comes from
+``scripts/clock_budget.py``, which times the structure above as a netlist of
+the real cells with the wire as load capacitance, and which was checked
+against the stages of run final-6 with its extracted parasitics.
+
+==========================================  ========  ========
+stage                                       clk_smp   clk_sys
+==========================================  ========  ========
+leg (one clkbuf_16, 1,600 um and 900 um)    0.59 ns   0.44 ns
+switch (a22o_2) and gate (sdlclkp_4)        1.03 ns   0.89 ns
+trunk, first level (1,400 um and 1,000 um)  0.74 ns   0.60 ns
+trunk, second level (250 um)                0.54 ns   0.48 ns
+leaf (clkbuf_16, 24 sinks)                  0.36 ns   0.36 ns
+total                                       3.26 ns   2.77 ns
+cloned gate in place of the leaf            +0.08 ns  +0.08 ns
+==========================================  ========  ========
+
+The figures are derived as follows.
+
+- Repeater spacing: a chain of clkbuf_16 with distributed wire at the flow's
+  met3 figures (0.157 ohm/um, 0.215 fF/um) takes 0.67 ns per mm at 800 um
+  spacing, 0.53 ns at 1,600 um and 0.44 ns at 4,000 um (``clock_budget.py
+  leg``). The delay per um keeps falling over every length on the die,
+  because a clkbuf_16 stage is set by its load and hardly by the wire's
+  resistance. The spacing is therefore set by slew, which reaches 0.55 ns at
+  the far end of 1,600 um on met3. Halving the resistance with the double
+  width takes only 14 ps off such a stage, so the non-default rule is kept
+  for its spacing, which lowers the coupling capacitance and the crosstalk.
+- Wire capacitance: the two functional legs of run final-6, routed without a
+  non-default rule, carry 0.24 fF/um (0.65 pF over 2,687 um in its slow
+  SPEF), against 0.18 fF/um in the flow's own met3 and met4 estimate. The
+  budget takes 0.20 fF/um for the legs and the trunk. The distributed
+  resistance adds 15 ps to the leg and to the first level, and is included.
+- Leg: a clkbuf_16 with a sharp input driving 1,600 um gives 0.58 ns and
+  0.50 ns of slew at the switch (``clock_budget.py tree --leg 1600``). In
+  run final-6 the same leg took 1.57 ns through three clkbuf_16.
+- Switch and gate: the a22o_2 takes 0.53 ns with the leg's slew, and the
+  sdlclkp_4 0.50 ns while it drives the six first-level buffers. In run
+  final-6 they took 0.37 ns and 0.80 ns, the gate then driving the module
+  gate with 0.72 ns of slew.
+- Trunk: a first-level clkbuf_16 with 1,400 um and twelve second-level loads
+  takes 0.73 ns, and a second-level clkbuf_16 with 250 um and five leaves
+  0.54 ns. The trunk of run final-6 had five levels of 0.38 to 0.60 ns.
+- Leaves: 24 sinks on 260 um give 0.36 ns and a clock-pin slew of 105 ps at
+  the typical corner (157 ps at ss). At 40 sinks the slew reaches 158 ps at
+  the typical corner, over the sign-off limit of 150 ps.
+- Cloned gate: a sdlclkp_4 with 10 sinks on 120 um gives 126 ps at the
+  typical corner (144 ps at 12 sinks, 182 ps at 16). Its sinks arrive
+  0.08 ns after those of a buffer leaf, because the gate is slower by 0.10 ns
+  and its lighter input saves 0.02 ns at the second level.
+
+The budget is tight for clk_smp. Its gated sinks arrive at 3.34 ns, which is
+0.14 ns over the planned 3.2 ns and 0.16 ns under the limit of 3.5 ns. The
+main risk is the wire capacitance: at the 0.24 fF/um of run final-6 the
+whole clk_smp tree is 0.22 ns slower, and its gated sinks reach 3.56 ns. The
+non-default rule must therefore survive routing, and the capacitance of the
+leg and trunk nets is read from the first routed SPEF. Two measures recover
+about 0.15 ns if they are needed. Upsizing the switch to a22o_4 saves
+0.08 ns in either domain (0.45 ns against 0.53 ns for the switch, and a
+sharper edge into the gate), but the controller's RTL is frozen. Holding
+the front end within 1,600 um of the gate, so that its branches stay within
+1,200 um, saves 0.07 ns. clk_sys keeps 0.65 ns of margin.
+
+Skew budget
+^^^^^^^^^^^
+
+Skew is the spread of the late latencies of the sinks behind one
+controller's gate. The budget for clk_smp at ss, from the same runs of
+``clock_budget.py``, is as follows.
+
+===============================================  ========
+source                                           skew
+===============================================  ========
+cloned gate against a buffer leaf                0.08 ns
+leaf loading, 12 to 24 sinks                     0.05 ns
+first-level branches within 200 um               0.07 ns
+second-level nets within 100 um                  0.04 ns
+wire capacitance, 0.20 against 0.24 fF/um        0.22 ns
+total                                            0.46 ns
+===============================================  ========
+
+The last row allows one branch to route at the capacitance of run final-6
+while another meets the budget. The total leaves 0.14 ns of the 0.6 ns limit
+for the wire inside the leaf clusters and for placement, which the model
+does not see. The two legs of a controller have the same structure and
+lengths within 100 um, which keeps them within 0.05 ns of each other against
+the limit of 0.3 ns.
+
 Resets
 ------
 
