@@ -395,10 +395,11 @@ macros and in the north strip, within 1,400 um of the clk_sys controller.
 Insertion budget
 ^^^^^^^^^^^^^^^^
 
-The budget is at ss with the 5% derate. Every figure comes from
+The budget is at ss with the 5% derate. The figures come from
 ``scripts/clock_budget.py``, which times the structure above as a netlist of
-the real cells with the wire as load capacitance, and which was checked
-against the stages of run final-6 with its extracted parasitics.
+the library cells with the wire as load capacitance, and from the stages of
+run final-6 with its extracted parasitics. The commands and their output are
+in the run record Clock budget.
 
 ==========================================  ========  ========
 stage                                       clk_smp   clk_sys
@@ -427,7 +428,8 @@ The figures are derived as follows.
   non-default rule, carry 0.24 fF/um (0.65 pF over 2,687 um in its slow
   SPEF), against 0.18 fF/um in the flow's own met3 and met4 estimate. The
   budget takes 0.20 fF/um for the legs and the trunk. The distributed
-  resistance adds 15 ps to the leg and to the first level, and is included.
+  resistance adds at most 15 ps to a leg or a first-level net, and 15 ps is
+  included for each.
 - Leg: a clkbuf_16 with a sharp input driving 1,600 um gives 0.58 ns and
   0.50 ns of slew at the switch (``clock_budget.py tree --leg 1600``). In
   run final-6 the same leg took 1.57 ns through three clkbuf_16.
