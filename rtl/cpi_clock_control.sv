@@ -41,7 +41,7 @@ module cpi_clock_control (
     end
   end
 
-  sky130_fd_sc_hd__a22o_2 switch_cell (
+  sky130_fd_sc_hd__a22o_4 switch_cell (
     .A1 (clk_func),
     .A2 (func_stage[1]),
     .B1 (clk_shift),
