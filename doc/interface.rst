@@ -58,6 +58,23 @@ set. It falls in the cycle after a transfer and rises again when the frame's
 copy has finished, if the other conditions still hold. ``ofs_valid`` may be
 held high while ``ofs_ready`` is low.
 
+``rst_smp_n`` and ``rst_sys_n`` both clear ``ofs_ready`` asynchronously, so
+it falls as soon as either pin is asserted. It is low at every ``clk_sys``
+rising edge after the assertion, from the first one on, and stays low through
+the reset. After the release it stays low until the configuration has been
+received again and the lane clear has ended, which is at least 512 ``clk_smp``
+cycles after the release, and it then rises by the rule above. A seed offered
+at any edge in that time is not taken: no frame starts from it and
+``FRAME_COUNT`` does not count it. If ``ofs_valid`` is still high when
+``ofs_ready`` rises, the seed is taken at the first edge with ``ofs_ready``
+high, as in normal operation.
+
+A seed taken at an edge before the assertion belongs to the frame in flight
+and is abandoned with it. In the netlist the assertion counts before an edge
+only if it leads the edge by the delay from the reset pin to ``ofs_ready``.
+In RTL simulation that delay is zero, so a reset pin that is low at an edge
+always keeps the seed out.
+
 Tap output
 ~~~~~~~~~~
 
@@ -155,5 +172,7 @@ copy ends                                     under the old one
 configuration write and a seed within four    order is free: the frame uses either the old
 ``clk_reg`` cycles of each other              or the new configuration
 seed while a frame runs                       not possible: ``ofs_ready`` is low
+seed offered after ``rst_smp_n`` or           not taken: ``ofs_ready`` is already low at
+``rst_sys_n`` is asserted                     the next ``clk_sys`` edge
 ``STATUS.gap`` set and cleared together       set wins
 ============================================  ===============================================
