@@ -391,9 +391,17 @@ rst_reg_n      The registers return to their reset values, a pending
 No port accepts a transfer while the logic behind it is in reset.
 ``ofs_ready`` is low until ``clk_sys`` and ``clk_smp`` are out of reset, both
 hold a configuration, the lanes are clear and ``CTRL.enable`` is set.
-Because the clk_smp reset reaches ``clk_sys`` through a two-flop
-synchronizer, ``ofs_ready`` falls within three ``clk_sys`` cycles of
-``rst_smp_n`` being asserted, and a seed taken in that window is dropped.
+The synchronized clk_smp reset reaches ``clk_sys`` up to three cycles late, so
+``ofs_ready`` has a reset synchronizer of its own in ``clk_sys``. Its input is
+the AND of ``rst_smp_n`` and ``rst_sys_n``, and its output clears
+``ofs_ready`` asynchronously, so the port stops taking seeds as soon as
+either pin is asserted. The release passes two ``clk_sys`` flops, and the
+synchronized remote reset and the lane clear hold ``ofs_ready`` low after it.
+Apart from its synchronizer, ``ofs_ready`` is the only flop that a reset of
+another domain clears asynchronously. If the clear from ``rst_smp_n`` meets a
+``clk_sys`` edge, the seed handshake can start at that edge. Its far side is
+already in reset and the remote reset clears its near side within three
+cycles, so that seed is abandoned with the frame.
 ``tap_valid`` is low while ``clk_sys`` is in reset. ``reg_ack`` is low while
 ``clk_reg`` is in reset, and an access to a domain in reset waits until that
 domain has left reset.

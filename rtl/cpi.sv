@@ -230,6 +230,21 @@ module cpi (
     .rb_data             (rb_data)
   );
 
+  // offset port reset
+  // Either reset pin clears ofs_ready at once, because the synchronized remote reset arrives up to three clk_sys cycles late.
+  // A clear that meets a clk_sys edge can still start a seed transfer, which the remote reset then abandons.
+  logic offset_pins_n;
+  logic offset_rst_n;
+
+  assign offset_pins_n = rst_smp_n && rst_sys_n;
+
+  cpi_reset_sync u_offset_reset (
+    .clk        (sys_clock),
+    .rst_n      (offset_pins_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (offset_rst_n)
+  );
+
   // offset seed
   logic        seed_ready;
   logic        seed_load;
@@ -239,6 +254,7 @@ module cpi (
   cpi_offset_in u_offset_in (
     .clk              (sys_clock),
     .rst_n            (sys_rst_n),
+    .port_rst_n       (offset_rst_n),
     .remote_clear     (sys_smp_clear),
     .ofs_valid        (ofs_valid),
     .ofs_ready        (ofs_ready),

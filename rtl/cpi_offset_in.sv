@@ -2,6 +2,7 @@ module cpi_offset_in (
   // clk_sys side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        remote_clear,
   input  logic        ofs_valid,
   output logic        ofs_ready,
@@ -48,8 +49,8 @@ module cpi_offset_in (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       ofs_ready <= 1'b0;
     end else begin
       ofs_ready <= sys_ready

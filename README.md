@@ -73,8 +73,6 @@ misses of run final-6 stand in `signoff/pending` with their figures:
   interpolators and derotators alone take about 30,000.
 - The plan's prompt correlator is not built, because the discriminator uses
   the early and late sums only.
-- `ofs_ready` can stay high for up to three `clk_sys` cycles after `rst_smp_n`
-  is asserted, and a seed taken then is dropped.
 
 Weaknesses found so far and not yet answered by a test:
 
