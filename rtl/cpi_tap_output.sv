@@ -96,7 +96,6 @@ module cpi_tap_output
   logic [1:0]               buffer_read;
   logic [2:0]               buffer_count;
 
-  assign streaming = phase != IDLE;
   assign active = streaming || data_host || word_host;
 
   // threshold, (peak * FIRST_PATH) >> 8 by shift and add over eight cycles
@@ -257,9 +256,11 @@ module cpi_tap_output
   end
 
   // phase and read index
+  // streaming equals phase != IDLE but is kept as a flop, because STATUS.streaming synchronizes it into clk_reg
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
+      streaming <= 1'b0;
       threshold_step <= '0;
       issue_index <= '0;
     end else begin
@@ -267,6 +268,7 @@ module cpi_tap_output
         IDLE: begin
           if (response_done) begin
             phase <= THRESHOLD;
+            streaming <= 1'b1;
             threshold_step <= '0;
           end
         end
@@ -288,6 +290,7 @@ module cpi_tap_output
         STREAM: begin
           if (stream_last) begin
             phase <= IDLE;
+            streaming <= 1'b0;
           end
           if (stream_issue) begin
             issue_index <= issue_index + 1'b1;
