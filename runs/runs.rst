@@ -30,4 +30,6 @@ route-6                detailed routing,   -1.23     -31.75      -0.29      0   
 final-6                filler, GDS, views  -0.88     -22.25      -0.05      0         0          47% with diodes and       ``2026-12-25-first-pass.rst``
                        and sign-off,                                                             repair
                        extracted
+floorplan-7            floorplan, for the  --        --          --         --        --         73,600 cells              ``2026-12-25-crossings.rst``
+                       crossings check
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================

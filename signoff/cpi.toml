@@ -95,7 +95,7 @@ reason = "words held in the sending domain until the acknowledge returns, and lo
 # status and control levels
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_back_end.st_correlating", "u_back_end.st_hold_granted", "u_offset_in.ofs_ready",
+from = ["u_back_end.st_correlating", "u_back_end.st_hold_granted", "u_back_end.u_tap_output.streaming", "u_offset_in.ofs_ready",
         "u_front_end.u_fold_control.seed_ready", "u_front_end.u_fold_control.st_clearing",
         "u_front_end.u_fold_control.st_copying", "u_front_end.u_fold_control.st_folding",
         "u_registers.ctrl_hold", "u_registers.gap_toggle"]

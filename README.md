@@ -66,9 +66,11 @@ misses of run final-6 stand in `signoff/pending` with their figures:
 - Setup misses by 0.89 ns and hold by 0.23 ns at the slow corner in func.
 - 8 nets into SRAM data pins break the antenna rule after three rounds of
   repair, and slew and capacitance miss at 667 and 14 pins.
-- The tap output decodes its phase into the clk_sys status synchronizer
-  (`STATUS.streaming`), which the crossings check rejects. The fix registers
-  the decode in the RTL; it is the first change after freeze.
+- In final-6 the tap output decoded its phase into the clk_sys status
+  synchronizer (`STATUS.streaming`), which the crossings check rejected. The
+  decode is now a register, and run floorplan-7 finds no unlisted crossing
+  on the floorplan database of the changed RTL. The final layout has not been
+  rebuilt since.
 - The cell count is 73,586 against the 38,000 of the plan; the six
   interpolators and derotators alone take about 30,000.
 - The plan's prompt correlator is not built, because the discriminator uses
