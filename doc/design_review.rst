@@ -89,3 +89,27 @@ S6     medium    A host read interrupted by a clk_sys reset was   The pending ac
                  dropped on both sides and never acknowledged,    sent again when clk_sys leaves reset, and        and clk_reg resets in successive steps across a
                  so the register port hung.                       acknowledged when it completes.                  ``TAP_I`` read; the watchdog fails a hang.
 =====  ========  ===============================================  ===============================================  ===============================================
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (run final-6) was reviewed in the same way. Each row keeps
+the number of its finding.
+
+=====  ========  ===============================================  ===============================================  ===============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ===============================================
+F4     medium    ``ofs_ready`` stayed high for up to three        ``ofs_ready`` has its own reset synchronizer in  Testbench run ``test=resets`` with a seed
+                 ``clk_sys`` cycles after ``rst_smp_n`` was       ``clk_sys``, asserted asynchronously by          offered in every ``clk_sys`` cycle from the
+                 asserted, because the clk_smp reset reached      ``rst_smp_n`` or ``rst_sys_n``, so the port      assertion until ``ofs_ready`` rises again;
+                 ``clk_sys`` only through the two-flop remote     closes as soon as either pin is asserted. The    that case is not in the testbench yet. The
+                 reset. A seed taken then was dropped without     cycles in which it is low are given in the       crossings check on run floorplan-7 finds the
+                 trace, though the port must take no transfer     interface.                                       two pins reaching only the new synchronizer's
+                 while the logic behind it is in reset.                                                            two flops in func.
+F5     medium    The tap output's phase was decoded (phase !=     ``streaming`` is a flop of the tap output, set   The crossings check on run floorplan-7 finds
+                 IDLE) straight into the clk_reg status           and cleared with the phase, so only a register   no unlisted crossing in func, shift or
+                 synchronizer as ``STATUS.streaming``, so a       of ``clk_sys`` enters the synchronizer.          capture, and the flop passes as a
+                 glitch of the decode could be captured. The                                                       synchronizer source. Every testbench run
+                 crossings check of run final-6 found two                                                          passes with the flop in place of the decode.
+                 unlisted crossings, in func and in capture.
+=====  ========  ===============================================  ===============================================  ===============================================
