@@ -20,9 +20,6 @@ module cpi_tb;
   // clk_smp cycles of smp_valid low after rst_smp_n is released
   localparam int SMP_QUIET = 6;
 
-  // clk_sys edges that ofs_ready may need to see a clk_smp reset through its synchronizer
-  localparam int SYNC_EDGES = 4;
-
   // clk_smp cycles from the end of a reset to the start of a frame seeded through it
   localparam int CLEAR_LEAD = 48;
 
@@ -508,6 +505,12 @@ module cpi_tb;
   int seeds_taken = 0;
   int seed_take_cycle = 0;
   real seed_take_time = 0.0;
+  logic [23:0] seed_take_word = '0;
+
+  // a train offers a new ofs_time in every clk_sys cycle
+  logic train_on = 1'b0;
+  logic [23:0] train_time = '0;
+  int train_offers = 0;
 
   initial begin
     wait (settings_done);
@@ -515,7 +518,12 @@ module cpi_tb;
       @(posedge clk_sys);
       #(SYS_DRIVE);
       if (!drivers_frozen) begin
-        if (seed_pending) begin
+        if (train_on) begin
+          ofs_valid = 1'b1;
+          ofs_time = train_time + 24'(256 * train_offers);
+          ofs_freq = 24'(random32());
+          train_offers++;
+        end else if (seed_pending) begin
           ofs_valid = 1'b1;
           ofs_time = pending_time;
           ofs_freq = pending_freq;
@@ -561,7 +569,6 @@ module cpi_tb;
 
   // offset and tap port checks
   logic monitors_on = 1'b0;
-  int smp_reset_edges = 0;
   logic ready_last = 1'b0;
   logic seed_taken_last = 1'b0;
   int ready_rises = 0;
@@ -595,9 +602,9 @@ module cpi_tb;
   function automatic void check_offset_port();
     if (ofs_ready) begin
       if (!rst_sys_n)
-        fail("ofs_ready is high while rst_sys_n is asserted");
-      else if (!rst_smp_n && smp_reset_edges > SYNC_EDGES)
-        fail($sformatf("ofs_ready is still high %0d clk_sys cycles into a clk_smp reset", smp_reset_edges));
+        fail("ofs_ready is high at a clk_sys edge while rst_sys_n is asserted");
+      else if (!rst_smp_n)
+        fail("ofs_ready is high at a clk_sys edge while rst_smp_n is asserted");
       if (seed_taken_last)
         fail("ofs_ready is still high in the cycle after a seed was taken");
     end
@@ -622,6 +629,7 @@ module cpi_tb;
       seed_pending = 1'b0;
       seed_take_cycle = driven_cycle;
       seed_take_time = $realtime;
+      seed_take_word = ofs_time;
       ready_block_cycle = pending_block;
     end
   endfunction
@@ -710,7 +718,6 @@ module cpi_tb;
   endfunction
 
   always @(posedge clk_sys) begin
-    smp_reset_edges = rst_smp_n ? 0 : smp_reset_edges + 1;
     if (monitors_on) begin
       check_offset_port();
       check_tap_port();
@@ -1476,6 +1483,82 @@ module cpi_tb;
     end
   endtask
 
+  // what follows the refused seeds
+  localparam int RISE_ONLY = 0;
+  localparam int OFFER_AFTER = 1;
+  localparam int HOLD_OVER = 2;
+
+  // clk_smp cycles from the seed's offer to its planned frame start
+  localparam int OFFER_LEAD = 300;
+  localparam int HOLD_LEAD = 900;
+
+  // a new seed in every clk_sys cycle from the one in which the reset is asserted until
+  // the lane clear is half done, none of which may be taken
+  task automatic seeds_across_reset(int which, real phase, int follow);
+    int taken;
+    int offers;
+    int base;
+    real asserted;
+    real released;
+    real deadline;
+
+    while (!ofs_ready)
+      @(posedge clk_sys);
+    @(posedge clk_sys);
+    taken = seeds_taken;
+    train_time = {16'(6 * (driven_cycle + OFFER_LEAD)), 8'(random32())};
+    train_offers = 0;
+    pending_block = -1;
+    train_on = 1'b1;
+
+    #(phase);
+    assert_reset(which);
+    asserted = $realtime;
+    #(RESET_MIN);
+    release_reset(which);
+    #(real'(LANE_CLEAR / 2) * smp_period);
+
+    // the held seed is the case's frame, offered while ofs_ready is still low
+    if (follow == HOLD_OVER) begin
+      base = driven_cycle + 1 + HOLD_LEAD - start_cycle[0];
+      start_case(1, base, 1'b1);
+    end
+    train_on = 1'b0;
+    @(posedge clk_sys);
+    offers = train_offers;
+    if (seeds_taken != taken) begin
+      taken = seeds_taken;
+      fail($sformatf("%s asserted %0.2f ns after a clk_sys edge: seed 0x%06x taken %0.1f ns after the assertion",
+                     reset_name(which), phase, seed_take_word, seed_take_time - asserted));
+    end
+
+    released = (which & SMP) ? smp_release_time : sys_release_time;
+    deadline = $realtime + real'(4 * LANE_CLEAR) * smp_period;
+    while (!ofs_ready) begin
+      if ($realtime > deadline)
+        abort($sformatf("ofs_ready still low %0.0f ns after %s was released", $realtime - released, reset_name(which)));
+      @(posedge clk_sys);
+    end
+    #(1.0);
+    if (follow == HOLD_OVER && seeds_taken != taken + 1)
+      fail($sformatf("%s: the held seed was not taken at the first edge with ofs_ready high", reset_name(which)));
+    else if (follow != HOLD_OVER && seeds_taken != taken)
+      fail($sformatf("%s: seed 0x%06x of the train taken when ofs_ready rose", reset_name(which), seed_take_word));
+    note($sformatf("%s asserted %0.2f ns after a clk_sys edge: %0d seeds offered, ofs_ready rose %0.0f ns after the release",
+                   reset_name(which), phase, offers, $realtime - released));
+
+    if (follow == OFFER_AFTER) begin
+      base = driven_cycle + 1 + OFFER_LEAD - start_cycle[0];
+      start_case(1, base, 1'b1);
+    end
+    if (follow != RISE_ONLY) begin
+      wait_expected(frame_limit(0, base) + 120000.0, $sformatf("the frame after %s", reset_name(which)));
+      if (follow == HOLD_OVER && seed_take_word != shifted_time(0, base))
+        fail($sformatf("seed 0x%06x taken when ofs_ready rose, 0x%06x was held", seed_take_word, shifted_time(0, base)));
+      check_results(0, 1'b1);
+    end
+  endtask
+
   task automatic test_resets();
     int resets [5];
     int phases [5];
@@ -1510,6 +1593,14 @@ module cpi_tb;
     seed_after_clear(SMP);
     seed_after_clear(SYS);
     check_reset_values();
+
+    write_configuration();
+    for (int k = 0; k < 6; k++)
+      seeds_across_reset(SMP, SYS_PERIOD * (real'(k) + 0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0) / 6.0,
+                         k == 2 ? OFFER_AFTER : (k == 5 ? HOLD_OVER : RISE_ONLY));
+    for (int k = 0; k < 2; k++)
+      seeds_across_reset(SYS, SYS_PERIOD * (0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0),
+                         k == 1 ? OFFER_AFTER : RISE_ONLY);
   endtask
 
   // reset sweeps over the cycles of a transfer
@@ -1896,7 +1987,8 @@ module cpi_tb;
     wait (settings_done);
     case (test_name)
       "workload": limit_us = 1500.0;
-      "readback", "resets", "sweep_copy", "sweep_readback": limit_us = 2500.0;
+      "readback", "sweep_copy", "sweep_readback": limit_us = 2500.0;
+      "resets": limit_us = 4000.0;
       default: limit_us = 1500.0;
     endcase
     void'($value$plusargs("limit_us=%f", limit_us));
