@@ -86,6 +86,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=ppm +seed=2",
+      "+test=level +seed=10",
       "+test=seed_edges +seed=3",
       "+test=readback +seed=4",
       "+test=resets +seed=5 +verilator+rand+reset+2",

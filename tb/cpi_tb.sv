@@ -467,6 +467,22 @@ module cpi_tb;
   int quiet_cycles = 0;
   int segment_base = 0;
   int segment_id = 0;
+  int sample_shift = 0;
+
+  // samples rounded to nearest on the shift, so that a scaled stream carries no DC offset
+  function automatic logic [71:0] scale_samples(logic [71:0] word, int shift);
+    logic [71:0] scaled;
+    int value;
+
+    if (shift == 0)
+      return word;
+    for (int part = 0; part < 12; part++) begin
+      value = int'($signed(word[6 * part +: 6]));
+      value = (value + (1 << (shift - 1))) >>> shift;
+      scaled[6 * part +: 6] = 6'(value);
+    end
+    return scaled;
+  endfunction
 
   initial begin
     wait (settings_done);
@@ -491,7 +507,7 @@ module cpi_tb;
           driven_cycle++;
           line = driven_cycle - segment_base;
           smp_valid = 1'b1;
-          smp_data = (line >= 0 && line < smp_lines) ? smp_file[line][71:0] : 72'd0;
+          smp_data = (line >= 0 && line < smp_lines) ? scale_samples(smp_file[line][71:0], sample_shift) : 72'd0;
         end
       end
     end
@@ -1101,6 +1117,91 @@ module cpi_tb;
     end
     $display("FIGURE response_cycles %0d", last_response_cycles);
     $display("FIGURE tap_accumulators %0d", TAPS);
+  endtask
+
+  // loop gain at two signal levels
+  localparam int LEVEL_SHIFT = 3;
+  localparam logic [15:0] LOOP_OPEN = 16'h00ff;
+  localparam logic [15:0] LOOP_FAST = 16'h0000;
+
+  // seed placed a quarter chip early, in 1/256 chip
+  localparam int SEED_ERROR = 64;
+
+  function automatic real tap_projection(logic [31:0] word, logic [31:0] reference);
+    real in_phase;
+    real quadrature;
+    real reference_i;
+    real reference_q;
+
+    in_phase = real'($signed(word[15:0]));
+    quadrature = real'($signed(word[31:16]));
+    reference_i = real'($signed(reference[15:0]));
+    reference_q = real'($signed(reference[31:16]));
+    return (in_phase * reference_i + quadrature * reference_q) / $sqrt(reference_i * reference_i + reference_q * reference_q);
+  endfunction
+
+  // timing error in chips of the path at tap 0, from the taps either side of it in its phase.
+  // the triangle pulse puts the error's share of the path into tap 1 or tap 507, and the three taps add to the whole path
+  function automatic real response_error(logic [31:0] taps [LAGS]);
+    real early;
+    real prompt;
+    real late;
+
+    if (taps[0] == 32'd0)
+      return 0.0;
+    prompt = tap_projection(taps[0], taps[0]);
+    late = tap_projection(taps[1], taps[0]);
+    early = tap_projection(taps[LAGS - 1], taps[0]);
+    return (late - early) / (early + prompt + late);
+  endfunction
+
+  task automatic level_frame(int shift, logic [15:0] loop_setting, output real error);
+    int base;
+
+    sample_shift = shift;
+    write_register(LOOP, loop_setting);
+    repeat (8)
+      reg_tick();
+    base = driven_cycle + 1 + OFFER_LEAD - start_cycle[0];
+    segment_id++;
+    segment_base = base;
+    expect_frames.push_back(-1);
+    offer_seed(shifted_time(0, base) - 24'(SEED_ERROR), seed_freq[0], base + start_cycle[0] + fold_cycles(2) - 4);
+    wait_expected(real'(OFFER_LEAD + fold_cycles(2)) * smp_period + 200000.0, $sformatf("level frame at shift %0d, LOOP 0x%02x", shift, loop_setting));
+    error = response_error(last_stream_taps);
+    note($sformatf("samples shifted by %0d, LOOP 0x%02x: tap 0 I %0d Q %0d, timing error %0.4f chip",
+                   shift, loop_setting, $signed(last_stream_taps[0][15:0]), $signed(last_stream_taps[0][31:16]), error));
+  endtask
+
+  // The loop's correction is how much of the seed's timing error the response loses when the loop is closed
+  // at its fastest setting. A two-symbol frame takes only the update from symbol 0, so the correction follows
+  // the discriminator for one timing error, which the level normalization must keep within a factor of two.
+  task automatic test_level();
+    real error [2][2];
+    real gain [2];
+    real ratio;
+
+    power_on();
+    ready_mode = 0;
+    load_case("workload");
+    write_register(SYMBOLS, 16'h0001);
+    write_register(SCALE, 16'h0000);
+    write_configuration();
+
+    for (int level = 0; level < 2; level++) begin
+      level_frame(level * LEVEL_SHIFT, LOOP_OPEN, error[level][0]);
+      level_frame(level * LEVEL_SHIFT, LOOP_FAST, error[level][1]);
+      if (error[level][0] < 0.15 && error[level][0] > -0.15)
+        abort($sformatf("open-loop timing error %0.4f chip at shift %0d is too small to measure a gain", error[level][0], level * LEVEL_SHIFT));
+      gain[level] = (error[level][0] - error[level][1]) / error[level][0];
+    end
+
+    ratio = gain[0] / gain[1];
+    $display("loop correction at full scale %0.4f, at 1/%0d scale %0.4f, ratio %0.2f", gain[0], 1 << LEVEL_SHIFT, gain[1], ratio);
+    if (gain[0] < 0.05)
+      fail($sformatf("the loop removes only %0.4f of the timing error at full scale", gain[0]));
+    else if (gain[1] <= 0.0 || ratio > 2.0 || ratio < 0.5)
+      fail($sformatf("loop gain at full scale is %0.2f times the gain at 1/%0d scale, outside 0.5 to 2", ratio, 1 << LEVEL_SHIFT));
   endtask
 
   // clock offsets at +40 and -40 ppm
@@ -2012,6 +2113,7 @@ module cpi_tb;
     case (test_name)
       "workload": test_workload();
       "ppm": test_ppm();
+      "level": test_level();
       "seed_edges": test_seed_edges();
       "readback": test_readback();
       "resets": test_resets();
