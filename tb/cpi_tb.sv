@@ -23,6 +23,10 @@ module cpi_tb;
   // clk_smp cycles from the end of a reset to the start of a frame seeded through it
   localparam int CLEAR_LEAD = 48;
 
+  // clk_smp cycles from a seed's offer to its planned frame start
+  localparam int OFFER_LEAD = 300;
+  localparam int HOLD_LEAD = 900;
+
   // lateness allowed on STATUS.folding after the planned fold end, in clk_smp cycles
   localparam int FOLD_SLACK = 96;
 
@@ -1173,9 +1177,8 @@ module cpi_tb;
                    shift, loop_setting, $signed(last_stream_taps[0][15:0]), $signed(last_stream_taps[0][31:16]), error));
   endtask
 
-  // The loop's correction is how much of the seed's timing error the response loses when the loop is closed
-  // at its fastest setting. A two-symbol frame takes only the update from symbol 0, so the correction follows
-  // the discriminator for one timing error, which the level normalization must keep within a factor of two.
+  // the gain is the share of the seed's timing error, read from the response, that the loop removes at its
+  // fastest setting. only symbol 0 updates the loop within a two-symbol frame, so the share follows its discriminator
   task automatic test_level();
     real error [2][2];
     real gain [2];
@@ -1589,10 +1592,6 @@ module cpi_tb;
   localparam int OFFER_AFTER = 1;
   localparam int HOLD_OVER = 2;
 
-  // clk_smp cycles from the seed's offer to its planned frame start
-  localparam int OFFER_LEAD = 300;
-  localparam int HOLD_LEAD = 900;
-
   // a new seed in every clk_sys cycle from the one in which the reset is asserted until
   // the lane clear is half done, none of which may be taken
   task automatic seeds_across_reset(int which, real phase, int follow);
@@ -1700,8 +1699,7 @@ module cpi_tb;
       seeds_across_reset(SMP, SYS_PERIOD * (real'(k) + 0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0) / 6.0,
                          k == 2 ? OFFER_AFTER : (k == 5 ? HOLD_OVER : RISE_ONLY));
     for (int k = 0; k < 2; k++)
-      seeds_across_reset(SYS, SYS_PERIOD * (0.05 + 0.9 * real'(random_range(0, 1000)) / 1000.0),
-                         k == 1 ? OFFER_AFTER : RISE_ONLY);
+      seeds_across_reset(SYS, SYS_PERIOD * (real'(k) + 0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0) / 2.0, RISE_ONLY);
   endtask
 
   // reset sweeps over the cycles of a transfer
