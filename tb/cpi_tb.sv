@@ -20,11 +20,12 @@ module cpi_tb;
   // clk_smp cycles of smp_valid low after rst_smp_n is released
   localparam int SMP_QUIET = 6;
 
-  // clk_sys edges that ofs_ready may need to see a clk_smp reset through its synchronizer
-  localparam int SYNC_EDGES = 4;
-
   // clk_smp cycles from the end of a reset to the start of a frame seeded through it
   localparam int CLEAR_LEAD = 48;
+
+  // clk_smp cycles from a seed's offer to its planned frame start
+  localparam int OFFER_LEAD = 300;
+  localparam int HOLD_LEAD = 900;
 
   // lateness allowed on STATUS.folding after the planned fold end, in clk_smp cycles
   localparam int FOLD_SLACK = 96;
@@ -470,6 +471,22 @@ module cpi_tb;
   int quiet_cycles = 0;
   int segment_base = 0;
   int segment_id = 0;
+  int sample_shift = 0;
+
+  // samples rounded to nearest on the shift, so that a scaled stream carries no DC offset
+  function automatic logic [71:0] scale_samples(logic [71:0] word, int shift);
+    logic [71:0] scaled;
+    int value;
+
+    if (shift == 0)
+      return word;
+    for (int part = 0; part < 12; part++) begin
+      value = int'($signed(word[6 * part +: 6]));
+      value = (value + (1 << (shift - 1))) >>> shift;
+      scaled[6 * part +: 6] = 6'(value);
+    end
+    return scaled;
+  endfunction
 
   initial begin
     wait (settings_done);
@@ -494,7 +511,7 @@ module cpi_tb;
           driven_cycle++;
           line = driven_cycle - segment_base;
           smp_valid = 1'b1;
-          smp_data = (line >= 0 && line < smp_lines) ? smp_file[line][71:0] : 72'd0;
+          smp_data = (line >= 0 && line < smp_lines) ? scale_samples(smp_file[line][71:0], sample_shift) : 72'd0;
         end
       end
     end
@@ -508,6 +525,12 @@ module cpi_tb;
   int seeds_taken = 0;
   int seed_take_cycle = 0;
   real seed_take_time = 0.0;
+  logic [23:0] seed_take_word = '0;
+
+  // a train offers a new ofs_time in every clk_sys cycle
+  logic train_on = 1'b0;
+  logic [23:0] train_time = '0;
+  int train_offers = 0;
 
   initial begin
     wait (settings_done);
@@ -515,7 +538,12 @@ module cpi_tb;
       @(posedge clk_sys);
       #(SYS_DRIVE);
       if (!drivers_frozen) begin
-        if (seed_pending) begin
+        if (train_on) begin
+          ofs_valid = 1'b1;
+          ofs_time = train_time + 24'(256 * train_offers);
+          ofs_freq = 24'(random32());
+          train_offers++;
+        end else if (seed_pending) begin
           ofs_valid = 1'b1;
           ofs_time = pending_time;
           ofs_freq = pending_freq;
@@ -561,7 +589,6 @@ module cpi_tb;
 
   // offset and tap port checks
   logic monitors_on = 1'b0;
-  int smp_reset_edges = 0;
   logic ready_last = 1'b0;
   logic seed_taken_last = 1'b0;
   int ready_rises = 0;
@@ -595,9 +622,9 @@ module cpi_tb;
   function automatic void check_offset_port();
     if (ofs_ready) begin
       if (!rst_sys_n)
-        fail("ofs_ready is high while rst_sys_n is asserted");
-      else if (!rst_smp_n && smp_reset_edges > SYNC_EDGES)
-        fail($sformatf("ofs_ready is still high %0d clk_sys cycles into a clk_smp reset", smp_reset_edges));
+        fail("ofs_ready is high at a clk_sys edge while rst_sys_n is asserted");
+      else if (!rst_smp_n)
+        fail("ofs_ready is high at a clk_sys edge while rst_smp_n is asserted");
       if (seed_taken_last)
         fail("ofs_ready is still high in the cycle after a seed was taken");
     end
@@ -622,6 +649,7 @@ module cpi_tb;
       seed_pending = 1'b0;
       seed_take_cycle = driven_cycle;
       seed_take_time = $realtime;
+      seed_take_word = ofs_time;
       ready_block_cycle = pending_block;
     end
   endfunction
@@ -710,7 +738,6 @@ module cpi_tb;
   endfunction
 
   always @(posedge clk_sys) begin
-    smp_reset_edges = rst_smp_n ? 0 : smp_reset_edges + 1;
     if (monitors_on) begin
       check_offset_port();
       check_tap_port();
@@ -1096,6 +1123,90 @@ module cpi_tb;
     $display("FIGURE tap_accumulators %0d", TAPS);
   endtask
 
+  // loop gain at two signal levels
+  localparam int LEVEL_SHIFT = 3;
+  localparam logic [15:0] LOOP_OPEN = 16'h00ff;
+  localparam logic [15:0] LOOP_FAST = 16'h0000;
+
+  // seed placed a quarter chip early, in 1/256 chip
+  localparam int SEED_ERROR = 64;
+
+  function automatic real tap_projection(logic [31:0] word, logic [31:0] reference);
+    real in_phase;
+    real quadrature;
+    real reference_i;
+    real reference_q;
+
+    in_phase = real'($signed(word[15:0]));
+    quadrature = real'($signed(word[31:16]));
+    reference_i = real'($signed(reference[15:0]));
+    reference_q = real'($signed(reference[31:16]));
+    return (in_phase * reference_i + quadrature * reference_q) / $sqrt(reference_i * reference_i + reference_q * reference_q);
+  endfunction
+
+  // timing error in chips of the path at tap 0, from the taps either side of it in its phase.
+  // the triangle pulse puts the error's share of the path into tap 1 or tap 507, and the three taps add to the whole path
+  function automatic real response_error(logic [31:0] taps [LAGS]);
+    real early;
+    real prompt;
+    real late;
+
+    if (taps[0] == 32'd0)
+      return 0.0;
+    prompt = tap_projection(taps[0], taps[0]);
+    late = tap_projection(taps[1], taps[0]);
+    early = tap_projection(taps[LAGS - 1], taps[0]);
+    return (late - early) / (early + prompt + late);
+  endfunction
+
+  task automatic level_frame(int shift, logic [15:0] loop_setting, output real error);
+    int base;
+
+    sample_shift = shift;
+    write_register(LOOP, loop_setting);
+    repeat (8)
+      reg_tick();
+    base = driven_cycle + 1 + OFFER_LEAD - start_cycle[0];
+    segment_id++;
+    segment_base = base;
+    expect_frames.push_back(-1);
+    offer_seed(shifted_time(0, base) - 24'(SEED_ERROR), seed_freq[0], base + start_cycle[0] + fold_cycles(2) - 4);
+    wait_expected(real'(OFFER_LEAD + fold_cycles(2)) * smp_period + 200000.0, $sformatf("level frame at shift %0d, LOOP 0x%02x", shift, loop_setting));
+    error = response_error(last_stream_taps);
+    note($sformatf("samples shifted by %0d, LOOP 0x%02x: tap 0 I %0d Q %0d, timing error %0.4f chip",
+                   shift, loop_setting, $signed(last_stream_taps[0][15:0]), $signed(last_stream_taps[0][31:16]), error));
+  endtask
+
+  // the gain is the share of the seed's timing error, read from the response, that the loop removes at its
+  // fastest setting. only symbol 0 updates the loop within a two-symbol frame, so the share follows its discriminator
+  task automatic test_level();
+    real error [2][2];
+    real gain [2];
+    real ratio;
+
+    power_on();
+    ready_mode = 0;
+    load_case("workload");
+    write_register(SYMBOLS, 16'h0001);
+    write_register(SCALE, 16'h0000);
+    write_configuration();
+
+    for (int level = 0; level < 2; level++) begin
+      level_frame(level * LEVEL_SHIFT, LOOP_OPEN, error[level][0]);
+      level_frame(level * LEVEL_SHIFT, LOOP_FAST, error[level][1]);
+      if (error[level][0] < 0.15 && error[level][0] > -0.15)
+        abort($sformatf("open-loop timing error %0.4f chip at shift %0d is too small to measure a gain", error[level][0], level * LEVEL_SHIFT));
+      gain[level] = (error[level][0] - error[level][1]) / error[level][0];
+    end
+
+    ratio = gain[0] / gain[1];
+    $display("loop correction at full scale %0.4f, at 1/%0d scale %0.4f, ratio %0.2f", gain[0], 1 << LEVEL_SHIFT, gain[1], ratio);
+    if (gain[0] < 0.05)
+      fail($sformatf("the loop removes only %0.4f of the timing error at full scale", gain[0]));
+    else if (gain[1] <= 0.0 || ratio > 2.0 || ratio < 0.5)
+      fail($sformatf("loop gain at full scale is %0.2f times the gain at 1/%0d scale, outside 0.5 to 2", ratio, 1 << LEVEL_SHIFT));
+  endtask
+
   // clock offsets at +40 and -40 ppm
   task automatic test_ppm();
     int fraction;
@@ -1476,6 +1587,78 @@ module cpi_tb;
     end
   endtask
 
+  // what follows the refused seeds
+  localparam int RISE_ONLY = 0;
+  localparam int OFFER_AFTER = 1;
+  localparam int HOLD_OVER = 2;
+
+  // a new seed in every clk_sys cycle from the one in which the reset is asserted until
+  // the lane clear is half done, none of which may be taken
+  task automatic seeds_across_reset(int which, real phase, int follow);
+    int taken;
+    int offers;
+    int base;
+    real asserted;
+    real released;
+    real deadline;
+
+    while (!ofs_ready)
+      @(posedge clk_sys);
+    @(posedge clk_sys);
+    taken = seeds_taken;
+    train_time = {16'(6 * (driven_cycle + OFFER_LEAD)), 8'(random32())};
+    train_offers = 0;
+    pending_block = -1;
+    train_on = 1'b1;
+
+    #(phase);
+    assert_reset(which);
+    asserted = $realtime;
+    #(RESET_MIN);
+    release_reset(which);
+    #(real'(LANE_CLEAR / 2) * smp_period);
+
+    // the held seed is the case's frame, offered while ofs_ready is still low
+    if (follow == HOLD_OVER) begin
+      base = driven_cycle + 1 + HOLD_LEAD - start_cycle[0];
+      start_case(1, base, 1'b1);
+    end
+    train_on = 1'b0;
+    @(posedge clk_sys);
+    offers = train_offers;
+    if (seeds_taken != taken) begin
+      taken = seeds_taken;
+      fail($sformatf("%s asserted %0.2f ns after a clk_sys edge: seed 0x%06x taken %0.1f ns after the assertion",
+                     reset_name(which), phase, seed_take_word, seed_take_time - asserted));
+    end
+
+    released = (which & SMP) ? smp_release_time : sys_release_time;
+    deadline = $realtime + real'(4 * LANE_CLEAR) * smp_period;
+    while (!ofs_ready) begin
+      if ($realtime > deadline)
+        abort($sformatf("ofs_ready still low %0.0f ns after %s was released", $realtime - released, reset_name(which)));
+      @(posedge clk_sys);
+    end
+    #(1.0);
+    if (follow == HOLD_OVER && seeds_taken != taken + 1)
+      fail($sformatf("%s: the held seed was not taken at the first edge with ofs_ready high", reset_name(which)));
+    else if (follow != HOLD_OVER && seeds_taken != taken)
+      fail($sformatf("%s: seed 0x%06x of the train taken when ofs_ready rose", reset_name(which), seed_take_word));
+    note($sformatf("%s asserted %0.2f ns after a clk_sys edge: %0d seeds offered, ofs_ready rose %0.0f ns after the release",
+                   reset_name(which), phase, offers, $realtime - released));
+
+    if (follow == OFFER_AFTER) begin
+      base = driven_cycle + 1 + OFFER_LEAD - start_cycle[0];
+      start_case(1, base, 1'b1);
+    end
+    if (follow != RISE_ONLY) begin
+      wait_expected(frame_limit(0, base) + 120000.0, $sformatf("the frame after %s", reset_name(which)));
+      if (follow == HOLD_OVER && seed_take_word != shifted_time(0, base))
+        fail($sformatf("seed 0x%06x taken when ofs_ready rose, 0x%06x was held", seed_take_word, shifted_time(0, base)));
+      check_results(0, 1'b1);
+    end
+  endtask
+
   task automatic test_resets();
     int resets [5];
     int phases [5];
@@ -1510,6 +1693,13 @@ module cpi_tb;
     seed_after_clear(SMP);
     seed_after_clear(SYS);
     check_reset_values();
+
+    write_configuration();
+    for (int k = 0; k < 6; k++)
+      seeds_across_reset(SMP, SYS_PERIOD * (real'(k) + 0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0) / 6.0,
+                         k == 2 ? OFFER_AFTER : (k == 5 ? HOLD_OVER : RISE_ONLY));
+    for (int k = 0; k < 2; k++)
+      seeds_across_reset(SYS, SYS_PERIOD * (real'(k) + 0.1 + 0.8 * real'(random_range(0, 1000)) / 1000.0) / 2.0, RISE_ONLY);
   endtask
 
   // reset sweeps over the cycles of a transfer
@@ -1896,7 +2086,8 @@ module cpi_tb;
     wait (settings_done);
     case (test_name)
       "workload": limit_us = 1500.0;
-      "readback", "resets", "sweep_copy", "sweep_readback": limit_us = 2500.0;
+      "readback", "sweep_copy", "sweep_readback": limit_us = 2500.0;
+      "resets": limit_us = 4000.0;
       default: limit_us = 1500.0;
     endcase
     void'($value$plusargs("limit_us=%f", limit_us));
@@ -1920,6 +2111,7 @@ module cpi_tb;
     case (test_name)
       "workload": test_workload();
       "ppm": test_ppm();
+      "level": test_level();
       "seed_edges": test_seed_edges();
       "readback": test_readback();
       "resets": test_resets();
