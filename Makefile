@@ -38,7 +38,7 @@ LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]
 
 .PHONY: all macros synth floorplan place place_global cts route final gds views
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
-.PHONY: orfs-synth model bench coverage mutants clock_control four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+.PHONY: orfs-synth model bench coverage mutants clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
 
@@ -150,6 +150,14 @@ bench:
 clock_control:
 	bash tests/clock_control/run.sh
 
+# the same check on a copy of the controller with a known fault, which it must catch
+clock_control_self_test:
+	bash tests/clock_control/run.sh --self-test
+
+# the routed controllers, their legs and one tree path per domain, with the delays of each corner
+clock_control_netlist: final
+	bash tests/clock_control/run.sh --netlist $(BUILD_DIR)/6_final.odb
+
 four_state:
 	bash tests/four_state/run.sh
 
@@ -213,7 +221,7 @@ layout_floorplan: floorplan
 power_sources: floorplan
 	PLACED_DB=$(BUILD_DIR)/2_floorplan.odb POWER_SOURCES=$(BUILD_DIR)/power_sources.toml openroad -exit -no_init scripts/power_sources.tcl
 
-CI_STEPS := model bench coverage mutants clock_control four_state place_global early_global layout_floorplan check_floorplan
+CI_STEPS := model bench coverage mutants clock_control clock_control_self_test four_state place_global early_global layout_floorplan check_floorplan
 
 ci:
 	@passed=0; failed=0; \
