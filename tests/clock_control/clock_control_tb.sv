@@ -69,6 +69,34 @@ module clock_watch #(
     absolute = value < 0.0 ? -value : value;
   endfunction
 
+  integer pending_rise = 0;
+  real pending_func_cause;
+  real pending_shift_cause;
+  real pending_time;
+
+  task settle_rise(input integer source);
+    begin
+      if (pending_time >= window_start && rises > 0) begin
+        if (source == FROM_SHIFT) begin
+          func_rises = func_rises - 1;
+          if (pending_shift_cause > window_start)
+            late_shift_rises = late_shift_rises + 1;
+          if (pending_shift_cause > latest_shift_cause)
+            latest_shift_cause = pending_shift_cause;
+          if (rises <= 4)
+            rise_cause[rises - 1] = pending_shift_cause;
+        end else begin
+          func_rises = func_rises + 1;
+          if (pending_shift_cause > window_start)
+            late_shift_rises = late_shift_rises - 1;
+          if (rises <= 4)
+            rise_cause[rises - 1] = pending_func_cause;
+        end
+      end
+      last_source = source;
+    end
+  endtask
+
   task clear(input real start);
     begin
       window_start = start;
@@ -97,8 +125,17 @@ module clock_watch #(
     if (learning == FROM_SHIFT)
       shift_latency[level] = now - shift_edge[level];
 
+    // A rise that both clocks explain is settled by the fall that ends it.
     from_func = absolute(now - func_edge[level] - func_latency[level]) <= MATCH;
     from_shift = absolute(now - shift_edge[level] - shift_latency[level]) <= MATCH;
+    if (!level && pending_rise && from_func != from_shift && (from_func ? FROM_FUNC : FROM_SHIFT) != last_source)
+      settle_rise(from_func ? FROM_FUNC : FROM_SHIFT);
+    pending_rise = level && from_func && from_shift;
+    if (pending_rise) begin
+      pending_func_cause = func_edge[1];
+      pending_shift_cause = shift_edge[1];
+      pending_time = now;
+    end
     if (from_func && from_shift)
       source = last_source == FROM_SHIFT ? FROM_SHIFT : FROM_FUNC;
     else if (from_func)
@@ -182,7 +219,7 @@ module clock_control_tb;
   // duty-cycle distortion of the domain's clock tree at ss and ff in run
   // final-6, plus 1 ps of rounding for each delay on the simulated path.
   localparam real SMP_TOLERANCE = 0.80;
-  localparam real SYS_TOLERANCE = 0.40;
+  localparam real SYS_TOLERANCE = 0.35;
   localparam real REG_TOLERANCE = 0.25;
 
   // Trigger phases, in ns. Each phase is half a step away from the clock
@@ -499,7 +536,7 @@ module clock_control_tb;
       #(fall_time - $realtime + SHIFT_PERIOD * $ceil(($realtime - fall_time) / SHIFT_PERIOD));
       scan_en = 1'b1;
       rise_time = $realtime;
-      #(SHIFT_PERIOD / 2.0);
+      #(SHIFT_PERIOD);
       check_capture(fall_time, phase);
       #(5.0 + 30.0 * $itor(patterns % 7) / 7.0);
       clear_watch($realtime);
