@@ -53,11 +53,12 @@ shift start                        the first shift edge of every domain is the
                                    ``scan_en`` settles after that cycle's falling
                                    edge)
 capture start                      ``scan_en`` falls; the gates close before the
-                                   next ``clk_shift`` edge
+                                   next rising ``clk_shift`` edge if ``scan_en``
+                                   falls at least 2.6 ns ahead of it at the pin
 capture pulses                     two pulses at the functional period in the
                                    domain that ``test_domain`` selects, the second
-                                   within 200 ns of ``scan_en`` falling (143 ns at
-                                   most in simulation)
+                                   within 200 ns of ``scan_en`` falling (139 ns at
+                                   most in the simulation of run final-6 at ss)
 capture length                     ``scan_en`` stays low for at least five
                                    ``clk_shift`` cycles
 clk_reg domain capture             with ``test_domain`` 11 every ``clk_shift``
@@ -67,6 +68,71 @@ clk_reg domain capture             with ``test_domain`` 11 every ``clk_shift``
 ``clk_shift`` must run through a capture, because the switches hand over on
 its falling edges. The eight scan chains are balanced within 10% and have
 lockup latches where they pass between clock domains.
+
+When ``scan_en`` falls less than 2.6 ns before a rising ``clk_shift`` edge
+(run final-6 at ss, 0.9 ns at ff), that edge can still reach every domain as
+one whole shift pulse. The 20 ns input budget of the test pins keeps the
+tester clear of this window. The ``clk_reg``
+gate passes one pulse for each rising ``clk_shift`` edge while ``scan_en`` is
+low, so a capture of two ``clk_reg`` pulses holds ``scan_en`` low for two
+cycles.
+
+Controller simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller simulation drives the three clock controllers from
+free-running clocks and checks every edge that reaches a register clock pin
+of each domain. It runs on the RTL with zero delay (``make clock_control``)
+and on the routed controllers with the delays of the slow and fast corners
+(``make clock_control_netlist``). For the netlist form the controllers, their
+legs from the pins and the tree path to one register per domain are cut out
+of the final database. The register chosen is the one with the largest
+duty-cycle distortion at that corner. OpenSTA writes the SDF for the whole
+design after reading the corner's SPEF, so every delay sees its real load,
+and the SDF is then reduced to the cut-out cells.
+
+Every output edge must follow an edge of the functional clock or of
+``clk_shift`` by the latency of its own path, within 2 ps. A high phase must
+begin and end on the same clock and last half of that clock's period within
+the domain's tolerance. A low phase must last at least half of the shorter
+period of the clocks on either side of it, less the tolerance. In capture the
+selected domain receives exactly two pulses of its functional clock, one
+period apart, and both high phases and the low phase between them must be
+within the tolerance. The other domains receive no pulse.
+
+``scan_en`` falls at 400 phases of ``clk_shift`` for each domain, 0.1 ns
+apart and starting 0.05 ns after the rising edge, and at 0.1 ns steps across
+one period of each functional clock. A pattern's outcome can change only
+where the fall of ``scan_en`` crosses an edge that samples it, which is one
+falling ``clk_shift`` edge and at most four falling functional edges in each
+``clk_shift`` period. The 0.1 ns step places a phase between any two of
+these edges that are more than 0.1 ns apart. Edges closer than that leave the
+outcome to the synchronizers' resolution of metastability, which no
+simulator models. The phases stay off the clock edges because a fall exactly
+on an edge is settled by event order alone in the zero-delay form.
+
+A register sees its clock with a high time that differs from half the period
+by the duty-cycle distortion of the tree, the difference between its late
+fall and rise arrivals. The tolerance of a domain is the largest distortion
+at any of its registers, at ss or ff and for the functional clock or
+``clk_shift``, plus 1 ps for each cell and wire delay on the simulated path,
+since the simulator rounds every delay to 1 ps. The sum is rounded up to the
+next 50 ps. The netlist form measures the distortion again on the database
+and fails when a tolerance no longer covers it.
+
+=========  ==================================  ======  ==============
+domain     largest distortion, run final-6     delays  tolerance (ns)
+=========  ==================================  ======  ==============
+clk_smp    0.775 ns, ss, ``clk_smp``           25      0.80
+clk_sys    0.328 ns, ss, ``clk_shift``         19      0.35
+clk_reg    0.216 ns, ss, ``clk_reg``           17      0.25
+=========  ==================================  ======  ==============
+
+The simulation is Icarus Verilog with the PDK's cell models in their timing
+form, whose specify blocks take the SDF's cell delays. Interconnect delays
+need the ``-ginterconnect`` option. Icarus applies no SDF timing checks, so
+they are left out of the reduced SDF, and setup, hold and pulse width at the
+controller's flops are covered by static timing only.
 
 Constraints
 -----------

@@ -25,7 +25,7 @@ SRAM rests on its typical-only Liberty, so it is an estimate.
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
 | loop latency | at most 16 cycles | 14, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | 363 patterns pass | `make clock_control` |
+| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on the routed controllers at ss and ff; closest high phase 0.024 ns inside its tolerance | `make clock_control`, `make clock_control_netlist`, final-6 |
 | coverage | 90% lines and branches | passes | sign-off, final-6 |
 | power, workload | none set | 156.5 mW | sign-off, final-6 |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | sign-off, final-6 |
@@ -125,6 +125,7 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make model` | regenerates every test case and compares it with `tests/cases/`, plus the model's self-checks |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
+| `make clock_control_netlist`, `make clock_control_self_test` | the controller simulation on the routed controllers with slow and fast delays, and on a copy with a known fault, which must fail |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages; each reruns only when the content of its inputs changes |
 | `make gds`, `make views` | the GDS, and the LEF and one Liberty per corner |
 | `make check_clock`, `make scan_shift` | the clock script on the clock-tree database, and the scan shift simulation on the final one |
