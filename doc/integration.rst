@@ -57,7 +57,7 @@ capture start                      ``scan_en`` falls; the gates close before the
                                    falls at least 2.6 ns ahead of it at the pin
 capture pulses                     two pulses at the functional period in the
                                    domain that ``test_domain`` selects, the second
-                                   within 200 ns of ``scan_en`` falling (139 ns at
+                                   within 200 ns of ``scan_en`` falling (155 ns at
                                    most in the simulation of run final-6 at ss)
 capture length                     ``scan_en`` stays low for at least five
                                    ``clk_shift`` cycles

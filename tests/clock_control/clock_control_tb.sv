@@ -42,7 +42,6 @@ module clock_watch #(
   real rise_cause [0:3];
   real func_rise_time [0:1];
   real func_high_time [0:1];
-  real latest_shift_cause = -1.0e9;
 
   initial begin
     func_edge[0] = -1.0e9;
@@ -81,8 +80,6 @@ module clock_watch #(
           func_rises = func_rises - 1;
           if (pending_shift_cause > window_start)
             late_shift_rises = late_shift_rises + 1;
-          if (pending_shift_cause > latest_shift_cause)
-            latest_shift_cause = pending_shift_cause;
           if (rises <= 4)
             rise_cause[rises - 1] = pending_shift_cause;
         end else begin
@@ -103,7 +100,6 @@ module clock_watch #(
       rises = 0;
       func_rises = 0;
       late_shift_rises = 0;
-      latest_shift_cause = -1.0e9;
     end
   endtask
 
@@ -196,8 +192,6 @@ module clock_watch #(
       if (source == FROM_SHIFT) begin
         if (cause > window_start)
           late_shift_rises = late_shift_rises + 1;
-        if (cause > latest_shift_cause)
-          latest_shift_cause = cause;
       end
     end else if (source == FROM_FUNC && last_source == FROM_FUNC && func_rises > 0 && func_rises <= 2) begin
       func_high_time[func_rises - 1] = now - last_edge;
@@ -385,9 +379,7 @@ module clock_control_tb;
   integer errors = 0;
   integer patterns = 0;
   integer phases [1:3];
-  real latest_first_pulse = 0.0;
-  real latest_late_shift = -1.0e9;
-  integer late_shift_patterns = 0;
+  real latest_second_pulse = 0.0;
   real capture_high_min [1:2];
   real capture_high_max [1:2];
   real capture_low_min [1:2];
@@ -516,8 +508,8 @@ module clock_control_tb;
         capture_low_min[which] = low;
       if (low > capture_low_max[which])
         capture_low_max[which] = low;
-      if (first - fall_time > latest_first_pulse)
-        latest_first_pulse = first - fall_time;
+      if (second - fall_time > latest_second_pulse)
+        latest_second_pulse = second - fall_time;
     end
   endtask
 
@@ -661,7 +653,7 @@ module clock_control_tb;
 
     errors = errors + smp_watch.errors + sys_watch.errors + reg_watch.errors;
     $display("%0d capture patterns: %0d on clk_smp, %0d on clk_sys, %0d on clk_reg", patterns, phases[1], phases[2], phases[3]);
-    $display("first capture pulse at most %0.3f ns after scan_en fell", latest_first_pulse);
+    $display("second capture pulse at most %0.3f ns after scan_en fell", latest_second_pulse);
     $display("%0d patterns with one more shift pulse, scan_en falling at most %0.3f ns before a clk_shift rising edge",
              late_patterns, latest_late_lead);
     $display("capture pulses: clk_smp high %0.3f to %0.3f low %0.3f to %0.3f, clk_sys high %0.3f to %0.3f low %0.3f to %0.3f ns",
