@@ -53,8 +53,8 @@ shift start                        the first shift edge of every domain is the
                                    ``scan_en`` settles after that cycle's falling
                                    edge)
 capture start                      ``scan_en`` falls; the gates close before the
-                                   next rising ``clk_shift`` edge if ``scan_en``
-                                   falls at least 2.6 ns ahead of it at the pin
+                                   next rising ``clk_shift`` edge, unless it
+                                   follows within the window given below
 capture pulses                     two pulses at the functional period in the
                                    domain that ``test_domain`` selects, the second
                                    within 200 ns of ``scan_en`` falling (155 ns at
@@ -69,13 +69,12 @@ clk_reg domain capture             with ``test_domain`` 11 every ``clk_shift``
 its falling edges. The eight scan chains are balanced within 10% and have
 lockup latches where they pass between clock domains.
 
-When ``scan_en`` falls less than 2.6 ns before a rising ``clk_shift`` edge
-(run final-6 at ss, 0.9 ns at ff), that edge can still reach every domain as
-one whole shift pulse. The 20 ns input budget of the test pins keeps the
-tester clear of this window. The ``clk_reg``
-gate passes one pulse for each rising ``clk_shift`` edge while ``scan_en`` is
-low, so a capture of two ``clk_reg`` pulses holds ``scan_en`` low for two
-cycles.
+When ``scan_en`` falls at the pin less than 2.6 ns before a rising
+``clk_shift`` edge (run final-6 at ss, 0.9 ns at ff), that edge can still
+reach every domain as one whole shift pulse. The 20 ns input budget of the
+test pins keeps the tester clear of this window. The ``clk_reg`` gate passes
+one pulse for each rising ``clk_shift`` edge while ``scan_en`` is low, so a
+capture of two ``clk_reg`` pulses holds ``scan_en`` low for two cycles.
 
 Controller simulation
 ~~~~~~~~~~~~~~~~~~~~~
