@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser(description="Save a picture of a placed or rout
 parser.add_argument("database", help="OpenROAD database (.odb)")
 parser.add_argument("picture", help="PNG to write")
 parser.add_argument("--height", type=int, default=900, help="picture height in pixels")
+parser.add_argument("--units", action="store_true", help="colour the cells by unit instead of by kind")
 args = parser.parse_args()
 
 if not os.path.isfile(args.database):
@@ -36,6 +37,15 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     set kind tap
+  } elseif {$::env(PICTURE_UNITS)} {
+    set kind other
+    foreach {pattern unit} {u_front_end/* front u_fold/* fold u_copy_* fold u_back_end/* back
+                            u_offset_in/* back u_registers/* registers *clk* clock u_*_clock/* clock} {
+      if {[string match $pattern [$inst getName]]} {
+        set kind $unit
+        break
+      }
+    }
   } elseif {[$master isSequential]} {
     set kind flop
   } else {
@@ -66,6 +76,12 @@ styles = {
     "tap": (0x303050, 0x303050),
     "cell": (0x3070c0, 0x3070c0),
     "flop": (0x40c070, 0x40c070),
+    "front": (0x40c070, 0x40c070),
+    "fold": (0xe07030, 0xe07030),
+    "back": (0x3070c0, 0x3070c0),
+    "registers": (0xc050c0, 0xc050c0),
+    "clock": (0xffffff, 0xffffff),
+    "other": (0x808080, 0x808080),
     "macro": (0xb0b0b0, 0x505050),
     "pin": (0xffd040, 0xffd040),
     "die": (0x808080, 0x000000),
@@ -77,7 +93,8 @@ with tempfile.TemporaryDirectory() as work:
     with open(script_file, "w") as handle:
         handle.write(dump_script)
     environment = dict(os.environ, PICTURE_SHAPES=shapes_file,
-                       PICTURE_DATABASE=os.path.abspath(args.database))
+                       PICTURE_DATABASE=os.path.abspath(args.database),
+                       PICTURE_UNITS="1" if args.units else "0")
     result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", script_file],
                             env=environment, capture_output=True, text=True)
     if result.returncode != 0 or not os.path.isfile(shapes_file):

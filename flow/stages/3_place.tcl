@@ -16,6 +16,61 @@ source $scan_dir/replace.tcl
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/LO] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/HI] 0]
 
+# regions
+# The front end is kept in the west strip beside the west lane column, and
+# the back end in the north strip beside the copy and response macros, so
+# that the samples, the loop and each domain's tree stay short. Without them
+# the front end spread over the whole west edge. The front end's boxes step
+# down towards the south-west so that every part lies within 2,000 um
+# (Manhattan) of the clk_smp controller at the channel junction (about
+# x 1,384, y 1,398), which bounds the tree's longest branch. They give
+# 0.99 mm2 for 0.47 mm2 of cells, which the placer's padding raises to a
+# density of about 0.67 there.
+# The placer honours only exclusive regions, and the legaliser would then
+# push every later buffer out of them, so the regions hold for global
+# placement only and are removed before repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set region_boxes [dict create \
+  front_end {{0 782 100 2014} {100 682 200 2114} {200 582 300 2214} {300 482 400 2250}
+             {400 382 500 2250} {500 282 600 2250}} \
+  back_end  {{0 2260 2300 2989}}]
+set region_members [dict create \
+  front_end {u_front_end/*} \
+  back_end  {u_back_end/* u_copy_write/* u_registers/*}]
+set region_report [open $report_dir/regions.txt w]
+dict for {name boxes} $region_boxes {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region \
+      [expr {[$core xMin] + round($x0 * $dbu)}] [expr {[$core yMin] + round($y0 * $dbu)}] \
+      [expr {min([$core xMax], [$core xMin] + round($x1 * $dbu))}] [expr {min([$core yMax], [$core yMin] + round($y1 * $dbu))}]
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0) / 1e6}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern [dict get $region_members $name] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        set cell_area [expr {$cell_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu) / 1e6}]
+        break
+      }
+    }
+  }
+  puts $region_report [format "%-10s %d boxes, %.2f mm2, %6d cells of %.2f mm2" $name [llength $boxes] $area $count $cell_area]
+}
+close $region_report
+
 # global placement
 # Timing-driven placement took the worst functional path (the timing loop to
 # its lane replicas) from -5.2 to -2.3 ns but adds about 25 minutes, more than
@@ -25,6 +80,10 @@ if {$global_stop} {
   global_placement -density 0.5 -pad_left 1 -pad_right 1
 } else {
   global_placement -density 0.5 -pad_left 1 -pad_right 1 -timing_driven
+}
+foreach name [dict keys $region_boxes] {
+  odb::dbGroup_destroy [$block findGroup $name]
+  odb::dbRegion_destroy [$block findRegion $name]
 }
 source $scan_dir/stitch.tcl
 global_connect
