@@ -13,6 +13,61 @@ if {$view eq "lef"} {
   read_lef $::env(SRAM_LEF)
   read_db $build_dir/6_final.odb
   write_abstract_lef -bloat_occupied_layers $view_dir/cpi.lef
+
+  # The abstract also blocks met5 and the wells over the whole block. Only
+  # the supply straps are on met5, and they are pins, so the obstructions are
+  # cut back to the layers that the block routes on.
+  set routed {li1 met1 met2 met3 met4}
+  set handle [open $view_dir/cpi.lef]
+  set lines [split [read $handle] \n]
+  close $handle
+  set kept {}
+  set section ""
+  set keep 1
+  set pin_layers [dict create]
+  set obstructions {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set section $name
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set section OBS
+    } elseif {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+      if {$section eq "OBS"} {
+        set keep [expr {$layer in $routed}]
+        if {$keep} {
+          lappend obstructions $layer
+        }
+      } elseif {$section ne ""} {
+        dict lappend pin_layers $section $layer
+      }
+    } elseif {$section eq "OBS" && [regexp {^\s*END\s*$} $line]} {
+      set section ""
+      set keep 1
+    }
+    if {$keep} {
+      lappend kept $line
+    }
+  }
+  set handle [open $view_dir/cpi.lef w]
+  puts -nonewline $handle [join $kept \n]
+  close $handle
+
+  # abstract contents
+  if {$obstructions ne $routed} {
+    utl::error FLW 702 "cpi.lef obstructs $obstructions, not $routed"
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![dict exists $pin_layers $name]} {
+      utl::error FLW 703 "cpi.lef has no pin $name"
+    }
+    set layers [lsort -unique [dict get $pin_layers $name]]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    if {($supply && $layers ne "met5") || (!$supply && [llength [lsearch -all -inline -not -regexp $layers {^met[1-4]$}]])} {
+      utl::error FLW 704 "cpi.lef pin $name is on $layers"
+    }
+  }
+  puts "cpi.lef: [dict size $pin_layers] pins, supply on met5, obstructions on $obstructions"
   exit
 }
 
