@@ -266,6 +266,43 @@ if {abs($shift_x - $middle) > 50 * $dbu} {
 verdict pins [expr {[llength $pin_faults] == 0}] \
   "[llength $west] west and [llength $north] north pins in order" $pin_faults
 
+# pin order
+# The AFE and the ranging engine fix the west order pin by pin, and the
+# integration notes publish both edges, so the sequence must match exactly.
+proc bits {bus first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+set west_order [concat smp_valid [bits smp_data 0 35] clk_smp [bits smp_data 36 71] \
+  ofs_valid ofs_ready [bits ofs_time 0 23] [bits ofs_freq 0 23] \
+  clk_sys \
+  tap_valid tap_ready [bits tap_data 0 31] [bits tap_index 0 8] tap_first]
+set north_order [concat clk_reg reg_req reg_ack reg_write [bits reg_addr 0 7] [bits reg_wdata 0 15] [bits reg_rdata 0 15] \
+  rst_smp_n rst_sys_n rst_reg_n \
+  test_mode scan_en clk_shift [bits test_domain 0 1] \
+  [bits scan_in 0 7] [bits scan_out 0 7]]
+
+set order_faults {}
+foreach {edge pins expected} [list west $west $west_order north $north $north_order] {
+  set placed {}
+  foreach pin [lsort -integer -index 0 $pins] {
+    lappend placed [lindex $pin 1]
+  }
+  if {[llength $placed] != [llength $expected]} {
+    lappend order_faults "$edge edge holds [llength $placed] pins, the order [llength $expected]"
+  }
+  for {set i 0} {$i < [llength $expected]} {incr i} {
+    if {[lindex $placed $i] ne [lindex $expected $i]} {
+      lappend order_faults "$edge pin [expr {$i + 1}] is [lindex $placed $i], the order has [lindex $expected $i]"
+    }
+  }
+}
+verdict "pin order" [expr {[llength $order_faults] == 0}] \
+  "[llength $west_order] west pins from south to north and [llength $north_order] north pins from west to east as published" $order_faults
+
 # routing layers
 set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
