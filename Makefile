@@ -36,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts route final gds views
+.PHONY: all macros synth floorplan place place_global cts route final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants clock_control four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
@@ -112,29 +112,71 @@ gds: final
 	  --out $(BUILD_DIR)/6_final.gds
 
 # hand-off views, each in an openroad session of its own
+# The view and check sessions time one corner or mode and take their own
+# thread count, so that a run of them leaves the flow stages' hashes alone.
 VIEWS := lef slow typical fast
+MODES := func shift capture
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_THREADS ?= 2
 
-views: $(addprefix view-,$(VIEWS))
+views: $(addprefix view-,$(VIEWS)) $(addprefix view-sdc-,$(MODES)) view-files
 
 view-lef: final
 	$(STAGE) 7_views_lef --build $(BUILD_DIR) --script flow/stages/7_views.tcl \
 	  $(addprefix --input ,$(BUILD_DIR)/6_final.odb $(STAGE_INPUTS)) \
-	  --output $(BUILD_DIR)/views/cpi.lef \
-	  -- env VIEW=lef openroad -exit -no_init -threads $(THREADS) flow/stages/7_views.tcl
+	  --output $(VIEW_DIR)/cpi.lef \
+	  -- env VIEW=lef openroad -exit -no_init -threads $(VIEW_THREADS) flow/stages/7_views.tcl
 
 view-%: final
 	$(STAGE) 7_views_$* --build $(BUILD_DIR) \
 	  --script flow/stages/7_views.tcl $(addprefix --script ,$(SDC_ALL)) \
 	  $(addprefix --input ,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_$*.spef $(STAGE_INPUTS)) \
-	  --output $(BUILD_DIR)/views/cpi_$*.lib \
-	  -- env VIEW=$* openroad -exit -no_init -threads $(THREADS) flow/stages/7_views.tcl
+	  --output $(VIEW_DIR)/cpi_$*.lib \
+	  -- env VIEW=$* openroad -exit -no_init -threads $(VIEW_THREADS) flow/stages/7_views.tcl
+
+# standalone constraints of each mode, then their check
+view-sdc-%: final
+	$(STAGE) 7_views_sdc_$* --build $(BUILD_DIR) \
+	  --script scripts/write_sdc.tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_slow.spef $(BUILD_DIR)/6_final_fast.spef $(STAGE_INPUTS)) \
+	  --output $(VIEW_DIR)/cpi_$*.sdc --output $(BUILD_DIR)/sdc_check/cpi_$*.original.sdc \
+	  -- env MODE=$* openroad -exit -no_init -threads $(VIEW_THREADS) scripts/write_sdc.tcl
+	tclsh scripts/check_sdc.tcl $(VIEW_DIR)/cpi_$*.sdc
+
+# layout, netlists and parasitics under the names of the hand-off
+view-files: final gds
+	mkdir -p $(VIEW_DIR)
+	cp -pu $(BUILD_DIR)/6_final.gds $(VIEW_DIR)/cpi.gds
+	cp -pu $(BUILD_DIR)/6_final.v $(VIEW_DIR)/cpi.v
+	cp -pu $(BUILD_DIR)/6_final_power.v $(VIEW_DIR)/cpi_power.v
+	$(foreach corner,slow typical fast,cp -pu $(BUILD_DIR)/6_final_$(corner).spef $(VIEW_DIR)/cpi_$(corner).spef;)
+
+# each Liberty view against the flat timing, each SDC read back, and the
+# published pin table against the database
+check_views: views
+	@failed=0; \
+	for corner in slow typical fast; do \
+	  VIEW=$$corner openroad -exit -no_init -threads $(VIEW_THREADS) scripts/check_liberty.tcl || failed=$$((failed + 1)); \
+	done; \
+	for mode in $(MODES); do \
+	  MODE=$$mode openroad -exit -no_init -threads $(VIEW_THREADS) scripts/compare_sdc.tcl || failed=$$((failed + 1)); \
+	done; \
+	PIN_TABLE_CHECK=1 PLACED_DB=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/pin_table.tcl || failed=$$((failed + 1)); \
+	echo "check_views: $$failed failed"; \
+	test $$failed -eq 0
+
+check_views_self_test: views
+	VIEW_THREADS=$(VIEW_THREADS) tests/views/run.sh
+
+pin_table: final
+	PLACED_DB=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/pin_table.tcl
 
 2_floorplan: floorplan
 3_place: place
 4_cts: cts
 5_route: route
 6_final: final
-7_views: views gds
+7_views: views
 
 # checks
 validate:
