@@ -36,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts route final gds views view-files check_views check_views_self_test pin_table
+.PHONY: all macros synth floorplan place place_global cts hold route final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
@@ -91,8 +91,11 @@ place_global: floorplan
 cts: place
 	$(call run_stage,4_cts,4_cts,$(BUILD_DIR)/3_place.odb)
 
-route: cts
-	$(call run_stage,5_route,5_route,$(BUILD_DIR)/4_cts.odb)
+hold: cts
+	$(call run_stage,4_hold,4_hold,$(BUILD_DIR)/4_cts.odb)
+
+route: hold
+	$(call run_stage,5_route,5_route,$(BUILD_DIR)/4_hold.odb)
 
 final: route
 	$(call run_stage,6_final,6_final,$(BUILD_DIR)/5_route.odb)
@@ -174,6 +177,7 @@ pin_table: final
 2_floorplan: floorplan
 3_place: place
 4_cts: cts
+4_hold: hold
 5_route: route
 6_final: final
 7_views: views
@@ -218,7 +222,7 @@ early_global: place_global
 	$(SIGNOFF) --early $(BUILD_DIR)/3_place_gp.odb
 
 # the whole sign-off, then the project's own scripts on the final layout
-SIGNOFF_STEPS := signoff_run check_clock_final scan_shift check_floorplan_final clock_control four_state
+SIGNOFF_STEPS := signoff_run check_clock_final scan_shift check_floorplan_final clock_control clock_control_netlist four_state check_views
 
 signoff: all
 	@passed=0; failed=0; \

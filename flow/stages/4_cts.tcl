@@ -139,13 +139,6 @@ foreach {prefix x y} [list u_smp_clock $smp_x $smp_y u_sys_clock $sys_x $sys_y u
 }
 close $centroid_report
 
-# The module gates of the front end and the back end sit beside their
-# controller's gate, so that their own trees start at the root.
-foreach {gate controller} {u_front_gate u_smp_clock u_back_gate u_sys_clock} {
-  lassign [[$block findInst $controller/u_gate/gate] getLocation] x y
-  move_group $gate [expr {[to_um $x] + 12.0}] [expr {[to_um $y] + 2.72}]
-}
-
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -154,18 +147,18 @@ check_placement -verbose
 # the controller's gate away from its switch and leave a long net on the
 # switch's weak output. The switches and gates are fixed where they are.
 foreach name {u_smp_clock/switch_cell u_smp_clock/u_gate/gate u_sys_clock/switch_cell u_sys_clock/u_gate/gate
-              u_test_clock/reg_clock_mux u_test_clock/u_reg_gate/gate u_front_gate/gate u_back_gate/gate} {
+              u_test_clock/reg_clock_mux u_test_clock/u_reg_gate/gate} {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
 # clock legs
 # Each leg from a clock pin to its controller is a chain of clkbuf_16 along
-# an L-shaped path, one buffer at the pin and one every 800 um. The tree
+# an L-shaped path, one buffer at the pin and one more every 2,000 um. The tree
 # builder is kept off these nets, so that it does not balance the
 # controllers' own registers against the leaves.
 proc buffer_leg {net loads name} {
   set block [ord::get_db_block]
-  set spacing 800.0
+  set spacing $::leg_spacing
   lassign [pin_location $net] pin_x pin_y
   set sum_x 0.0
   set sum_y 0.0
@@ -219,6 +212,7 @@ proc buffer_leg {net loads name} {
   return [list $count [expr {round($length)}]]
 }
 
+set leg_spacing 2000.0
 set leg_report [open $report_dir/legs.txt w]
 foreach {net controller name} {
   clk_smp u_smp_clock smp_functional
@@ -239,60 +233,307 @@ foreach {net controller name} {
 }
 close $leg_report
 
-# root split
-# The controller's gate drives the module gate and one buffer, behind which
-# the tree of its other loads is built. The module gate's own tree then
-# starts at the root, and the buffer stands for the module gate's delay.
-# It is a buf_16, because the tree builder skips a net that a clock buffer
-# already drives.
-set tree_nets {front_clock back_clock reg_clock}
-foreach {net gate name} {smp_clock u_front_gate smp_clock_tree sys_clock u_back_gate sys_clock_tree} {
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
-    if {![string match $gate/* [get_full_name $pin]]} {
-      lappend loads $pin
-    }
+# module gates
+# The module gates of the front end and the back end are taken out of the
+# root. Their registers join their domain's tree, and each leaf of them gets
+# a copy of the gate in place of the leaf buffer, so the gate costs no
+# stage in series.
+set gated_sinks [dict create]
+set gate_nets [dict create]
+foreach {gate domain} {u_front_gate/gate smp_clock u_back_gate/gate sys_clock} {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    utl::error FLW 404 "module gate $gate is missing"
   }
-  lassign [[$block findInst [string map {smp_clock u_smp_clock sys_clock u_sys_clock} $net]/u_gate/gate] getLocation] x y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $net -load_pins $loads \
-    -location [list [to_um $x] [expr {[to_um $y] - 2.72}]] -buffer_name ${name}_root -net_name $name
-  lappend tree_nets [get_name [get_nets -of_objects [lindex $loads 0]]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[$clock_net getName] ne $domain} {
+    utl::error FLW 409 "module gate $gate is clocked by [$clock_net getName], not $domain"
+  }
+  set output_net [[$inst findITerm GCLK] getNet]
+  set count 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    dict set gated_sinks [$iterm getInst] $gate
+    $iterm disconnect
+    $iterm connect $clock_net
+    incr count
+  }
+  dict set gate_nets $gate [list [[$inst getMaster] getName] [[$inst findITerm GATE] getNet] [[$inst findITerm SCE] getNet]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  utl::info FLW 405 "$gate removed from the root, $count registers moved to [$clock_net getName]"
 }
+
+# fast domain trees
+# The tree builder's own trunk is binary and took seven levels of about
+# 0.4 ns each, so each fast domain's tree is built here in four levels
+# below the controller's gate: first-level clkbuf_16 beside the gate, a
+# clkbuf_16 tap in the middle of each group of sinks, and at each tap the
+# leaves, a clkbuf_16 for at most 24 free registers or a copy of the module
+# gate for at most 10 gated ones (the sdlclkp_4 meets the clock-pin slew
+# limit of the typical corner with 10). Groups are made by halving the
+# sinks across their wider spread, so every tap and every leaf of a kind
+# has about the same load. The macro clock pins are left out here and hang
+# on leaves of their own afterwards.
+proc sink_point {iterm} {
+  set box [$iterm getBBox]
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc halve {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc bisect {points depth} {
+  if {$depth == 0 || [llength $points] < 2} {
+    return [list $points]
+  }
+  lassign [halve $points] first second
+  return [concat [bisect $first [expr {$depth - 1}]] [bisect $second [expr {$depth - 1}]]]
+}
+
+proc spread {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A leaf keeps at most limit sinks within 200 um (width plus height), so
+# that no leaf net runs far across a sparse area.
+proc split_to {points limit} {
+  if {[llength $points] <= $limit && ([llength $points] <= 4 || [spread $points] <= 200.0)} {
+    return [list $points]
+  }
+  lassign [halve $points] first second
+  return [concat [split_to $first $limit] [split_to $second $limit]]
+}
+
+proc middle {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc clock_cell {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list $inst $net]
+}
+
+set free_leaf_sinks 24
+set gated_leaf_sinks 10
+array set tap_names {}
+set macro_pins {}
+set trunk_report [open $report_dir/trunks.txt w]
+foreach {domain controller tap_depth branch_depth} {smp_clock u_smp_clock 6 4 sys_clock u_sys_clock 5 3} {
+  set root_net [$block findNet $domain]
+  set points {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins [list $iterm $domain]
+      $iterm disconnect
+      continue
+    }
+    lappend points [sink_point $iterm]
+  }
+
+  set taps {}
+  set leaf_index 0
+  set clone_index 0
+  foreach group [bisect $points $tap_depth] {
+    set tap_index [llength $taps]
+    lassign [middle $group] x y
+    lassign [clock_cell sky130_fd_sc_hd__clkbuf_16 ${domain}_tap_$tap_index $x $y] tap tap_net
+    [$tap findITerm X] connect $tap_net
+    lappend taps [list [$tap findITerm A] $x $y]
+    lappend tap_names($domain) ${domain}_tap_$tap_index
+
+    set free {}
+    set gated [dict create]
+    foreach point $group {
+      set inst [[lindex $point 0] getInst]
+      if {[dict exists $gated_sinks $inst]} {
+        dict lappend gated [dict get $gated_sinks $inst] $point
+      } else {
+        lappend free $point
+      }
+    }
+    set leaves 0
+    foreach cluster [expr {[llength $free] ? [split_to $free $free_leaf_sinks] : {}}] {
+      lassign [middle $cluster] x y
+      lassign [clock_cell sky130_fd_sc_hd__clkbuf_16 ${domain}_leaf_$leaf_index $x $y] leaf leaf_net
+      [$leaf findITerm A] connect $tap_net
+      [$leaf findITerm X] connect $leaf_net
+      foreach point $cluster {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $leaf_net
+      }
+      incr leaf_index
+      incr leaves
+    }
+    set clones 0
+    dict for {gate gated_points} $gated {
+      lassign [dict get $gate_nets $gate] master enable_net test_net
+      foreach cluster [split_to $gated_points $gated_leaf_sinks] {
+        lassign [middle $cluster] x y
+        set name [file dirname $gate]/leaf_$clone_index
+        lassign [clock_cell $master $name $x $y] clone clone_net
+        [$clone findITerm CLK] connect $tap_net
+        [$clone findITerm GATE] connect $enable_net
+        [$clone findITerm SCE] connect $test_net
+        [$clone findITerm GCLK] connect $clone_net
+        foreach point $cluster {
+          [lindex $point 0] disconnect
+          [lindex $point 0] connect $clone_net
+        }
+        incr clone_index
+        incr clones
+      }
+    }
+    puts $trunk_report [format "%-18s %4d sinks at x %7.1f y %7.1f, %2d leaves, %2d gate copies" ${domain}_tap_$tap_index \
+      [llength $group] [to_um [lindex [lindex $taps end] 1]] [to_um [lindex [lindex $taps end] 2]] $leaves $clones]
+  }
+
+  # Each branch is a clkbuf_16 beside the gate that drives four taps, about
+  # 0.35 pF of wire and pins at 2,000 um. With eight taps a branch drove up
+  # to 0.66 pF and left 0.99 ns of slew at its taps, and a repeater halfway
+  # added more delay than it saved.
+  lassign [[$block findInst $controller/u_gate/gate] getLocation] gate_x gate_y
+  set index 0
+  foreach group [bisect $taps $branch_depth] {
+    lassign [clock_cell sky130_fd_sc_hd__clkbuf_16 ${domain}_branch_$index \
+      [expr {$gate_x + round((12 + 8 * ($index % 4)) * $dbu)}] [expr {$gate_y + round((2.72 * (1 + $index / 4)) * $dbu)}]] branch branch_net
+    [$branch findITerm A] connect $root_net
+    [$branch findITerm X] connect $branch_net
+    foreach point $group {
+      [lindex $point 0] connect $branch_net
+    }
+    lassign [middle $group] x y
+    puts $trunk_report [format "%-18s %4d taps, middle x %7.1f y %7.1f, %5.0f um from the gate" ${domain}_branch_$index \
+      [llength $group] [to_um $x] [to_um $y] [to_um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]]
+    incr index
+  }
+  utl::info FLW 406 "$domain: [llength $points] sinks on $index branches, [llength $taps] taps, $leaf_index leaves and $clone_index gate copies"
+}
+close $trunk_report
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# clock trees
+# tap balance
+# The branches and the taps on them differ in wire length, so the earlier
+# taps are padded with clkbuf_4 stages beside them, ahead of the tap buffer,
+# until their leaves see the clock within about 0.2 ns of the latest tap
+# of the domain.
+proc late_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set latest 0.0
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {(\S+) \^ \(clock (\w+)\)} [$path tag] -> clock kind] && $clock in {clk_smp clk_sys}} {
+      set latest [expr {max($latest, ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9)}]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc tap_latency {tap} {
+  set latest 0.0
+  foreach leaf_iterm [[[[[ord::get_db_block] findInst $tap] findITerm X] getNet] getITerms] {
+    if {![$leaf_iterm isInputSignal]} {
+      continue
+    }
+    set leaf [$leaf_iterm getInst]
+    set output [expr {[$leaf findITerm X] ne "NULL" ? "X" : "GCLK"}]
+    set latest [expr {max($latest, [late_latency [get_pins [$leaf getName]/$output]])}]
+  }
+  return $latest
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set pad_delay 0.3
+set balance_report [open $report_dir/tap_balance.txt w]
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  report_worst_slack -max > /dev/null
+  set padded 0
+  foreach domain {smp_clock sys_clock} {
+    set latest 0.0
+    foreach tap $tap_names($domain) {
+      set tap_late($tap) [tap_latency $tap]
+      set latest [expr {max($latest, $tap_late($tap))}]
+    }
+    foreach tap $tap_names($domain) {
+      set pads [expr {int(($latest - $tap_late($tap)) / $pad_delay + 0.3)}]
+      puts $balance_report [format "round %d %-18s leaves at %.3f ns, latest %.3f ns, %d pads" $round $tap $tap_late($tap) $latest $pads]
+      set inst [$block findInst $tap]
+      lassign [$inst getLocation] x y
+      for {set pad 0} {$pad < $pads} {incr pad} {
+        set input [$inst findITerm A]
+        set feed [$input getNet]
+        set name ${tap}_pad_[incr pad_count($tap)]
+        set buffer [odb::dbInst_create $block $pad_master $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        $input disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $net
+        $input connect $net
+        $buffer setLocation $x [expr {$y + round(2.72 * $pad_count($tap) * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        incr padded
+      }
+    }
+  }
+  if {!$padded} {
+    break
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+}
+close $balance_report
+
+# clk_reg tree
+# clk_reg's domain is slow and small, so the tree builder's own tree serves.
 estimate_parasitics -placement
-# The builder's own choice of leaf clusters (10 to 20 sinks within 50 um)
-# is kept. Clusters of 40 sinks within 120 um took 0.2 ns off the insertion
-# but left 2,242 clock pins above 150 ps of slew at the typical corner,
-# against 102 with the default.
-clock_tree_synthesis -sink_clustering_enable \
-  -clk_nets $tree_nets \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
+  -clk_nets reg_clock \
   -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 tee -file $report_dir/cts.txt {report_cts}
 
 # macro clock pins
-# The tree builder gives the macros a tree of their own, which reached them
-# about 1.5 ns ahead of the registers. Each macro clock pin is moved to the
-# leaf net of the nearest register of its tree, and the macro tree, which
-# then drives nothing, is removed.
+# Each macro clock pin gets a clkbuf_2 of its own at the pin, driven from
+# the leaf net of the nearest free register of its domain, so the long wire
+# to the pin does not load that leaf. Driven from the tap beside the leaf,
+# the macros saw the clock up to 0.5 ns ahead of the registers.
 proc iterm_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set macro_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in {clk0 clk1}} {
-        lappend macro_pins $iterm
-      }
-    }
-  }
-}
 set register_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential]} {
@@ -305,18 +546,16 @@ foreach inst [$block getInsts] {
 }
 
 set macro_report [open $report_dir/macro_clocks.txt w]
-set old_nets {}
-foreach iterm $macro_pins {
-  set old_net [$iterm getNet]
-  if {![regexp {(smp|sys)_clock_tree\d*} [$old_net getName] tree]} {
-    utl::error FLW 402 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on [$old_net getName], outside the split trees"
-  }
+set macro_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set index 0
+foreach macro_pin $macro_pins {
+  lassign $macro_pin iterm tree
   lassign [iterm_center $iterm] x y
   set best ""
   set best_distance Inf
   foreach register $register_pins {
     lassign $register register_iterm net_name location
-    if {[string first ${tree}_regs $net_name] < 0} {
+    if {[string first ${tree}_leaf_ $net_name] != 0} {
       continue
     }
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
@@ -325,12 +564,22 @@ foreach iterm $macro_pins {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 408 "no free register leaf of ${tree} for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
   lassign $best register_iterm net_name
-  $iterm disconnect
-  $iterm connect [$block findNet $net_name]
-  lappend old_nets $old_net
-  puts $macro_report [format "%-44s %-5s to %-40s next to %s, %.0f um" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] $net_name [[$register_iterm getInst] getName] [to_um $best_distance]]
+  set feed_net [$block findNet $net_name]
+  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
+  set buffered_net [odb::dbNet_create $block macro_clock_$index]
+  $buffered_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm X] connect $buffered_net
+  $iterm connect $buffered_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts $macro_report [format "%-44s %-5s from %-40s beside %s, %.0f um" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$feed_net getName] [[$register_iterm getInst] getName] [to_um $best_distance]]
+  incr index
 }
 close $macro_report
 
@@ -360,7 +609,7 @@ while {1} {
     incr removed
   }
 }
-utl::info FLW 403 "[llength $macro_pins] macro clock pins moved to register leaves, $removed idle clock buffers removed"
+utl::info FLW 403 "[llength $macro_pins] macro clock pins on leaf buffers of their own, $removed idle clock buffers removed"
 
 # Port budgets follow the tree, so the constraints are read again once it
 # exists.

@@ -6,7 +6,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/summary.tcl
 
-read_db $build_dir/4_cts.odb
+read_db $build_dir/4_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
