@@ -12,6 +12,102 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock trunk
+# The tree builder's rules double width and spacing on every layer, met1 and
+# met2 included, where the pin escapes crowd. The global router gave them up
+# on front_clock and on the root of the clk_smp tree to relieve congestion
+# (GRT-0273). They are replaced by one rule on met3 and met4 alone, given to
+# every clock net that reaches no register or macro.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        incr sinks
+      }
+    }
+  }
+  if {$loads > 0 && $sinks == 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+utl::info FLW 501 "$trunk_nets clock trunk nets on the clock_trunk rule"
+
+# macro inputs
+# An SRAM input has a gate area of 0.06 um2 in the run-time abstract. With
+# only the driver's diffusion on the net, about 100 um of met4 reaches the
+# side-area ratio, and diodes cannot lift the limit far enough for a net
+# that crosses a macro. Each input driven from farther away gets a buffer
+# beside its pin, so that the long wire ends on the buffer's larger gate.
+set reach [expr {100 * $dbu}]
+set offset [expr {6 * $dbu}]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set driver_boxes {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend driver_boxes [[$other getInst] getBBox]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend driver_boxes [$bterm getBBox]
+    }
+    set far 0
+    foreach box $driver_boxes {
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$distance > $reach} {
+        set far 1
+      }
+    }
+    if {!$far} {
+      continue
+    }
+    if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+      set y [expr {[$macro_box yMin] - $offset}]
+    } else {
+      set y [expr {[$macro_box yMax] + $offset}]
+    }
+    regsub -all {[^A-Za-z0-9_]} [$inst getName]_[[$iterm getMTerm] getName] _ name
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -net [$net getName] \
+      -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name macro_input_$name -net_name macro_input_$name
+    incr buffered
+  }
+}
+utl::info FLW 502 "$buffered macro inputs buffered beside their pins"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
 
 # global routing
 # Tracks are reserved mostly on met1 and met2, where the cell pins and the
@@ -33,7 +129,9 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_corner_timing $report_dir/timing_global_before_repair.txt
 
-repair_design
+# The slew and capacitance margins leave room for the antenna diodes that
+# are added to some of these nets later.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_iterations 30 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
@@ -46,8 +144,9 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 
 # The diodes load the nets that they protect, which took hold at the slow
-# corner from met to -0.13 ns, so hold is repaired once more.
+# corner from met to -0.13 ns, so slew and hold are repaired once more.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
