@@ -36,7 +36,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts route final gds views
+.PHONY: all macros synth floorplan place place_global cts route eco_parasitics eco_func eco_shift eco_capture eco final gds views
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants clock_control four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
@@ -94,8 +94,39 @@ cts: place
 route: cts
 	$(call run_stage,5_route,5_route,$(BUILD_DIR)/4_cts.odb)
 
-final: route
-	$(call run_stage,6_final,6_final,$(BUILD_DIR)/5_route.odb)
+# ECO on the routed database
+# The routed database is extracted once, timing is repaired one mode per
+# session, and the changes are placed and routed in a session of their own.
+define eco_timing
+$(STAGE) 6_eco_$(1) --build $(BUILD_DIR) \
+	  --script flow/stages/6_eco_timing.tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(2) $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(BUILD_DIR)/6_eco_$(1).odb $(3)) \
+	  -- env ECO_MODE=$(1) openroad -exit -no_init -threads $(THREADS) flow/stages/6_eco_timing.tcl
+endef
+
+ECO_ROUTED_SPEF := $(BUILD_DIR)/6_eco_routed_slow.spef $(BUILD_DIR)/6_eco_routed_fast.spef
+
+eco_parasitics: route
+	$(STAGE) 6_eco_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_parasitics.tcl \
+	  $(addprefix --input ,$(BUILD_DIR)/5_route.odb $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(ECO_ROUTED_SPEF)) \
+	  -- openroad -exit -no_init -threads $(THREADS) flow/stages/6_eco_parasitics.tcl
+
+eco_func: eco_parasitics
+	$(call eco_timing,func,$(BUILD_DIR)/5_route.odb $(ECO_ROUTED_SPEF),$(BUILD_DIR)/6_eco_baseline.txt)
+
+eco_shift: eco_func
+	$(call eco_timing,shift,$(BUILD_DIR)/6_eco_func.odb $(ECO_ROUTED_SPEF))
+
+eco_capture: eco_shift
+	$(call eco_timing,capture,$(BUILD_DIR)/6_eco_shift.odb $(ECO_ROUTED_SPEF))
+
+eco: eco_capture
+	$(call run_stage,6_eco,6_eco,$(BUILD_DIR)/6_eco_capture.odb $(BUILD_DIR)/6_eco_baseline.txt)
+
+final: eco
+	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco.odb)
 
 # layout, merged with the cells' and the SRAM's own
 PYTHON_EXE ?= python3
@@ -133,6 +164,7 @@ view-%: final
 3_place: place
 4_cts: cts
 5_route: route
+6_eco: eco
 6_final: final
 7_views: views gds
 

@@ -6,7 +6,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/summary.tcl
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

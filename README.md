@@ -125,7 +125,7 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make model` | regenerates every test case and compares it with `tests/cases/`, plus the model's self-checks |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages; each reruns only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages; each reruns only when the content of its inputs changes |
 | `make gds`, `make views` | the GDS, and the LEF and one Liberty per corner |
 | `make check_clock`, `make scan_shift` | the clock script on the clock-tree database, and the scan shift simulation on the final one |
 | `make signoff` | every stage from the committed files, the whole sign-off, then the clock script, the scan shift simulation, the floorplan check and the two simulations |
