@@ -394,46 +394,50 @@ from the controller's gate through one tree to every register and macro clock
 pin of its domain. The shift clock reaches each controller along a second
 leg of the same structure.
 
-A leg is a clkbuf_16 at the pin that drives the wire to the controller on
-met3 and met4, with a further clkbuf_16 after every 1,600 um of a longer leg.
-The clk_smp controller is placed where its functional leg from the west pin
-and its shift leg from the north pin are equally long, about 1,600 um each.
-The clk_sys controller is placed in the west half of the north strip, about
-900 um from both of its pins.
+A leg is a clkbuf_16 at the pin that drives the wire to the controller, with
+a further clkbuf_16 after every 2,000 um of a longer leg, so every leg of
+this floorplan has one buffer. The clk_smp controller is placed where its
+functional leg from the west pin and its shift leg from the north pin are
+equally long, at the junction of the channels between the macro columns
+(about 1,840 um each). The clk_sys controller is placed in the west half of
+the north strip, about 900 um from both of its pins.
 
-The tree starts at the controller's gate, which drives the first-level
-clkbuf_16 placed beside it (six for clk_smp, four for clk_sys). Each of these
-drives one branch of at most 1,400 um to a region of loads and up to twelve
-second-level clkbuf_16, each of which drives at most five leaves over about
-250 um of wire. The branches of a domain are matched in length within 200 um
-and the second-level nets within 100 um. Legs and trunk nets are routed on
-met3 and met4 with a non-default rule of double width and double spacing,
-which must stay on these nets through routing.
+The tree of each fast domain is built by the flow in four levels below the
+controller's gate, without the tree builder:
 
-A leaf is a clkbuf_16 that drives at most 24 sinks over about 260 um of
-wire. Leaves are clustered separately for each clock-gating group, so no leaf
-drives both gated and ungated sinks. Every SRAM clock pin is a sink of a leaf
-of its own group.
+========================  ==========  ==========  ==============================================
+level                     clk_smp     clk_sys     cell and load
+========================  ==========  ==========  ==============================================
+first level (branches)    16          8           clkbuf_16 beside the gate, four taps each
+taps                      64          32          clkbuf_16 at the middle of an equal group of
+                                                  sinks, with clkbuf_4 padding ahead of it
+leaves                    about 160   about 70    clkbuf_16 for at most 24 free registers
+                                                  within 200 um
+gate copies               about 350   about 180   sdlclkp_4 for at most 10 gated registers
+macro pins                12          4           clkbuf_2 at the pin, from the nearest
+                                                  register leaf
+========================  ==========  ==========  ==============================================
 
-The module gates ``u_front_gate`` and ``u_back_gate`` are not placed at the
-root. After the tree is built, every leaf that drives only the module's
-registers is replaced by a clone of the module's gate (sdlclkp_4 on the same
-GATE and SCE nets), so the gate takes the place of a leaf buffer instead of
-adding a stage. A sdlclkp_4 drives less than a clkbuf_16, so a cloned gate
-drives at most 10 sinks. The front end needs about 310 clones for its 3,114
-sinks and the back end about 145 for its 1,429 (sink counts of run final-6).
-Each module's enable then drives all of its clones and is buffered as a
-signal net.
+The groups are made by halving the sinks across their wider spread, so
+every tap of a domain serves the same number of sinks. The taps nearer the
+gate are padded with clkbuf_4 stages (about 0.3 ns each at ss) until the
+leaves of every tap see the clock within about 0.2 ns of the latest tap.
+The legs, the gate outputs, the branches and the taps are routed on met3
+and met4 with a non-default rule of double width and double spacing.
+
+The module gates ``u_front_gate`` and ``u_back_gate`` are taken out of the
+root. Their registers are grouped with the rest of their domain, and at each
+tap the gated registers get copies of the module's gate (sdlclkp_4 on the
+same GATE and SCE nets) in place of leaf buffers, so no leaf drives both
+gated and ungated sinks and the gate adds no stage. A sdlclkp_4 meets the
+clock-pin slew limit of the typical corner with at most 10 sinks. Each
+module's enable drives all of its copies and is buffered as a signal net.
 
 The front end (sample inputs to the derotator, the timing loop and the code
-correlator) is packed beside the sample bus on the west edge, next to the
-lane macros, within 1,800 um (Manhattan) of the clk_smp controller's gate,
-so that no first-level branch exceeds 1,400 um. With the controller where
-run final-6 placed it (x 1,384, y 1,398), this keeps the west edge of the
-front end between about y 980 and y 1,810 and its east side at x 520 between
-y 460 and y 2,330. The back end (copy write,
-correlator, response and tap output) is placed beside the copy and response
-macros and in the north strip, within 1,400 um of the clk_sys controller.
+correlator) is placed by a region in the west strip beside the west lane
+column, x 0 to 600 um and y 282 to 2,250 um of the core, and the back end
+(copy write, correlator, response, tap output and the registers) in the
+north strip above the macros. The regions hold for global placement only.
 
 Insertion budget
 ^^^^^^^^^^^^^^^^

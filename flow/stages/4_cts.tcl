@@ -139,6 +139,16 @@ foreach {prefix x y} [list u_smp_clock $smp_x $smp_y u_sys_clock $sys_x $sys_y u
 }
 close $centroid_report
 
+# Each gate is set right beside the switch or multiplexer that drives it.
+# Moved with its group alone, clk_reg's gate stayed 750 um from its
+# multiplexer, whose mux2_2 then took 1.17 ns.
+foreach {switch gate} {u_smp_clock/switch_cell u_smp_clock/u_gate/gate u_sys_clock/switch_cell u_sys_clock/u_gate/gate
+                       u_test_clock/reg_clock_mux u_test_clock/u_reg_gate/gate} {
+  set switch_inst [$block findInst $switch]
+  lassign [$switch_inst getLocation] x y
+  [$block findInst $gate] setLocation [expr {$x + [[$switch_inst getMaster] getWidth] + round(0.46 * $dbu)}] $y
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
