@@ -14,8 +14,12 @@ implementation plan. It gives the arithmetic exactly, so that the reference
 model (``model/cpi_model.py``) and the RTL produce the same bits. Ports,
 registers and the ordering of requests are in the interface description.
 
-The RTL is frozen at commit 9854c15. A later change to the RTL needs a reason
+The RTL is frozen at commit cd0190c. A later change to the RTL needs a reason
 from a report, a review or a failing test, and its commit gives that reason.
+The first freeze was at 9854c15. The review of the first full pass then
+called for the prompt correlator and the normalized discriminator (finding
+1), the reset of ``ofs_ready`` (finding 4) and the registered ``streaming``
+decode (finding 5), and the clock budget for the stronger clock switch.
 
 Normal operation
 ----------------
@@ -503,7 +507,8 @@ non-default rule must therefore survive routing, and the capacitance of the
 leg and trunk nets is read from the first routed SPEF. Two measures recover
 about 0.15 ns if they are needed. Upsizing the switch to a22o_4 saves
 0.08 ns in either domain (0.45 ns against 0.53 ns for the switch, and a
-sharper edge into the gate), but the controller's RTL is frozen. Holding
+sharper edge into the gate), and the switch is an a22o_4 from freeze
+cd0190c on. Holding
 the front end within 1,600 um of the gate, so that its branches stay within
 1,200 um, saves 0.07 ns. clk_sys keeps 0.65 ns of margin.
 

@@ -276,9 +276,9 @@ foreach {gate domain} {u_front_gate/gate smp_clock u_back_gate/gate sys_clock} {
   utl::info FLW 405 "$gate removed from the root, $count registers moved to [$clock_net getName]"
 }
 
-# fast domain trees
+# domain trees
 # The tree builder's own trunk is binary and took seven levels of about
-# 0.4 ns each, so each fast domain's tree is built here in four levels
+# 0.4 ns each, so each domain's tree is built here in four levels
 # below the controller's gate: first-level clkbuf_16 beside the gate, a
 # clkbuf_16 tap in the middle of each group of sinks, and at each tap the
 # leaves, a clkbuf_16 for at most 24 free registers or a copy of the module
@@ -350,7 +350,8 @@ set gated_leaf_sinks 10
 array set tap_names {}
 set macro_pins {}
 set trunk_report [open $report_dir/trunks.txt w]
-foreach {domain controller tap_depth branch_depth} {smp_clock u_smp_clock 6 4 sys_clock u_sys_clock 5 3} {
+foreach {domain gate tap_depth branch_depth} {smp_clock u_smp_clock/u_gate/gate 6 4 sys_clock u_sys_clock/u_gate/gate 5 3
+                                         reg_clock u_test_clock/u_reg_gate/gate 4 2} {
   set root_net [$block findNet $domain]
   set points {}
   foreach iterm [$root_net getITerms] {
@@ -426,7 +427,7 @@ foreach {domain controller tap_depth branch_depth} {smp_clock u_smp_clock 6 4 sy
   # 0.35 pF of wire and pins at 2,000 um. With eight taps a branch drove up
   # to 0.66 pF and left 0.99 ns of slew at its taps, and a repeater halfway
   # added more delay than it saved.
-  lassign [[$block findInst $controller/u_gate/gate] getLocation] gate_x gate_y
+  lassign [[$block findInst $gate] getLocation] gate_x gate_y
   set index 0
   foreach group [bisect $taps $branch_depth] {
     lassign [clock_cell sky130_fd_sc_hd__clkbuf_16 ${domain}_branch_$index \
@@ -459,7 +460,7 @@ proc late_latency {pin} {
   set latest 0.0
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {(\S+) \^ \(clock (\w+)\)} [$path tag] -> clock kind] && $clock in {clk_smp clk_sys}} {
+    if {[regexp {(\S+) \^ \(clock (\w+)\)} [$path tag] -> clock kind] && $clock in {clk_smp clk_sys clk_reg}} {
       set latest [expr {max($latest, ([$path arrival] - [[sta::find_clock $clock] time rise]) * 1e9)}]
     }
   }
@@ -490,7 +491,7 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   report_worst_slack -max > /dev/null
   set padded 0
-  foreach domain {smp_clock sys_clock} {
+  foreach domain {smp_clock sys_clock reg_clock} {
     set latest 0.0
     foreach tap $tap_names($domain) {
       set tap_late($tap) [tap_latency $tap]
@@ -526,13 +527,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 close $balance_report
 
-# clk_reg tree
-# clk_reg's domain is slow and small, so the tree builder's own tree serves.
-estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
-  -clk_nets reg_clock \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-tee -file $report_dir/cts.txt {report_cts}
 
 # macro clock pins
 # Each macro clock pin gets a clkbuf_2 of its own at the pin, driven from

@@ -46,8 +46,12 @@ SRAM rests on its typical-only Liberty, so it is an estimate.
 
 ## Status
 
-The RTL is frozen at commit 9854c15. A later change to the RTL needs a reason
+The RTL is frozen at commit cd0190c. A later change to the RTL needs a reason
 from a report, a review or a failing test, and its commit gives that reason.
+The first freeze was at 9854c15. The review of the first full pass then
+called for the prompt correlator and the normalized discriminator (finding
+1), the reset of ``ofs_ready`` (finding 4) and the registered ``streaming``
+decode (finding 5), and the clock budget for the stronger clock switch.
 From the freeze on, CI also runs coverage.
 
 Every stage from synthesis to the hand-off views (LEF, Liberty at ss, tt
