@@ -99,6 +99,24 @@ the number of its finding.
 =====  ========  ===============================================  ===============================================  ===============================================
 id     severity  failing case                                     fix                                              covered by
 =====  ========  ===============================================  ===============================================  ===============================================
+F1     high      The prompt correlator was not built, so the      The prompt correlator is built, and D is         Testbench run test=level: a quarter-chip seed
+                 discriminator D = mag(late) - mag(early) grew    shifted right by the leading-one position of     error at full scale and at 1/8 of it, gains
+                 with the signal level and one LOOP setting gave  mag(prompt), so its scale no longer follows the  0.340 and 0.387 (ratio 0.88, limit a factor of
+                 a loop gain that differed by the ratio of a      level. The loop latency becomes 15 cycles        two); on the RTL of the first freeze it fails
+                 strong preamble to a weak one.                   against the limit of 16.                         with a ratio of 5.97. The model's own level
+                                                                                                                   check, and every model-checked run.
+F2     high      Clock insertion of 8.27 ns (clk_smp) and 4.65    Each domain's tree is built by the flow in four  The clock script on the clock-tree stage of run
+                 ns (clk_sys) at ss against 3.5 ns, and skew of   levels with the module gates copied at the       cts-8 and on the final database; the insertion
+                 2.28 and 1.04 ns against 0.6 ns: a module gate   leaves, the taps padded to balance, one-buffer   limit is not met (see the run record Clock
+                 in series, five binary levels of clkbuf_16, a    legs, a stronger switch and a trunk rule on      structure).
+                 leg with three buffers, and 2.19 ns of slew      met3 and met4 (specification, Clock structure).
+                 where the front-end tree's rule was dropped.     The structure was reviewed before its first run
+                                                                  (rows C1 to C7).
+F3     high      Hold in shift failed by 3.51 ns at 698           The trees now differ by about 0.5 ns. A stage    Run record Shift hold for the classes; the
+                 endpoints, because the domains' trees differed   of its own repairs hold with the shift           shift hold figures of cts-8 (stage 4_hold) and
+                 by up to 5 ns of insertion and all carry         constraints at both corners, and the ECO stage   of the sign-off of the next whole run.
+                 clk_shift in shift, and the flow repaired hold   repairs hold in func, shift and capture, one
+                 in func only.                                    mode per session.
 F4     medium    ``ofs_ready`` stayed high for up to three        ``ofs_ready`` has its own reset synchronizer in  Testbench run ``test=resets`` with a seed
                  ``clk_sys`` cycles after ``rst_smp_n`` was       ``clk_sys``, asserted asynchronously by          offered in every ``clk_sys`` cycle from the
                  asserted, because the clk_smp reset reached      ``rst_smp_n`` or ``rst_sys_n``, so the port      assertion until ``ofs_ready`` rises again;
@@ -112,4 +130,57 @@ F5     medium    The tap output's phase was decoded (phase !=     ``streaming`` 
                  glitch of the decode could be captured. The                                                       synchronizer source. Every testbench run
                  crossings check of run final-6 found two                                                          passes with the flop in place of the decode.
                  unlisted crossings, in func and in capture.
+F6     medium    The front end was spread thinly over the whole   Exclusive regions during global placement: the   Pictures of run place-5 and place-8 in runs/,
+                 3 mm west strip and the back end crowded the     front end in the west strip beside the west      coloured by unit.
+                 north, which lengthened every clk_smp net and    lane column, the back end and the registers in
+                 tree.                                            the north strip.
+F7     medium    SRAM dout1 pins drove up to 73 fF against 27.56  Every SRAM input whose driver is more than 100   Run record ECO on the routed database (eco-6 on
+                 fF, and 8 nets into din0 pins broke the antenna  um away gets a buf_6 beside its pin before       the first pass), and the antenna and electrical
+                 rule after three rounds of diodes.               global routing, so the long wire ends on a       checks of the next whole run.
+                                                                  larger gate, and the ECO buffers any pin that
+                                                                  the antenna check still names. Slew and
+                                                                  capacitance are repaired after global and
+                                                                  detailed routing.
+F8     medium    Slew over 0.75 ns at 667 pins (worst 2.95 ns on  The 2.95 ns net was a long wire, not a high      Run record ECO on the routed database; the
+                 a code correlator net) and capacitance over the  fanout: a select_pointer bit detoured about 2.8  electrical check of the next whole run.
+                 limit at 14 pins.                                mm to the correlator's registers, so no
+                                                                  register was duplicated. The regions keep the
+                                                                  front end together, and repair_design runs
+                                                                  after global routing, after the diodes and in
+                                                                  the ECO.
+=====  ========  ===============================================  ===============================================  ===============================================
+
+Review of the clock structure
+-----------------------------
+
+The clock structure written for finding F2 was reviewed before its first run
+in the same way, against the requirements, the plan and the specification's
+budget.
+
+=====  ========  ===============================================  ===============================================  ===============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ===============================================
+C1     high      The legs are about 1,840 um, so the leg script   Legs take a buffer every 2,000 um, so one each.  Legs report of run cts-8.
+                 put two clkbuf_16 on each, and with the
+                 budget's tree the gated sinks reached 3.58 ns.
+C2     high      The front-end region reached 2,330 um from the   The region was cut to steps within 2,000 um.     Run record Clock structure.
+                 controller, far beyond the 1,800 um of the       The placer reads a region's bounding box only,
+                 budget.                                          so the front end still reaches about 2,500 um.
+                                                                  The taps are padded instead, and the insertion
+                                                                  limit is not met.
+C3     high      No stage applied the trunk's non-default rule,   The routing stage puts one rule of double width  Route stage of run route-8 (FLW-501 count and
+                 and clocks could route on met1 to met4.          and spacing on met3 and met4 on every clock net  the GRT-0273 warnings).
+                                                                  that reaches no register or macro, in place of
+                                                                  the tree builder's rules.
+C4     high      The tree builder's binary trunk cannot give the  The fast domains' trees, and clk_reg's, are      Run record Clock structure.
+                 budget's two trunk levels.                       built by the flow in four levels, without the
+                                                                  tree builder.
+C5     medium    SRAM clock pins hung on register leaves up to    Each SRAM clock pin gets a clkbuf_2 at the pin,  The clocks check of the next whole run (clock-
+                 400 um away would break the clock-pin slew       driven from the nearest register leaf.           pin slew at typical).
+                 limit of the typical corner.
+C6     low       The middle buffer of each two-buffer clk_smp     One buffer a leg (C1).                           Legs report of run cts-8.
+                 leg fell inside a macro.
+C7     low       The clk_sys domain reaches about 1,970 um from   The specification's text gives the structure as  Run record Clock structure.
+                 its controller, against the 1,400 um in the      built.
+                 specification's text.
 =====  ========  ===============================================  ===============================================  ===============================================

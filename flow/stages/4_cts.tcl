@@ -350,7 +350,7 @@ set gated_leaf_sinks 10
 array set tap_names {}
 set macro_pins {}
 set trunk_report [open $report_dir/trunks.txt w]
-foreach {domain gate tap_depth branch_depth} {smp_clock u_smp_clock/u_gate/gate 6 4 sys_clock u_sys_clock/u_gate/gate 5 3
+foreach {domain root_gate tap_depth branch_depth} {smp_clock u_smp_clock/u_gate/gate 6 4 sys_clock u_sys_clock/u_gate/gate 5 3
                                          reg_clock u_test_clock/u_reg_gate/gate 4 2} {
   set root_net [$block findNet $domain]
   set points {}
@@ -427,7 +427,7 @@ foreach {domain gate tap_depth branch_depth} {smp_clock u_smp_clock/u_gate/gate 
   # 0.35 pF of wire and pins at 2,000 um. With eight taps a branch drove up
   # to 0.66 pF and left 0.99 ns of slew at its taps, and a repeater halfway
   # added more delay than it saved.
-  lassign [[$block findInst $gate] getLocation] gate_x gate_y
+  lassign [[$block findInst $root_gate] getLocation] gate_x gate_y
   set index 0
   foreach group [bisect $taps $branch_depth] {
     lassign [clock_cell sky130_fd_sc_hd__clkbuf_16 ${domain}_branch_$index \
