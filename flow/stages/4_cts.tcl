@@ -530,9 +530,10 @@ close $balance_report
 
 # macro clock pins
 # Each macro clock pin gets a clkbuf_2 of its own at the pin, driven from
-# the leaf net of the nearest free register of its domain, so the long wire
-# to the pin does not load that leaf. Driven from the tap beside the leaf,
-# the macros saw the clock up to 0.5 ns ahead of the registers.
+# the tap of the nearest free register of its domain, so the macro is a leaf
+# like the registers beside it. A clkbuf_16 there reached the macros up to
+# 0.5 ns ahead of the registers, and a clkbuf_2 behind the register's leaf
+# up to 0.5 ns after them.
 proc iterm_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -572,7 +573,8 @@ foreach macro_pin $macro_pins {
     utl::error FLW 408 "no free register leaf of ${tree} for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   lassign $best register_iterm net_name
-  set feed_net [$block findNet $net_name]
+  set leaf_buffer [[[$block findNet $net_name] getFirstOutput] getInst]
+  set feed_net [[$leaf_buffer findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
   set buffered_net [odb::dbNet_create $block macro_clock_$index]
   $buffered_net setSigType CLOCK
