@@ -449,6 +449,68 @@ close $trunk_report
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
+# macro clock pins
+# Each macro clock pin gets a clkbuf_8 of its own beside the tap of the
+# nearest free register of its domain, so the macro is a leaf of that tap
+# and the wire to the pin hangs on its own buffer. The taps are balanced
+# after this, with the macros' buffers among their leaves. A buffer at the
+# pin put the wire on the tap and slowed its other leaves by 0.4 ns.
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set register_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        lappend register_pins [list $iterm [[$iterm getNet] getName] [iterm_center $iterm]]
+      }
+    }
+  }
+}
+
+set macro_report [open $report_dir/macro_clocks.txt w]
+set macro_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set index 0
+foreach macro_pin $macro_pins {
+  lassign $macro_pin iterm tree
+  lassign [iterm_center $iterm] x y
+  set best ""
+  set best_distance Inf
+  foreach register $register_pins {
+    lassign $register register_iterm net_name location
+    if {[string first ${tree}_leaf_ $net_name] != 0} {
+      continue
+    }
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 408 "no free register leaf of ${tree} for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign $best register_iterm net_name
+  set leaf_buffer [[[$block findNet $net_name] getFirstOutput] getInst]
+  set feed_net [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
+  set buffered_net [odb::dbNet_create $block macro_clock_$index]
+  $buffered_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm X] connect $buffered_net
+  $iterm connect $buffered_net
+  lassign [[[$feed_net getFirstOutput] getInst] getLocation] tap_x tap_y
+  $buffer setLocation $tap_x [expr {$tap_y - round(2.72 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts $macro_report [format "%-44s %-5s from %-40s beside %s, %.0f um" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$feed_net getName] [[$register_iterm getInst] getName] [to_um $best_distance]]
+  incr index
+}
+close $macro_report
+
 # tap balance
 # The branches and the taps on them differ in wire length, so the earlier
 # taps are padded with clkbuf_4 stages beside them, ahead of the tap buffer,
@@ -527,67 +589,6 @@ for {set round 0} {$round < 3} {incr round} {
 }
 close $balance_report
 
-
-# macro clock pins
-# Each macro clock pin gets a clkbuf_2 of its own at the pin, driven from
-# the tap of the nearest free register of its domain, so the macro is a leaf
-# like the registers beside it. A clkbuf_16 there reached the macros up to
-# 0.5 ns ahead of the registers, and a clkbuf_2 behind the register's leaf
-# up to 0.5 ns after them.
-proc iterm_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set register_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
-        lappend register_pins [list $iterm [[$iterm getNet] getName] [iterm_center $iterm]]
-      }
-    }
-  }
-}
-
-set macro_report [open $report_dir/macro_clocks.txt w]
-set macro_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
-set index 0
-foreach macro_pin $macro_pins {
-  lassign $macro_pin iterm tree
-  lassign [iterm_center $iterm] x y
-  set best ""
-  set best_distance Inf
-  foreach register $register_pins {
-    lassign $register register_iterm net_name location
-    if {[string first ${tree}_leaf_ $net_name] != 0} {
-      continue
-    }
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    if {$distance < $best_distance} {
-      set best $register
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 408 "no free register leaf of ${tree} for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  lassign $best register_iterm net_name
-  set leaf_buffer [[[$block findNet $net_name] getFirstOutput] getInst]
-  set feed_net [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
-  set buffered_net [odb::dbNet_create $block macro_clock_$index]
-  $buffered_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
-  [$buffer findITerm X] connect $buffered_net
-  $iterm connect $buffered_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts $macro_report [format "%-44s %-5s from %-40s beside %s, %.0f um" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$feed_net getName] [[$register_iterm getInst] getName] [to_um $best_distance]]
-  incr index
-}
-close $macro_report
 
 # The buffers left without loads are removed, from the leaves up.
 set removed 0
