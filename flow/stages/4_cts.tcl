@@ -472,6 +472,7 @@ foreach inst [$block getInsts] {
 }
 
 set macro_report [open $report_dir/macro_clocks.txt w]
+set macro_buffers {}
 set macro_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set index 0
 foreach macro_pin $macro_pins {
@@ -497,6 +498,7 @@ foreach macro_pin $macro_pins {
   set leaf_buffer [[[$block findNet $net_name] getFirstOutput] getInst]
   set feed_net [[$leaf_buffer findITerm A] getNet]
   set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$index]
+  lappend macro_buffers [list macro_clock_buffer_$index $tree]
   set buffered_net [odb::dbNet_create $block macro_clock_$index]
   $buffered_net setSigType CLOCK
   [$buffer findITerm A] connect $feed_net
@@ -549,6 +551,28 @@ set_propagated_clock [all_clocks]
 set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set pad_delay 0.3
 set balance_report [open $report_dir/tap_balance.txt w]
+
+# Puts count clkbuf_4 stages ahead of the input of inst, beside it.
+proc pad_before {inst count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  for {set pad 0} {$pad < $count} {incr pad} {
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set name [$inst getName]_pad_[incr ::pad_count([$inst getName])]
+    set buffer [odb::dbInst_create $block $::pad_master $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $input connect $net
+    $buffer setLocation $x [expr {$y + round(2.72 * $::pad_count([$inst getName]) * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   report_worst_slack -max > /dev/null
@@ -559,26 +583,12 @@ for {set round 0} {$round < 3} {incr round} {
       set tap_late($tap) [tap_latency $tap]
       set latest [expr {max($latest, $tap_late($tap))}]
     }
+    set latest_of($domain) $latest
     foreach tap $tap_names($domain) {
       set pads [expr {int(($latest - $tap_late($tap)) / $pad_delay + 0.3)}]
       puts $balance_report [format "round %d %-18s leaves at %.3f ns, latest %.3f ns, %d pads" $round $tap $tap_late($tap) $latest $pads]
-      set inst [$block findInst $tap]
-      lassign [$inst getLocation] x y
-      for {set pad 0} {$pad < $pads} {incr pad} {
-        set input [$inst findITerm A]
-        set feed [$input getNet]
-        set name ${tap}_pad_[incr pad_count($tap)]
-        set buffer [odb::dbInst_create $block $pad_master $name]
-        set net [odb::dbNet_create $block $name]
-        $net setSigType CLOCK
-        $input disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm X] connect $net
-        $input connect $net
-        $buffer setLocation $x [expr {$y + round(2.72 * $pad_count($tap) * $dbu)}]
-        $buffer setPlacementStatus PLACED
-        incr padded
-      }
+      pad_before [$block findInst $tap] $pads
+      incr padded $pads
     }
   }
   if {!$padded} {
@@ -587,6 +597,21 @@ for {set round 0} {$round < 3} {incr round} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
 }
+
+# The macros' buffers drive one pin each and are quicker than the leaves
+# beside them, so they are padded the same way once the taps agree.
+estimate_parasitics -placement
+report_worst_slack -max > /dev/null
+foreach buffer_name $macro_buffers {
+  set inst [$block findInst [lindex $buffer_name 0]]
+  set domain [lindex $buffer_name 1]
+  set late [late_latency [get_pins [$inst getName]/X]]
+  set pads [expr {max(0, int(($latest_of($domain) - $late) / $pad_delay + 0.3))}]
+  puts $balance_report [format "macro %-22s at %.3f ns, latest %.3f ns, %d pads" [$inst getName] $late $latest_of($domain) $pads]
+  pad_before $inst $pads
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
 close $balance_report
 
 
