@@ -30,4 +30,7 @@ route-6                detailed routing,   -1.23     -31.75      -0.29      0   
 final-6                filler, GDS, views  -0.88     -22.25      -0.05      0         0          47% with diodes and       ``2026-12-25-first-pass.rst``
                        and sign-off,                                                             repair
                        extracted
+eco-6                  ECO on route-6,     -0.34     -1.19       +0.05      --        0          750 cells changed,        ``2026-12-25-eco.rst``
+                       detailed routing,                                                         176 diodes added
+                       slack at repair
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================

@@ -1,0 +1,167 @@
+ECO on the routed database
+==========================
+
+Run eco-6 took the routed database of route-6 (``5_route.odb``, the input of
+final-6) through the new ECO stages (``make eco``) at 3 threads: extraction
+of both corners, timing repair one mode per session, then placement of the
+changed cells and rerouting of the changed nets. It was run to measure the
+stages on the frozen netlist. The figures before come from the sign-off of
+final-6.
+
+Antennas at the SRAM inputs
+---------------------------
+
+Sign-off's antenna check (``check_antennas`` on the final database, with the
+run-time SRAM abstract, whose inputs carry ``ANTENNAGATEAREA 0.06``) left
+eight nets, seven into ``u_response_ram`` and one into a lane macro, all on
+din0 pins and all on met4::
+
+    Net: u_response_ram/net30999
+      Pin:   u_response_ram/macro/din0[23] (sky130_sram_2kbyte_1rw1r_32x512_8)
+        Layer: met4
+          Partial area ratio: 14600.67
+          Required ratio: 11676.32 (Side area) (VIOLATED)
+
+The met4 side-area limit of sky130 rises with diode area by 400 per um2 and
+ends at 11,600 for 22.5 um2. The required ratio of 11,676 means that about
+50 diode_2 cells already sat on that net. The pin's gate area of 0.06 um2
+turns each 100 um of met4 into a ratio of about 2,700, so a net that runs
+500 um of met4 to the macro cannot be repaired by diodes at all. The three
+rounds after detailed routing only added more diodes, and the diodes then
+broke slew and capacitance on the same nets.
+
+The cause is the long met4 run that ends on the small gate. The ECO puts a
+buf_6 beside each macro pin that the antenna check names, so that the long
+wire ends on a gate of 0.495 um2 and only a short stub reaches the macro.
+The routing stage now does the same before global routing for every SRAM
+input whose driver is more than 100 um away (245 of the 472 inputs on the
+placement of cts-6).
+
+Slew and capacitance
+--------------------
+
+Of the 805 slew lines in sign-off's report at ss, 403 are diode pins on long
+nets. repair_design on the extracted parasitics found 89 nets over the limit
+and inserted 34 buffers and resized 45 cells, which left 279 pins over
+0.75 ns in the functional session. repair_design reports ``EST-0027 no estimated parasitics`` on a
+database with read SPEF and does not see every miss that OpenSTA reports.
+
+The 2.19 ns slew at the front end's leaf buffers is not caused by the lost
+non-default rule. The net ``clknet_5_11_0_front_clock`` is one clkbuf_16
+driving 13 leaf clkbuf_16 inputs across 967 um of bounding box, a fault
+of the tree's structure. repair_design does not touch clock nets, so the
+ECO leaves it.
+
+Clock trunk rules
+-----------------
+
+The tree builder put its own rules (``CTS_NDR_0`` to ``CTS_NDR_6``, double
+width and spacing on met1 to met4) on 22 nets, the roots and the first two
+levels. Global routing then gave two of them up::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_smp_clock_tree29820_regs
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: front_clock
+
+The rules stay on the nets in the database, but the guides for these nets
+were built without them. The routing stage now takes the tree builder's
+rules off, and puts one rule (``clock_trunk``, double width and spacing on
+met3 and met4 only) on every clock net that reaches no register or macro,
+175 nets on cts-6. met3 and met4 were 8% and 10% used after global routing
+in route-6.
+
+Hold in shift mode
+------------------
+
+Sign-off found 698 failing hold endpoints in shift at ss. 682 of them are
+D pins and 8 DE pins of scan flops, mostly the receiving flops of the
+configuration and seed synchronizers (``u_smp_config_sync``,
+``u_sys_config_sync``, ``u_seed_sync``). In shift, scan_en holds SCE at 1,
+so these inputs are not sampled, but the library's hold checks on D and DE
+carry no condition on SCE. The first trial repaired all of them with 5,336
+delay buffers, and capture mode then failed setup by 4.20 ns at 378
+endpoints, because the same pins are the crossings' receivers under the 12.019 ns
+max_delay in func and capture. The shift session now keeps the repair off
+the D and DE pins of scan flops (11,376 pins) and repairs the rest. The
+constraints are unchanged, so these 690 endpoints stay a miss until the
+constraints or the clock trees change.
+
+The remaining 8 endpoints are SCD pins, scan hops from one domain to
+another, where clk_shift arrives up to 3.5 ns apart. 44 hold buffers mended
+them, and capture setup then failed by 3.65 ns at 15 endpoints, which are
+the same SCD pins: their setup check also carries no condition on SCE. A
+lockup latch at each such hop, or trees of equal insertion in shift, would
+remove both.
+
+With both corners in one session, the generated shift clocks take the slow
+corner's latency up to the controllers' gates at the fast corner too, so the
+session read -3.14 ns of hold at ff where sign-off read -1.32 ns. The repair
+is therefore pessimistic at ff.
+
+Extraction in the repair session
+--------------------------------
+
+The first complete trial extracted the routed database in the functional
+repair session and wrote that database. Its detailed routing stopped at the
+first iteration::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(40.25, 877.37) end=(42.09, 877.03), layer met1 on net u_front_end/u_aligner/net27899
+
+on 80 nets. Extraction rewrites the router's wires, so it now runs in a session of its own (``6_eco_parasitics``) that
+writes only the SPEF files.
+
+Results
+-------
+
+The repair sessions read the routed database's extraction, on which nets
+that a repair created have no wire. Their figures are below, beside
+sign-off's figures for final-6. Failing endpoints are counted at ss, or over
+both corners where the column says so.
+
+=============================  ======================  ==================================
+figure                         final-6, sign-off       eco-6, repair sessions
+=============================  ======================  ==================================
+func setup, ss                 -0.89 ns, 66            -0.34 ns, 10 over both corners
+func hold, ss                  -0.23 ns, 9             +0.05 ns
+func hold, ff                  -0.05 ns, 3             +0.05 ns
+shift hold, ss                 -3.51 ns, 698           690 D and DE pins left, the rest
+                                                       +0.35 ns
+shift hold, ff                 -1.32 ns, 707           the same pins left, the rest
+                                                       +0.07 ns
+capture setup, ss              -0.89 ns, 66            -3.65 ns, 15 (SCD pins)
+capture hold, ss               -0.08 ns, 2             +0.32 ns
+slew over 0.75 ns, ss          667 pins                278 pins
+capacitance over limit         14 pins                 7 pins in func
+=============================  ======================  ==================================
+
+The routing session found 750 changed cells and 990 changed nets,
+legalized them with every other cell locked (at most 151 um of
+displacement), and rerouted them. Detailed routing went from 3,012
+violations in its first iteration to none in its fifth. The antenna check
+then named 12 nets, and two rounds of repair followed::
+
+    [INFO ANT-0002] Found 12 net violations.
+    [INFO GRT-0015] Inserted 117 diodes.
+    [INFO ANT-0002] Found 5 net violations.
+    [INFO GRT-0015] Inserted 59 diodes.
+
+FINALROUTE
+
+At 3 threads the extraction took 3 minutes, the three repair sessions 8, 4
+and 3 minutes, and each detailed routing 20 to 25 minutes, most of it in
+pin access.
+
+Not checked
+-----------
+
+The ECO was not taken through ``make final`` and sign-off, and its routed
+database was not extracted again, so the figures after are the repair
+sessions' own and not sign-off's. The stage was run by hand with the same
+commands as ``make eco``, and its extraction was the one of the functional
+session of the first trial, which read the same database with the same
+rules. The routing-stage changes (trunk rule, SRAM input buffers, repair margins) were
+run only up to the placement of the input buffers on the database of cts-6,
+not through global or detailed routing, so neither the trunk rule's survival
+in global routing (GRT-0273) nor the heap underflow seen once with
+non-default rules during repair (GRT-0183) has been checked. The leaf net of
+the front-end tree that breaks the slew limit is left to the clock-tree
+stage.
