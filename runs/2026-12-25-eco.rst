@@ -144,7 +144,19 @@ then named 12 nets, and two rounds of repair followed::
     [INFO ANT-0002] Found 5 net violations.
     [INFO GRT-0015] Inserted 59 diodes.
 
-FINALROUTE
+Both reroutes ended with no violation, and one net was left over the
+ratio, a din0 pin of ``u_response_ram`` that the ECO had not buffered::
+
+    [INFO ANT-0002] Found 1 net violations.
+    Pin:   u_response_ram/macro/din0[24] (sky130_sram_2kbyte_1rw1r_32x512_8)
+
+The session then stopped at the supply check, because the 176 diodes of the
+two antenna rounds had not been connected to the supplies::
+
+    [ERROR FLW-0232] 704 supply pins are not connected
+
+so no ``6_eco.odb`` was written. The stage now runs global_connect after the
+antenna rounds. That change has not been run.
 
 At 3 threads the extraction took 3 minutes, the three repair sessions 8, 4
 and 3 minutes, and each detailed routing 20 to 25 minutes, most of it in

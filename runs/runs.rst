@@ -32,5 +32,7 @@ final-6                filler, GDS, views  -0.88     -22.25      -0.05      0   
                        extracted
 eco-6                  ECO on route-6,     -0.34     -1.19       +0.05      --        0          750 cells changed,        ``2026-12-25-eco.rst``
                        detailed routing,                                                         176 diodes added
+                       stopped at the
+                       supply check,
                        slack at repair
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================

@@ -136,6 +136,8 @@ if {$violations > 0} {
   utl::error FLW 612 "detailed routing left $violations violations, see $report_dir"
 }
 
+# the diodes of the antenna rounds need their supplies
+global_connect
 check_antennas -report_file $report_dir/antennas.txt
 check_placement -verbose
 check_macros
