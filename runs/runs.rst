@@ -37,4 +37,14 @@ eco-6                  ECO on route-6,     -0.34     -1.19       +0.05      --  
                        slack at repair
 floorplan-7            floorplan, for the  --        --          --         --        --         73,600 cells              ``2026-12-25-crossings.rst``
                        crossings check
+cts-6t                 clock tree, trials  -1.23     -31.55      +0.08      --        --         clk_smp 3.87 to 4.47 ns   ``2026-12-25-clock.rst``
+                       (frozen netlist,                                                          at the last trial
+                       regions, placed
+                       without timing
+                       drive)
+place-8                detailed placement  -0.39     -2.61       not read   --        --         74,850 cells (RTL         ``2026-12-25-clock.rst``
+                       (timing-driven,                                                           cd0190c), 46% placed
+                       regions)
+cts-8                  clock tree and      -0.41     -2.98       +0.05      --        --         47% with 2,624 shift      ``2026-12-25-clock.rst``
+                       shift hold stage                                                          hold buffers
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================
