@@ -184,3 +184,31 @@ C7     low       The clk_sys domain reaches about 1,970 um from   The specificat
                  its controller, against the 1,400 um in the      built.
                  specification's text.
 =====  ========  ===============================================  ===============================================  ===============================================
+
+Review of the changes after the first freeze
+--------------------------------------------
+
+The prompt correlator with the normalized discriminator, the reset of
+``ofs_ready`` and the registered ``streaming`` flop were reviewed in the
+same way against the requirements, the plan and the specification. The
+normalization's arithmetic, saturation and latency, the zero and
+delta-code prompt cases and the ``streaming`` flop showed no fault.
+
+=====  ========  ===============================================  ===============================================  ===============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ===============================================
+P1     medium    With rst_sys_n high, an assertion of rst_smp_n   The clear is kept, because it keeps the port     Interface, Offset input. Testbench run
+                 clears ofs_ready through its new reset           closed from the assertion on, as the             test=resets offers a seed at six phases of the
+                 synchronizer at a time unrelated to clk_sys, so  requirements ask. The interface states that the  assertion against clk_sys; the metastable case
+                 the fall can land in the sender's setup and      fall is untimed on an assertion of rst_smp_n     is not shown by simulation.
+                 hold window at a clk_sys edge, and inside the    and that the sender must treat ofs_ready as
+                 block the same edge reaches the seed toggle,     asynchronous until the next clk_sys edge. A
+                 whose flops the remote clear then resets within  synchronous clear with a flagged drop of the
+                 three cycles.                                    seed is the alternative, not taken.
+P2     low       The normalized loop gives a weak preamble whose  The specification states the effect and that     Model runs of the review only. No testbench run
+                 prompt is mostly noise up to 16 times the gain,  fast settings are meant for preambles of         or model self-check covers a noisy weak
+                 so at LOOP 0x63 one path at 1 LSB with 3 LSB of  several LSB. A floor on the shift (at most 4     preamble yet.
+                 noise lost lock in one of eight model draws      times the gain) is one option if weak preambles
+                 (worst 1.53 chip), where the unnormalized loop   must keep a narrow loop.
+                 held 0.37 chip.
+=====  ========  ===============================================  ===============================================  ===============================================

@@ -75,6 +75,13 @@ only if it leads the edge by the delay from the reset pin to ``ofs_ready``.
 In RTL simulation that delay is zero, so a reset pin that is low at an edge
 always keeps the seed out.
 
+Note that the fall of ``ofs_ready`` on an assertion of ``rst_smp_n`` is not
+timed to ``clk_sys``, because the pin is asynchronous to it. Its output delay
+holds only outside such a reset. The sender must treat ``ofs_ready`` as an
+asynchronous signal from the assertion of ``rst_smp_n`` until the next
+``clk_sys`` edge, and a handshake that it sees complete at that edge may
+have been dropped with the frame.
+
 Tap output
 ~~~~~~~~~~
 

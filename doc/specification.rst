@@ -259,6 +259,16 @@ saturation do not follow the additions that form ``D`` and ``M`` in one
 ``clk_smp`` cycle at the slow corner. An update whose cycle falls after the
 frame's end is dropped.
 
+Because the gain now follows ``1/M``, a weak preamble whose prompt magnitude
+is mostly noise gets the full boost of up to 16 times, and the loop's noise
+bandwidth widens with it. In model runs with one path at 1 LSB, noise of
+3 LSB per component and a seed 0.2 chip off, LOOP 0x63 lost lock in one of
+eight noise draws (worst error 1.53 chip over a 256-symbol frame), where the
+unnormalized loop held all eight within 0.37 chip. At the reset setting
+0xA4 the normalized loop held every draw within about 0.1 chip. Faster
+settings such as 0x63 are therefore meant for preambles of several LSB, and
+no testbench run covers a noisy weak preamble yet.
+
 The accumulator, the wrap decision and the pointer step are computed in one
 cycle from registered inputs, and their results are registered once beside
 the accumulator. Each lane takes a register copy of these values one cycle
