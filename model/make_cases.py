@@ -683,10 +683,95 @@ def check_loop_level():
     return problems
 
 
+def lock_bound():
+    code = preamble_code()
+    config = model.Config.from_writes([(model.SYMBOLS, 0)] + code_writes(code))
+    start = 100
+    fraction = 128
+
+    prompts = {}
+    for step in range(-24, 25):
+        offset = step / 20
+        stream = np.zeros(LANES * 1000, dtype=complex)
+        add_preamble(stream, LANES * start + fraction / 256 + offset, config.symbols, model.code_weights(code),
+                     [(0.0, complex(12, 0))], 0.0, 0.0, LANES * start)
+        samples_i, samples_q = quantize(stream)
+        frame = model.run_frame(samples_i, samples_q, start, ((LANES * start) << 8) | fraction, 0, config,
+                                trace=True)
+        prompts[offset] = frame.symbol_trace[0][9]
+    halved = [abs(offset) for offset, prompt in prompts.items() if 2 * prompt < prompts[0.0]]
+    return min(halved, default=None), prompts[0.0]
+
+
+# errors in chips against the path, positive when the lanes sample late
+def weak_frame(amplitude, loop, seed, symbols=256, offset=0.2):
+    code = preamble_code()
+    writes = [(model.SYMBOLS, symbols - 1), (model.LOOP, loop), (model.SCALE, 0x0400)] + code_writes(code)
+    config = model.Config.from_writes(writes)
+    start = 100
+    fraction = 128
+
+    rng = np.random.RandomState(seed)
+    length = LANES * (start + (symbols + 2) * LAGS // (LANES - 1) + 100)
+    stream = 3.0 * (rng.standard_normal(length) + 1j * rng.standard_normal(length))
+    add_preamble(stream, LANES * start + fraction / 256 + offset, config.symbols, model.code_weights(code),
+                 [(0.0, complex(amplitude, 0))], 0.0, 0.0, LANES * start)
+    samples_i, samples_q = quantize(stream)
+    frame = model.run_frame(samples_i, samples_q, start, ((LANES * start) << 8) | fraction, 0, config,
+                            trace=True)
+
+    last_cycles = {row[1] for row in frame.symbol_trace}
+    symbol = 0
+    slips = 0
+    worst = 0.0
+    for cycle, acc, integ, kick, pointer, up, down in frame.cycle_trace:
+        slips += up - down
+        if symbol >= symbols // 2:
+            worst = max(worst, abs(acc / (1 << 24) + slips - fraction / 256 - offset))
+        if cycle in last_cycles:
+            symbol += 1
+
+    # the same estimate as the testbench takes from taps 507, 0 and 1
+    prompt = complex(frame.taps_i[0], frame.taps_q[0])
+    early, late = (complex(frame.taps_i[tap], frame.taps_q[tap]) for tap in (LAGS - 1, 1))
+    project = (lambda tap: (tap * prompt.conjugate()).real / abs(prompt))
+    response = (project(late) - project(early)) / (project(early) + abs(prompt) + project(late))
+    return worst, response
+
+
+def check_weak_preamble():
+    problems = []
+
+    # The bound is the timing error at which the prompt magnitude of a strong
+    # noise-free path (12 LSB) falls below half its value in lock, because from
+    # there the normalization at least doubles the loop gain and the prompt
+    # starts to lose the path.
+    bound, locked_prompt = lock_bound()
+    if bound is None:
+        return [f"the prompt magnitude of a 12 LSB path never falls below half of {locked_prompt} within 1.2 chip"]
+    print(f"weak preamble: M {locked_prompt} in lock at 12 LSB, below half from {bound:.2f} chip, "
+          f"which is the bound for LOOP 0xA4")
+
+    for loop in (0xA4, 0x63):
+        for amplitude in (1.0, 2.0):
+            draws = [weak_frame(amplitude, loop, seed) for seed in range(100, 108)]
+            worst = [error for error, response in draws]
+            responses = [response for error, response in draws]
+            over = sum(1 for error in worst if error >= bound)
+            print(f"weak preamble: LOOP 0x{loop:02X}, path {amplitude:.0f} LSB, noise 3 LSB: error over the "
+                  f"second half {min(worst):.2f} to {max(worst):.2f} chip, {over} of 8 draws at "
+                  f"{bound:.2f} or more, response error {min(responses):+.2f} to {max(responses):+.2f} chip")
+            if loop == 0xA4 and over:
+                problems.append(f"LOOP 0xA4 at {amplitude:.0f} LSB: worst error {max(worst):.2f} chip, "
+                                f"{over} of 8 draws at the bound of {bound:.2f} chip or more")
+    return problems
+
+
 def self_checks():
     return [(check.__name__[6:], check()) for check in
             (check_farrow, check_derotator, check_copy_scale, check_correlator, check_delta_taps,
-             check_noise_free_frame, check_pointer_steps, check_loop_timing, check_loop_level)]
+             check_noise_free_frame, check_pointer_steps, check_loop_timing, check_loop_level,
+             check_weak_preamble)]
 
 
 def main():
