@@ -205,10 +205,10 @@ P1     medium    With rst_sys_n high, an assertion of rst_smp_n   The clear is k
                  block the same edge reaches the seed toggle,     asynchronous until the next clk_sys edge. A
                  whose flops the remote clear then resets within  synchronous clear with a flagged drop of the
                  three cycles.                                    seed is the alternative, not taken.
-P2     low       The normalized loop gives a weak preamble whose  The specification states the effect and that     Model runs of the review only. No testbench run
-                 prompt is mostly noise up to 16 times the gain,  fast settings are meant for preambles of         or model self-check covers a noisy weak
-                 so at LOOP 0x63 one path at 1 LSB with 3 LSB of  several LSB. A floor on the shift (at most 4     preamble yet.
-                 noise lost lock in one of eight model draws      times the gain) is one option if weak preambles
-                 (worst 1.53 chip), where the unnormalized loop   must keep a narrow loop.
-                 held 0.37 chip.
+P2     low       The normalized loop gives a weak preamble whose  The specification states the effect and that     The model's self-check weak_preamble: at 0xA4
+                 prompt is mostly noise up to 16 times the gain,  fast settings are meant for preambles of         all eight draws stay below 0.90 chip (worst
+                 so at LOOP 0x63 one path at 1 LSB with 3 LSB of  several LSB. A floor on the shift (at most 4     0.53 at 1 LSB), and 0x63 is reported (6 of 8
+                 noise lost lock in one of eight model draws      times the gain) is one option if weak preambles  draws past 0.90 at 1 LSB). No testbench run,
+                 (worst 1.53 chip), where the unnormalized loop   must keep a narrow loop.                         because the response's error estimate does not
+                 held 0.37 chip.                                                                                   separate a held loop from a lost one.
 =====  ========  ===============================================  ===============================================  ===============================================

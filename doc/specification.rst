@@ -261,13 +261,35 @@ frame's end is dropped.
 
 Because the gain now follows ``1/M``, a weak preamble whose prompt magnitude
 is mostly noise gets the full boost of up to 16 times, and the loop's noise
-bandwidth widens with it. In model runs with one path at 1 LSB, noise of
-3 LSB per component and a seed 0.2 chip off, LOOP 0x63 lost lock in one of
-eight noise draws (worst error 1.53 chip over a 256-symbol frame), where the
-unnormalized loop held all eight within 0.37 chip. At the reset setting
-0xA4 the normalized loop held every draw within about 0.1 chip. Faster
-settings such as 0x63 are therefore meant for preambles of several LSB, and
-no testbench run covers a noisy weak preamble yet.
+bandwidth widens with it. The review of the changes after the first freeze
+found that LOOP 0x63 can lose lock on such a preamble where the unnormalized
+loop held it.
+
+The model self-check ``weak_preamble`` (``python3 model/make_cases.py
+--check``) measures this. It folds 256 symbols of one path at 1 and at 2 LSB
+with Gaussian noise of 3 LSB per component, the path 0.2 chip after the
+seed's time, in eight fixed noise draws, and takes the largest timing error
+over the second half of each frame. At the reset setting 0xA4 every draw must
+stay below the offset at which the prompt magnitude of a strong noise-free
+path (12 LSB) falls below half its value in lock, which is 0.90 chip. Beyond
+it the normalization at least doubles the gain and the prompt starts to lose
+the path. LOOP 0x63 is reported and not held to the bound.
+
+=====  =====  ===========================  ==========================
+LOOP   path   worst error, second half     draws at 0.90 chip or more
+=====  =====  ===========================  ==========================
+0xA4   1 LSB  0.53 chip                    0 of 8
+0xA4   2 LSB  0.34 chip                    0 of 8
+0x63   1 LSB  1.33 chip                    6 of 8
+0x63   2 LSB  0.85 chip                    0 of 8
+=====  =====  ===========================  ==========================
+
+Faster settings such as 0x63 are therefore meant for preambles of several
+LSB. No testbench run covers the weak preamble, because the bench can only
+read the timing error from the response, which averages it over the frame.
+In the same draws that estimate lies between -0.17 and +0.07 chip at 0xA4
+and between -0.12 and +0.03 chip at 0x63, so no bound on it separates a loop
+that holds from one that has lost the path.
 
 The accumulator, the wrap decision and the pointer step are computed in one
 cycle from registered inputs, and their results are registered once beside
