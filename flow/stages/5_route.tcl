@@ -129,9 +129,11 @@ global_route -congestion_iterations 100 -verbose \
 estimate_parasitics -global_routing
 report_corner_timing $report_dir/timing_global_before_repair.txt
 
-# The slew and capacitance margins leave room for the antenna diodes that
-# are added to some of these nets later.
-repair_design -slew_margin 30 -cap_margin 20
+# Each net that repair_design changes here is routed again at once. With
+# slew and capacitance margins of 30% and 20% it was still in repair_design
+# after 90 minutes on route-8, so the margins are left to the ECO, which
+# repairs the nets with their diodes in place.
+repair_design
 repair_timing -setup -repair_tns 100 -max_iterations 30 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
