@@ -10,39 +10,44 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![final layout under its filler, run final-6](runs/2026-12-25-final-6.png)
+![placement of run place-8, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-25-place-8.png)
 
-The design is **not signed off**. The first full pass took the frozen RTL
-through placement, clock trees, routing, filler, GDS and the hand-off views,
-and ran the whole sign-off on it (run final-6, `runs/2026-12-25-first-pass.rst`).
-The verdict was SIGNOFF FAIL. Its failing items are the misses now listed in `signoff/pending`, and pending rows under which nothing failed any more, which are removed. The table gives each target against the
-figure measured, and the run that measured it. Every figure that involves an
-SRAM rests on its typical-only Liberty, so it is an estimate.
+The design is **not signed off**. The last whole sign-off ran on the first
+full pass (run final-6, RTL of the first freeze, `runs/2026-12-25-first-pass.rst`)
+and gave SIGNOFF FAIL. The review of that pass led to a new RTL freeze at
+cd0190c, a new placement with regions, a new clock structure and a shift
+hold stage (runs place-8 and cts-8, `runs/2026-12-25-clock.rst`). The second
+pass has not reached routing and sign-off yet, so the routed and sign-off
+figures below are still those of final-6. Every miss stands in
+`signoff/pending` with its figure. Every figure that involves an SRAM rests
+on its typical-only Liberty, so it is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 9 testbench runs pass, every tap checked; the final netlist passes them too | sign-off bench and gatesim, final-6 |
+| function against the reference model | every tap bit-exact | 10 testbench runs pass on the RTL of cd0190c, every tap checked; the final netlist of final-6 passed the 9 runs of its time | sign-off bench, gatesim of final-6 |
+| loop gain over the signal level | within a factor of two | 0.340 at full scale, 0.387 at 1/8 (ratio 0.88) | testbench `test=level` |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
-| loop latency | at most 16 cycles | 14, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on the routed controllers at ss and ff; closest high phase 0.024 ns inside its tolerance | `make clock_control`, `make clock_control_netlist`, final-6 |
-| coverage | 90% lines and branches | passes | sign-off, final-6 |
-| power, workload | none set | 156.5 mW | sign-off, final-6 |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | sign-off, final-6 |
-| cells | 38,000 planned, 76,000 allowed | 73,586 after synthesis | final-6 |
-| utilization | 45% starting | 43.5% at floorplan, 45.4% placed, 47% final | place-5, final-6 |
-| outline | about 1.3:1, long edge west | core 2,300 x 2,989 um, die 6.99 mm2 | final-6 |
-| setup, every mode | 0 ns | -0.89 ns at ss in func and capture (66 endpoints); shift meets | final-6 |
-| hold, every mode | 0 ns | -0.23 ns at ss in func; -3.51 ns in shift at 698 endpoints | final-6 |
-| insertion delay, slow corner | 3.5 ns | clk_smp 8.27 ns, clk_sys 4.65 ns, clk_reg 3.16 ns | `make check_clock_final`, final-6 |
-| skew per fast domain | 0.6 ns | clk_smp 2.28 ns, clk_sys 1.04 ns (slow) | `make check_clock_final`, final-6 |
-| controller legs | 0.3 ns apart | 0.08 ns and 0.09 ns | `make check_clock_final`, final-6 |
+| loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
+| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on the routed controllers of final-6 at ss and ff; closest high phase 0.024 ns inside its tolerance | `make clock_control`, `make clock_control_netlist` |
+| coverage | 90% lines and branches | passes | sign-off, CI |
+| mutants | 85% of 30, 70% of 20 | pass (27 of 30, 18 of 20 in final-6) | sign-off, CI |
+| cells | 76,000 allowed | 74,850 after synthesis | place-8 |
+| utilization | 45% starting | 46% placed, 47% after the trees and 2,624 shift hold buffers | place-8, cts-8 |
+| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-6, place-8 |
+| setup, every mode | 0 ns | placed: -0.41 ns at ss in func (capture -0.46 ns); routed: -0.89 ns in final-6 | cts-8, final-6 |
+| hold, every mode | 0 ns | placed: +0.05 ns in func, +0.07 and +0.05 ns in shift at ss and ff; routed: -0.23 ns in func and -3.51 ns in shift in final-6 | cts-8, final-6 |
+| insertion delay, slow corner | 3.5 ns | placed: clk_smp 4.72 ns, clk_sys 4.25 ns, clk_reg 3.21 ns, clk_shift in capture 3.77 ns; routed: 8.27 and 4.65 ns in final-6 | `make check_clock`, cts-8 |
+| skew per fast domain | 0.6 ns | placed: clk_smp 0.51 ns, clk_sys 0.45 ns; routed: 2.28 and 1.04 ns in final-6 | `make check_clock`, cts-8 |
+| controller legs | 0.3 ns apart | 0.04 ns and 0.05 ns | `make check_clock`, cts-8 |
 | clock-pin slew, typical | 150 ps | up to 279 ps at 13 of 8,371 pins | sign-off, final-6 |
+| clock-network slew | 0.75 ns | 1.01 ns at 20 leaf inputs of one clk_sys tap | `make check_clock`, cts-8 |
 | scan chains | eight, within 10%, shift through each | eight of 1,043 to 1,044, each shifts exactly | `make scan_shift`, final-6 |
 | static IR drop | 3% per rail | 0.28% on VDD and on VSS, fed at both ends of each met5 strap | sign-off, final-6 |
 | antennas | none | 8 nets at macro inputs | sign-off, final-6 |
 | routing, DRC, LVS | clean | clean (the SRAMs are black boxes in DRC and LVS) | sign-off, final-6 |
-| crossings | every crossing listed and of its scheme | all but the tap output's decoded status (2 crossings) | sign-off, final-6 |
+| crossings | every crossing listed and of its scheme | none unlisted on the floorplan database of cd0190c; the routed database is not checked yet | floorplan-7 |
+| hand-off views | each view checked | Liberty within 5.4 ps of flat timing at every corner, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-6 |
 
 ## Status
 
@@ -54,39 +59,48 @@ called for the prompt correlator and the normalized discriminator (finding
 decode (finding 5), and the clock budget for the stronger clock switch.
 From the freeze on, CI also runs coverage.
 
-Every stage from synthesis to the hand-off views (LEF, Liberty at ss, tt
-and ff, netlists, SPEF per corner, the three SDCs) is built by `make`, and
-`make signoff` runs the whole sign-off and the project's own scripts. The
-misses of run final-6 stand in `signoff/pending` with their figures:
+Every stage from synthesis to the hand-off views is built by `make`, with
+the ECO stage on the routed database between routing and the final stage,
+and `make signoff` runs the whole sign-off and the project's own scripts.
+What the second pass has changed, and what is still open:
 
-- Clock trees miss insertion and skew at the slow corner. The controller's
-  switch and gate, the front end's module gate and five levels of clkbuf_16
-  take clk_smp to 6.8 ns before routing and 8.3 ns after it. Meeting
-  3.5 ns needs the module gate cloned at the leaves or merged into the
-  controller's gate, and a flatter tree.
-- Hold in shift mode fails at 698 endpoints by up to 3.5 ns, because in
-  shift every domain carries clk_shift through trees of different insertion.
-  The flow repairs hold in the functional mode only.
-- Setup misses by 0.89 ns and hold by 0.23 ns at the slow corner in func.
-- 8 nets into SRAM data pins break the antenna rule after three rounds of
-  repair, and slew and capacitance miss at 667 and 14 pins.
-- In final-6 the tap output decoded its phase into the clk_sys status
-  synchronizer (`STATUS.streaming`), which the crossings check rejected. The
-  decode is now a register, and run floorplan-7 finds no unlisted crossing
-  on the floorplan database of the changed RTL. The final layout has not been
-  rebuilt since.
-- The cell count is 73,586 against the 38,000 of the plan; the six
+- Clock trees are built by the flow in four levels for every domain, with
+  the module gates copied at the leaves and the taps padded to balance. At
+  placement they meet skew and the legs but miss insertion by 1.2 ns
+  (clk_smp) and 0.75 ns (clk_sys). Three structures have now missed it, and
+  the run record Clock structure gives what limits it: the controller must
+  sit about 1,840 um from each of its pins, and the sinks reach 2,500 um
+  beyond it. clk_shift's capture domain reaches 3.77 ns because the test
+  controller sits 1,636 um from the shift pin. One clk_sys tap leaves 20
+  leaf inputs over the clock slew limit.
+- Hold in shift is repaired at placement in a stage of its own (2,624
+  buffers) and meets at both corners there. The ECO repairs hold in func,
+  shift and capture on the routed database. Neither has been through
+  routing and sign-off yet.
+- Run route-8 was stopped in its first repair after global routing (over
+  90 minutes in repair_design with slew and capacitance margins); the stage
+  now repairs without margins and leaves them to the ECO.
+- SRAM inputs whose drivers lie more than 100 um away get a buffer beside
+  the pin before global routing (311 in route-8), so that antenna repair no
+  longer strings diodes on long met4 runs into the macros. Not yet routed.
+- The review of the changes after the first freeze found that
+  ``ofs_ready`` falls untimed on an assertion of ``rst_smp_n`` (the
+  interface now says so) and that fast LOOP settings lose lock on weak noisy
+  preambles (the specification says so, and a model self-check covers the
+  reset setting).
+- The cell count is 74,850 against the 38,000 of the first estimate; the six
   interpolators and derotators alone take about 30,000.
-- The plan's prompt correlator is not built, because the discriminator uses
-  the early and late sums only.
 
 Weaknesses found so far and not yet answered by a test:
 
 - Zero-delay simulation cannot show metastability at the remote reset
-  clears. The crossings check passes their structure.
+  clears or at the new ``ofs_ready`` clear. The crossings check passes
+  their structure.
+- No testbench run covers a weak noisy preamble; the bench reads the timing
+  error only as a frame average, which does not separate lock from loss of
+  lock. The model's self-check covers it.
 - Surviving mutants of the draws of run final-6 (27 of 30 and 18 of 20
-  killed): a
-  lane-valid clear that the 512-cycle lane clear makes harmless
+  killed): a lane-valid clear that the 512-cycle lane clear makes harmless
   (`cpi_lane_tags`), a configuration load in the seed cycle, which the
   interface allows (`cpi.sv`), the frame control's branch for unused state
   codes, proved equivalent (`cpi_fold_control`), extra response reads in the
@@ -97,6 +111,8 @@ Weaknesses found so far and not yet answered by a test:
 - The crossings check takes the controllers' gate enables, test_domain and
   the tester-held pins in capture on their written reasons; the controller
   simulation covers the gate enables.
+- The Liberty views leave out the 5% OCV, which the integration notes give
+  as a margin per interface.
 
 ## Layout of the repository
 
