@@ -458,8 +458,10 @@ The groups are made by halving the sinks across their wider spread, so
 every tap of a domain serves the same number of sinks. The taps nearer the
 gate are padded with clkbuf_4 stages (about 0.3 ns each at ss) until the
 leaves of every tap see the clock within about 0.2 ns of the latest tap.
-The legs, the gate outputs, the branches and the taps are routed on met3
-and met4 with a non-default rule of double width and double spacing.
+Every clock net that reaches no register or macro (the legs, the gate
+outputs, the branches, the pads and most taps) takes a non-default rule of
+double width and double spacing on met3 and met4. Global routing drops the
+rule where it congests, which on route-8 was a few branch and pad nets.
 
 The module gates ``u_front_gate`` and ``u_back_gate`` are taken out of the
 root. Their registers are grouped with the rest of their domain, and at each
