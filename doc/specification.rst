@@ -444,18 +444,20 @@ controller's gate, without the tree builder:
 ========================  ==========  ==========  ==============================================
 level                     clk_smp     clk_sys     cell and load
 ========================  ==========  ==========  ==============================================
-first level (branches)    16          8           clkbuf_16 beside the gate, four taps each
-taps                      64          32          clkbuf_16 at the middle of an equal group of
+first level (branches)    16          16          clkbuf_16 beside the gate, four taps each
+taps                      64          64          clkbuf_16 at the middle of an equal group of
                                                   sinks, with clkbuf_4 padding ahead of it
 leaves                    about 160   about 70    clkbuf_16 for at most 24 free registers
                                                   within 200 um
 gate copies               about 350   about 180   sdlclkp_4 for at most 10 gated registers
-macro pins                12          4           clkbuf_2 at the pin, from the nearest
-                                                  register leaf
+macro pins                12          4           clkbuf_8 beside the tap of the nearest
+                                                  free register, padded like a tap
 ========================  ==========  ==========  ==============================================
 
 The groups are made by halving the sinks across their wider spread, so
-every tap of a domain serves the same number of sinks. The taps nearer the
+every tap of a domain serves the same number of sinks. clk_sys had 32 taps on
+run cts-8, where its sparsest tap drove 20 leaves across the north strip with
+1.01 ns of slew at their inputs; it has had 64 since. The taps nearer the
 gate are padded with clkbuf_4 stages (about 0.3 ns each at ss) until the
 leaves of every tap see the clock within about 0.2 ns of the latest tap.
 Every clock net that reaches no register or macro (the legs, the gate

@@ -286,7 +286,9 @@ foreach {gate domain} {u_front_gate/gate smp_clock u_back_gate/gate sys_clock} {
 # limit of the typical corner with 10). Groups are made by halving the
 # sinks across their wider spread, so every tap and every leaf of a kind
 # has about the same load. The macro clock pins are left out here and hang
-# on leaves of their own afterwards.
+# on leaves of their own afterwards. clk_sys had 32 taps on run cts-8, and
+# its sparsest tap drove 20 leaves across the north strip with 1.01 ns of
+# slew at their inputs, so it now has 64 taps on 16 branches, as clk_smp.
 proc sink_point {iterm} {
   set box [$iterm getBBox]
   return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -350,7 +352,7 @@ set gated_leaf_sinks 10
 array set tap_names {}
 set macro_pins {}
 set trunk_report [open $report_dir/trunks.txt w]
-foreach {domain root_gate tap_depth branch_depth} {smp_clock u_smp_clock/u_gate/gate 6 4 sys_clock u_sys_clock/u_gate/gate 5 3
+foreach {domain root_gate tap_depth branch_depth} {smp_clock u_smp_clock/u_gate/gate 6 4 sys_clock u_sys_clock/u_gate/gate 6 4
                                          reg_clock u_test_clock/u_reg_gate/gate 4 2} {
   set root_net [$block findNet $domain]
   set points {}
