@@ -265,8 +265,11 @@ signoff: all
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+
 signoff_run: all
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_RECORD)
 
 check_floorplan_final: final
 	PLACED_DB=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
