@@ -106,8 +106,28 @@ two stages of long wire stand between the gate and the far leaves. A
 further cut needs the controller's pins moved together or the domain's
 loads drawn into a smaller area than the macro columns allow.
 
-The 20 pins over 0.75 ns are leaves of one clk_sys tap whose group spans
-the north strip, and they are not yet repaired.
+The 20 pins over 0.75 ns were leaves of one clk_sys tap whose group spanned
+the north strip.
+
+Run cts-9
+---------
+
+Run cts-9 repeats cts-8 on a rebuilt placement of the same netlist (synthesis
+and placement repeat exactly at 8 threads: 74,850 cells, -0.405 ns at the
+tree stage as before) with clk_sys given 64 taps on 16 branches in place of
+32 on 8, so that no tap group spans the strip. The clock script::
+
+    domain       sinks insertion     limit      skew     limit  result
+    clk_smp       5192     4.724     3.500     0.510     0.600  FAIL
+    clk_sys       2223     4.204     3.500     0.432     0.600  FAIL
+    clk_reg       1082     3.208     3.500         -         -  pass
+    clock network: 11455 pins, worst slew 0.932 ns at smp_clock_tap_0/A, limit 0.750 ns, FAIL
+
+The clk_sys leaves now pass the slew limit and its insertion fell by
+0.05 ns. Five pins still miss it: the output of smp_clock_branch_0 (0.90 ns)
+and its four taps (0.93 ns), which lie 2,199 um from the clk_smp gate. The
+shift hold stage then found -0.79 ns at ss and -1.45 ns at ff and left
++0.040 and +0.046 ns.
 
 Not checked here: the routed figures, which come with the route and ECO
 stages of this run, and the sign-off's own clock checks.

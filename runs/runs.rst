@@ -50,4 +50,6 @@ cts-8                  clock tree and      -0.41     -2.98       +0.05      --  
 route-8a               global routing,     -1.57     -185.23     -0.13      0 after   --         311 SRAM inputs           ``2026-12-25-route-8.rst``
                        stopped in repair                                    26 extra             buffered, 350 nets on
                        after 90 minutes                                     iterations           the trunk rule
+cts-9                  clock tree and      -0.41     -2.98       +0.05      --        --         47%, clk_sys on 64 taps   ``2026-12-25-clock.rst``
+                       shift hold stage
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================
