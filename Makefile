@@ -4,6 +4,7 @@ SHELL := /usr/bin/env bash
 
 BUILD_DIR ?= build/cpi
 THREADS ?= 8
+ROUTE_THREADS ?= 14
 SYNTH_THREADS ?= 2
 SIGNOFF_THREADS ?= 2
 
@@ -76,7 +77,7 @@ $(STAGE) $(1) --build $(BUILD_DIR) \
 	  $(addprefix --input ,$(3) $(STAGE_INPUTS)) \
 	  --env PLACE_STOP \
 	  --output $(BUILD_DIR)/$(1).odb \
-	  -- openroad -exit -no_init -threads $(THREADS) flow/stages/$(2).tcl
+	  -- openroad -exit -no_init -threads $(if $(4),$(4),$(THREADS)) flow/stages/$(2).tcl
 endef
 
 floorplan: synth
@@ -95,7 +96,7 @@ hold: cts
 	$(call run_stage,4_hold,4_hold,$(BUILD_DIR)/4_cts.odb)
 
 route: hold
-	$(call run_stage,5_route,5_route,$(BUILD_DIR)/4_hold.odb)
+	$(call run_stage,5_route,5_route,$(BUILD_DIR)/4_hold.odb,$(ROUTE_THREADS))
 
 # ECO on the routed database
 # The routed database is extracted once, timing is repaired one mode per
@@ -105,7 +106,7 @@ $(STAGE) 6_eco_$(1) --build $(BUILD_DIR) \
 	  --script flow/stages/6_eco_timing.tcl $(addprefix --script ,$(SDC_ALL)) \
 	  $(addprefix --input ,$(2) $(STAGE_INPUTS)) \
 	  $(addprefix --output ,$(BUILD_DIR)/6_eco_$(1).odb $(3)) \
-	  -- env ECO_MODE=$(1) openroad -exit -no_init -threads $(THREADS) flow/stages/6_eco_timing.tcl
+	  -- env ECO_MODE=$(1) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_timing.tcl
 endef
 
 ECO_ROUTED_SPEF := $(BUILD_DIR)/6_eco_routed_slow.spef $(BUILD_DIR)/6_eco_routed_fast.spef
@@ -114,7 +115,7 @@ eco_parasitics: route
 	$(STAGE) 6_eco_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_parasitics.tcl \
 	  $(addprefix --input ,$(BUILD_DIR)/5_route.odb $(STAGE_INPUTS)) \
 	  $(addprefix --output ,$(ECO_ROUTED_SPEF)) \
-	  -- openroad -exit -no_init -threads $(THREADS) flow/stages/6_eco_parasitics.tcl
+	  -- openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_parasitics.tcl
 
 eco_func: eco_parasitics
 	$(call eco_timing,func,$(BUILD_DIR)/5_route.odb $(ECO_ROUTED_SPEF),$(BUILD_DIR)/6_eco_baseline.txt)
@@ -126,10 +127,10 @@ eco_capture: eco_shift
 	$(call eco_timing,capture,$(BUILD_DIR)/6_eco_shift.odb $(ECO_ROUTED_SPEF))
 
 eco: eco_capture
-	$(call run_stage,6_eco,6_eco,$(BUILD_DIR)/6_eco_capture.odb $(BUILD_DIR)/6_eco_baseline.txt)
+	$(call run_stage,6_eco,6_eco,$(BUILD_DIR)/6_eco_capture.odb $(BUILD_DIR)/6_eco_baseline.txt,$(ROUTE_THREADS))
 
 final: eco
-	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco.odb)
+	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco.odb,$(ROUTE_THREADS))
 
 # layout, merged with the cells' and the SRAM's own
 PYTHON_EXE ?= python3

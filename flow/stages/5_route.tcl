@@ -125,34 +125,18 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $report_dir/congestion.rpt
 
-# repair on global-route parasitics
+# timing at global route
+# Repair after global routing routes each changed net again at once. On
+# route-8a and route-9 repair_design had not finished 7,000 of 90,574 nets
+# after 45 to 90 minutes, so timing and electrical repair are left to the
+# ECO, which repairs on the extracted routed database.
 estimate_parasitics -global_routing
 report_corner_timing $report_dir/timing_global_before_repair.txt
-
-# Each net that repair_design changes here is routed again at once. With
-# slew and capacitance margins of 30% and 20% it was still in repair_design
-# after 90 minutes on route-8, so the margins are left to the ECO, which
-# repairs the nets with their diodes in place.
-repair_design
-repair_timing -setup -repair_tns 100 -max_iterations 30 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
 # antennas
 # The run-time SRAM abstract carries gate areas on its inputs, so nets into
 # the macros are repaired too.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-
-# The diodes load the nets that they protect, which took hold at the slow
-# corner from met to -0.13 ns, so slew and hold are repaired once more.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -hold -hold_margin 0.05 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_hold.rpt
 check_placement -verbose
 write_guides $report_dir/route.guide
 
