@@ -45,6 +45,6 @@ repair at the routed parasitics.
 What follows
 ------------
 
-The next run (route-8) repeats the stage without the margins on the same
-database. Its figures and those of the whole sign-off go into the README's
-target table and into this folder when it ends.
+Route-8 repeated the stage without the margins and ended with the session
+before its repair had finished. Route-9 and route-10 (run record Route-9 and
+route-10) repeat it on the rebuilt database of cts-9.
