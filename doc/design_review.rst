@@ -139,15 +139,15 @@ F7     medium    SRAM dout1 pins drove up to 73 fF against 27.56  Every SRAM inp
                  rule after three rounds of diodes.               global routing, so the long wire ends on a       checks of the next whole run.
                                                                   larger gate, and the ECO buffers any pin that
                                                                   the antenna check still names. Slew and
-                                                                  capacitance are repaired after global and
-                                                                  detailed routing.
+                                                                  capacitance are repaired in the ECO on the
+                                                                  extracted routed database.
 F8     medium    Slew over 0.75 ns at 667 pins (worst 2.95 ns on  The 2.95 ns net was a long wire, not a high      Run record ECO on the routed database; the
                  a code correlator net) and capacitance over the  fanout: a select_pointer bit detoured about 2.8  electrical check of the next whole run.
                  limit at 14 pins.                                mm to the correlator's registers, so no
                                                                   register was duplicated. The regions keep the
                                                                   front end together, and repair_design runs
-                                                                  after global routing, after the diodes and in
-                                                                  the ECO.
+                                                                  in the ECO on the extracted routed database,
+                                                                  with the diodes in place.
 =====  ========  ===============================================  ===============================================  ===============================================
 
 Review of the clock structure

@@ -153,6 +153,7 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make signoff` | every stage from the committed files, the whole sign-off, then the clock script, the scan shift simulation, the floorplan check and the two simulations; `SIGNOFF_THREADS=8` gives sign-off eight cores, `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
 | `make` | every stage and view |
 
-The flow runs at 8 threads (`THREADS`), which its results depend on; a run
-at another count rebuilds from the floorplan. `build/` holds every result
-and is not committed.
+The flow runs at 8 threads (`THREADS`) up to the shift hold stage and at 14
+(`ROUTE_THREADS`) from routing to the final stage. Its results depend on
+these counts, and a run at other counts rebuilds from the first stage that
+they change. `build/` holds every result and is not committed.
