@@ -177,3 +177,44 @@ in global routing (GRT-0273) nor the heap underflow seen once with
 non-default rules during repair (GRT-0183) has been checked. The leaf net of
 the front-end tree that breaks the slew limit is left to the clock-tree
 stage.
+
+Run eco-10
+----------
+
+Run eco-10 is ``make eco`` on the routed database of route-10 at 14
+threads. Extraction took 75 s and the three repair sessions 158, about 100
+and 94 s. Timing at the extracted routed database, before and after each
+session's repair (new nets without wire)::
+
+    func before repair, extracted
+      slow setup wns  -1.741 ns tns   -89.433 ns, hold wns  -0.153 ns tns    -0.233 ns
+      fast setup wns   4.239 ns tns     0.000 ns, hold wns  -0.142 ns tns    -0.687 ns
+      slew 3812, capacitance 34 pins over the limit
+    func after repair, new nets without wire
+      slow setup wns  -0.647 ns tns    -8.889 ns, hold wns   0.267 ns tns     0.000 ns
+      fast setup wns   4.287 ns tns     0.000 ns, hold wns   0.056 ns tns     0.000 ns
+      slew 1557, capacitance 15 pins over the limit
+    shift after repair, new nets without wire, scan flops' D and DE pins left out
+      slow setup wns   1.642 ns tns     0.000 ns, hold wns   0.373 ns tns     0.000 ns
+      fast setup wns   4.918 ns tns     0.000 ns, hold wns   0.056 ns tns     0.000 ns
+    capture after repair, new nets without wire
+      slow setup wns  -0.663 ns tns    -9.599 ns, hold wns   0.299 ns tns     0.000 ns
+      fast setup wns   4.216 ns tns     0.000 ns, hold wns   0.052 ns tns     0.000 ns
+
+No SRAM input was left over the antenna ratio, so the ECO buffered none.
+The repair changed 936 cells and 1,375 nets (386 resized and 54 buffers by
+repair_design, 81 resized, 13 pin swaps and 3 clones by repair_timing, 24
+hold buffers). The setup repair stopped at its iteration limit with 41
+endpoints failing.
+
+The placement and routing session routed the changes from 15,972 violations
+to none in about 30 minutes. The antenna check then found 34 nets, and the
+first antenna round's routing did not converge: after about 35 minutes it
+stood at 155, 129, 81, 70, 67 and 67 violations (met1 and met2 shorts and
+spacing), nearly all in two spots of the front end, near x 40 to 100 um,
+y 820 to 880 um and near x 560 to 600 um, y 1,240 um. The run was stopped,
+so no ``6_eco.odb``, final database or sign-off came of it.
+
+Whether the round's diodes or the repair's cells crowd those two spots has
+not been read from the database yet. That comes first in the next attempt,
+before any change to the antenna rounds.

@@ -62,6 +62,29 @@ detailed routing                  37 min, 6        45 min, 14
                                   threads          threads
 ================================  ===============  ===============
 
-Not judged here: timing and electrical figures at the extracted routed
-database, which the ECO and the final stage report, and sign-off's own
-checks.
+The clock script on the routed database with the ECO's extraction
+(``scripts/check_clock.sh 5_route.odb 6_eco_routed_CORNER.spef``)::
+
+    domain       sinks insertion     limit      skew     limit  result
+    clk_smp       5192     4.313     3.500     1.038     0.600  FAIL
+    clk_sys       2223     3.966     3.500     1.154     0.600  FAIL
+    clk_reg       1082     2.604     3.500         -         -  pass
+    u_smp_clock       0.899     0.716      0.183     0.300  pass
+    u_sys_clock       0.600     0.477      0.123     0.300  pass
+    clock network: 11615 pins, worst slew 0.890 ns at ANTENNA_4982/DIODE, limit 0.750 ns, FAIL
+
+In capture clk_shift's domain reaches 3.264 ns and passes. At the fast
+corner every domain passes (clk_smp 1.49 ns, skew 0.36 ns).
+
+Insertion fell by 0.4 ns against the placement estimate, since the trunk
+runs on met3 and met4, but skew doubled. The taps were padded to agree
+within 0.2 ns at placement parasitics, and the routed branches differ from
+that estimate by more than a pad. Of the 22 pins over the slew limit, the
+worst ten (0.890 ns) are the clk_smp switch input and nine diodes that
+antenna repair put on the leg's net into it. The script lists no more than
+ten, so the other twelve were not read. Both findings point at the next changes: pad the taps after global routing, from the
+global-route parasitics, and keep diodes off the clock legs (the leg is
+short enough on met4 to need none).
+
+Not judged here: sign-off's own checks, since the ECO stopped before the
+final stage.

@@ -52,4 +52,14 @@ route-8a               global routing,     -1.57     -185.23     -0.13      0 af
                        after 90 minutes                                     iterations           the trunk rule
 cts-9                  clock tree and      -0.41     -2.98       +0.05      --        --         47%, clk_sys on 64 taps   ``2026-12-25-clock.rst``
                        shift hold stage
+route-9                global routing,     -1.25     -129.40     -0.44      0 after   --         as cts-9                  ``2026-12-25-route-10.rst``
+                       stopped in                                           38 extra
+                       repair_design                                        iterations
+route-10               detailed routing,   -1.39     -121.36     -0.19      0 after   0          7,453 diodes, 0 antenna   ``2026-12-25-route-10.rst``
+                       global-route RC                                      38 extra             nets
+                                                                            iterations
+eco-10                 ECO repair on       -0.65     -8.89       +0.06      --        67 when    936 cells and 1,375 nets  ``2026-12-25-eco.rst``
+                       route-10, stopped                                              stopped    changed
+                       in its antenna
+                       round's routing
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================

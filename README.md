@@ -10,15 +10,18 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![placement of run place-8, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-25-place-8.png)
+![routed database of run route-10, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-25-route-10.png)
 
-The design is **not signed off**. The last whole sign-off ran on the first
-full pass (run final-6, RTL of the first freeze, `runs/2026-12-25-first-pass.rst`)
-and gave SIGNOFF FAIL. The review of that pass led to a new RTL freeze at
-cd0190c, a new placement with regions, a new clock structure and a shift
-hold stage (runs place-8 and cts-8, `runs/2026-12-25-clock.rst`). The second
-pass has not reached routing and sign-off yet, so the routed and sign-off
-figures below are still those of final-6. Every miss stands in
+The design is **not signed off**, and release 1.0 is not declared yet. The
+last whole sign-off ran on the first full pass (run final-6, RTL of the
+first freeze, `runs/2026-12-25-first-pass.rst`) and gave SIGNOFF FAIL. The
+second pass (RTL frozen at cd0190c, placement with regions, the hand-built
+clock trees, the shift hold stage) has been routed clean (run route-10: no
+overflow, no DRC violation, no antenna net) and repaired by the ECO on its
+extracted database (run eco-10), but the ECO's antenna round did not route
+clean, so it has no final database and no sign-off yet
+(`runs/2026-12-25-route-10.rst`, `runs/2026-12-25-eco.rst`). Where the table
+gives a figure of final-6, nothing newer is measured. Every miss stands in
 `signoff/pending` with its figure. Every figure that involves an SRAM rests
 on its typical-only Liberty, so it is an estimate.
 
@@ -33,19 +36,19 @@ on its typical-only Liberty, so it is an estimate.
 | coverage | 90% lines and branches | passes | sign-off, CI |
 | mutants | 85% of 30, 70% of 20 | pass (27 of 30, 18 of 20 in final-6) | sign-off, CI |
 | cells | 76,000 allowed | 74,850 after synthesis | place-8 |
-| utilization | 45% starting | 46% placed, 47% after the trees and 2,624 shift hold buffers | place-8, cts-8 |
+| utilization | 45% starting | 46% placed, 47% after the trees and the shift hold buffers | place-8, cts-9 |
 | outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-6, place-8 |
-| setup, every mode | 0 ns | placed: -0.41 ns at ss in func (capture -0.46 ns); routed: -0.89 ns in final-6 | cts-8, final-6 |
-| hold, every mode | 0 ns | placed: +0.05 ns in func, +0.07 and +0.05 ns in shift at ss and ff; routed: -0.23 ns in func and -3.51 ns in shift in final-6 | cts-8, final-6 |
-| insertion delay, slow corner | 3.5 ns | placed: clk_smp 4.72 ns, clk_sys 4.25 ns, clk_reg 3.21 ns, clk_shift in capture 3.77 ns; routed: 8.27 and 4.65 ns in final-6 | `make check_clock`, cts-8 |
-| skew per fast domain | 0.6 ns | placed: clk_smp 0.51 ns, clk_sys 0.45 ns; routed: 2.28 and 1.04 ns in final-6 | `make check_clock`, cts-8 |
-| controller legs | 0.3 ns apart | 0.04 ns and 0.05 ns | `make check_clock`, cts-8 |
+| setup, every mode | 0 ns | routed and extracted: -1.74 ns at ss in func before the ECO, -0.65 ns in func and -0.66 ns in capture after its repair (new nets without wire); shift meets; final-6 signed off -0.89 ns | eco-10, final-6 |
+| hold, every mode | 0 ns | routed and extracted, after the ECO's repair: func +0.27 and +0.06 ns, shift +0.37 and +0.06 ns, capture +0.30 and +0.05 ns at ss and ff; final-6 signed off -0.23 ns in func and -3.51 ns in shift | eco-10, final-6 |
+| insertion delay, slow corner | 3.5 ns | routed: clk_smp 4.31 ns, clk_sys 3.97 ns, clk_reg 2.60 ns, clk_shift in capture 3.26 ns | `scripts/check_clock.sh` on route-10 with the ECO's extraction |
+| skew per fast domain | 0.6 ns | routed: clk_smp 1.04 ns, clk_sys 1.15 ns (placed: 0.51 and 0.43 ns) | route-10, cts-9 |
+| controller legs | 0.3 ns apart | routed: 0.18 ns and 0.12 ns | route-10 |
 | clock-pin slew, typical | 150 ps | up to 279 ps at 13 of 8,371 pins | sign-off, final-6 |
-| clock-network slew | 0.75 ns | 1.01 ns at 20 leaf inputs of one clk_sys tap | `make check_clock`, cts-8 |
+| clock-network slew | 0.75 ns | routed: 0.89 ns at 22 pins, the worst on the clk_smp leg into the switch, which carries nine diodes | route-10 |
 | scan chains | eight, within 10%, shift through each | eight of 1,043 to 1,044, each shifts exactly | `make scan_shift`, final-6 |
 | static IR drop | 3% per rail | 0.28% on VDD and on VSS, fed at both ends of each met5 strap | sign-off, final-6 |
-| antennas | none | 8 nets at macro inputs | sign-off, final-6 |
-| routing, DRC, LVS | clean | clean (the SRAMs are black boxes in DRC and LVS) | sign-off, final-6 |
+| antennas | none | routed: none after two rounds (81, then 3 nets); final-6 signed off 8 nets at macro inputs | route-10, final-6 |
+| routing, DRC, LVS | clean | route-10 routed without a DRC violation; the ECO's antenna round stopped at 67. Final-6 signed off clean (the SRAMs are black boxes in DRC and LVS) | route-10, eco-10, final-6 |
 | crossings | every crossing listed and of its scheme | none unlisted on the floorplan database of cd0190c; the routed database is not checked yet | floorplan-7 |
 | hand-off views | each view checked | Liberty within 5.4 ps of flat timing at every corner, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-6 |
 
@@ -65,24 +68,31 @@ and `make signoff` runs the whole sign-off and the project's own scripts.
 What the second pass has changed, and what is still open:
 
 - Clock trees are built by the flow in four levels for every domain, with
-  the module gates copied at the leaves and the taps padded to balance. At
-  placement they meet skew and the legs but miss insertion by 1.2 ns
-  (clk_smp) and 0.75 ns (clk_sys). Three structures have now missed it, and
-  the run record Clock structure gives what limits it: the controller must
-  sit about 1,840 um from each of its pins, and the sinks reach 2,500 um
-  beyond it. clk_shift's capture domain reaches 3.77 ns because the test
-  controller sits 1,636 um from the shift pin. One clk_sys tap leaves 20
-  leaf inputs over the clock slew limit.
-- Hold in shift is repaired at placement in a stage of its own (2,624
-  buffers) and meets at both corners there. The ECO repairs hold in func,
-  shift and capture on the routed database. Neither has been through
-  routing and sign-off yet.
-- Run route-8 was stopped in its first repair after global routing (over
-  90 minutes in repair_design with slew and capacitance margins); the stage
-  now repairs without margins and leaves them to the ECO.
+  the module gates copied at the leaves and the taps padded to balance.
+  Routed (route-10), they miss insertion by 0.8 ns (clk_smp) and 0.5 ns
+  (clk_sys) and skew by 0.44 and 0.55 ns, because the taps are balanced on
+  placement parasitics. Three structures have now missed insertion, and the
+  run record Clock structure gives what limits it. clk_reg and clk_shift's
+  capture domain pass after routing.
+- Two changes of the clock-tree stage that a trial at placement supports
+  (run record CTS-9 trials) are committed but not yet routed: the taps of a
+  branch longer than 2,000 um sit together near the gate, and the test
+  controller's cells sit beside its multiplexer. At placement they bring
+  every clock-network pin within 0.75 ns and clk_shift's capture domain to
+  3.42 ns, for 0.11 ns of setup.
+- Hold in shift is repaired at placement in a stage of its own and by the
+  ECO in every mode, and meets in every mode after the ECO's repair on the
+  extracted routed database (eco-10, not yet signed off).
+- Repair after global routing did not finish on 90,574 nets (route-8a and
+  route-9), so the routing stage now routes without it and leaves setup,
+  hold, slew and capacitance to the ECO on the extracted database.
 - SRAM inputs whose drivers lie more than 100 um away get a buffer beside
-  the pin before global routing (311 in route-8), so that antenna repair no
-  longer strings diodes on long met4 runs into the macros. Not yet routed.
+  the pin before global routing (311 in route-10). Route-10 ended with no
+  antenna net, and no SRAM input needed the ECO's buffer.
+- The ECO (eco-10) took setup from -1.74 to -0.65 ns and routed its 936
+  changed cells clean, but the routing of its first antenna round stalled
+  at 67 violations in two crowded spots of the front end, so there is no
+  final database of the second pass yet.
 - The review of the changes after the first freeze found that
   ``ofs_ready`` falls untimed on an assertion of ``rst_smp_n`` (the
   interface now says so) and that fast LOOP settings lose lock on weak noisy
