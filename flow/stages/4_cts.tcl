@@ -149,6 +149,20 @@ foreach {switch gate} {u_smp_clock/switch_cell u_smp_clock/u_gate/gate u_sys_clo
   [$block findInst $gate] setLocation [expr {$x + [[$switch_inst getMaster] getWidth] + round(0.46 * $dbu)}] $y
 }
 
+# The rest of the test controller is set beside its multiplexer. Its shift
+# counter is clocked on the falling edge of clk_shift from the multiplexer's
+# own shift leg, and moved as a group it stayed 1,200 um south of the
+# multiplexer. The leg then ran 1,636 um and left 0.57 ns of slew at the
+# multiplexer, which put clk_shift's capture domain 0.5 ns behind clk_reg's.
+set multiplexer [$block findInst u_test_clock/reg_clock_mux]
+lassign [$multiplexer getLocation] multiplexer_x multiplexer_y
+foreach inst [$block getInsts] {
+  if {[string match u_test_clock/* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && [$inst getName] ni {u_test_clock/reg_clock_mux u_test_clock/u_reg_gate/gate}} {
+    $inst setLocation $multiplexer_x [expr {$multiplexer_y - round(2.72 * $dbu)}]
+  }
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -349,6 +363,7 @@ proc clock_cell {master name x y} {
 
 set free_leaf_sinks 24
 set gated_leaf_sinks 10
+set max_branch_span 2000.0
 array set tap_names {}
 set macro_pins {}
 set trunk_report [open $report_dir/trunks.txt w]
@@ -425,10 +440,14 @@ foreach {domain root_gate tap_depth branch_depth} {smp_clock u_smp_clock/u_gate/
       [llength $group] [to_um [lindex [lindex $taps end] 1]] [to_um [lindex [lindex $taps end] 2]] $leaves $clones]
   }
 
-  # Each branch is a clkbuf_16 beside the gate that drives four taps, about
-  # 0.35 pF of wire and pins at 2,000 um. With eight taps a branch drove up
-  # to 0.66 pF and left 0.99 ns of slew at its taps, and a repeater halfway
-  # added more delay than it saved.
+  # Each branch is a clkbuf_16 beside the gate that drives four taps. With
+  # eight taps a branch drove up to 0.66 pF and left 0.99 ns of slew at its
+  # taps, and a repeater halfway added more delay than it saved.
+  # The four taps of a branch whose net would span more than 2,000 um are
+  # set together at the corner of their box nearest the gate, so the wire
+  # among the taps hangs on the taps' lighter nets instead. On run cts-9 the
+  # branch to the south-west corner spanned 2,400 um, carried 0.60 pF and
+  # left 0.93 ns of slew at its taps.
   lassign [[$block findInst $root_gate] getLocation] gate_x gate_y
   set index 0
   foreach group [bisect $taps $branch_depth] {
@@ -440,8 +459,24 @@ foreach {domain root_gate tap_depth branch_depth} {smp_clock u_smp_clock/u_gate/
       [lindex $point 0] connect $branch_net
     }
     lassign [middle $group] x y
-    puts $trunk_report [format "%-18s %4d taps, middle x %7.1f y %7.1f, %5.0f um from the gate" ${domain}_branch_$index \
-      [llength $group] [to_um $x] [to_um $y] [to_um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]]
+
+    set xs [lsort -integer [lmap point $group {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $group {lindex $point 2}]]
+    set span [to_um [expr {max($gate_x, [lindex $xs end]) - min($gate_x, [lindex $xs 0])
+                           + max($gate_y, [lindex $ys end]) - min($gate_y, [lindex $ys 0])}]]
+    set placement "taps at their groups"
+    if {$span > $max_branch_span} {
+      set near_x [expr {min(max($gate_x, [lindex $xs 0]), [lindex $xs end])}]
+      set near_y [expr {min(max($gate_y, [lindex $ys 0]), [lindex $ys end])}]
+      set row 0
+      foreach point $group {
+        [[lindex $point 0] getInst] setLocation $near_x [expr {$near_y + round(2.72 * $row * $dbu)}]
+        incr row
+      }
+      set placement [format "taps set at x %.1f y %.1f" [to_um $near_x] [to_um $near_y]]
+    }
+    puts $trunk_report [format "%-18s %4d taps, middle x %7.1f y %7.1f, %5.0f um from the gate, net span %5.0f um, %s" ${domain}_branch_$index \
+      [llength $group] [to_um $x] [to_um $y] [to_um [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] $span $placement]
     incr index
   }
   utl::info FLW 406 "$domain: [llength $points] sinks on $index branches, [llength $taps] taps, $leaf_index leaves and $clone_index gate copies"
