@@ -436,7 +436,10 @@ this floorplan has one buffer. The clk_smp controller is placed where its
 functional leg from the west pin and its shift leg from the north pin are
 equally long, at the junction of the channels between the macro columns
 (about 1,840 um each). The clk_sys controller is placed in the west half of
-the north strip, about 900 um from both of its pins.
+the north strip, about 900 um from both of its pins. The clk_reg multiplexer
+and gate sit at the middle of the register unit, and the rest of the test
+controller beside them, so that the shift leg to the multiplexer carries no
+other load.
 
 The tree of each fast domain is built by the flow in four levels below the
 controller's gate, without the tree builder:
@@ -457,7 +460,11 @@ macro pins                12          4           clkbuf_8 beside the tap of the
 The groups are made by halving the sinks across their wider spread, so
 every tap of a domain serves the same number of sinks. clk_sys had 32 taps on
 run cts-8, where its sparsest tap drove 20 leaves across the north strip with
-1.01 ns of slew at their inputs; it has had 64 since. The taps nearer the
+1.01 ns of slew at their inputs; it has had 64 since. A clkbuf_16 keeps its
+output within the 0.75 ns slew limit up to about 0.48 pF, some 2,100 um of
+net, so the four taps of a branch whose net would span more than 2,000 um
+are set together at the corner of their group's box nearest the gate, and
+their own nets carry the rest of the distance. The taps nearer the
 gate are padded with clkbuf_4 stages (about 0.3 ns each at ss) until the
 leaves of every tap see the clock within about 0.2 ns of the latest tap.
 Every clock net that reaches no register or macro (the legs, the gate

@@ -62,4 +62,7 @@ eco-10                 ECO repair on       -0.65     -8.89       +0.06      --  
                        route-10, stopped                                              stopped    changed
                        in its antenna
                        round's routing
+cts-9t1                clock tree, trial   -0.52     -4.62       +0.07      --        --         branch taps near the      ``2026-12-25-cts-9-trials.rst``
+                       (4 threads)                                                               gate, test controller
+                                                                                                 beside its multiplexer
 =====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================
