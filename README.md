@@ -124,6 +124,11 @@ Weaknesses found so far and not yet answered by a test:
   simulation covers the gate enables.
 - The Liberty views leave out the 5% OCV, which the integration notes give
   as a margin per interface.
+- The ECO's repair sessions time the nets that they add without wire, so
+  their figures (eco-10) are optimistic until the final stage extracts the
+  rerouted database.
+- The tap padding balances the trees on placement parasitics, which the
+  routed skew of route-10 (1.04 and 1.15 ns) shows to be too coarse.
 
 ## Layout of the repository
 
