@@ -77,8 +77,8 @@ What the second pass has changed, and what is still open:
 - Two changes of the clock-tree stage that a trial at placement supports
   (run record Clock tree trials on run cts-9) are committed but not yet
   routed: the taps of a branch longer than 2,000 um sit together near the
-  gate, and the test
-  controller's cells sit beside its multiplexer. At placement they bring
+  gate, and the test controller's cells sit beside its multiplexer. At
+  placement they bring
   every clock-network pin within 0.75 ns and clk_shift's capture domain to
   3.42 ns, for 0.11 ns of setup.
 - Hold in shift is repaired at placement in a stage of its own and by the
