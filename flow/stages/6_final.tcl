@@ -5,8 +5,11 @@ file mkdir $report_dir
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/summary.tcl
+source [file dirname [info script]]/net_names.tcl
 
 read_db $build_dir/6_eco.odb
+# the ECO renamed them already; a net added since would be renamed here
+rename_instance_named_nets
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
