@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts hold route eco_parasitics eco_func eco_shift eco_capture eco final gds views view-files check_views check_views_self_test pin_table
+.PHONY: all macros synth floorplan place place_global cts hold route eco_parasitics eco_clock_edit eco_clock eco_clock_parasitics check_clock_eco eco_func eco_shift eco_capture eco final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
@@ -110,15 +110,42 @@ $(STAGE) 6_eco_$(1) --build $(BUILD_DIR) \
 endef
 
 ECO_ROUTED_SPEF := $(BUILD_DIR)/6_eco_routed_slow.spef $(BUILD_DIR)/6_eco_routed_fast.spef
+ECO_CLOCK_SPEF := $(BUILD_DIR)/6_eco_clock_slow.spef $(BUILD_DIR)/6_eco_clock_fast.spef
 
 eco_parasitics: route
 	$(STAGE) 6_eco_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_parasitics.tcl \
 	  $(addprefix --input ,$(BUILD_DIR)/5_route.odb $(STAGE_INPUTS)) \
 	  $(addprefix --output ,$(ECO_ROUTED_SPEF)) \
-	  -- openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_parasitics.tcl
+	  -- env PARASITICS_INPUT=5_route PARASITICS_OUTPUT=6_eco_routed openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_parasitics.tcl
 
-eco_func: eco_parasitics
-	$(call eco_timing,func,$(BUILD_DIR)/5_route.odb $(ECO_ROUTED_SPEF),$(BUILD_DIR)/6_eco_baseline.txt)
+# the taps balanced on the routed parasitics, routed, and extracted again
+eco_clock_edit: eco_parasitics
+	$(STAGE) 6_eco_clock_edit --build $(BUILD_DIR) \
+	  --script flow/stages/6_eco_clock.tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(BUILD_DIR)/5_route.odb $(ECO_ROUTED_SPEF) $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(BUILD_DIR)/6_eco_clock_edit.odb $(BUILD_DIR)/6_eco_clock_baseline.txt) \
+	  -- openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_clock.tcl
+
+eco_clock: eco_clock_edit
+	$(STAGE) 6_eco_clock --build $(BUILD_DIR) \
+	  --script flow/stages/6_eco.tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(BUILD_DIR)/6_eco_clock_edit.odb $(BUILD_DIR)/6_eco_clock_baseline.txt $(STAGE_INPUTS)) \
+	  --output $(BUILD_DIR)/6_eco_clock.odb \
+	  -- env ECO_INPUT=6_eco_clock_edit ECO_BASELINE=6_eco_clock_baseline.txt ECO_OUTPUT=6_eco_clock \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco.tcl
+
+eco_clock_parasitics: eco_clock
+	$(STAGE) 6_eco_clock_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_parasitics.tcl \
+	  $(addprefix --input ,$(BUILD_DIR)/6_eco_clock.odb $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(ECO_CLOCK_SPEF)) \
+	  -- env PARASITICS_INPUT=6_eco_clock PARASITICS_OUTPUT=6_eco_clock openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_parasitics.tcl
+
+# the clock script on the balanced taps
+check_clock_eco: eco_clock_parasitics
+	scripts/check_clock.sh $(BUILD_DIR)/6_eco_clock.odb $(BUILD_DIR)/6_eco_clock_CORNER.spef
+
+eco_func: eco_clock_parasitics
+	$(call eco_timing,func,$(BUILD_DIR)/6_eco_clock.odb $(ECO_CLOCK_SPEF),$(BUILD_DIR)/6_eco_baseline.txt)
 
 eco_shift: eco_func
 	$(call eco_timing,shift,$(BUILD_DIR)/6_eco_func.odb $(ECO_ROUTED_SPEF))

@@ -26,14 +26,14 @@ proc report_mode_timing {path label} {
 
 # The repair runs once per mode, each mode in a session of its own, because
 # the constraints of one mode cannot be taken out again.
-set input [dict get {func 5_route shift 6_eco_func capture 6_eco_shift} $mode]
+set input [dict get {func 6_eco_clock shift 6_eco_func capture 6_eco_shift} $mode]
 read_db $build_dir/$input.odb
 
-# parasitics of the routed database
+# parasitics of the routed database with the taps balanced
 # Nets that an earlier mode's repair created are missing from these files
 # and are timed without wire, which is short for a repair buffer's net.
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_eco_routed_$corner.spef
+  read_spef -corner $corner $build_dir/6_eco_clock_$corner.spef
 }
 
 set ::clock_tree_built 1
