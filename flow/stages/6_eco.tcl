@@ -2,16 +2,29 @@ set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports/6_eco
 file mkdir $report_dir
 
+# The same session routes the tap balance (6_eco_clock_edit against
+# 6_eco_clock_baseline.txt, into 6_eco_clock) and the timing repair
+# (6_eco_capture against 6_eco_baseline.txt, into 6_eco).
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_input [setting ECO_INPUT 6_eco_capture]
+set eco_baseline [setting ECO_BASELINE 6_eco_baseline.txt]
+set eco_output [setting ECO_OUTPUT 6_eco]
+
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/checks.tcl
 
-read_db $build_dir/6_eco_capture.odb
+read_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
@@ -27,7 +40,7 @@ global_route -start_incremental
 # in the routed database. Every net on a changed cell, before or after, is
 # rerouted.
 set baseline [dict create]
-set channel [open $build_dir/6_eco_baseline.txt r]
+set channel [open $build_dir/$eco_baseline r]
 while {[gets $channel line] >= 0} {
   dict set baseline [lindex $line 0] [lrange $line 1 end]
 }
@@ -85,18 +98,28 @@ foreach name [dict keys $changed_nets] {
 }
 utl::info FLW 611 "[dict size $changed_insts] cells and [llength $nets] nets changed by the repair"
 
-# legalize the changed cells only
-set statuses {}
-foreach inst [$block getInsts] {
-  lappend statuses $inst [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_insts [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
+# Cells that are not in the given dict are held while the others are
+# legalized, so that no routed cell moves under its wires.
+proc hold_cells {block movable} {
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      lappend statuses $inst PLACED
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $statuses
+}
+proc release_cells {statuses} {
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
   }
 }
+
+# legalize the changed cells only
+set statuses [hold_cells $block $changed_insts]
 detailed_placement
-foreach {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
+release_cells $statuses
 check_placement -verbose
 global_connect
 
@@ -106,13 +129,18 @@ foreach net $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$eco_output.rpt
 
 # detailed routing
-proc route {name} {
-  global report_dir
-  set drc_report $report_dir/drc_$name.rpt
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+# An antenna round's routing is stopped after end_iter passes.
+proc route {name {end_iter 0}} {
+  global report_dir eco_output
+  set drc_report $report_dir/drc_${eco_output}_$name.rpt
+  set options {}
+  if {$end_iter > 0} {
+    lappend options -droute_end_iter $end_iter
+  }
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$options
   set violations 0
   if {[file exists $drc_report]} {
     set channel [open $drc_report r]
@@ -123,23 +151,47 @@ proc route {name} {
 }
 
 set violations [route eco]
-
-# Rerouted nets can break the antenna rule again, so repair and reroute up
-# to twice.
-set round 0
-while {$violations == 0 && [check_antennas] && $round < 2} {
-  incr round
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
-  set violations [route antenna_$round]
-}
 if {$violations > 0} {
   utl::error FLW 612 "detailed routing left $violations violations, see $report_dir"
+}
+# restart point, and the result if the antenna rounds cannot route
+check_placement -verbose
+check_macros
+check_supply
+write_db $build_dir/${eco_output}_droute.odb
+check_antennas -report_file $report_dir/antennas_${eco_output}_droute.txt
+
+# Rerouted nets can break the antenna rule again, so repair and reroute up
+# to twice. In runs eco-10 and eco-11 on route-10 the first round's routing
+# stalled at 155, 129, 81, 70, 67 and 67 violations in two crowded spots of
+# the front end, the same figures with every other cell held in place (so
+# the 21 cells that the legalizer moved were the new diodes), and diodes
+# placed before detailed routing stopped the router with DRT-1231 (runs
+# eco-11a and eco-11b). A round's routing therefore stops after 12 passes,
+# and if it leaves any violation, the database before the rounds is the
+# stage's result and its antenna nets stay, listed in the report.
+set round 0
+set kept_before_rounds 0
+while {[check_antennas] && $round < 2} {
+  incr round
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  check_placement -verbose
+  set violations [route antenna_$round 12]
+  if {$violations > 0} {
+    utl::warn FLW 614 "antenna round $round left $violations routing violations; the database before the antenna rounds is kept, with the antenna nets of antennas_${eco_output}_droute.txt"
+    set kept_before_rounds 1
+    break
+  }
+}
+if {$kept_before_rounds} {
+  file copy -force $build_dir/${eco_output}_droute.odb $build_dir/$eco_output.odb
+  exit
 }
 
 # the diodes of the antenna rounds need their supplies
 global_connect
-check_antennas -report_file $report_dir/antennas.txt
+check_antennas -report_file $report_dir/antennas_$eco_output.txt
 check_placement -verbose
 check_macros
 check_supply
-write_db $build_dir/6_eco.odb
+write_db $build_dir/$eco_output.odb
