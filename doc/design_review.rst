@@ -212,3 +212,32 @@ P2     low       The normalized loop gives a weak preamble whose  The specificat
                  (worst 1.53 chip), where the unnormalized loop   must keep a narrow loop.                         because the response's error estimate does not
                  held 0.37 chip.                                                                                   separate a held loop from a lost one.
 =====  ========  ===============================================  ===============================================  ===============================================
+
+Findings of the second pass's routing
+-------------------------------------
+
+Found by reading the routed databases of route-10 and route-11 and the ECO
+runs on them (run record Cts-10, route-11 and route-12, and the ECO record).
+
+=====  ========  ===============================================  ===============================================  ===============================================
+id     severity  failing case                                     fix                                              covered by
+=====  ========  ===============================================  ===============================================  ===============================================
+W1     high      Every clock net of the hand-built trees is       The ECO's extraction, the sessions that read it  The count of renamed nets in each extraction's
+                 named after its driving cell, so OpenSTA read    and the final stage rename those nets with the   log (1,434 on route-10, 1,441 on route-11), and
+                 each internal SPEF node of it as a missing pin   suffix _n before extracting. The clock-tree      no STA-1652 warning in the ECO's sessions
+                 (STA-1652) and timed the whole tree without      stage keeps its names, so a database before the  after it.
+                 wire: the ECO's repair of eco-10 and the clock   ECO still carries them.
+                 script's routed figures of route-10 (insertion
+                 4.31 ns, skew 1.04 ns) were read that way.
+W2     high      The trunk's branch and tap nets carry about      The ECO measures every tap's sinks on the        Clock balance report of the ECO (taps' sinks
+                 0.5 pF each and take 1.1 to 1.4 ns of wire at    extracted routed database and adds or removes    before and after); the clock script on the
+                 the slow corner, which the placement estimate    clkbuf_4 pads ahead of the taps (6_eco_clock).   ECO's database. Insertion stays over 3.5 ns;
+                 that the tree stage balances on misses by up to  Keeping clock nets to met3 and met4 overflowed   a layer rule for the trunk nets alone is not
+                 2 ns: routed, clk_smp's taps spread from 4.3 to  global routing (route-12).                       built.
+                 6.6 ns (route-10) and 4.5 to 6.0 ns (route-11).
+W3     medium    The ECO's antenna round stalled at 67 routing    A round's routing stops after 12 passes, and if  The ECO log's FLW-0614 warning and the antenna
+                 violations in two crowded spots of the front     it leaves any violation the stage keeps the      report of the database before the rounds
+                 end, with or without the other cells held;       database before the rounds and its antenna       (antennas_6_eco_droute.txt).
+                 diodes placed before detailed routing stopped    nets, which sign-off then reports.
+                 the router with DRT-1231.
+=====  ========  ===============================================  ===============================================  ===============================================
