@@ -24,7 +24,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_routing_layers -signal met1-met4 -clock met1-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
@@ -123,12 +123,22 @@ release_cells $statuses
 check_placement -verbose
 global_connect
 
+# A rerouted net leaves the clock_trunk rule. In run eco-12 the tap
+# balance rerouted 138 branch, tap and pad nets on the rule and on met3 and
+# met4 alone, and the router stopped at 590 violations, met3 spacing and
+# shorts on those nets above all, unchanged from its fourth pass on.
+set ndr_taken 0
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_taken
+  }
 }
+utl::info FLW 616 "$ndr_taken rerouted nets taken off their non-default rule"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$eco_output.rpt
 
 # detailed routing
@@ -140,7 +150,40 @@ proc route {name {end_iter 0}} {
   if {$end_iter > 0} {
     lappend options -droute_end_iter $end_iter
   }
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$options
+  # A changed neighbour can leave a routed cell's pin without an access
+  # point, and the router then stops with DRT-1231 on a net that the ECO did
+  # not touch (run eco-12's tap balance, a RESET_B pin beside a new pad).
+  # The wires of the nets on such pins are taken up and the routing starts
+  # again, up to four times.
+  global block
+  for {set attempt 1} {1} {incr attempt} {
+    set log $report_dir/drt_${eco_output}_${name}_$attempt.log
+    # tee evaluates its command in its own scope, so the words are given
+    if {![catch {tee -file $log [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$options]} message]} {
+      break
+    }
+    set channel [open $log r]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $pins] || $attempt == 4} {
+      error $message
+    }
+    set taken 0
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose cell is not in the database"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+      }
+    }
+    utl::warn FLW 615 "routing attempt $attempt stopped with DRT-1231 at [expr {[llength $pins] / 2}] pins; wires of $taken nets taken up"
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set channel [open $drc_report r]
