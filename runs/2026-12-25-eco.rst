@@ -218,3 +218,61 @@ so no ``6_eco.odb``, final database or sign-off came of it.
 Whether the round's diodes or the repair's cells crowd those two spots has
 not been read from the database yet. That comes first in the next attempt,
 before any change to the antenna rounds.
+
+Runs eco-11a, eco-11b and eco-11: the antenna round on route-10
+---------------------------------------------------------------
+
+Each reran the routing session of eco-10 on the same repaired database
+(``6_eco_capture.odb`` of eco-10), at 14 threads, with one change to the
+antenna repair:
+
+- eco-11a put the repair ahead of detailed routing, on the global routes of
+  the rerouted nets, with every placed cell held. It found 88 violations,
+  added 178 diodes and 2 jumpers in three iterations and left none; the
+  router then stopped at its first pass with DRT-1231 (``Pin
+  u_fold/u_copy_read/buffer_word[3][31]$_DFFE_PP_/SCE does not have access
+  point``), a scan flop whose net the repair had not touched.
+- eco-11b also took up the wires of every net on the new diodes and on the
+  cells within two sites of them in their row (401 nets). The router stopped
+  with DRT-1231 at three pins: the same SCE pin, a farrow output and the X
+  pin of an SRAM clock buffer in the response RAM, which has no diode within
+  three sites of it in its row.
+- eco-11 kept the repair after detailed routing, with every placed cell held
+  while the diodes were legalized. The router routed the ECO from 15,972
+  violations to none in 14 passes, as in eco-10, the antenna check found 34
+  nets, the round added 108 diodes (21 of them moved by the legalizer), and
+  its routing went 2,301, 612, 403, 155, 129 and 81 violations, the last
+  three the figures of eco-10. It was stopped.
+
+So the cells that the legalizer moved in eco-10 were the new diodes
+themselves, and holding the rest changes nothing. Which cells crowd the two
+spots was still not read from the database. The ECO now stops a round's
+routing after 12 passes and keeps the database before the rounds if the
+round leaves any violation, so that the design goes on to sign-off with its
+antenna nets listed rather than without a final database.
+
+Run eco-12: taps balanced on the extracted routed database
+----------------------------------------------------------
+
+Run eco-12 is ``make eco`` on route-11 with the nets named after their
+cells renamed before extraction (run record Cts-10, route-11 and route-12,
+Clock nets without wire). The extraction renamed 1,441 nets. The new
+session ``6_eco_clock`` measured every tap's sinks on the extracted
+database at the slow corner, with a pad step of 0.309 ns (the mean of the
+349 routed clkbuf_4 pads)::
+
+    clk_smp: taps' sinks from 4.527 to 5.988 ns (1.460 ns), expected after 0.497 ns with the latest at 5.951 ns, 130 pads changed
+    clk_sys: taps' sinks from 3.816 to 5.211 ns (1.396 ns), expected after 0.605 ns with the latest at 5.211 ns, 154 pads changed
+
+It added 283 pads and removed one (408 cells, 533 nets changed). Its
+routing stopped twice:
+
+- first with DRT-1231 at ``u_registers/code[243]$_DFFE_PN0P_/RESET_B``, an
+  untouched net beside a new pad. The routing session now takes up the
+  wires of the nets on such pins and routes again, up to four times; the
+  second attempt went on.
+- then at 590 violations from the fourth pass to the 64th, met3 spacing and
+  met1 and met3 shorts on the rerouted branch and tap nets, which kept the
+  ``clock_trunk`` rule and were held to met3 and met4. The ECO now takes
+  the rule off every net that it reroutes (138 here) and lets clock nets use
+  met1 to met4, as the routing stage does.

@@ -7,62 +7,74 @@ placement parasitics, unless the row says otherwise. Hold is at the fast
 corner. The records beside this table give the cause and the fix of each run
 that decided something.
 
-=====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================
-run                    stage reached       WNS (ns)  TNS (ns)    hold (ns)  overflow  DRC count  area                      record
-=====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================
-synth-1                synthesis           --        --          --         --        --         56,387 cells (TAPS 16)    ``2026-12-24-synth.rst``
-                                                                                                 51,959 cells (TAPS 8)
-place-1                detailed placement  -11.46    -810.52     +0.11      not run   not run    43% of the core at        ``2026-12-24-place.rst``
-                                                                                                 floorplan, 45% placed
-place-2                detailed placement  -3.74     -346.25     +0.05      not run   not run    43% of the core at        ``2026-12-24-place.rst``
-                                                                                                 floorplan, 45% placed
-place-3                detailed placement  -1.40     -31.84      not read   0         not run    45% placed                ``2026-12-24-place.rst``
+=====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================
+run                    stage reached       WNS (ns)  TNS (ns)    hold (ns)  overflow    DRC count  area                      record
+=====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================
+synth-1                synthesis           --        --          --         --          --         56,387 cells (TAPS 16)    ``2026-12-24-synth.rst``
+                                                                                                   51,959 cells (TAPS 8)
+place-1                detailed placement  -11.46    -810.52     +0.11      not run     not run    43% of the core at        ``2026-12-24-place.rst``
+                                                                                                   floorplan, 45% placed
+place-2                detailed placement  -3.74     -346.25     +0.05      not run     not run    43% of the core at        ``2026-12-24-place.rst``
+                                                                                                   floorplan, 45% placed
+place-3                detailed placement  -1.40     -31.84      not read   0           not run    45% placed                ``2026-12-24-place.rst``
                        (timing-driven)
-place-4                detailed placement  -0.25     -0.56       +0.11      not run   not run    73,554 cells,             ``2026-12-25-place.rst``
-                       (timing-driven)                                                           45% placed
-place-5                detailed placement  -0.42     -3.11       +0.05      not run   not run    73,594 cells,             ``2026-12-25-place.rst``
-                       (timing-driven)                                                           45% placed
-route-0                detailed routing    -2.33     -37.2       -0.05      0         0          previous netlist          ``2026-12-25-first-pass.rst``
-                       (trial), extracted                                                        (place-3)
-cts-6                  clock tree          -0.36     -1.73       +0.05      not run   not run    46% placed                ``2026-12-25-first-pass.rst``
-route-6                detailed routing,   -1.23     -31.75      -0.29      0         0          frozen netlist            ``2026-12-25-first-pass.rst``
-                       global-route RC                                                           (place-5)
-final-6                filler, GDS, views  -0.88     -22.25      -0.05      0         0          47% with diodes and       ``2026-12-25-first-pass.rst``
-                       and sign-off,                                                             repair
+place-4                detailed placement  -0.25     -0.56       +0.11      not run     not run    73,554 cells,             ``2026-12-25-place.rst``
+                       (timing-driven)                                                             45% placed
+place-5                detailed placement  -0.42     -3.11       +0.05      not run     not run    73,594 cells,             ``2026-12-25-place.rst``
+                       (timing-driven)                                                             45% placed
+route-0                detailed routing    -2.33     -37.2       -0.05      0           0          previous netlist          ``2026-12-25-first-pass.rst``
+                       (trial), extracted                                                          (place-3)
+cts-6                  clock tree          -0.36     -1.73       +0.05      not run     not run    46% placed                ``2026-12-25-first-pass.rst``
+route-6                detailed routing,   -1.23     -31.75      -0.29      0           0          frozen netlist            ``2026-12-25-first-pass.rst``
+                       global-route RC                                                             (place-5)
+final-6                filler, GDS, views  -0.88     -22.25      -0.05      0           0          47% with diodes and       ``2026-12-25-first-pass.rst``
+                       and sign-off,                                                               repair
                        extracted
-eco-6                  ECO on route-6,     -0.34     -1.19       +0.05      --        0          750 cells changed,        ``2026-12-25-eco.rst``
-                       detailed routing,                                                         176 diodes added
+eco-6                  ECO on route-6,     -0.34     -1.19       +0.05      --          0          750 cells changed,        ``2026-12-25-eco.rst``
+                       detailed routing,                                                           176 diodes added
                        stopped at the
                        supply check,
                        slack at repair
-floorplan-7            floorplan, for the  --        --          --         --        --         73,600 cells              ``2026-12-25-crossings.rst``
+floorplan-7            floorplan, for the  --        --          --         --          --         73,600 cells              ``2026-12-25-crossings.rst``
                        crossings check
-cts-6t                 clock tree, trials  -1.23     -31.55      +0.08      --        --         clk_smp 3.87 to 4.47 ns   ``2026-12-25-clock.rst``
-                       (frozen netlist,                                                          at the last trial
+cts-6t                 clock tree, trials  -1.23     -31.55      +0.08      --          --         clk_smp 3.87 to 4.47 ns   ``2026-12-25-clock.rst``
+                       (frozen netlist,                                                            at the last trial
                        regions, placed
                        without timing
                        drive)
-place-8                detailed placement  -0.39     -2.61       not read   --        --         74,850 cells (RTL         ``2026-12-25-clock.rst``
-                       (timing-driven,                                                           cd0190c), 46% placed
+place-8                detailed placement  -0.39     -2.61       not read   --          --         74,850 cells (RTL         ``2026-12-25-clock.rst``
+                       (timing-driven,                                                             cd0190c), 46% placed
                        regions)
-cts-8                  clock tree and      -0.41     -2.98       +0.05      --        --         47% with 2,624 shift      ``2026-12-25-clock.rst``
-                       shift hold stage                                                          hold buffers
-route-8a               global routing,     -1.57     -185.23     -0.13      0 after   --         311 SRAM inputs           ``2026-12-25-route-8.rst``
-                       stopped in repair                                    26 extra             buffered, 350 nets on
-                       after 90 minutes                                     iterations           the trunk rule
-cts-9                  clock tree and      -0.41     -2.98       +0.05      --        --         47%, clk_sys on 64 taps   ``2026-12-25-clock.rst``
+cts-8                  clock tree and      -0.41     -2.98       +0.05      --          --         47% with 2,624 shift      ``2026-12-25-clock.rst``
+                       shift hold stage                                                            hold buffers
+route-8a               global routing,     -1.57     -185.23     -0.13      0 after     --         311 SRAM inputs           ``2026-12-25-route-8.rst``
+                       stopped in repair                                    26 extra               buffered, 350 nets on
+                       after 90 minutes                                     iterations             the trunk rule
+cts-9                  clock tree and      -0.41     -2.98       +0.05      --          --         47%, clk_sys on 64 taps   ``2026-12-25-clock.rst``
                        shift hold stage
-route-9                global routing,     -1.25     -129.40     -0.44      0 after   --         as cts-9                  ``2026-12-25-route-10.rst``
+route-9                global routing,     -1.25     -129.40     -0.44      0 after     --         as cts-9                  ``2026-12-25-route-10.rst``
                        stopped in                                           38 extra
-                       repair_design                                        iterations
-route-10               detailed routing,   -1.39     -121.36     -0.19      0 after   0          7,453 diodes, 0 antenna   ``2026-12-25-route-10.rst``
-                       global-route RC                                      38 extra             nets
-                                                                            iterations
-eco-10                 ECO repair on       -0.65     -8.89       +0.06      --        67 when    936 cells and 1,375 nets  ``2026-12-25-eco.rst``
-                       route-10, stopped                                              stopped    changed
+                       repair_design                                        iterations  
+route-10               detailed routing,   -1.39     -121.36     -0.19      0 after     0          7,453 diodes, 0 antenna   ``2026-12-25-route-10.rst``
+                       global-route RC                                      38 extra               nets
+                                                                            iterations  
+eco-10                 ECO repair on       -0.65     -8.89       +0.06      --          67 when    936 cells and 1,375 nets  ``2026-12-25-eco.rst``
+                       route-10, stopped                                                stopped    changed
                        in its antenna
                        round's routing
-cts-9t1                clock tree, trial   -0.52     -4.62       +0.07      --        --         branch taps near the      ``2026-12-25-cts-9-trials.rst``
-                       (4 threads)                                                               gate, test controller
-                                                                                                 beside its multiplexer
-=====================  ==================  ========  ==========  =========  ========  =========  ========================  ========================
+cts-9t1                clock tree, trial   -0.52     -4.62       +0.07      --          --         branch taps near the      ``2026-12-25-cts-9-trials.rst``
+                       (4 threads)                                                                 gate, test controller
+                                                                                                   beside its multiplexer
+eco-11a, eco-11b       ECO on route-10,    --        --          --         --          --         diodes at global route    ``2026-12-25-eco.rst``
+                       stopped, DRT-1231                                                           before detailed routing
+eco-11                 ECO on route-10,    --        --          --         --          67 when    round's cells held        ``2026-12-25-eco.rst``
+                       antenna round                                                    stopped
+                       stalled again
+cts-10                 clock tree, in the  -0.52     -4.62       +0.05      --          --         branch taps near the      ``2026-12-25-route-11.rst``
+                       flow                                                                        gate (cts-9t1)
+route-11               detailed routing,   -1.53     -248.00     -0.46      0 after     0          7,194 + 283 diodes, 0     ``2026-12-25-route-11.rst``
+                       global-route RC                                      40 extra               antenna nets
+                                                                            iterations  
+route-12               global routing,     --        --          --         overflow    --         clock nets on met3 and    ``2026-12-25-route-11.rst``
+                       stopped                                              left                   met4 only
+=====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================
