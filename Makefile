@@ -106,8 +106,22 @@ $(STAGE) 6_eco_$(1) --build $(BUILD_DIR) \
 	  --script flow/stages/6_eco_timing.tcl $(addprefix --script ,$(SDC_ALL)) \
 	  $(addprefix --input ,$(2) $(STAGE_INPUTS)) \
 	  $(addprefix --output ,$(BUILD_DIR)/6_eco_$(1).odb $(3)) \
-	  -- env ECO_MODE=$(1) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_timing.tcl
+	  -- env ECO_MODE=$(1) ECO_START=$(ECO_START) ECO_SPEF=$(ECO_SPEF) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_timing.tcl
 endef
+
+# The tap balance (eco_clock_edit to eco_clock_parasitics) did not route in
+# run eco-12, so the repair sessions start from the routed database and its
+# extraction unless ECO_BALANCE=1.
+ECO_BALANCE ?= 0
+ifeq ($(ECO_BALANCE),1)
+ECO_START := 6_eco_clock
+ECO_SPEF := 6_eco_clock
+ECO_START_STAGE := eco_clock_parasitics
+else
+ECO_START := 5_route
+ECO_SPEF := 6_eco_routed
+ECO_START_STAGE := eco_parasitics
+endif
 
 ECO_ROUTED_SPEF := $(BUILD_DIR)/6_eco_routed_slow.spef $(BUILD_DIR)/6_eco_routed_fast.spef
 ECO_CLOCK_SPEF := $(BUILD_DIR)/6_eco_clock_slow.spef $(BUILD_DIR)/6_eco_clock_fast.spef
@@ -144,14 +158,16 @@ eco_clock_parasitics: eco_clock
 check_clock_eco: eco_clock_parasitics
 	scripts/check_clock.sh $(BUILD_DIR)/6_eco_clock.odb $(BUILD_DIR)/6_eco_clock_CORNER.spef
 
-eco_func: eco_clock_parasitics
-	$(call eco_timing,func,$(BUILD_DIR)/6_eco_clock.odb $(ECO_CLOCK_SPEF),$(BUILD_DIR)/6_eco_baseline.txt)
+ECO_START_SPEF := $(BUILD_DIR)/$(ECO_SPEF)_slow.spef $(BUILD_DIR)/$(ECO_SPEF)_fast.spef
+
+eco_func: $(ECO_START_STAGE)
+	$(call eco_timing,func,$(BUILD_DIR)/$(ECO_START).odb $(ECO_START_SPEF),$(BUILD_DIR)/6_eco_baseline.txt)
 
 eco_shift: eco_func
-	$(call eco_timing,shift,$(BUILD_DIR)/6_eco_func.odb $(ECO_ROUTED_SPEF))
+	$(call eco_timing,shift,$(BUILD_DIR)/6_eco_func.odb $(ECO_START_SPEF))
 
 eco_capture: eco_shift
-	$(call eco_timing,capture,$(BUILD_DIR)/6_eco_shift.odb $(ECO_ROUTED_SPEF))
+	$(call eco_timing,capture,$(BUILD_DIR)/6_eco_shift.odb $(ECO_START_SPEF))
 
 eco: eco_capture
 	$(call run_stage,6_eco,6_eco,$(BUILD_DIR)/6_eco_capture.odb $(BUILD_DIR)/6_eco_baseline.txt,$(ROUTE_THREADS))

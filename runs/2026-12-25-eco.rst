@@ -276,3 +276,14 @@ routing stopped twice:
   ``clock_trunk`` rule and were held to met3 and met4. The ECO now takes
   the rule off every net that it reroutes (138 here) and lets clock nets use
   met1 to met4, as the routing stage does.
+- the third attempt went 1,733, 908, 860, 545 and 541 violations and stayed
+  at 541 to its last pass (met1 and met2 shorts, met3 spacing, most on the
+  rerouted branch and tap nets, many of them a single net's met3 wire
+  against itself every few microns), with no processor time in the passes
+  after the fourth. Why the router leaves these untouched was not found.
+
+The tap balance therefore stays out of the flow for now: ``make eco``
+starts the repair sessions from the routed database and its extraction (the
+nets renamed), and ``make eco ECO_BALANCE=1`` runs the balance stages
+first. The clock script's routed figures of the second pass come from the
+final database.

@@ -5,6 +5,7 @@ file mkdir $report_dir
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/net_names.tcl
 
 proc report_mode_timing {path label} {
   set report [open $path a]
@@ -26,14 +27,17 @@ proc report_mode_timing {path label} {
 
 # The repair runs once per mode, each mode in a session of its own, because
 # the constraints of one mode cannot be taken out again.
-set input [dict get {func 6_eco_clock shift 6_eco_func capture 6_eco_shift} $mode]
+set input [dict get [list func $::env(ECO_START) shift 6_eco_func capture 6_eco_shift] $mode]
 read_db $build_dir/$input.odb
 
-# parasitics of the routed database with the taps balanced
+# parasitics of the routed database (6_eco_routed), or of the one with the
+# taps balanced (6_eco_clock)
 # Nets that an earlier mode's repair created are missing from these files
 # and are timed without wire, which is short for a repair buffer's net.
+# The nets named after their cells are renamed as the extraction did.
+rename_instance_named_nets
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_eco_clock_$corner.spef
+  read_spef -corner $corner $build_dir/$::env(ECO_SPEF)_$corner.spef
 }
 
 set ::clock_tree_built 1
