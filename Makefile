@@ -297,15 +297,22 @@ early: place
 early_global: place_global
 	$(SIGNOFF) --early $(BUILD_DIR)/3_place_gp.odb
 
-# the whole sign-off, then the project's own scripts on the final layout
-SIGNOFF_STEPS := signoff_run check_clock_final scan_shift check_floorplan_final clock_control clock_control_netlist four_state check_views
+# the whole sign-off, and beside it the project's own scripts on the final
+# layout, one after the other; the sign-off run's output goes to its log
+# and its last lines are shown at the end
+SIGNOFF_STEPS := check_clock_final scan_shift check_floorplan_final clock_control clock_control_netlist four_state check_views
 
 signoff: all
 	@passed=0; failed=0; \
+	echo "signoff: signoff_run, beside the other steps, log in $(BUILD_DIR)/signoff_run.log"; \
+	$(MAKE) --no-print-directory signoff_run > $(BUILD_DIR)/signoff_run.log 2>&1 & run=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$step failed"; fi; \
 	done; \
+	echo "signoff: waiting for signoff_run"; \
+	if wait $$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: signoff_run failed"; fi; \
+	tail -n 60 $(BUILD_DIR)/signoff_run.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -472,6 +472,15 @@ outputs, the branches, the pads and most taps) takes a non-default rule of
 double width and double spacing on met3 and met4. Global routing drops the
 rule where it congests, which on route-8 was a few branch and pad nets.
 
+Routed, the padding misses: the branch and tap nets carry about 0.5 pF each
+and take 1.1 to 1.4 ns of wire at ss, which the placement estimate that the
+padding reads misses by up to 2 ns, and on route-11 the taps' sinks spread
+from 4.5 to 6.0 ns in clk_smp and from 3.8 to 5.2 ns in clk_sys (run record
+Cts-10, route-11 and route-12). Holding clock nets to met3 and met4
+overflowed global routing, and pads set from the extracted routed database
+did not route in the ECO (run eco-12), so the structure as built misses the
+insertion and skew limits; the design review lists it as W2.
+
 The module gates ``u_front_gate`` and ``u_back_gate`` are taken out of the
 root. Their registers are grouped with the rest of their domain, and at each
 tap the gated registers get copies of the module's gate (sdlclkp_4 on the
