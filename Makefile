@@ -169,8 +169,15 @@ eco_shift: eco_func
 eco_capture: eco_shift
 	$(call eco_timing,capture,$(BUILD_DIR)/6_eco_shift.odb $(ECO_START_SPEF))
 
+# A routing that stops at pins without an access point (FLW-0615) writes
+# them down, and the next attempt reroutes their nets from the start.
 eco: eco_capture
-	$(call run_stage,6_eco,6_eco,$(BUILD_DIR)/6_eco_capture.odb $(BUILD_DIR)/6_eco_baseline.txt,$(ROUTE_THREADS))
+	@for attempt in 1 2 3; do \
+	  if $(call run_stage,6_eco,6_eco,$(BUILD_DIR)/6_eco_capture.odb $(BUILD_DIR)/6_eco_baseline.txt,$(ROUTE_THREADS)); then exit 0; fi; \
+	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco.log || exit 1; \
+	  echo "eco: attempt $$attempt stopped at pins without an access point, routing again"; \
+	done; \
+	exit 1
 
 final: eco
 	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco.odb,$(ROUTE_THREADS))

@@ -128,6 +128,26 @@ global_connect
 # met4 alone, and the router stopped at 590 violations, met3 spacing and
 # shorts on those nets above all, unchanged from its fourth pass on.
 set ndr_taken 0
+# Pins that an earlier attempt of this stage found without an access point
+# (DRT-1231, see route below): their nets are rerouted too.
+set no_access_file $report_dir/no_access_$eco_output.txt
+if {[file exists $no_access_file]} {
+  set channel [open $no_access_file r]
+  foreach pin [split [string trim [read $channel]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [lsearch -exact $nets [$iterm getNet]] < 0} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  close $channel
+  utl::info FLW 617 "nets of the pins in $no_access_file rerouted as well"
+}
+
 foreach net $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -152,37 +172,27 @@ proc route {name {end_iter 0}} {
   }
   # A changed neighbour can leave a routed cell's pin without an access
   # point, and the router then stops with DRT-1231 on a net that the ECO did
-  # not touch (run eco-12's tap balance, a RESET_B pin beside a new pad).
-  # The wires of the nets on such pins are taken up and the routing starts
-  # again, up to four times.
-  global block
-  for {set attempt 1} {1} {incr attempt} {
-    set log $report_dir/drt_${eco_output}_${name}_$attempt.log
-    # tee evaluates its command in its own scope, so the words are given
-    if {![catch {tee -file $log [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$options]} message]} {
-      break
-    }
+  # not touch (runs eco-12 and eco-13, u_registers/code[243]'s RESET_B).
+  # A second detailed_route in the same session then stalled (eco-12 at 541
+  # violations, eco-13 at about 6,200, where eco-11 without the error routed
+  # clean), so the pins are written down and the stage stops; the Makefile
+  # runs it again, and the next session reroutes those pins' nets from the
+  # start.
+  global no_access_file
+  set log $report_dir/drt_${eco_output}_$name.log
+  if {[catch {tee -file $log [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$options]} message]} {
     set channel [open $log r]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
     close $channel
-    if {![llength $pins] || $attempt == 4} {
-      error $message
-    }
-    set taken 0
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, whose cell is not in the database"
+    if {[llength $pins]} {
+      set channel [open $no_access_file a]
+      foreach {match pin} $pins {
+        puts $channel $pin
       }
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr taken
-      }
+      close $channel
+      utl::error FLW 615 "detailed routing stopped with DRT-1231 at [expr {[llength $pins] / 2}] pins, written to $no_access_file for the next attempt"
     }
-    utl::warn FLW 615 "routing attempt $attempt stopped with DRT-1231 at [expr {[llength $pins] / 2}] pins; wires of $taken nets taken up"
+    error $message
   }
   set violations 0
   if {[file exists $drc_report]} {
