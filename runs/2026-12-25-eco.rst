@@ -287,3 +287,50 @@ starts the repair sessions from the routed database and its extraction (the
 nets renamed), and ``make eco ECO_BALANCE=1`` runs the balance stages
 first. The clock script's routed figures of the second pass come from the
 final database.
+
+Runs eco-13 and eco-14: repair on route-11
+------------------------------------------
+
+Run eco-13 is ``make eco`` on route-11 without the tap balance, the first
+ECO whose repair sessions read the clock trees with their wire. Timing at
+the extracted routed database (the nets renamed), before and after each
+session's repair (new nets without wire)::
+
+    func before repair, extracted
+      slow setup wns  -1.563 ns tns  -207.265 ns, hold wns  -0.346 ns tns    -1.053 ns
+      fast setup wns   4.165 ns tns     0.000 ns, hold wns  -0.149 ns tns    -0.716 ns
+      failing endpoints, both corners: setup 422, hold 15
+      slew 3849, capacitance 32 pins over the limit
+    func after repair, new nets without wire
+      slow setup wns  -0.838 ns tns   -20.461 ns, hold wns   0.280 ns tns     0.000 ns
+      fast setup wns   4.165 ns tns     0.000 ns, hold wns   0.052 ns tns     0.000 ns
+      failing endpoints, both corners: setup 70, hold 0
+      slew 1744, capacitance 9 pins over the limit
+    shift after repair, new nets without wire, scan flops' D and DE pins left out
+      slow setup wns   2.478 ns tns     0.000 ns, hold wns   0.280 ns tns     0.000 ns
+      fast setup wns   4.847 ns tns     0.000 ns, hold wns   0.052 ns tns     0.000 ns
+    capture after repair, new nets without wire
+      slow setup wns  -0.883 ns tns   -20.359 ns, hold wns   0.280 ns tns     0.000 ns
+      fast setup wns   4.169 ns tns     0.000 ns, hold wns   0.052 ns tns     0.000 ns
+
+The sessions took 198, about 120 and 121 s. The repair changed 1,025 cells
+and 1,467 nets. Routing stopped at once with DRT-1231 at
+``u_registers/code[243]$_DFFE_PN0P_/RESET_B``, the pin of eco-12, so the
+pin is short of access on route-11 itself and not beside a pad. The
+in-session retry then went 19,834, 9,441, ..., 7,068, 6,692, 6,408, 6,278
+and 6,218 violations in its first nine passes (met1 and met2 shorts on
+many nets) and was stopped, where eco-11 on route-10, without the error,
+had reached none in 14 passes.
+
+So the routing session now stops at DRT-1231, writes the pins down
+(``reports/6_eco/no_access_6_eco.txt``) and ``make eco`` runs it again
+(up to three attempts), rerouting those pins' nets from the start. Run
+eco-14 is that second attempt on eco-13's repaired database, with the pin
+of eco-13 in the file.
+
+Eco-14 routed clean: 13,695 violations after the first pass, none after
+13, without DRT-1231. The antenna check found 29 nets; the first round
+added 115 diodes and its routing went 1,740, 364, 291, 17 and none; the
+second found 1 net, added 26 diodes and routed 180, 15, 26 and none; the
+check after it found no antenna net. The routing session took 2,794 s. Its
+database went on to the final stage as run final-14.
