@@ -77,4 +77,17 @@ route-11               detailed routing,   -1.53     -248.00     -0.46      0 af
                                                                             iterations  
 route-12               global routing,     --        --          --         overflow    --         clock nets on met3 and    ``2026-12-25-route-11.rst``
                        stopped                                              left                   met4 only
+eco-12                 tap balance on      --        --          --         --          541 when   283 pads added, 1         ``2026-12-25-eco.rst``
+                       route-11, routing                                                stopped    removed
+                       stalled
+eco-13                 ECO repair on       -0.84     -20.46      +0.05      --          about      1,025 cells and 1,467     ``2026-12-25-eco.rst``
+                       route-11, in-                                                    6,200      nets changed
+                       session retry                                                    when
+                                                                                        stopped
+                       stalled
+eco-14                 ECO routing of      --        --          --         --          0          115 + 26 diodes, 0        ``2026-12-25-eco.rst``
+                       eco-13 again                                                                antenna nets
+final-14               filler, GDS,        -2.38     -124.70     -0.12      0           0          47% with filler and       ``2026-12-26-final-14.rst``
+                       views, sign-off,                                                            diodes
+                       extracted
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================
