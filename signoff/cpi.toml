@@ -64,6 +64,23 @@ scheme = "synchroniser"
 from = ["u_copy_fifo.write_gray", "u_copy_fifo.read_gray"]
 reason = "Gray-coded pointers of the copy FIFO, each through a three-stage synchronizer"
 
+# The output entries come first: a chain can end on a held word of a
+# qualified crossing (chain 2 on final-14), and that word's entry would
+# otherwise take its path to the chain output.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["tap_valid", "tap_first", "tap_index*", "tap_data*", "ofs_ready", "scan_out*"]
+modes = ["capture"]
+reason = "in capture the tester strobes the outputs only after the capture pulses, with the clocks stopped, and reads the captured state through the chains in shift"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "the chain outputs carry nothing in functional operation"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_copy_fifo.storage*"]
@@ -133,20 +150,6 @@ scheme = "static"
 from = ["smp_valid", "smp_data*", "ofs_valid", "ofs_time*", "ofs_freq*", "tap_ready"]
 modes = ["capture"]
 reason = "in capture the tester holds the functional inputs steady from the last shift cycle through both capture pulses"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["tap_valid", "tap_first", "tap_index*", "tap_data*", "ofs_ready", "scan_out*"]
-modes = ["capture"]
-reason = "in capture the tester strobes the outputs only after the capture pulses, with the clocks stopped, and reads the captured state through the chains in shift"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "the chain outputs carry nothing in functional operation"
 
 # reset clears between domains
 [[crossing]]

@@ -10,47 +10,45 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![routed database of run route-10, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-25-route-10.png)
+![final database of run final-14, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-14.png)
 
-The design is **not signed off**, and release 1.0 is not declared yet. The
-last whole sign-off ran on the first full pass (run final-6, RTL of the
-first freeze, `runs/2026-12-25-first-pass.rst`) and gave SIGNOFF FAIL. The
-second pass (RTL frozen at cd0190c, placement with regions, the hand-built
-clock trees, the shift hold stage) has been routed clean (run route-10: no
-overflow, no DRC violation, no antenna net) and repaired by the ECO on its
-extracted database (run eco-10), but the ECO's antenna round did not route
-clean, so it has no final database and no sign-off yet
-(`runs/2026-12-25-route-10.rst`, `runs/2026-12-25-eco.rst`). Where the table
-gives a figure of final-6, nothing newer is measured. Every miss stands in
-`signoff/pending` with its figure. Every figure that involves an SRAM rests
-on its typical-only Liberty, so it is an estimate.
+The design is **not signed off**, and release 1.0 is not declared. The
+second full pass (RTL frozen at cd0190c) reached the final stage, its views
+and a whole recorded sign-off in run final-14 (`runs/2026-12-26-final-14.rst`,
+row in `runs/signoff.csv`), at commit c7b6d0a (later commits up to the record change only documents); the verdict was
+SIGNOFF FAIL (20 groups passed; crossings, routing, antenna, DRC, LVS, parasitics and record failed; slack, clocks and electrical open under their pending rows). The first full pass is run final-6
+(`runs/2026-12-25-first-pass.rst`). Every miss stands in `signoff/pending`
+with its figure. Every figure that involves an SRAM rests on its
+typical-only Liberty, so it is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 10 testbench runs pass on the RTL of cd0190c, every tap checked; the final netlist of final-6 passed the 9 runs of its time | sign-off bench, gatesim of final-6 |
+| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-14 |
 | loop gain over the signal level | within a factor of two | 0.340 at full scale, 0.387 at 1/8 (ratio 0.88) | testbench `test=level` |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
 | loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on the routed controllers of final-6 at ss and ff; closest high phase 0.024 ns inside its tolerance | `make clock_control`, `make clock_control_netlist` |
-| coverage | 90% lines and branches | passes | sign-off, CI |
-| mutants | 85% of 30, 70% of 20 | pass (27 of 30, 18 of 20 in final-6) | sign-off, CI |
+| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-14's routed controllers at ff; **at ss the clk_sys controller's high phase is 7.358 ns, 0.455 ns short against a tolerance of 0.350 ns (18,750 errors)** | `make clock_control`, `make clock_control_netlist`, final-14 |
+| coverage | 90% lines and branches | passes | sign-off, final-14 |
+| mutants | 85% of 30, 70% of 20 | pass (27 of 30 and 18 of 20 killed) | sign-off, final-14 |
 | cells | 76,000 allowed | 74,850 after synthesis | place-8 |
-| utilization | 45% starting | 46% placed, 47% after the trees and the shift hold buffers | place-8, cts-9 |
-| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-6, place-8 |
-| setup, every mode | 0 ns | routed and extracted: -1.74 ns at ss in func before the ECO, -0.65 ns in func and -0.66 ns in capture after its repair (new nets without wire); shift meets; final-6 signed off -0.89 ns | eco-10, final-6 |
-| hold, every mode | 0 ns | routed and extracted, after the ECO's repair: func +0.27 and +0.06 ns, shift +0.37 and +0.06 ns, capture +0.30 and +0.05 ns at ss and ff; final-6 signed off -0.23 ns in func and -3.51 ns in shift | eco-10, final-6 |
-| insertion delay, slow corner | 3.5 ns | routed: clk_smp 4.31 ns, clk_sys 3.97 ns, clk_reg 2.60 ns, clk_shift in capture 3.26 ns | `scripts/check_clock.sh` on route-10 with the ECO's extraction |
-| skew per fast domain | 0.6 ns | routed: clk_smp 1.04 ns, clk_sys 1.15 ns (placed: 0.51 and 0.43 ns) | route-10, cts-9 |
-| controller legs | 0.3 ns apart | routed: 0.18 ns and 0.12 ns | route-10 |
-| clock-pin slew, typical | 150 ps | up to 279 ps at 13 of 8,371 pins | sign-off, final-6 |
-| clock-network slew | 0.75 ns | routed: 0.89 ns at 22 pins, the worst on the clk_smp leg into the switch, which carries nine diodes | route-10 |
-| scan chains | eight, within 10%, shift through each | eight of 1,043 to 1,044, each shifts exactly | `make scan_shift`, final-6 |
-| static IR drop | 3% per rail | 0.28% on VDD and on VSS, fed at both ends of each met5 strap | sign-off, final-6 |
-| antennas | none | routed: none after two rounds (81, then 3 nets); final-6 signed off 8 nets at macro inputs | route-10, final-6 |
-| routing, DRC, LVS | clean | route-10 routed without a DRC violation; the ECO's antenna round stopped at 67. Final-6 signed off clean (the SRAMs are black boxes in DRC and LVS) | route-10, eco-10, final-6 |
-| crossings | every crossing listed and of its scheme | none unlisted on the floorplan database of cd0190c; the routed database is not checked yet | floorplan-7 |
-| hand-off views | each view checked | Liberty within 5.4 ps of flat timing at every corner, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-6 |
+| utilization | 45% starting | 47% of the core in final-14 | final-14 |
+| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-14 |
+| setup, every mode | 0 ns | **-2.38 ns at ss in func and capture** (238 and 231 endpoints, TNS -125.3 ns); shift meets | sign-off, final-14 |
+| hold, every mode | 0 ns | **-0.18 ns (ss), -0.20 ns (tt), -0.12 ns (ff)** at 5, 22 and 32 endpoints in each mode; removal -0.02 ns at tt at 2 | sign-off, final-14 |
+| insertion delay, slow corner | 3.5 ns | **clk_smp 5.92 ns, clk_sys 5.61 ns**; clk_reg 3.14 ns and clk_shift in capture 3.27 ns pass | `make check_clock_final`, final-14 |
+| skew per fast domain | 0.6 ns | **clk_smp 1.83 ns, clk_sys 1.95 ns** | `make check_clock_final`, final-14 |
+| controller legs | 0.3 ns apart | 0.29 ns and 0.12 ns | `make check_clock_final`, final-14 |
+| port skew | 0.5 ns | **clk_sys 0.52 ns** (20 of 244 port registers) | sign-off, final-14 |
+| clock-pin slew, typical | 150 ps | **up to 770 ps at 338 of 8,504 pins** | sign-off, final-14 |
+| clock-network slew | 0.75 ns | **1.74 ns at 66 pins**, the taps' first pads at the far ends of the branch nets | `make check_clock_final`, final-14 |
+| signal slew and capacitance | library and SDC limits | **slew over at 1,479 pins at ss (worst 5.17 ns), capacitance at 15 (worst 345 fF against 181 fF)**, on nets that the ECO's own buffers drive | sign-off, final-14 |
+| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-14 |
+| static IR drop | 3% per rail | passes, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-14 |
+| antennas | none | none | sign-off, final-14 |
+| routing, DRC, LVS | clean | **48 open nets** (routing and LVS), 23 met3 and met4 minimum-area spots on clk_reg trunk nets; the same 23 spots in DRC (m3.6, m4.4a) | sign-off, final-14 |
+| crossings | every crossing listed and of its scheme | in final-14's run 2 of 20 items failed: the path from the last flop of chain 2, a held configuration word, to `scan_out[2]` was taken by that word's qualified entry; with the chain-output entries first, the crossings group alone passes on final-14 | sign-off, final-14; `signoff run --only crossings` after it |
+| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-14 |
 
 ## Status
 
@@ -63,37 +61,40 @@ decode (finding 5), and the clock budget for the stronger clock switch.
 From the freeze on, CI also runs coverage.
 
 Every stage from synthesis to the hand-off views is built by `make`, with
-the ECO stage on the routed database between routing and the final stage,
-and `make signoff` runs the whole sign-off and the project's own scripts.
-What the second pass has changed, and what is still open:
+the ECO stages on the routed database between routing and the final stage,
+and `make signoff` runs the whole sign-off and, beside it, the project's own
+scripts. What the second pass has changed, and what is still open:
 
 - Clock trees are built by the flow in four levels for every domain, with
-  the module gates copied at the leaves and the taps padded to balance.
-  Routed (route-10), they miss insertion by 0.8 ns (clk_smp) and 0.5 ns
-  (clk_sys) and skew by 0.44 and 0.55 ns, because the taps are balanced on
-  placement parasitics. Three structures have now missed insertion, and the
-  run record Clock structure gives what limits it. clk_reg and clk_shift's
-  capture domain pass after routing.
-- Two changes of the clock-tree stage that a trial at placement supports
-  (run record Clock tree trials on run cts-9) are committed but not yet
-  routed: the taps of a branch longer than 2,000 um sit together near the
-  gate, and the test controller's cells sit beside its multiplexer. At
-  placement they bring
-  every clock-network pin within 0.75 ns and clk_shift's capture domain to
-  3.42 ns, for 0.11 ns of setup.
+  the module gates copied at the leaves and the taps padded to balance on
+  placement parasitics. Routed, the branch and tap nets carry about 0.5 pF
+  each and take 1.1 to 1.4 ns of wire at ss, which that estimate misses by
+  up to 2 ns, so final-14 misses insertion (clk_smp 5.92 ns, clk_sys
+  5.61 ns) and skew (1.83 and 1.95 ns); clk_reg (3.14 ns) and the legs
+  (0.29 and 0.12 ns) pass. Four structures have now missed the insertion
+  limit. Keeping clock nets on met3 and met4 overflowed global routing
+  (route-12), and pads set from the extracted routed database did not route
+  in the ECO (eco-12, kept behind `ECO_BALANCE=1`).
+- Until this pass the clock nets were named after their cells, and OpenSTA
+  read their SPEF nodes as missing pins and timed every hand-built tree
+  without wire (review W1). The README's earlier routed clock figures of
+  route-10 (4.31 and 3.97 ns) and the ECO repair of eco-10 were read that
+  way. The ECO's extraction and the final stage now rename those nets.
+- The ECO repairs setup, hold, slew and capacitance on the extracted routed
+  database, one mode per session, and routes its changes in a session of
+  its own. On final-14 its repair estimate (setup -0.84 ns at ss in func,
+  new nets without wire) came out at -2.38 ns once extracted, with slew up
+  to 5.17 ns on nets that its own buffers drive: a second repair round on
+  the final extraction is the next step.
+- The ECO's routing stops at pins without an access point (DRT-1231) and
+  `make eco` routes again with their nets rerouted; an antenna round whose
+  routing does not converge in 12 passes leaves the database before the
+  rounds. Final-14 needed neither fallback and has no antenna net at the
+  flow's own check.
 - Hold in shift is repaired at placement in a stage of its own and by the
-  ECO in every mode, and meets in every mode after the ECO's repair on the
-  extracted routed database (eco-10, not yet signed off).
-- Repair after global routing did not finish on 90,574 nets (route-8a and
-  route-9), so the routing stage now routes without it and leaves setup,
-  hold, slew and capacitance to the ECO on the extracted database.
+  ECO in every mode.
 - SRAM inputs whose drivers lie more than 100 um away get a buffer beside
-  the pin before global routing (311 in route-10). Route-10 ended with no
-  antenna net, and no SRAM input needed the ECO's buffer.
-- The ECO (eco-10) took setup from -1.74 to -0.65 ns and routed its 936
-  changed cells clean, but the routing of its first antenna round stalled
-  at 67 violations in two crowded spots of the front end, so there is no
-  final database of the second pass yet.
+  the pin before global routing (311 in route-11).
 - The review of the changes after the first freeze found that
   ``ofs_ready`` falls untimed on an assertion of ``rst_smp_n`` (the
   interface now says so) and that fast LOOP settings lose lock on weak noisy
@@ -101,6 +102,8 @@ What the second pass has changed, and what is still open:
   reset setting).
 - The cell count is 74,850 against the 38,000 of the first estimate; the six
   interpolators and derotators alone take about 30,000.
+- Release 1.0 waits for the second repair round: final-14's setup is worse
+  than final-6's, and the integration notes still give final-6's figures.
 
 Weaknesses found so far and not yet answered by a test:
 
@@ -125,10 +128,13 @@ Weaknesses found so far and not yet answered by a test:
 - The Liberty views leave out the 5% OCV, which the integration notes give
   as a margin per interface.
 - The ECO's repair sessions time the nets that they add without wire, so
-  their figures (eco-10) are optimistic until the final stage extracts the
-  rerouted database.
-- The tap padding balances the trees on placement parasitics, which the
-  routed skew of route-10 (1.04 and 1.15 ns) shows to be too coarse.
+  their figures are optimistic until the final stage extracts the rerouted
+  database: on final-14 by 1.5 ns of setup.
+- The tap balance on the routed database (6_eco_clock) leaves its routing
+  at 541 violations, for a reason not found (eco-12).
+- One pin, ``u_registers/code[243]``'s RESET_B, has no access point for the
+  ECO's router on route-11 although routing reached it; its net is rerouted
+  from the start.
 
 ## Layout of the repository
 
@@ -166,7 +172,7 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/cpi/views`: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF per corner and a standalone SDC per mode |
 | `make check_views`, `make pin_table` | the views against the final database, and the pin table of the integration notes written from it |
 | `make check_clock`, `make scan_shift` | the clock script on the clock-tree database, and the scan shift simulation on the final one |
-| `make signoff` | every stage from the committed files, the whole sign-off, then the clock script, the scan shift simulation, the floorplan check and the two simulations; `SIGNOFF_THREADS=8` gives sign-off eight cores, `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
+| `make signoff` | every stage from the committed files, then the whole sign-off and, beside it, the clock script, the scan shift simulation, the floorplan check, the controller simulations on the RTL and the final netlist, the four-state simulation and the view checks; `SIGNOFF_THREADS=8` gives sign-off eight cores, `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
 | `make` | every stage and view |
 
 The flow runs at 8 threads (`THREADS`) up to the shift hold stage and at 14
