@@ -240,4 +240,12 @@ W3     medium    The ECO's antenna round stalled at 67 routing    A round's rout
                  end, with or without the other cells held;       database before the rounds and its antenna       (antennas_6_eco_droute.txt).
                  diodes placed before detailed routing stopped    nets, which sign-off then reports.
                  the router with DRT-1231.
+W4     high      Final-14 has 48 open nets (new nets of the       Not fixed. The routing check passes on           Sign-off's routing, LVS and parasitics groups
+                 ECO's repair buffers and clock trunk nets),      route-11, so the ECO's routing session made      on final-14; the routing check on route-11.
+                 although the ECO's router reported no            them.
+                 violation.
+W5     medium    The routed clk_sys controller of final-14 gives  Not fixed; its cause has not been read.          ``make clock_control_netlist`` on final-14.
+                 a high phase of 7.358 ns at ss, 0.455 ns short
+                 of half the period, against the 0.350 ns
+                 tolerance of the controller simulation.
 =====  ========  ===============================================  ===============================================  ===============================================

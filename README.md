@@ -15,7 +15,8 @@ memories.
 The design is **not signed off**, and release 1.0 is not declared. The
 second full pass (RTL frozen at cd0190c) reached the final stage, its views
 and a whole recorded sign-off in run final-14 (`runs/2026-12-26-final-14.rst`,
-row in `runs/signoff.csv`), at commit c7b6d0a (later commits up to the record change only documents); the verdict was
+row in `runs/signoff.csv`), at commit c7b6d0a (the commits after it change documents, the pending list
+and the order of the crossing entries); the verdict was
 SIGNOFF FAIL (20 groups passed; crossings, routing, antenna, DRC, LVS, parasitics and record failed; slack, clocks and electrical open under their pending rows). The first full pass is run final-6
 (`runs/2026-12-25-first-pass.rst`). Every miss stands in `signoff/pending`
 with its figure. Every figure that involves an SRAM rests on its
@@ -89,8 +90,13 @@ scripts. What the second pass has changed, and what is still open:
 - The ECO's routing stops at pins without an access point (DRT-1231) and
   `make eco` routes again with their nets rerouted; an antenna round whose
   routing does not converge in 12 passes leaves the database before the
-  rounds. Final-14 needed neither fallback and has no antenna net at the
-  flow's own check.
+  rounds. Eco-14 is the second attempt, with one pin's net rerouted from
+  the start; its antenna rounds converged, and sign-off finds no antenna
+  net.
+- Sign-off finds 48 open nets in final-14 (new nets of the ECO's repair
+  buffers and some clock trunk nets), although the ECO's router reported no
+  violation; the routing check passes on route-11's database, so the ECO's
+  routing session made them. Their cause is the first thing to find next.
 - Hold in shift is repaired at placement in a stage of its own and by the
   ECO in every mode.
 - SRAM inputs whose drivers lie more than 100 um away get a buffer beside
