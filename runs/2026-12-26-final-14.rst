@@ -118,7 +118,10 @@ Failing items, in short (the log gives each in full):
   ``sys_clock_branch_2_n``). The same check on route-11's database
   (``signoff run --only routing -D layout=5_route``, 528 s) passed 5 of 5, so
   the ECO's routing made the opens, while its router reported no violation.
-  @@DROUTE@@
+  The check on ``6_eco_droute.odb``, the ECO's database after its main
+  routing and before the antenna rounds, found the same 48 open nets and
+  22 and 2 minimum-area spots, so the main routing of the changes made
+  them, not the antenna rounds.
   Routing also finds minimum-area violations on met3 and met4 at 23 spots
   of ``reg_clock_branch_2_n`` and ``reg_clock_tap_0_n``.
 - clocks: clock-pin slew at tt up to 770 ps at 338 of 8,504 pins (the
