@@ -17,6 +17,7 @@ set eco_output [setting ECO_OUTPUT 6_eco]
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/checks.tcl
+source [file dirname [info script]]/dangling_vias.tcl
 
 read_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
@@ -161,6 +162,55 @@ foreach net $nets {
 utl::info FLW 616 "$ndr_taken rerouted nets taken off their non-default rule"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$eco_output.rpt
 
+# Nets left without a route guide
+# In run eco-14, 36 of the 93 nets that the repair created got no guide
+# from the incremental global route, and detailed routing left them
+# without a wire (open nets in sign-off's routing, LVS and parasitics).
+# Taking a pin off and putting it back, or moving a cell on them, did not
+# make the router take them up again; the nets are created anew under the
+# same name, which did. Any net still without a guide stops the stage.
+proc unguided_nets {nets} {
+  set unguided {}
+  foreach net $nets {
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && ![llength [$net getGuides]]} {
+      lappend unguided $net
+    }
+  }
+  return $unguided
+}
+proc guide_nets {nets name} {
+  global block report_dir eco_output
+  set unguided [unguided_nets $nets]
+  if {![llength $unguided]} {
+    return
+  }
+  utl::warn FLW 618 "[llength $unguided] rerouted nets have no route guide after $name; they are created anew and routed again"
+  global_route -start_incremental
+  set renewed {}
+  foreach net $unguided {
+    set net_name [$net getName]
+    set fresh [odb::dbNet_create $block ${net_name}__renewed]
+    $fresh setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $net_name
+    lappend renewed $fresh
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_${eco_output}_${name}_renewed.rpt
+  set still [unguided_nets $renewed]
+  if {[llength $still]} {
+    utl::error FLW 619 "[llength $still] nets still have no route guide: [lmap net [lrange $still 0 9] {$net getName}]"
+  }
+}
+guide_nets $nets eco
+
 # detailed routing
 # An antenna round's routing is stopped after end_iter passes.
 proc route {name {end_iter 0}} {
@@ -203,7 +253,65 @@ proc route {name {end_iter 0}} {
   return $violations
 }
 
-set violations [route eco]
+# Dangling vias, and the nets that they mark
+# In run eco-14 the routing rerouted parts of twelve clock trunk nets that
+# the ECO had not touched, and left each of them open: a segment on the
+# trunk's rule was written with one point only, and vias stood where the
+# old route had been (23 spots of minimum area on met3 and met4, 12 of the
+# 48 open nets in final-14). The dangling vias are taken out, and every
+# net that had one is rerouted from the start, off its rule like every
+# rerouted net; the routing is then checked again, twice at most.
+proc clean_dangling_vias {name} {
+  global block report_dir eco_output
+  lassign [remove_dangling_vias $block $report_dir/dangling_vias_${eco_output}_$name.txt] removed changed skipped
+  utl::info FLW 620 "$removed dangling vias removed from [llength $changed] nets after routing $name; $skipped nets not examined"
+  if {$skipped > 0} {
+    utl::error FLW 621 "$skipped routed nets could not be examined for dangling vias"
+  }
+  return $changed
+}
+proc reroute_nets {names name} {
+  global block
+  global_route -start_incremental
+  set nets {}
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    lappend nets $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setNonDefaultRule NULL
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  guide_nets $nets $name
+}
+proc route_clean {name {end_iter 0}} {
+  set violations [route $name $end_iter]
+  if {$violations > 0} {
+    return $violations
+  }
+  set marked [clean_dangling_vias $name]
+  set pass 0
+  while {[llength $marked]} {
+    incr pass
+    if {$pass > 2} {
+      utl::error FLW 623 "[llength $marked] nets still had dangling vias after two reroutes: [lrange $marked 0 9]"
+    }
+    utl::warn FLW 622 "[llength $marked] nets with dangling vias after routing $name are rerouted: [lrange $marked 0 9]"
+    reroute_nets $marked ${name}_reroute$pass
+    set violations [route ${name}_reroute$pass $end_iter]
+    if {$violations > 0} {
+      return $violations
+    }
+    set marked [clean_dangling_vias ${name}_reroute$pass]
+  }
+  return 0
+}
+
+set violations [route_clean eco]
 if {$violations > 0} {
   utl::error FLW 612 "detailed routing left $violations violations, see $report_dir"
 }
@@ -229,7 +337,7 @@ while {[check_antennas] && $round < 2} {
   incr round
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   check_placement -verbose
-  set violations [route antenna_$round 12]
+  set violations [route_clean antenna_$round 12]
   if {$violations > 0} {
     utl::warn FLW 614 "antenna round $round left $violations routing violations; the database before the antenna rounds is kept, with the antenna nets of antennas_${eco_output}_droute.txt"
     set kept_before_rounds 1

@@ -30,20 +30,29 @@ proc report_mode_timing {path label} {
 set input [dict get [list func $::env(ECO_START) shift 6_eco_func capture 6_eco_shift] $mode]
 read_db $build_dir/$input.odb
 
-# parasitics of the routed database (6_eco_routed), or of the one with the
-# taps balanced (6_eco_clock)
-# Nets that an earlier mode's repair created are missing from these files
-# and are timed without wire, which is short for a repair buffer's net.
-# The nets named after their cells are renamed as the extraction did.
-rename_instance_named_nets
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/$::env(ECO_SPEF)_$corner.spef
-}
-
 set ::clock_tree_built 1
 read_sdc constraints/cpi_$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+
+# parasitics of the routed database (6_eco_routed), or of the one with the
+# taps balanced (6_eco_clock)
+# Every net is first estimated from placement, and the extraction is read
+# over it, so that each net of the routed database has its extracted wire
+# while the placement estimate is the parasitics source for the repair:
+# a net that the repair creates or changes is estimated again from its
+# pins' places. Without the estimate (runs eco-13 and eco-14) such a net
+# was timed with no wire at all; eco-14's repair buffers then drove nets of
+# up to 550 um that its timing did not see (final-14: slew 5.17 ns, a
+# 0.23 pF net on the worst setup path). Read in this order, the slack
+# before repair equals that of the extraction alone (-1.488 ns at ss in
+# func on route-11, both ways).
+# The nets named after their cells are renamed as the extraction did.
+rename_instance_named_nets
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$::env(ECO_SPEF)_$corner.spef
+}
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}]
 
 set timing_report $report_dir/timing_$mode.txt
@@ -115,7 +124,11 @@ if {$mode eq "func"} {
   # Setup is repaired in the functional mode alone, because capture mode
   # times the same paths against the same periods.
   repair_design -verbose
-  repair_timing -setup -repair_tns 100 -max_iterations 30 -verbose
+  # Gate cloning is left out: in run eco-15a a clone of
+  # u_front_end/lane[3].u_farrow/_7049_ (iteration 165) took the worst
+  # slack from -0.875 to -1.954 ns and was kept, and in final-14 that
+  # xor2_4 drove 0.23 pF at a slew of 2.42 ns on the worst path (-2.38 ns).
+  repair_timing -setup -repair_tns 100 -max_iterations 30 -skip_gate_cloning -verbose
 }
 
 # In shift, scan_en holds every scan flop's SCE at 1, so the flop takes SCD
