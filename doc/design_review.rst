@@ -217,7 +217,8 @@ Findings of the second pass's routing
 -------------------------------------
 
 Found by reading the routed databases of route-10 and route-11 and the ECO
-runs on them (run record Cts-10, route-11 and route-12, and the ECO record).
+runs on them (run record Cts-10, route-11 and route-12, the ECO record, and
+run record ECO-15 for W4 to W8).
 
 =====  ========  ===============================================  ===============================================  ===============================================
 id     severity  failing case                                     fix                                              covered by
@@ -240,12 +241,36 @@ W3     medium    The ECO's antenna round stalled at 67 routing    A round's rout
                  end, with or without the other cells held;       database before the rounds and its antenna       (antennas_6_eco_droute.txt).
                  diodes placed before detailed routing stopped    nets, which sign-off then reports.
                  the router with DRT-1231.
-W4     high      Final-14 has 48 open nets (new nets of the       Not fixed. The routing check passes on           Sign-off's routing, LVS and parasitics groups
-                 ECO's repair buffers and clock trunk nets),      route-11, so the ECO's routing session made      on final-14; the routing check on route-11.
-                 although the ECO's router reported no            them.
-                 violation.
-W5     medium    The routed clk_sys controller of final-14 gives  Not fixed; its cause has not been read.          ``make clock_control_netlist`` on final-14.
-                 a high phase of 7.358 ns at ss, 0.455 ns short
-                 of half the period, against the 0.350 ns
-                 tolerance of the controller simulation.
+W4     high      Final-14 has 48 open nets although the ECO's     Every rerouted net must have a guide after the   Sign-off's routing, LVS and parasitics groups
+                 router reported no violation: 36 nets that the   incremental global route, and one without is     on final-16; the ECO log's FLW-0618 (33 nets in
+                 repair created got no route guide from the       created anew under its name and routed           eco-15) and FLW-0622 (12 nets); the routing
+                 incremental global route and no wire, and 12     (FLW-0618, FLW-0619). After each detailed        check on eco-14's database after the via
+                 clock trunk nets on the trunk rule that the      routing the dangling vias are taken out and      removal (run record ECO-15).
+                 router reworked kept one-point segments and      their nets rerouted off the rule
+                 vias touching nothing on one layer (the 23       (dangling_vias.tcl, FLW-0620 to FLW-0623).
+                 minimum-area spots of routing and DRC).
+W5     medium    The routed clk_sys controller of final-14 gives  Not fixed. The cause is the tree, not the        ``make clock_control_netlist`` on final-14 and
+                 a high phase of 7.358 ns at ss, 0.455 ns short   controller: the simulation's slice measures      final-16.
+                 of half the period, against the 0.350 ns         0.4545 ns of duty-cycle distortion from the
+                 tolerance of the controller simulation.          pins to the register it watches
+                                                                  (u_sys_remote_reset/stage[0]), where final-6's
+                                                                  tree gave 0.328 ns; the tolerance was derived
+                                                                  from final-6's tree and is kept.
+W6     high      The ECO's repair sessions timed every net that   Each session estimates every net from placement  The slack before repair is unchanged (-1.488 ns
+                 the repair created or changed without any wire   and then reads the extraction over it, so that   at ss in func, both ways); final-15's own
+                 (EST-0027 on a database with an extraction), so  routed nets keep their extracted wire and the    extraction gives -1.300 ns against final-14's
+                 eco-14's buffers drove nets of up to 550 um      repair re-estimates what it touches.             -2.381 ns.
+                 unseen: slew up to 5.17 ns and a 0.23 pF net on
+                 the worst setup path in final-14.
+W7     high      A gate clone of the setup repair (eco-15a,       The setup repair runs with -skip_gate_cloning.   eco-15's functional session ends at -0.875 ns
+                 iteration 165) took the worst slack from -0.875                                                   with no clone (run record ECO-15).
+                 to -1.954 ns at lane[3].u_farrow/curve_2[0][48]
+                 and was kept; in final-14 the cloned xor2_4
+                 drove 0.23 pF at 2.42 ns of slew on the path
+                 that failed by 2.38 ns.
+W8     medium    Two antenna rounds of the ECO left 2 nets in     A stage of its own (6_eco_antenna) runs up to    Sign-off's antenna group on final-16.
+                 u_fold/lane[2].u_lane over the rule in eco-15,   two more rounds on the ECO's database, each
+                 and each later detailed routing can break trunk  followed by the dangling-via check and reroute.
+                 nets as in W4 (smp_clock_branch_1_n in eco-16's
+                 first attempt).
 =====  ========  ===============================================  ===============================================  ===============================================

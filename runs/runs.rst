@@ -90,4 +90,17 @@ eco-14                 ECO routing of      --        --          --         --  
 final-14               filler, GDS,        -2.38     -124.70     -0.12      0           0          47% with filler and       ``2026-12-26-final-14.rst``
                        views, sign-off,                                                            diodes
                        extracted
+eco-15a                ECO repair, func    -1.95     -17.1       +0.05      --          --         a gate clone took the     ``2026-12-26-eco-15.rst``
+                       session, stopped                                                            worst slack from -0.875
+                                                                                                   ns
+eco-15                 ECO on route-11,    -0.88     -15.49      +0.05      --          0          1,034 cells and 1,437     ``2026-12-26-eco-15.rst``
+                       placement estimate                                                          nets changed, 33 nets
+                       under the                                                                   renewed, 12 trunk nets
+                       extraction                                                                  rerouted
+final-15               filler, extracted   -1.30     -42.54      -0.10      0           0          2 antenna nets left       ``2026-12-26-eco-15.rst``
+eco-16                 antenna stage on    --        --          --         --          0          11 diodes, 1 trunk net    ``2026-12-26-eco-15.rst``
+                       eco-15                                                                      rerouted, 0 antenna nets
+final-16               filler, GDS,        -1.35     -41.76      -0.05      0           0          47% with filler and       ``2026-12-26-eco-15.rst``
+                       views, sign-off,                                                            diodes
+                       extracted
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

@@ -10,46 +10,54 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![final database of run final-14, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-14.png)
+![final database of run final-16, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-16.png)
 
-The design is **not signed off**, and release 1.0 is not declared. The
-second full pass (RTL frozen at cd0190c) reached the final stage, its views
-and a whole recorded sign-off in run final-14 (`runs/2026-12-26-final-14.rst`,
-row in `runs/signoff.csv`), at commit c7b6d0a (the commits after it change documents, the pending list
-and the order of the crossing entries); the verdict was
-SIGNOFF FAIL (20 groups passed; crossings, routing, antenna, DRC, LVS, parasitics and record failed; slack, clocks and electrical open under their pending rows). The first full pass is run final-6
-(`runs/2026-12-25-first-pass.rst`). Every miss stands in `signoff/pending`
-with its figure. Every figure that involves an SRAM rests on its
-typical-only Liberty, so it is an estimate.
+**Release 1.0** is the database of run final-16, and the design is **not
+signed off**. Closure stopped short, so the release is the best routed
+database with its misses listed: setup at ss, hold at tt and ff, the clock
+insertion and skew of the two fast domains and of `clk_shift` in capture,
+clock-pin and clock-network slew, signal slew, SRAM output capacitance,
+`clk_smp` port skew, and the clk_sys high phase at ss in the controller
+simulation on the netlist. Each stands in `signoff/pending` with its figure.
+Every other sign-off group passes, among them routing, DRC, LVS, antennas,
+parasitics, crossings, IR, equivalence, gate-level simulation, coverage
+and mutants.
+
+The figures below come from `make signoff SIGNOFF_THREADS=8
+SIGNOFF_RECORD=--record` at the release commit RELEASE_COMMIT (run final-16,
+`runs/2026-12-26-eco-15.rst`, figures in `runs/signoff.csv`), on the second
+pass with the RTL frozen at cd0190c. The first full pass is run final-6
+(`runs/2026-12-25-first-pass.rst`). Every figure that involves an SRAM rests
+on its typical-only Liberty, so it is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-14 |
+| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-16 |
 | loop gain over the signal level | within a factor of two | 0.340 at full scale, 0.387 at 1/8 (ratio 0.88) | testbench `test=level` |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
 | loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-14's routed controllers at ff; **at ss the clk_sys controller's high phase is 7.358 ns, 0.455 ns short against a tolerance of 0.350 ns (18,750 errors)** | `make clock_control`, `make clock_control_netlist`, final-14 |
-| coverage | 90% lines and branches | passes | sign-off, final-14 |
-| mutants | 85% of 30, 70% of 20 | pass (27 of 30 and 18 of 20 killed) | sign-off, final-14 |
+| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-16's routed controllers at ff; **at ss the clk_sys high phase is 7.361 ns, 0.451 ns short against a tolerance of 0.350 ns (18,750 errors); the tree, not the controller, gives 0.450 ns of duty-cycle distortion at the watched register** | `make clock_control`, `make clock_control_netlist`, final-16 |
+| coverage | 90% lines and branches | 98.1% of lines, 98.1% of branches | sign-off, final-16 |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 caught | sign-off, final-16 |
 | cells | 76,000 allowed | 74,850 after synthesis | place-8 |
-| utilization | 45% starting | 47% of the core in final-14 | final-14 |
-| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-14 |
-| setup, every mode | 0 ns | **-2.38 ns at ss in func and capture** (238 and 231 endpoints, TNS -125.3 ns); shift meets | sign-off, final-14 |
-| hold, every mode | 0 ns | **-0.18 ns (ss), -0.20 ns (tt), -0.12 ns (ff)** at 5, 22 and 32 endpoints in each mode; removal -0.02 ns at tt at 2 | sign-off, final-14 |
-| insertion delay, slow corner | 3.5 ns | **clk_smp 5.92 ns, clk_sys 5.61 ns**; clk_reg 3.14 ns and clk_shift in capture 3.27 ns pass | `make check_clock_final`, final-14 |
-| skew per fast domain | 0.6 ns | **clk_smp 1.83 ns, clk_sys 1.95 ns** | `make check_clock_final`, final-14 |
-| controller legs | 0.3 ns apart | 0.29 ns and 0.12 ns | `make check_clock_final`, final-14 |
-| port skew | 0.5 ns | **clk_sys 0.52 ns** (20 of 244 port registers) | sign-off, final-14 |
-| clock-pin slew, typical | 150 ps | **up to 770 ps at 338 of 8,504 pins** | sign-off, final-14 |
-| clock-network slew | 0.75 ns | **1.74 ns at 66 pins**, the taps' first pads at the far ends of the branch nets | `make check_clock_final`, final-14 |
-| signal slew and capacitance | library and SDC limits | **slew over at 1,479 pins at ss (worst 5.17 ns), capacitance at 15 (worst 345 fF against 181 fF)**, on nets that the ECO's own buffers drive | sign-off, final-14 |
-| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-14 |
-| static IR drop | 3% per rail | passes, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-14 |
-| antennas | none | none | sign-off, final-14 |
-| routing, DRC, LVS | clean | **48 open nets** (routing and LVS), 23 met3 and met4 minimum-area spots on clk_reg trunk nets; the same 23 spots in DRC (m3.6, m4.4a) | sign-off, final-14 |
-| crossings | every crossing listed and of its scheme | in final-14's run 2 of 20 items failed: the path from the last flop of chain 2, a held configuration word, to `scan_out[2]` was taken by that word's qualified entry; with the chain-output entries first, the crossings group alone passes on final-14 | sign-off, final-14; `signoff run --only crossings` after it |
-| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-14 |
+| utilization | 45% starting | 47% of the core | final-16 |
+| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-16 |
+| setup, every mode | 0 ns | **-1.35 ns at ss in func and capture** (112 and 110 endpoints, TNS -42.1 ns); shift meets | sign-off, final-16 |
+| hold, every mode | 0 ns | ss meets; **-0.068 ns at tt and -0.054 ns at ff** at 5 endpoints each in every mode; removal meets | sign-off, final-16 |
+| insertion delay, slow corner | 3.5 ns | **clk_smp 5.95 ns, clk_sys 5.54 ns, clk_shift in capture 3.54 ns**; clk_reg 3.42 ns passes | `make check_clock_final`, final-16 |
+| skew per fast domain | 0.6 ns | **clk_smp 1.46 ns, clk_sys 1.72 ns at ss and 0.67 ns at ff** | `make check_clock_final`, final-16 |
+| controller legs | 0.3 ns apart | 0.300 ns and 0.120 ns | `make check_clock_final`, final-16 |
+| port skew | 0.5 ns | **clk_smp 0.527 ns** (15 of 73 port registers); clk_sys passes | sign-off, final-16 |
+| clock-pin slew, typical | 150 ps | **up to 775 ps at 338 of 8,504 pins** | sign-off, final-16 |
+| clock-network slew | 0.75 ns | **1.99 ns**, the first pads of clk_smp taps 8 to 11 on a branch net with antenna diodes | `make check_clock_final`, final-16 |
+| signal slew and capacitance | library and SDC limits | **slew over at 1,564 pins at ss (193 at tt, 19 at ff), worst 1.99 ns at the clock pads above and 1.73 ns on the fold's copy-read nets; capacitance at 6 pins, SRAM `dout1` up to 129.6 fF against 27.56 fF** | sign-off, final-16 |
+| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-16 |
+| static IR drop | 3% per rail | passes, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-16 |
+| antennas | none | none | sign-off, final-16 |
+| routing, DRC, LVS | clean | clean: no open net, short or rule marker; DRC and LVS without error (the SRAMs as black boxes) | sign-off, final-16 |
+| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, final-16 |
+| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-16 |
 
 ## Status
 
@@ -70,46 +78,40 @@ scripts. What the second pass has changed, and what is still open:
   the module gates copied at the leaves and the taps padded to balance on
   placement parasitics. Routed, the branch and tap nets carry about 0.5 pF
   each and take 1.1 to 1.4 ns of wire at ss, which that estimate misses by
-  up to 2 ns, so final-14 misses insertion (clk_smp 5.92 ns, clk_sys
-  5.61 ns) and skew (1.83 and 1.95 ns); clk_reg (3.14 ns) and the legs
-  (0.29 and 0.12 ns) pass. Four structures have now missed the insertion
-  limit. Keeping clock nets on met3 and met4 overflowed global routing
-  (route-12), and pads set from the extracted routed database did not route
-  in the ECO (eco-12, kept behind `ECO_BALANCE=1`).
-- Until this pass the clock nets were named after their cells, and OpenSTA
-  read their SPEF nodes as missing pins and timed every hand-built tree
-  without wire (review W1). The README's earlier routed clock figures of
-  route-10 (4.31 and 3.97 ns) and the ECO repair of eco-10 were read that
-  way. The ECO's extraction and the final stage now rename those nets.
+  up to 2 ns, so final-16 misses insertion (clk_smp 5.95 ns, clk_sys
+  5.54 ns) and skew (1.46 and 1.72 ns). Four structures have missed the
+  insertion limit. Keeping clock nets on met3 and met4 overflowed global
+  routing (route-12), and pads set from the extracted routed database did
+  not route in the ECO (eco-12, kept behind `ECO_BALANCE=1`).
+- The hand-built trees' nets were named after their cells, and OpenSTA
+  timed them without wire until the ECO's extraction and the final stage
+  renamed them (review W1).
 - The ECO repairs setup, hold, slew and capacitance on the extracted routed
   database, one mode per session, and routes its changes in a session of
-  its own. On final-14 its repair estimate (setup -0.84 ns at ss in func,
-  new nets without wire) came out at -2.38 ns once extracted, with slew up
-  to 5.17 ns on nets that its own buffers drive: a second repair round on
-  the final extraction is the next step.
-- The ECO's routing stops at pins without an access point (DRT-1231) and
-  `make eco` routes again with their nets rerouted; an antenna round whose
-  routing does not converge in 12 passes leaves the database before the
-  rounds. Eco-14 is the second attempt, with one pin's net rerouted from
-  the start; its antenna rounds converged, and sign-off finds no antenna
-  net.
-- Sign-off finds 48 open nets in final-14 (new nets of the ECO's repair
-  buffers and some clock trunk nets), although the ECO's router reported no
-  violation; the routing check passes on route-11's database, so the ECO's
-  routing session made them. Their cause is the first thing to find next.
+  its own. Its sessions now estimate every net from placement under the
+  extraction, so that the nets that the repair makes are timed with wire,
+  and the setup repair clones no gate (review W6 and W7): setup at ss went
+  from -2.38 ns (final-14) to -1.35 ns, and the 5.17 ns slew of the ECO's
+  own nets is gone.
+- The 48 open nets of final-14 had two causes (review W4): 36 new nets got
+  no guide from the incremental global route, and the router left 12 clock
+  trunk nets open with dangling vias. The ECO now checks every rerouted
+  net's guide, takes dangling vias out and reroutes their nets; routing,
+  DRC and LVS come out clean. The trunk nets so rerouted lose their rule,
+  which put 0.27 ns on clk_reg's insertion and took clk_shift in capture
+  over 3.5 ns (3.54 ns).
+- Two more antenna rounds run in a stage of their own on the ECO's
+  database (review W8); sign-off finds no antenna net.
+- The remaining setup paths run from the aligner and the timing loop into
+  the lanes' interpolators, about 12 ns of data with up to 0.66 ns of skew
+  against them; the tree's skew is their largest single cause.
 - Hold in shift is repaired at placement in a stage of its own and by the
-  ECO in every mode.
+  ECO in every mode; ss meets, and tt and ff miss by 68 and 54 ps at 5
+  endpoints each. The ECO repairs hold at ss and ff, not at tt.
 - SRAM inputs whose drivers lie more than 100 um away get a buffer beside
   the pin before global routing (311 in route-11).
-- The review of the changes after the first freeze found that
-  ``ofs_ready`` falls untimed on an assertion of ``rst_smp_n`` (the
-  interface now says so) and that fast LOOP settings lose lock on weak noisy
-  preambles (the specification says so, and a model self-check covers the
-  reset setting).
 - The cell count is 74,850 against the 38,000 of the first estimate; the six
   interpolators and derotators alone take about 30,000.
-- Release 1.0 waits for the second repair round: final-14's setup is worse
-  than final-6's, and the integration notes still give final-6's figures.
 
 Weaknesses found so far and not yet answered by a test:
 
@@ -133,9 +135,24 @@ Weaknesses found so far and not yet answered by a test:
   simulation covers the gate enables.
 - The Liberty views leave out the 5% OCV, which the integration notes give
   as a margin per interface.
-- The ECO's repair sessions time the nets that they add without wire, so
-  their figures are optimistic until the final stage extracts the rerouted
-  database: on final-14 by 1.5 ns of setup.
+- The ECO's shift and capture sessions read route-11's extraction over the
+  functional session's database, so a net that the functional session split
+  keeps its old parasitics there and reads pessimistic; their report lines
+  still say "new nets without wire", which is no longer true.
+- Why the detailed router leaves trunk nets on their non-default rule open
+  (one-point segments, dangling vias) is not known; the ECO finds and
+  reroutes them, and rerouting takes them off the rule.
+- The ECO stage keeps its own copy of the routing procedures that
+  `flow/stages/eco_route.tcl` holds for the antenna stage, and its reroute
+  of nets with dangling vias calls the incremental global route without a
+  report file, so the router writes its report under a name of random bytes
+  in the working folder (seen in eco-15). The copy in `eco_route.tcl`
+  passes a file. Merging the two rebuilds the ECO, so it waits for the next
+  change of the ECO stage.
+- The controller simulation's tolerance for clk_sys (0.350 ns) was derived
+  from final-6's tree; the trees of final-14 and final-16 give 0.450 ns of
+  duty-cycle distortion at the watched register, and the netlist form fails
+  on that (review W5).
 - The tap balance on the routed database (6_eco_clock) leaves its routing
   at 541 violations, for a reason not found (eco-12).
 - One pin, ``u_registers/code[243]``'s RESET_B, has no access point for the
@@ -174,7 +191,7 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
 | `make clock_control_netlist`, `make clock_control_self_test` | the controller simulation on the routed controllers with slow and fast delays, and on a copy with a known fault, which must fail |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make final` | the flow stages; each reruns only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make final` | the flow stages; each reruns only when the content of its inputs changes |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/cpi/views`: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF per corner and a standalone SDC per mode |
 | `make check_views`, `make pin_table` | the views against the final database, and the pin table of the integration notes written from it |
 | `make check_clock`, `make scan_shift` | the clock script on the clock-tree database, and the scan shift simulation on the final one |
