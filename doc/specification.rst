@@ -479,7 +479,11 @@ from 4.5 to 6.0 ns in clk_smp and from 3.8 to 5.2 ns in clk_sys (run record
 Cts-10, route-11 and route-12). Holding clock nets to met3 and met4
 overflowed global routing, and pads set from the extracted routed database
 did not route in the ECO (run eco-12), so the structure as built misses the
-insertion and skew limits; the design review lists it as W2.
+insertion and skew limits; the design review lists it as W2. The ECO and
+its antenna stage reroute off the rule every trunk net that their detailed
+routing leaves with dangling vias (12 nets in run eco-15, one in eco-16,
+design review W4). In final-16 that put 0.27 ns on clk_reg's insertion
+(3.42 ns) and took ``clk_shift`` in capture to 3.54 ns.
 
 The module gates ``u_front_gate`` and ``u_back_gate`` are taken out of the
 root. Their registers are grouped with the rest of their domain, and at each
