@@ -221,3 +221,20 @@ simulation on the netlist failed as above, and the scan shift simulation,
 the floorplan check, the controller simulation on the RTL, the four-state
 simulation and the view checks passed (``5 passed, 3 failed`` with the
 sign-off run).
+
+The release run
+---------------
+
+With the stale rows removed and the documents written, the same command ran
+again at the release commit 8d27f47, on the same database (every stage up to
+date)::
+
+    PASS  routing      5 of 5 items passed, 2274 s
+    PASS  drc          3 of 3 items passed, 3444 s
+    SIGNOFF OPEN cpi (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    6 passed, 2 failed
+
+Every figure equals the first run's (``runs/signoff.csv`` unchanged: setup
+-1.3516 ns, hold -0.06831 ns, power 156.93 mW), and the open items are the
+ones listed above. The two failed steps beside it are the clock script and
+the controller simulation on the netlist.

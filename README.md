@@ -24,9 +24,15 @@ parasitics, crossings, IR, equivalence, gate-level simulation, coverage
 and mutants.
 
 The figures below come from `make signoff SIGNOFF_THREADS=8
-SIGNOFF_RECORD=--record` at the release commit RELEASE_COMMIT (run final-16,
-`runs/2026-12-26-eco-15.rst`, figures in `runs/signoff.csv`), on the second
-pass with the RTL frozen at cd0190c. The first full pass is run final-6
+SIGNOFF_RECORD=--record` at the release commit 8d27f47 (run final-16,
+`runs/2026-12-26-eco-15.rst`, figures in `runs/signoff.csv`; the commits
+after it change documents only), on the second pass with the RTL frozen at
+cd0190c. Its verdict was SIGNOFF OPEN, not signed off: 26 groups passed and
+slack, clocks and electrical stayed open under their pending rows; beside
+it the clock script and the controller simulation on the netlist failed,
+and the scan shift simulation, the floorplan check, the controller
+simulation on the RTL, the four-state simulation and the view checks
+passed. The first full pass is run final-6
 (`runs/2026-12-25-first-pass.rst`). Every figure that involves an SRAM rests
 on its typical-only Liberty, so it is an estimate.
 
