@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts hold route eco_parasitics eco_clock_edit eco_clock eco_clock_parasitics check_clock_eco eco_func eco_shift eco_capture eco eco_antenna final gds views view-files check_views check_views_self_test pin_table
+.PHONY: all macros synth floorplan place place_global cts hold route eco_parasitics eco_clock_edit eco_clock eco_clock_parasitics check_clock_eco eco_func eco_shift eco_capture eco eco_antenna eco_trunk eco_trunk_parasitics check_clock_trunk eco2_func eco2_shift eco2_capture eco2 final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
@@ -183,8 +183,56 @@ eco: eco_capture
 eco_antenna: eco
 	$(call run_stage,6_eco_antenna,6_eco_antenna,$(BUILD_DIR)/6_eco.odb,$(ROUTE_THREADS))
 
-final: eco_antenna
-	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco_antenna.odb,$(ROUTE_THREADS))
+# the long clock nets routed anew on met3 and met4 (6_eco_trunk.tcl)
+eco_trunk: eco_antenna
+	$(call run_stage,6_eco_trunk,6_eco_trunk,$(BUILD_DIR)/6_eco_antenna.odb,$(ROUTE_THREADS))
+
+# the database with the long clock nets routed anew, extracted at three
+# corners, and the clock script on it
+ECO_TRUNK_SPEF := $(BUILD_DIR)/6_eco_trunk_slow.spef $(BUILD_DIR)/6_eco_trunk_typical.spef $(BUILD_DIR)/6_eco_trunk_fast.spef
+
+eco_trunk_parasitics: eco_trunk
+	$(STAGE) 6_eco_trunk_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_extract.tcl \
+	  $(addprefix --input ,$(BUILD_DIR)/6_eco_trunk.odb $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(ECO_TRUNK_SPEF)) \
+	  -- env PARASITICS_INPUT=6_eco_trunk PARASITICS_OUTPUT=6_eco_trunk openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_extract.tcl
+
+check_clock_trunk: eco_trunk_parasitics
+	scripts/check_clock.sh $(BUILD_DIR)/6_eco_trunk.odb $(BUILD_DIR)/6_eco_trunk_CORNER.spef
+
+# second repair round on that extraction (6_eco2_timing.tcl), one mode per
+# session, routed by the ECO's routing session
+define eco2_timing
+$(STAGE) 6_eco2_$(1) --build $(BUILD_DIR) \
+	  --script flow/stages/6_eco2_timing.tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(2) $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(BUILD_DIR)/6_eco2_$(1).odb $(3)) \
+	  -- env ECO_MODE=$(1) ECO_START=6_eco_trunk ECO_SPEF=6_eco_trunk openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco2_timing.tcl
+endef
+
+eco2_func: eco_trunk_parasitics
+	$(call eco2_timing,func,$(BUILD_DIR)/6_eco_trunk.odb $(ECO_TRUNK_SPEF),$(BUILD_DIR)/6_eco2_baseline.txt)
+
+eco2_shift: eco2_func
+	$(call eco2_timing,shift,$(BUILD_DIR)/6_eco2_func.odb $(ECO_TRUNK_SPEF))
+
+eco2_capture: eco2_shift
+	$(call eco2_timing,capture,$(BUILD_DIR)/6_eco2_shift.odb $(ECO_TRUNK_SPEF))
+
+eco2: eco2_capture
+	@for attempt in 1 2 3; do \
+	  if $(STAGE) 6_eco2 --build $(BUILD_DIR) --script flow/stages/6_eco.tcl $(addprefix --script ,$(SDC_ALL)) \
+	    $(addprefix --input ,$(BUILD_DIR)/6_eco2_capture.odb $(BUILD_DIR)/6_eco2_baseline.txt $(STAGE_INPUTS)) \
+	    --output $(BUILD_DIR)/6_eco2.odb \
+	    -- env ECO_INPUT=6_eco2_capture ECO_BASELINE=6_eco2_baseline.txt ECO_OUTPUT=6_eco2 \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco.tcl; then exit 0; fi; \
+	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco2.log || exit 1; \
+	  echo "eco2: attempt $$attempt stopped at pins without an access point, routing again"; \
+	done; \
+	exit 1
+
+final: eco2
+	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco2.odb,$(ROUTE_THREADS))
 
 # layout, merged with the cells' and the SRAM's own
 PYTHON_EXE ?= python3
