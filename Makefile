@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts hold route eco_parasitics eco_clock_edit eco_clock eco_clock_parasitics check_clock_eco eco_func eco_shift eco_capture eco eco_antenna eco_trunk eco_trunk_parasitics check_clock_trunk eco2_func eco2_shift eco2_capture eco2 final gds views view-files check_views check_views_self_test pin_table
+.PHONY: all macros synth floorplan place place_global cts hold route eco_parasitics eco_clock_edit eco_clock eco_clock_parasitics check_clock_eco eco_func eco_shift eco_capture eco eco_antenna eco_trunk eco_trunk_parasitics check_clock_trunk eco2_func eco2_shift eco2_capture eco2 eco2_antenna final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
@@ -231,8 +231,12 @@ eco2: eco2_capture
 	done; \
 	exit 1
 
-final: eco2
-	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco2.odb,$(ROUTE_THREADS))
+# up to two more antenna rounds on the second round's database
+eco2_antenna: eco2
+	$(call run_stage,6_eco2_antenna,6_eco2_antenna,$(BUILD_DIR)/6_eco2.odb,$(ROUTE_THREADS))
+
+final: eco2_antenna
+	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco2_antenna.odb,$(ROUTE_THREADS))
 
 # layout, merged with the cells' and the SRAM's own
 PYTHON_EXE ?= python3

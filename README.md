@@ -197,7 +197,7 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
 | `make clock_control_netlist`, `make clock_control_self_test` | the controller simulation on the routed controllers with slow and fast delays, and on a copy with a known fault, which must fail |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make eco_trunk`, `make eco2`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco_trunk` routes the long clock nets anew on met3 and met4, `eco2` is the second repair round on its extraction) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make eco_trunk`, `make eco2`, `make eco2_antenna`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco_trunk` routes the long clock nets anew on met3 and met4, `eco2` is the second repair round on its extraction, `eco2_antenna` its antenna rounds) |
 | `make check_clock_trunk` | the clock script on the database of `eco_trunk` and its extraction |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/cpi/views`: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF per corner and a standalone SDC per mode |
 | `make check_views`, `make pin_table` | the views against the final database, and the pin table of the integration notes written from it |
