@@ -218,7 +218,7 @@ Findings of the second pass's routing
 
 Found by reading the routed databases of route-10 and route-11 and the ECO
 runs on them (run record Cts-10, route-11 and route-12, the ECO record, and
-run record ECO-15 for W4 to W8).
+run record ECO-15 for W4 to W8, run record ECO-17 for W9 to W11).
 
 =====  ========  ===============================================  ===============================================  ===============================================
 id     severity  failing case                                     fix                                              covered by
@@ -230,12 +230,15 @@ W1     high      Every clock net of the hand-built trees is       The ECO's extr
                  wire: the ECO's repair of eco-10 and the clock   ECO still carries them.
                  script's routed figures of route-10 (insertion
                  4.31 ns, skew 1.04 ns) were read that way.
-W2     high      The trunk's branch and tap nets carry about      The ECO measures every tap's sinks on the        Clock balance report of the ECO (taps' sinks
-                 0.5 pF each and take 1.1 to 1.4 ns of wire at    extracted routed database and adds or removes    before and after); the clock script on the
-                 the slow corner, which the placement estimate    clkbuf_4 pads ahead of the taps (6_eco_clock).   ECO's database. Insertion stays over 3.5 ns;
-                 that the tree stage balances on misses by up to  Keeping clock nets to met3 and met4 overflowed   a layer rule for the trunk nets alone is not
-                 2 ns: routed, clk_smp's taps spread from 4.3 to  global routing (route-12).                       built.
-                 6.6 ns (route-10) and 4.5 to 6.0 ns (route-11).
+W2     high      The trunk's branch and tap nets carry about 0.5  The ECO measures every tap's sinks on the        The clock script on final-17: skew 0.76 ns
+                 pF each and take 1.1 to 1.4 ns of wire at the    extracted routed database and adds or removes    (clk_smp) and 1.03 ns (clk_sys), insertion
+                 slow corner, which the placement estimate that   clkbuf_4 pads ahead of the taps (6_eco_clock,    still over 3.5 ns. On trunk-17 the taps'
+                 the tree stage balances on misses by up to 2     behind ECO_BALANCE=1, did not route in eco-12).  outputs spread over 0.57 ns in clk_smp.
+                 ns: routed, clk_smp's taps spread from 4.3 to    Keeping every clock net to met3 and met4
+                 6.6 ns (route-10) and 4.5 to 6.0 ns (route-11).  overflowed global routing (route-12). The cause
+                                                                  of the wire was found in W9, and the long clock
+                                                                  nets are routed anew on met3 and met4
+                                                                  (6_eco_trunk).
 W3     medium    The ECO's antenna round stalled at 67 routing    A round's routing stops after 12 passes, and if  The ECO log's FLW-0614 warning and the antenna
                  violations in two crowded spots of the front     it leaves any violation the stage keeps the      report of the database before the rounds
                  end, with or without the other cells held;       database before the rounds and its antenna       (antennas_6_eco_droute.txt).
@@ -249,13 +252,17 @@ W4     high      Final-14 has 48 open nets although the ECO's     Every rerouted
                  router reworked kept one-point segments and      their nets rerouted off the rule
                  vias touching nothing on one layer (the 23       (dangling_vias.tcl, FLW-0620 to FLW-0623).
                  minimum-area spots of routing and DRC).
-W5     medium    The routed clk_sys controller of final-14 gives  Not fixed. The cause is the tree, not the        ``make clock_control_netlist`` on final-14 and
-                 a high phase of 7.358 ns at ss, 0.455 ns short   controller: the simulation's slice measures      final-16.
-                 of half the period, against the 0.350 ns         0.4545 ns of duty-cycle distortion from the
-                 tolerance of the controller simulation.          pins to the register it watches
-                                                                  (u_sys_remote_reset/stage[0]), where final-6's
-                                                                  tree gave 0.328 ns; the tolerance was derived
-                                                                  from final-6's tree and is kept.
+W5     medium    The routed clk_sys controller of final-14 gives  Not fixed. The cause is the tree, not the        make clock_control_netlist on final-14,
+                 a high phase of 7.358 ns at ss, 0.455 ns short   controller: the simulation's slice measures      final-16 and final-17.
+                 of half the period, against the 0.350 ns         0.4545 ns (final-14) and 0.615 ns (final-17) of
+                 tolerance of the controller simulation;          duty-cycle distortion from the pins to the
+                 final-17 gives 7.197 ns, 0.615 ns short.         register it watches (u_sys_remote_reset/q[0]),
+                                                                  where final-6's tree gave 0.328 ns; at ss the
+                                                                  gate copy and the branch and tap clkbuf_16 pass
+                                                                  the rising edge 0.19 to 0.24 ns later than the
+                                                                  falling one. The tolerance was derived from
+                                                                  final-6's tree and is kept; an inverting tree
+                                                                  is not built.
 W6     high      The ECO's repair sessions timed every net that   Each session estimates every net from placement  The slack before repair is unchanged (-1.488 ns
                  the repair created or changed without any wire   and then reads the extraction over it, so that   at ss in func, both ways); final-15's own
                  (EST-0027 on a database with an extraction), so  routed nets keep their extracted wire and the    extraction gives -1.300 ns against final-14's
@@ -273,4 +280,26 @@ W8     medium    Two antenna rounds of the ECO left 2 nets in     A stage of its
                  and each later detailed routing can break trunk  followed by the dangling-via check and reroute.
                  nets as in W4 (smp_clock_branch_1_n in eco-16's
                  first attempt).
+W9     high      The trunk rule doubles width and spacing on      A stage on the routed database (6_eco_trunk)     The clock script on trunk-17's database (make
+                 met3 and met4 only, so the global router         creates every clock net whose pins span more     check_clock_trunk): clk_smp 5.07 ns and 0.77 ns
+                 counted each trunk net as two or three tracks    than 150 um anew, off the rule, with clock       of skew, clk_sys 4.89 and 1.04 ns, clock slew
+                 there and took met1 and met2:                    layers met3 to met4, and routes it (225 nets;    0.91 ns, against 5.95, 1.46, 5.54, 1.72 and
+                 smp_clock_branch_6_n ran 1,687 um on met1 and    met1 51.2 to 16.1 mm, met3 22.1 to 54.9 mm,      1.99 ns on final-16; sign-off's clocks group
+                 1,168 um on met2 with nothing above, and the     met4 7.3 to 28.5 mm). The routing stage still    and the clock script on final-17.
+                 branch and tap nets took 1.1 to 1.4 ns of wire   sets the rule; it is to be taken off there when
+                 (the cause of W2's figures).                     that stage is next rebuilt.
+W10    medium    The incremental global router does not route     The trunk stage creates its nets anew, as the    The probe in run record ECO-17. The dangling-
+                 again a net that keeps its guides: three branch  ECO does for nets without a guide (FLW-0618).    via reroute is unchanged and routed clean in
+                 nets rerouted on 6_eco_antenna.odb kept their    The dangling-via reroute still keeps the old     eco-15 to eco-17.
+                 old guides under any layer setting, and cleared  guides.
+                 of guides they got none (GRT-0241). The ECO's
+                 reroute of nets with dangling vias (W4) so
+                 followed the old paths.
+W11    medium    The repair of slew and capacitance judges a net  Not fixed. A reroute of such nets from the       Sign-off's electrical group on final-17.
+                 by its placement estimate, so nets routed far    start before the repair, and buffers placed by
+                 longer than it keep their misses: 783 of the     the extracted load, are the next step.
+                 1,476 slew pins over 0.75 ns on trunk-17 are
+                 diodes of long nets, and lane 2's read_data[19]
+                 runs 630 um around the macro's edge for a 30 um
+                 connection (129.6 fF on dout1[19]).
 =====  ========  ===============================================  ===============================================  ===============================================

@@ -472,18 +472,29 @@ outputs, the branches, the pads and most taps) takes a non-default rule of
 double width and double spacing on met3 and met4. Global routing drops the
 rule where it congests, which on route-8 was a few branch and pad nets.
 
-Routed, the padding misses: the branch and tap nets carry about 0.5 pF each
-and take 1.1 to 1.4 ns of wire at ss, which the placement estimate that the
-padding reads misses by up to 2 ns, and on route-11 the taps' sinks spread
-from 4.5 to 6.0 ns in clk_smp and from 3.8 to 5.2 ns in clk_sys (run record
-Cts-10, route-11 and route-12). Holding clock nets to met3 and met4
-overflowed global routing, and pads set from the extracted routed database
-did not route in the ECO (run eco-12), so the structure as built misses the
-insertion and skew limits; the design review lists it as W2. The ECO and
-its antenna stage reroute off the rule every trunk net that their detailed
-routing leaves with dangling vias (12 nets in run eco-15, one in eco-16,
-design review W4). In final-16 that put 0.27 ns on clk_reg's insertion
-(3.42 ns) and took ``clk_shift`` in capture to 3.54 ns.
+Routed, the padding missed: in final-16 the branch and tap nets carried
+about 0.5 pF each and took 1.1 to 1.4 ns of wire at ss, and the taps' sinks
+spread from 4.5 to 6.0 ns in clk_smp and from 3.8 to 5.2 ns in clk_sys on
+route-11 (run record Cts-10, route-11 and route-12). The cause was the
+rule itself (design review W9): doubled on met3 and met4 only, it made the
+global router count each trunk net as two or three tracks there and as one
+on met1 and met2, so the trunk ran on met1 and met2 (``smp_clock_branch_6_n``
+1,687 um of met1 and 1,168 um of met2, nothing above). The ECO therefore
+routes every clock net whose pins span more than 150 um anew, off the
+rule and with the clock layers set to met3 and met4 (the stage
+``6_eco_trunk``, 225 nets, run record ECO-17): their met1 fell from
+51.2 mm to 16.1 mm and their met3 and met4 rose from 29.4 mm to 83.4 mm.
+On that database clk_smp reaches its sinks after 5.07 ns with 0.77 ns of
+skew and clk_sys after 4.89 ns with 1.04 ns (final-16: 5.95, 1.46, 5.54
+and 1.72 ns), and the clock-network slew fell from 1.99 to 0.91 ns.
+After the second repair round and its routing, final-17 gives clk_smp
+5.06 ns and 0.76 ns of skew, clk_sys 4.88 ns and 1.03 ns, clk_reg 3.37 ns,
+``clk_shift`` in capture 3.53 ns and a clock-network slew of 0.91 ns at ss.
+The root still takes about 2.0 ns of the 3.5 ns at ss (leg 0.47 ns, switch
+0.82 ns, gate 0.72 ns with 0.68 ns of slew into the branches), where the
+budget below plans 1.62 ns, so the structure as built misses the insertion
+limit; the design review lists it as W2. The routing stage still sets the
+rule, which is to be taken off there when that stage is next rebuilt.
 
 The module gates ``u_front_gate`` and ``u_back_gate`` are taken out of the
 root. Their registers are grouped with the rest of their domain, and at each

@@ -103,4 +103,14 @@ eco-16                 antenna stage on    --        --          --         --  
 final-16               filler, GDS,        -1.35     -41.76      -0.05      0           0          47% with filler and       ``2026-12-26-eco-15.rst``
                        views, sign-off,                                                            diodes
                        extracted
+trunk-17               long clock nets     -1.23     -24.17      +0.05      --          0          225 clock nets renewed    ``2026-12-26-eco-17.rst``
+                       routed anew on                                                              on met3 and met4, 184
+                       eco-16, extracted                                                           diodes
+eco-17                 second repair       -0.46     -7.01       +0.05      --          0          189 cells and 420 nets    ``2026-12-26-eco-17.rst``
+                       round at ss, tt                                                             changed, 31 diodes
+                       and ff, slack at
+                       repair
+final-17               filler, GDS,        -0.76     -13.83      +0.05      0           0          47% with filler and       ``2026-12-26-eco-17.rst``
+                       views, sign-off,                                                            diodes
+                       extracted
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

@@ -10,60 +10,61 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![final database of run final-16, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-16.png)
+![final database of run final-17, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-17.png)
 
-**Release 1.0** is the database of run final-16, and the design is **not
+**Release 1.1** is the database of run final-17, and the design is **not
 signed off**. Closure stopped short, so the release is the best routed
-database with its misses listed: setup at ss, hold at tt and ff, the clock
-insertion and skew of the two fast domains and of `clk_shift` in capture,
-clock-pin and clock-network slew, signal slew, SRAM output capacitance,
-`clk_smp` port skew, and the clk_sys high phase at ss in the controller
-simulation on the netlist. Each stands in `signoff/pending` with its figure.
-Every other sign-off group passes, among them routing, DRC, LVS, antennas,
+database with its misses listed: setup at ss, the clock insertion and skew
+of the two fast domains and of `clk_shift` in capture, clock-pin slew at
+the typical corner and clock-network slew, signal slew, SRAM output
+capacitance, and the clk_sys high phase at ss in the controller simulation
+on the netlist. Each stands in `signoff/pending` with its figure. Every
+other sign-off group passes, among them routing, DRC, LVS, antennas,
 parasitics, crossings, IR, equivalence, gate-level simulation, coverage
-and mutants.
+and mutants, and hold and port skew now pass in every mode and corner.
+Release 1.0 was run final-16 (commit 8d27f47).
 
 The figures below come from `make signoff SIGNOFF_THREADS=8
-SIGNOFF_RECORD=--record` at the release commit 8d27f47 (run final-16,
-`runs/2026-12-26-eco-15.rst`, figures in `runs/signoff.csv`; the commits
-after it change documents only), on the second pass with the RTL frozen at
-cd0190c. Its verdict was SIGNOFF OPEN, not signed off: 26 groups passed and
-slack, clocks and electrical stayed open under their pending rows; beside
-it the clock script and the controller simulation on the netlist failed,
-and the scan shift simulation, the floorplan check, the controller
-simulation on the RTL, the four-state simulation and the view checks
-passed. The first full pass is run final-6
+SIGNOFF_RECORD=--record` at commit 253b228 (run final-17,
+`runs/2026-12-26-eco-17.rst`, figures in `runs/signoff.csv`; the release
+commit after it changes documents and the pending list only), on the second
+pass with the RTL frozen at cd0190c. Its verdict was SIGNOFF OPEN, not
+signed off: 26 groups passed and slack, clocks and electrical stayed open
+under their pending rows; beside it the clock script and the controller
+simulation on the netlist failed, and the scan shift simulation, the
+floorplan check, the controller simulation on the RTL, the four-state
+simulation and the view checks passed. The first full pass is run final-6
 (`runs/2026-12-25-first-pass.rst`). Every figure that involves an SRAM rests
 on its typical-only Liberty, so it is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-16 |
+| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-17 |
 | loop gain over the signal level | within a factor of two | 0.340 at full scale, 0.387 at 1/8 (ratio 0.88) | testbench `test=level` |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
 | loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-16's routed controllers at ff; **at ss the clk_sys high phase is 7.361 ns, 0.451 ns short against a tolerance of 0.350 ns (18,750 errors); the tree, not the controller, gives 0.450 ns of duty-cycle distortion at the watched register** | `make clock_control`, `make clock_control_netlist`, final-16 |
-| coverage | 90% lines and branches | 98.1% of lines, 98.1% of branches | sign-off, final-16 |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 caught | sign-off, final-16 |
+| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-17's routed controllers at ff; **at ss the clk_sys high phase is 7.197 ns, 0.615 ns short against a tolerance of 0.350 ns (18,750 errors); the tree, not the controller, gives 0.615 ns of duty-cycle distortion at the watched register** | `make clock_control`, `make clock_control_netlist`, final-17 |
+| coverage | 90% lines and branches | 98.1% of lines, 98.1% of branches | sign-off, final-17 |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 caught | sign-off, final-17 |
 | cells | 76,000 allowed | 74,850 after synthesis | place-8 |
-| utilization | 45% starting | 47% of the core | final-16 |
-| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-16 |
-| setup, every mode | 0 ns | **-1.35 ns at ss in func and capture** (112 and 110 endpoints, TNS -42.1 ns); shift meets | sign-off, final-16 |
-| hold, every mode | 0 ns | ss meets; **-0.068 ns at tt and -0.054 ns at ff** at 5 endpoints each in every mode; removal meets | sign-off, final-16 |
-| insertion delay, slow corner | 3.5 ns | **clk_smp 5.95 ns, clk_sys 5.54 ns, clk_shift in capture 3.54 ns**; clk_reg 3.42 ns passes | `make check_clock_final`, final-16 |
-| skew per fast domain | 0.6 ns | **clk_smp 1.46 ns, clk_sys 1.72 ns at ss and 0.67 ns at ff** | `make check_clock_final`, final-16 |
-| controller legs | 0.3 ns apart | 0.300 ns and 0.120 ns | `make check_clock_final`, final-16 |
-| port skew | 0.5 ns | **clk_smp 0.527 ns** (15 of 73 port registers); clk_sys passes | sign-off, final-16 |
-| clock-pin slew, typical | 150 ps | **up to 775 ps at 338 of 8,504 pins** | sign-off, final-16 |
-| clock-network slew | 0.75 ns | **1.99 ns**, the first pads of clk_smp taps 8 to 11 on a branch net with antenna diodes | `make check_clock_final`, final-16 |
-| signal slew and capacitance | library and SDC limits | **slew over at 1,564 pins at ss (193 at tt, 19 at ff), worst 1.99 ns at the clock pads above and 1.73 ns on the fold's copy-read nets; capacitance at 6 pins, SRAM `dout1` up to 129.6 fF against 27.56 fF** | sign-off, final-16 |
-| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-16 |
-| static IR drop | 3% per rail | passes, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-16 |
-| antennas | none | none | sign-off, final-16 |
-| routing, DRC, LVS | clean | clean: no open net, short or rule marker; DRC and LVS without error (the SRAMs as black boxes) | sign-off, final-16 |
-| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, final-16 |
-| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-16 |
+| utilization | 45% starting | 47% of the core | final-17 |
+| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-17 |
+| setup, every mode | 0 ns | **-0.76 ns at ss in func and capture** (58 and 47 endpoints, TNS -13.8 and -13.4 ns); shift meets | sign-off, final-17 |
+| hold, every mode | 0 ns | meets at ss, tt and ff in every mode (worst +0.052 ns at ff); removal meets | sign-off, final-17 |
+| insertion delay, slow corner | 3.5 ns | **clk_smp 5.06 ns, clk_sys 4.88 ns, clk_shift in capture 3.53 ns**; clk_reg 3.37 ns passes | `make check_clock_final`, final-17 |
+| skew per fast domain | 0.6 ns | **clk_smp 0.76 ns, clk_sys 1.03 ns at ss**; 0.28 and 0.40 ns at ff pass | `make check_clock_final`, final-17 |
+| controller legs | 0.3 ns apart | 0.160 ns and 0.136 ns | `make check_clock_final`, final-17 |
+| port skew | 0.5 ns | passes in every mode and corner, worst 0.29 ns (clk_smp, ss) | sign-off, final-17 |
+| clock-pin slew, typical | 150 ps | **up to 612 ps at 341 of 8,504 pins** | sign-off, final-17 |
+| clock-network slew | 0.75 ns | **0.91 ns**, the first pads of clk_smp taps 4 to 7 | `make check_clock_final`, final-17 |
+| signal slew and capacitance | library and SDC limits | **slew over at 1,267 pins at ss (126 at tt, none at ff), worst 1.73 ns on the fold's copy-read nets, most others at antenna diodes of long nets; capacitance at 6 pins, SRAM `dout1` up to 128.1 fF against 27.56 fF** | sign-off, final-17 |
+| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-17 |
+| static IR drop | 3% per rail | 0.28% on VDD and 0.27% on VSS, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-17 |
+| antennas | none | none | sign-off, final-17 |
+| routing, DRC, LVS | clean | clean: no open net, short or rule marker; DRC and LVS without error (the SRAMs as black boxes) | sign-off, final-17 |
+| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, final-17 |
+| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-17 |
 
 ## Status
 
@@ -82,13 +83,18 @@ scripts. What the second pass has changed, and what is still open:
 
 - Clock trees are built by the flow in four levels for every domain, with
   the module gates copied at the leaves and the taps padded to balance on
-  placement parasitics. Routed, the branch and tap nets carry about 0.5 pF
-  each and take 1.1 to 1.4 ns of wire at ss, which that estimate misses by
-  up to 2 ns, so final-16 misses insertion (clk_smp 5.95 ns, clk_sys
-  5.54 ns) and skew (1.46 and 1.72 ns). Four structures have missed the
-  insertion limit. Keeping clock nets on met3 and met4 overflowed global
-  routing (route-12), and pads set from the extracted routed database did
-  not route in the ECO (eco-12, kept behind `ECO_BALANCE=1`).
+  placement parasitics. The routing stage's trunk rule, doubled on met3 and
+  met4 only, sent the branch and tap nets to met1 and met2, where they took
+  1.1 to 1.4 ns of wire each (review W9). A stage on the routed database
+  (`6_eco_trunk`) now routes the 225 clock nets whose pins span more than
+  150 um anew on met3 and met4, which took final-17 to clk_smp 5.06 ns and
+  0.76 ns of skew and clk_sys 4.88 and 1.03 ns (final-16: 5.95, 1.46, 5.54
+  and 1.72 ns), clock-network slew from 1.99 to 0.91 ns, and cleared port
+  skew. The root (leg, switch and gate) still takes about 2.0 ns at ss, so
+  five structures have now missed the insertion limit. Holding every clock
+  net to met3 and met4 in the routing stage overflowed global routing
+  (route-12), and pads set from the extracted routed database did not route
+  in the ECO (eco-12, kept behind `ECO_BALANCE=1`).
 - The hand-built trees' nets were named after their cells, and OpenSTA
   timed them without wire until the ECO's extraction and the final stage
   renamed them (review W1).
@@ -98,22 +104,25 @@ scripts. What the second pass has changed, and what is still open:
   extraction, so that the nets that the repair makes are timed with wire,
   and the setup repair clones no gate (review W6 and W7): setup at ss went
   from -2.38 ns (final-14) to -1.35 ns, and the 5.17 ns slew of the ECO's
-  own nets is gone.
+  own nets is gone. A second round (`6_eco2_timing.tcl`) repairs on the
+  extraction of the database with the clock nets routed anew, at ss, tt and
+  ff: setup at ss went to -0.76 ns (final-17) and hold passes at every
+  corner (run record ECO-17).
 - The 48 open nets of final-14 had two causes (review W4): 36 new nets got
   no guide from the incremental global route, and the router left 12 clock
   trunk nets open with dangling vias. The ECO now checks every rerouted
   net's guide, takes dangling vias out and reroutes their nets; routing,
-  DRC and LVS come out clean. The trunk nets so rerouted lose their rule,
-  which put 0.27 ns on clk_reg's insertion and took clk_shift in capture
-  over 3.5 ns (3.54 ns).
+  DRC and LVS come out clean. The trunk nets so rerouted lose their rule
+  but keep their old guides (review W10); clk_shift reaches the clk_reg
+  registers in capture after 3.53 ns in final-17 (3.54 ns in final-16).
 - Two more antenna rounds run in a stage of their own on the ECO's
   database (review W8); sign-off finds no antenna net.
-- The remaining setup paths run from the aligner and the timing loop into
-  the lanes' interpolators, about 12 ns of data with up to 0.66 ns of skew
-  against them; the tree's skew is their largest single cause.
-- Hold in shift is repaired at placement in a stage of its own and by the
-  ECO in every mode; ss meets, and tt and ff miss by 68 and 54 ps at 5
-  endpoints each. The ECO repairs hold at ss and ff, not at tt.
+- The remaining setup paths run from the aligner's window registers into
+  lane 3's interpolator (-0.76 ns at 58 endpoints in final-17).
+- Hold in shift is repaired at placement in a stage of its own and by both
+  ECO rounds in every mode; the second round repairs at tt as well, and
+  final-17 meets hold at ss, tt and ff (final-16 missed by 68 and 54 ps at
+  tt and ff).
 - SRAM inputs whose drivers lie more than 100 um away get a buffer beside
   the pin before global routing (311 in route-11).
 - The cell count is 74,850 against the 38,000 of the first estimate; the six
@@ -154,11 +163,30 @@ Weaknesses found so far and not yet answered by a test:
   report file, so the router writes its report under a name of random bytes
   in the working folder (seen in eco-15). The copy in `eco_route.tcl`
   passes a file. Merging the two rebuilds the ECO, so it waits for the next
-  change of the ECO stage.
+  change of the ECO stage. In eco-17 two such files (congestion reports
+  naming ``smp_clock_branch_3_n``) were written while the routing session
+  rerouted no net for dangling vias, so another of its router calls writes
+  them too; which one was not found. They are deleted, never committed.
 - The controller simulation's tolerance for clk_sys (0.350 ns) was derived
   from final-6's tree; the trees of final-14 and final-16 give 0.450 ns of
-  duty-cycle distortion at the watched register, and the netlist form fails
-  on that (review W5).
+  duty-cycle distortion at the watched register and final-17's 0.615 ns,
+  and the netlist form fails on that (review W5). At ss the gate copy and
+  the branch and tap clkbuf_16 pass the rising edge 0.19 to 0.24 ns later
+  than the falling one; an inverting tree would cancel that, and is not
+  built.
+- The second ECO round's scripts (`6_eco2_timing.tcl`, `6_eco_extract.tcl`,
+  `6_eco2_antenna.tcl`) are copies of the first round's with other inputs,
+  corners and outputs, kept apart so that the first round's databases are
+  not rebuilt; they are to be merged when the first round is next rebuilt.
+  The routing stage still puts the trunk rule on met3 and met4 (review W9).
+- Slew and capacitance misses remain on nets whose routed wire is far
+  longer than the placement estimate that the repair reads, above all
+  nets with antenna diodes and lane 2's ``dout1[19]``, routed 630 um around
+  its macro's edge (review W11).
+- The ECO's routing session meets a pin without an access point in its
+  first attempt of eco-17 (``u_registers/request_data[10]``'s RESET_B), as
+  it did in eco-12 and eco-13; the Makefile's second attempt reroutes that
+  pin's net and routes clean, so a rebuild takes about ten minutes more.
 - The tap balance on the routed database (6_eco_clock) leaves its routing
   at 541 violations, for a reason not found (eco-12).
 - One pin, ``u_registers/code[243]``'s RESET_B, has no access point for the
