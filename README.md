@@ -27,7 +27,7 @@ Release 1.0 was run final-16 (commit 8d27f47).
 The figures below come from `make signoff SIGNOFF_THREADS=8
 SIGNOFF_RECORD=--record` at commit 253b228 (run final-17,
 `runs/2026-12-26-eco-17.rst`, figures in `runs/signoff.csv`; the release
-commit after it changes documents and the pending list only), on the second
+commit b5bb71c after it changes documents and the pending list only), on the second
 pass with the RTL frozen at cd0190c. Its verdict was SIGNOFF OPEN, not
 signed off: 26 groups passed and slack, clocks and electrical stayed open
 under their pending rows; beside it the clock script and the controller
