@@ -206,3 +206,46 @@ balanced on the new routed parasitics (0.57 ns of spread in clk_smp); an
 inverting branch and tap level for the duty cycle; the trunk rule taken off
 in the routing stage; and the long nets of W11 created anew before the
 repair.
+
+Attempts per open target
+------------------------
+
+Issue 8 lets a target stay open once three different, well-founded
+attempts have missed it. The attempts so far, from the runs table and the
+run records:
+
+================================  ================================================  ========
+open target (final-17)            attempts                                          count
+================================  ================================================  ========
+insertion, clk_smp and clk_sys    tree builder (final-6); four-level structure      five
+                                  with gate copies (cts-10, route-11); clock nets
+                                  held to met3 and met4 (route-12, overflowed);
+                                  taps balanced on the routed database (eco-12,
+                                  did not route); long clock nets renewed on met3
+                                  and met4 (trunk-17)
+skew, clk_smp and clk_sys         taps padded on placement parasitics (cts-10);     three
+                                  tap balance on the routed database (eco-12);
+                                  long clock nets renewed (trunk-17)
+clock-network slew                four-level structure (cts-10); met3 and met4      three
+                                  (route-12); long clock nets renewed (trunk-17)
+setup at ss                       timing-driven placement and regions (place-4 to   four
+                                  place-8); ECO repair (eco-6); repair with
+                                  estimated new nets, no clone (eco-15); second
+                                  round on the new extraction (eco-17)
+signal slew                       repair at global route (route-8a, route-9,        four
+                                  stopped); ECO repair on the extraction (eco-6);
+                                  ECO repair with estimated new nets (eco-15);
+                                  second round (eco-17)
+SRAM dout1 capacitance            ECO repair on the extraction (eco-6); ECO repair  three
+                                  with estimated new nets (eco-15); second round
+                                  (eco-17)
+clk_shift in capture (3.53 ns)    clk_reg tree in the four-level structure          two
+                                  (cts-10); long clock nets renewed (trunk-17)
+clock-pin slew at tt              leaves of at most 24 sinks and gate copies of at  two
+                                  most 10 (cts-8, cts-10); long clock nets renewed
+                                  (trunk-17)
+clk_sys high phase (W5)           none aimed at it; the tolerance is kept           none
+================================  ================================================  ========
+
+The last three rows have had fewer than three attempts, so issue 8 stays
+open.
