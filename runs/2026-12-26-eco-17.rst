@@ -199,6 +199,15 @@ own asymmetry shows. An inverting tree
 (inverter pairs in place of the branch and tap buffers) would cancel it;
 it is not built.
 
+Clock-pin slew at the typical corner (612 ps against 150 ps at 341 pins
+in sign-off) was read again with OpenSTA alone on final-17's database and
+typical SPEF: of the 350 register clock pins over 150 ps there, 288 hang on
+the front end's gate copies (``u_front_gate/leaf_*``, sdlclkp_4 with up to
+10 sinks), 20 on the back end's, 9 on macro clock buffers and 21 on
+clkbuf_16 leaves. The gate copies' routed nets are longer than the 120 um
+that the specification's figure of 126 ps assumes. Smaller groups per copy,
+or a clkbuf after each copy, is the fix not yet tried.
+
 Next steps, in the order of their expected gain: the root of each fast
 domain (leg, switch and gate, about 2.0 ns at ss) rebuilt with a stronger
 leg and the gate driving one clkbuf_16 in place of 16 branches; the taps
