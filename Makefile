@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts hold route eco_parasitics eco_clock_edit eco_clock eco_clock_parasitics check_clock_eco eco_func eco_shift eco_capture eco eco_antenna eco_trunk eco_trunk_parasitics check_clock_trunk eco2_func eco2_shift eco2_capture eco2 eco2_antenna final gds views view-files check_views check_views_self_test pin_table
+.PHONY: all macros synth floorplan place place_global cts hold route eco_parasitics eco_clock_edit eco_clock eco_clock_parasitics check_clock_eco eco_func eco_shift eco_capture eco eco_antenna eco_trunk eco_trunk_parasitics check_clock_trunk eco2_func eco2_shift eco2_capture eco2 eco2_antenna eco_duty eco_duty_parasitics check_clock_duty eco_hold_func eco_hold_shift eco_hold_capture eco_hold final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
@@ -235,8 +235,59 @@ eco2: eco2_capture
 eco2_antenna: eco2
 	$(call run_stage,6_eco2_antenna,6_eco2_antenna,$(BUILD_DIR)/6_eco2.odb,$(ROUTE_THREADS))
 
-final: eco2_antenna
-	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco2_antenna.odb,$(ROUTE_THREADS))
+# inverting root and taps for the fast clocks' duty cycle (6_eco_duty.tcl)
+eco_duty: eco2_antenna
+	@for attempt in 1 2 3; do \
+	  if $(call run_stage,6_eco_duty,6_eco_duty,$(BUILD_DIR)/6_eco2_antenna.odb,$(ROUTE_THREADS)); then exit 0; fi; \
+	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco_duty.log || exit 1; \
+	  echo "eco_duty: attempt $$attempt stopped at pins without an access point, routing again"; \
+	done; \
+	exit 1
+
+ECO_DUTY_SPEF := $(BUILD_DIR)/6_eco_duty_slow.spef $(BUILD_DIR)/6_eco_duty_typical.spef $(BUILD_DIR)/6_eco_duty_fast.spef
+
+eco_duty_parasitics: eco_duty
+	$(STAGE) 6_eco_duty_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_extract.tcl \
+	  $(addprefix --input ,$(BUILD_DIR)/6_eco_duty.odb $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(ECO_DUTY_SPEF)) \
+	  -- env PARASITICS_INPUT=6_eco_duty PARASITICS_OUTPUT=6_eco_duty openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_extract.tcl
+
+check_clock_duty: eco_duty_parasitics
+	scripts/check_clock.sh $(BUILD_DIR)/6_eco_duty.odb $(BUILD_DIR)/6_eco_duty_CORNER.spef
+
+# hold repair on that extraction (6_eco_hold.tcl), one mode per session,
+# routed by the ECO's routing session
+define eco_hold_timing
+$(STAGE) 6_eco_hold_$(1) --build $(BUILD_DIR) \
+	  --script flow/stages/6_eco_hold.tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(2) $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(BUILD_DIR)/6_eco_hold_$(1).odb $(3)) \
+	  -- env ECO_MODE=$(1) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_hold.tcl
+endef
+
+eco_hold_func: eco_duty_parasitics
+	$(call eco_hold_timing,func,$(BUILD_DIR)/6_eco_duty.odb $(ECO_DUTY_SPEF),$(BUILD_DIR)/6_eco_hold_baseline.txt)
+
+eco_hold_shift: eco_hold_func
+	$(call eco_hold_timing,shift,$(BUILD_DIR)/6_eco_hold_func.odb $(ECO_DUTY_SPEF))
+
+eco_hold_capture: eco_hold_shift
+	$(call eco_hold_timing,capture,$(BUILD_DIR)/6_eco_hold_shift.odb $(ECO_DUTY_SPEF))
+
+eco_hold: eco_hold_capture
+	@for attempt in 1 2 3; do \
+	  if $(STAGE) 6_eco_hold --build $(BUILD_DIR) --script flow/stages/6_eco.tcl $(addprefix --script ,$(SDC_ALL)) \
+	    $(addprefix --input ,$(BUILD_DIR)/6_eco_hold_capture.odb $(BUILD_DIR)/6_eco_hold_baseline.txt $(STAGE_INPUTS)) \
+	    --output $(BUILD_DIR)/6_eco_hold.odb \
+	    -- env ECO_INPUT=6_eco_hold_capture ECO_BASELINE=6_eco_hold_baseline.txt ECO_OUTPUT=6_eco_hold \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco.tcl; then exit 0; fi; \
+	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco_hold.log || exit 1; \
+	  echo "eco_hold: attempt $$attempt stopped at pins without an access point, routing again"; \
+	done; \
+	exit 1
+
+final: eco_hold
+	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco_hold.odb,$(ROUTE_THREADS))
 
 # layout, merged with the cells' and the SRAM's own
 PYTHON_EXE ?= python3
