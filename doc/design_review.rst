@@ -252,17 +252,18 @@ W4     high      Final-14 has 48 open nets although the ECO's     Every rerouted
                  router reworked kept one-point segments and      their nets rerouted off the rule
                  vias touching nothing on one layer (the 23       (dangling_vias.tcl, FLW-0620 to FLW-0623).
                  minimum-area spots of routing and DRC).
-W5     medium    The routed clk_sys controller of final-14 gives  Not fixed. The cause is the tree, not the        make clock_control_netlist on final-14,
-                 a high phase of 7.358 ns at ss, 0.455 ns short   controller: the simulation's slice measures      final-16 and final-17.
-                 of half the period, against the 0.350 ns         0.4545 ns (final-14) and 0.615 ns (final-17) of
-                 tolerance of the controller simulation;          duty-cycle distortion from the pins to the
-                 final-17 gives 7.197 ns, 0.615 ns short.         register it watches (u_sys_remote_reset/q[0]),
-                                                                  where final-6's tree gave 0.328 ns; at ss the
-                                                                  gate copy and the branch and tap clkbuf_16 pass
-                                                                  the rising edge 0.19 to 0.24 ns later than the
-                                                                  falling one. The tolerance was derived from
-                                                                  final-6's tree and is kept; an inverting tree
-                                                                  is not built.
+W5     medium    The routed clk_sys controller of final-14 gives  The cause is the tree, not the controller: on    make clock_control_netlist on final-14,
+                 a high phase of 7.358 ns at ss, 0.455 ns short   final-17 every stage on the watched path         final-16 and final-17 (fail) and final-18
+                 of half the period, against the 0.350 ns         shortened the high phase, the gate by 0.24 ns    (pass at ss and ff, run record Duty-18).
+                 tolerance of the controller simulation;          with 16 branches on it, and the slice measured
+                 final-17 gives 7.197 ns, 0.615 ns short.         0.615 ns. Fixed by the ECO stage 6_eco_duty: a
+                                                                  clkinv_16 behind each fast controller's gate
+                                                                  and clkinv_16 taps. The gate now drives one
+                                                                  input, the branches and pads carry the
+                                                                  inverted clock, and on the worst path of
+                                                                  final-18 each stage moves the high phase by
+                                                                  less than 0.1 ns. The tolerance is kept as
+                                                                  derived.
 W6     high      The ECO's repair sessions timed every net that   Each session estimates every net from placement  The slack before repair is unchanged (-1.488 ns
                  the repair created or changed without any wire   and then reads the extraction over it, so that   at ss in func, both ways); final-15's own
                  (EST-0027 on a database with an extraction), so  routed nets keep their extracted wire and the    extraction gives -1.300 ns against final-14's
@@ -302,4 +303,20 @@ W11    medium    The repair of slew and capacitance judges a net  Not fixed. A r
                  diodes of long nets, and lane 2's read_data[19]
                  runs 630 um around the macro's edge for a 30 um
                  connection (129.6 fF on dout1[19]).
+W12    medium    The ECO stage 6_eco_duty creates every net on    Not fixed. A probe of the incremental global     The probe in run record Duty-18; the clock
+                 its new cells anew, which takes in the 32        route on eco-17's database: renewing the two     script on final-18 (76 clock-network pins over
+                 branch nets, since the last tap of each branch   branch nets alone, with the same cell edit,      0.75 ns at ss against 61 on final-17).
+                 has no pad. Routed together, 259 nets, two long  keeps them on met3 and met4; renewing the 259
+                 branches came back partly on met1 and met2       nets without any cell change puts
+                 (smp_clock_branch_14_n: 1,042 um of met1 guide   smp_clock_branch_14_n on met1 as well. The
+                 against 65 um), and the slew at                  count of nets routed in one pass is the cause,
+                 smp_clock_tap_58_pad_1/A rose from 0.62 to       not the edit. The branch nets are to be routed
+                 0.92 ns.                                         in a pass of their own ahead of the rest.
+W13    medium    The inverting taps load each pad and each        Not fixed; the hold miss that it caused (0.082   The clock script and sign-off on final-18;
+                 unpadded branch with 38 fF in place of 7.5 fF,   ns at ff on a scan hop behind taps 52 and 58)    the hold stage's reports
+                 and the pads set by the clock-tree stage were    is repaired by the hold stage 6_eco_hold with    (reports/6_eco/timing_hold_*.txt).
+                 not set again, so the taps' outputs spread       5 buffers. The pads are to be set again on the
+                 0.66 ns in clk_smp and 0.61 ns in clk_sys        extraction, by the clock-tree stage's rule,
+                 against 0.55 and 0.39 ns on trunk-17, and        once W12 is fixed.
+                 clk_smp's skew rose from 0.758 to 0.779 ns.
 =====  ========  ===============================================  ===============================================  ===============================================

@@ -442,13 +442,17 @@ controller beside them, so that the shift leg to the multiplexer carries no
 other load.
 
 The tree of each fast domain is built by the flow in four levels below the
-controller's gate, without the tree builder:
+controller's gate, without the tree builder. The root inverter and the
+inverting taps are put in by the ECO stage ``6_eco_duty`` on the routed
+database; the clock-tree stage itself builds the tree with clkbuf_16 taps
+and no root inverter.
 
 ========================  ==========  ==========  ==============================================
 level                     clk_smp     clk_sys     cell and load
 ========================  ==========  ==========  ==============================================
+root inverter             1           1           clkinv_16 beside the gate, driving the branches
 first level (branches)    16          16          clkbuf_16 beside the gate, four taps each
-taps                      64          64          clkbuf_16 at the middle of an equal group of
+taps                      64          64          clkinv_16 at the middle of an equal group of
                                                   sinks, with clkbuf_4 padding ahead of it
 leaves                    about 160   about 70    clkbuf_16 for at most 24 free registers
                                                   within 200 um
@@ -495,6 +499,25 @@ The root still takes about 2.0 ns of the 3.5 ns at ss (leg 0.47 ns, switch
 budget below plans 1.62 ns, so the structure as built misses the insertion
 limit; the design review lists it as W2. The routing stage still sets the
 rule, which is to be taken off there when that stage is next rebuilt.
+
+The high phase at the registers must stay within the controller
+simulation's tolerance of half the period (0.35 ns for clk_sys, 0.80 ns for
+clk_smp, see the integration notes). With buffers alone it did not: on
+final-17 every stage on the worst clk_sys path passed the rising edge later
+than the falling one, the gate by 0.24 ns while it drove the 16 branches,
+and the registers saw high phases up to 0.646 ns short (design review W5). The ECO
+stage ``6_eco_duty`` therefore puts a clkinv_16 behind each fast controller's
+gate and makes every tap a clkinv_16. The gate drives one input, the
+branches and pads carry the inverted clock, and the taps give every sink
+its own edge back. On final-18 the largest distortion at ss is +0.26 ns in
+clk_sys (+0.29 ns for ``clk_shift``) and +0.23 ns in clk_smp, and the
+insertion fell to 4.52 ns (clk_smp) and 4.16 ns (clk_sys), because the gate
+is lighter and a tap is one stage. A clkinv_16 input is 38 fF against the
+7.5 fF of a clkbuf_16, so the pads, which were set for clkbuf_16 taps, no
+longer balance the taps (design review W13), and clk_smp's skew is 0.78 ns.
+The insertion budget below predates the root inverter. On final-18 the gate
+and the root inverter take 0.71 ns together at ss in clk_smp, where the gate
+alone took 0.72 ns on final-17 with the branches on it.
 
 The module gates ``u_front_gate`` and ``u_back_gate`` are taken out of the
 root. Their registers are grouped with the rest of their domain, and at each

@@ -113,4 +113,15 @@ eco-17                 second repair       -0.46     -7.01       +0.05      --  
 final-17               filler, GDS,        -0.76     -13.83      +0.05      0           0          47% with filler and       ``2026-12-26-eco-17.rst``
                        views, sign-off,                                                            diodes
                        extracted
+duty-18                clkinv_16 root      -0.78     -11.82      -0.08      --          0          130 cells placed and 259  ``2026-12-26-duty-18.rst``
+                       and taps on                                                                 nets renewed, 2 antenna
+                       eco-17, final                                                               rounds
+                       stage's extraction
+hold-18                hold repair at ss,  -0.78     -11.82      +0.05      --          0          5 hold buffers, 18 cells  ``2026-12-26-duty-18.rst``
+                       tt and ff on                                                                and 54 nets changed
+                       duty-18, slack at
+                       repair
+final-18               filler, GDS,        -0.77     -16.04      +0.05      0           0          47% with filler and       ``2026-12-26-duty-18.rst``
+                       views, sign-off,                                                            diodes
+                       extracted
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

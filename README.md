@@ -10,61 +10,62 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![final database of run final-17, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-17.png)
+![final database of run final-18, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-18.png)
 
-**Release 1.1** is the database of run final-17, and the design is **not
+**Release 1.2** is the database of run final-18, and the design is **not
 signed off**. Closure stopped short, so the release is the best routed
 database with its misses listed: setup at ss, the clock insertion and skew
 of the two fast domains and of `clk_shift` in capture, clock-pin slew at
-the typical corner and clock-network slew, signal slew, SRAM output
-capacitance, and the clk_sys high phase at ss in the controller simulation
-on the netlist. Each stands in `signoff/pending` with its figure. Every
-other sign-off group passes, among them routing, DRC, LVS, antennas,
-parasitics, crossings, IR, equivalence, gate-level simulation, coverage
-and mutants, and hold and port skew now pass in every mode and corner.
-Release 1.0 was run final-16 (commit 8d27f47).
+the typical corner and clock-network slew, signal slew and SRAM output
+capacitance. Each stands in `signoff/pending` with its figure. Every other
+sign-off group passes, among them routing, DRC, LVS, antennas, parasitics,
+crossings, IR, equivalence, gate-level simulation, coverage and mutants,
+and hold and port skew pass in every mode and corner. The controller
+simulation now passes on the RTL and on the routed netlist at ss and ff.
+Release 1.1 was run final-17 (commit b5bb71c), release 1.0 run final-16
+(commit 8d27f47).
 
 The figures below come from `make signoff SIGNOFF_THREADS=8
-SIGNOFF_RECORD=--record` at commit 253b228 (run final-17,
-`runs/2026-12-26-eco-17.rst`, figures in `runs/signoff.csv`; the release
-commit b5bb71c after it changes documents and the pending list only), on the second
+SIGNOFF_RECORD=--record` at commit 0d5fe16 (run final-18,
+`runs/2026-12-26-duty-18.rst`, figures in `runs/signoff.csv`; the release
+commit after it changes documents and the pending list only), on the second
 pass with the RTL frozen at cd0190c. Its verdict was SIGNOFF OPEN, not
 signed off: 26 groups passed and slack, clocks and electrical stayed open
-under their pending rows; beside it the clock script and the controller
-simulation on the netlist failed, and the scan shift simulation, the
-floorplan check, the controller simulation on the RTL, the four-state
-simulation and the view checks passed. The first full pass is run final-6
-(`runs/2026-12-25-first-pass.rst`). Every figure that involves an SRAM rests
-on its typical-only Liberty, so it is an estimate.
+under their pending rows.
+Beside it the clock script failed, and the scan shift simulation, the
+floorplan check, the controller simulations on the RTL and on the netlist,
+the four-state simulation and the view checks passed. The first full pass
+is run final-6 (`runs/2026-12-25-first-pass.rst`). Every figure that
+involves an SRAM rests on its typical-only Liberty, so it is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-17 |
+| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-18 |
 | loop gain over the signal level | within a factor of two | 0.340 at full scale, 0.387 at 1/8 (ratio 0.88) | testbench `test=level` |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
 | loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-17's routed controllers at ff; **at ss the clk_sys high phase is 7.197 ns, 0.615 ns short against a tolerance of 0.350 ns (18,750 errors); the tree, not the controller, gives 0.615 ns of duty-cycle distortion at the watched register** | `make clock_control`, `make clock_control_netlist`, final-17 |
-| coverage | 90% lines and branches | 98.1% of lines, 98.1% of branches | sign-off, final-17 |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 caught | sign-off, final-17 |
+| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-18's routed controllers at ss and ff; largest high-phase deviation at ss 0.292 ns against 0.350 ns (clk_sys), 0.233 against 0.800 (clk_smp), 0.209 against 0.250 (clk_reg) | `make clock_control`, `make clock_control_netlist`, final-18 |
+| coverage | 90% lines and branches | 98.1% of lines, 98.1% of branches | sign-off, final-18 |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 caught | sign-off, final-18 |
 | cells | 76,000 allowed | 74,850 after synthesis | place-8 |
-| utilization | 45% starting | 47% of the core | final-17 |
-| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-17 |
-| setup, every mode | 0 ns | **-0.76 ns at ss in func and capture** (58 and 47 endpoints, TNS -13.8 and -13.4 ns); shift meets | sign-off, final-17 |
-| hold, every mode | 0 ns | meets at ss, tt and ff in every mode (worst +0.052 ns at ff); removal meets | sign-off, final-17 |
-| insertion delay, slow corner | 3.5 ns | **clk_smp 5.06 ns, clk_sys 4.88 ns, clk_shift in capture 3.53 ns**; clk_reg 3.37 ns passes | `make check_clock_final`, final-17 |
-| skew per fast domain | 0.6 ns | **clk_smp 0.76 ns, clk_sys 1.03 ns at ss**; 0.28 and 0.40 ns at ff pass | `make check_clock_final`, final-17 |
-| controller legs | 0.3 ns apart | 0.160 ns and 0.136 ns | `make check_clock_final`, final-17 |
-| port skew | 0.5 ns | passes in every mode and corner, worst 0.29 ns (clk_smp, ss) | sign-off, final-17 |
-| clock-pin slew, typical | 150 ps | **up to 612 ps at 341 of 8,504 pins** | sign-off, final-17 |
-| clock-network slew | 0.75 ns | **0.91 ns**, the first pads of clk_smp taps 4 to 7 | `make check_clock_final`, final-17 |
-| signal slew and capacitance | library and SDC limits | **slew over at 1,267 pins at ss (126 at tt, none at ff), worst 1.73 ns on the fold's copy-read nets, most others at antenna diodes of long nets; capacitance at 6 pins, SRAM `dout1` up to 128.1 fF against 27.56 fF** | sign-off, final-17 |
-| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-17 |
-| static IR drop | 3% per rail | 0.28% on VDD and 0.27% on VSS, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-17 |
-| antennas | none | none | sign-off, final-17 |
-| routing, DRC, LVS | clean | clean: no open net, short or rule marker; DRC and LVS without error (the SRAMs as black boxes) | sign-off, final-17 |
-| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, final-17 |
-| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-17 |
+| utilization | 45% starting | 47% of the core | final-18 |
+| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-18 |
+| setup, every mode | 0 ns | **-0.77 ns at ss in func and capture** (77 and 45 endpoints, TNS -16.0 and -11.2 ns); shift meets | sign-off, final-18 |
+| hold, every mode | 0 ns | meets at ss, tt and ff in every mode (worst +0.050 ns at ff); removal meets | sign-off, final-18 |
+| insertion delay, slow corner | 3.5 ns | **clk_smp 4.52 ns, clk_sys 4.16 ns, clk_shift in capture 3.52 ns**; clk_reg 3.36 ns passes | `make check_clock_final`, final-18 |
+| skew per fast domain | 0.6 ns | **clk_smp 0.78 ns, clk_sys 0.82 ns at ss**; 0.32 and 0.34 ns at ff pass | `make check_clock_final`, final-18 |
+| controller legs | 0.3 ns apart | 0.160 ns and 0.137 ns | `make check_clock_final`, final-18 |
+| port skew | 0.5 ns | passes in every mode and corner, worst 0.41 ns (clk_sys, ss; 0.37 ns clk_smp) | sign-off, final-18 |
+| clock-pin slew, typical | 150 ps | **up to 612 ps at 349 of 8,504 pins** | sign-off, final-18 |
+| clock-network slew | 0.75 ns | **0.92 ns at 76 pins**, worst at the pad of clk_smp tap 58 | `make check_clock_final`, final-18 |
+| signal slew and capacitance | library and SDC limits | **slew over at 1,287 pins at ss (126 at tt, none at ff), worst 1.73 ns on the fold's copy-read nets, most others at antenna diodes of long nets; capacitance at 6 pins, SRAM `dout1` up to 128.1 fF against 27.56 fF** | sign-off, final-18 |
+| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-18 |
+| static IR drop | 3% per rail | 0.28% on VDD and 0.27% on VSS, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-18 |
+| antennas | none | none | sign-off, final-18 |
+| routing, DRC, LVS | clean | clean: no open net, short or rule marker; DRC and LVS without error (the SRAMs as black boxes) | sign-off, final-18 |
+| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, final-18 |
+| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-18 |
 
 ## Status
 
@@ -95,6 +96,18 @@ scripts. What the second pass has changed, and what is still open:
   net to met3 and met4 in the routing stage overflowed global routing
   (route-12), and pads set from the extracted routed database did not route
   in the ECO (eco-12, kept behind `ECO_BALANCE=1`).
+- On final-17 every stage on the worst clk_sys path passed the rising edge later
+  than the falling one, and the controller simulation on the netlist failed
+  at ss with high phases 0.615 ns short (review W5). The ECO stage
+  `6_eco_duty` puts a clkinv_16 behind each fast controller's gate and makes
+  every tap a clkinv_16, so the gate drives one input and the branches and
+  pads carry the inverted clock. On final-18 the simulation passes at ss
+  and ff (clk_sys 0.292 ns against 0.350 ns), and the insertion fell to
+  4.52 ns (clk_smp) and 4.16 ns (clk_sys). The stage routed its 259 nets in
+  one pass, which put two long branches partly on met1 and met2 (review
+  W12), and the pads no longer balance the inverting taps (W13); one scan
+  hop then missed hold at ff, which the hold stage `6_eco_hold` repairs
+  with 5 buffers (run record Duty-18).
 - The hand-built trees' nets were named after their cells, and OpenSTA
   timed them without wire until the ECO's extraction and the final stage
   renamed them (review W1).
@@ -114,14 +127,14 @@ scripts. What the second pass has changed, and what is still open:
   net's guide, takes dangling vias out and reroutes their nets; routing,
   DRC and LVS come out clean. The trunk nets so rerouted lose their rule
   but keep their old guides (review W10); clk_shift reaches the clk_reg
-  registers in capture after 3.53 ns in final-17 (3.54 ns in final-16).
+  registers in capture after 3.52 ns in final-18 (3.53 ns in final-17).
 - Two more antenna rounds run in a stage of their own on the ECO's
   database (review W8); sign-off finds no antenna net.
 - The remaining setup paths run from the aligner's window registers into
-  lane 3's interpolator (-0.76 ns at 58 endpoints in final-17).
+  lane 3's interpolator (-0.77 ns at 77 endpoints in final-18).
 - Hold in shift is repaired at placement in a stage of its own and by both
   ECO rounds in every mode; the second round repairs at tt as well, and
-  final-17 meets hold at ss, tt and ff (final-16 missed by 68 and 54 ps at
+  final-17 and final-18 meet hold at ss, tt and ff (final-16 missed by 68 and 54 ps at
   tt and ff).
 - SRAM inputs whose drivers lie more than 100 um away get a buffer beside
   the pin before global routing (311 in route-11).
@@ -168,12 +181,19 @@ Weaknesses found so far and not yet answered by a test:
   rerouted no net for dangling vias, so another of its router calls writes
   them too; which one was not found. They are deleted, never committed.
 - The controller simulation's tolerance for clk_sys (0.350 ns) was derived
-  from final-6's tree; the trees of final-14 and final-16 give 0.450 ns of
-  duty-cycle distortion at the watched register and final-17's 0.615 ns,
-  and the netlist form fails on that (review W5). At ss the gate copy and
-  the branch and tap clkbuf_16 pass the rising edge 0.19 to 0.24 ns later
-  than the falling one; an inverting tree would cancel that, and is not
-  built.
+  from final-6's tree and is kept; final-18's tree stays 41 ps inside it
+  (0.292 ns of distortion plus 1 ps for each of 17 delays), so a change of
+  the tree's routing can take it over again.
+- The header of `6_eco_duty.tcl` says that the inverted stages cancel the
+  distortion of the stages below the taps. A reading of the routed result
+  shows that the stages below the taps now lengthen the high phase too, and
+  the gain comes from the lighter gate and the changed sign of the branch
+  and pad; run record Duty-18 gives the figures. The header is to be
+  corrected at the stage's next change, since a change of its text reruns
+  it.
+- The duty stage routes the branch nets together with 227 other nets, and
+  two of them came back partly on met1 and met2 (review W12); the tap pads
+  were not set again for the inverting taps (W13).
 - The second ECO round's scripts (`6_eco2_timing.tcl`, `6_eco_extract.tcl`,
   `6_eco2_antenna.tcl`) are copies of the first round's with other inputs,
   corners and outputs, kept apart so that the first round's databases are
@@ -225,8 +245,8 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
 | `make clock_control_netlist`, `make clock_control_self_test` | the controller simulation on the routed controllers with slow and fast delays, and on a copy with a known fault, which must fail |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make eco_trunk`, `make eco2`, `make eco2_antenna`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco_trunk` routes the long clock nets anew on met3 and met4, `eco2` is the second repair round on its extraction, `eco2_antenna` its antenna rounds) |
-| `make check_clock_trunk` | the clock script on the database of `eco_trunk` and its extraction |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make eco_trunk`, `make eco2`, `make eco2_antenna`, `make eco_duty`, `make eco_hold`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco_trunk` routes the long clock nets anew on met3 and met4, `eco2` is the second repair round on its extraction, `eco2_antenna` its antenna rounds, `eco_duty` the inverting root and taps, `eco_hold` the hold repair on its extraction) |
+| `make check_clock_trunk`, `make check_clock_duty` | the clock script on the database of `eco_trunk` or `eco_duty` and its extraction |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/cpi/views`: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF per corner and a standalone SDC per mode |
 | `make check_views`, `make pin_table` | the views against the final database, and the pin table of the integration notes written from it |
 | `make check_clock`, `make scan_shift` | the clock script on the clock-tree database, and the scan shift simulation on the final one |
