@@ -28,7 +28,7 @@ Release 1.1 was run final-17 (commit b5bb71c), release 1.0 run final-16
 The figures below come from `make signoff SIGNOFF_THREADS=8
 SIGNOFF_RECORD=--record` at commit 0d5fe16 (run final-18,
 `runs/2026-12-26-duty-18.rst`, figures in `runs/signoff.csv`; the release
-commit after it changes documents and the pending list only), on the second
+commit 8eef8e9 after it changes documents and the pending list only), on the second
 pass with the RTL frozen at cd0190c. Its verdict was SIGNOFF OPEN, not
 signed off: 26 groups passed and slack, clocks and electrical stayed open
 under their pending rows.
