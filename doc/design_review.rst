@@ -304,14 +304,16 @@ W11    medium    The repair of slew and capacitance judges a net  Not fixed. A r
                  runs 630 um around the macro's edge for a 30 um
                  connection (129.6 fF on dout1[19]).
 W12    medium    The ECO stage 6_eco_duty creates every net on    Not fixed. A probe of the incremental global     The probe in run record Duty-18; the clock
-                 its new cells anew, which takes in the 32        route on eco-17's database: renewing the two     script on final-18 (76 clock-network pins over
-                 branch nets, since the last tap of each branch   branch nets alone, with the same cell edit,      0.75 ns at ss against 61 on final-17).
-                 has no pad. Routed together, 259 nets, two long  keeps them on met3 and met4; renewing the 259
+                 its new cells anew, which takes in the three     route on eco-17's database: renewing the two     script on final-18 (76 clock-network pins over
+                 branch nets that feed a tap without a pad.       branch nets alone, with the same cell edit,      0.75 ns at ss against 61 on final-17).
+                 Routed together, 259 nets, two of those          keeps them on met3 and met4; renewing the 259
                  branches came back partly on met1 and met2       nets without any cell change puts
                  (smp_clock_branch_14_n: 1,042 um of met1 guide   smp_clock_branch_14_n on met1 as well. The
                  against 65 um), and the slew at                  count of nets routed in one pass is the cause,
                  smp_clock_tap_58_pad_1/A rose from 0.62 to       not the edit. The branch nets are to be routed
-                 0.92 ns.                                         in a pass of their own ahead of the rest.
+                 0.92 ns.                                         in a pass of their own ahead of the rest; a
+                                                                  probe of that cut smp_clock_branch_14_n's met1
+                                                                  guide to 78 um.
 W13    medium    The inverting taps load each pad and each        Not fixed; the hold miss that it caused (0.082   The clock script and sign-off on final-18;
                  unpadded branch with 38 fF in place of 7.5 fF,   ns at ff on a scan hop behind taps 52 and 58)    the hold stage's reports
                  and the pads set by the clock-tree stage were    is repaired by the hold stage 6_eco_hold with    (reports/6_eco/timing_hold_*.txt).

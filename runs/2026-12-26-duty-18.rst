@@ -109,9 +109,9 @@ Routing of the renewed nets (review W12)
 ----------------------------------------
 
 The duty stage creates every net on its new cells anew, and that takes in
-all 32 branch nets, since the last tap of each branch has no pad. Routed
-together with the other 227 nets, two long branches came back partly on
-met1 and met2. A probe of the incremental global route alone on eco-17's
+the three branch nets that feed a tap without a pad (the other taps hang on
+pads, whose input nets stay as routed). Routed together with the other 256
+nets, two of those branches came back partly on met1 and met2. A probe of the incremental global route alone on eco-17's
 database (2 threads, guide lengths in um of box sides) separates the edit
 from the number of nets:
 
@@ -129,12 +129,15 @@ the edit, all 259 nets renewed (the stage)  met1 989, met2 457,    met1 104, met
 the 259 nets renewed, no cell change        met1 527, met2 492,    met1 104, met2 818,
                                             met3 689, met4 613     met3 1,254, met4 267
 the edit, timing updated before routing     same as the stage      same as the stage
+the edit, the three branch nets renewed in  met1 78, met2 849,     met1 104, met2 104,
+a pass of their own, then the other 256     met3 954, met4 351     met3 1,359, met4 906
 ==========================================  =====================  =====================
 
 The edit itself does not move them; routing the 259 nets in one pass
 does. The slow SPEF gives ``smp_clock_branch_14_n`` 2,288 ohm against
-1,065 on trunk-17. The fix, not made in this run, is to route the branch
-nets in a pass of their own ahead of the rest.
+1,065 on trunk-17. Renewing the branch nets in a pass of their own ahead
+of the rest keeps them off met1 (last row, a probe after the sign-off run);
+that is the fix for the next run, not made in this one.
 
 
 Final-18

@@ -191,7 +191,7 @@ Weaknesses found so far and not yet answered by a test:
   and pad; run record Duty-18 gives the figures. The header is to be
   corrected at the stage's next change, since a change of its text reruns
   it.
-- The duty stage routes the branch nets together with 227 other nets, and
+- The duty stage routes three branch nets together with 256 other nets, and
   two of them came back partly on met1 and met2 (review W12); the tap pads
   were not set again for the inverting taps (W13).
 - The second ECO round's scripts (`6_eco2_timing.tcl`, `6_eco_extract.tcl`,
