@@ -235,10 +235,29 @@ eco2: eco2_capture
 eco2_antenna: eco2
 	$(call run_stage,6_eco2_antenna,6_eco2_antenna,$(BUILD_DIR)/6_eco2.odb,$(ROUTE_THREADS))
 
-# inverting root and taps for the fast clocks' duty cycle (6_eco_duty.tcl)
-eco_duty: eco2_antenna
+# extraction of the second round's database, and from it the survey of
+# clock drivers over the clock-pin slew limit at tt (6_eco_survey.tcl; the
+# duty stage surveys the network at ss itself, after its first edit)
+ECO2_SPEF := $(BUILD_DIR)/6_eco2_antenna_slow.spef $(BUILD_DIR)/6_eco2_antenna_typical.spef $(BUILD_DIR)/6_eco2_antenna_fast.spef
+
+eco2_parasitics: eco2_antenna
+	$(STAGE) 6_eco2_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_extract.tcl \
+	  $(addprefix --input ,$(BUILD_DIR)/6_eco2_antenna.odb $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(ECO2_SPEF)) \
+	  -- env PARASITICS_INPUT=6_eco2_antenna PARASITICS_OUTPUT=6_eco2_antenna openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_extract.tcl
+
+eco_survey_%: eco2_parasitics
+	$(STAGE) 6_eco_survey_$* --build $(BUILD_DIR) \
+	  --script flow/stages/6_eco_survey.tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(BUILD_DIR)/6_eco2_antenna.odb $(BUILD_DIR)/6_eco2_antenna_$*.spef $(STAGE_INPUTS)) \
+	  --output $(BUILD_DIR)/6_eco_survey_$*.txt \
+	  -- env SURVEY_CORNER=$* openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_survey.tcl
+
+# inverting root and taps for the fast clocks' duty cycle, and the clock
+# drivers of the survey repeated, resized or split (6_eco_duty.tcl)
+eco_duty: eco_survey_typical
 	@for attempt in 1 2 3; do \
-	  if $(call run_stage,6_eco_duty,6_eco_duty,$(BUILD_DIR)/6_eco2_antenna.odb,$(ROUTE_THREADS)); then exit 0; fi; \
+	  if $(call run_stage,6_eco_duty,6_eco_duty,$(BUILD_DIR)/6_eco2_antenna.odb $(BUILD_DIR)/6_eco2_antenna_slow.spef $(BUILD_DIR)/6_eco_survey_typical.txt flow/spef_merge.py,$(ROUTE_THREADS)); then exit 0; fi; \
 	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco_duty.log || exit 1; \
 	  echo "eco_duty: attempt $$attempt stopped at pins without an access point, routing again"; \
 	done; \
