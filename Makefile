@@ -274,6 +274,38 @@ eco_duty_parasitics: eco_duty
 check_clock_duty: eco_duty_parasitics
 	scripts/check_clock.sh $(BUILD_DIR)/6_eco_duty.odb $(BUILD_DIR)/6_eco_duty_CORNER.spef
 
+# the taps balanced again on that extraction (6_eco_balance.tcl), routed by
+# the ECO's routing session and extracted
+eco_balance_edit: eco_duty_parasitics
+	$(STAGE) 6_eco_balance_edit --build $(BUILD_DIR) \
+	  --script flow/stages/6_eco_balance.tcl $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(BUILD_DIR)/6_eco_duty.odb $(BUILD_DIR)/6_eco_duty_slow.spef $(STAGE_INPUTS)) \
+	  --output $(BUILD_DIR)/6_eco_balance_edit.odb --output $(BUILD_DIR)/6_eco_balance_baseline.txt \
+	  -- openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_balance.tcl
+
+eco_balance: eco_balance_edit
+	@for attempt in 1 2 3; do \
+	  if $(STAGE) 6_eco_balance --build $(BUILD_DIR) --script flow/stages/6_eco.tcl $(addprefix --script ,$(SDC_ALL)) \
+	    $(addprefix --input ,$(BUILD_DIR)/6_eco_balance_edit.odb $(BUILD_DIR)/6_eco_balance_baseline.txt $(STAGE_INPUTS)) \
+	    --output $(BUILD_DIR)/6_eco_balance.odb \
+	    -- env ECO_INPUT=6_eco_balance_edit ECO_BASELINE=6_eco_balance_baseline.txt ECO_OUTPUT=6_eco_balance \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco.tcl; then exit 0; fi; \
+	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco_balance.log || exit 1; \
+	  echo "eco_balance: attempt $$attempt stopped at pins without an access point, routing again"; \
+	done; \
+	exit 1
+
+ECO_BALANCE_SPEF := $(BUILD_DIR)/6_eco_balance_slow.spef $(BUILD_DIR)/6_eco_balance_typical.spef $(BUILD_DIR)/6_eco_balance_fast.spef
+
+eco_balance_parasitics: eco_balance
+	$(STAGE) 6_eco_balance_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_extract.tcl \
+	  $(addprefix --input ,$(BUILD_DIR)/6_eco_balance.odb $(STAGE_INPUTS)) \
+	  $(addprefix --output ,$(ECO_BALANCE_SPEF)) \
+	  -- env PARASITICS_INPUT=6_eco_balance PARASITICS_OUTPUT=6_eco_balance openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_extract.tcl
+
+check_clock_balance: eco_balance_parasitics
+	scripts/check_clock.sh $(BUILD_DIR)/6_eco_balance.odb $(BUILD_DIR)/6_eco_balance_CORNER.spef
+
 # hold repair on that extraction (6_eco_hold.tcl), one mode per session,
 # routed by the ECO's routing session
 define eco_hold_timing
@@ -284,14 +316,14 @@ $(STAGE) 6_eco_hold_$(1) --build $(BUILD_DIR) \
 	  -- env ECO_MODE=$(1) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_hold.tcl
 endef
 
-eco_hold_func: eco_duty_parasitics
-	$(call eco_hold_timing,func,$(BUILD_DIR)/6_eco_duty.odb $(ECO_DUTY_SPEF),$(BUILD_DIR)/6_eco_hold_baseline.txt)
+eco_hold_func: eco_balance_parasitics
+	$(call eco_hold_timing,func,$(BUILD_DIR)/6_eco_balance.odb $(ECO_BALANCE_SPEF),$(BUILD_DIR)/6_eco_hold_baseline.txt)
 
 eco_hold_shift: eco_hold_func
-	$(call eco_hold_timing,shift,$(BUILD_DIR)/6_eco_hold_func.odb $(ECO_DUTY_SPEF))
+	$(call eco_hold_timing,shift,$(BUILD_DIR)/6_eco_hold_func.odb $(ECO_BALANCE_SPEF))
 
 eco_hold_capture: eco_hold_shift
-	$(call eco_hold_timing,capture,$(BUILD_DIR)/6_eco_hold_shift.odb $(ECO_DUTY_SPEF))
+	$(call eco_hold_timing,capture,$(BUILD_DIR)/6_eco_hold_shift.odb $(ECO_BALANCE_SPEF))
 
 eco_hold: eco_hold_capture
 	@for attempt in 1 2 3; do \

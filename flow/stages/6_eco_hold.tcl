@@ -1,5 +1,7 @@
-# Hold repair on the extraction of 6_eco_duty
+# Hold repair on the extraction of 6_eco_balance (the duty stage's database
+# with its taps balanced again on its extraction; run record Clock-19)
 #
+# Written for run duty-18:
 # The inverting taps change each tap's delay by an amount that depends on
 # its input wire and its pad, so the balance of the taps moves. On the
 # routed result of 6_eco_duty the scan hop from lane 4's interpolator
@@ -43,7 +45,7 @@ proc report_mode_timing {path label} {
   close $report
 }
 
-set input [dict get {func 6_eco_duty shift 6_eco_hold_func capture 6_eco_hold_shift} $mode]
+set input [dict get {func 6_eco_balance shift 6_eco_hold_func capture 6_eco_hold_shift} $mode]
 read_db $build_dir/$input.odb
 
 set ::clock_tree_built 1
@@ -55,7 +57,7 @@ source $platform_dir/setRC.tcl
 rename_instance_named_nets
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_eco_duty_$corner.spef
+  read_spef -corner $corner $build_dir/6_eco_balance_$corner.spef
 }
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}]
 
