@@ -218,7 +218,8 @@ Findings of the second pass's routing
 
 Found by reading the routed databases of route-10 and route-11 and the ECO
 runs on them (run record Cts-10, route-11 and route-12, the ECO record, and
-run record ECO-15 for W4 to W8, run record ECO-17 for W9 to W11).
+run record ECO-15 for W4 to W8, run record ECO-17 for W9 to W11, run
+record Duty-18 for W12 and W13, run record Clock-19 for W14 to W18).
 
 =====  ========  ===============================================  ===============================================  ===============================================
 id     severity  failing case                                     fix                                              covered by
@@ -303,22 +304,65 @@ W11    medium    The repair of slew and capacitance judges a net  Not fixed. A r
                  diodes of long nets, and lane 2's read_data[19]
                  runs 630 um around the macro's edge for a 30 um
                  connection (129.6 fF on dout1[19]).
-W12    medium    The ECO stage 6_eco_duty creates every net on    Not fixed. A probe of the incremental global     The probe in run record Duty-18; the clock
-                 its new cells anew, which takes in the three     route on eco-17's database: renewing the two     script on final-18 (76 clock-network pins over
-                 branch nets that feed a tap without a pad.       branch nets alone, with the same cell edit,      0.75 ns at ss against 61 on final-17).
-                 Routed together, 259 nets, two of those          keeps them on met3 and met4; renewing the 259
-                 branches came back partly on met1 and met2       nets without any cell change puts
-                 (smp_clock_branch_14_n: 1,042 um of met1 guide   smp_clock_branch_14_n on met1 as well. The
-                 against 65 um), and the slew at                  count of nets routed in one pass is the cause,
-                 smp_clock_tap_58_pad_1/A rose from 0.62 to       not the edit. The branch nets are to be routed
-                 0.92 ns.                                         in a pass of their own ahead of the rest; a
-                                                                  probe of that cut smp_clock_branch_14_n's met1
-                                                                  guide to 78 um.
-W13    medium    The inverting taps load each pad and each        Not fixed; the hold miss that it caused (0.082   The clock script and sign-off on final-18;
-                 unpadded branch with 38 fF in place of 7.5 fF,   ns at ff on a scan hop behind taps 52 and 58)    the hold stage's reports
-                 and the pads set by the clock-tree stage were    is repaired by the hold stage 6_eco_hold with    (reports/6_eco/timing_hold_*.txt).
-                 not set again, so the taps' outputs spread       5 buffers. The pads are to be set again on the
-                 0.66 ns in clk_smp and 0.61 ns in clk_sys        extraction, by the clock-tree stage's rule,
-                 against 0.55 and 0.39 ns on trunk-17, and        once W12 is fixed.
-                 clk_smp's skew rose from 0.758 to 0.779 ns.
+W12    medium    The ECO stage 6_eco_duty creates every net on    Fixed in 6_eco_duty (clock-19): every changed    The clock script on balance-19's extraction: no
+                 its new cells anew, which takes in the three     net is global-routed in two passes, the clock    branch pin over 0.75 ns (eight pins over, none
+                 branch nets that feed a tap without a pad.       nets whose pins span more than 300 um first (50  on a branch; 76 on final-18); the stage's own
+                 Routed together, 259 nets, two of those          of them), then the rest. A probe of the          survey at ss found smp_clock_branch_14 and
+                 branches came back partly on met1 and met2       incremental global route in run record Duty-18   sys_clock_branch_0 under 0.675 ns (run record
+                 (smp_clock_branch_14_n: 1,042 um of met1 guide   had cut smp_clock_branch_14_n's met1 guide to    Clock-19).
+                 against 65 um), and the slew at                  78 um that way.
+                 smp_clock_tap_58_pad_1/A rose from 0.62 to 0.92
+                 ns.
+W13    medium    The inverting taps load each pad and each        Fixed: the pads are set again by                 The clock script on balance-19's extraction:
+                 unpadded branch with 38 fF in place of 7.5 fF,   clock_balance.tcl, twice in 6_eco_duty on        skew 0.457 ns (clk_smp) and 0.423 ns (clk_sys)
+                 and the pads set by the clock-tree stage were    global-route parasitics and once more on the     at ss, 0.191 and 0.154 ns at ff; sign-off's
+                 not set again, so the taps' outputs spread 0.66  duty stage's extraction (6_eco_balance, 28 pads  clocks group on final-19.
+                 ns in clk_smp and 0.61 ns in clk_sys against     added and 8 removed), with a corrected step and
+                 0.55 and 0.39 ns on trunk-17, and clk_smp's      choice (W14).
+                 skew rose from 0.758 to 0.779 ns.
+W14    medium    The tap balance of 6_eco_clock.tcl steps by the  clock_balance.tcl steps by the delay of pads     The pad delays in the balance reports
+                 mean delay of all pads (0.29 ns at ss), but one  between pads, keeps each tap's last pad, and     (reports/6_eco/clock_balance_*.txt: 0.22 ns
+                 pad more or less moves a tap by the delay of a   takes the lowest top whose skew stays within     between pads at ss); the probe on global-route
+                 pad that drives a pad (0.22 ns): the pad next    0.45 ns. 6_eco_clock.tcl is left as it is: its   parasitics in run record Clock-19 (0.449 ns
+                 to the tap drives the tap's larger input. In a   stage (eco_clock_edit) is off the default chain  expected, 0.459 ns timed) and balance-19 (0.444
+                 probe that removed up to three pads a tap (on    (ECO_BALANCE=0), and a change would rebuild      ns expected, 0.457 ns extracted).
+                 parasitics that left the changed nets without    every stage after it.
+                 wire, W15) the rule expected 0.48 ns of skew
+                 and the clock script timed 0.99 ns. Its choice
+                 also keeps the top with the fewest changes,
+                 though its comment says the lower top: three
+                 pads stayed on every clk_sys tap that none
+                 needed.
+W15    low       A probe timed an edited database by estimating   No stage times that way. 6_eco_duty writes the   The test on one branch net in run record
+                 every net from placement and then reading the    estimate of the changed nets to SPEF and merges  Clock-19; the duty stage's log (FLW-0673 gives
+                 extraction less the changed nets. OpenSTA keeps  it with the extraction of the rest into one      the count of extracted, replaced and added nets
+                 only the last SPEF read, so the changed nets     file (flow/spef_merge.py); the hold and repair   at each load).
+                 had no wire at all (one branch net: 0.009 pF,    sessions read a full extraction of their own
+                 against 0.393 pF estimated and 0.347 pF          database after the estimate (W6).
+                 extracted), and the probe's 3.6 ns insertion
+                 was void.
+W16    medium    Each fast controller's functional leg runs from  Not fixed; the clock-slew step leaves the legs.  The clock script on balance-19 (five of its
+                 one clkbuf_16 beside its clock pin to the        Both legs of each controller repeated alike, or  eight slew pins) and sign-off's clock-pin slew
+                 controller at the die's centre (1.9 mm for       the controllers moved nearer the clock pins,     at tt on final-19.
+                 u_smp_clock): 0.957 ns of slew at ss on the      are the next step.
+                 five pins of u_smp_clock's leg, 0.61 ns at tt
+                 at its three registers. A repeater half-way
+                 added about 0.3 ns to the leg and, on
+                 u_sys_clock, parted the legs by 0.370 ns
+                 against 0.3.
+W17    medium    The clk_reg tap reg_clock_tap_0 drove fourteen   Not fixed. A tap that is split keeps its place   The clock script on balance-19 (three of its
+                 leaves with 0.714 ns of slew; split in two,      at the centre of its half; leaves that far away  eight slew pins).
+                 three of its leaves, whose inputs lie up to 900  need a repeater of their own.
+                 um from either half, still see 0.76 to 0.81 ns
+                 at ss.
+W18    high      The tap balance judges the skew of each domain,  Not fixed. Setup is to be repaired on            Sign-off's slack group and the final stage's
+                 not the paths between taps. On final-19 the      final-19's extraction, or the balance is to      report (reports/6_final/timing.txt) on
+                 worst setup path at ss,                          weigh the setup slack of the paths that cross    final-19.
+                 u_offset_in/u_seed_sync/dst_data[26] into lane   taps.
+                 0's derotator (phase[20]), launches from tap 45
+                 at 4.55 ns (four pads) and captures at tap 2 at
+                 3.93 ns, and fails by 1.002 ns (final-18:
+                 -0.773 ns on another path); a clk_sys input,
+                 ofs_valid into u_offset_in/ready_drop_pending,
+                 fails by 0.197 ns.
 =====  ========  ===============================================  ===============================================  ===============================================

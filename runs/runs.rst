@@ -124,4 +124,19 @@ hold-18                hold repair at ss,  -0.78     -11.82      +0.05      --  
 final-18               filler, GDS,        -0.77     -16.04      +0.05      0           0          47% with filler and       ``2026-12-26-duty-18.rst``
                        views, sign-off,                                                            diodes
                        extracted
+clock-19               duty, clock slew    --        --          --         --          0          399 cells placed, 577     ``2026-12-26-clock-19.rst``
+                       and two tap                                                                 nets renewed, 2 antenna
+                       balances on eco-17                                                          rounds; clk_smp 4.69 ns,
+                                                                                                   skew 0.63 ns
+balance-19             tap balance on      -1.00     -16.49      +0.01      --          0          28 pads added, 8          ``2026-12-26-clock-19.rst``
+                       clock-19's                                                                  removed; clk_smp skew
+                       extraction,                                                                 0.46 ns, clk_sys 0.42 ns
+                       extracted
+hold-19                hold repair at ss,  -1.00     -16.49      +0.06      --          0          8 shift endpoints; 28     ``2026-12-26-clock-19.rst``
+                       tt and ff on                                                                cells and 79 nets
+                       balance-19, slack                                                           changed
+                       at repair
+final-19               filler, GDS,        -1.00     -16.48      +0.06      0           0          47% with filler and       ``2026-12-26-clock-19.rst``
+                       views, sign-off,                                                            diodes
+                       extracted
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

@@ -10,25 +10,31 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![final database of run final-18, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-18.png)
+![final database of run final-19, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-19.png)
 
-**Release 1.2** is the database of run final-18, and the design is **not
+**Release 1.3** is the database of run final-19, and the design is **not
 signed off**. Closure stopped short, so the release is the best routed
-database with its misses listed: setup at ss, the clock insertion and skew
-of the two fast domains and of `clk_shift` in capture, clock-pin slew at
-the typical corner and clock-network slew, signal slew and SRAM output
-capacitance. Each stands in `signoff/pending` with its figure. Every other
+database with its misses listed: setup at ss, the clock insertion of the
+two fast domains, clock-pin slew at the typical corner on the controllers'
+legs, clock-network slew on u_smp_clock's leg and three clk_reg leaves,
+signal slew and SRAM output capacitance. Each stands in `signoff/pending`
+with its figure. Against release 1.2 (run final-18, commit 8eef8e9) the
+skew of both fast domains and `clk_shift`'s insertion in capture now pass,
+clock-pin slew at tt falls from 349 pins to 10 and clock-network slew from
+76 pins to 8, while setup at ss is 0.23 ns worse (-1.00 against
+-0.77 ns, at 63 endpoints against 77) and clk_smp's insertion 0.15 ns
+longer; release 1.2 stays the database to take for setup. Every other
 sign-off group passes, among them routing, DRC, LVS, antennas, parasitics,
 crossings, IR, equivalence, gate-level simulation, coverage and mutants,
 and hold and port skew pass in every mode and corner. The controller
-simulation now passes on the RTL and on the routed netlist at ss and ff.
+simulation passes on the RTL and on the routed netlist at ss and ff.
 Release 1.1 was run final-17 (commit b5bb71c), release 1.0 run final-16
 (commit 8d27f47).
 
 The figures below come from `make signoff SIGNOFF_THREADS=8
-SIGNOFF_RECORD=--record` at commit 0d5fe16 (run final-18,
-`runs/2026-12-26-duty-18.rst`, figures in `runs/signoff.csv`; the release
-commit 8eef8e9 after it changes documents and the pending list only), on the second
+SIGNOFF_RECORD=--record` at commit 003bca0 (run final-19,
+`runs/2026-12-26-clock-19.rst`, figures in `runs/signoff.csv`; the stages
+up to `eco2_antenna` taken as built, as that record says), on the second
 pass with the RTL frozen at cd0190c. Its verdict was SIGNOFF OPEN, not
 signed off: 26 groups passed and slack, clocks and electrical stayed open
 under their pending rows.
@@ -40,32 +46,32 @@ involves an SRAM rests on its typical-only Liberty, so it is an estimate.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-18 |
+| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-19 |
 | loop gain over the signal level | within a factor of two | 0.340 at full scale, 0.387 at 1/8 (ratio 0.88) | testbench `test=level` |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
 | loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-18's routed controllers at ss and ff; largest high-phase deviation at ss 0.292 ns against 0.350 ns (clk_sys), 0.233 against 0.800 (clk_smp), 0.209 against 0.250 (clk_reg) | `make clock_control`, `make clock_control_netlist`, final-18 |
-| coverage | 90% lines and branches | 98.1% of lines, 98.1% of branches | sign-off, final-18 |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 caught | sign-off, final-18 |
+| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-19's routed controllers at ss and ff; largest high-phase deviation at ss 0.285 ns against 0.350 ns (clk_sys), 0.247 against 0.800 (clk_smp), 0.194 against 0.250 (clk_reg) | `make clock_control`, `make clock_control_netlist`, final-19 |
+| coverage | 90% lines and branches | 98.1% of lines, 98.1% of branches | sign-off, final-19 |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 caught | sign-off, final-19 |
 | cells | 76,000 allowed | 74,850 after synthesis | place-8 |
-| utilization | 45% starting | 47% of the core | final-18 |
-| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-18 |
-| setup, every mode | 0 ns | **-0.77 ns at ss in func and capture** (77 and 45 endpoints, TNS -16.0 and -11.2 ns); shift meets | sign-off, final-18 |
-| hold, every mode | 0 ns | meets at ss, tt and ff in every mode (worst +0.050 ns at ff); removal meets | sign-off, final-18 |
-| insertion delay, slow corner | 3.5 ns | **clk_smp 4.52 ns, clk_sys 4.16 ns, clk_shift in capture 3.52 ns**; clk_reg 3.36 ns passes | `make check_clock_final`, final-18 |
-| skew per fast domain | 0.6 ns | **clk_smp 0.78 ns, clk_sys 0.82 ns at ss**; 0.32 and 0.34 ns at ff pass | `make check_clock_final`, final-18 |
-| controller legs | 0.3 ns apart | 0.160 ns and 0.137 ns | `make check_clock_final`, final-18 |
-| port skew | 0.5 ns | passes in every mode and corner, worst 0.41 ns (clk_sys, ss; 0.37 ns clk_smp) | sign-off, final-18 |
-| clock-pin slew, typical | 150 ps | **up to 612 ps at 349 of 8,504 pins** | sign-off, final-18 |
-| clock-network slew | 0.75 ns | **0.92 ns at 76 pins**, worst at the pad of clk_smp tap 58 | `make check_clock_final`, final-18 |
-| signal slew and capacitance | library and SDC limits | **slew over at 1,287 pins at ss (126 at tt, none at ff), worst 1.73 ns on the fold's copy-read nets, most others at antenna diodes of long nets; capacitance at 6 pins, SRAM `dout1` up to 128.1 fF against 27.56 fF** | sign-off, final-18 |
-| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-18 |
-| static IR drop | 3% per rail | 0.28% on VDD and 0.27% on VSS, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-18 |
-| antennas | none | none | sign-off, final-18 |
-| routing, DRC, LVS | clean | clean: no open net, short or rule marker; DRC and LVS without error (the SRAMs as black boxes) | sign-off, final-18 |
-| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, final-18 |
-| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-18 |
+| utilization | 45% starting | 47% of the core | final-19 |
+| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-19 |
+| setup, every mode | 0 ns | **-1.00 ns at ss in func and capture** (63 and 48 endpoints, TNS -17.0 and -16.2 ns; final-18 -0.77 ns); shift meets | sign-off, final-19 |
+| hold, every mode | 0 ns | meets at ss, tt and ff in every mode (worst +0.059 ns at ff); removal meets | sign-off, final-19 |
+| insertion delay, slow corner | 3.5 ns | **clk_smp 4.66 ns, clk_sys 3.93 ns**; clk_shift in capture 3.42 ns and clk_reg 3.26 ns pass | `make check_clock_final`, final-19 |
+| skew per fast domain | 0.6 ns | clk_smp 0.457 ns, clk_sys 0.423 ns at ss; 0.191 and 0.154 ns at ff | `make check_clock_final`, final-19 |
+| controller legs | 0.3 ns apart | 0.172 ns and 0.139 ns | `make check_clock_final`, final-19 |
+| port skew | 0.5 ns | passes in every mode and corner, worst 0.20 ns | sign-off, final-19 |
+| clock-pin slew, typical | 150 ps | **up to 653 ps at 10 of 8,504 pins**, the controllers' legs and macro clock pins | sign-off, final-19 |
+| clock-network slew | 0.75 ns | **0.96 ns at 8 pins**, five on u_smp_clock's functional leg, three clk_reg leaves | `make check_clock_final`, final-19 |
+| signal slew and capacitance | library and SDC limits | **slew over at 1,299 pins at ss (128 at tt, none at ff), worst 1.73 ns on the fold's copy-read nets, most others at antenna diodes of long nets; capacitance at 6 pins, SRAM `dout1` up to 128.3 fF against 27.56 fF** | sign-off, final-19 |
+| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-19 |
+| static IR drop | 3% per rail | 0.28% on VDD and 0.27% on VSS, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-19 |
+| antennas | none | none | sign-off, final-19 |
+| routing, DRC, LVS | clean | clean: no open net, short or rule marker; DRC and LVS without error (the SRAMs as black boxes) | sign-off, final-19 |
+| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, final-19 |
+| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-19 |
 
 ## Status
 
@@ -105,9 +111,22 @@ scripts. What the second pass has changed, and what is still open:
   and ff (clk_sys 0.292 ns against 0.350 ns), and the insertion fell to
   4.52 ns (clk_smp) and 4.16 ns (clk_sys). The stage routed its 259 nets in
   one pass, which put two long branches partly on met1 and met2 (review
-  W12), and the pads no longer balance the inverting taps (W13); one scan
-  hop then missed hold at ff, which the hold stage `6_eco_hold` repairs
+  W12), and the pads no longer balanced the inverting taps (W13); one scan
+  hop then missed hold at ff, which the hold stage `6_eco_hold` repaired
   with 5 buffers (run record Duty-18).
+- The same stage now also takes the clock drivers that break the clock
+  slew limits (run record Clock-19): the branches that run from the die's
+  centre to a far group of taps get a repeater, the macro clock buffers
+  and an inverter of the clk_smp controller are upsized, and gate copies
+  with ten registers, leaves and the clk_reg tap with fourteen leaves are
+  split. It routes the long clock nets first (W12) and sets the tap pads
+  again on global-route parasitics (W13), and a stage on its extraction
+  (`6_eco_balance`) balances the taps once more with a corrected rule
+  (W14). On that extraction the clock script gives clk_smp 4.66 ns with
+  0.457 ns of skew, clk_sys 3.93 ns with 0.423 ns, clk_shift in capture
+  3.42 ns, and clock-network slew over 0.75 ns at 8 pins (76 on final-18):
+  skew and clk_shift now pass. Setup at ss went from -0.77 to -1.00 ns,
+  since the balance moved taps under the worst paths (W18).
 - The hand-built trees' nets were named after their cells, and OpenSTA
   timed them without wire until the ECO's extraction and the final stage
   renamed them (review W1).
@@ -126,16 +145,20 @@ scripts. What the second pass has changed, and what is still open:
   trunk nets open with dangling vias. The ECO now checks every rerouted
   net's guide, takes dangling vias out and reroutes their nets; routing,
   DRC and LVS come out clean. The trunk nets so rerouted lose their rule
-  but keep their old guides (review W10); clk_shift reaches the clk_reg
-  registers in capture after 3.52 ns in final-18 (3.53 ns in final-17).
+  but keep their old guides (review W10); clk_shift reached the clk_reg
+  registers in capture after 3.52 ns in final-18, and after 3.42 ns in
+  final-19 once the clk_reg tap with fourteen leaves was split.
 - Two more antenna rounds run in a stage of their own on the ECO's
   database (review W8); sign-off finds no antenna net.
-- The remaining setup paths run from the aligner's window registers into
-  lane 3's interpolator (-0.77 ns at 77 endpoints in final-18).
+- The remaining setup paths ran from the aligner's window registers into
+  lane 3's interpolator in final-18 (-0.77 ns at 77 endpoints); in
+  final-19 the worst runs from the offset seed synchronizer into lane 0's
+  derotator across two taps that the balance set 0.6 ns apart (-1.00 ns at
+  63 endpoints, review W18).
 - Hold in shift is repaired at placement in a stage of its own and by both
   ECO rounds in every mode; the second round repairs at tt as well, and
-  final-17 and final-18 meet hold at ss, tt and ff (final-16 missed by 68 and 54 ps at
-  tt and ff).
+  final-17 to final-19 meet hold at ss, tt and ff (final-16 missed by 68
+  and 54 ps at tt and ff).
 - SRAM inputs whose drivers lie more than 100 um away get a buffer beside
   the pin before global routing (311 in route-11).
 - The cell count is 74,850 against the 38,000 of the first estimate; the six
@@ -179,21 +202,28 @@ Weaknesses found so far and not yet answered by a test:
   change of the ECO stage. In eco-17 two such files (congestion reports
   naming ``smp_clock_branch_3_n``) were written while the routing session
   rerouted no net for dangling vias, so another of its router calls writes
-  them too; which one was not found. They are deleted, never committed.
+  them too; which one was not found. A probe of the duty stage with several
+  incremental global routes in one session, each given a report file,
+  wrote its reports under such names as well, so the duty stage passes
+  none. They are deleted, never committed.
 - The controller simulation's tolerance for clk_sys (0.350 ns) was derived
-  from final-6's tree and is kept; final-18's tree stays 41 ps inside it
-  (0.292 ns of distortion plus 1 ps for each of 17 delays), so a change of
+  from final-6's tree and is kept; final-19's tree stays 45 ps inside it
+  (0.286 ns of distortion plus 1 ps for each of 19 delays), so a change of
   the tree's routing can take it over again.
-- The header of `6_eco_duty.tcl` says that the inverted stages cancel the
-  distortion of the stages below the taps. A reading of the routed result
-  shows that the stages below the taps now lengthen the high phase too, and
-  the gain comes from the lighter gate and the changed sign of the branch
-  and pad; run record Duty-18 gives the figures. The header is to be
-  corrected at the stage's next change, since a change of its text reruns
-  it.
-- The duty stage routes three branch nets together with 256 other nets, and
-  two of them came back partly on met1 and met2 (review W12); the tap pads
-  were not set again for the inverting taps (W13).
+- The functional leg of each fast controller runs from one clkbuf_16
+  beside its clock pin to the die's centre; u_smp_clock's leg has 0.957 ns
+  of slew at ss at five pins and 0.61 ns at tt at three registers. A
+  repeater adds about 0.3 ns and parts the controller's legs, so the legs
+  are left (review W16). Three leaves of the split clk_reg tap still see
+  0.76 to 0.81 ns (W17).
+- The tap balance judges each domain's skew and not the paths that cross
+  taps: final-19's worst setup path launches 0.6 ns after it captures, and
+  a clk_sys input misses setup by 0.197 ns (review W18).
+- Run final-19's stages up to `eco2_antenna` were taken as built (`make
+  -o`), since the routing stage's database had been deleted in this build
+  folder by a stage started at another thread count. It was routed again
+  beside the run and came out byte for byte the same (run record Clock-19,
+  "How the run was built").
 - The second ECO round's scripts (`6_eco2_timing.tcl`, `6_eco_extract.tcl`,
   `6_eco2_antenna.tcl`) are copies of the first round's with other inputs,
   corners and outputs, kept apart so that the first round's databases are
@@ -224,7 +254,7 @@ Weaknesses found so far and not yet answered by a test:
 | `tests/clock_control/`, `tests/four_state/` | the clock controller simulation and the four-state simulation |
 | `tests/scan_shift/`, `tests/check_clock/` | the scan shift simulation and the clock script's self-test |
 | `constraints/` | one SDC per mode (func, shift, capture) and their shared parts |
-| `flow/` | synthesis settings for OpenROAD-flow-scripts, and the own Tcl stages from floorplan to the hand-off views |
+| `flow/` | synthesis settings for OpenROAD-flow-scripts, the own Tcl stages from floorplan to the hand-off views, and the stage wrapper and SPEF merge that they use |
 | `scripts/` | the floorplan and clock checks, the GDS streamer, the layout picture, the IR feed points |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
@@ -245,8 +275,8 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
 | `make clock_control_netlist`, `make clock_control_self_test` | the controller simulation on the routed controllers with slow and fast delays, and on a copy with a known fault, which must fail |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make eco_trunk`, `make eco2`, `make eco2_antenna`, `make eco_duty`, `make eco_hold`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco_trunk` routes the long clock nets anew on met3 and met4, `eco2` is the second repair round on its extraction, `eco2_antenna` its antenna rounds, `eco_duty` the inverting root and taps, `eco_hold` the hold repair on its extraction) |
-| `make check_clock_trunk`, `make check_clock_duty` | the clock script on the database of `eco_trunk` or `eco_duty` and its extraction |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make eco_trunk`, `make eco2`, `make eco2_antenna`, `make eco_duty`, `make eco_balance`, `make eco_hold`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco_trunk` routes the long clock nets anew on met3 and met4, `eco2` is the second repair round on its extraction, `eco2_antenna` its antenna rounds, `eco_duty` the inverting root and taps, the clock drivers over a slew limit and the tap balance, after the survey `eco_survey_typical` on the extraction `eco2_parasitics`, `eco_balance` the taps balanced again on its extraction, `eco_hold` the hold repair on the balance's extraction) |
+| `make check_clock_trunk`, `make check_clock_duty`, `make check_clock_balance` | the clock script on the database of `eco_trunk`, `eco_duty` or `eco_balance` and its extraction |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/cpi/views`: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF per corner and a standalone SDC per mode |
 | `make check_views`, `make pin_table` | the views against the final database, and the pin table of the integration notes written from it |
 | `make check_clock`, `make scan_shift` | the clock script on the clock-tree database, and the scan shift simulation on the final one |
