@@ -34,7 +34,9 @@ Release 1.1 was run final-17 (commit b5bb71c), release 1.0 run final-16
 The figures below come from `make signoff SIGNOFF_THREADS=8
 SIGNOFF_RECORD=--record` at commit 003bca0 (run final-19,
 `runs/2026-12-26-clock-19.rst`, figures in `runs/signoff.csv`; the stages
-up to `eco2_antenna` taken as built, as that record says), on the second
+up to `eco2_antenna` taken as built, as that record says; the release
+commit b6f03f0 after it changes documents, the pending list and the
+recorded figures only), on the second
 pass with the RTL frozen at cd0190c. Its verdict was SIGNOFF OPEN, not
 signed off: 26 groups passed and slack, clocks and electrical stayed open
 under their pending rows.
