@@ -21,6 +21,7 @@
     "rtl/cpi_front_end.sv",
     "rtl/cpi_lane_tags.sv",
     "rtl/cpi_offset_in.sv",
+    "rtl/cpi_phase_accumulator.sv",
     "rtl/cpi_registers.sv",
     "rtl/cpi_reset_sync.sv",
     "rtl/cpi_response.sv",

@@ -64,6 +64,15 @@ and it holds for the whole frame. A seed reaches ``clk_smp`` at most 12
 frame, one counter period (10,923 cycles) late. So does a seed whose first chip
 falls within two ``clk_smp`` cycles of its arrival in ``clk_smp``.
 
+A seed takes effect in the ``clk_smp`` cycle in which the crossing loads it.
+The timing loop reads it from the next cycle on, through a register copy
+beside the loop. Each lane registers ``k*f`` and ``6*f`` from the seed in
+every cycle in which its gated clock runs, which starts at least four cycles
+before the frame's first lane cycle. These copies give the frame's own seed
+only if no seed is loaded while the frame waits for its first chip, folds or
+drains. The offset input holds ``ofs_ready`` low for those states, and the
+RTL asserts that no seed is loaded in them.
+
 The code correlators of the timing loop sit at lag 0 and one chip either side,
 so ``ofs_time`` must point at the path that the loop is to track, normally the
 first path. A seed that points several chips before it lets the loop follow a
@@ -294,9 +303,10 @@ that holds from one that has lost the path.
 The accumulator, the wrap decision and the pointer step are computed in one
 cycle from registered inputs, and their results are registered once beside
 the accumulator. Each lane takes a register copy of these values one cycle
-later, so that no net from the accumulator's logic reaches all six lanes, and
-the aligner's window has a second stage to match. The loop filter keeps
-``6*integ`` and the cycle's addend ``6*integ + kick`` in registers, so the
+later, so that no net from the accumulator's logic reaches all six lanes. In
+the same cycle each lane registers its own four samples from the aligner's
+window, so that no window register drives more than one lane. The loop filter
+keeps ``6*integ`` and the cycle's addend ``6*integ + kick`` in registers, so the
 accumulator sum has two inputs.
 
 Fold
@@ -436,7 +446,12 @@ this floorplan has one buffer. The clk_smp controller is placed where its
 functional leg from the west pin and its shift leg from the north pin are
 equally long, at the junction of the channels between the macro columns
 (about 1,840 um each). The clk_sys controller is placed in the west half of
-the north strip, about 900 um from both of its pins. The clk_reg multiplexer
+the north strip, about 900 um from both of its pins. As routed on final-19, the
+clk_smp functional leg is 1,984 um long with 700 um of it on met1 and met2,
+its shift leg 1,841 um (1,419 um on met4), and the clk_sys functional leg
+1,239 um. Besides the switch, the clk_smp functional leg drives three
+falling-edge flops of the controller (``capture_open`` and ``mode_stage``)
+and an inverter. The clk_reg multiplexer
 and gate sit at the middle of the register unit, and the rest of the test
 controller beside them, so that the shift leg to the multiplexer carries no
 other load.
@@ -445,20 +460,26 @@ The tree of each fast domain is built by the flow in four levels below the
 controller's gate, without the tree builder. The root inverter and the
 inverting taps are put in by the ECO stage ``6_eco_duty`` on the routed
 database; the clock-tree stage itself builds the tree with clkbuf_16 taps
-and no root inverter.
+and no root inverter. The counts below are those of final-19, after the
+repairs of run clock-19 (split gate copies and leaves, branch repeaters,
+upsized macro clock buffers and balanced pads).
 
 ========================  ==========  ==========  ==============================================
 level                     clk_smp     clk_sys     cell and load
 ========================  ==========  ==========  ==============================================
 root inverter             1           1           clkinv_16 beside the gate, driving the branches
 first level (branches)    16          16          clkbuf_16 beside the gate, four taps each
+branch repeaters          5           1           clkbuf_16 on a branch whose taps lie 1.0 to
+                                                  1.9 mm from the gate
 taps                      64          64          clkinv_16 at the middle of an equal group of
-                                                  sinks, with clkbuf_4 padding ahead of it
-leaves                    about 160   about 70    clkbuf_16 for at most 24 free registers
+                                                  sinks
+tap pads                  187         219         clkbuf_4 in a chain ahead of a tap
+leaves                    170         69          clkbuf_16 for at most 24 free registers
                                                   within 200 um
-gate copies               about 350   about 180   sdlclkp_4 for at most 10 gated registers
-macro pins                12          4           clkbuf_8 beside the tap of the nearest
-                                                  free register, padded like a tap
+gate copies               450         195         sdlclkp_4 for at most 10 gated registers
+macro pins                12          4           clkbuf_16 (11 of the 16) or clkbuf_8 beside
+                                                  the tap of the nearest free register, padded
+                                                  like a tap
 ========================  ==========  ==========  ==============================================
 
 The groups are made by halving the sinks across their wider spread, so
@@ -468,9 +489,15 @@ run cts-8, where its sparsest tap drove 20 leaves across the north strip with
 output within the 0.75 ns slew limit up to about 0.48 pF, some 2,100 um of
 net, so the four taps of a branch whose net would span more than 2,000 um
 are set together at the corner of their group's box nearest the gate, and
-their own nets carry the rest of the distance. The taps nearer the
-gate are padded with clkbuf_4 stages (about 0.3 ns each at ss) until the
-leaves of every tap see the clock within about 0.2 ns of the latest tap.
+their own nets carry the rest of the distance. Since run clock-19 the six
+branches whose taps lie 1.0 to 1.9 mm from the gate (five in clk_smp and
+one in clk_sys) have a clkbuf_16 repeater on the way. The taps nearer the
+gate are padded with clkbuf_4 stages until the sinks of every tap see the
+clock within 0.45 ns of each other. The ECO stage ``6_eco_balance`` sets
+the pads from the routed extraction (run record Clock-19). On final-19 a
+pad takes 0.20 to 0.48 ns at ss, depending on its input slew and on
+whether it drives the tap, and a tap has one to six pads in clk_smp and
+none to five in clk_sys.
 Every clock net that reaches no register or macro (the legs, the gate
 outputs, the branches, the pads and most taps) takes a non-default rule of
 double width and double spacing on met3 and met4. Global routing drops the
@@ -494,11 +521,12 @@ and 1.72 ns), and the clock-network slew fell from 1.99 to 0.91 ns.
 After the second repair round and its routing, final-17 gives clk_smp
 5.06 ns and 0.76 ns of skew, clk_sys 4.88 ns and 1.03 ns, clk_reg 3.37 ns,
 ``clk_shift`` in capture 3.53 ns and a clock-network slew of 0.91 ns at ss.
-The root still takes about 2.0 ns of the 3.5 ns at ss (leg 0.47 ns, switch
-0.82 ns, gate 0.72 ns with 0.68 ns of slew into the branches), where the
-budget below plans 1.62 ns, so the structure as built misses the insertion
-limit; the design review lists it as W2. The routing stage still sets the
-rule, which is to be taken off there when that stage is next rebuilt.
+On final-17 the root took about 2.0 ns of the 3.5 ns at ss (leg 0.47 ns,
+switch 0.82 ns, gate 0.72 ns with 0.68 ns of slew into the branches), where
+the budget below plans 1.62 ns, so the structure as built misses the
+insertion limit. The design review lists it as W2. The routing stage still
+sets the rule, which is to be taken off there when that stage is next
+rebuilt.
 
 The high phase at the registers must stay within the controller
 simulation's tolerance of half the period (0.35 ns for clk_sys, 0.80 ns for
@@ -514,7 +542,10 @@ clk_sys (+0.29 ns for ``clk_shift``) and +0.23 ns in clk_smp, and the
 insertion fell to 4.52 ns (clk_smp) and 4.16 ns (clk_sys), because the gate
 is lighter and a tap is one stage. A clkinv_16 input is 38 fF against the
 7.5 fF of a clkbuf_16, so the pads, which were set for clkbuf_16 taps, no
-longer balance the taps (design review W13), and clk_smp's skew is 0.78 ns.
+longer balance the taps (design review W13), and clk_smp's skew was
+0.78 ns on final-18. After the balance of run clock-19, final-19 has
+0.46 ns of skew in clk_smp and 0.42 ns in clk_sys, and an insertion of
+4.66 ns and 3.93 ns.
 The insertion budget below predates the root inverter. On final-18 the gate
 and the root inverter take 0.71 ns together at ss in clk_smp, where the gate
 alone took 0.72 ns on final-17 with the branches on it.
@@ -568,16 +599,24 @@ The figures are derived as follows.
 - Wire capacitance: the two functional legs of run final-6, routed without a
   non-default rule, carry 0.24 fF/um (0.65 pF over 2,687 um in its slow
   SPEF), against 0.18 fF/um in the flow's own met3 and met4 estimate. The
-  budget takes 0.20 fF/um for the legs and the trunk. The distributed
-  resistance adds at most 15 ps to a leg or a first-level net, and 15 ps is
-  included for each.
+  budget takes 0.20 fF/um for the legs and the trunk, and the legs and
+  branches of final-19 carry 0.19 to 0.20 fF/um. The budget also takes the
+  distributed resistance as at most 15 ps for a leg or a first-level net.
+  Final-19 shows that this is wrong: the wire itself takes 0.42 ns on the
+  clk_smp leg (1,984 um, 700 um of it on met1 and met2), 0.13 ns on the
+  clk_sys leg (1,239 um), and 0.09 ns and 0.06 ns on branches of 1,796 um
+  and 884 um on met3 and met4.
 - Leg: a clkbuf_16 with a sharp input driving 1,600 um gives 0.58 ns and
   0.50 ns of slew at the switch (``clock_budget.py tree --leg 1600``). In
-  run final-6 the same leg took 1.57 ns through three clkbuf_16.
+  run final-6 the same leg took 1.57 ns through three clkbuf_16. In run
+  final-19 it is one clkbuf_16 driving 1,984 um, which takes 0.89 ns with
+  its wire and leaves 0.96 ns of slew at the switch.
 - Switch and gate: the a22o_2 takes 0.53 ns with the leg's slew, and the
   sdlclkp_4 0.50 ns while it drives the six first-level buffers. In run
   final-6 they took 0.37 ns and 0.80 ns, the gate then driving the module
-  gate with 0.72 ns of slew.
+  gate with 0.72 ns of slew. In run final-19 the a22o_4 takes 0.57 ns at
+  0.96 ns of input slew, and the gate 0.47 ns while it drives the root
+  inverter alone.
 - Trunk: a first-level clkbuf_16 with 1,400 um and twelve second-level loads
   takes 0.73 ns, and a second-level clkbuf_16 with 250 um and five leaves
   0.54 ns. The trunk of run final-6 had five levels of 0.38 to 0.60 ns.
@@ -594,13 +633,92 @@ The budget is tight for clk_smp. Its gated sinks arrive at 3.34 ns, which is
 main risk is the wire capacitance: at the 0.24 fF/um of run final-6 the
 whole clk_smp tree is 0.22 ns slower, and its gated sinks reach 3.56 ns. The
 non-default rule must therefore survive routing, and the capacitance of the
-leg and trunk nets is read from the first routed SPEF. Two measures recover
-about 0.15 ns if they are needed. Upsizing the switch to a22o_4 saves
-0.08 ns in either domain (0.45 ns against 0.53 ns for the switch, and a
-sharper edge into the gate), and the switch is an a22o_4 from freeze
-cd0190c on. Holding
-the front end within 1,600 um of the gate, so that its branches stay within
-1,200 um, saves 0.07 ns. clk_sys keeps 0.65 ns of margin.
+leg and trunk nets is read from the first routed SPEF. Run final-19 shows
+that the capacitance held and the resistance did not (see below). Two
+measures recover about 0.15 ns if they are needed. Upsizing the switch to
+a22o_4 saves 0.08 ns in either domain (0.45 ns against 0.53 ns for the
+switch, and a sharper edge into the gate), and the switch is an a22o_4 from
+freeze cd0190c on. Holding the front end within 1,600 um of the gate, so
+that its branches stay within 1,200 um, saves 0.07 ns. In the budget,
+clk_sys keeps 0.65 ns of margin.
+
+The structure as built misses this budget. On run final-19 at ss the
+latest clk_smp sink (``u_front_end/u_timing_loop/increment_1[12]``, behind
+tap 54 and a gate copy) sees the clock after 4.66 ns, and the latest
+clk_sys sink (``u_back_end/u_response/absolute_q[2]``, behind the repeated
+branch 0, tap 1 and a gate copy) after 3.93 ns. The table follows both
+paths stage by stage. Each row is the time from the output of the cell
+before to the output of its own cell, in ns, with the slew at that output
+in parentheses (at the far end for a wire). The long wires have rows of
+their own. The planned figures are those of ``clock_budget.py tree`` with
+the a22o_4 switch, which is 0.08 ns faster in clk_smp than the a22o_2 of
+the table above, plus 15 ps for each long wire. The last column names the
+domains in which a stage is over its budget.
+
+========================================  ============  ============  ============  ============  ========
+stage                                     clk_smp plan  clk_smp       clk_sys plan  clk_sys       over
+                                                        final-19                    final-19
+========================================  ============  ============  ============  ============  ========
+pin wire and leg buffer (clkbuf_16)       0.58          0.47 (0.56)   0.43          0.50 (0.42)   clk_sys
+leg wire (1,984 and 1,239 um)             0.02 (0.50)   0.42 (0.96)   0.02 (0.30)   0.13 (0.48)   both
+switch (a22o_4)                           0.45          0.57 (0.07)   0.37          0.43 (0.07)   both
+gate (sdlclkp_4)                          0.49          0.47 (0.24)   0.44          0.45 (0.22)   clk_sys
+root inverter (clkinv_16)                 none          0.25 (0.17)   none          0.24 (0.16)   both
+root, pin to root inverter                1.54          2.17          1.25          1.75          both
+branch (clkbuf_16)                        0.73          0.54 (0.37)   0.59          0.40 (0.14)
+branch repeater (clkbuf_16)               none          none          none          0.54 (0.34)   clk_sys
+wire into the pads (1,796 and 1,371 um)   0.02 (0.57)   0.09 (0.40)   0.02 (0.42)   0.05 (0.35)   both
+tap pads (clkbuf_4, four and one)         none          1.20 (0.15)   none          0.48 (0.15)   both
+tap (clkinv_16)                           0.52          0.18 (0.13)   0.46          0.27 (0.26)
+gate copy (sdlclkp_4)                     0.46          0.47 (0.21)   0.46          0.44 (0.09)   clk_smp
+tree, root inverter to sink               1.73          2.49          1.52          2.18          both
+insertion                                 3.26          4.66          2.77          3.93          both
+========================================  ============  ============  ============  ============  ========
+
+The figures were read with ``scripts/clock_stages.tcl``, which loads the
+database at ss with the func constraints and their 5% derate, follows the
+late clock path to the latest and the earliest sink of each domain, and
+prints each stage's cell, wire and cell delay, slew and routed wire
+length::
+
+    CLOCK_DB=build/cpi/6_final.odb CLOCK_SPEF=build/cpi/6_final_slow.spef \
+    CLOCK_MODE=func SRAM_LIB=build/cpi/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+    openroad -exit -no_init -threads 2 scripts/clock_stages.tcl
+
+Its latencies agree with the clock script on final-19 (4.662, 3.931 and
+3.258 ns for clk_smp, clk_sys and clk_reg, skew 0.457 and 0.423 ns).
+
+In clk_smp the root takes 0.64 ns more than planned, and the leg is the
+cause. Its wire is 1,984 um long instead of 1,600 um, 700 um of it is on
+met1 and met2, and the net has 1.7 kOhm of resistance in all and 0.38 pF
+(0.19 fF/um, as budgeted). The resistance hides part of the load from the
+leg buffer, which is 0.11 ns faster than planned, and puts 0.42 ns into the
+wire instead of the 15 ps allowed. The slew at the switch input reaches
+0.96 ns instead of 0.50 ns, so the a22o_4 takes 0.57 ns instead of
+0.45 ns. The root inverter added by ``6_eco_duty`` takes 0.25 ns that the
+budget does not have. The gate is within its budget. In clk_sys the root
+takes 0.50 ns more than planned for the same reasons on a smaller scale:
+the leg is 1,239 um instead of 900 um, which loads the leg buffer
+(+0.07 ns) and the wire (+0.11 ns), the switch sees 0.48 ns of slew
+(+0.06 ns), and the root inverter adds 0.24 ns.
+
+Below the root, the cells are as fast as planned or faster. A clkinv_16 tap
+takes 0.15 to 0.27 ns where the planned second-level buffer took 0.46 to
+0.54 ns. The tree is late because of the far tap groups and the pads,
+neither of which the budget has. The taps of five clk_smp branches and one
+clk_sys branch lie 1.0 to 1.9 mm from the gate. Through their repeaters
+these branches reach the first pad 1.02 to 1.10 ns after the root inverter
+in clk_smp and about 0.98 ns after it in clk_sys, against 0.74 and 0.60 ns
+planned for the first level. The tap balance then pads the nearer taps up
+to them, and it keeps at least one pad ahead of every tap but one. The nearest
+clk_smp taps are reached at 2.59 ns and get five or six pads (1.3 to
+1.5 ns). Because the pads come in steps of 0.2 to 0.3 ns, the padded taps
+overshoot the repeated ones: the taps behind the repeated branches put out
+the clock at 3.87 to 4.14 ns, the others at 3.89 to 4.26 ns, and the latest
+clk_smp sink sits behind tap 54 with four pads. In clk_sys the latest sink
+sits behind the repeated branch itself, with one pad of 0.48 ns, and its tap
+drives 1,117 um of net. The earliest sinks are at 4.205 ns (clk_smp, tap 31,
+four pads) and 3.508 ns (clk_sys, tap 56, three pads).
 
 Skew budget
 ^^^^^^^^^^^
@@ -623,9 +741,16 @@ total                                            0.46 ns
 The last row allows one branch to route at the capacitance of run final-6
 while another meets the budget. The total leaves 0.14 ns of the 0.6 ns limit
 for the wire inside the leaf clusters and for placement, which the model
-does not see. The two legs of a controller have the same structure and
-lengths within 100 um, which keeps them within 0.05 ns of each other against
-the limit of 0.3 ns.
+does not see. The two legs of a controller have the same structure and were
+planned with lengths within 100 um, to keep them within 0.05 ns of each
+other against the limit of 0.3 ns.
+
+As built, the skew is set by the tap balance rather than by these sources,
+because the pads absorb the differences between branches. On final-19 it is
+0.457 ns in clk_smp (sinks from 4.205 to 4.662 ns) and 0.423 ns in clk_sys
+(3.508 to 3.931 ns). The legs are routed over 1,984 and 1,841 um for
+clk_smp and over 1,239 and 683 um for clk_sys, and they differ by 0.17 and
+0.14 ns at the switch inputs.
 
 Resets
 ------

@@ -18,7 +18,6 @@ module cpi_aligner
   logic [LANES-1:0][SAMPLE_WIDTH-1:0]   older;
   logic [SAMPLE_WIDTH-1:0]              oldest;
   logic [HISTORY-1:0][SAMPLE_WIDTH-1:0] history;
-  logic [LANES+2:0][SAMPLE_WIDTH-1:0]   window_early;
 
   assign current = sample_data;
 
@@ -48,12 +47,10 @@ module cpi_aligner
   end
 
   // window at the frame's offset
-  // the second stage matches the timing loop's copy of its values to the lanes
   always_ff @(posedge gclk) begin
     for (int i = 0; i < LANES + 3; i++) begin
-      window_early[i] <= history[int'(window_offset) + i];
+      window[i] <= history[int'(window_offset) + i];
     end
-    window <= window_early;
   end
 
 endmodule

@@ -17,6 +17,8 @@ module cpi_derotator
   localparam int ROUNDED_BITS = SUM_BITS - 10;
   localparam logic signed [ROUNDED_BITS-1:0] LIMIT = ROUNDED_BITS'(127);
 
+  logic [PHASE_BITS-1:0]          phase_start;
+  logic [PHASE_BITS-1:0]          phase_step;
   logic [PHASE_BITS-1:0]          phase;
   logic [7:0]                     address;
   logic [1:0]                     quadrant;
@@ -113,13 +115,21 @@ module cpi_derotator
   endfunction
 
   // carrier phase of this lane, k*f at the frame start and 6f per cycle
+  // the products are registered beside the lane from the held seed, one clock
+  // after it, so the seed's long route ends in an adder and a register
   always_ff @(posedge clk) begin
-    if (phase_load) begin
-      phase <= seed_freq * PHASE_BITS'(LANE);
-    end else begin
-      phase <= phase + seed_freq * PHASE_BITS'(LANES);
-    end
+    phase_start <= seed_freq * PHASE_BITS'(LANE);
+    phase_step <= seed_freq * PHASE_BITS'(LANES);
   end
+
+  // one module for every lane, so that each lane's adder is mapped alike
+  cpi_phase_accumulator u_phase (
+    .clk   (clk),
+    .load  (phase_load),
+    .start (phase_start),
+    .step  (phase_step),
+    .phase (phase)
+  );
 
   // stage 1: table magnitudes, signs applied to the sample
   // the quadrant picks the table address rather than the table output, so

@@ -169,6 +169,17 @@ module cpi_fold_control
 
   assign frame_load = start_delay[1];
 
+  // seed hold check
+  // the timing loop and the lanes use register copies of the seed one clock
+  // behind it, which give the seed's own products only if no seed arrives from
+  // the frame's start to its last lane cycle
+  always_ff @(posedge clk) begin
+    if (seed_load) begin
+      assert (state != WAIT && state != FOLD && state != DRAIN)
+        else $error("seed arrived in frame state %0d", state);
+    end
+  end
+
   // registered outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

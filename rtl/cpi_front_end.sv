@@ -157,10 +157,21 @@ module cpi_front_end
     .fold_done      (fold_done)
   );
 
+  // per-lane window copies
+  // each lane registers its own four samples, in step with the timing loop's
+  // copy of mu. keep stops synthesis from merging the copies of a sample
+  // that neighbouring lanes share
   for (genvar k = 0; k < LANES; k++) begin : lane
+    logic [3:0][2*SAMPLE_BITS-1:0] samples;
+
+    (* keep *)
+    always_ff @(posedge gclk) begin
+      samples <= window[k +: 4];
+    end
+
     cpi_farrow u_farrow (
       .clk     (gclk),
-      .samples (window[k +: 4]),
+      .samples (samples),
       .mu      (loop_mu[k]),
       .y       (interpolated[k])
     );

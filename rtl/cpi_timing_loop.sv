@@ -50,6 +50,7 @@ module cpi_timing_loop
   localparam logic signed [CYCLE_RATE_BITS-1:0] CYCLE_RATE_MAX = CYCLE_RATE_BITS'(INTEG_MAX) * CYCLE_RATE_BITS'(LANES);
   localparam logic signed [CYCLE_RATE_BITS-1:0] CYCLE_RATE_MIN = CYCLE_RATE_BITS'(INTEG_MIN) * CYCLE_RATE_BITS'(LANES);
 
+  logic [PHASE_BITS-1:0]              seed_copy;
   logic [2:0]                         rate_step;
   logic signed [PART_BITS-1:0]        rate_part [2];
   logic signed [LOW_BITS-1:0]         rate_low;
@@ -108,14 +109,20 @@ module cpi_timing_loop
     end
   end
 
+  // the seed arrives one cycle before rate_start, so a copy beside the loop
+  // already holds it when the nibble products read it
+  always_ff @(posedge clk) begin
+    seed_copy <= seed_freq;
+  end
+
   always_ff @(posedge clk) begin
     if (rate_start) begin
-      rate_part[0] <= PART_BITS'($signed(seed_freq)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[3:0]}));
-      rate_part[1] <= PART_BITS'($signed(seed_freq)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[7:4]}));
+      rate_part[0] <= PART_BITS'($signed(seed_copy)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[3:0]}));
+      rate_part[1] <= PART_BITS'($signed(seed_copy)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[7:4]}));
     end
     if (rate_step[0]) begin
-      rate_part[0] <= PART_BITS'($signed(seed_freq)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[11:8]}));
-      rate_part[1] <= PART_BITS'($signed(seed_freq)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[15:12]}));
+      rate_part[0] <= PART_BITS'($signed(seed_copy)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[11:8]}));
+      rate_part[1] <= PART_BITS'($signed(seed_copy)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[15:12]}));
       rate_low <= LOW_BITS'(rate_part[0]) + (LOW_BITS'(rate_part[1]) <<< 4);
     end
   end
