@@ -50,7 +50,8 @@ module cpi_timing_loop
   localparam logic signed [CYCLE_RATE_BITS-1:0] CYCLE_RATE_MAX = CYCLE_RATE_BITS'(INTEG_MAX) * CYCLE_RATE_BITS'(LANES);
   localparam logic signed [CYCLE_RATE_BITS-1:0] CYCLE_RATE_MIN = CYCLE_RATE_BITS'(INTEG_MIN) * CYCLE_RATE_BITS'(LANES);
 
-  logic [PHASE_BITS-1:0]              seed_copy;
+  logic signed [PART_BITS-1:0]        seed_single;
+  logic signed [PART_BITS-1:0]        seed_triple;
   logic [2:0]                         rate_step;
   logic signed [PART_BITS-1:0]        rate_part [2];
   logic signed [LOW_BITS-1:0]         rate_low;
@@ -109,20 +110,35 @@ module cpi_timing_loop
     end
   end
 
-  // the seed arrives one cycle before rate_start, so a copy beside the loop
-  // already holds it when the nibble products read it
+  // the seed arrives one cycle before rate_start, so copies beside the loop
+  // already hold it, and three times it, when the nibble products read them
   always_ff @(posedge clk) begin
-    seed_copy <= seed_freq;
+    seed_single <= PART_BITS'($signed(seed_freq));
+    seed_triple <= PART_BITS'($signed(seed_freq)) * PART_BITS'(3);
   end
+
+  // a nibble product as two digit multiples and one adder
+  function automatic logic signed [PART_BITS-1:0] nibble_product(
+    input logic signed [PART_BITS-1:0] single,
+    input logic signed [PART_BITS-1:0] triple,
+    input logic [3:0]                  nibble
+  );
+    logic signed [PART_BITS-1:0] multiple [4];
+    multiple[0] = '0;
+    multiple[1] = single;
+    multiple[2] = single <<< 1;
+    multiple[3] = triple;
+    nibble_product = (multiple[nibble[3:2]] <<< 2) + multiple[nibble[1:0]];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rate_start) begin
-      rate_part[0] <= PART_BITS'($signed(seed_copy)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[3:0]}));
-      rate_part[1] <= PART_BITS'($signed(seed_copy)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[7:4]}));
+      rate_part[0] <= nibble_product(seed_single, seed_triple, cfg_chip_ratio[3:0]);
+      rate_part[1] <= nibble_product(seed_single, seed_triple, cfg_chip_ratio[7:4]);
     end
     if (rate_step[0]) begin
-      rate_part[0] <= PART_BITS'($signed(seed_copy)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[11:8]}));
-      rate_part[1] <= PART_BITS'($signed(seed_copy)) * PART_BITS'($signed({1'b0, cfg_chip_ratio[15:12]}));
+      rate_part[0] <= nibble_product(seed_single, seed_triple, cfg_chip_ratio[11:8]);
+      rate_part[1] <= nibble_product(seed_single, seed_triple, cfg_chip_ratio[15:12]);
       rate_low <= LOW_BITS'(rate_part[0]) + (LOW_BITS'(rate_part[1]) <<< 4);
     end
   end
