@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts hold route eco_parasitics eco_clock_edit eco_clock eco_clock_parasitics check_clock_eco eco_func eco_shift eco_capture eco eco_antenna eco_trunk eco_trunk_parasitics check_clock_trunk eco2_func eco2_shift eco2_capture eco2 eco2_antenna eco_duty eco_duty_parasitics check_clock_duty eco_hold_func eco_hold_shift eco_hold_capture eco_hold final gds views view-files check_views check_views_self_test pin_table
+.PHONY: all macros synth floorplan place place_global cts hold route route_global check_clock_global eco_parasitics eco_func eco_shift eco_capture eco eco_antenna final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
@@ -75,7 +75,7 @@ define run_stage
 $(STAGE) $(1) --build $(BUILD_DIR) \
 	  --script flow/stages/$(2).tcl $(addprefix --script ,$(SDC_ALL)) \
 	  $(addprefix --input ,$(3) $(STAGE_INPUTS)) \
-	  --env PLACE_STOP \
+	  --env PLACE_STOP --env ROUTE_STOP \
 	  --output $(BUILD_DIR)/$(1).odb \
 	  -- openroad -exit -no_init -threads $(if $(4),$(4),$(THREADS)) flow/stages/$(2).tcl
 endef
@@ -90,13 +90,28 @@ place_global: floorplan
 	PLACE_STOP=global $(call run_stage,3_place_gp,3_place,$(BUILD_DIR)/2_floorplan.odb)
 
 cts: place
-	$(call run_stage,4_cts,4_cts,$(BUILD_DIR)/3_place.odb)
+	$(call run_stage,4_cts,4_cts,$(BUILD_DIR)/3_place.odb flow/stages/cts_latency.tcl)
 
 hold: cts
 	$(call run_stage,4_hold,4_hold,$(BUILD_DIR)/4_cts.odb)
 
 route: hold
 	$(call run_stage,5_route,5_route,$(BUILD_DIR)/4_hold.odb,$(ROUTE_THREADS))
+
+# global routing alone, its parasitics at both corners and the clock script
+# on them, to judge a run before detailed routing
+route_global: hold
+	ROUTE_STOP=global $(call run_stage,5_route_global,5_route,$(BUILD_DIR)/4_hold.odb,$(ROUTE_THREADS))
+
+route_global_%: route_global
+	$(STAGE) 5_route_global_$* --build $(BUILD_DIR) --script flow/stages/5_route_parasitics.tcl \
+	  $(addprefix --script ,$(SDC_ALL)) \
+	  $(addprefix --input ,$(BUILD_DIR)/5_route_global.odb $(STAGE_INPUTS)) \
+	  --output $(BUILD_DIR)/5_route_global_$*.spef \
+	  -- env PARASITICS_CORNER=$* openroad -exit -no_init -threads $(THREADS) flow/stages/5_route_parasitics.tcl
+
+check_clock_global: route_global_slow route_global_fast
+	scripts/check_clock.sh $(BUILD_DIR)/5_route_global_named.odb $(BUILD_DIR)/5_route_global_CORNER.spef
 
 # ECO on the routed database
 # The routed database is extracted once, timing is repaired one mode per
@@ -109,22 +124,9 @@ $(STAGE) 6_eco_$(1) --build $(BUILD_DIR) \
 	  -- env ECO_MODE=$(1) ECO_START=$(ECO_START) ECO_SPEF=$(ECO_SPEF) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_timing.tcl
 endef
 
-# The tap balance (eco_clock_edit to eco_clock_parasitics) did not route in
-# run eco-12, so the repair sessions start from the routed database and its
-# extraction unless ECO_BALANCE=1.
-ECO_BALANCE ?= 0
-ifeq ($(ECO_BALANCE),1)
-ECO_START := 6_eco_clock
-ECO_SPEF := 6_eco_clock
-ECO_START_STAGE := eco_clock_parasitics
-else
 ECO_START := 5_route
 ECO_SPEF := 6_eco_routed
-ECO_START_STAGE := eco_parasitics
-endif
-
 ECO_ROUTED_SPEF := $(BUILD_DIR)/6_eco_routed_slow.spef $(BUILD_DIR)/6_eco_routed_fast.spef
-ECO_CLOCK_SPEF := $(BUILD_DIR)/6_eco_clock_slow.spef $(BUILD_DIR)/6_eco_clock_fast.spef
 
 eco_parasitics: route
 	$(STAGE) 6_eco_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_parasitics.tcl \
@@ -132,35 +134,9 @@ eco_parasitics: route
 	  $(addprefix --output ,$(ECO_ROUTED_SPEF)) \
 	  -- env PARASITICS_INPUT=5_route PARASITICS_OUTPUT=6_eco_routed openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_parasitics.tcl
 
-# the taps balanced on the routed parasitics, routed, and extracted again
-eco_clock_edit: eco_parasitics
-	$(STAGE) 6_eco_clock_edit --build $(BUILD_DIR) \
-	  --script flow/stages/6_eco_clock.tcl $(addprefix --script ,$(SDC_ALL)) \
-	  $(addprefix --input ,$(BUILD_DIR)/5_route.odb $(ECO_ROUTED_SPEF) $(STAGE_INPUTS)) \
-	  $(addprefix --output ,$(BUILD_DIR)/6_eco_clock_edit.odb $(BUILD_DIR)/6_eco_clock_baseline.txt) \
-	  -- openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_clock.tcl
-
-eco_clock: eco_clock_edit
-	$(STAGE) 6_eco_clock --build $(BUILD_DIR) \
-	  --script flow/stages/6_eco.tcl $(addprefix --script ,$(SDC_ALL)) \
-	  $(addprefix --input ,$(BUILD_DIR)/6_eco_clock_edit.odb $(BUILD_DIR)/6_eco_clock_baseline.txt $(STAGE_INPUTS)) \
-	  --output $(BUILD_DIR)/6_eco_clock.odb \
-	  -- env ECO_INPUT=6_eco_clock_edit ECO_BASELINE=6_eco_clock_baseline.txt ECO_OUTPUT=6_eco_clock \
-	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco.tcl
-
-eco_clock_parasitics: eco_clock
-	$(STAGE) 6_eco_clock_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_parasitics.tcl \
-	  $(addprefix --input ,$(BUILD_DIR)/6_eco_clock.odb $(STAGE_INPUTS)) \
-	  $(addprefix --output ,$(ECO_CLOCK_SPEF)) \
-	  -- env PARASITICS_INPUT=6_eco_clock PARASITICS_OUTPUT=6_eco_clock openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_parasitics.tcl
-
-# the clock script on the balanced taps
-check_clock_eco: eco_clock_parasitics
-	scripts/check_clock.sh $(BUILD_DIR)/6_eco_clock.odb $(BUILD_DIR)/6_eco_clock_CORNER.spef
-
 ECO_START_SPEF := $(BUILD_DIR)/$(ECO_SPEF)_slow.spef $(BUILD_DIR)/$(ECO_SPEF)_fast.spef
 
-eco_func: $(ECO_START_STAGE)
+eco_func: eco_parasitics
 	$(call eco_timing,func,$(BUILD_DIR)/$(ECO_START).odb $(ECO_START_SPEF),$(BUILD_DIR)/6_eco_baseline.txt)
 
 eco_shift: eco_func
@@ -183,162 +159,8 @@ eco: eco_capture
 eco_antenna: eco
 	$(call run_stage,6_eco_antenna,6_eco_antenna,$(BUILD_DIR)/6_eco.odb,$(ROUTE_THREADS))
 
-# the long clock nets routed anew on met3 and met4 (6_eco_trunk.tcl)
-eco_trunk: eco_antenna
-	$(call run_stage,6_eco_trunk,6_eco_trunk,$(BUILD_DIR)/6_eco_antenna.odb,$(ROUTE_THREADS))
-
-# the database with the long clock nets routed anew, extracted at three
-# corners, and the clock script on it
-ECO_TRUNK_SPEF := $(BUILD_DIR)/6_eco_trunk_slow.spef $(BUILD_DIR)/6_eco_trunk_typical.spef $(BUILD_DIR)/6_eco_trunk_fast.spef
-
-eco_trunk_parasitics: eco_trunk
-	$(STAGE) 6_eco_trunk_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_extract.tcl \
-	  $(addprefix --input ,$(BUILD_DIR)/6_eco_trunk.odb $(STAGE_INPUTS)) \
-	  $(addprefix --output ,$(ECO_TRUNK_SPEF)) \
-	  -- env PARASITICS_INPUT=6_eco_trunk PARASITICS_OUTPUT=6_eco_trunk openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_extract.tcl
-
-check_clock_trunk: eco_trunk_parasitics
-	scripts/check_clock.sh $(BUILD_DIR)/6_eco_trunk.odb $(BUILD_DIR)/6_eco_trunk_CORNER.spef
-
-# second repair round on that extraction (6_eco2_timing.tcl), one mode per
-# session, routed by the ECO's routing session
-define eco2_timing
-$(STAGE) 6_eco2_$(1) --build $(BUILD_DIR) \
-	  --script flow/stages/6_eco2_timing.tcl $(addprefix --script ,$(SDC_ALL)) \
-	  $(addprefix --input ,$(2) $(STAGE_INPUTS)) \
-	  $(addprefix --output ,$(BUILD_DIR)/6_eco2_$(1).odb $(3)) \
-	  -- env ECO_MODE=$(1) ECO_START=6_eco_trunk ECO_SPEF=6_eco_trunk openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco2_timing.tcl
-endef
-
-eco2_func: eco_trunk_parasitics
-	$(call eco2_timing,func,$(BUILD_DIR)/6_eco_trunk.odb $(ECO_TRUNK_SPEF),$(BUILD_DIR)/6_eco2_baseline.txt)
-
-eco2_shift: eco2_func
-	$(call eco2_timing,shift,$(BUILD_DIR)/6_eco2_func.odb $(ECO_TRUNK_SPEF))
-
-eco2_capture: eco2_shift
-	$(call eco2_timing,capture,$(BUILD_DIR)/6_eco2_shift.odb $(ECO_TRUNK_SPEF))
-
-eco2: eco2_capture
-	@for attempt in 1 2 3; do \
-	  if $(STAGE) 6_eco2 --build $(BUILD_DIR) --script flow/stages/6_eco.tcl $(addprefix --script ,$(SDC_ALL)) \
-	    $(addprefix --input ,$(BUILD_DIR)/6_eco2_capture.odb $(BUILD_DIR)/6_eco2_baseline.txt $(STAGE_INPUTS)) \
-	    --output $(BUILD_DIR)/6_eco2.odb \
-	    -- env ECO_INPUT=6_eco2_capture ECO_BASELINE=6_eco2_baseline.txt ECO_OUTPUT=6_eco2 \
-	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco.tcl; then exit 0; fi; \
-	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco2.log || exit 1; \
-	  echo "eco2: attempt $$attempt stopped at pins without an access point, routing again"; \
-	done; \
-	exit 1
-
-# up to two more antenna rounds on the second round's database
-eco2_antenna: eco2
-	$(call run_stage,6_eco2_antenna,6_eco2_antenna,$(BUILD_DIR)/6_eco2.odb,$(ROUTE_THREADS))
-
-# extraction of the second round's database, and from it the survey of
-# clock drivers over the clock-pin slew limit at tt (6_eco_survey.tcl; the
-# duty stage surveys the network at ss itself, after its first edit)
-ECO2_SPEF := $(BUILD_DIR)/6_eco2_antenna_slow.spef $(BUILD_DIR)/6_eco2_antenna_typical.spef $(BUILD_DIR)/6_eco2_antenna_fast.spef
-
-eco2_parasitics: eco2_antenna
-	$(STAGE) 6_eco2_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_extract.tcl \
-	  $(addprefix --input ,$(BUILD_DIR)/6_eco2_antenna.odb $(STAGE_INPUTS)) \
-	  $(addprefix --output ,$(ECO2_SPEF)) \
-	  -- env PARASITICS_INPUT=6_eco2_antenna PARASITICS_OUTPUT=6_eco2_antenna openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_extract.tcl
-
-eco_survey_%: eco2_parasitics
-	$(STAGE) 6_eco_survey_$* --build $(BUILD_DIR) \
-	  --script flow/stages/6_eco_survey.tcl $(addprefix --script ,$(SDC_ALL)) \
-	  $(addprefix --input ,$(BUILD_DIR)/6_eco2_antenna.odb $(BUILD_DIR)/6_eco2_antenna_$*.spef $(STAGE_INPUTS)) \
-	  --output $(BUILD_DIR)/6_eco_survey_$*.txt \
-	  -- env SURVEY_CORNER=$* openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_survey.tcl
-
-# inverting root and taps for the fast clocks' duty cycle, and the clock
-# drivers of the survey repeated, resized or split (6_eco_duty.tcl)
-eco_duty: eco_survey_typical
-	@for attempt in 1 2 3; do \
-	  if $(call run_stage,6_eco_duty,6_eco_duty,$(BUILD_DIR)/6_eco2_antenna.odb $(BUILD_DIR)/6_eco2_antenna_slow.spef $(BUILD_DIR)/6_eco_survey_typical.txt flow/spef_merge.py,$(ROUTE_THREADS)); then exit 0; fi; \
-	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco_duty.log || exit 1; \
-	  echo "eco_duty: attempt $$attempt stopped at pins without an access point, routing again"; \
-	done; \
-	exit 1
-
-ECO_DUTY_SPEF := $(BUILD_DIR)/6_eco_duty_slow.spef $(BUILD_DIR)/6_eco_duty_typical.spef $(BUILD_DIR)/6_eco_duty_fast.spef
-
-eco_duty_parasitics: eco_duty
-	$(STAGE) 6_eco_duty_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_extract.tcl \
-	  $(addprefix --input ,$(BUILD_DIR)/6_eco_duty.odb $(STAGE_INPUTS)) \
-	  $(addprefix --output ,$(ECO_DUTY_SPEF)) \
-	  -- env PARASITICS_INPUT=6_eco_duty PARASITICS_OUTPUT=6_eco_duty openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_extract.tcl
-
-check_clock_duty: eco_duty_parasitics
-	scripts/check_clock.sh $(BUILD_DIR)/6_eco_duty.odb $(BUILD_DIR)/6_eco_duty_CORNER.spef
-
-# the taps balanced again on that extraction (6_eco_balance.tcl), routed by
-# the ECO's routing session and extracted
-eco_balance_edit: eco_duty_parasitics
-	$(STAGE) 6_eco_balance_edit --build $(BUILD_DIR) \
-	  --script flow/stages/6_eco_balance.tcl $(addprefix --script ,$(SDC_ALL)) \
-	  $(addprefix --input ,$(BUILD_DIR)/6_eco_duty.odb $(BUILD_DIR)/6_eco_duty_slow.spef $(STAGE_INPUTS)) \
-	  --output $(BUILD_DIR)/6_eco_balance_edit.odb --output $(BUILD_DIR)/6_eco_balance_baseline.txt \
-	  -- openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_balance.tcl
-
-eco_balance: eco_balance_edit
-	@for attempt in 1 2 3; do \
-	  if $(STAGE) 6_eco_balance --build $(BUILD_DIR) --script flow/stages/6_eco.tcl $(addprefix --script ,$(SDC_ALL)) \
-	    $(addprefix --input ,$(BUILD_DIR)/6_eco_balance_edit.odb $(BUILD_DIR)/6_eco_balance_baseline.txt $(STAGE_INPUTS)) \
-	    --output $(BUILD_DIR)/6_eco_balance.odb \
-	    -- env ECO_INPUT=6_eco_balance_edit ECO_BASELINE=6_eco_balance_baseline.txt ECO_OUTPUT=6_eco_balance \
-	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco.tcl; then exit 0; fi; \
-	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco_balance.log || exit 1; \
-	  echo "eco_balance: attempt $$attempt stopped at pins without an access point, routing again"; \
-	done; \
-	exit 1
-
-ECO_BALANCE_SPEF := $(BUILD_DIR)/6_eco_balance_slow.spef $(BUILD_DIR)/6_eco_balance_typical.spef $(BUILD_DIR)/6_eco_balance_fast.spef
-
-eco_balance_parasitics: eco_balance
-	$(STAGE) 6_eco_balance_parasitics --build $(BUILD_DIR) --script flow/stages/6_eco_extract.tcl \
-	  $(addprefix --input ,$(BUILD_DIR)/6_eco_balance.odb $(STAGE_INPUTS)) \
-	  $(addprefix --output ,$(ECO_BALANCE_SPEF)) \
-	  -- env PARASITICS_INPUT=6_eco_balance PARASITICS_OUTPUT=6_eco_balance openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_extract.tcl
-
-check_clock_balance: eco_balance_parasitics
-	scripts/check_clock.sh $(BUILD_DIR)/6_eco_balance.odb $(BUILD_DIR)/6_eco_balance_CORNER.spef
-
-# hold repair on that extraction (6_eco_hold.tcl), one mode per session,
-# routed by the ECO's routing session
-define eco_hold_timing
-$(STAGE) 6_eco_hold_$(1) --build $(BUILD_DIR) \
-	  --script flow/stages/6_eco_hold.tcl $(addprefix --script ,$(SDC_ALL)) \
-	  $(addprefix --input ,$(2) $(STAGE_INPUTS)) \
-	  $(addprefix --output ,$(BUILD_DIR)/6_eco_hold_$(1).odb $(3)) \
-	  -- env ECO_MODE=$(1) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco_hold.tcl
-endef
-
-eco_hold_func: eco_balance_parasitics
-	$(call eco_hold_timing,func,$(BUILD_DIR)/6_eco_balance.odb $(ECO_BALANCE_SPEF),$(BUILD_DIR)/6_eco_hold_baseline.txt)
-
-eco_hold_shift: eco_hold_func
-	$(call eco_hold_timing,shift,$(BUILD_DIR)/6_eco_hold_func.odb $(ECO_BALANCE_SPEF))
-
-eco_hold_capture: eco_hold_shift
-	$(call eco_hold_timing,capture,$(BUILD_DIR)/6_eco_hold_shift.odb $(ECO_BALANCE_SPEF))
-
-eco_hold: eco_hold_capture
-	@for attempt in 1 2 3; do \
-	  if $(STAGE) 6_eco_hold --build $(BUILD_DIR) --script flow/stages/6_eco.tcl $(addprefix --script ,$(SDC_ALL)) \
-	    $(addprefix --input ,$(BUILD_DIR)/6_eco_hold_capture.odb $(BUILD_DIR)/6_eco_hold_baseline.txt $(STAGE_INPUTS)) \
-	    --output $(BUILD_DIR)/6_eco_hold.odb \
-	    -- env ECO_INPUT=6_eco_hold_capture ECO_BASELINE=6_eco_hold_baseline.txt ECO_OUTPUT=6_eco_hold \
-	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/stages/6_eco.tcl; then exit 0; fi; \
-	  grep -q "FLW-0615" $(BUILD_DIR)/logs/6_eco_hold.log || exit 1; \
-	  echo "eco_hold: attempt $$attempt stopped at pins without an access point, routing again"; \
-	done; \
-	exit 1
-
-final: eco_hold
-	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco_hold.odb,$(ROUTE_THREADS))
+final: eco_antenna
+	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco_antenna.odb,$(ROUTE_THREADS))
 
 # layout, merged with the cells' and the SRAM's own
 PYTHON_EXE ?= python3

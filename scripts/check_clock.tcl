@@ -152,7 +152,7 @@ set status [catch {
     read_spef $spef
     set parasitics $spef
   } else {
-    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+    source [file dirname [info script]]/../flow/stages/wire_rc.tcl
     estimate_parasitics -placement
     set parasitics "placement estimate"
   }

@@ -97,6 +97,8 @@ report_checks -{edge}_to [get_ports out] -fields {{slew input_pins}} -digits 4
 def instance(cell, name, clock, output):
     if cell == "sdlclkp_4":
         return f"  sky130_fd_sc_hd__sdlclkp_4 {name} (.CLK({clock}), .GATE(one), .SCE(zero), .GCLK({output}));\n"
+    if cell.startswith("clkinv") or cell.startswith("inv"):
+        return f"  sky130_fd_sc_hd__{cell} {name} (.A({clock}), .Y({output}));\n"
     return f"  sky130_fd_sc_hd__{cell} {name} (.A({clock}), .X({output}));\n"
 
 
@@ -109,7 +111,16 @@ def tree(arguments):
                "  wire leg_out, switched, gated;\n"]
     loads = ["set_load 0.005 [get_nets switched]\n", "set_load 0.005 [get_nets gated]\n"]
     source = "clk"
-    if arguments.leg:
+    if arguments.leg and arguments.leg_segments:
+        # a buffer at the pin and one after every further segment
+        for index in range(arguments.leg_segments):
+            output = f"leg{index}_out"
+            netlist.append(f"  wire {output};\n")
+            netlist.append(instance("clkbuf_16", f"leg{index}", source, output))
+            wire = arguments.leg / arguments.leg_segments
+            loads.append(f"set_load {wire * arguments.wire_cap / 1000:.4f} [get_nets {output}]\n")
+            source = output
+    elif arguments.leg:
         netlist.append(instance("clkbuf_16", "leg", "clk", "leg_out"))
         loads.append(f"set_load {arguments.leg * arguments.wire_cap / 1000:.4f} [get_nets leg_out]\n")
         source = "leg_out"
@@ -157,7 +168,7 @@ report_checks -to [get_pins f1/D] -format full_clock_expanded -fields {{slew cap
 """)
             cells = []
             for line in report_lines(text):
-                match = re.match(r"\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+\^\s+(\S+)/(X|GCLK)\s", line)
+                match = re.match(r"\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+[\^v]\s+(\S+)/(X|Y|GCLK)\s", line)
                 if match:
                     cells.append(f"{match.group(5)} {float(match.group(3)):.3f} ({float(match.group(2)):.3f})")
                 match = re.match(r"\s*([\d.]+)\s+[\d.]+\s+([\d.]+)\s+\^\s+f0/CLK\s", line)
@@ -176,6 +187,7 @@ leg_parser.add_argument("--lengths", type=float, nargs="+",
 tree_parser = commands.add_parser("tree")
 tree_parser.add_argument("--switch", default="a22o_2")
 tree_parser.add_argument("--leg", type=float, default=0.0)
+tree_parser.add_argument("--leg-segments", type=int, default=0)
 tree_parser.add_argument("--stages", required=True)
 tree_parser.add_argument("--sinks", type=int, default=24)
 tree_parser.add_argument("--leaf-wire", type=float, default=260.0)

@@ -8,13 +8,75 @@ source [file dirname [info script]]/checks.tcl
 
 read_db $build_dir/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}]
 
 # scan flops
 source $scan_dir/replace.tcl
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/LO] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/HI] 0]
+
+# read capture at the sram pins
+# The dout1 pins may drive only 27.56 fF, and a capture register left to the
+# placer was routed up to 630 um round the macro edge. Every register on a
+# dout1 net is set in one of the first two rows above its pin, even bits
+# on the lower row and odd bits on the upper, because the pins are 12.3 um
+# apart and a scan flop is 13.3 to 14.7 um wide. The registers stay FIRM
+# through global placement, so that the placer draws the lane logic to
+# them, and the legaliser later moves them by a few sites.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set capture_registers {}
+set capture_report [open $report_dir/read_capture.txt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set rows_above {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= [$macro_box yMax] && [$row_box xMin] < [$macro_box xMax] && [$row_box xMax] > [$macro_box xMin]} {
+      lappend rows_above [$row_box yMin]
+    }
+  }
+  set rows_above [lrange [lsort -integer -unique $rows_above] 0 1]
+  if {[llength $rows_above] < 2} {
+    utl::error FLW 321 "no two rows above the top edge of [$inst getName]"
+  }
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^dout1\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [lindex $rows_above [expr {$bit % 2}]]
+    set registers 0
+    foreach load [$net getITerms] {
+      set register [$load getInst]
+      if {![$load isInputSignal] || ![[$register getMaster] isSequential]} {
+        continue
+      }
+      $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+      $register setPlacementStatus FIRM
+      lappend capture_registers $register
+      incr registers
+    }
+    if {$registers == 0} {
+      utl::error FLW 322 "[$inst getName]/[[$iterm getMTerm] getName] drives no register"
+    }
+    incr count $registers
+  }
+  puts $capture_report [format "%-40s %3d registers in the rows at y %.2f and %.2f um" \
+    [$inst getName] $count [expr {[lindex $rows_above 0] / double($dbu)}] [expr {[lindex $rows_above 1] / double($dbu)}]]
+}
+close $capture_report
+utl::info FLW 323 "[llength $capture_registers] read capture registers set at their dout1 pins"
 
 # regions
 # The front end is kept in the west strip beside the west lane column, and
@@ -29,8 +91,6 @@ repair_tie_fanout -separation 0 [lindex [get_lib_pins */sky130_fd_sc_hd__conb_1/
 # The placer honours only exclusive regions, and the legaliser would then
 # push every later buffer out of them, so the regions hold for global
 # placement only and are removed before repair.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set region_boxes [dict create \
   front_end {{0 782 100 2014} {100 682 200 2114} {200 582 300 2214} {300 482 400 2250}
@@ -55,7 +115,7 @@ dict for {name boxes} $region_boxes {
   set count 0
   set cell_area 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "FIRM"} {
       continue
     }
     foreach pattern [dict get $region_members $name] {
@@ -85,6 +145,10 @@ foreach name [dict keys $region_boxes] {
   odb::dbGroup_destroy [$block findGroup $name]
   odb::dbRegion_destroy [$block findRegion $name]
 }
+foreach register $capture_registers {
+  $register setPlacementStatus PLACED
+}
+
 source $scan_dir/stitch.tcl
 global_connect
 check_macros
@@ -99,7 +163,7 @@ if {$global_stop} {
 # repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-repair_design
+repair_design -slew_margin $placement_slew_margin -cap_margin $placement_cap_margin
 global_connect
 
 # detailed placement

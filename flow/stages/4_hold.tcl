@@ -14,7 +14,7 @@ source [file dirname [info script]]/summary.tcl
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/cpi_shift.sdc
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}]
 set_propagated_clock [all_clocks]
 

@@ -10,45 +10,22 @@ read_db $build_dir/4_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # clock trunk
-# The tree builder's rules double width and spacing on every layer, met1 and
-# met2 included, where the pin escapes crowd. The global router gave them up
-# on front_clock and on the root of the clk_smp tree to relieve congestion
-# (GRT-0273). They are replaced by one rule on met3 and met4 alone, given to
-# every clock net that reaches no register or macro.
+# The tree's own rules are taken off and no rule replaces them. A rule
+# doubled on met3 and met4 alone made the global router count each trunk
+# net as two or three tracks there and one on met1 and met2, so it took
+# met1 and met2 (route-11: 34 mm of the trunk on met1, 3 mm on met3), and
+# with the clock layers also held to met3 and met4 it overflowed (route-12).
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-set trunk_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads 0
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] || [$master isBlock]} {
-        incr sinks
-      }
-    }
-  }
-  if {$loads > 0 && $sinks == 0} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
-  }
-}
-utl::info FLW 501 "$trunk_nets clock trunk nets on the clock_trunk rule"
 
 # macro inputs
 # An SRAM input has a gate area of 0.06 um2 in the run-time abstract. With
@@ -113,7 +90,10 @@ check_placement -verbose
 # Tracks are reserved mostly on met1 and met2, where the cell pins and the
 # macro pin escapes crowd. These figures routed a flat block with six of
 # these SRAMs without overflow.
-set_routing_layers -signal met1-met4 -clock met1-met4
+# The clock layer range binds only the clock nets that reach no register
+# clock pin, which are the trunk and the nets into the clock gates. Leaf
+# nets and the SRAM clock nets use met1 to met4 like signals.
+set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
@@ -124,6 +104,41 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # so detailed routing never starts on a congested database.
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $report_dir/congestion.rpt
+
+# trunk layers
+set trunk_nets 0
+set trunk_layers [dict create met1 0 met2 0 met3 0 met4 0]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        incr sinks
+      }
+    }
+  }
+  if {$loads == 0 || $sinks > 0} {
+    continue
+  }
+  incr trunk_nets
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr trunk_layers [[$guide getLayer] getName] [expr {abs([$box dx] - [$box dy])}]
+  }
+}
+set layer_report [open $report_dir/clock_trunk_layers.txt w]
+puts $layer_report "$trunk_nets clock nets that reach no register or macro, guide length per layer"
+dict for {layer length} $trunk_layers {
+  puts $layer_report [format "%-5s %10.1f um" $layer [expr {$length / double($dbu)}]]
+}
+close $layer_report
+utl::info FLW 503 "clock trunk guides in um: [dict map {layer length} $trunk_layers {expr {round($length / double($dbu))}}]"
 
 # timing at global route
 # Repair after global routing routes each changed net again at once. On
@@ -144,6 +159,9 @@ estimate_parasitics -global_routing
 report_corner_timing $report_dir/timing_global.txt
 report_clocks $report_dir/clocks_global.txt
 write_db $build_dir/5_route_global.odb
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+  exit
+}
 
 # detailed routing
 set route_options [list -output_drc $report_dir/drc.rpt -output_maze $report_dir/maze.log \

@@ -18,14 +18,15 @@ set eco_output [setting ECO_OUTPUT 6_eco]
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/dangling_vias.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 read_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 
-set_routing_layers -signal met1-met4 -clock met1-met4
+set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
@@ -162,155 +163,18 @@ foreach net $nets {
 utl::info FLW 616 "$ndr_taken rerouted nets taken off their non-default rule"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$eco_output.rpt
 
-# Nets left without a route guide
+# nets left without a route guide
 # In run eco-14, 36 of the 93 nets that the repair created got no guide
 # from the incremental global route, and detailed routing left them
-# without a wire (open nets in sign-off's routing, LVS and parasitics).
-# Taking a pin off and putting it back, or moving a cell on them, did not
-# make the router take them up again; the nets are created anew under the
-# same name, which did. Any net still without a guide stops the stage.
-proc unguided_nets {nets} {
-  set unguided {}
-  foreach net $nets {
-    if {[$net getITermCount] + [$net getBTermCount] >= 2 && ![llength [$net getGuides]]} {
-      lappend unguided $net
-    }
-  }
-  return $unguided
-}
-proc guide_nets {nets name} {
-  global block report_dir eco_output
-  set unguided [unguided_nets $nets]
-  if {![llength $unguided]} {
-    return
-  }
-  utl::warn FLW 618 "[llength $unguided] rerouted nets have no route guide after $name; they are created anew and routed again"
-  global_route -start_incremental
-  set renewed {}
-  foreach net $unguided {
-    set net_name [$net getName]
-    set fresh [odb::dbNet_create $block ${net_name}__renewed]
-    $fresh setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $fresh
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm disconnect
-      $bterm connect $fresh
-    }
-    odb::dbNet_destroy $net
-    $fresh rename $net_name
-    lappend renewed $fresh
-  }
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_${eco_output}_${name}_renewed.rpt
-  set still [unguided_nets $renewed]
-  if {[llength $still]} {
-    utl::error FLW 619 "[llength $still] nets still have no route guide: [lmap net [lrange $still 0 9] {$net getName}]"
-  }
-}
+# without a wire. Such nets are created anew under the same name
+# (guide_nets in eco_route.tcl), and any net still without a guide stops
+# the stage.
 guide_nets $nets eco
 
 # detailed routing
-# An antenna round's routing is stopped after end_iter passes.
-proc route {name {end_iter 0}} {
-  global report_dir eco_output
-  set drc_report $report_dir/drc_${eco_output}_$name.rpt
-  set options {}
-  if {$end_iter > 0} {
-    lappend options -droute_end_iter $end_iter
-  }
-  # A changed neighbour can leave a routed cell's pin without an access
-  # point, and the router then stops with DRT-1231 on a net that the ECO did
-  # not touch (runs eco-12 and eco-13, u_registers/code[243]'s RESET_B).
-  # A second detailed_route in the same session then stalled (eco-12 at 541
-  # violations, eco-13 at about 6,200, where eco-11 without the error routed
-  # clean), so the pins are written down and the stage stops; the Makefile
-  # runs it again, and the next session reroutes those pins' nets from the
-  # start.
-  global no_access_file
-  set log $report_dir/drt_${eco_output}_$name.log
-  if {[catch {tee -file $log [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$options]} message]} {
-    set channel [open $log r]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {[llength $pins]} {
-      set channel [open $no_access_file a]
-      foreach {match pin} $pins {
-        puts $channel $pin
-      }
-      close $channel
-      utl::error FLW 615 "detailed routing stopped with DRT-1231 at [expr {[llength $pins] / 2}] pins, written to $no_access_file for the next attempt"
-    }
-    error $message
-  }
-  set violations 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report r]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-  }
-  return $violations
-}
-
-# Dangling vias, and the nets that they mark
-# In run eco-14 the routing rerouted parts of twelve clock trunk nets that
-# the ECO had not touched, and left each of them open: a segment on the
-# trunk's rule was written with one point only, and vias stood where the
-# old route had been (23 spots of minimum area on met3 and met4, 12 of the
-# 48 open nets in final-14). The dangling vias are taken out, and every
-# net that had one is rerouted from the start, off its rule like every
-# rerouted net; the routing is then checked again, twice at most.
-proc clean_dangling_vias {name} {
-  global block report_dir eco_output
-  lassign [remove_dangling_vias $block $report_dir/dangling_vias_${eco_output}_$name.txt] removed changed skipped
-  utl::info FLW 620 "$removed dangling vias removed from [llength $changed] nets after routing $name; $skipped nets not examined"
-  if {$skipped > 0} {
-    utl::error FLW 621 "$skipped routed nets could not be examined for dangling vias"
-  }
-  return $changed
-}
-proc reroute_nets {names name} {
-  global block
-  global_route -start_incremental
-  set nets {}
-  foreach net_name $names {
-    set net [$block findNet $net_name]
-    lappend nets $net
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    $net setNonDefaultRule NULL
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  guide_nets $nets $name
-}
-proc route_clean {name {end_iter 0}} {
-  set violations [route $name $end_iter]
-  if {$violations > 0} {
-    return $violations
-  }
-  set marked [clean_dangling_vias $name]
-  set pass 0
-  while {[llength $marked]} {
-    incr pass
-    if {$pass > 2} {
-      utl::error FLW 623 "[llength $marked] nets still had dangling vias after two reroutes: [lrange $marked 0 9]"
-    }
-    utl::warn FLW 622 "[llength $marked] nets with dangling vias after routing $name are rerouted: [lrange $marked 0 9]"
-    reroute_nets $marked ${name}_reroute$pass
-    set violations [route ${name}_reroute$pass $end_iter]
-    if {$violations > 0} {
-      return $violations
-    }
-    set marked [clean_dangling_vias ${name}_reroute$pass]
-  }
-  return 0
-}
-
+# The router can reroute parts of clock nets that the ECO did not touch and
+# leave them open with dangling vias (run eco-14, 12 of the 48 open nets in
+# final-14), so route_clean takes those vias out and reroutes their nets.
 set violations [route_clean eco]
 if {$violations > 0} {
   utl::error FLW 612 "detailed routing left $violations violations, see $report_dir"

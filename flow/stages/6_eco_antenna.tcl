@@ -25,7 +25,7 @@ read_db $build_dir/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 
 set_routing_layers -signal met1-met4 -clock met1-met4
 set_global_routing_layer_adjustment met1 0.45

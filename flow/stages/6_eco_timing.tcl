@@ -33,7 +33,7 @@ read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc constraints/cpi_$mode.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 
 # parasitics of the routed database (6_eco_routed), or of the one with the
 # taps balanced (6_eco_clock)

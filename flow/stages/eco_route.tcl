@@ -1,9 +1,4 @@
-# Routing procedures of the ECO stages
-#
-# Sourced by 6_eco_antenna.tcl. The same procedures stand in 6_eco.tcl,
-# which keeps its own copy until its next change, so that the database of
-# run eco-15 is not rebuilt for a move of text.
-#
+# routing procedures of the ECO stages
 # They read the globals block, report_dir, eco_output and no_access_file.
 
 # Nets of the list with two pins or more and no route guide.
