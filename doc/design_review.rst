@@ -366,3 +366,336 @@ W18    high      The tap balance judges the skew of each domain,  Not fixed. Set
                  ofs_valid into u_offset_in/ready_drop_pending,
                  fails by 0.197 ns.
 =====  ========  ===============================================  ===============================================  ===============================================
+
+Review of release 1.3
+---------------------
+
+Found by reading release 1.3 (run final-19), its run records and the
+reports of its sign-off. The rows are the findings of that review. The
+fixes were carried to the clock-tree stage and global routing in run
+cts-21 and route-21 (run record Closure-21), and none of them has been
+signed off yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - high
+     - Of clk_smp's 4.66 ns at ss the root (pin, leg, switch, gate, root
+       inverter) takes 2.17 ns against 1.54 ns planned: one clkbuf_16
+       drives the 1,984 um functional leg, the switch sees 0.96 ns of slew,
+       and the root inverter of the ECO is not in the budget.
+     - The clock-tree stage repeats both legs of each controller alike
+       (clkbuf_16 every 1,400 um, leg nets as clock nets), places the
+       controller where the legs differ by at most 0.2 ns by estimate,
+       and plans every stage with ``clock_budget.py``. The specification
+       gives each stage planned against as built.
+     - The clock script on cts-21 and at route-21's global route.
+   * - V2
+     - high
+     - The balance keeps a pad on every tap, and the latest sinks carry
+       pads: final-19's worst setup path launches behind tap 45 with four
+       pads at 4.55 ns.
+     - Pads go only ahead of taps that are early, and a pad that
+       overshoots is taken out again. Far tap groups are reached by
+       branches with the same number of stages as the near ones.
+     - The clock script on cts-21 (pads on the latest path are listed by
+       the stage).
+   * - V3
+     - high
+     - The signed-off structure existed only after ECO stages on the
+       routed database (``6_eco_trunk``, ``6_eco_duty``,
+       ``6_eco_balance``), over a routing rule that sent trunks to met1
+       and met2 (W9).
+     - The clock-tree stage builds the whole structure. The routing stage
+       sets no trunk rule and holds the clock nets that reach no register
+       clock pin to met3 and met4. The trunk, second-round, duty, survey,
+       balance and hold stages left the Makefile, and the ECO keeps one
+       copy of the routing procedures, each router call with a report
+       file.
+     - The trunk layers at route-21's global route, and the clock script
+       there (``make check_clock_global``).
+   * - V4
+     - high
+     - Final-19's worst setup paths run from the seed synchronizer into
+       each lane's phase accumulator (-1.00 ns) and into the timing loop
+       (-0.70 ns), and from the aligner's shared window into lanes 3 to 5
+       (-0.67 ns).
+     - Each lane registers its seed products, the loop reads the seed and
+       three times the seed from copies beside it and forms its nibble
+       products with one adder, and each lane registers its own window
+       samples. One accumulator module serves every lane.
+     - Synthesis with ideal clocks (every front-end endpoint above
+       +0.5 ns), setup at cts-21, and the bench, coverage, mutants and
+       four-state simulation on the new RTL.
+   * - V5
+     - high
+     - Placement estimates read the worst setup slack 0.38 ns better than
+       the extraction on average, and wire delay 1.5 to 3.8 times too
+       short, so repair judged nets by the wrong figures (W11).
+     - The flow's own wire values (``flow/stages/wire_rc.tcl``) and repair
+       margins from run record Correlation-1. Repair after global routing
+       on its parasitics is not yet in the routing stage.
+     - Correlation-1 on final-19. The tolerance is not yet shown on a new
+       routed run.
+   * - V6
+     - medium
+     - Lane 2's ``dout1[19]`` runs 630 um round its macro, and ``dout1``
+       pins drive up to 128.3 fF against 27.56 fF.
+     - The placement stage sets every read-capture register in the first
+       two rows above its ``dout1`` pin before global placement.
+     - The placement report of place-21 and the electrical check after
+       routing (not yet run).
+   * - V7
+     - medium
+     - The macro clock buffers lie up to 1 mm from their SRAM.
+     - A clkbuf_8 at each macro clock pin, driven by a macro tap beside
+       the register tap of its branch.
+     - The clock script on cts-21. Clock-pin slew at tt is not yet read on
+       a routed run.
+   * - V8
+     - low
+     - The integration notes gave final-18's clock figures under release
+       1.3, and the README named one release for setup and another for
+       clocks.
+     - The notes give final-19's figures, and the README names one
+       database for a hand-off.
+     - Read.
+
+Review of the clock-tree stage's structure
+------------------------------------------
+
+The new structure (the draft of its section, the script ``4_cts.tcl`` as it
+stood after run cts-20t5, the databases of runs cts-20t1 to cts-20t6) was worked
+against the specification's limits at ss with the 5% derate. Stage sums come
+from ``scripts/clock_budget.py tree`` (1 thread, lumped wire at 0.20 fF/um,
+a22o_4 switch, no wire resistance), so they are lower bounds for routed wire.
+Rise and fall latencies for the high phase were read from a small OpenSTA deck
+of the same stages (``h6/duty``). One OpenROAD session (1 thread) timed the
+trial-5 database under both wire sets, the platform's ``setRC.tcl`` and the
+flow's new ``wire_rc.tcl``. Everything else was read: the trial reports of
+t1 to t5, and the reports of t6, which was still running. No trial was
+started by this review and no project file was changed.
+
+The floorplan figures used are those of ``3_place.odb``: die 2,320 x 3,011
+um, clk_smp at (1, 946), clk_sys at (1, 2,411), clk_shift at (1,160, 3,010),
+clk_reg at (110, 3,010), and lane macro 1 at x 1,455 to 2,139 and y 157 to
+574.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 52 35
+
+   * - id
+     - severity
+     - failing case
+     - fix
+   * - C1
+     - high
+     - clk_smp cannot reach 3.5 ns with these stages on this floorplan. The
+       leg rule (estimate 0.55 ns/mm, shift leg +0.1 ns, at most 0.2 ns
+       apart) allows only S - F from -545 to +182 um. The pins are 2,064 um
+       apart in y and 1,160 um in x, so the functional leg F is at least
+       1,521 um, and at 1,400 um spacing each leg gets two buffers. Trials 4
+       and 5 placed the controller at (870, 1,731) with legs of 1,654 and
+       1,570 um and a reach of 2,293 um. For the latest gated sink on the
+       farthest branch (1,845 um, two stages of 922 um and 922 + 400 um with
+       five taps), the planned stages are: legs 0.42 + 0.51, switch 0.36,
+       gate 0.47, root inverter 0.35 (32 branch inputs, 0.26 with 16),
+       branch 0.53 + 0.68, tap 0.32 (423 um), gate copy 0.50 (10 sinks on
+       130 um). That is **4.13 ns** (3.98 ns with 16 branches). With 16
+       branches, even the nearest branch (251 um) comes to 3.59 ns. Leaner variants
+       still miss: one leg buffer gives 3.89 ns, and one leg buffer with a
+       single-stage far branch gives 3.60 ns with 0.63 ns of slew at the
+       taps. The trials agree: t5 gives 4.156 ns under setRC.tcl and 4.424
+       ns under wire_rc.tcl on the same database. For clk_sys (leg 1,049
+       um, one buffer, branch 1,067 um) the plan is 3.46 ns, against 3.345
+       ns on t5 (setRC) and 3.509 ns (wire_rc).
+     - Fill in the draft's empty insertion budget with this stage sum, and
+       say that clk_smp stays over 3.5 ns with any form of this structure,
+       since the leg rule fixes about 3.9 mm of pin-to-sink distance. The
+       cheapest recoveries are one leg buffer up to about 1,900 um (-0.24
+       ns, slew at the switch then checked) and 16 branches (-0.15 ns). The
+       miss then goes to signoff/pending with this cause. clk_sys has no
+       margin left for wire resistance or pads.
+   * - C2
+     - high
+     - The first full run stops in the ECO. ``final`` depends on
+       ``eco_hold``, then ``eco_balance``, then ``eco_duty``, and the
+       Makefile is unchanged. ``6_eco_duty.tcl`` creates
+       ``smp_clock_gated`` and ``smp_clock_root`` again, and these names now
+       come from ``4_cts``. It also requires 64 clkbuf_16 taps (FLW-0650,
+       FLW-0651), but the new tree has 75 and 69 clkinv_16 taps (t6,
+       FLW-0406). ``clock_balance.tcl`` (``6_eco_balance``) takes only
+       ``^(smp|sys)_clock_tap_\d+$``, so the macro taps and the clk_reg
+       taps are never balanced again on the extraction. The specification
+       still says that the ECO puts in the root inverter and that the stage
+       builds clkbuf_16 taps.
+     - Take ``eco_duty`` out of the chain, or skip its edit when
+       ``*_clock_root`` exists, and keep its slew survey. Let
+       ``clock_balance.tcl`` take macro taps and clk_reg taps. Rewrite the
+       specification's clock structure text and level table for the new
+       structure.
+   * - C3
+     - high
+     - The balance overshoots, and the latest sink carries a pad. On t5 the
+       latest clk_smp tap at round 0 was at 4.096 ns, rose to 4.191 ns by
+       round 3, and round 4 added four pads that were never timed. The
+       trim still removed three pads in its last (third) round. The latest
+       sink, lane 1 ``clk1`` at 4.156 ns, sits behind
+       ``smp_clock_macro_tap_8_pad_1``, which takes 0.48 ns at 0.668 ns of
+       input slew against the step of 0.3 ns. That tap was 0.370 ns early at
+       round 4, having drifted from 4.056 to 3.816 ns without a pad of its
+       own. Padding a branch mate replaces a 38.3 fF clkinv_16 input with a
+       2.1 fF clkbuf_4 input, which speeds the whole branch. t6 (current
+       script) shows the same: clk_smp 4.429 to 4.505 ns, and clk_sys 3.546
+       to 3.684 ns with 11 pads added in the last round and 36 trimmed
+       after it. The pad delay of 0.20 to 0.48 ns on final-19 and the
+       review W14 already showed that a pad does not add at most 0.3 ns.
+     - Step by the pad delay timed at the tap's input slew, as
+       ``clock_balance.tcl`` does. Make the last round time only. Trim
+       until no padded tap is later than the latest unpadded one. Stop the
+       stage with an error when the latest sink has a pad.
+   * - C4
+     - medium
+     - Where the 0.3 ns leg rule binds. It binds for clk_smp, whose legs
+       are confined to F from 1,521 to 1,885 um in the pins' box. Without
+       the rule, a controller near (600, 946) would need about 2.7 mm of
+       leg plus reach instead of 3.9 mm, roughly 0.6 ns less at 0.55 ns/mm
+       (an estimate from the macro places). The margin does not close. The
+       rule allows 0.2 ns at placement, and routing added 0.13 ns to the
+       clk_smp legs on final-19, which gives 0.33 ns. Routed legs also ran
+       longer than their Manhattan lengths (1,984 against about 1,840 um,
+       and 1,239 against 900 um). Trials 1 to 3 predate the rule: t3's
+       legs of 1,404 and 1,820 um estimate 0.33 ns, and t3 measured 0.360
+       ns. t5 measured 0.032 ns (setRC) and 0.009 ns (wire_rc).
+     - Set ``leg_margin`` to 0.15 ns, or judge the routed legs with the
+       clock script before the ECO. Report the legs of t4 and t5 in the
+       draft, not those of trials that ran before the rule.
+   * - C5
+     - medium
+     - The gate-copy limit does not hold 150 ps at tt on the flow's leaf
+       capacitance. The draft's table takes 0.208 fF/um (1.3 x 0.16).
+       Leaf nets take the signal values, which are 0.200 fF/um in
+       ``wire_rc.tcl`` (0.172 in setRC.tcl for met1), so 1.3 times the
+       estimate is 0.26 fF/um. At 0.26 fF/um a copy with 10 sinks gives
+       165 ps on 130 um and 194 ps on 170 um. It gives 144 ps on 100 um,
+       and 141 ps with 8 sinks on 110 um. The trial probe scales only
+       ``set_wire_rc -clock``, which the estimator gives to trunk nets
+       (the Correlation-1 record), so t5's "0 pins over, worst 0.138 ns"
+       kept the leaves at 1.0 times setRC. ``tree_length`` also leaves the
+       copy's own place out of the tree. A leaf buffer with 24 sinks on 300
+       um gives 140 ps and passes.
+     - Limit gate copies to 10 sinks on 100 um (or 8 on 110 um). Count
+       the driver's place in the tree length. In the tt probe, scale the
+       signal wire as well.
+   * - C6
+     - medium
+     - The clock-network slew goes over 0.75 ns at the branch's last stage.
+       The 1,000 um rule counts the way to the taps' middle but not the tap
+       net or the 38.3 fF of each tap. On t5, ``smp_clock_branch_7_stage_1``
+       drives 0.665 ns into its loads, and ``smp_clock_tap_29/A`` sees
+       0.941 ns (FAIL). t2 and t3 fail at 0.760 ns at
+       ``reg_clock_leaf_0/A``. The lumped plan gives 0.455 ns for a last
+       stage with 1,322 um and five taps. The wire resistance of
+       ``wire_rc.tcl`` (0.59 ohm/um, about 0.2 ns of Elmore delay on that
+       net) is not in it.
+     - Count each tap as 180 um and the tap net in the stage length, which
+       the draft describes and the script does not do. Recheck the slew
+       under ``wire_rc.tcl``.
+   * - C7
+     - medium
+     - clk_reg and clk_shift in capture are at or over 3.5 ns, and the
+       draft's table leaves out clk_shift in capture. Capture insertion
+       was 3.692 ns on t2, 3.884 ns on t3 and 3.518 ns on t4, and clk_reg
+       was 3.685 ns on t3 (in the table, not marked). t5 passes (3.220 and
+       3.207 ns) under setRC, but it gives clk_reg 3.496 ns under wire_rc
+       on the same database. The slew at the multiplexer input ``A0`` is
+       0.695 ns.
+     - Add a capture column to the trial table, and a clk_reg line to the
+       budget (leg 1,376 um, mux2_2, gate, one branch stage, pads,
+       clkbuf_16 tap and leaf).
+   * - C8
+     - medium
+     - Trials and the checks use two wire sets. t1 to t5 sourced
+       ``setRC.tcl``. The script now sources ``wire_rc.tcl`` (trunk 0.59
+       against 0.157 ohm/um, leaves 1.85 against 0.893 ohm/um), while
+       ``check_clock.tcl`` and the trial probe still source ``setRC.tcl``.
+       On t5's database, wire_rc against setRC moves clk_smp from 4.156 to
+       4.424 ns (skew 0.615 to 0.667 ns), clk_sys from 3.345 to 3.509 ns,
+       and clk_reg from 3.220 to 3.496 ns. ``leg_rate``, ``shift_offset``,
+       ``pad_delay`` and the leaf limits were all read under setRC.
+     - Use one wire set in the stage, the clock script and the probe. Read
+       the constants again under it, or state which set they come from.
+   * - C9
+     - medium
+     - The high phase is kept, but clk_sys's margin is thin and the draft
+       gives no figure. In the model at ss, an unpadded tap's sinks show
+       +0.23 ns (clk_smp, gate copy), +0.29 ns (clk_smp, leaf) and +0.17
+       ns (clk_sys). One pad brings them to about 0. clk_reg, which does
+       not invert, shows -0.13 ns. The same model gives +0.185 ns for
+       final-19's latest clk_sys path, where the netlist simulation
+       measured 0.258 ns (0.285 ns for clk_shift). Read that way, clk_sys's
+       unpadded taps come to about 0.27 to 0.30 ns against 0.35 ns. The new
+       rule leaves more taps without a pad (t5: 37 of 73 clk_sys taps, 30
+       of 87 clk_smp) than final-19 did (all but one). The second leg
+       buffer, the leg register buffer and the second branch stage add 1
+       ps each to the simulated path.
+     - Measure the late fall minus rise at every sink of the stage's
+       database at ss and ff, for the functional clock and clk_shift, and
+       give the figure in the draft before routing. Run the netlist
+       simulation on the first routed database.
+   * - C10
+     - low
+     - The macro clock path meets slew and balances in the model, but it is
+       a latest candidate that the ECO does not rebalance. The lane 5
+       ``clk1`` path (macro tap clkinv_8 over 683 um, clkbuf_8 at the pin)
+       comes to 4.10 ns against 4.15 ns for a register on the same branch.
+       Its slew is 0.28 ns at the clkbuf_8 input (0.34 ns at 1.3 times the
+       wire) and 0.07 ns at the SRAM pin (0.044 ns at tt). Each macro tap
+       adds 20.4 fF to its branch, and ``smp_clock_tap_31`` carries two.
+       The latest clk_smp sink was a macro pin on t1 (lane 5 ``clk0``,
+       4.376 ns) and on t5 (lane 1 ``clk1``, 4.156 ns, behind a pad).
+     - Count the macro taps in the branch load, and take them into the
+       ECO balance (C2).
+   * - C11
+     - low
+     - The draft, the as-built table and the script disagree on these
+       points. First, the leg spacing is 2,000 um in the specification's
+       text (one buffer per leg) and 1,600 um in its budget, but 1,400 um
+       in the draft and the script. Second, the draft has 64 groups, taps
+       in fours and a root driving 16 branches, while the script has
+       ``branch_depth`` 5 (32 branches), splits sparse groups at
+       ``tap_limit`` 900 um (75 and 69 taps) and puts four or five taps on
+       a branch. Third, the draft sets the last branch stage where its
+       load equals that of the stage before, while the script spaces
+       stages evenly and says that the draft's rule was worse in trial 4.
+       Fourth, the draft's trial table ends at trial 3 while the script
+       cites trial 4 and "cts-h4 trials t1 and t2", and t4 to t6 exist.
+       Fifth, the specification's as-built table still lists clkbuf_16 or
+       clkbuf_8 macro buffers beside the tap, and its insertion budget
+       predates the root inverter, the second leg buffer and the pads.
+       Last, the stage's own insertion report before repair is the mean of
+       early and late (t5: clk_smp skew 0.908 ns), while the clock script reads the
+       late figure (0.615 ns).
+     - Bring the draft's level table, tree rules and trial table in line
+       with the script as run, and cite the trials by one name. When the
+       draft lands, replace the specification's level table and insertion
+       budget.
+
+The rows were answered as follows before run cts-21. C1 stands: clk_smp's
+insertion stays over its limit with this structure and floorplan, and the
+target stays in the pending list with this cause. C2 is fixed, since the
+ECO stages that rebuilt the tree left the Makefile. C5 is fixed, with gate
+copies of at most 10 sinks on 100 um. C8 is fixed, since the stage, its
+balance session and the clock script all read ``wire_rc.tcl``. C11 is
+fixed in the specification, which now carries the structure as run and
+names the trials cts-20t1 to cts-20t9. C7 was followed by run cts-21b,
+whose shallower clk_reg tree took clk_reg from 3.88 to 3.61 ns at the
+clock-tree stage. C3, C4, C6, C9 and C10 are open.

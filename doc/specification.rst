@@ -436,127 +436,261 @@ Clock structure
 ~~~~~~~~~~~~~~~
 
 Each fast clock runs from its pin along a leg to its clock controller, and
-from the controller's gate through one tree to every register and macro clock
-pin of its domain. The shift clock reaches each controller along a second
-leg of the same structure.
+from the controller's gate through a root inverter, branches, taps and
+leaves to every register and macro clock pin of its domain. The shift clock
+reaches each controller along a second leg of the same build. The clock-tree
+stage (``4_cts``) builds the whole structure on the placed database, the
+inverting root and taps included, so the structure that the clock script
+judges at that stage is the one that is routed and signed off. No ECO stage
+changes it afterwards.
 
-A leg is a clkbuf_16 at the pin that drives the wire to the controller, with
-a further clkbuf_16 after every 2,000 um of a longer leg, so every leg of
-this floorplan has one buffer. The clk_smp controller is placed where its
-functional leg from the west pin and its shift leg from the north pin are
-equally long, at the junction of the channels between the macro columns
-(about 1,840 um each). The clk_sys controller is placed in the west half of
-the north strip, about 900 um from both of its pins. As routed on final-19, the
-clk_smp functional leg is 1,984 um long with 700 um of it on met1 and met2,
-its shift leg 1,841 um (1,419 um on met4), and the clk_sys functional leg
-1,239 um. Besides the switch, the clk_smp functional leg drives three
-falling-edge flops of the controller (``capture_open`` and ``mode_stage``)
-and an inverter. The clk_reg multiplexer
-and gate sit at the middle of the register unit, and the rest of the test
-controller beside them, so that the shift leg to the multiplexer carries no
-other load.
+======================  ===============================  ======================================
+level                   cell                             place and load
+======================  ===============================  ======================================
+leg                     clkbuf_16, one at the pin and    the path from the pin to the switch,
+                        one per further 1,400 um         in equal segments
+leg register buffer     clkbuf_16                        beside the controller's own registers
+switch                  a22o_4 (clk_reg: mux2_2)         controller
+gate                    sdlclkp_4                        beside the switch
+root inverter           clkinv_16 (clk_smp, clk_sys)     beside the gate
+branch                  chain of clkbuf_16, the same     from beside the root towards the middle
+                        number of stages on every        of at most four taps
+                        branch of a domain
+tap                     clkinv_16 (clk_reg: clkbuf_16)   middle of a group of sinks, with
+                                                         clkbuf_4 pads ahead of early taps
+leaf                    clkbuf_16                        at most 24 free registers on at most
+                                                         300 um of net
+gate copy               sdlclkp_4                        at most 10 gated registers on at most
+                                                         100 um of net
+macro tap               clkinv_8                         beside the tap of the nearest free
+                                                         register, on the same branch
+macro clock buffer      clkbuf_8                         just outside the macro at its clock pin
+======================  ===============================  ======================================
 
-The tree of each fast domain is built by the flow in four levels below the
-controller's gate, without the tree builder. The root inverter and the
-inverting taps are put in by the ECO stage ``6_eco_duty`` on the routed
-database; the clock-tree stage itself builds the tree with clkbuf_16 taps
-and no root inverter. The counts below are those of final-19, after the
-repairs of run clock-19 (split gate copies and leaves, branch repeaters,
-upsized macro clock buffers and balanced pads).
+The clock script (``make check_clock``) judges the stage's database on
+placement estimates at ss and ff. It does not measure the clock-pin slew at
+tt, which was read for each trial run in an OpenSTA session at the typical
+corner with the clock wire set to 1.3 times its placement estimate. That
+factor is the margin for routed wire throughout this section.
 
-========================  ==========  ==========  ==============================================
-level                     clk_smp     clk_sys     cell and load
-========================  ==========  ==========  ==============================================
-root inverter             1           1           clkinv_16 beside the gate, driving the branches
-first level (branches)    16          16          clkbuf_16 beside the gate, four taps each
-branch repeaters          5           1           clkbuf_16 on a branch whose taps lie 1.0 to
-                                                  1.9 mm from the gate
-taps                      64          64          clkinv_16 at the middle of an equal group of
-                                                  sinks
-tap pads                  187         219         clkbuf_4 in a chain ahead of a tap
-leaves                    170         69          clkbuf_16 for at most 24 free registers
-                                                  within 200 um
-gate copies               450         195         sdlclkp_4 for at most 10 gated registers
-macro pins                12          4           clkbuf_16 (11 of the 16) or clkbuf_8 beside
-                                                  the tap of the nearest free register, padded
-                                                  like a tap
-========================  ==========  ==========  ==============================================
+Controllers and legs
+^^^^^^^^^^^^^^^^^^^^
 
-The groups are made by halving the sinks across their wider spread, so
-every tap of a domain serves the same number of sinks. clk_sys had 32 taps on
-run cts-8, where its sparsest tap drove 20 leaves across the north strip with
-1.01 ns of slew at their inputs; it has had 64 since. A clkbuf_16 keeps its
-output within the 0.75 ns slew limit up to about 0.48 pF, some 2,100 um of
-net, so the four taps of a branch whose net would span more than 2,000 um
-are set together at the corner of their group's box nearest the gate, and
-their own nets carry the rest of the distance. Since run clock-19 the six
-branches whose taps lie 1.0 to 1.9 mm from the gate (five in clk_smp and
-one in clk_sys) have a clkbuf_16 repeater on the way. The taps nearer the
-gate are padded with clkbuf_4 stages until the sinks of every tap see the
-clock within 0.45 ns of each other. The ECO stage ``6_eco_balance`` sets
-the pads from the routed extraction (run record Clock-19). On final-19 a
-pad takes 0.20 to 0.48 ns at ss, depending on its input slew and on
-whether it drives the tap, and a tap has one to six pads in clk_smp and
-none to five in clk_sys.
-Every clock net that reaches no register or macro (the legs, the gate
-outputs, the branches, the pads and most taps) takes a non-default rule of
-double width and double spacing on met3 and met4. Global routing drops the
-rule where it congests, which on route-8 was a few branch and pad nets.
+A leg is a chain of clkbuf_16 at equal spacing, the first at the pin. A
+segment of 1,400 um leaves about 0.50 ns of slew at its far end at ss
+(``clock_budget.py leg``), which is what the switch is budgeted for. Both
+legs of a controller have the same number of buffers. The controller's own
+registers on a leg (the synchronizers of the switch and the gate) get a
+clkbuf_16 of their own beside them, because the long leg's edge gave them
+up to 0.61 ns of clock-pin slew at tt on final-19. The switch stays on the
+leg itself, so this buffer adds no stage to the insertion.
 
-Routed, the padding missed: in final-16 the branch and tap nets carried
-about 0.5 pF each and took 1.1 to 1.4 ns of wire at ss, and the taps' sinks
-spread from 4.5 to 6.0 ns in clk_smp and from 3.8 to 5.2 ns in clk_sys on
-route-11 (run record Cts-10, route-11 and route-12). The cause was the
-rule itself (design review W9): doubled on met3 and met4 only, it made the
-global router count each trunk net as two or three tracks there and as one
-on met1 and met2, so the trunk ran on met1 and met2 (``smp_clock_branch_6_n``
-1,687 um of met1 and 1,168 um of met2, nothing above). The ECO therefore
-routes every clock net whose pins span more than 150 um anew, off the
-rule and with the clock layers set to met3 and met4 (the stage
-``6_eco_trunk``, 225 nets, run record ECO-17): their met1 fell from
-51.2 mm to 16.1 mm and their met3 and met4 rose from 29.4 mm to 83.4 mm.
-On that database clk_smp reaches its sinks after 5.07 ns with 0.77 ns of
-skew and clk_sys after 4.89 ns with 1.04 ns (final-16: 5.95, 1.46, 5.54
-and 1.72 ns), and the clock-network slew fell from 1.99 to 0.91 ns.
-After the second repair round and its routing, final-17 gives clk_smp
-5.06 ns and 0.76 ns of skew, clk_sys 4.88 ns and 1.03 ns, clk_reg 3.37 ns,
-``clk_shift`` in capture 3.53 ns and a clock-network slew of 0.91 ns at ss.
-On final-17 the root took about 2.0 ns of the 3.5 ns at ss (leg 0.47 ns,
-switch 0.82 ns, gate 0.72 ns with 0.68 ns of slew into the branches), where
-the budget below plans 1.62 ns, so the structure as built misses the
-insertion limit. The design review lists it as W2. The routing stage still
-sets the rule, which is to be taken off there when that stage is next
-rebuilt.
+A controller is placed where its functional leg plus the reach of its tree
+(the Manhattan distance to its farthest sink) is shortest, on a 10 um grid
+at least 30 um clear of the macros. Each leg buffer counts as 400 um in that
+sum (0.22 ns at 0.55 ns per mm). A place is allowed only if both legs take
+the same number of buffers and their estimated delays differ by at most
+0.2 ns. A leg is estimated at 0.55 ns per mm at ss, and every shift leg at
+0.1 ns more, because the ``clk_shift`` pin drives the first buffers of three
+legs while a functional pin drives one (runs cts-20t1 and cts-20t2). The other
+0.1 ns of the 0.3 ns limit is kept for routing, which added 0.13 ns to the
+difference of the clk_smp legs between the clock-tree stage and final-19.
+For the test controller the longer of its two legs is taken, because in
+capture ``clk_shift`` reaches the clk_reg registers along the shift leg.
 
-The high phase at the registers must stay within the controller
-simulation's tolerance of half the period (0.35 ns for clk_sys, 0.80 ns for
-clk_smp, see the integration notes). With buffers alone it did not: on
-final-17 every stage on the worst clk_sys path passed the rising edge later
-than the falling one, the gate by 0.24 ns while it drove the 16 branches,
-and the registers saw high phases up to 0.646 ns short (design review W5). The ECO
-stage ``6_eco_duty`` therefore puts a clkinv_16 behind each fast controller's
-gate and makes every tap a clkinv_16. The gate drives one input, the
-branches and pads carry the inverted clock, and the taps give every sink
-its own edge back. On final-18 the largest distortion at ss is +0.26 ns in
-clk_sys (+0.29 ns for ``clk_shift``) and +0.23 ns in clk_smp, and the
-insertion fell to 4.52 ns (clk_smp) and 4.16 ns (clk_sys), because the gate
-is lighter and a tap is one stage. A clkinv_16 input is 38 fF against the
-7.5 fF of a clkbuf_16, so the pads, which were set for clkbuf_16 taps, no
-longer balance the taps (design review W13), and clk_smp's skew was
-0.78 ns on final-18. After the balance of run clock-19, final-19 has
-0.46 ns of skew in clk_smp and 0.42 ns in clk_sys, and an insertion of
-4.66 ns and 3.93 ns.
-The insertion budget below predates the root inverter. On final-18 the gate
-and the root inverter take 0.71 ns together at ss in clk_smp, where the gate
-alone took 0.72 ns on final-17 with the branches on it.
+=============  ==================  ==========  ==========  ==============
+controller     switch at (um)      functional  shift leg   farthest sink
+                                   leg
+=============  ==================  ==========  ==========  ==============
+u_smp_clock    870, 1,731          1,626 um    1,553 um    2,293 um
+u_sys_clock    930, 2,291          1,015 um    945 um      1,212 um
+u_test_clock   780, 2,281          1,376 um    1,094 um    1,050 um
+=============  ==================  ==========  ==========  ==============
 
-The module gates ``u_front_gate`` and ``u_back_gate`` are taken out of the
-root. Their registers are grouped with the rest of their domain, and at each
-tap the gated registers get copies of the module's gate (sdlclkp_4 on the
-same GATE and SCE nets) in place of leaf buffers, so no leaf drives both
-gated and ungated sinks and the gate adds no stage. A sdlclkp_4 meets the
-clock-pin slew limit of the typical corner with at most 10 sinks. Each
-module's enable drives all of its copies and is buffered as a signal net.
+Most clk_smp sinks lie in the front end's west strip, next to the clk_smp
+pin, but the shift pin lies on the north edge, 2,064 um above the clk_smp
+pin and 1,160 um east of it. The leg rule therefore holds the clk_smp
+controller in the channel above the third lane row, between lane 4 and the
+response macro, and its tree must reach 2,293 um to the far corners of the
+front end. Runs cts-20t1 to cts-20t3 allowed the legs to differ by 450 um of length.
+The controller then stood in the channel between the second and third lane
+rows and reached 2,117 um, but its legs differed by 0.263 to 0.388 ns.
+
+Tree
+^^^^
+
+The sinks of a domain are halved across their wider spread into 64 groups
+of equal size (16 for clk_reg), and each group has a tap at its middle. A
+group whose tap net would be longer than 900 um (the spanning tree over
+the tap and its leaves) is halved again, so a sparse group gets two taps
+rather than one tap that drives its leaves across the die. The clk_reg tap
+of the register unit's synchronizers drove ten leaves that way with 0.71 ns
+of slew in run cts-20t4. The taps are taken in fours into branches, and a branch
+with more than four taps, or with taps more than 600 um of net apart, is
+halved as well. With 32 groups and eight branches clk_reg's gate drove 15
+branches, its taps one or two leaves each, and its latest sink saw the
+clock after 3.88 ns in run cts-21. With 16 groups and four branches the
+same placement gave 3.61 ns (run cts-21b). On the placement of run
+place-21 this gave the following trees (clk_reg as in cts-21b).
+
+=======  =======  ========  ==============  ======  ===========  ==========  =====
+domain   sinks    branches  branch stages   taps    macro taps   leaves      gate
+                                                                             copies
+=======  =======  ========  ==============  ======  ===========  ==========  =====
+clk_smp  5,644    36        3               85      12           174         737
+clk_sys  2,219    24        2               70      4            77          289
+clk_reg  1,082    9         2               22      0            75          0
+=======  =======  ========  ==============  ======  ===========  ==========  =====
+
+
+A branch is a chain of clkbuf_16 from beside the root towards the middle of
+its taps, with the stages evenly on the way, and its taps hang on the last
+stage. Every branch of a domain has the same number of stages, enough that
+no stage drives more than 1,000 um of wire on the way (three for clk_smp
+and two for clk_sys and clk_reg in run cts-21). A far group is therefore reached by the same
+cells as a near one, and only its wire is longer. Near groups come out
+early and are padded.
+
+The root inverter and the inverting taps keep the high phase at the
+registers within the controller simulation's tolerance, as the ECO stage
+``6_eco_duty`` did on final-18 and final-19. The gate drives one input, the
+branches and pads carry the inverted clock, and each tap gives its sinks
+their edge back. The module gates ``u_front_gate`` and ``u_back_gate`` are
+taken out of the root, and at each tap their registers get copies of the
+gate (sdlclkp_4 on the same GATE and SCE nets) in place of leaf buffers.
+
+Leaves and gate copies
+^^^^^^^^^^^^^^^^^^^^^^
+
+The leaf limits hold the clock-pin slew within 150 ps at tt with the wire
+at 1.3 times its placement estimate. ``clock_budget.py tree`` at tt with
+0.208 fF/um (1.3 times 0.16 fF/um) gives these slews at the sinks.
+
+==================  ==========  ==========  ==========  ==========
+cell, sinks         120 um      180 um      240 um      300 um
+==================  ==========  ==========  ==========  ==========
+sdlclkp_4, 8        132 ps      164 ps      199 ps      234 ps
+sdlclkp_4, 10       141 ps      175 ps      209 ps      244 ps
+sdlclkp_4, 12       151 ps      185 ps      220 ps      254 ps
+clkbuf_16, 24       .           105 ps      .           125 ps
+==================  ==========  ==========  ==========  ==========
+
+A gate copy gains about 35 ps for every 60 um of net and only 4.5 ps for
+every sink, so its net length is limited as well as its count. The table
+takes 0.16 fF/um as the leaf estimate, but leaf nets are estimated with the
+signal wire of the flow (0.20 fF/um, run record Correlation-1), and at
+1.3 times that, 0.26 fF/um, a copy with 10 sinks gives 165 ps on 130 um and
+144 ps on 100 um (review C5). A gate copy therefore takes at most 10 sinks
+on at most 100 um of net, measured as the rectilinear spanning tree of the
+sinks. The gate copies of final-19 that missed at tt drove 9 to 11
+registers, within the old count of 10, on up to 200 um of spread. A leaf
+buffer takes at most 24 sinks on at most 300 um. A single sink is never
+split, so an isolated register gets a leaf of its own.
+
+Macro clock pins
+^^^^^^^^^^^^^^^^
+
+Each macro clock pin gets a clkbuf_8 just outside the macro at the pin,
+driven by a macro tap (clkinv_8) beside the tap of the nearest free register
+of its domain and on the same branch. The macro tap carries the wire to the
+macro, up to 683 um for lane 5's ``clk1``. A buffer at the pin hung directly
+on the register tap slowed its other leaves by 0.4 ns, and buffers left
+beside the tap gave the SRAM clock pins up to 0.341 ns of slew at tt on
+final-19. The macro path has as many stages as a register's (branch, tap,
+leaf) and is balanced like a tap.
+
+Balance
+^^^^^^^
+
+Every tap, macro taps included, is timed at its leaves' outputs at ss on
+placement estimates. A tap that is early by at least 0.3 ns gets one
+clkbuf_4 pad ahead of it, beside it, for every whole 0.3 ns. The latest
+taps get no pad, and no pad or extra stage lies on the path to the latest
+sink, so the insertion is that of the tree alone. A pad adds at most about
+0.3 ns at ss, and less where it sharpens a slow branch edge into the tap.
+Each round therefore adds only the pads that cannot overshoot, and the next
+round times them. A pad driven by a slow branch edge can still add more,
+and a tap that a pad made later than the latest tap without pads loses
+that pad again and is not padded afterwards. In run cts-20t1, where a pad was
+rounded up at 0.7 of a step and the rounds could only add, clk_smp's
+latest sink rose from 4.171 to 4.376 ns, behind five pads.
+
+The taps are timed in a session of their own (``cts_latency.tcl``) on the
+database written at each round, with the slow corner alone, as the clock
+script loads it, and with the flow's fitted wire model (``wire_rc.tcl``),
+as the stage itself. Timed in the stage's own session, the balance of
+runs cts-20t6 and cts-20t7 padded against latencies up to 0.27 ns later than the clock
+script then read on the same database (run cts-20t7: clk_reg 3.446 against
+3.180 ns, clk_smp 4.411 against 4.181 ns, the midway latency of
+``report_insertion``). Two causes were found. The stage reads the fitted
+model and the clock script the platform's, whose clock wire has a quarter
+of the resistance. The leg nets that ``insert_buffer`` creates were signal
+nets and took the fitted model's signal wire, which put 0.15 ns more on the
+clk_smp leg alone. The stage now marks every leg net as a clock net.
+
+Insertion budget
+^^^^^^^^^^^^^^^^
+
+The budget is at ss with the 5% derate. The planned figures come from
+``scripts/clock_budget.py tree``, with each leg segment a clkbuf_16 on its
+share of the leg, the farthest branch of each domain, four taps on 600 um,
+twelve gate copies of ten sinks on 130 um, and the wire at 0.20 fF/um::
+
+  $ scripts/clock_budget.py tree --leg 1626 --leg-segments 2 --switch a22o_4 \
+      --stages "clkinv_16:60:1 clkbuf_16:960:16 clkbuf_16:1260:1 clkinv_16:600:4 sdlclkp_4:0:12" \
+      --sinks 10 --leaf-wire 130
+  $ scripts/clock_budget.py tree --leg 1015 --leg-segments 1 --switch a22o_4 \
+      --stages "clkinv_16:60:1 clkbuf_16:530:16 clkbuf_16:830:1 clkinv_16:600:4 sdlclkp_4:0:12" \
+      --sinks 10 --leaf-wire 130
+
+Each planned figure is the stage's delay, with the slew at its output in
+brackets. The figures as built are those of the latest sink of each domain
+in run cts-20t9, read on placement estimates with the clock script's wire: the
+cell's delay with the wire into the next stage, and the slew at the next
+input. The latest sink of both domains lies behind a tap with one pad. With
+the fitted wire, which the balance reads, those taps come 0.015 ns after
+and 0.013 ns before the latest tap without pads, within the balance's
+tolerance of 0.02 ns, and with the platform's wire they are the latest.
+
+==========================  ==============  ==============  ==============  ==============
+stage                       clk_smp         clk_smp         clk_sys         clk_sys
+                            planned         run cts-20t9         planned         run cts-20t9
+==========================  ==============  ==============  ==============  ==============
+pin to the first buffer     .               0.050           .               0.049
+leg, first buffer           0.413 (0.279)   0.487 (0.354)   0.454 (0.332)   0.498 (0.368)
+leg, second buffer          0.507 (0.275)   0.521 (0.244)   .               .
+switch (a22o_4)             0.361 (0.079)   0.335 (0.067)   0.384 (0.079)   0.388 (0.070)
+gate (sdlclkp_4)            0.467 (0.244)   0.453 (0.226)   0.467 (0.244)   0.454 (0.226)
+root inverter (clkinv_16)   0.242 (0.157)   0.340 (0.276)   0.242 (0.157)   0.286 (0.207)
+branch, first stage         0.473 (0.223)   0.490 (0.237)   0.402 (0.145)   0.370 (0.098)
+branch, last stage          0.649 (0.409)   0.484 (0.317)   0.546 (0.328)   0.316 (0.119)
+pad (clkbuf_4)              .               0.422 (0.215)   .               0.361 (0.214)
+tap (clkinv_16)             0.345 (0.214)   0.203 (0.160)   0.308 (0.201)   0.149 (0.094)
+gate copy (sdlclkp_4)       0.491 (0.210)   0.462 (0.198)   0.486 (0.210)   0.432 (0.192)
+total                       3.947           4.249           3.289           3.304
+==========================  ==============  ==============  ==============  ==============
+
+The root inverter drives 32 branches in clk_smp and 23 in clk_sys, where
+the plan has 16, and takes 0.1 ns more. The clock script reads the
+platform's wire. With the flow's fitted wire, the same latest sinks come to
+4.286 ns (clk_smp) and 3.330 ns (clk_sys).
+
+The macro path (macro tap and macro clock buffer) is padded up to the
+latest tap and sets no budget of its own.
+
+Limits not met
+^^^^^^^^^^^^^^
+
+clk_smp misses the insertion limit of 3.5 ns by about 0.75 ns at the
+clock-tree stage (run cts-20t9), and the budget above plans 3.95 ns for it. No
+stage is far over its plan. The cause is the reach: from the clk_smp pin
+through the controller to the far corners of the front end the clock
+travels about 3.9 mm, and the leg rule fixes the controller's place. clk_sys
+meets its limit at this stage with 0.2 ns in hand, and clk_reg and
+``clk_shift`` in capture with 0.16 ns, which routing may take. None of the
+figures here were routed. The routed figures come from the clock script at
+global route and after detailed routing, and neither was run on this
+structure.
 
 The front end (sample inputs to the derotator, the timing loop and the code
 correlator) is placed by a region in the west strip beside the west lane
@@ -564,85 +698,18 @@ column, x 0 to 600 um and y 282 to 2,250 um of the core, and the back end
 (copy write, correlator, response, tap output and the registers) in the
 north strip above the macros. The regions hold for global placement only.
 
-Insertion budget
-^^^^^^^^^^^^^^^^
 
-The budget is at ss with the 5% derate. The figures come from
-``scripts/clock_budget.py``, which times the structure above as a netlist of
-the library cells with the wire as load capacitance, and from the stages of
-run final-6 with its extracted parasitics. The commands and their output are
-in the run record Clock budget.
+Release 1.3 as built
+^^^^^^^^^^^^^^^^^^^^
 
-==========================================  ========  ========
-stage                                       clk_smp   clk_sys
-==========================================  ========  ========
-leg (one clkbuf_16, 1,600 um and 900 um)    0.59 ns   0.44 ns
-switch (a22o_2) and gate (sdlclkp_4)        1.03 ns   0.89 ns
-trunk, first level (1,400 um and 1,000 um)  0.74 ns   0.60 ns
-trunk, second level (250 um)                0.54 ns   0.48 ns
-leaf (clkbuf_16, 24 sinks)                  0.36 ns   0.36 ns
-total                                       3.26 ns   2.77 ns
-cloned gate in place of the leaf            +0.08 ns  +0.08 ns
-==========================================  ========  ========
+Release 1.3 (run final-19) was built by the earlier structure of the clock-tree
+stage, one clkbuf_16 on each leg and clkbuf_16 taps, to which ECO stages on the
+routed database added the root inverter, inverting taps, branch repeaters and
+the pads. Those stages are no longer part of the flow.
+Its stages are compared below with the budget of that structure, which
+planned 3.26 ns for clk_smp and 2.77 ns for clk_sys with an a22o_2 switch.
 
-The figures are derived as follows.
-
-- Repeater spacing: a chain of clkbuf_16 with distributed wire at the flow's
-  met3 figures (0.157 ohm/um, 0.215 fF/um) takes 0.67 ns per mm at 800 um
-  spacing, 0.53 ns at 1,600 um and 0.44 ns at 4,000 um (``clock_budget.py
-  leg``). The delay per um keeps falling over every length on the die,
-  because a clkbuf_16 stage is set by its load and hardly by the wire's
-  resistance. The spacing is therefore set by slew, which reaches 0.55 ns at
-  the far end of 1,600 um on met3. Halving the resistance with the double
-  width takes only 14 ps off such a stage, so the non-default rule is kept
-  for its spacing, which lowers the coupling capacitance and the crosstalk.
-- Wire capacitance: the two functional legs of run final-6, routed without a
-  non-default rule, carry 0.24 fF/um (0.65 pF over 2,687 um in its slow
-  SPEF), against 0.18 fF/um in the flow's own met3 and met4 estimate. The
-  budget takes 0.20 fF/um for the legs and the trunk, and the legs and
-  branches of final-19 carry 0.19 to 0.20 fF/um. The budget also takes the
-  distributed resistance as at most 15 ps for a leg or a first-level net.
-  Final-19 shows that this is wrong: the wire itself takes 0.42 ns on the
-  clk_smp leg (1,984 um, 700 um of it on met1 and met2), 0.13 ns on the
-  clk_sys leg (1,239 um), and 0.09 ns and 0.06 ns on branches of 1,796 um
-  and 884 um on met3 and met4.
-- Leg: a clkbuf_16 with a sharp input driving 1,600 um gives 0.58 ns and
-  0.50 ns of slew at the switch (``clock_budget.py tree --leg 1600``). In
-  run final-6 the same leg took 1.57 ns through three clkbuf_16. In run
-  final-19 it is one clkbuf_16 driving 1,984 um, which takes 0.89 ns with
-  its wire and leaves 0.96 ns of slew at the switch.
-- Switch and gate: the a22o_2 takes 0.53 ns with the leg's slew, and the
-  sdlclkp_4 0.50 ns while it drives the six first-level buffers. In run
-  final-6 they took 0.37 ns and 0.80 ns, the gate then driving the module
-  gate with 0.72 ns of slew. In run final-19 the a22o_4 takes 0.57 ns at
-  0.96 ns of input slew, and the gate 0.47 ns while it drives the root
-  inverter alone.
-- Trunk: a first-level clkbuf_16 with 1,400 um and twelve second-level loads
-  takes 0.73 ns, and a second-level clkbuf_16 with 250 um and five leaves
-  0.54 ns. The trunk of run final-6 had five levels of 0.38 to 0.60 ns.
-- Leaves: 24 sinks on 260 um give 0.36 ns and a clock-pin slew of 105 ps at
-  the typical corner (157 ps at ss). At 40 sinks the slew reaches 158 ps at
-  the typical corner, over the sign-off limit of 150 ps.
-- Cloned gate: a sdlclkp_4 with 10 sinks on 120 um gives 126 ps at the
-  typical corner (144 ps at 12 sinks, 182 ps at 16). Its sinks arrive
-  0.08 ns after those of a buffer leaf, because the gate is slower by 0.10 ns
-  and its lighter input saves 0.02 ns at the second level.
-
-The budget is tight for clk_smp. Its gated sinks arrive at 3.34 ns, which is
-0.14 ns over the planned 3.2 ns and 0.16 ns under the limit of 3.5 ns. The
-main risk is the wire capacitance: at the 0.24 fF/um of run final-6 the
-whole clk_smp tree is 0.22 ns slower, and its gated sinks reach 3.56 ns. The
-non-default rule must therefore survive routing, and the capacitance of the
-leg and trunk nets is read from the first routed SPEF. Run final-19 shows
-that the capacitance held and the resistance did not (see below). Two
-measures recover about 0.15 ns if they are needed. Upsizing the switch to
-a22o_4 saves 0.08 ns in either domain (0.45 ns against 0.53 ns for the
-switch, and a sharper edge into the gate), and the switch is an a22o_4 from
-freeze cd0190c on. Holding the front end within 1,600 um of the gate, so
-that its branches stay within 1,200 um, saves 0.07 ns. In the budget,
-clk_sys keeps 0.65 ns of margin.
-
-The structure as built misses this budget. On run final-19 at ss the
+On run final-19 at ss the
 latest clk_smp sink (``u_front_end/u_timing_loop/increment_1[12]``, behind
 tap 54 and a gate copy) sees the clock after 4.66 ns, and the latest
 clk_sys sink (``u_back_end/u_response/absolute_q[2]``, behind the repeated

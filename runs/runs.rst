@@ -139,4 +139,24 @@ hold-19                hold repair at ss,  -1.00     -16.49      +0.06      --  
 final-19               filler, GDS,        -1.00     -16.48      +0.06      0           0          47% with filler and       ``2026-12-26-clock-19.rst``
                        views, sign-off,                                                            diodes
                        extracted
+place-20               detailed placement  -2.19     -66.51      not read   --          --         75,787 cells (RTL         ``2026-12-27-closure-21.rst``
+                       (timing-driven,                                                             d665ffb), 47%; read
+                       own wire values)                                                            capture at the pins
+cts-20t1 to t9         clock-tree stage    --        --          --         --          --         new clock structure;      ``2026-12-27-closure-21.rst``
+                       trials on                                                                   clk_smp 4.25 ns, clk_sys
+                       final-19's                                                                  3.30 ns at t9 (clock
+                       placement                                                                   script)
+place-21               detailed placement  -0.58     -2.66       not read   --          --         74,915 cells (RTL         ``2026-12-27-closure-21.rst``
+                       (timing-driven)                                                             1328677), 47%
+cts-21                 clock-tree stage,   -0.40     -2.10       +0.05      --          --         clk_smp 4.58 ns, clk_sys  ``2026-12-27-closure-21.rst``
+                       propagated clocks                                                           3.40 ns, clk_reg 3.88 ns
+cts-21b                clock-tree stage,   --        --          --         --          --         clk_reg tree of 16        ``2026-12-27-closure-21.rst``
+                       trial                                                                       groups: clk_reg 3.61 ns
+route-21               global routing,     --        --          --         not         --         320 SRAM inputs           ``2026-12-27-closure-21.rst``
+                       stopped at extra                                     cleared                buffered
+                       iteration 75
+route-21p              global routing      -2.36     -266.27     -0.40      6,174       --         clock trunks on met3 and  ``2026-12-27-closure-21.rst``
+                       probe, 12 extra                                      after 12               met4 only
+                       iterations,                                          iterations
+                       global-route RC
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

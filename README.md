@@ -12,8 +12,9 @@ memories.
 
 ![final database of run final-19, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-19.png)
 
-**Release 1.3** is the database of run final-19, and the design is **not
-signed off**. Closure stopped short, so the release is the best routed
+**Release 1.3** is the database of run final-19, built by commit b6f03f0,
+and the design is **not signed off**. It is the one database for a
+hand-off. Closure stopped short, so the release is the best routed
 database with its misses listed: setup at ss, the clock insertion of the
 two fast domains, clock-pin slew at the typical corner on the controllers'
 legs, clock-network slew on u_smp_clock's leg and three clk_reg leaves,
@@ -23,7 +24,8 @@ skew of both fast domains and `clk_shift`'s insertion in capture now pass,
 clock-pin slew at tt falls from 349 pins to 10 and clock-network slew from
 76 pins to 8, while setup at ss is 0.23 ns worse (-1.00 against
 -0.77 ns, at 63 endpoints against 77) and clk_smp's insertion 0.15 ns
-longer; release 1.2 stays the database to take for setup. Every other
+longer. Main's flow has changed since (see Status) and has not yet
+produced a database that replaces it. Every other
 sign-off group passes, among them routing, DRC, LVS, antennas, parasitics,
 crossings, IR, equivalence, gate-level simulation, coverage and mutants,
 and hold and port skew pass in every mode and corner. The controller
@@ -77,18 +79,56 @@ involves an SRAM rests on its typical-only Liberty, so it is an estimate.
 
 ## Status
 
-The RTL is frozen at commit cd0190c. A later change to the RTL needs a reason
-from a report, a review or a failing test, and its commit gives that reason.
-The first freeze was at 9854c15. The review of the first full pass then
-called for the prompt correlator and the normalized discriminator (finding
-1), the reset of ``ofs_ready`` (finding 4) and the registered ``streaming``
-decode (finding 5), and the clock budget for the stronger clock switch.
-From the freeze on, CI also runs coverage.
+The RTL is frozen at commit 1328677, the third freeze. A later change to
+the RTL needs a reason from a report, a review or a failing test, and its
+commit gives that reason. The first freeze was at 9854c15 and the second at
+cd0190c. The review of release 1.3 (design review, row V4) called for the
+third: each lane registers its seed products and its own window samples,
+the timing loop takes the seed from registers beside it and forms its
+nibble products with one adder, and one accumulator module serves every
+lane (run record Closure-21). Latency and the reference model are
+unchanged. On the RTL of 1328677 the bench passes 16 of 16 items,
+coverage is 98.1% of lines and branches, 27 of 30 and 18 of 20 mutants are
+caught, and the four-state simulation and the model's check pass.
+Equivalence and gate-level simulation of it have not been run.
 
-Every stage from synthesis to the hand-off views is built by `make`, with
-the ECO stages on the routed database between routing and the final stage,
-and `make signoff` runs the whole sign-off and, beside it, the project's own
-scripts. What the second pass has changed, and what is still open:
+Main's flow is no longer the flow of release 1.3. Since b6f03f0 it has
+changed at the causes that the review of release 1.3 names (design review,
+rows V1 to V8):
+
+- The clock-tree stage builds the whole clock structure: both legs of each
+  controller repeated alike, the inverting root and taps, branches with the
+  same number of stages, gate copies and leaves sized to the clock-pin slew
+  limit at tt, a clkbuf_8 at every SRAM clock pin fed from a macro tap, and
+  pads only ahead of early taps (specification, Clock structure).
+- The routing stage sets no trunk rule and holds the clock nets that reach
+  no register clock pin to met3 and met4 (review W9 fixed at its cause).
+- The stages that built the clock on the routed database (`eco_trunk`, the
+  second repair round `eco2`, `eco_duty`, `eco_balance`, `eco_hold`) left
+  the Makefile. The chain after routing is `eco_parasitics`, the repair
+  sessions `eco_func`, `eco_shift` and `eco_capture`, their routing `eco`,
+  `eco_antenna` and `final`. The ECO keeps one copy of the routing
+  procedures, and every router call is given a report file.
+- The placement stage sets every SRAM read-capture register beside its
+  `dout1` pin.
+- Every stage reads the flow's own wire values, fitted to final-19's
+  extraction, and the clock-tree stage repairs with the margins derived
+  there (run record Correlation-1).
+
+The new flow has been run from synthesis into global routing (runs
+place-21, cts-21 and route-21, run record Closure-21). At the clock-tree
+stage setup at ss is -0.40 ns with propagated clocks, clk_smp's insertion
+4.58 ns and clk_sys's 3.40 ns with 0.46 and 0.51 ns of skew, the legs
+within 0.04 ns, and the clock-network slew 0.65 ns, on placement
+estimates. Global routing did not clear its overflow within the time of
+the session: vertical overflow in the front end's region, which now holds
+more cells than it was sized for. The clock trunks were routed on met3 and
+met4 alone. No run of the new flow has reached detailed routing's end, the
+ECO or sign-off, so every figure in the table above is release 1.3's, and
+release 1.3 remains the one database for a hand-off. Release 1.3 is
+rebuilt from its own commit b6f03f0.
+
+Release 1.3 was built as follows:
 
 - Clock trees are built by the flow in four levels for every domain, with
   the module gates copied at the leaves and the taps padded to balance on
@@ -174,15 +214,21 @@ Weaknesses found so far and not yet answered by a test:
 - No testbench run covers a weak noisy preamble; the bench reads the timing
   error only as a frame average, which does not separate lock from loss of
   lock. The model's self-check covers it.
-- Surviving mutants of the draws of run final-6 (27 of 30 and 18 of 20
-  killed): a lane-valid clear that the 512-cycle lane clear makes harmless
-  (`cpi_lane_tags`), a configuration load in the seed cycle, which the
-  interface allows (`cpi.sv`), the frame control's branch for unused state
-  codes, proved equivalent (`cpi_fold_control`), extra response reads in the
-  tap output's search, which after a clk_sys reset can end the search up to
-  five cycles early with the same result, which the documents allow because
-  they bound the results' latest time only (`cpi_tap_output`), and a
-  threshold step that is always set before use (`cpi_tap_output`).
+- Surviving mutants on the RTL of 1328677 (27 of 30 and 18 of 20 caught):
+  a lane-valid clear that the 512-cycle lane clear makes harmless
+  (`cpi_lane_tags`), the front end's clock gate held open, a power saving
+  only (`cpi_clock_gate`), a configuration load in the seed cycle, which
+  the interface allows (`cpi.sv`), extra response reads in the tap
+  output's search, which after a clk_sys reset can end the search up to
+  five cycles early with the same result, which the documents allow
+  because they bound the results' latest time only (`cpi_tap_output`), and
+  a remote clear of the `seed_ready` synchronizer that the reset makes
+  redundant (`cpi_sync`). Each was simulated beside the unmutated design
+  with every port compared at every cycle, over the bench, more seeds,
+  frames cut short and configuration writes racing a seed, and none
+  differed where the documents fix the behaviour (run record Closure-21).
+  The draws of the first RTL of that pass also left the frame control's
+  branch for unused state codes, which no reset or transition reaches.
 - The crossings check takes the controllers' gate enables, test_domain and
   the tester-held pins in capture on their written reasons; the controller
   simulation covers the gate enables.
@@ -192,33 +238,44 @@ Weaknesses found so far and not yet answered by a test:
   functional session's database, so a net that the functional session split
   keeps its old parasitics there and reads pessimistic; their report lines
   still say "new nets without wire", which is no longer true.
-- Why the detailed router leaves trunk nets on their non-default rule open
-  (one-point segments, dangling vias) is not known; the ECO finds and
-  reroutes them, and rerouting takes them off the rule.
-- The ECO stage keeps its own copy of the routing procedures that
-  `flow/stages/eco_route.tcl` holds for the antenna stage, and its reroute
-  of nets with dangling vias calls the incremental global route without a
-  report file, so the router writes its report under a name of random bytes
-  in the working folder (seen in eco-15). The copy in `eco_route.tcl`
-  passes a file. Merging the two rebuilds the ECO, so it waits for the next
-  change of the ECO stage. In eco-17 two such files (congestion reports
-  naming ``smp_clock_branch_3_n``) were written while the routing session
-  rerouted no net for dangling vias, so another of its router calls writes
-  them too; which one was not found. A probe of the duty stage with several
-  incremental global routes in one session, each given a report file,
-  wrote its reports under such names as well, so the duty stage passes
-  none. They are deleted, never committed.
+- The incremental global router can write its congestion report under a
+  name of random bytes in the working folder even when it is given a
+  report file, when it runs several times in one session (seen in eco-17
+  and in probes of clock-19). Every router call of the ECO now passes a
+  file; such files are deleted and never committed.
 - The controller simulation's tolerance for clk_sys (0.350 ns) was derived
   from final-6's tree and is kept; final-19's tree stays 45 ps inside it
   (0.286 ns of distortion plus 1 ps for each of 19 delays), so a change of
   the tree's routing can take it over again.
-- The functional leg of each fast controller runs from one clkbuf_16
+- On main's new flow clk_smp cannot reach its 3.5 ns insertion limit at
+  ss with the new clock structure on this floorplan: the 0.3 ns leg limit
+  fixes the controller's place, and the clock then travels about 3.9 mm to
+  the far corners of the front end, which runs the full height of the west
+  strip. The budget plans 3.95 ns, and run cts-21 gave 4.58 ns on
+  placement estimates (review C1). clk_reg and `clk_shift` in capture were
+  3.88 and 3.86 ns there, and 3.61 and 3.59 ns with the shallower clk_reg
+  tree now in the stage, not yet routed.
+- The pad balance of the clock-tree stage can still overshoot by a pad's
+  own delay, the legs keep 0.1 ns of the 0.3 ns limit for routing where
+  final-19's routing took 0.13 ns, a branch's last stage does not count its
+  taps' load, and the high phase of the new tree has not been simulated
+  (review C3, C4, C6 and C9).
+- The routing stage does not repair slew, capacitance or fanout after
+  global routing on its parasitics; that repair is left to the ECO on the
+  extraction (review V5).
+- The flow's wire values were fitted on final-19's netlist; how closely the
+  clock-tree stage now predicts routed slack and slew has not been measured
+  on a routed run of the new flow.
+- The ECO chain after routing (eco_parasitics to eco_antenna, with the
+  merged routing procedures) was run only on release 1.3's routed database
+  (build folder eco-test), not on the new structure.
+- In release 1.3 the functional leg of each fast controller runs from one clkbuf_16
   beside its clock pin to the die's centre; u_smp_clock's leg has 0.957 ns
   of slew at ss at five pins and 0.61 ns at tt at three registers. A
   repeater adds about 0.3 ns and parts the controller's legs, so the legs
   are left (review W16). Three leaves of the split clk_reg tap still see
   0.76 to 0.81 ns (W17).
-- The tap balance judges each domain's skew and not the paths that cross
+- In release 1.3 the tap balance judges each domain's skew and not the paths that cross
   taps: final-19's worst setup path launches 0.6 ns after it captures, and
   a clk_sys input misses setup by 0.197 ns (review W18).
 - Run final-19's stages up to `eco2_antenna` were taken as built (`make
@@ -226,11 +283,6 @@ Weaknesses found so far and not yet answered by a test:
   folder by a stage started at another thread count. It was routed again
   beside the run and came out byte for byte the same (run record Clock-19,
   "How the run was built").
-- The second ECO round's scripts (`6_eco2_timing.tcl`, `6_eco_extract.tcl`,
-  `6_eco2_antenna.tcl`) are copies of the first round's with other inputs,
-  corners and outputs, kept apart so that the first round's databases are
-  not rebuilt; they are to be merged when the first round is next rebuilt.
-  The routing stage still puts the trunk rule on met3 and met4 (review W9).
 - Slew and capacitance misses remain on nets whose routed wire is far
   longer than the placement estimate that the repair reads, above all
   nets with antenna diodes and lane 2's ``dout1[19]``, routed 630 um around
@@ -239,8 +291,6 @@ Weaknesses found so far and not yet answered by a test:
   first attempt of eco-17 (``u_registers/request_data[10]``'s RESET_B), as
   it did in eco-12 and eco-13; the Makefile's second attempt reroutes that
   pin's net and routes clean, so a rebuild takes about ten minutes more.
-- The tap balance on the routed database (6_eco_clock) leaves its routing
-  at 541 violations, for a reason not found (eco-12).
 - One pin, ``u_registers/code[243]``'s RESET_B, has no access point for the
   ECO's router on route-11 although routing reached it; its net is rerouted
   from the start.
@@ -256,7 +306,7 @@ Weaknesses found so far and not yet answered by a test:
 | `tests/clock_control/`, `tests/four_state/` | the clock controller simulation and the four-state simulation |
 | `tests/scan_shift/`, `tests/check_clock/` | the scan shift simulation and the clock script's self-test |
 | `constraints/` | one SDC per mode (func, shift, capture) and their shared parts |
-| `flow/` | synthesis settings for OpenROAD-flow-scripts, the own Tcl stages from floorplan to the hand-off views, and the stage wrapper and SPEF merge that they use |
+| `flow/` | synthesis settings for OpenROAD-flow-scripts, the own Tcl stages from floorplan to the hand-off views with their wire values, and the stage wrapper that they use |
 | `scripts/` | the floorplan and clock checks, the GDS streamer, the layout picture, the IR feed points |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
@@ -277,8 +327,8 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
 | `make clock_control_netlist`, `make clock_control_self_test` | the controller simulation on the routed controllers with slow and fast delays, and on a copy with a known fault, which must fail |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make eco_trunk`, `make eco2`, `make eco2_antenna`, `make eco_duty`, `make eco_balance`, `make eco_hold`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco_trunk` routes the long clock nets anew on met3 and met4, `eco2` is the second repair round on its extraction, `eco2_antenna` its antenna rounds, `eco_duty` the inverting root and taps, the clock drivers over a slew limit and the tap balance, after the survey `eco_survey_typical` on the extraction `eco2_parasitics`, `eco_balance` the taps balanced again on its extraction, `eco_hold` the hold repair on the balance's extraction) |
-| `make check_clock_trunk`, `make check_clock_duty`, `make check_clock_balance` | the clock script on the database of `eco_trunk`, `eco_duty` or `eco_balance` and its extraction |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco` routes the changes of the repair sessions `eco_func`, `eco_shift` and `eco_capture`, which repair on the routed extraction `eco_parasitics`) |
+| `make route_global`, `make check_clock_global` | global routing alone, and the clock script on its parasitics at ss and ff, to judge a run before detailed routing |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/cpi/views`: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF per corner and a standalone SDC per mode |
 | `make check_views`, `make pin_table` | the views against the final database, and the pin table of the integration notes written from it |
 | `make check_clock`, `make scan_shift` | the clock script on the clock-tree database, and the scan shift simulation on the final one |
