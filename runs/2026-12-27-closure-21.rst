@@ -263,6 +263,29 @@ Correlation-1 found global-route estimates 0.38 ns pessimistic on average,
 and congested regions detour further, so the figure is not a prediction
 of routed slack.
 
+The clock script on the probe's global-route parasitics
+(``flow/stages/5_route_parasitics.tcl`` at ss and ff, then
+``scripts/check_clock.sh``, as ``make check_clock_global`` runs them)::
+
+    clk_smp       5656     5.814     3.500     1.255     0.600  FAIL
+    clk_sys       2223     3.934     3.500     0.994     0.600  FAIL
+    clk_reg       1082     4.890     3.500         -         -  FAIL
+    u_smp_clock       1.336     1.120      0.216     0.300  pass
+    u_sys_clock       0.592     0.584      0.008     0.300  pass
+    clock network: 12903 pins, worst slew 1.139 ns at smp_clock_tap_7/A, limit 0.750 ns, FAIL
+
+At ff clk_smp's skew fails too (0.678 ns) and the rest passes. Against
+cts-21 every domain is 0.5 to 1.3 ns later and clk_smp's skew has nearly
+tripled, so the tree that the stage balanced on placement estimates does
+not hold on global-route parasitics. Part of that is the estimate itself,
+which Correlation-1 found to load short and clock nets 15 to 25% more than
+their routes, and part is the overflow: clk_smp's latest sink lies in lane
+1's interpolator, inside the congested area, and the worst slew is at a
+tap input there. The figures do not count as a routed result, but they
+show that the clock structure must be judged again at global route once
+the front end routes without overflow, and that the balance may have to
+read global-route parasitics.
+
 Not run
 -------
 

@@ -123,7 +123,10 @@ within 0.04 ns, and the clock-network slew 0.65 ns, on placement
 estimates. Global routing did not clear its overflow within the time of
 the session: vertical overflow in the front end's region, which now holds
 more cells than it was sized for. The clock trunks were routed on met3 and
-met4 alone. No run of the new flow has reached detailed routing's end, the
+met4 alone. On the global routes of a probe that stopped with the overflow
+left, the clock script read clk_smp at 5.81 ns with 1.26 ns of skew and
+clk_sys at 3.93 ns with 0.99 ns, so the tree balanced on placement
+estimates does not hold there yet. No run of the new flow has reached detailed routing's end, the
 ECO or sign-off, so every figure in the table above is release 1.3's, and
 release 1.3 remains the one database for a hand-off. Release 1.3 is
 rebuilt from its own commit b6f03f0.
