@@ -75,7 +75,7 @@ define run_stage
 $(STAGE) $(1) --build $(BUILD_DIR) \
 	  --script flow/stages/$(2).tcl $(addprefix --script ,$(SDC_ALL)) \
 	  $(addprefix --input ,$(3) $(STAGE_INPUTS)) \
-	  --env PLACE_STOP --env ROUTE_STOP \
+	  --env PLACE_STOP --env ROUTE_STOP --env ROUTE_START \
 	  --output $(BUILD_DIR)/$(1).odb \
 	  -- openroad -exit -no_init -threads $(if $(4),$(4),$(THREADS)) flow/stages/$(2).tcl
 endef
@@ -95,13 +95,14 @@ cts: place
 hold: cts
 	$(call run_stage,4_hold,4_hold,$(BUILD_DIR)/4_cts.odb)
 
-route: hold
-	$(call run_stage,5_route,5_route,$(BUILD_DIR)/4_hold.odb,$(ROUTE_THREADS))
+# detailed routing from the global routes that route_global wrote
+route: route_global
+	ROUTE_START=global $(call run_stage,5_route,5_route,$(BUILD_DIR)/5_route_global.odb,$(ROUTE_THREADS))
 
 # global routing alone, its parasitics at both corners and the clock script
 # on them, to judge a run before detailed routing
 route_global: hold
-	ROUTE_STOP=global $(call run_stage,5_route_global,5_route,$(BUILD_DIR)/4_hold.odb,$(ROUTE_THREADS))
+	ROUTE_STOP=global $(call run_stage,5_route_global,5_route,$(BUILD_DIR)/4_hold.odb flow/stages/cts_latency.tcl,$(ROUTE_THREADS))
 
 route_global_%: route_global
 	$(STAGE) 5_route_global_$* --build $(BUILD_DIR) --script flow/stages/5_route_parasitics.tcl \

@@ -628,6 +628,24 @@ of the resistance. The leg nets that ``insert_buffer`` creates were signal
 nets and took the fitted model's signal wire, which put 0.15 ns more on the
 clk_smp leg alone. The stage now marks every leg net as a clock net.
 
+Balance at global route
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The balance above reads placement estimates, and on the global routes it
+did not hold: in run route-22c clk_smp's sinks spread over 1.19 ns at ss
+(0.50 ns at the clock-tree stage) and its latest sink sat behind a tap with
+two pads. The routing stage therefore times every register tap again on
+the global routes, in a session of its own at ss (``cts_latency.tcl`` on
+global-route parasitics), and applies the same rule: a padded tap later
+than the latest tap without pads loses a pad, an early tap gets the pads
+that cannot overshoot, and a trimmed tap is not padded again. Each round's
+pads are legalised and routed incrementally, and the next round times
+them; four rounds at most, and a last one that only times
+(``balance_global.tcl``). In run route-22d the taps' leaves then lay within
+0.30 ns in clk_smp (4.708 to 5.008 ns), 0.26 ns in clk_sys and 0.28 ns in
+clk_reg, and the clock script at global route read clk_smp's skew 0.619 ns
+(1.193 ns before) and clk_sys's 0.431 ns at 3.492 ns of insertion.
+
 Insertion budget
 ^^^^^^^^^^^^^^^^
 
@@ -694,7 +712,8 @@ structure.
 
 The front end (sample inputs to the derotator, the timing loop and the code
 correlator) is placed by a region in the west strip beside the west lane
-column, x 0 to 600 um and y 282 to 2,250 um of the core, and the back end
+column, x 0 to 700 um and y 282 to 2,250 um of the core (1.19 mm2, stepped
+at the south-west and north-west corners), and the back end
 (copy write, correlator, response, tap output and the registers) in the
 north strip above the macros. The regions hold for global placement only.
 
@@ -929,12 +948,12 @@ flow and the macro pins.
 =========================================  ==============================  ============
 block                                      place (core, um, lower left)    orientation
 =========================================  ==============================  ============
-front end (sample input to derotator,      x 0 to 520, y 0 to 2380         cells
+front end (sample input to derotator,      x 0 to 700, y 282 to 2250       cells
 timing loop, code correlator)
-lane macros 0, 2, 4                        x 620.08, y 146.08, 704.98      R0
-lane macros 1, 3, 5                        x 1445.32, same rows            R0
-response macro                             x 620.08, y 1822.78             R0
-copy macro                                 x 1445.32, y 1822.78            R0
+lane macros 0, 2, 4                        x 720.36, y 146.08, 704.98      R0
+lane macros 1, 3, 5                        x 1545.60, same rows            R0
+response macro                             x 720.36, y 1822.78             R0
+copy macro                                 x 1545.60, y 1822.78            R0
 copy read and FIFO                         below the copy macro            cells
 correlator, response, tap output           north strip above y 2381.68     cells
 registers, test, clk_reg multiplexer       along the north edge            cells
@@ -945,6 +964,14 @@ channels, and each macro's top edge sits 0.8 um above a multiple of 6.9 um in di
 coordinates (the core is offset by 10.12 um in x and 10.88 um in y), the
 global router's tile grid. The lane macros 0, 2 and 4 sit at y 146.08, 704.98
 and 1263.88.
+The columns stood at x 620.08 and 1,445.32 um until run place-22c. There the
+front end's strip west of them was 600 um wide, the placer had to raise
+its region's density to 0.58 (GPL-0302), and global routing overflowed in
+the strip (route-21p: 6,174). With the columns 100.28 um further east the
+strip is 700 um wide, the region holds the front end at the placement
+density of 0.5, and global routing ends without overflow (route-22c). The
+east column then stands 71.30 um from the east core edge, which carries
+only its own port-1 pin routes; the channels between macros stay 142 um.
 Every macro has a channel on all four sides. Signals route on met1 to met4,
 and met5 carries the power straps, which are the block's supply pins.
 

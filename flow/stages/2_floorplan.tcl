@@ -72,7 +72,12 @@ set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / double($dbu
 # Every top edge sits 0.8 um above a multiple of 6.9 um in die coordinates,
 # the global router's gcell. Edges at other offsets overflowed in global
 # routing. Rows repeat every 81 gcells, which leaves 142 um channels.
-set column_x [list [expr {$core_x + 620.08}] [expr {$core_x + 1445.32}]]
+# The columns stand 720.36 um (1,566 sites) and 1,545.60 um from the core's
+# west edge, 142.14 um apart, which leaves 71.30 um east of the east column
+# for the port-1 pins on its right edge. At 620.08 um the front end's strip
+# west of them was 100 um narrower, and its placement overflowed global
+# routing (route-21p, place-22 in the run record Closure-22).
+set column_x [list [expr {$core_x + 720.36}] [expr {$core_x + 1545.60}]]
 set gcell 6.9
 set row_pitch [expr {81 * $gcell}]
 set first_top [expr {$gcell * ceil(($core_y + 143.0 + $macro_height - 0.8) / $gcell) + 0.8}]

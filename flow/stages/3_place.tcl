@@ -94,7 +94,7 @@ utl::info FLW 323 "[llength $capture_registers] read capture registers set at th
 set core [$block getCoreArea]
 set region_boxes [dict create \
   front_end {{0 782 100 2014} {100 682 200 2114} {200 582 300 2214} {300 482 400 2250}
-             {400 382 500 2250} {500 282 600 2250}} \
+             {400 382 500 2250} {500 282 700 2250}} \
   back_end  {{0 2260 2300 2989}}]
 set region_members [dict create \
   front_end {u_front_end/*} \
@@ -135,11 +135,17 @@ close $region_report
 # Timing-driven placement took the worst functional path (the timing loop to
 # its lane replicas) from -5.2 to -2.3 ns but adds about 25 minutes, more than
 # CI's budget, so the stop after global placement places without it.
+# Its repair rounds resize and buffer cells, and the placer then drops the
+# resized cells from their region: in run place-22c 8,194 front-end cells
+# lay outside the front end's boxes, in the empty corners that the boxes
+# step round, and one lane 5 interpolator gate sat 1,000 um south of its
+# lane. The rounds' changes are therefore not kept, and only steer the net
+# weights; the repair after global placement buffers the nets instead.
 set global_stop [expr {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"}]
 if {$global_stop} {
   global_placement -density 0.5 -pad_left 1 -pad_right 1
 } else {
-  global_placement -density 0.5 -pad_left 1 -pad_right 1 -timing_driven
+  global_placement -density 0.5 -pad_left 1 -pad_right 1 -timing_driven -keep_resize_below_overflow 0
 }
 foreach name [dict keys $region_boxes] {
   odb::dbGroup_destroy [$block findGroup $name]

@@ -807,49 +807,7 @@ proc tap_latencies {names} {
   return $latencies
 }
 
-set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
-set pad_delay 0.3
-
-# Puts count clkbuf_4 stages ahead of the input of inst, beside it.
-proc pad_before {inst count} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
-  for {set pad 0} {$pad < $count} {incr pad} {
-    set input [$inst findITerm A]
-    set feed [$input getNet]
-    set name [$inst getName]_pad_[incr ::pad_count([$inst getName])]
-    set buffer [odb::dbInst_create $block $::pad_master $name]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $net
-    $input connect $net
-    $buffer setLocation $x [expr {$y + round(2.72 * $::pad_count([$inst getName]) * $dbu)}]
-    $buffer setPlacementStatus PLACED
-  }
-}
-
-# the pad next to a tap, or NULL
-proc tap_pad {inst} {
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match [$inst getName]_pad_* [[$driver getInst] getName]]} {
-    return [$driver getInst]
-  }
-  return NULL
-}
-
-proc remove_pad {inst} {
-  set pad [tap_pad $inst]
-  set input [$inst findITerm A]
-  set pad_net [$input getNet]
-  set feed [[$pad findITerm A] getNet]
-  $input disconnect
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $pad_net
-  $input connect $feed
-}
+source [file dirname [info script]]/clock_pads.tcl
 
 set all_taps [concat $tap_names(smp_clock) $tap_names(sys_clock) $tap_names(reg_clock)]
 set balance_report [open $report_dir/tap_balance.txt w]

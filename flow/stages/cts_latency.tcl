@@ -1,6 +1,6 @@
-# Times the taps of a clock-tree database for the tap balance of 4_cts.tcl,
-# in a session of its own with the slow corner alone, as the clock script
-# loads it.
+# Times the taps of a clock-tree database for the tap balance of 4_cts.tcl
+# and of global routing (balance_global.tcl), in a session of its own with
+# the slow corner alone, as the clock script loads it.
 set liberty_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 define_corners slow
 read_liberty -corner slow $liberty_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -10,7 +10,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source [file dirname [info script]]/wire_rc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The balance at global route times the taps on the global routes.
+if {[info exists ::env(CTS_LATENCY_PARASITICS)] && $::env(CTS_LATENCY_PARASITICS) eq "global"} {
+  if {![grt::have_routes]} {
+    error "$::env(CTS_LATENCY_DB) has no global routes"
+  }
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 sta::find_timing
 
 proc late_latency {pin} {
