@@ -699,3 +699,102 @@ fixed in the specification, which now carries the structure as run and
 names the trials cts-20t1 to cts-20t9. C7 was followed by run cts-21b,
 whose shallower clk_reg tree took clk_reg from 3.88 to 3.61 ns at the
 clock-tree stage. C3, C4, C6, C9 and C10 are open.
+
+The balance at global route (run record Closure-22) answers C3 in part:
+the taps are timed and padded or trimmed again on the global routes, and
+in run route-22d no pad lies on clk_smp's latest tap. C3 stays open for the
+clock-tree stage's own rounds, which still overshoot on placement
+estimates.
+
+Review of global routing, runs 21 and 22
+----------------------------------------
+
+Found by reading the logs, congestion reports and route guides of runs
+place-21, route-21 and route-21p and the trials of run record Closure-22.
+No reviewer outside the work read these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The front end's boxes (0.99 mm2) were too small for its cells at
+       the placement density of 0.5: the placer raised their density to
+       0.58 (GPL-0302), stopped at an overflow of 0.19, and global routing
+       did not converge (route-21) or left 6,174 overflow (route-21p),
+       vertical, in the strip's south half.
+     - The macro columns stand 100.28 um further east and the boxes reach
+       x 700 um (1.19 mm2); met2 keeps a fifth of its tracks back, not
+       35%.
+     - Route-22c: no overflow after 19 extra iterations.
+   * - G2
+     - medium
+     - A taller region (1.43 mm2, boxes to the north core edge) let the
+       timing loop drift north and stretched the lanes to it: legalised
+       wirelength 5.70 m against 3.99 m, setup -3.31 ns with ideal clocks
+       (place-22a); routability-driven placement did not help (-2.98 ns,
+       place-22b).
+     - Not adopted: the region grows in width, not height.
+     - Place-22a and place-22b.
+   * - G3
+     - high
+     - The tap balance on placement estimates did not hold on the global
+       routes: clk_smp's sinks spread over 1.19 ns at ss, and its latest
+       sink sat behind two pads (route-22c).
+     - The routing stage times and pads the taps again on the global
+       routes (``balance_global.tcl``).
+     - Route-22d: skew 0.619 ns for clk_smp and 0.431 ns for clk_sys.
+   * - G4
+     - high
+     - Timing-driven placement's repair rounds recreate the placer's
+       instances, and the recreated ones leave their region: 8,194
+       front-end cells of place-22c lay in the empty corners that the
+       boxes step round, and a lane 5 interpolator gate sat about 1,000 um
+       south of its lane (the worst path after a repair at global route,
+       -3.68 ns).
+     - Placement keeps none of those rounds' changes
+       (``-keep_resize_below_overflow 0``).
+     - Place-22e (run record Closure-22).
+   * - G5
+     - medium
+     - The sample pins on the west edge south of the region's lowest step
+       (y 150 to 782 um) send their nets north along the edge into the
+       strip; the last 298 overflow of route-22f lay there.
+     - Open. With the wider strip route-22c had none; the pins or the
+       region's lowest step can still be moved.
+     - Route-22f's congestion report.
+   * - G6
+     - medium
+     - Setup at ss is -1.96 ns at global route after the balance
+       (route-22d), in lane 2 and 5 interpolator and derotator product
+       stages whose placement buffers drive global-route wire with up to
+       0.87 ns of slew; the routing stage repairs nothing after global
+       routing.
+     - Open. A repair after global routing took under two minutes on
+       route-22d and is to be added once G4's cells stay in their region.
+     - Trial on route-22d (``gr_repair.log`` of build ``p22d``).
+   * - G7
+     - low
+     - The router's region adjustment gave met2 a derated resource of
+       15,400,049 tracks against 1,258,442 (GRT-0053).
+     - Not used: one reserve for met2 over the whole core.
+     - Route-22e's first attempt.
+   * - G8
+     - high
+     - Global routing detours clock nets in the front end's strip:
+       ``smp_clock_branch_2_stage_2``'s net has 2,221 um of guides for
+       about 670 um between its pins (route-22d, 0.788 ns of slew at its
+       taps), and in a trial with split branches one last-stage net had
+       4,549 um of guides for 589 um (0.761 pF), and its tap came 1.3 ns
+       after every other. The balance at global route then padded the
+       whole domain up to that tap.
+     - Open. The clock nets need routes that global routing keeps short
+       (routed first, or with a rule that it honours), and the balance
+       must not pad a domain up to a tap that is late by its own wire.
+     - Route-22d and the trial route-22h (run record Closure-22).

@@ -159,4 +159,39 @@ route-21p              global routing      -2.36     -266.27     -0.40      6,17
                        probe, 12 extra                                      after 12               met4 only
                        iterations,                                          iterations
                        global-route RC
+place-22a              detailed placement  -3.31     -130.92     not read   --          --         1.43 mm2 region; 5.70     ``2026-12-27-closure-22.rst``
+                       (timing-driven),                                                            m legalised HPWL
+                       region to the
+                       north edge
+place-22b              as 22a, with        -2.98     -137.30     not read   --          --         5.41 m legalised HPWL     ``2026-12-27-closure-22.rst``
+                       routability-driven
+                       placement; its
+                       clock-tree stage
+                       -2.41 ns
+route-22e              global routing on   --        --          --         378 after   --         cts-21 tree               ``2026-12-27-closure-22.rst``
+                       place-21, met2 0.2                                   100
+route-22f              as 22e, met4 0.0    --        --          --         298 after   --         cts-21 tree               ``2026-12-27-closure-22.rst``
+                                                                            100
+place-22c              detailed placement  -0.61     -3.06       not read   --          --         1.19 mm2 region; 4.22     ``2026-12-27-closure-22.rst``
+                       (timing-driven),                                                            m legalised HPWL
+                       macros 100.28 um
+                       east, region to
+                       x 700 um
+cts-22c                clock-tree stage,   -0.73     -5.82       +0.05      --          --         clk_smp 4.47 ns (stage    ``2026-12-27-closure-22.rst``
+                       propagated clocks                                                           report, latest sink)
+route-22c              global routing,     -2.22     -71.06      -0.18      0 after 19  --         clk_smp 5.44 ns, skew     ``2026-12-27-closure-22.rst``
+                       global-route RC                                                             1.19 ns (clock script)
+route-22d              global routing and  -1.96     -77.78      -0.07      0 after 19  --         clk_smp 4.98 / 0.62 ns,   ``2026-12-27-closure-22.rst``
+                       the tap balance at                                                          clk_sys 3.49 / 0.43 ns
+                       global route,
+                       global-route RC
+eco-test               ECO stage on        --        --          --         --          0 after    37 antenna nets left      ``2026-12-27-closure-22.rst``
+                       release 1.3's                                                    reroute    for eco_antenna
+                       routed database
+route-22h              clock-tree stage    --        --          --         0           --         one clk_smp tap 1.3 ns    ``2026-12-27-closure-22.rst``
+                       with split                                                                  late on a detoured
+                       branches, global                                                            net; taps padded to
+                       routing and                                                                 6.14-6.43 ns
+                       balance (trial,
+                       not kept)
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

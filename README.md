@@ -115,21 +115,34 @@ rows V1 to V8):
   extraction, and the clock-tree stage repairs with the margins derived
   there (run record Correlation-1).
 
-The new flow has been run from synthesis into global routing (runs
-place-21, cts-21 and route-21, run record Closure-21). At the clock-tree
-stage setup at ss is -0.40 ns with propagated clocks, clk_smp's insertion
-4.58 ns and clk_sys's 3.40 ns with 0.46 and 0.51 ns of skew, the legs
-within 0.04 ns, and the clock-network slew 0.65 ns, on placement
-estimates. Global routing did not clear its overflow within the time of
-the session: vertical overflow in the front end's region, which now holds
-more cells than it was sized for. The clock trunks were routed on met3 and
-met4 alone. On the global routes of a probe that stopped with the overflow
-left, the clock script read clk_smp at 5.81 ns with 1.26 ns of skew and
-clk_sys at 3.93 ns with 0.99 ns, so the tree balanced on placement
-estimates does not hold there yet. No run of the new flow has reached detailed routing's end, the
-ECO or sign-off, so every figure in the table above is release 1.3's, and
-release 1.3 remains the one database for a hand-off. Release 1.3 is
-rebuilt from its own commit b6f03f0.
+Since then (run record Closure-22, design review section Review of global
+routing, runs 21 and 22):
+
+- The macro columns stand 100.28 um further east (x 720.36 and 1,545.60
+  um), and the front end's region reaches x 700 um (1.19 mm2). The old
+  region was too small for the front end at the placement density (the
+  placer raised it to 0.58) and global routing overflowed there. met2 keeps
+  a fifth of its tracks back in global routing, not 35%.
+- The routing stage is split: `make route_global` writes
+  `5_route_global.odb`, and `make route` routes in detail from it.
+- The routing stage times every register tap again on the global routes
+  and pads or trims it by the clock-tree stage's rule (`balance_global.tcl`).
+- Timing-driven placement keeps none of its repair rounds' changes, since
+  the placer dropped the changed cells from their region.
+- The floorplan check asks 140 um between macros and 60 um to the core edge
+  (the east column stands 71.30 um from it).
+
+On that flow (runs place-22c, cts-22c, route-22d, in trial build folders)
+global routing ends without overflow after 19 extra iterations, and on
+its global routes the clock script reads clk_smp at 4.98 ns with 0.62 ns
+of skew, clk_sys at 3.49 ns with 0.43 ns (both pass), clk_reg at 4.23 ns,
+the legs within 0.12 ns, and 0.79 ns of clock-network slew at two taps of
+one branch (limit 0.75 ns). Setup at ss there is -1.96 ns and hold at ff
+-0.07 ns, which is not near enough to zero to start detailed routing, so
+no run of the new flow has reached detailed routing, the ECO or sign-off.
+Every figure in the table above is release 1.3's, and release 1.3 remains
+the one database for a hand-off. Release 1.3 is rebuilt from its own
+commit b6f03f0.
 
 Release 1.3 was built as follows:
 
@@ -265,13 +278,37 @@ Weaknesses found so far and not yet answered by a test:
   (review C3, C4, C6 and C9).
 - The routing stage does not repair slew, capacitance or fanout after
   global routing on its parasitics; that repair is left to the ECO on the
-  extraction (review V5).
+  extraction (review V5, G6). A trial repair on route-22d's global routes
+  took under two minutes and lowered TNS from -77.8 to -42.5 ns, but WNS
+  fell from -1.96 to -3.68 ns on a net of a gate that placement had left
+  1,000 um from its lane (review G4).
+- On place-22c, 8,194 front-end cells lay outside the front end's region,
+  in the empty corners that its boxes step round, because timing-driven
+  placement's repair rounds recreated them outside it (review G4). The
+  placement stage now keeps none of those rounds' changes; whether that
+  keeps every cell in the region is measured on run place-22e (run record
+  Closure-22).
+- The sample pins south of the front end's lowest step send their nets
+  north along the west edge, where the last overflow of route-22f lay
+  (review G5).
+- The router's region adjustment gave met2 a derated resource of 15.4
+  million tracks for 1.26 million (GRT-0053), so one met2 reserve serves
+  the whole core (review G7).
+- The clock-network slew at global route fails at the two taps of branch
+  2's last stage (0.788 ns at ss against 0.75 ns). Global routing gave
+  that net 2,221 um of guides for about 670 um between its pins: it
+  detours clock nets in the front end's strip (review G8). In a trial one
+  such net made a tap 1.3 ns late, and the balance at global route padded
+  the whole domain up to it; the balance has no guard against that yet.
 - The flow's wire values were fitted on final-19's netlist; how closely the
   clock-tree stage now predicts routed slack and slew has not been measured
   on a routed run of the new flow.
-- The ECO chain after routing (eco_parasitics to eco_antenna, with the
-  merged routing procedures) was run only on release 1.3's routed database
-  (build folder eco-test), not on the new structure.
+- The ECO chain after routing (eco_parasitics to eco, with the merged
+  routing procedures) was run only on release 1.3's routed database (build
+  folder eco-test), not on the new structure. There its routing ended
+  clean, its first antenna round left 66 routing violations, and it kept
+  the database before that round with 37 antenna nets for `eco_antenna`,
+  which was not run (run record Closure-22).
 - In release 1.3 the functional leg of each fast controller runs from one clkbuf_16
   beside its clock pin to the die's centre; u_smp_clock's leg has 0.957 ns
   of slew at ss at five pins and 0.61 ns at tt at three registers. A
