@@ -752,15 +752,18 @@ No reviewer outside the work read these rows.
      - Route-22d: skew 0.619 ns for clk_smp and 0.431 ns for clk_sys.
    * - G4
      - high
-     - Timing-driven placement's repair rounds recreate the placer's
-       instances, and the recreated ones leave their region: 8,194
-       front-end cells of place-22c lay in the empty corners that the
-       boxes step round, and a lane 5 interpolator gate sat about 1,000 um
-       south of its lane (the worst path after a repair at global route,
-       -3.68 ns).
-     - Placement keeps none of those rounds' changes
-       (``-keep_resize_below_overflow 0``).
-     - Place-22e (run record Closure-22).
+     - The placer holds a group to the bounding box of its region's boxes,
+       not to the steps: 8,194 front-end cells of place-22c lay in the
+       empty corners that the boxes step round (515 outside the bounding
+       box, mostly repair buffers), and a lane 5 interpolator gate sat
+       about 1,000 um south of its lane (the worst path after a repair at
+       global route, -3.68 ns). The steps, cut to bound the clk_smp reach,
+       never held.
+     - Open. The front end's region needs to be one rectangle, or the
+       corners need placement blockages during global placement. Keeping
+       none of timing-driven placement's changes (place-22e) did not keep
+       the cells in and cost 1.3 ns of setup.
+     - Place-22c and place-22e (run record Closure-22).
    * - G5
      - medium
      - The sample pins on the west edge south of the region's lowest step

@@ -712,8 +712,10 @@ structure.
 
 The front end (sample inputs to the derotator, the timing loop and the code
 correlator) is placed by a region in the west strip beside the west lane
-column, x 0 to 700 um and y 282 to 2,250 um of the core (1.19 mm2, stepped
-at the south-west and north-west corners), and the back end
+column, x 0 to 700 um and y 282 to 2,250 um of the core (boxes of 1.19 mm2,
+stepped at the south-west and north-west corners; the placer holds the
+front end to their bounding box and not to the steps, run record
+Closure-22), and the back end
 (copy write, correlator, response, tap output and the registers) in the
 north strip above the macros. The regions hold for global placement only.
 

@@ -224,17 +224,27 @@ of lane 5, on a net that global routing had given nine antenna diodes.
 That gate was one of 8,194 front-end cells that place-22c left outside the
 front end's boxes, in the empty corners that the boxes step round (south-west
 x 0 to 500 um, y 200 to 782 um, and north-west x 0 to 200 um, y 2,000 to
-2,250 um). Timing-driven placement kept its repair rounds' changes
-(``keep resizer changes at: 1``), and each round recreated the placer's
-instances (``gcells created: 22209, deleted: 17463`` on place-21); the
-recreated ones were no longer held to the region. The placement stage now
-keeps no change of those rounds (``-keep_resize_below_overflow 0``), which
-place-22e tries.
+2,250 um). Only 515 front-end cells, mostly buffers of the repair after
+global placement, lay outside the boxes' bounding box (x 0 to 700 um, y
+282 to 2,250 um), so the placer held the group to that bounding box and not
+to the steps. The steps, which were cut so that every part of the front end
+would lie within reach of the clk_smp controller, have bound nothing since
+they were introduced. A first guess, that the cells left the region when
+timing-driven placement recreated them in its repair rounds, was tried in
+place-22e.
 
 Run place-22e
 -------------
 
-PLACE22E
+Place-22c with timing-driven placement keeping none of its repair rounds'
+changes (``-keep_resize_below_overflow 0``, so the rounds only steer the net
+weights). The global placement ran without divergence, and the legalised
+wirelength fell from 4.22 to 3.21 m, but setup with ideal clocks went from
+-0.61 to -1.89 ns (TNS -3.06 to -93.49 ns), the stage took 86 minutes
+against 47, and 7,538 front-end cells still lay in the corners (162 outside
+the bounding box). The guess was wrong, and the flow keeps the rounds'
+changes. Its clock-tree stage and global routing are reported in the
+section below if they finished before this record was written.
 
 Floorplan check
 ---------------

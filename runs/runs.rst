@@ -194,4 +194,8 @@ route-22h              clock-tree stage    --        --          --         0   
                        routing and                                                                 6.14-6.43 ns
                        balance (trial,
                        not kept)
+place-22e              as 22c, timing-     -1.89     -93.49      not read   --          --         3.21 m legalised HPWL;    ``2026-12-27-closure-22.rst``
+                       driven rounds'                                                              86 minutes
+                       changes not kept
+                       (trial, not kept)
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

@@ -90,7 +90,11 @@ utl::info FLW 323 "[llength $capture_registers] read capture registers set at th
 # density of about 0.67 there.
 # The placer honours only exclusive regions, and the legaliser would then
 # push every later buffer out of them, so the regions hold for global
-# placement only and are removed before repair.
+# placement only and are removed before repair. The placer held the group
+# to the bounding box of its boxes, not to the steps: in run place-22c
+# 8,194 front-end cells lay in the corners that the steps leave out, and
+# only 515, mostly buffers of the repair after global placement, outside
+# that bounding box (7,538 and 162 in place-22e). The steps bound nothing.
 set core [$block getCoreArea]
 set region_boxes [dict create \
   front_end {{0 782 100 2014} {100 682 200 2114} {200 582 300 2214} {300 482 400 2250}
@@ -135,17 +139,15 @@ close $region_report
 # Timing-driven placement took the worst functional path (the timing loop to
 # its lane replicas) from -5.2 to -2.3 ns but adds about 25 minutes, more than
 # CI's budget, so the stop after global placement places without it.
-# Its repair rounds resize and buffer cells, and the placer then drops the
-# resized cells from their region: in run place-22c 8,194 front-end cells
-# lay outside the front end's boxes, in the empty corners that the boxes
-# step round, and one lane 5 interpolator gate sat 1,000 um south of its
-# lane. The rounds' changes are therefore not kept, and only steer the net
-# weights; the repair after global placement buffers the nets instead.
+# Keeping none of its repair rounds' changes (-keep_resize_below_overflow 0,
+# run place-22e) cut the legalised wirelength from 4.22 to 3.21 m but left
+# setup at -1.89 ns against -0.61 ns and took 86 minutes against 47, so the
+# changes are kept.
 set global_stop [expr {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"}]
 if {$global_stop} {
   global_placement -density 0.5 -pad_left 1 -pad_right 1
 } else {
-  global_placement -density 0.5 -pad_left 1 -pad_right 1 -timing_driven -keep_resize_below_overflow 0
+  global_placement -density 0.5 -pad_left 1 -pad_right 1 -timing_driven
 }
 foreach name [dict keys $region_boxes] {
   odb::dbGroup_destroy [$block findGroup $name]

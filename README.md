@@ -127,8 +127,6 @@ routing, runs 21 and 22):
   `5_route_global.odb`, and `make route` routes in detail from it.
 - The routing stage times every register tap again on the global routes
   and pads or trims it by the clock-tree stage's rule (`balance_global.tcl`).
-- Timing-driven placement keeps none of its repair rounds' changes, since
-  the placer dropped the changed cells from their region.
 - The floorplan check asks 140 um between macros and 60 um to the core edge
   (the east column stands 71.30 um from it).
 
@@ -282,12 +280,10 @@ Weaknesses found so far and not yet answered by a test:
   took under two minutes and lowered TNS from -77.8 to -42.5 ns, but WNS
   fell from -1.96 to -3.68 ns on a net of a gate that placement had left
   1,000 um from its lane (review G4).
-- On place-22c, 8,194 front-end cells lay outside the front end's region,
-  in the empty corners that its boxes step round, because timing-driven
-  placement's repair rounds recreated them outside it (review G4). The
-  placement stage now keeps none of those rounds' changes; whether that
-  keeps every cell in the region is measured on run place-22e (run record
-  Closure-22).
+- The placer holds a group to the bounding box of its region's boxes and
+  not to their steps, so the front end's stepped boxes never bounded its
+  reach: 8,194 front-end cells of place-22c lay in the corners that the
+  steps leave out (review G4).
 - The sample pins south of the front end's lowest step send their nets
   north along the west edge, where the last overflow of route-22f lay
   (review G5).
