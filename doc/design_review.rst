@@ -762,7 +762,9 @@ No reviewer outside the work read these rows.
      - Open. The front end's region needs to be one rectangle, or the
        corners need placement blockages during global placement. Keeping
        none of timing-driven placement's changes (place-22e) did not keep
-       the cells in and cost 1.3 ns of setup.
+       the cells in; it shortened the wiring by a quarter and is kept for
+       its clock figures at global route (route-22j), at 1.3 ns of setup
+       with ideal clocks and 0.11 ns at global route.
      - Place-22c and place-22e (run record Closure-22).
    * - G5
      - medium

@@ -242,9 +242,44 @@ weights). The global placement ran without divergence, and the legalised
 wirelength fell from 4.22 to 3.21 m, but setup with ideal clocks went from
 -0.61 to -1.89 ns (TNS -3.06 to -93.49 ns), the stage took 86 minutes
 against 47, and 7,538 front-end cells still lay in the corners (162 outside
-the bounding box). The guess was wrong, and the flow keeps the rounds'
-changes. Its clock-tree stage and global routing are reported in the
-section below if they finished before this record was written.
+the bounding box), so the first guess about G4 was wrong.
+
+Its clock-tree stage (cts-22e) read -1.527 ns of setup at ss (TNS -24.43
+ns) and latest sinks of 4.244 ns (clk_smp), 3.303 ns (clk_sys) and 2.647
+ns (clk_reg) on placement estimates. Its global routing with the balance
+(route-22j) converged after 19 extra iterations with 569,710 tracks of
+demand (780,143 in route-22c); the balance needed 15, 5, 3 and 1 taps
+changed in four rounds, and ended with the taps' leaves at 4.111 to 4.435
+ns (clk_smp), 3.104 to 3.397 ns (clk_sys) and 2.574 to 2.734 ns (clk_reg).
+The clock script on its global routes, func at ss::
+
+    clk_smp       5656     4.466     3.500     0.531     0.600  FAIL
+    clk_sys       2223     3.393     3.500     0.418     0.600  pass
+    clk_reg       1082     2.795     3.500         -         -  pass
+    u_smp_clock       1.058     1.160      0.102     0.300  pass
+    u_sys_clock       0.579     0.583      0.005     0.300  pass
+    clock network: 12638 pins, worst slew 0.591 ns at smp_clock_tap_32/A, limit 0.750 ns, pass
+
+In capture, clk_shift reads 2.874 ns (pass), and every figure passes at ff.
+Only clk_smp's insertion fails, for the cause of review row C1; its latest
+sink is lane 0's SRAM clock pin ``clk1``. Setup at ss on the global routes
+is -2.071 ns (TNS -106.49 ns), and hold at ff -0.054 ns (TNS -0.11 ns).
+
+Against route-22d the compact placement took clk_smp's insertion from
+4.98 to 4.47 ns and clk_reg's from 4.23 to 2.80 ns, and the clock-network
+slew from 0.79 to 0.59 ns, for 0.11 ns more setup at global route (-2.07
+against -1.96 ns) and 39 more minutes of placement. The flow takes
+place-22e's setting (commit after 5ebfd5f), since the clock figures are
+those of the issue's conditions and setup is repaired after routing in
+either case.
+
+A trial with the clock nets allowed on met1 to met4 (route-22k, on
+route-22c's hold database, build ``p22g``) read clk_smp 5.320 ns with 0.958
+ns of skew, clk_sys 3.741 ns with 0.729 ns, clk_reg 4.575 ns and 1.075 ns
+of clock-network slew, all worse than route-22d, and
+``smp_clock_branch_2_stage_2`` still had 2,641 um of guides. The detours of
+review row G8 do not come from the clock layer range, which stays at met3
+and met4.
 
 Floorplan check
 ---------------
@@ -279,7 +314,8 @@ the controller simulation on a routed netlist and sign-off were not run on
 the new flow. The issue's condition for detailed routing (no overflow, the
 clock script at global route meeting insertion and skew, setup at ss within
 the correlation's tolerance of zero) is not met: overflow is met, clk_sys
-meets its limits, clk_smp's skew is 0.019 ns over and its insertion and
-clk_reg's are over for the cause of review row C1, the clock-network slew
-fails at two taps (C6), and setup at ss is -1.96 ns. Release 1.3 (final-19)
-stays the one database for a hand-off.
+meets its limits. On the flow as committed (route-22j) every clock figure
+but clk_smp's insertion passes at global route, and that one is over for
+the cause of review row C1; setup at ss is -2.07 ns there, which is not
+within the correlation's tolerance of zero. Release 1.3 (final-19) stays
+the one database for a hand-off.

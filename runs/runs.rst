@@ -197,5 +197,13 @@ route-22h              clock-tree stage    --        --          --         0   
 place-22e              as 22c, timing-     -1.89     -93.49      not read   --          --         3.21 m legalised HPWL;    ``2026-12-27-closure-22.rst``
                        driven rounds'                                                              86 minutes
                        changes not kept
-                       (trial, not kept)
+cts-22e                clock-tree stage,   -1.53     -24.43      +0.06      --          --         clk_smp 4.24, clk_reg     ``2026-12-27-closure-22.rst``
+                       propagated clocks                                                           2.65 ns (stage report)
+route-22j              global routing and  -2.07     -106.49     -0.05      0 after 19  --         clk_smp 4.47 / 0.53 ns;   ``2026-12-27-closure-22.rst``
+                       the tap balance at                                                          clk_sys, clk_reg, slew
+                       global route,                                                               pass (clock script)
+                       global-route RC
+route-22k              as route-22d with   -2.57     -76.87      -0.23      0           --         clk_smp 5.32 / 0.96 ns,   ``2026-12-27-closure-22.rst``
+                       clock nets on met1                                                          slew 1.08 ns
+                       to met4 (trial)
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

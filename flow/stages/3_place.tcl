@@ -139,15 +139,20 @@ close $region_report
 # Timing-driven placement took the worst functional path (the timing loop to
 # its lane replicas) from -5.2 to -2.3 ns but adds about 25 minutes, more than
 # CI's budget, so the stop after global placement places without it.
-# Keeping none of its repair rounds' changes (-keep_resize_below_overflow 0,
-# run place-22e) cut the legalised wirelength from 4.22 to 3.21 m but left
-# setup at -1.89 ns against -0.61 ns and took 86 minutes against 47, so the
-# changes are kept.
+# It keeps none of its repair rounds' changes (-keep_resize_below_overflow
+# 0), which then only steer the net weights. Against keeping them (run
+# place-22c) this cut the legalised wirelength from 4.22 to 3.21 m and the
+# global router's demand from 780,143 to 569,710 tracks, and on the global
+# routes the clock script then passed every figure but clk_smp's insertion
+# (4.47 ns with 0.53 ns of skew, clk_reg 2.80 ns, clock-network slew 0.59
+# ns; route-22d: 4.98 and 0.62 ns, 4.23 ns, 0.79 ns). Setup with ideal
+# clocks fell from -0.61 to -1.89 ns, and at global route it is -2.07 ns
+# against -1.96 ns; the stage takes 86 minutes against 47 (run place-22e).
 set global_stop [expr {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"}]
 if {$global_stop} {
   global_placement -density 0.5 -pad_left 1 -pad_right 1
 } else {
-  global_placement -density 0.5 -pad_left 1 -pad_right 1 -timing_driven
+  global_placement -density 0.5 -pad_left 1 -pad_right 1 -timing_driven -keep_resize_below_overflow 0
 }
 foreach name [dict keys $region_boxes] {
   odb::dbGroup_destroy [$block findGroup $name]

@@ -129,18 +129,21 @@ routing, runs 21 and 22):
   and pads or trims it by the clock-tree stage's rule (`balance_global.tcl`).
 - The floorplan check asks 140 um between macros and 60 um to the core edge
   (the east column stands 71.30 um from it).
+- Timing-driven placement keeps none of its repair rounds' changes, which
+  shortened the wiring by a quarter and the clock with it (run place-22e).
 
-On that flow (runs place-22c, cts-22c, route-22d, in trial build folders)
-global routing ends without overflow after 19 extra iterations, and on
-its global routes the clock script reads clk_smp at 4.98 ns with 0.62 ns
-of skew, clk_sys at 3.49 ns with 0.43 ns (both pass), clk_reg at 4.23 ns,
-the legs within 0.12 ns, and 0.79 ns of clock-network slew at two taps of
-one branch (limit 0.75 ns). Setup at ss there is -1.96 ns and hold at ff
--0.07 ns, which is not near enough to zero to start detailed routing, so
-no run of the new flow has reached detailed routing, the ECO or sign-off.
-Every figure in the table above is release 1.3's, and release 1.3 remains
-the one database for a hand-off. Release 1.3 is rebuilt from its own
-commit b6f03f0.
+On that flow (runs place-22e, cts-22e and route-22j, in trial build
+folders) global routing ends without overflow after 19 extra iterations,
+and on its global routes the clock script passes every figure but one:
+clk_sys 3.39 ns with 0.42 ns of skew, clk_reg 2.80 ns, clk_shift in capture
+2.87 ns, the legs within 0.11 ns and the clock-network slew 0.59 ns.
+clk_smp's skew passes (0.53 ns), and its insertion is 4.47 ns against 3.5
+ns (review C1). Setup at ss there is -2.07 ns and hold at ff -0.05 ns,
+which is not near enough to zero to start detailed routing, so no run of
+the new flow has reached detailed routing, the ECO or sign-off. Every
+figure in the table above is release 1.3's, and release 1.3 remains the
+one database for a hand-off. Release 1.3 is rebuilt from its own commit
+b6f03f0.
 
 Release 1.3 was built as follows:
 
@@ -290,10 +293,11 @@ Weaknesses found so far and not yet answered by a test:
 - The router's region adjustment gave met2 a derated resource of 15.4
   million tracks for 1.26 million (GRT-0053), so one met2 reserve serves
   the whole core (review G7).
-- The clock-network slew at global route fails at the two taps of branch
-  2's last stage (0.788 ns at ss against 0.75 ns). Global routing gave
-  that net 2,221 um of guides for about 670 um between its pins: it
-  detours clock nets in the front end's strip (review G8). In a trial one
+- On route-22d the clock-network slew at global route failed at the two
+  taps of branch 2's last stage (0.788 ns at ss against 0.75 ns). Global
+  routing gave that net 2,221 um of guides for about 670 um between its
+  pins: it detours clock nets in the front end's strip (review G8); on
+  route-22j, with the shorter wiring, the slew passes (0.591 ns). In a trial one
   such net made a tap 1.3 ns late, and the balance at global route padded
   the whole domain up to it; the balance has no guard against that yet.
 - The flow's wire values were fitted on final-19's netlist; how closely the
