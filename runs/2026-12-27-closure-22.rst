@@ -273,6 +273,11 @@ place-22e's setting (commit after 5ebfd5f), since the clock figures are
 those of the issue's conditions and setup is repaired after routing in
 either case.
 
+The picture ``runs/2026-12-27-route-22j.png`` shows route-22j's global-route
+database by unit (``scripts/layout_picture.py --units``): the front end
+(green) fills x 0 to 700 um from y 130 to 2,260 um of the die, its
+corners included, and ``runs/2026-12-27-route-22d.png`` shows route-22d's.
+
 A trial with the clock nets allowed on met1 to met4 (route-22k, on
 route-22c's hold database, build ``p22g``) read clk_smp 5.320 ns with 0.958
 ns of skew, clk_sys 3.741 ns with 0.729 ns, clk_reg 4.575 ns and 1.075 ns
