@@ -275,7 +275,7 @@ either case.
 
 The picture ``runs/2026-12-27-route-22j.png`` shows route-22j's global-route
 database by unit (``scripts/layout_picture.py --units``): the front end
-(green) fills x 0 to 700 um from y 130 to 2,260 um of the die, its
+(green) fills the bounding box of its boxes, its
 corners included, and ``runs/2026-12-27-route-22d.png`` shows route-22d's.
 
 A trial with the clock nets allowed on met1 to met4 (route-22k, on
