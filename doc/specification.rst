@@ -644,7 +644,13 @@ them; four rounds at most, and a last one that only times
 (``balance_global.tcl``). In run route-22d the taps' leaves then lay within
 0.30 ns in clk_smp (4.708 to 5.008 ns), 0.26 ns in clk_sys and 0.28 ns in
 clk_reg, and the clock script at global route read clk_smp's skew 0.619 ns
-(1.193 ns before) and clk_sys's 0.431 ns at 3.492 ns of insertion.
+(1.193 ns before) and clk_sys's 0.431 ns at 3.492 ns of insertion. On the
+placement that keeps none of timing-driven placement's changes (run
+route-22j) it read clk_smp 4.466 ns with 0.531 ns of skew, clk_sys 3.393
+ns with 0.418 ns, clk_reg 2.795 ns and 0.591 ns of clock-network slew: every
+figure within its limit but clk_smp's insertion. The balance pads up to the
+latest tap without pads, so a tap made late by a detoured global route sets
+the whole domain's insertion (run record Closure-22, trial route-22h).
 
 Insertion budget
 ^^^^^^^^^^^^^^^^
