@@ -706,12 +706,12 @@ in run route-22d no pad lies on clk_smp's latest tap. C3 stays open for the
 clock-tree stage's own rounds, which still overshoot on placement
 estimates.
 
-Review of global routing, runs 21 and 22
+Review of global routing, runs 21 to 23
 ----------------------------------------
 
 Found by reading the logs, congestion reports and route guides of runs
-place-21, route-21 and route-21p and the trials of run record Closure-22.
-No reviewer outside the work read these rows.
+place-21, route-21 and route-21p and the trials of run records Closure-22
+and Closure-23. No reviewer outside the work read these rows.
 
 .. list-table::
    :header-rows: 1
@@ -759,13 +759,12 @@ No reviewer outside the work read these rows.
        about 1,000 um south of its lane (the worst path after a repair at
        global route, -3.68 ns). The steps, cut to bound the clk_smp reach,
        never held.
-     - Open. The front end's region needs to be one rectangle, or the
-       corners need placement blockages during global placement. Keeping
-       none of timing-driven placement's changes (place-22e) did not keep
-       the cells in; it shortened the wiring by a quarter and is kept for
-       its clock figures at global route (route-22j), at 1.3 ns of setup
-       with ideal clocks and 0.11 ns at global route.
-     - Place-22c and place-22e (run record Closure-22).
+     - Placement blockages close the corners during global placement,
+       and the steps are redrawn to 1.33 mm2 within 2,000 um of the
+       clk_smp controller's place in cts-22e, so that the placer's
+       density stays at 0.52.
+     - Trial gp-23 (33 of 55,472 front-end cells outside the boxes) and
+       place-23a (run record Closure-23).
    * - G5
      - medium
      - The sample pins on the west edge south of the region's lowest step
@@ -781,9 +780,12 @@ No reviewer outside the work read these rows.
        stages whose placement buffers drive global-route wire with up to
        0.87 ns of slew; the routing stage repairs nothing after global
        routing.
-     - Open. A repair after global routing took under two minutes on
-       route-22d and is to be added once G4's cells stay in their region.
-     - Trial on route-22d (``gr_repair.log`` of build ``p22d``).
+     - The routing stage repairs slew, capacitance and setup on the
+       global routes inside one incremental routing session, without
+       buffer removal, which on route-22d took the worst slack from
+       -2.06 to -4.15 ns at once.
+     - Route-23a: -1.888 to -0.171 ns at ss, TNS -142.75 to -0.61 ns
+       (run record Closure-23).
    * - G7
      - low
      - The router's region adjustment gave met2 a derated resource of
@@ -799,7 +801,17 @@ No reviewer outside the work read these rows.
        4,549 um of guides for 589 um (0.761 pF), and its tap came 1.3 ns
        after every other. The balance at global route then padded the
        whole domain up to that tap.
-     - Open. The clock nets need routes that global routing keeps short
-       (routed first, or with a rule that it honours), and the balance
-       must not pad a domain up to a tap that is late by its own wire.
-     - Route-22d and the trial route-22h (run record Closure-22).
+     - Open in part. The balance at global route takes no tap as its
+       target that leaves more than 0.25 ns after every other tap without
+       pads (FLW-0513). The detours themselves are not fixed.
+     - Route-22d and the trial route-22h (run record Closure-22); the
+       guard did not act on route-23a (Closure-23).
+   * - G9
+     - medium
+     - The balance at global route times the register taps only. On
+       route-23a clk_smp's latest sink is lane 0's macro clock pin at
+       4.689 ns, 0.15 ns after the latest register tap, and the domain's
+       skew fails (0.638 ns against 0.6 ns) where route-22j passed.
+     - Open. The macro clock buffers need a place in the balance (timed
+       and padded or trimmed with the taps).
+     - Route-23a's clock script at global route (run record Closure-23).

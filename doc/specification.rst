@@ -648,9 +648,25 @@ clk_reg, and the clock script at global route read clk_smp's skew 0.619 ns
 placement that keeps none of timing-driven placement's changes (run
 route-22j) it read clk_smp 4.466 ns with 0.531 ns of skew, clk_sys 3.393
 ns with 0.418 ns, clk_reg 2.795 ns and 0.591 ns of clock-network slew: every
-figure within its limit but clk_smp's insertion. The balance pads up to the
-latest tap without pads, so a tap made late by a detoured global route sets
-the whole domain's insertion (run record Closure-22, trial route-22h).
+figure within its limit but clk_smp's insertion. A tap that leaves more
+than 0.25 ns after every other tap without pads is taken to be late by its
+own wire, as a detoured net made one in trial route-22h, and is not a
+target. It is reported (FLW-0513), and its skew stays for the clock script.
+The macro clock buffers are not timed by the balance: in run route-23a
+clk_smp's latest sink was lane 0's macro clock pin, 0.15 ns after the
+latest register tap, and the domain's skew read 0.638 ns (run record
+Closure-23).
+
+Repair at global route
+^^^^^^^^^^^^^^^^^^^^^^
+
+After the balance the routing stage repairs slew and capacitance with the
+global-route margins of the correlation record and then setup, both on the
+global routes' parasitics and inside one incremental routing session, so
+that only the changed nets are routed again. Buffer removal is left out,
+since it took a long net's buffers out first in a trial and cost 2.1 ns
+that the later moves never recovered. In run route-23a the repair took
+setup at ss from -1.888 to -0.171 ns (TNS -142.75 to -0.61 ns).
 
 Insertion budget
 ^^^^^^^^^^^^^^^^
@@ -718,12 +734,13 @@ structure.
 
 The front end (sample inputs to the derotator, the timing loop and the code
 correlator) is placed by a region in the west strip beside the west lane
-column, x 0 to 700 um and y 282 to 2,250 um of the core (boxes of 1.19 mm2,
-stepped at the south-west and north-west corners; the placer holds the
-front end to their bounding box and not to the steps, run record
-Closure-22), and the back end
-(copy write, correlator, response, tap output and the registers) in the
-north strip above the macros. The regions hold for global placement only.
+column, x 0 to 700 um and y 142 to 2,250 um of the core, in boxes of 1.33
+mm2 that step down to the south-west so that every point lies within
+2,000 um of the clk_smp controller. The placer holds a group only to the
+bounding box of its boxes, so placement blockages close the corners
+outside the steps (run record Closure-23). The back end
+(copy write, correlator, response, tap output and the registers) is placed
+in the north strip above the macros. The regions hold for global placement only.
 
 
 Release 1.3 as built

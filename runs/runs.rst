@@ -206,4 +206,21 @@ route-22j              global routing and  -2.07     -106.49     -0.05      0 af
 route-22k              as route-22d with   -2.57     -76.87      -0.23      0           --         clk_smp 5.32 / 0.96 ns,   ``2026-12-27-closure-22.rst``
                        clock nets on met1                                                          slew 1.08 ns
                        to met4 (trial)
+place-23a              as 22e, corners     -2.34     -64.05      not read   --          --         3.29 m legalised HPWL;    ``2026-12-27-closure-23.rst``
+                       blocked, steps                                                              89 minutes
+                       redrawn (1.33 mm2)
+cts-23a                clock-tree stage,   -1.28     -19.86      +0.04      --          --         clk_smp 4.29 ns (stage    ``2026-12-27-closure-23.rst``
+                       propagated clocks                                                           report, latest sink)
+gr-repair-22j          repair at global    -0.46     -1.25       -0.05      --          --         3 minutes at four         ``2026-12-27-closure-23.rst``
+                       route on route-22j                                                          threads
+                       (trial),
+                       global-route RC
+route-23a              global routing,     -0.19     -0.74       -0.03      0           --         clk_smp 4.69 / 0.64 ns    ``2026-12-27-closure-23.rst``
+                       balance and                                                                 (fail); clk_sys,
+                       repair, global-                                                             clk_reg, slew pass
+                       route RC                                                                    (clock script)
+route-22r              detailed routing    -0.18     -0.29       -0.00      0           0          6,584 s at six threads    ``2026-12-27-closure-23.rst``
+                       of gr-repair-22j                                                            with three antenna
+                       (measurement),                                                              rounds
+                       extracted
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

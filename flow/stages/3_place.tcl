@@ -84,21 +84,18 @@ utl::info FLW 323 "[llength $capture_registers] read capture registers set at th
 # that the samples, the loop and each domain's tree stay short. Without them
 # the front end spread over the whole west edge. The front end's boxes step
 # down towards the south-west so that every part lies within 2,000 um
-# (Manhattan) of the clk_smp controller at the channel junction (about
-# x 1,384, y 1,398), which bounds the tree's longest branch. They give
-# 0.99 mm2 for 0.47 mm2 of cells, which the placer's padding raises to a
-# density of about 0.67 there.
+# (Manhattan) of the place that the clock-tree stage chose for the clk_smp
+# controller in run cts-22e (x 920, y 1,731), which bounds the tree's
+# longest branch; the farthest clk_smp sink there was 2,343 um away. They
+# give 1.33 mm2 for 0.45 mm2 of cells, and the placer's padding raises the
+# density there to 0.52.
 # The placer honours only exclusive regions, and the legaliser would then
 # push every later buffer out of them, so the regions hold for global
-# placement only and are removed before repair. The placer held the group
-# to the bounding box of its boxes, not to the steps: in run place-22c
-# 8,194 front-end cells lay in the corners that the steps leave out, and
-# only 515, mostly buffers of the repair after global placement, outside
-# that bounding box (7,538 and 162 in place-22e). The steps bound nothing.
+# placement only and are removed before repair.
 set core [$block getCoreArea]
 set region_boxes [dict create \
-  front_end {{0 782 100 2014} {100 682 200 2114} {200 582 300 2214} {300 482 400 2250}
-             {400 382 500 2250} {500 282 700 2250}} \
+  front_end {{0 642 100 2250} {100 542 200 2250} {200 442 300 2250} {300 342 400 2250}
+             {400 242 500 2250} {500 142 700 2250}} \
   back_end  {{0 2260 2300 2989}}]
 set region_members [dict create \
   front_end {u_front_end/*} \
@@ -135,6 +132,35 @@ dict for {name boxes} $region_boxes {
 }
 close $region_report
 
+# The placer holds a group to the bounding box of its region's boxes, not to
+# the boxes: in run place-22e 7,538 front-end cells lay in the corners that
+# the steps leave out. Those corners are closed by placement blockages for
+# global placement only. In a short global placement to an overflow of 0.3
+# with them (trial gp-23), 33 of 55,472 front-end cells lay outside the
+# boxes.
+set corner_blockages {}
+set corner_report [open $report_dir/corner_blockages.txt w]
+dict for {name boxes} $region_boxes {
+  set x_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach {b0 b1} [list $y_low $y0 $y1 $y_high] {
+      if {$b1 <= $b0} {
+        continue
+      }
+      set blockage [odb::dbBlockage_create $block \
+        [expr {[$core xMin] + round($x0 * $dbu)}] [expr {[$core yMin] + round($b0 * $dbu)}] \
+        [expr {min([$core xMax], [$core xMin] + round($x1 * $dbu))}] [expr {min([$core yMax], [$core yMin] + round($b1 * $dbu))}]]
+      lappend corner_blockages $blockage
+      puts $corner_report [format "%-10s blockage x %6.1f to %6.1f, y %7.1f to %7.1f um" $name $x0 $x1 $b0 $b1]
+    }
+  }
+}
+close $corner_report
+utl::info FLW 324 "[llength $corner_blockages] placement blockages close the regions' corners for global placement"
+
 # global placement
 # Timing-driven placement took the worst functional path (the timing loop to
 # its lane replicas) from -5.2 to -2.3 ns but adds about 25 minutes, more than
@@ -157,6 +183,9 @@ if {$global_stop} {
 foreach name [dict keys $region_boxes] {
   odb::dbGroup_destroy [$block findGroup $name]
   odb::dbRegion_destroy [$block findRegion $name]
+}
+foreach blockage $corner_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 foreach register $capture_registers {
   $register setPlacementStatus PLACED

@@ -115,13 +115,30 @@ dict for {layer length} $trunk_layers {
 close $layer_report
 utl::info FLW 503 "clock trunk guides in um: [dict map {layer length} $trunk_layers {expr {round($length / double($dbu))}}]"
 
-# timing at global route
-# Repair after global routing routes each changed net again at once. On
-# route-8a and route-9 repair_design had not finished 7,000 of 90,574 nets
-# after 45 to 90 minutes, so timing and electrical repair are left to the
-# ECO, which repairs on the extracted routed database.
+# repair at global route
+# Slew, capacitance and setup are repaired on the global routes' parasitics
+# with the margins of the correlation record, inside one incremental
+# routing session, so that only the nets that changed are routed again.
+# In route-8a and route-9 repair_design ran outside such a session and had
+# not finished 7,000 of 90,574 nets after 45 to 90 minutes. On route-22j's
+# database (trial gr-repair-22j, four threads) repair_design took 33 s and
+# repair_timing 146 s, and setup at ss went from -2.071 ns (TNS -106.5 ns)
+# to -0.457 ns (TNS -1.25 ns) with hold at ff unchanged (-0.054 ns).
+# Buffer removal is skipped: in the trial on route-22d it removed two
+# buffers of a long net first, which took the worst slack from -2.06 to
+# -4.15 ns, and the later rounds never recovered it (-3.66 ns). The clock
+# nets are not touched by either command.
 estimate_parasitics -global_routing
 report_corner_timing $report_dir/timing_global_before_repair.txt
+global_route -start_incremental
+repair_design -slew_margin $global_route_slew_margin -cap_margin $global_route_cap_margin
+repair_timing -setup -setup_margin $global_route_setup_margin -repair_tns 100 -skip_buffer_removal
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corner_timing $report_dir/timing_global_after_repair.txt
 
 # antennas
 # The run-time SRAM abstract carries gate areas on its inputs, so nets into

@@ -1,0 +1,174 @@
+Closure-23: the front end held to its steps, and repair at global route
+========================================================================
+
+Run record Closure-22 ended with the adopted flow (place-22e, route-22j)
+at -2.07 ns of setup at ss on the global routes and with three open rows
+of the review of global routing: the placer held the front end to the
+bounding box of its stepped boxes (G4), the routing stage repaired nothing
+after global routing (G6), and the balance at global route had no guard
+against a tap made late by its own wire (G8). This record closes the
+first two at their cause and adds the guard. The runs were made in trial
+build folders with the stage scripts called directly (``build/t23gp``,
+``build/p23a``, ``build/p22r``), each from the database named as its start.
+The flow as it stands after them is the commit of this record.
+
+Corner blockages during global placement
+----------------------------------------
+
+Global placement keeps a group inside the bounding box of its region's
+boxes and does not see the steps between them (place-22e: 7,538 front-end
+cells in the corners). The placement stage now closes every part of that
+bounding box that no box covers with a placement blockage, for global
+placement only, and removes the blockages with the regions. A short
+global placement to an overflow of 0.3 on place-22e's floorplan (trial
+gp-23) left 81 of 55,472 front-end cells outside the old steps, and 33
+outside the redrawn ones.
+
+With the steps honoured, the old boxes (1.19 mm2) gave the placer too
+little room, as in place-21::
+
+    [WARNING GPL-0302] Target density 0.5000 is too low for the available free area.
+    Automatically adjusting to uniform density 0.5800.
+
+so the steps were redrawn from the place of the clk_smp controller that
+the clock-tree stage chose in cts-22e (x 920, y 1,731): every point of the
+boxes lies within 2,000 um of it (Manhattan), the south-west steps run
+down to y 142 um, and the north-west cut is gone. The boxes give 1.33 mm2,
+and the placer raises the density only to 0.52.
+
+=========  ==================================  ========  ===========  ========  =========
+run        front end                           region    legalised    WNS (ns)  TNS (ns)
+                                               (mm2)     HPWL (m)
+=========  ==================================  ========  ===========  ========  =========
+place-22e  bounding box of the old steps       1.38      3.21         -1.89     -93.49
+           (7,538 cells in the corners)
+place-23a  redrawn steps, corners blocked      1.33      3.29         -2.34     -64.05
+=========  ==================================  ========  ===========  ========  =========
+
+Slack is at ss with ideal clocks (``reports/3_place/timing.txt``). The
+stage took 5,325 s at eight threads, beside a detailed routing at six.
+The picture ``runs/2026-12-27-route-23a.png`` (cells by unit, route-23a's
+global-route database) shows the front end in its steps.
+
+The clock-tree stage on place-23a (cts-23a) read -1.283 ns of setup at ss
+(TNS -19.86 ns) against -1.527 ns on cts-22e, and +0.044 ns of hold at ff.
+It set the clk_smp controller 110 um further east than in cts-22e::
+
+    u_smp_clock   27 cells moved to x  1030.1 y  1730.9, legs  1814 and  1410 um, farthest sink  2233 um
+
+(cts-22e: x 920.1, legs 1,704 and 1,520 um, farthest sink 2,343 um).
+
+Repair at global route
+----------------------
+
+The routing stage now runs ``repair_design`` with the correlation's
+global-route margins and ``repair_timing -setup`` on the global routes'
+parasitics after the tap balance, inside one incremental routing session.
+A first trial on route-22d (Closure-22) lost 2.1 ns at once because the
+repair removed two buffers of a long net and never recovered them::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -2.056 | ...
+      10* |       2 |       7 |        0 |      0 |     0 |    -0.0% |   -4.150 | ...
+
+so buffer removal is skipped. On route-22j's database (trial
+gr-repair-22j, four threads) repair_design took 33 s and repair_timing
+146 s:
+
+=================  ==============  ==============  ================
+database           setup ss (ns)   TNS ss (ns)     hold ff (ns)
+=================  ==============  ==============  ================
+route-22j          -2.071          -106.49         -0.054
+gr-repair-22j      -0.457          -1.25           -0.054
+route-23a, before  -1.888          -142.75         -0.034
+route-23a, after   -0.171          -0.61           -0.034
+route-23a, final   -0.186          -0.74           -0.034
+=================  ==============  ==============  ================
+
+Route-23a is place-23a's clock-tree and hold stages routed globally by the
+new stage (735 s at eight threads), "final" after antenna repair
+(``reports/5_route/timing_global*.txt``). Global routing ended without
+overflow. Repair found 291 slew violations (273 cells resized, 45 buffers)
+and 252 failing endpoints (150 buffers, 767 cells resized, 153 pin swaps,
+one clone). The routing stage's own log of route-23a was overwritten by
+the detailed routing started from the same folder; the figures above come
+from its reports and from the lines read off the log while it ran.
+
+The 20 worst endpoints left on route-23a's global routes are all in the
+product stages of the derotators (lane 2 ``yi_sine_2``, -0.186 ns; lane 5
+``yq_sine_2``, -0.098 ns) and the Farrow interpolators (``curve_2`` and
+``linear_2``, down to -0.050 ns) and in the configuration copy into the
+timing loop (``rate_part``, -0.034 ns).
+
+Clocks at global route
+----------------------
+
+The clock script on route-23a's global routes (``check_clock_global.log``),
+func at ss, against route-22j:
+
+=============================  ==============  ==============  =======
+figure                         route-22j       route-23a       limit
+=============================  ==============  ==============  =======
+clk_smp insertion / skew       4.466 / 0.531   4.689 / 0.638   3.5 / 0.6
+clk_sys insertion / skew       3.393 / 0.418   3.334 / 0.461   3.5 / 0.6
+clk_reg insertion              2.795           2.833           3.5
+clk_shift insertion, capture   2.874           2.914           3.5
+legs, u_smp_clock / sys        0.102 / 0.005   0.034 / 0.117   0.3
+clock-network slew             0.591           0.630           0.75
+=============================  ==============  ==============  =======
+
+Every figure passes at ff. clk_smp's latest sink is now lane 0's macro
+clock pin (``u_fold/lane[0].u_lane/u_ram/macro/clk0``, 4.689 ns), at the
+south end of the west column, 150 ps after the latest register tap (4.535
+ns): the balance at global route times the register taps and not the
+macro clock buffers, and the controller stands further from that macro
+than in cts-22e. clk_smp's skew therefore fails at global route (0.638 ns)
+where it passed on route-22j. The insertion stays over its limit for the
+cause of review row C1.
+
+The balance's first round changed 35 taps, its second none. The new guard
+(a tap more than 0.25 ns after every other tap without pads is no target,
+FLW-0513) did not act on route-23a.
+
+Detailed routing on the new stage
+---------------------------------
+
+Neither database meets the issue's condition for detailed routing (clk_smp
+insertion at global route), so the detailed routes below are measurements
+of routing time and of the global-route estimate, not candidates for a
+release.
+
+Route-22r routed gr-repair-22j's database in detail at six threads: 2,748
+s to no violations, then three antenna rounds with detailed routing each,
+6,584 s in all, with no antenna violation left. Extracted, its functional
+setup at ss is -0.176 ns (TNS -0.29 ns) and hold at ff -0.004 ns, where the
+global routes read -0.457 ns; the global-route estimate is 0.28 ns
+pessimistic at the worst endpoint, as the correlation record expects. The
+ECO's timing sessions (``reports/6_eco/timing_*.txt``) left func at -0.077
+ns and capture at -0.223 ns (three endpoints) before their changes were
+routed, and repaired 84 hold misses in shift.
+
+Product stages in the RTL (trial, not on main)
+----------------------------------------------
+
+The paths left at global route are the ones finding 4 of the issue asks
+to fix in the RTL. A trial on branch ``rtl-products-23`` forms the
+derotator's products from radix-8 digits of the table magnitude with one,
+three, five and seven times the sample registered in stage 1, and the
+Farrow's from radix-4 digits. On zero-wire synthesis timing at ss (trial
+rtl-h23) the derotator's products moved from +0.99 to +3.89 ns (sine) and
++1.11 to +3.60 ns (cosine), the Farrow's curve from +2.47 to +2.81 ns and
+linear from +2.37 to +3.40 ns, for 550 more cells. The derotator is proven
+equal to the frozen RTL on every cycle for lanes 0 and 5 by k-induction.
+The Farrow's induction was undecided after 38 minutes, which is no proof,
+mutants were not run, the derotator keeps one value that is never read,
+and one synthesis of the same logic written differently moved the
+derotator's slack by about 1 ns. It is not merged.
+
+Not run
+-------
+
+The ECO, the final stage and sign-off were not run on route-23a, whose
+detailed routing was still running when this record was written. The
+clock script after detailed routing was not run on either database. The
+placement density with the redrawn steps was not judged for detailed
+routability beyond global routing.

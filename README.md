@@ -132,18 +132,33 @@ routing, runs 21 and 22):
 - Timing-driven placement keeps none of its repair rounds' changes, which
   shortened the wiring by a quarter and the clock with it (run place-22e).
 
-On that flow (runs place-22e, cts-22e and route-22j, in trial build
-folders) global routing ends without overflow after 19 extra iterations,
-and on its global routes the clock script passes every figure but one:
-clk_sys 3.39 ns with 0.42 ns of skew, clk_reg 2.80 ns, clk_shift in capture
-2.87 ns, the legs within 0.11 ns and the clock-network slew 0.59 ns.
-clk_smp's skew passes (0.53 ns), and its insertion is 4.47 ns against 3.5
-ns (review C1). Setup at ss there is -2.07 ns and hold at ff -0.05 ns,
-which is not near enough to zero to start detailed routing, so no run of
-the new flow has reached detailed routing, the ECO or sign-off. Every
-figure in the table above is release 1.3's, and release 1.3 remains the
-one database for a hand-off. Release 1.3 is rebuilt from its own commit
-b6f03f0.
+Since then (run record Closure-23, review rows G4, G6, G8 and G9):
+
+- Placement blockages close the corners of the front end's stepped boxes
+  during global placement, since the placer holds a group only to the
+  bounding box of its boxes. The steps are redrawn within 2,000 um of the
+  clk_smp controller (1.33 mm2, placement density 0.52).
+- The routing stage repairs slew, capacitance and setup on the global
+  routes' parasitics after the tap balance, in one incremental routing
+  session, without buffer removal.
+- The balance at global route takes no tap as its target that is more than
+  0.25 ns later than every other tap without pads.
+
+On that flow (runs place-23a, cts-23a and route-23a, in trial build
+folders) global routing ends without overflow, and setup at ss on the
+global routes goes from -1.89 ns to -0.19 ns (TNS -0.74 ns) with the
+repair; hold at ff is -0.03 ns. The remaining paths are the product stages
+of the derotators and Farrow interpolators. The clock script on the global
+routes passes clk_sys (3.33 ns, skew 0.46 ns), clk_reg (2.83 ns),
+clk_shift in capture (2.91 ns), the legs (within 0.12 ns) and the
+clock-network slew (0.63 ns), and fails clk_smp: 4.69 ns of insertion
+against 3.5 ns (review C1) and 0.64 ns of skew against 0.6 ns, set by lane
+0's macro clock pin, which the balance does not time (G9). Detailed
+routing of a database of the same stages (route-22r) read -0.18 ns of
+setup extracted, 0.28 ns better than its global routes. No run of the new
+flow has reached sign-off, every figure in the table above is release
+1.3's, and release 1.3 remains the one database for a hand-off. Release
+1.3 is rebuilt from its own commit b6f03f0.
 
 Release 1.3 was built as follows:
 
@@ -277,16 +292,12 @@ Weaknesses found so far and not yet answered by a test:
   final-19's routing took 0.13 ns, a branch's last stage does not count its
   taps' load, and the high phase of the new tree has not been simulated
   (review C3, C4, C6 and C9).
-- The routing stage does not repair slew, capacitance or fanout after
-  global routing on its parasitics; that repair is left to the ECO on the
-  extraction (review V5, G6). A trial repair on route-22d's global routes
-  took under two minutes and lowered TNS from -77.8 to -42.5 ns, but WNS
-  fell from -1.96 to -3.68 ns on a net of a gate that placement had left
-  1,000 um from its lane (review G4).
-- The placer holds a group to the bounding box of its region's boxes and
-  not to their steps, so the front end's stepped boxes never bounded its
-  reach: 8,194 front-end cells of place-22c lay in the corners that the
-  steps leave out (review G4).
+- The repair at global route leaves the product stages of the derotators
+  and Farrow interpolators up to 0.19 ns short at ss on route-23a. A
+  trial of shallower product stages in the RTL (branch rtl-products-23)
+  gains 2.5 to 2.9 ns on the derotators and 0.3 to 1.0 ns on the Farrow
+  in synthesis, but its Farrow proof was undecided and its mutants were
+  not run, so it is not on main (run record Closure-23).
 - The sample pins south of the front end's lowest step send their nets
   north along the west edge, where the last overflow of route-22f lay
   (review G5).
@@ -299,7 +310,12 @@ Weaknesses found so far and not yet answered by a test:
   pins: it detours clock nets in the front end's strip (review G8); on
   route-22j, with the shorter wiring, the slew passes (0.591 ns). In a trial one
   such net made a tap 1.3 ns late, and the balance at global route padded
-  the whole domain up to it; the balance has no guard against that yet.
+  the whole domain up to it. The balance now takes no such tap as its
+  target, but the detours remain.
+- The balance at global route times the register taps and not the macro
+  clock buffers. On route-23a clk_smp's latest sink is lane 0's macro
+  clock pin, 0.15 ns after the latest register tap, and the skew fails at
+  global route (review G9).
 - The flow's wire values were fitted on final-19's netlist; how closely the
   clock-tree stage now predicts routed slack and slew has not been measured
   on a routed run of the new flow.
