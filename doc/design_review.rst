@@ -808,10 +808,12 @@ and Closure-23. No reviewer outside the work read these rows.
        guard did not act on route-23a (Closure-23).
    * - G9
      - medium
-     - The balance at global route times the register taps only. On
+     - The balance at global route timed the register taps only. On
        route-23a clk_smp's latest sink is lane 0's macro clock pin at
        4.689 ns, 0.15 ns after the latest register tap, and the domain's
        skew fails (0.638 ns against 0.6 ns) where route-22j passed.
-     - Open. The macro clock buffers need a place in the balance (timed
-       and padded or trimmed with the taps).
-     - Route-23a's clock script at global route (run record Closure-23).
+     - The balance at global route times and pads or trims the macro taps
+       with the register taps. Lane 0's macro tap had kept two pads of the
+       clock-tree stage (0.86 ns).
+     - Route-23b: clk_smp skew 0.505 ns and insertion 4.556 ns at global
+       route (run record Closure-23).

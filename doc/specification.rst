@@ -652,10 +652,11 @@ figure within its limit but clk_smp's insertion. A tap that leaves more
 than 0.25 ns after every other tap without pads is taken to be late by its
 own wire, as a detoured net made one in trial route-22h, and is not a
 target. It is reported (FLW-0513), and its skew stays for the clock script.
-The macro clock buffers are not timed by the balance: in run route-23a
-clk_smp's latest sink was lane 0's macro clock pin, 0.15 ns after the
-latest register tap, and the domain's skew read 0.638 ns (run record
-Closure-23).
+The macro taps are timed and padded or trimmed with the register taps.
+Left out (run route-23a), lane 0's macro tap kept two pads of the
+clock-tree stage, its macro clock pin came 0.15 ns after every register,
+and clk_smp's skew read 0.638 ns; with them, 0.505 ns (route-23b, run
+record Closure-23).
 
 Repair at global route
 ^^^^^^^^^^^^^^^^^^^^^^

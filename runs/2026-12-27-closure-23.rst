@@ -129,13 +129,46 @@ The balance's first round changed 35 taps, its second none. The new guard
 (a tap more than 0.25 ns after every other tap without pads is no target,
 FLW-0513) did not act on route-23a.
 
+The clock path to that pin shows the cause. Lane 0's macro tap still
+carried the two pads that the clock-tree stage gave it on placement
+estimates (0.86 ns), because the balance at global route matched only the
+register taps' names::
+
+    smp_clock_branch_8_stage_1/X (sky130_fd_sc_hd__clkbuf_16)     3.448
+    smp_clock_macro_tap_11_pad_1/X (sky130_fd_sc_hd__clkbuf_4)    4.009
+    smp_clock_macro_tap_11_pad_2/X (sky130_fd_sc_hd__clkbuf_4)    4.304
+    smp_clock_macro_tap_11/Y (sky130_fd_sc_hd__clkinv_8)          4.473
+    macro_clock_buffer_11/X (sky130_fd_sc_hd__clkbuf_8)           4.739
+
+The balance now times and pads or trims the macro taps with the register
+taps. Route-23b is the routing stage so changed on cts-23a's hold
+database: the first round took one pad off ``smp_clock_macro_tap_11`` and
+off four register taps and padded 35 early taps, and global routing
+ended without overflow after 9 extra iterations (demand 583,038 tracks,
+939 s at three threads). Setup is as on route-23a (-0.186 ns, TNS -0.739
+ns). The clock script on its global routes:
+
+=============================  ==============  ==============  =======
+figure, func at ss             route-23a       route-23b       limit
+=============================  ==============  ==============  =======
+clk_smp insertion / skew       4.689 / 0.638   4.556 / 0.505   3.5 / 0.6
+clk_sys insertion / skew       3.334 / 0.461   3.334 / 0.461   3.5 / 0.6
+clk_shift insertion, capture   2.914           2.914           3.5
+clock-network slew             0.630           0.630           0.75
+=============================  ==============  ==============  =======
+
+clk_smp's skew passes again, and its latest sink is lane 0's other macro
+clock pin (``clk1``, 4.556 ns). Only clk_smp's insertion fails, for the
+cause of review row C1.
+
 Detailed routing on the new stage
 ---------------------------------
 
-Neither database meets the issue's condition for detailed routing (clk_smp
+No database meets the issue's condition for detailed routing (clk_smp
 insertion at global route), so the detailed routes below are measurements
 of routing time and of the global-route estimate, not candidates for a
-release.
+release. Route-23a's detailed routing was stopped after 40 minutes when
+route-23b replaced it.
 
 Route-22r routed gr-repair-22j's database in detail at six threads: 2,748
 s to no violations, then three antenna rounds with detailed routing each,
@@ -167,7 +200,7 @@ derotator's slack by about 1 ns. It is not merged.
 Not run
 -------
 
-The ECO, the final stage and sign-off were not run on route-23a, whose
+The ECO, the final stage and sign-off were not run on route-23b, whose
 detailed routing was still running when this record was written. The
 clock script after detailed routing was not run on either database. The
 placement density with the redrawn steps was not judged for detailed

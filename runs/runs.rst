@@ -219,6 +219,9 @@ route-23a              global routing,     -0.19     -0.74       -0.03      0   
                        balance and                                                                 (fail); clk_sys,
                        repair, global-                                                             clk_reg, slew pass
                        route RC                                                                    (clock script)
+route-23b              as 23a, macro taps  -0.19     -0.74       -0.03      0 after 9   --         clk_smp 4.56 / 0.51 ns    ``2026-12-27-closure-23.rst``
+                       in the balance at                                                           (insertion fails);
+                       global route                                                                other figures pass
 route-22r              detailed routing    -0.18     -0.29       -0.00      0           0          6,584 s at six threads    ``2026-12-27-closure-23.rst``
                        of gr-repair-22j                                                            with three antenna
                        (measurement),                                                              rounds

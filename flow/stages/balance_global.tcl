@@ -9,7 +9,9 @@
 # in a session of its own at ss, and the clock-tree stage's rule is applied
 # once more: a padded tap later than the latest tap without pads loses a
 # pad, an early tap gets the pads that cannot overshoot, and a trimmed tap
-# is not padded again. Each round's edits are legalised and routed
+# is not padded again. The macro taps count as taps: left out, lane 0's
+# macro tap kept the two pads of the clock-tree stage and its macro clock
+# pin came 0.15 ns after every register (route-23a). Each round's edits are legalised and routed
 # incrementally before the next round times them. The last round only
 # times, and its spread is reported.
 
@@ -42,7 +44,7 @@ proc global_tap_latencies {names} {
 set balance_script_dir [file dirname [info script]]
 set global_taps [dict create smp_clock {} sys_clock {} reg_clock {}]
 foreach inst [$block getInsts] {
-  if {[regexp {^(smp_clock|sys_clock|reg_clock)_tap_\d+$} [$inst getName] -> domain]} {
+  if {[regexp {^(smp_clock|sys_clock|reg_clock)_(?:macro_)?tap_\d+$} [$inst getName] -> domain]} {
     dict lappend global_taps $domain [$inst getName]
   }
 }

@@ -142,20 +142,20 @@ Since then (run record Closure-23, review rows G4, G6, G8 and G9):
   routes' parasitics after the tap balance, in one incremental routing
   session, without buffer removal.
 - The balance at global route takes no tap as its target that is more than
-  0.25 ns later than every other tap without pads.
+  0.25 ns later than every other tap without pads, and it times and pads
+  or trims the macro taps with the register taps.
 
-On that flow (runs place-23a, cts-23a and route-23a, in trial build
+On that flow (runs place-23a, cts-23a and route-23b, in trial build
 folders) global routing ends without overflow, and setup at ss on the
 global routes goes from -1.89 ns to -0.19 ns (TNS -0.74 ns) with the
 repair; hold at ff is -0.03 ns. The remaining paths are the product stages
 of the derotators and Farrow interpolators. The clock script on the global
 routes passes clk_sys (3.33 ns, skew 0.46 ns), clk_reg (2.83 ns),
-clk_shift in capture (2.91 ns), the legs (within 0.12 ns) and the
-clock-network slew (0.63 ns), and fails clk_smp: 4.69 ns of insertion
-against 3.5 ns (review C1) and 0.64 ns of skew against 0.6 ns, set by lane
-0's macro clock pin, which the balance does not time (G9). Detailed
-routing of a database of the same stages (route-22r) read -0.18 ns of
-setup extracted, 0.28 ns better than its global routes. No run of the new
+clk_shift in capture (2.91 ns), the legs (within 0.12 ns), the
+clock-network slew (0.63 ns) and clk_smp's skew (0.51 ns), and fails
+clk_smp's insertion: 4.56 ns against 3.5 ns (review C1). Detailed
+routing of route-22j's global routes after the same repair (route-22r)
+read -0.18 ns of setup extracted, 0.28 ns better than its global routes. No run of the new
 flow has reached sign-off, every figure in the table above is release
 1.3's, and release 1.3 remains the one database for a hand-off. Release
 1.3 is rebuilt from its own commit b6f03f0.
@@ -312,10 +312,6 @@ Weaknesses found so far and not yet answered by a test:
   such net made a tap 1.3 ns late, and the balance at global route padded
   the whole domain up to it. The balance now takes no such tap as its
   target, but the detours remain.
-- The balance at global route times the register taps and not the macro
-  clock buffers. On route-23a clk_smp's latest sink is lane 0's macro
-  clock pin, 0.15 ns after the latest register tap, and the skew fails at
-  global route (review G9).
 - The flow's wire values were fitted on final-19's netlist; how closely the
   clock-tree stage now predicts routed slack and slew has not been measured
   on a routed run of the new flow.
