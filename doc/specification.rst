@@ -729,9 +729,11 @@ through the controller to the far corners of the front end the clock
 travels about 3.9 mm, and the leg rule fixes the controller's place. clk_sys
 meets its limit at this stage with 0.2 ns in hand, and clk_reg and
 ``clk_shift`` in capture with 0.16 ns, which routing may take. None of the
-figures here were routed. The routed figures come from the clock script at
-global route and after detailed routing, and neither was run on this
-structure.
+figures here were routed. On the global routes of run route-23b the clock
+script reads clk_smp 4.556 ns with 0.505 ns of skew, and on the extraction
+of route-22r's final stage, the first run of this structure through
+detailed routing and the ECO, 4.321 ns with 0.533 ns (clk_sys 3.344 ns,
+clk_reg 2.673 ns, clk_shift in capture 2.782 ns; run record Closure-23).
 
 The front end (sample inputs to the derotator, the timing loop and the code
 correlator) is placed by a region in the west strip beside the west lane

@@ -178,7 +178,61 @@ global routes read -0.457 ns; the global-route estimate is 0.28 ns
 pessimistic at the worst endpoint, as the correlation record expects. The
 ECO's timing sessions (``reports/6_eco/timing_*.txt``) left func at -0.077
 ns and capture at -0.223 ns (three endpoints) before their changes were
-routed, and repaired 84 hold misses in shift.
+routed, and repaired 84 hold misses in shift. The rest of the chain ran to
+its end at six threads: ``6_eco`` 2,627 s (routing clean, one antenna
+round), ``6_eco_antenna`` 123 s and ``6_final`` 394 s, and the GDS was
+streamed with the flow's script outside make. On the final database
+(route-22r's chain, ``reports/6_final/timing.txt`` and the clock script on
+its extraction):
+
+=============================  ==============  ==============  =======
+figure                         final-19        route-22r,      limit
+                               (release 1.3)   final stage
+=============================  ==============  ==============  =======
+setup at ss, func              -1.00           -0.062          0
+hold at ff                     pass            +0.050          0
+clk_smp insertion / skew       4.66 / 0.457    4.321 / 0.533   3.5 / 0.6
+clk_sys insertion / skew       3.93 / 0.423    3.344 / 0.396   3.5 / 0.6
+clk_reg insertion              not read        2.673           3.5
+clk_shift insertion, capture   3.42            2.782           3.5
+legs, u_smp_clock / sys        not read        0.051 / 0.042   0.3
+clock-network slew             0.96 (8 pins)   0.606           0.75
+=============================  ==============  ==============  =======
+
+Every clock figure passes at ff. The final stage reports one pin at the
+slew limit (``u_fold/lane[2].u_lane/wire35448/A``, 0.75 ns, slack -0.00).
+Route-22r's database is not what ``make`` builds from main (its repair ran
+after the antenna repair of route-22j, and route-22j's balance did not
+time the macro taps), so it is no release candidate.
+
+Sign-off on route-22r's final database
+--------------------------------------
+
+``signoff run signoff/cpi.toml -D build=build/p22r -j 6 --only
+logic,layout,decks,timing`` (the function group, which judges the RTL and
+the bench and not the layout, and the project group were left out, so the
+verdict is partial). Against release 1.3's open rows:
+
+===============  =============================  =================================
+check            final-19 (release 1.3)         route-22r's final stage
+===============  =============================  =================================
+slack            setup -0.998 ns at ss, 63 and  setup -0.063 ns at ss in func and
+                 48 endpoints in func and       capture, 3 endpoints (TNS -0.125
+                 capture                        ns), lane 2's derotator products;
+                                                hold passes everywhere
+electrical       slew over 0.75 ns at 1,299     slew 0.7549 ns at one pin at ss;
+                 pins at ss, capacitance at 6   capacitance 31.17 fF at one SRAM
+                 pins, up to 128.3 fF           ``dout1`` pin (limit 27.56 fF)
+clocks           open                           every item passes
+===============  =============================  =================================
+
+The clocks check's only failure is that its pending row names failures
+that no longer occur. Size, structure, equivalence, antenna, placement,
+crossings, grid, power, parasitics, macros, corners, IR drop, exceptions,
+constrained, sdc, routing, rtl, LVS and DRC pass (DRC took 4,017 s of the
+run). The verdict line::
+
+    SIGNOFF FAIL cpi (not signed off): 19 passed; failed: clocks; open: slack, electrical; not applicable: frozen; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
 Product stages in the RTL (trial, not on main)
 ----------------------------------------------

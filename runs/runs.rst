@@ -226,4 +226,8 @@ route-22r              detailed routing    -0.18     -0.29       -0.00      0   
                        of gr-repair-22j                                                            with three antenna
                        (measurement),                                                              rounds
                        extracted
+final-22r              route-22r with the  -0.06     -0.13       +0.05      0           0          sign-off without the      ``2026-12-27-closure-23.rst``
+                       ECO and the final                                                           function and project
+                       stage (trial),                                                              groups: open slack and
+                       extracted                                                                   electrical, clocks pass
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

@@ -154,10 +154,17 @@ routes passes clk_sys (3.33 ns, skew 0.46 ns), clk_reg (2.83 ns),
 clk_shift in capture (2.91 ns), the legs (within 0.12 ns), the
 clock-network slew (0.63 ns) and clk_smp's skew (0.51 ns), and fails
 clk_smp's insertion: 4.56 ns against 3.5 ns (review C1). Detailed
-routing of route-22j's global routes after the same repair (route-22r)
-read -0.18 ns of setup extracted, 0.28 ns better than its global routes. No run of the new
-flow has reached sign-off, every figure in the table above is release
-1.3's, and release 1.3 remains the one database for a hand-off. Release
+routing of route-22j's global routes after the same repair, with the ECO
+and the final stage (route-22r, a trial that make does not rebuild), read
+-0.18 ns of setup extracted before the ECO, 0.28 ns better than its
+global routes. A sign-off run on its final database without the function
+and project groups left open only setup at ss (-0.063 ns at 3 endpoints,
+lane 2's derotator products), one pin at 0.7549 ns of slew and one SRAM
+`dout1` pin at 31.17 fF; every clock item passed, and the clock script
+there read clk_smp 4.32 ns with 0.53 ns of skew, clk_sys 3.34 ns, clk_reg
+2.67 ns and clk_shift in capture 2.78 ns (run record Closure-23). Every
+figure in the table above is still release 1.3's, and release 1.3 remains
+the one database for a hand-off. Release
 1.3 is rebuilt from its own commit b6f03f0.
 
 Release 1.3 was built as follows:
