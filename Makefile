@@ -39,7 +39,7 @@ LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]
 
 .PHONY: all macros synth floorplan place place_global cts hold route route_global check_clock_global eco_parasitics eco_func eco_shift eco_capture eco eco_antenna final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
-.PHONY: orfs-synth model bench coverage mutants clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+.PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
 
@@ -271,6 +271,13 @@ clock_control_netlist: final
 
 four_state:
 	bash tests/four_state/run.sh
+
+# product stages against the third freeze's RTL, about half an hour; not a CI step
+equivalence:
+	BUILD_DIR=$(BUILD_DIR) bash tests/equivalence/run.sh
+
+equivalence_self_test:
+	BUILD_DIR=$(BUILD_DIR) bash tests/equivalence/run.sh --self-test
 
 # from RTL freeze on, coverage runs on every landing
 coverage:

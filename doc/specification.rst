@@ -14,9 +14,11 @@ implementation plan. It gives the arithmetic exactly, so that the reference
 model (``model/cpi_model.py``) and the RTL produce the same bits. Ports,
 registers and the ordering of requests are in the interface description.
 
-The RTL is frozen at commit cd0190c. A later change to the RTL needs a reason
-from a report, a review or a failing test, and its commit gives that reason.
-The first freeze was at 9854c15. The review of the first full pass then
+The RTL is at its fourth freeze, which formed the derotator's and Farrow
+interpolator's products from digits (run record Closure-23); the earlier
+freezes were at 9854c15, cd0190c and 1328677. A later change to the RTL
+needs a reason from a report, a review or a failing test, and its commit
+gives that reason. The review of the first full pass then
 called for the prompt correlator and the normalized discriminator (finding
 1), the reset of ``ofs_ready`` (finding 4) and the registered ``streaming``
 decode (finding 5), and the clock budget for the stronger clock switch.
@@ -976,8 +978,8 @@ flow and the macro pins.
 =========================================  ==============================  ============
 block                                      place (core, um, lower left)    orientation
 =========================================  ==============================  ============
-front end (sample input to derotator,      x 0 to 700, y 282 to 2250       cells
-timing loop, code correlator)
+front end (sample input to derotator,      x 0 to 700, y 142 to 2250,      cells
+timing loop, code correlator)              stepped at the south-west
 lane macros 0, 2, 4                        x 720.36, y 146.08, 704.98      R0
 lane macros 1, 3, 5                        x 1545.60, same rows            R0
 response macro                             x 720.36, y 1822.78             R0

@@ -11,7 +11,7 @@ module cpi_derotator
 );
 
   localparam int TRIG_BITS = 8;
-  localparam int SIGNED_BITS = INTERP_BITS + 1;
+  localparam int ODD_BITS = INTERP_BITS + 3;
   localparam int PRODUCT_BITS = INTERP_BITS + TRIG_BITS - 1;
   localparam int SUM_BITS = INTERP_BITS + TRIG_BITS;
   localparam int ROUNDED_BITS = SUM_BITS - 10;
@@ -28,12 +28,14 @@ module cpi_derotator
   logic                           sine_negative;
   logic                           cosine_negative;
 
-  logic [6:0]                     sine_magnitude_1;
-  logic [6:0]                     cosine_magnitude_1;
-  logic signed [SIGNED_BITS-1:0]  yi_cosine_1;
-  logic signed [SIGNED_BITS-1:0]  yq_sine_1;
-  logic signed [SIGNED_BITS-1:0]  yq_cosine_1;
-  logic signed [SIGNED_BITS-1:0]  yi_sine_1;
+  logic signed [ODD_BITS-1:0]     odd [2][4];
+
+  logic [2:0][7:1]                sine_select_1;
+  logic [2:0][7:1]                cosine_select_1;
+  logic [3:0][ODD_BITS-1:0]       yi_cosine_1;
+  logic [3:0][ODD_BITS-1:0]       yq_sine_1;
+  logic [3:0][ODD_BITS-1:0]       yq_cosine_1;
+  logic [3:0][ODD_BITS-1:0]       yi_sine_1;
 
   logic signed [PRODUCT_BITS-1:0] yi_cosine_2;
   logic signed [PRODUCT_BITS-1:0] yq_sine_2;
@@ -114,6 +116,19 @@ module cpi_derotator
     endcase
   endfunction
 
+  // one-hot multiple of each radix-8 digit, 1 to 7 times the sample
+  function automatic logic [2:0][7:1] digit_selects(input logic [6:0] magnitude);
+    logic [8:0] digits;
+    logic [7:1] select;
+    digits = {2'b00, magnitude};
+    for (int digit = 0; digit < 3; digit++) begin
+      for (int multiple = 1; multiple < 8; multiple++) begin
+        select[multiple] = digits[3*digit +: 3] == 3'(multiple);
+      end
+      digit_selects[digit] = select;
+    end
+  endfunction
+
   // carrier phase of this lane, k*f at the frame start and 6f per cycle
   // the products are registered beside the lane from the held seed, one clock
   // after it, so the seed's long route ends in an adder and a register
@@ -131,7 +146,8 @@ module cpi_derotator
     .phase (phase)
   );
 
-  // stage 1: table magnitudes, signs applied to the sample
+  // stage 1: digits of the table magnitudes, signs applied to the odd
+  // multiples of the sample
   // the quadrant picks the table address rather than the table output, so
   // that the table feeds its registers directly
   assign address = phase[PHASE_BITS-1 -: 8];
@@ -142,21 +158,55 @@ module cpi_derotator
   assign sine_negative = quadrant[1];
   assign cosine_negative = quadrant[1] ^ quadrant[0];
 
-  always_ff @(posedge clk) begin
-    sine_magnitude_1 <= quarter(quadrant[0] ? index_falling : index_rising);
-    cosine_magnitude_1 <= quarter(quadrant[0] ? index_rising : index_falling);
-    yi_cosine_1 <= cosine_negative ? -SIGNED_BITS'($signed(y[0])) : SIGNED_BITS'($signed(y[0]));
-    yq_sine_1 <= sine_negative ? -SIGNED_BITS'($signed(y[1])) : SIGNED_BITS'($signed(y[1]));
-    yq_cosine_1 <= cosine_negative ? -SIGNED_BITS'($signed(y[1])) : SIGNED_BITS'($signed(y[1]));
-    yi_sine_1 <= sine_negative ? SIGNED_BITS'($signed(y[0])) : -SIGNED_BITS'($signed(y[0]));
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      for (int k = 0; k < 4; k++) begin
+        odd[part][k] = ODD_BITS'($signed(y[part])) * ODD_BITS'(2 * k + 1);
+      end
+    end
   end
 
-  // stage 2: products
   always_ff @(posedge clk) begin
-    yi_cosine_2 <= PRODUCT_BITS'(yi_cosine_1 * $signed({1'b0, cosine_magnitude_1}));
-    yq_sine_2 <= PRODUCT_BITS'(yq_sine_1 * $signed({1'b0, sine_magnitude_1}));
-    yq_cosine_2 <= PRODUCT_BITS'(yq_cosine_1 * $signed({1'b0, cosine_magnitude_1}));
-    yi_sine_2 <= PRODUCT_BITS'(yi_sine_1 * $signed({1'b0, sine_magnitude_1}));
+    sine_select_1 <= digit_selects(quarter(quadrant[0] ? index_falling : index_rising));
+    cosine_select_1 <= digit_selects(quarter(quadrant[0] ? index_rising : index_falling));
+    for (int k = 0; k < 4; k++) begin
+      yi_cosine_1[k] <= cosine_negative ? -odd[0][k] : odd[0][k];
+      yq_sine_1[k] <= sine_negative ? -odd[1][k] : odd[1][k];
+      yq_cosine_1[k] <= cosine_negative ? -odd[1][k] : odd[1][k];
+      yi_sine_1[k] <= sine_negative ? odd[0][k] : -odd[0][k];
+    end
+  end
+
+  // stage 2: products, three rows each, one per radix-8 digit of the magnitude
+  // the two-index selects go through a one-digit copy, which Icarus needs
+  function automatic logic signed [PRODUCT_BITS-1:0] digit_product(
+    input logic [3:0][ODD_BITS-1:0] odd_multiple,
+    input logic [2:0][7:1]          select
+  );
+    logic signed [PRODUCT_BITS-1:0] multiple [1:7];
+    logic signed [PRODUCT_BITS-1:0] row [3];
+    logic [7:1]                     digit_select;
+    for (int k = 0; k < 4; k++) begin
+      multiple[2*k+1] = PRODUCT_BITS'($signed(odd_multiple[k]));
+    end
+    multiple[2] = multiple[1] <<< 1;
+    multiple[4] = multiple[1] <<< 2;
+    multiple[6] = multiple[3] <<< 1;
+    for (int digit = 0; digit < 3; digit++) begin
+      digit_select = select[digit];
+      row[digit] = '0;
+      for (int value = 1; value < 8; value++) begin
+        row[digit] = row[digit] | ({PRODUCT_BITS{digit_select[value]}} & multiple[value]);
+      end
+    end
+    digit_product = row[0] + (row[1] <<< 3) + (row[2] <<< 6);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    yi_cosine_2 <= digit_product(yi_cosine_1, cosine_select_1);
+    yq_sine_2 <= digit_product(yq_sine_1, sine_select_1);
+    yq_cosine_2 <= digit_product(yq_cosine_1, cosine_select_1);
+    yi_sine_2 <= digit_product(yi_sine_1, sine_select_1);
   end
 
   // stage 3: rounding and saturation

@@ -79,18 +79,25 @@ involves an SRAM rests on its typical-only Liberty, so it is an estimate.
 
 ## Status
 
-The RTL is frozen at commit 1328677, the third freeze. A later change to
-the RTL needs a reason from a report, a review or a failing test, and its
-commit gives that reason. The first freeze was at 9854c15 and the second at
-cd0190c. The review of release 1.3 (design review, row V4) called for the
-third: each lane registers its seed products and its own window samples,
-the timing loop takes the seed from registers beside it and forms its
-nibble products with one adder, and one accumulator module serves every
-lane (run record Closure-21). Latency and the reference model are
-unchanged. On the RTL of 1328677 the bench passes 16 of 16 items,
-coverage is 98.1% of lines and branches, 27 of 30 and 18 of 20 mutants are
-caught, and the four-state simulation and the model's check pass.
-Equivalence and gate-level simulation of it have not been run.
+The RTL is frozen at the commit that formed the derotator's and Farrow
+interpolator's products from digits (run record Closure-23), the fourth
+freeze. A later change to the RTL needs a reason from a report, a review or
+a failing test, and its commit gives that reason. The first three freezes
+were at 9854c15, cd0190c and 1328677. The fourth answers finding 4 of the
+review of release 1.3 for the paths that global routing and sign-off left:
+the derotator's product stage adds three rows per product (radix-8 digits
+of the table magnitude, with one, three, five and seven times the sample
+registered in stage 1) and the Farrow's four and six (radix-4 digits of mu
+with 3b, Booth digits of a). Every output is unchanged on every cycle:
+`make equivalence` proves it by k-induction against 337f0c2 (the derotator
+at lanes 0 and 5; the Farrow in three stage tasks, its product tasks split
+into 64 cases of mu). On the fourth freeze the bench passes 16 of 16 items,
+coverage is 98.17% of lines and 98.09% of branches, 27 of 30 and 18 of 20
+mutants are caught, and the four-state simulation and the model's check
+pass. On zero-wire synthesis timing at ss the derotator's products gain 2.5
+to 2.9 ns and the Farrow's 0.3 to 1.0 ns, for 550 more cells (75,400). No
+flow run after synthesis has been made on it, and gate-level simulation
+has not been run.
 
 Main's flow is no longer the flow of release 1.3. Since b6f03f0 it has
 changed at the causes that the review of release 1.3 names (design review,
@@ -253,6 +260,12 @@ Weaknesses found so far and not yet answered by a test:
 - No testbench run covers a weak noisy preamble; the bench reads the timing
   error only as a frame average, which does not separate lock from loss of
   lock. The model's self-check covers it.
+- On the fourth freeze the mutants' draw changed with the RTL. Four of its
+  five survivors are the third freeze's (the lane-valid clear, the front
+  end's clock gate, the configuration load in the seed cycle and the tap
+  output's search); the fifth, `threshold_step` in `cpi_tap_output` never
+  reset, is new and has been neither analysed nor given a test. The
+  third freeze's survivors are described below.
 - Surviving mutants on the RTL of 1328677 (27 of 30 and 18 of 20 caught):
   a lane-valid clear that the 512-cycle lane clear makes harmless
   (`cpi_lane_tags`), the front end's clock gate held open, a power saving
@@ -299,12 +312,16 @@ Weaknesses found so far and not yet answered by a test:
   final-19's routing took 0.13 ns, a branch's last stage does not count its
   taps' load, and the high phase of the new tree has not been simulated
   (review C3, C4, C6 and C9).
-- The repair at global route leaves the product stages of the derotators
-  and Farrow interpolators up to 0.19 ns short at ss on route-23a. A
-  trial of shallower product stages in the RTL (branch rtl-products-23)
-  gains 2.5 to 2.9 ns on the derotators and 0.3 to 1.0 ns on the Farrow
-  in synthesis, but its Farrow proof was undecided and its mutants were
-  not run, so it is not on main (run record Closure-23).
+- The repair at global route left the product stages of the derotators
+  and Farrow interpolators up to 0.19 ns short at ss on route-23a, on the
+  third freeze's RTL. The fourth freeze shortens those stages, but no flow
+  run has been made on it.
+- The Farrow proof splits each product task into 64 cases of the upper
+  six bits of mu. That the cases together cover every state is argued (a
+  product register depends only on the stage-1 registers one cycle
+  before), not proven by the tool. The derotator's proof runs at depth 2,
+  so its base case does not reach the output checks and its self-test
+  plants a stage-1 fault only.
 - The sample pins south of the front end's lowest step send their nets
   north along the west edge, where the last overflow of route-22f lay
   (review G5).
@@ -363,6 +380,7 @@ Weaknesses found so far and not yet answered by a test:
 | `model/` | the bit-accurate reference model and the test case generator |
 | `tests/cases/` | test cases generated by `model/make_cases.py` |
 | `tests/clock_control/`, `tests/four_state/` | the clock controller simulation and the four-state simulation |
+| `tests/equivalence/` | proofs that the derotator's and Farrow interpolator's product stages give the outputs of the third freeze's RTL |
 | `tests/scan_shift/`, `tests/check_clock/` | the scan shift simulation and the clock script's self-test |
 | `constraints/` | one SDC per mode (func, shift, capture) and their shared parts |
 | `flow/` | synthesis settings for OpenROAD-flow-scripts, the own Tcl stages from floorplan to the hand-off views with their wire values, and the stage wrapper that they use |
@@ -385,6 +403,7 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make model` | regenerates every test case and compares it with `tests/cases/`, plus the model's self-checks |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
+| `make equivalence`, `make equivalence_self_test` | the product-stage proofs (about half an hour, not in CI), and the same on copies with one wrong digit bit, which must all fail |
 | `make clock_control_netlist`, `make clock_control_self_test` | the controller simulation on the routed controllers with slow and fast delays, and on a copy with a known fault, which must fail |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco` routes the changes of the repair sessions `eco_func`, `eco_shift` and `eco_capture`, which repair on the routed extraction `eco_parasitics`) |
 | `make route_global`, `make check_clock_global` | global routing alone, and the clock script on its parasitics at ss and ff, to judge a run before detailed routing |
