@@ -234,8 +234,48 @@ run). The verdict line::
 
     SIGNOFF FAIL cpi (not signed off): 19 passed; failed: clocks; open: slack, electrical; not applicable: frozen; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
-Product stages in the RTL (trial, not on main)
-----------------------------------------------
+Route-23b, the flow of main before the fourth freeze, was routed in
+detail at eight threads (``make route``'s stage called directly): 2,075 s
+to no violations, then antenna rounds at 49, 5 and 1 nets with detailed
+routing each, 5,349 s in all, no antenna net left. Extracted, the ECO's
+functional session reads setup at ss +0.004 ns (no failing endpoint) where
+the global routes read -0.186 ns, hold at ff -0.011 ns at three endpoints
+and seven slew pins; after its repair, hold +0.051 ns and two slew pins
+(``reports/6_eco/timing_func.txt``). The rest of the chain ran at eight
+threads: ``6_eco`` stopped once at a pin without an access point
+(FLW-0615) after 691 s and routed clean in its second attempt (1,087 s),
+then ``6_eco_antenna`` (128 s) and ``6_final`` (445 s). On its final
+database (final-23b):
+
+=============================  ==============  ==============  =======
+figure                         route-22r,      final-23b       limit
+                               final stage
+=============================  ==============  ==============  =======
+setup at ss, func              -0.062          +0.004          0
+hold at ff                     +0.050          +0.051          0
+slew over the limit (stage)    1 pin           2 pins, 0.79    0.75
+clk_smp insertion / skew       4.321 / 0.533   4.440 / 0.478   3.5 / 0.6
+clk_sys insertion / skew       3.344 / 0.396   3.300 / 0.452   3.5 / 0.6
+clk_reg insertion              2.673           2.677           3.5
+legs, u_smp_clock / sys        0.051 / 0.042   0.035 / 0.059   0.3
+clock-network slew             0.606           0.616           0.75
+=============================  ==============  ==============  =======
+
+The slew pins are a macro input buffer of the copy macro and the diode
+on its net (``u_copy_ram/macro_input_u_copy_ram_macro_din0_30_43382/A``).
+
+A part of sign-off on final-23b (``--only timing,antenna,routing``, eight
+threads) found every slack item passing in every mode at every corner;
+the slack check fails only because its pending row now names nothing that
+fails, and the clocks check likewise. Electrical is open at the two slew
+pins above (0.7866 ns at ss in every mode); every capacitance item passes.
+Parasitics, corners, constrained, exceptions, sdc and antenna pass.
+clk_smp's latest sink is lane 4's macro clock pin. The picture
+``runs/2026-12-27-final-23b.png`` shows the final database (cells and
+fillers).
+
+Product stages in the RTL (trial, then the fourth freeze)
+---------------------------------------------------------
 
 The paths left at global route are the ones finding 4 of the issue asks
 to fix in the RTL. A trial on branch ``rtl-products-23`` forms the
@@ -246,16 +286,22 @@ rtl-h23) the derotator's products moved from +0.99 to +3.89 ns (sine) and
 +1.11 to +3.60 ns (cosine), the Farrow's curve from +2.47 to +2.81 ns and
 linear from +2.37 to +3.40 ns, for 550 more cells. The derotator is proven
 equal to the frozen RTL on every cycle for lanes 0 and 5 by k-induction.
-The Farrow's induction was undecided after 38 minutes, which is no proof,
-mutants were not run, the derotator keeps one value that is never read,
-and one synthesis of the same logic written differently moved the
-derotator's slack by about 1 ns. It is not merged.
+The Farrow's first induction was undecided after 38 minutes; split into a
+stage-1 task and two product tasks of 64 cases of mu each, every task
+closes, and every proof fails on a copy with one wrong digit bit. Bench
+16/16, coverage 98.17/98.09%, mutants 27/30 and 18/20 (a new survivor,
+``threshold_step`` never reset in ``cpi_tap_output``, not analysed), the
+four-state simulation and the model's check pass. One synthesis of the
+same derotator logic written differently moved its slack by about 1 ns,
+so the synthesis figures are not robust. The trial became the fourth
+freeze on main after the runs of this record, none of which used it.
 
 Not run
 -------
 
-The ECO, the final stage and sign-off were not run on route-23b, whose
-detailed routing was still running when this record was written. The
-clock script after detailed routing was not run on either database. The
-placement density with the redrawn steps was not judged for detailed
-routability beyond global routing.
+No database of this record was built by make from a commit; the stage
+scripts were called directly in trial folders, and route-22r's chain
+differs from main's flow as said above. Sign-off's function and project
+groups were not run on route-22r, and only a part of sign-off (timing,
+antenna, routing) on final-23b. No flow run was made on the fourth
+freeze's RTL.

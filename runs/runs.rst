@@ -230,4 +230,8 @@ final-22r              route-22r with the  -0.06     -0.13       +0.05      0   
                        ECO and the final                                                           function and project
                        stage (trial),                                                              groups: open slack and
                        extracted                                                                   electrical, clocks pass
+final-23b              route-23b routed,   +0.00     0.00        +0.05      0           0          2 slew pins (0.79 ns);    ``2026-12-27-closure-23.rst``
+                       ECO and final                                                               clk_smp 4.44 / 0.48 ns
+                       stage (trial),                                                              (insertion fails)
+                       extracted
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

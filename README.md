@@ -160,7 +160,14 @@ of the derotators and Farrow interpolators. The clock script on the global
 routes passes clk_sys (3.33 ns, skew 0.46 ns), clk_reg (2.83 ns),
 clk_shift in capture (2.91 ns), the legs (within 0.12 ns), the
 clock-network slew (0.63 ns) and clk_smp's skew (0.51 ns), and fails
-clk_smp's insertion: 4.56 ns against 3.5 ns (review C1). Detailed
+clk_smp's insertion: 4.56 ns against 3.5 ns (review C1). Routed in
+detail and taken through the ECO and the final stage (final-23b, stage
+scripts called in the trial folder), it meets setup at ss (+0.004 ns) and
+hold at ff (+0.051 ns) with two pins at 0.79 ns of slew, and the clock
+script reads clk_smp 4.44 ns with 0.48 ns of skew, clk_sys 3.30 ns with
+0.45 ns and clk_reg 2.68 ns. Sign-off's timing group there passes every
+setup and hold item in every mode and leaves open only those two slew
+pins. Detailed
 routing of route-22j's global routes after the same repair, with the ECO
 and the final stage (route-22r, a trial that make does not rebuild), read
 -0.18 ns of setup extracted before the ECO, 0.28 ns better than its
