@@ -296,6 +296,18 @@ same derotator logic written differently moved its slack by about 1 ns,
 so the synthesis figures are not robust. The trial became the fourth
 freeze on main after the runs of this record, none of which used it.
 
+Attempts at review row C1
+-------------------------
+
+Two changes of this record touch clk_smp's insertion and were carried to
+global routing: the front end held to steps within 2,000 um of the
+controller (route-23a, clk_smp 4.689 ns against 4.466 ns on route-22j,
+since the controller moved 110 um east, away from lane 0's macros) and the
+macro taps in the balance (route-23b, 4.556 ns). Neither changes the
+cause that C1 names (a leg of about 1.8 mm and a reach of about 2.2 mm at
+ss through the switch, the gate and three trunk stages), and neither
+reached the limit.
+
 Not run
 -------
 
