@@ -269,7 +269,10 @@ threads) found every slack item passing in every mode at every corner;
 the slack check fails only because its pending row now names nothing that
 fails, and the clocks check likewise. Electrical is open at the two slew
 pins above (0.7866 ns at ss in every mode); every capacitance item passes.
-Parasitics, corners, constrained, exceptions, sdc and antenna pass.
+Parasitics, corners, constrained, exceptions, sdc, antenna and routing
+pass. The verdict line::
+
+    SIGNOFF FAIL cpi (not signed off): 7 passed; failed: slack, clocks; open: electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
 clk_smp's latest sink is lane 4's macro clock pin. The picture
 ``runs/2026-12-27-final-23b.png`` shows the final database (cells and
 fillers).
