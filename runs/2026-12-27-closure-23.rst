@@ -273,6 +273,7 @@ Parasitics, corners, constrained, exceptions, sdc, antenna and routing
 pass. The verdict line::
 
     SIGNOFF FAIL cpi (not signed off): 7 passed; failed: slack, clocks; open: electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, power, ir, drc, lvs, rebuilt, levels, goals, faults, record
+
 clk_smp's latest sink is lane 4's macro clock pin. The picture
 ``runs/2026-12-27-final-23b.png`` shows the final database (cells and
 fillers).
