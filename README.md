@@ -270,9 +270,28 @@ Weaknesses found so far and not yet answered by a test:
 - On the fourth freeze the mutants' draw changed with the RTL. Four of its
   five survivors are the third freeze's (the lane-valid clear, the front
   end's clock gate, the configuration load in the seed cycle and the tap
-  output's search); the fifth, `threshold_step` in `cpi_tap_output` never
-  reset, is new and has been neither analysed nor given a test. The
-  third freeze's survivors are described below.
+  output's search), described below. The fifth, `threshold_step` in
+  `cpi_tap_output` never reset, changes no port. The register is read only
+  while the threshold is formed, and that phase is entered from idle alone,
+  which loads the register with zero, so a value that a clk_sys reset
+  leaves in it is never used. The mutant was simulated beside the
+  unmutated design in two forms (held through the reset, and clocked
+  through it), with every port compared 1 ns after each edge of every
+  clock. The runs were the bench's ten from a start of zeros, four runs
+  that assert `rst_sys_n` or all resets in each of the eight threshold
+  cycles and the two cycles after them and then replay the frame, and
+  seven random starts, in which data ports were compared only with their
+  valid. No port differed in 14.3 million comparisons per form, while a
+  control mutant that loads four instead of zero differed in every run.
+  The mutation check's proof of this mutant is cut off by its time limit
+  in some runs (it was proved equivalent in one CI rehearsal and left a
+  survivor in another), so the draw's figure can change between runs.
+- The RTL's assertions are not gated by reset. From a random start
+  (`+verilator+rand+reset+2`) the `resets` case stopped within 18 ns on
+  the frame control's "seed arrived in frame state 3" for 3 of 20
+  Verilator seeds, before the power-on reset. The bench's one random-start
+  run passes for the seed that sign-off draws. Neither the bench's
+  power-on sequence nor the assertions have been changed.
 - Surviving mutants on the RTL of 1328677 (27 of 30 and 18 of 20 caught):
   a lane-valid clear that the 512-cycle lane clear makes harmless
   (`cpi_lane_tags`), the front end's clock gate held open, a power saving
