@@ -128,7 +128,10 @@ if {$mode eq "func"} {
   # u_front_end/lane[3].u_farrow/_7049_ (iteration 165) took the worst
   # slack from -0.875 to -1.954 ns and was kept, and in final-14 that
   # xor2_4 drove 0.23 pF at a slew of 2.42 ns on the worst path (-2.38 ns).
-  repair_timing -setup -repair_tns 100 -max_iterations 30 -skip_gate_cloning -verbose
+  # Pin swapping is left out as well: on the routed database of cpi-24 its
+  # first swap crashed the session (signal 11 in the global router's
+  # dirty-net callback, called from dbITerm::disconnect).
+  repair_timing -setup -repair_tns 100 -max_iterations 30 -skip_gate_cloning -skip_pin_swap -verbose
 }
 
 # In shift, scan_en holds every scan flop's SCE at 1, so the flop takes SCD
