@@ -124,14 +124,63 @@ if {$mode eq "func"} {
   # Setup is repaired in the functional mode alone, because capture mode
   # times the same paths against the same periods.
   repair_design -verbose
+
+  # slew misses that repair_design leaves
+  # On cpi-24's routed database repair_design found a derotator net at
+  # 0.87 ns and changed nothing, and an SRAM input net with a diode at
+  # 0.83 ns was not counted. Each net still over the limit gets a buf_8
+  # halfway between its driver and the middle of its loads.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slew_nets [dict create]
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $pin_name]]]]
+    if {$net ne ""} {
+      dict set slew_nets [get_full_name $net] $net
+    }
+  }
+  set slew_buffers 0
+  dict for {net_name net} $slew_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+      utl::warn FLW 604 "$net_name is over the slew limit and has no single driver, left as it is"
+      continue
+    }
+    set box [[sta::sta_to_db_pin $driver] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+      set box [[sta::sta_to_db_pin $load] getBBox]
+      set load_x [expr {$load_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+      set load_y [expr {$load_y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+    }
+    incr slew_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -load_pins $loads \
+      -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+      -buffer_name slew_buffer_$slew_buffers -net_name slew_net_$slew_buffers
+    utl::info FLW 605 "$net_name: buf_8 slew_buffer_$slew_buffers inserted for [llength $loads] loads"
+  }
+  utl::info FLW 606 "$slew_buffers nets over the slew limit buffered after repair_design"
+
   # Gate cloning is left out: in run eco-15a a clone of
   # u_front_end/lane[3].u_farrow/_7049_ (iteration 165) took the worst
   # slack from -0.875 to -1.954 ns and was kept, and in final-14 that
   # xor2_4 drove 0.23 pF at a slew of 2.42 ns on the worst path (-2.38 ns).
-  # Pin swapping is left out as well: on the routed database of cpi-24 its
-  # first swap crashed the session (signal 11 in the global router's
-  # dirty-net callback, called from dbITerm::disconnect).
-  repair_timing -setup -repair_tns 100 -max_iterations 30 -skip_gate_cloning -skip_pin_swap -verbose
+  # Setup is repaired by sizing alone. On cpi-24's routed database, which
+  # has no global routes in this session, the first pin swap crashed it
+  # (signal 11 in the global router's dirty-net callback, called from
+  # dbITerm::disconnect), and so did the first rebuffering, which asked the
+  # global router for pin positions (GlobalRouter::getPinGridPositions).
+  repair_timing -setup -repair_tns 100 -max_iterations 30 -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal -verbose
 }
 
 # In shift, scan_en holds every scan flop's SCE at 1, so the flop takes SCD
