@@ -706,12 +706,13 @@ in run route-22d no pad lies on clk_smp's latest tap. C3 stays open for the
 clock-tree stage's own rounds, which still overshoot on placement
 estimates.
 
-Review of global routing, runs 21 to 23
-----------------------------------------
+Review of global routing and the ECO, runs 21 to 24
+---------------------------------------------------
 
 Found by reading the logs, congestion reports and route guides of runs
-place-21, route-21 and route-21p and the trials of run records Closure-22
-and Closure-23. No reviewer outside the work read these rows.
+place-21, route-21 and route-21p, the trials of run records Closure-22 and
+Closure-23 and the ECO logs of cpi-24 (Closure-24). No reviewer outside the
+work read these rows.
 
 .. list-table::
    :header-rows: 1
@@ -817,3 +818,24 @@ and Closure-23. No reviewer outside the work read these rows.
        clock-tree stage (0.86 ns).
      - Route-23b: clk_smp skew 0.505 ns and insertion 4.556 ns at global
        route (run record Closure-23).
+   * - G10
+     - high
+     - The ECO's setup repair crashed the functional session on cpi-24's
+       routed database, the first whose extraction left setup misses
+       (-0.074 ns at six endpoints): its first pin swap and its first
+       rebuffering both ask the global router, which has no routes in
+       that session, and end in signal 11.
+     - Setup is repaired in the ECO by sizing alone, with pin swapping,
+       buffering and buffer removal switched off.
+     - Cpi-24: +0.067 ns at ss after nine cells were sized up (run record
+       Closure-24).
+   * - G11
+     - medium
+     - repair_design in the ECO leaves routed nets over the slew limit:
+       final-23b kept a copy-macro input net with a diode at 0.79 ns, and
+       on cpi-24 a derotator net at 0.87 ns was counted and not changed
+       and a response-macro input net at 0.83 ns was not counted.
+     - Every net still over the limit after repair_design gets a buf_8
+       halfway between its driver and the middle of its loads (FLW-0605).
+     - Cpi-24: two nets buffered, no slew miss at the final stage (run
+       record Closure-24).

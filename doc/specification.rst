@@ -736,6 +736,12 @@ script reads clk_smp 4.556 ns with 0.505 ns of skew, and on the extraction
 of route-22r's final stage, the first run of this structure through
 detailed routing and the ECO, 4.321 ns with 0.533 ns (clk_sys 3.344 ns,
 clk_reg 2.673 ns, clk_shift in capture 2.782 ns; run record Closure-23).
+The database of release 2.0 (run cpi-24, built by make on the fourth
+freeze) reads clk_smp 4.472 ns with 0.545 ns of skew, clk_sys 3.322 ns,
+clk_reg 2.749 ns and clk_shift in capture 2.810 ns (run record
+Closure-24). Three attempts at the causes of this miss were carried to
+global routing without reaching the limit, so it stays in the pending list
+with this cause.
 
 The front end (sample inputs to the derotator, the timing loop and the code
 correlator) is placed by a region in the west strip beside the west lane

@@ -234,4 +234,19 @@ final-23b              route-23b routed,   +0.00     0.00        +0.05      0   
                        ECO and final                                                               clk_smp 4.44 / 0.48 ns
                        stage (trial),                                                              (insertion fails)
                        extracted
+place-24               detailed placement  -0.44     -2.60       not read   --          --         3.38 m legalised HPWL;    ``2026-12-28-closure-24.rst``
+                       (make, fourth                                                               97 minutes
+                       freeze)
+cts-24                 clock-tree stage,   +0.03     0.00        +0.05      --          --         clk_smp 4.38 ns (stage    ``2026-12-28-closure-24.rst``
+                       propagated clocks                                                           report, latest sink)
+route-global-24        global routing,     -0.01     -0.01       -0.08      0           --         clk_smp 4.43 / 0.48 ns    ``2026-12-28-closure-24.rst``
+                       balance and                                                                 (insertion fails);
+                       repair, global-                                                             other figures pass
+                       route RC                                                                    (clock script)
+route-24               detailed routing,   -0.07     -0.33       -0.01      0           0          4,642 s at 14 threads,    ``2026-12-28-closure-24.rst``
+                       extracted                                                                   two antenna rounds
+cpi-24                 ECO and final       +0.07     0.00        +0.05      0           0          48%; clk_smp 4.47 /       ``2026-12-28-closure-24.rst``
+                       stage (make),                                                               0.55 ns (insertion
+                       extracted                                                                   fails); sign-off
+                                                                                                   FAIL (rtl)
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

@@ -10,72 +10,70 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![final database of run final-19, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-26-final-19.png)
+![final database of run cpi-24, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-28-final-24.png)
 
-**Release 1.3** is the database of run final-19, built by commit b6f03f0,
-and the design is **not signed off**. It is the one database for a
-hand-off. Closure stopped short, so the release is the best routed
-database with its misses listed: setup at ss, the clock insertion of the
-two fast domains, clock-pin slew at the typical corner on the controllers'
-legs, clock-network slew on u_smp_clock's leg and three clk_reg leaves,
-signal slew and SRAM output capacitance. Each stands in `signoff/pending`
-with its figure. Against release 1.2 (run final-18, commit 8eef8e9) the
-skew of both fast domains and `clk_shift`'s insertion in capture now pass,
-clock-pin slew at tt falls from 349 pins to 10 and clock-network slew from
-76 pins to 8, while setup at ss is 0.23 ns worse (-1.00 against
--0.77 ns, at 63 endpoints against 77) and clk_smp's insertion 0.15 ns
-longer. Main's flow has changed since (see Status) and has not yet
-produced a database that replaces it. Every other
-sign-off group passes, among them routing, DRC, LVS, antennas, parasitics,
-crossings, IR, equivalence, gate-level simulation, coverage and mutants,
-and hold and port skew pass in every mode and corner. The controller
-simulation passes on the RTL and on the routed netlist at ss and ff.
-Release 1.1 was run final-17 (commit b5bb71c), release 1.0 run final-16
-(commit 8d27f47).
+**Release 2.0** is the database of run cpi-24, built on the fourth freeze
+of the RTL by one `make signoff SIGNOFF_THREADS=6 SIGNOFF_RECORD=--record`
+from a clean clone of main (run record Closure-24; the ECO's two fixes of
+04ed406 and 7e17505 were taken into the clone before its ECO stages ran,
+and every earlier stage was up to date by its content hash, so the build
+is that of 7e17505). The design is **not signed off**: sign-off's verdict
+was SIGNOFF FAIL, with 27 groups passed and **rtl failed**. That check
+compares the final netlist with the RTL and found 15 registers and 2 SRAM
+address inputs whose next state differs, 1,373 registers it could not
+match and 266 it left undecided, in the timing loop, the lane tags, lane
+0's fold and the back end, which the fourth freeze did not change. The
+cause has not been analysed. Equiv (the final netlist against the
+synthesized one), the gate-level simulation of the final netlist (20 of
+20 items) and the bench pass, and on final-22r (third freeze) the rtl
+check passed with no open point. Every setup and hold item passes in
+func, shift and capture at ss, tt and ff, as do the clock, electrical,
+routing, DRC, LVS, antenna, IR, crossings, coverage and mutation groups,
+so the pending list no longer holds slack, clocks or electrical.
 
-The figures below come from `make signoff SIGNOFF_THREADS=8
-SIGNOFF_RECORD=--record` at commit 003bca0 (run final-19,
-`runs/2026-12-26-clock-19.rst`, figures in `runs/signoff.csv`; the stages
-up to `eco2_antenna` taken as built, as that record says; the release
-commit b6f03f0 after it changes documents, the pending list and the
-recorded figures only), on the second
-pass with the RTL frozen at cd0190c. Its verdict was SIGNOFF OPEN, not
-signed off: 26 groups passed and slack, clocks and electrical stayed open
-under their pending rows.
-Beside it the clock script failed, and the scan shift simulation, the
-floorplan check, the controller simulations on the RTL and on the netlist,
-the four-state simulation and the view checks passed. The first full pass
-is run final-6 (`runs/2026-12-25-first-pass.rst`). Every figure that
-involves an SRAM rests on its typical-only Liberty, so it is an estimate.
+Beside sign-off, clk_smp's insertion delay at ss misses the limit, 4.47 ns
+against 3.5 ns, in the project's clock script. Three attempts at the
+causes that the review of release 1.3 names have missed that limit, so it
+stays in `signoff/pending` with its cause, the clock's reach of about 3.9
+mm from the west pin through the controller that the leg rule places
+(review C1). The clock script passes every other figure, and the scan
+shift simulation, the floorplan check, the controller simulations on the
+RTL and on the routed netlist, the four-state simulation and the view
+checks pass. Release 2.0 is better than release 1.3 (run final-19, commit
+b6f03f0) on every sign-off figure but the rtl check, which release 1.3
+passed. Release 1.2 was run final-18 (commit 8eef8e9), release 1.1 run
+final-17 (commit b5bb71c), release 1.0 run final-16 (commit 8d27f47).
+Figures that involve an SRAM rest on its typical-only Liberty and are
+estimates.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of cd0190c; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, final-19 |
+| function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of the fourth freeze; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, cpi-24 |
+| final netlist against the RTL | every register and output | **15 registers and 2 SRAM inputs differ, 1,373 registers unmatched, 266 undecided (rtl check fails)**; the final netlist equals the synthesized one (equiv) | sign-off rtl and equiv, cpi-24 |
 | loop gain over the signal level | within a factor of two | 0.340 at full scale, 0.387 at 1/8 (ratio 0.88) | testbench `test=level` |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
-| response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | testbench `test=workload` |
+| response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | sign-off bench, cpi-24 |
 | loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | 1,490 patterns pass on the RTL and on final-19's routed controllers at ss and ff; largest high-phase deviation at ss 0.285 ns against 0.350 ns (clk_sys), 0.247 against 0.800 (clk_smp), 0.194 against 0.250 (clk_reg) | `make clock_control`, `make clock_control_netlist`, final-19 |
-| coverage | 90% lines and branches | 98.1% of lines, 98.1% of branches | sign-off, final-19 |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 caught | sign-off, final-19 |
-| cells | 76,000 allowed | 74,850 after synthesis | place-8 |
-| utilization | 45% starting | 47% of the core | final-19 |
-| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | final-19 |
-| setup, every mode | 0 ns | **-1.00 ns at ss in func and capture** (63 and 48 endpoints, TNS -17.0 and -16.2 ns; final-18 -0.77 ns); shift meets | sign-off, final-19 |
-| hold, every mode | 0 ns | meets at ss, tt and ff in every mode (worst +0.059 ns at ff); removal meets | sign-off, final-19 |
-| insertion delay, slow corner | 3.5 ns | **clk_smp 4.66 ns, clk_sys 3.93 ns**; clk_shift in capture 3.42 ns and clk_reg 3.26 ns pass | `make check_clock_final`, final-19 |
-| skew per fast domain | 0.6 ns | clk_smp 0.457 ns, clk_sys 0.423 ns at ss; 0.191 and 0.154 ns at ff | `make check_clock_final`, final-19 |
-| controller legs | 0.3 ns apart | 0.172 ns and 0.139 ns | `make check_clock_final`, final-19 |
-| port skew | 0.5 ns | passes in every mode and corner, worst 0.20 ns | sign-off, final-19 |
-| clock-pin slew, typical | 150 ps | **up to 653 ps at 10 of 8,504 pins**, the controllers' legs and macro clock pins | sign-off, final-19 |
-| clock-network slew | 0.75 ns | **0.96 ns at 8 pins**, five on u_smp_clock's functional leg, three clk_reg leaves | `make check_clock_final`, final-19 |
-| signal slew and capacitance | library and SDC limits | **slew over at 1,299 pins at ss (128 at tt, none at ff), worst 1.73 ns on the fold's copy-read nets, most others at antenna diodes of long nets; capacitance at 6 pins, SRAM `dout1` up to 128.3 fF against 27.56 fF** | sign-off, final-19 |
-| scan chains | eight, within 10%, shift through each | eight of 1,059 to 1,060, each shifts exactly | `make scan_shift`, final-19 |
-| static IR drop | 3% per rail | 0.28% on VDD and 0.27% on VSS, fed at the 218 and 220 points of the met5 straps' ends | sign-off, final-19 |
-| antennas | none | none | sign-off, final-19 |
-| routing, DRC, LVS | clean | clean: no open net, short or rule marker; DRC and LVS without error (the SRAMs as black boxes) | sign-off, final-19 |
-| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, final-19 |
-| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, final-19 |
+| capture pulses, controller | exactly two, no runt | pass on the RTL and on cpi-24's routed netlist at ss and ff; largest high-phase deviation at ss 0.217 ns against 0.350 ns (clk_sys), 0.275 against 0.800 (clk_smp), 0.111 against 0.250 (clk_reg) | `make clock_control`, `make clock_control_netlist`, cpi-24 |
+| coverage | 90% lines and branches | 3 of 3 items pass; 98.17% of lines and 98.09% of branches on the fourth freeze (run record Closure-23) | sign-off, cpi-24 |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 18 of 20 caught | sign-off, cpi-24 |
+| cells | 76,000 allowed | 75,392 after synthesis | sign-off, cpi-24 |
+| utilization | 45% starting | 48.5% of the core | `make check_floorplan_final`, cpi-24 |
+| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | cpi-24 |
+| setup, every mode | 0 ns | meets in func, shift and capture at ss, tt and ff; worst +0.067 ns | sign-off, cpi-24 |
+| hold, every mode | 0 ns | meets in every mode and corner; worst +0.050 ns; removal meets | sign-off, cpi-24 |
+| insertion delay, slow corner | 3.5 ns | **clk_smp 4.47 ns**; clk_sys 3.32 ns, clk_reg 2.75 ns and clk_shift in capture 2.81 ns pass | `make check_clock_final`, cpi-24 |
+| skew per fast domain | 0.6 ns | clk_smp 0.545 ns, clk_sys 0.554 ns at ss; 0.222 and 0.203 ns at ff | `make check_clock_final`, cpi-24 |
+| controller legs | 0.3 ns apart | 0.014 ns and 0.063 ns | `make check_clock_final`, cpi-24 |
+| port skew and clock-pin slew at tt | 0.5 ns, 150 ps | pass, 27 of 27 clock items | sign-off, cpi-24 |
+| clock-network slew | 0.75 ns | 0.594 ns | `make check_clock_final`, cpi-24 |
+| signal slew and capacitance | library and SDC limits | pass, 28 of 28 items | sign-off, cpi-24 |
+| scan chains | eight, within 10%, shift through each | eight of 1,276 to 1,277, each shifts exactly | `make scan_shift`, cpi-24 |
+| static IR drop | 3% per rail | 0.29% on VDD and on VSS | sign-off, cpi-24 |
+| antennas | none | none | sign-off, cpi-24 |
+| routing, DRC, LVS | clean | clean (the SRAMs as black boxes) | sign-off, cpi-24 |
+| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, cpi-24 |
+| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, cpi-24 |
 
 ## Status
 
@@ -95,9 +93,9 @@ into 64 cases of mu). On the fourth freeze the bench passes 16 of 16 items,
 coverage is 98.17% of lines and 98.09% of branches, 27 of 30 and 18 of 20
 mutants are caught, and the four-state simulation and the model's check
 pass. On zero-wire synthesis timing at ss the derotator's products gain 2.5
-to 2.9 ns and the Farrow's 0.3 to 1.0 ns, for 550 more cells (75,400). No
-flow run after synthesis has been made on it, and gate-level simulation
-has not been run.
+to 2.9 ns and the Farrow's 0.3 to 1.0 ns, for 550 more cells (75,400). Run
+cpi-24 is the first flow run on it (75,392 cells after synthesis), and
+the gate-level simulation passes 20 of 20 items on its final netlist.
 
 Main's flow is no longer the flow of release 1.3. Since b6f03f0 it has
 changed at the causes that the review of release 1.3 names (design review,
@@ -176,10 +174,21 @@ and project groups left open only setup at ss (-0.063 ns at 3 endpoints,
 lane 2's derotator products), one pin at 0.7549 ns of slew and one SRAM
 `dout1` pin at 31.17 fF; every clock item passed, and the clock script
 there read clk_smp 4.32 ns with 0.53 ns of skew, clk_sys 3.34 ns, clk_reg
-2.67 ns and clk_shift in capture 2.78 ns (run record Closure-23). Every
-figure in the table above is still release 1.3's, and release 1.3 remains
-the one database for a hand-off. Release
-1.3 is rebuilt from its own commit b6f03f0.
+2.67 ns and clk_shift in capture 2.78 ns (run record Closure-23).
+
+Since then (run record Closure-24, review rows G10 and G11):
+
+- The ECO repairs setup by sizing alone. On cpi-24's routed database, the
+  first with setup misses left after routing, the setup repair's first pin
+  swap and its first rebuffering each crashed the session (signal 11 in
+  the global router, which has no routes there).
+- Every net still over the slew limit after the ECO's repair_design gets
+  a buf_8 halfway between its driver and the middle of its loads, since
+  repair_design left such nets unchanged (final-23b, cpi-24).
+
+Run cpi-24, the first database built by make on this flow and on the
+fourth freeze, is release 2.0 (see above and the table). Release 1.3 is
+rebuilt from its own commit b6f03f0.
 
 Release 1.3 was built as follows:
 
