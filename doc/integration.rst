@@ -8,7 +8,10 @@ release 1.3, unless a figure names another run. The clock table and the
 block's outline are those of run cpi-24, the database of the views and of
 release 2.0 (release 1.2 was run final-18, release 1.1 run final-17,
 release 1.0 run final-16). The open misses are listed in the README and in
-``signoff/pending``. Figures that involve an SRAM rest on its
+``signoff/pending``. Release 2.0's final netlist fails sign-off's
+comparison with the RTL, and a probe simulation found its tap stream
+different from the RTL's; neither is explained yet, so its views are not
+fit for a hand-off until they are. Figures that involve an SRAM rest on its
 typical-only Liberty and are estimates.
 
 Clocks

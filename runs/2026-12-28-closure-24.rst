@@ -156,6 +156,40 @@ been analysed. The final netlist equals the synthesized one (equiv), and
 the gate-level simulation of the final netlist passes every bench item.
 The failure stands in the pending list as ``cpi:rtl``.
 
+A probe simulated the RTL beside the final netlist under Verilator 5.046
+(zero delay, and again with 1 ns clock-to-output on the netlist's flops,
+the kit's cell models, the project's SRAM model, scan_en and test_mode at
+0, all registers starting at zero). It compared the registers named above
+(``central_valid`` bits 1 to 5 against the kept flop), the front end's
+window, mu, interpolated and lane-sample registers and every output but
+``scan_out`` after every clock edge, and the accepted taps in order. Its
+scripts are not in the repository.
+
+==========================  ===========================  ==========================================
+bench case                  ran                          first difference
+==========================  ===========================  ==========================================
+workload                    58,716 clk_smp cycles,       420.75 us, frame 0's stream: the netlist's
+                            38.2 million comparisons     tap i is the RTL's tap i+5 (642 of 644)
+seed_edges                  70,750 clk_smp cycles,       168.35 us, the same pattern (2,032 of
+                            46.1 million comparisons     2,032 taps)
+readback                    stopped at 1.2 ms            161.26 us, the same pattern
+resets                      stopped at 1.3 ms            272.2 us, the stream after the resets
+==========================  ===========================  ==========================================
+
+In workload no compared register differed in the whole run, and with the
+front end compared there was no difference through frame 0's fold. In
+seed_edges the named registers of the back end, the lane macros and the
+lane tags diverge only after the first wrong stream. The difference
+therefore arises in the back end, between the fold's RAM and the tap
+port, which the probe did not compare. The cell models were checked
+against the typical Liberty functions (230 combinational types, no wrong
+row, and a corrupted row was caught); eight sequential types passed a
+random test that was not shown failing on a bad input. Sign-off's
+gate-level simulation of the same netlist passes every bench item, and
+which of the two simulations models the design wrongly has not been
+found. The next step is to compare the fold RAM's write port and the
+copy and response RAMs' ports in frame 0.
+
 Attempts at clk_smp's insertion
 -------------------------------
 
@@ -200,4 +234,5 @@ Not run
 The ECO's two fixes were judged on this run alone: the slew buffers and
 sizing-only setup repair have not been tried on another routed database.
 The mutation check of this record ran on the RTL only, as sign-off does.
-No attempt at clk_smp's insertion was made in this run.
+No attempt at clk_smp's insertion was made in this run. The rtl failure
+and the probe's tap-stream difference are not explained.

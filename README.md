@@ -22,11 +22,20 @@ was SIGNOFF FAIL, with 27 groups passed and **rtl failed**. That check
 compares the final netlist with the RTL and found 15 registers and 2 SRAM
 address inputs whose next state differs, 1,373 registers it could not
 match and 266 it left undecided, in the timing loop, the lane tags, lane
-0's fold and the back end, which the fourth freeze did not change. The
-cause has not been analysed. Equiv (the final netlist against the
-synthesized one), the gate-level simulation of the final netlist (20 of
-20 items) and the bench pass, and on final-22r (third freeze) the rtl
-check passed with no open point. Every setup and hold item passes in
+0's fold and the back end, which the fourth freeze did not change. Equiv
+(the final netlist against the synthesized one), sign-off's gate-level
+simulation of the final netlist (20 of 20 items) and the bench pass, and
+on final-22r (third freeze) the rtl check passed with no open point. A
+probe simulation of the RTL beside the final netlist (Verilator, zero
+delay, the kit's cell models and the project's SRAM model, the bench's
+workload, seed_edges, readback and resets cases from an all-zero start;
+its scripts are not in the repository) found **the netlist's tap stream
+different from frame 0's first tap**: in workload the netlist's tap i
+held the RTL's tap i+5. Every front-end and fold register that it
+compared agreed up to that point, so the difference arises in the back
+end. Which of the two gate-level simulations models the design wrongly
+has not been found. Until it is, the final netlist's function is in
+doubt and release 2.0 is not fit for a hand-off. Every setup and hold item passes in
 func, shift and capture at ss, tt and ff, as do the clock, electrical,
 routing, DRC, LVS, antenna, IR, crossings, coverage and mutation groups,
 so the pending list no longer holds slack, clocks or electrical.
