@@ -52,10 +52,12 @@ Offset input
 A seed is transferred in a ``clk_sys`` cycle in which ``ofs_valid`` and
 ``ofs_ready`` are both high. ``ofs_time`` and ``ofs_freq`` must be stable in
 that cycle only. ``ofs_ready`` is high only when the front end would start a
-frame with the seed: both fast domains out of reset, the configuration
-received, the lanes clear, no frame in its fold or copy, and ``CTRL.enable``
-set. It falls in the cycle after a transfer and rises again when the frame's
-copy has finished, if the other conditions still hold. ``ofs_valid`` may be
+frame with the seed: both fast domains out of reset, every configuration
+write received, the lanes clear, no frame in its fold or copy, and
+``CTRL.enable`` set. It falls in the cycle after a transfer and rises again
+when the frame's copy has finished, if the other conditions still hold. A
+configuration write keeps it low until ``clk_sys`` has taken the write, which
+waits until every frame seeded before it has started its correlation. ``ofs_valid`` may be
 held high while ``ofs_ready`` is low.
 
 ``rst_smp_n`` and ``rst_sys_n`` both clear ``ofs_ready`` asynchronously, so
@@ -144,7 +146,8 @@ bit  name              meaning
 4    ``streaming``     the first-path search and the stream, until tap 507 is taken
 5    ``hold_granted``  a hold is granted; the response macro is stable
 6    ``gap``           ``smp_valid`` fell after the first valid cycle; write 1 to clear; 0 after reset
-7    ``smp_reset``     clk_smp is in reset or clearing its lanes
+7    ``smp_reset``     clk_smp is in reset or clearing its lanes, from the assertion
+                       of ``rst_smp_n`` to the end of the lane clear
 8    ``sys_reset``     clk_sys is in reset
 ===  ================  ================================================================
 
@@ -171,8 +174,9 @@ hold set while a correlation runs             granted when that response is comp
                                               is granted
 hold cleared                                  the grant falls, and the next response may
                                               start
-configuration write while a frame runs        taken by each domain when it is idle; a frame
-                                              uses one configuration throughout
+configuration write while a frame runs        taken once the frames seeded before it have
+                                              started their correlations; each frame uses
+                                              the configuration of its seed throughout
 configuration write acknowledged at least     the next seed is taken under the new
 four ``clk_reg`` cycles before the frame's    configuration, and ``ofs_ready`` never rises
 copy ends                                     under the old one

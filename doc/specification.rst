@@ -380,7 +380,10 @@ reaches the threshold, which is the first path. The peak tap always reaches
 it, so the search ends by then. ``PEAK``, ``FIRST_INDEX`` and
 ``RESPONSE_CYCLES`` are then updated together and ``FRAME_COUNT`` advances, at
 most 525 ``clk_sys`` cycles after the last write plus one cycle for each host
-read in that time. The stream of taps 0 to 507 then starts, and ``tap_first``
+read in that time. Responses that complete while the previous result is still
+crossing to ``clk_reg``, or while ``clk_reg`` is stopped, are counted in
+``clk_sys`` and sent with the next result, so ``FRAME_COUNT`` counts each of
+them and the other three registers hold the last one. The stream of taps 0 to 507 then starts, and ``tap_first``
 marks the first-path tap.
 
 A host read of the response macro has priority on port 1 and stalls the
@@ -419,8 +422,10 @@ bit, a toggle handshake with held data, or the copy FIFO.
 crossing                    from            to           scheme
 ==========================  ==============  ===========  ===============
 offset seed                 clk_sys         clk_smp      toggle, held data
-configuration (front end)   clk_reg         clk_smp      toggle, held data
-configuration (back end)    clk_reg         clk_sys      toggle, held data
+configuration               clk_reg         clk_sys      toggle, held data
+front end configuration     clk_sys         clk_smp      with the seed
+configuration state         clk_reg,        clk_sys,     synchronizer
+                            clk_sys         clk_reg
 status bits                 clk_smp,        clk_reg      synchronizer
                             clk_sys
 gap flag and results        clk_smp,        clk_reg      toggle, held data
@@ -433,6 +438,26 @@ copy macro free             clk_sys         clk_smp      synchronizer
 
 Each crossing is timed with ``set_max_delay -ignore_clock_latency`` at the
 smaller of the two periods and ``set_false_path -hold``.
+
+The sender of a toggle handshake changes its held word only with the request
+toggle, after the previous word has been acknowledged and never while it is
+in reset, so the word is stable whenever the receiver may take it.
+
+The whole configuration crosses to ``clk_sys`` as one word whenever a
+configuration register is written, except for a ``CTRL`` write that leaves
+``enable`` as it is. ``clk_sys`` takes a word only while no frame is between
+its seed and the start of its correlation. The front end's part (``SYMBOLS``,
+``LOOP``, ``CHIP_RATIO``, the copy shift and the code) crosses to ``clk_smp``
+with each seed, straight from ``clk_sys``'s copy, which cannot change while
+the seed crosses. The correlator takes the code, the tap shift and
+``FIRST_PATH`` when its correlation starts. A frame therefore uses the
+configuration in force at its seed from its wait for the first chip to its
+last tap. A flag synchronized into ``clk_sys`` shows a write that has not yet
+arrived, and ``ofs_ready`` stays low while it is set, so a write waits for
+the frames seeded before it to start their correlations and the next seed is
+taken under it. ``clk_sys`` asks for the configuration through a second flag
+while it holds none, which also answers a reset of ``clk_sys`` that no
+``clk_reg`` edge saw.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -898,30 +923,34 @@ reset alone    effect
 rst_smp_n      The fold and copy in flight are abandoned, and so is a
                correlation in progress. The lanes are cleared. A
                finished response and its stream are kept. The
-               registers keep their values, and the whole
-               configuration is sent to ``clk_smp`` again before
-               ``ofs_ready`` can rise.
+               registers keep their values, and the front end takes
+               its configuration with the next seed.
 rst_sys_n      The offset handshake, the copy, the correlation, the
                response and the stream are abandoned, and the copy
                and response macros are free again. The front end
-               abandons its frame and clears the lanes. The
-               configuration is sent to ``clk_sys`` again. A host
+               abandons its frame and clears the lanes. ``clk_sys``
+               asks for the configuration again, also when
+               ``clk_reg`` is stopped through the reset, and
+               ``ofs_ready`` stays low until it has arrived. A host
                access to ``clk_sys`` that was pending is sent again
                once the reset has ended, and acknowledged when it
                completes.
-rst_reg_n      The registers return to their reset values, a pending
-               access is dropped, and the configuration is sent to
-               both domains again. A frame's clk_smp configuration is
-               fixed when its fold starts, and its clk_sys
-               configuration when its correlation starts, so a frame
-               in its fold keeps its fold settings but is correlated
-               with the reset values unless the host writes the
-               configuration again before its copy ends.
+rst_reg_n      The registers return to their reset values and a
+               pending access is dropped. ``ofs_ready`` falls within
+               four ``clk_sys`` cycles of the assertion, and no seed
+               is taken until the reset values have reached
+               ``clk_sys`` and ``CTRL.enable`` has been written 1
+               again. A frame's configuration is fixed at its seed,
+               so a frame in flight at the assertion completes with
+               the configuration of its seed in both domains. The
+               reset values reach ``clk_sys`` once every frame in
+               flight has started its correlation.
 =============  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset.
-``ofs_ready`` is low until ``clk_sys`` and ``clk_smp`` are out of reset, both
-hold a configuration, the lanes are clear and ``CTRL.enable`` is set.
+``ofs_ready`` is low until ``clk_sys`` and ``clk_smp`` are out of reset,
+``clk_sys`` holds the configuration that ``clk_reg`` holds, the lanes are
+clear and ``CTRL.enable`` is set.
 The synchronized clk_smp reset reaches ``clk_sys`` up to three cycles late, so
 ``ofs_ready`` has a reset synchronizer of its own in ``clk_sys``. Its input is
 the AND of ``rst_smp_n`` and ``rst_sys_n``, and its output clears

@@ -146,22 +146,20 @@ module cpi (
   );
 
   // configuration, status and host readback
-  logic                    smp_idle;
-  logic                    smp_cfg_valid;
   logic [7:0]              smp_cfg_symbols;
   logic [3:0]              smp_cfg_kp;
   logic [3:0]              smp_cfg_ki;
   logic [15:0]             smp_cfg_chip_ratio;
   logic [1:0]              smp_cfg_copy_shift;
   logic [2*CODE_CHIPS-1:0] smp_cfg_code;
-  logic                    smp_cfg_enable;
   logic                    st_folding;
   logic                    st_copying;
   logic                    st_clearing;
   logic                    gap_pulse;
 
   logic                    sys_idle;
-  logic                    sys_cfg_valid;
+  logic                    sys_cfg_current;
+  logic [SMP_CONFIG_BITS-1:0] sys_cfg_front;
   logic [3:0]              sys_cfg_tap_shift;
   logic [7:0]              sys_cfg_first_path;
   logic [2*CODE_CHIPS-1:0] sys_cfg_code;
@@ -193,15 +191,6 @@ module cpi (
     .smp_clk             (smp_clock),
     .smp_rst_n           (smp_rst_n),
     .smp_remote_clear    (smp_reg_clear),
-    .smp_idle            (smp_idle),
-    .smp_cfg_valid       (smp_cfg_valid),
-    .smp_cfg_symbols     (smp_cfg_symbols),
-    .smp_cfg_kp          (smp_cfg_kp),
-    .smp_cfg_ki          (smp_cfg_ki),
-    .smp_cfg_chip_ratio  (smp_cfg_chip_ratio),
-    .smp_cfg_copy_shift  (smp_cfg_copy_shift),
-    .smp_cfg_code        (smp_cfg_code),
-    .smp_cfg_enable      (smp_cfg_enable),
     .st_folding          (st_folding),
     .st_copying          (st_copying),
     .st_clearing         (st_clearing),
@@ -210,7 +199,8 @@ module cpi (
     .sys_rst_n           (sys_rst_n),
     .sys_remote_clear    (sys_reg_clear),
     .sys_idle            (sys_idle),
-    .sys_cfg_valid       (sys_cfg_valid),
+    .sys_cfg_current     (sys_cfg_current),
+    .sys_cfg_front       (sys_cfg_front),
     .sys_cfg_tap_shift   (sys_cfg_tap_shift),
     .sys_cfg_first_path  (sys_cfg_first_path),
     .sys_cfg_code        (sys_cfg_code),
@@ -247,6 +237,7 @@ module cpi (
 
   // offset seed
   logic        seed_ready;
+  logic        seed_idle;
   logic        seed_load;
   logic [23:0] seed_time;
   logic [23:0] seed_freq;
@@ -260,14 +251,17 @@ module cpi (
     .ofs_ready        (ofs_ready),
     .ofs_time         (ofs_time),
     .ofs_freq         (ofs_freq),
-    .sys_ready        (sys_cfg_valid),
+    .sys_ready        (sys_cfg_current && sys_cfg_enable),
+    .sys_cfg_front    (sys_cfg_front),
+    .seed_idle        (seed_idle),
     .smp_clk          (smp_clock),
     .smp_rst_n        (smp_rst_n),
     .smp_remote_clear (smp_sys_clear),
     .seed_ready       (seed_ready),
     .seed_load        (seed_load),
     .seed_time        (seed_time),
-    .seed_freq        (seed_freq)
+    .seed_freq        (seed_freq),
+    .seed_cfg         ({smp_cfg_symbols, smp_cfg_kp, smp_cfg_ki, smp_cfg_chip_ratio, smp_cfg_copy_shift, smp_cfg_code})
   );
 
   // front end
@@ -281,11 +275,6 @@ module cpi (
   logic                          copy_start;
   logic                          clear_done;
   logic                          copy_done;
-
-  // no configuration load in the cycle that starts a frame
-  logic front_idle;
-
-  assign smp_idle = front_idle && !seed_load;
 
   cpi_clock_gate u_front_gate (
     .clk         (smp_clock),
@@ -308,8 +297,6 @@ module cpi (
     .cfg_ki         (smp_cfg_ki),
     .cfg_chip_ratio (smp_cfg_chip_ratio),
     .cfg_code       (smp_cfg_code),
-    .cfg_enable     (smp_cfg_enable),
-    .cfg_valid      (smp_cfg_valid),
     .abort          (smp_sys_clear),
     .clear_done     (clear_done),
     .copy_done      (copy_done),
@@ -320,7 +307,6 @@ module cpi (
     .fold_done      (fold_done),
     .clear_start    (clear_start),
     .copy_start     (copy_start),
-    .idle           (front_idle),
     .seed_ready     (seed_ready),
     .st_folding     (st_folding),
     .st_copying     (st_copying),
@@ -431,10 +417,9 @@ module cpi (
   logic back_clock_enable;
   logic back_clock;
 
-  // no configuration load while a copy waits for the correlator
-  logic back_idle;
-
-  assign sys_idle = back_idle && !copy_complete;
+  // The configuration loads only while no frame is between its seed and the
+  // start of its correlation, since every frame keeps the settings of its seed.
+  assign sys_idle = seed_idle && !copy_busy && !(copy_complete && !st_correlating);
 
   cpi_clock_gate u_back_gate (
     .clk         (sys_clock),
@@ -453,7 +438,6 @@ module cpi (
     .cfg_tap_shift      (sys_cfg_tap_shift),
     .cfg_first_path     (sys_cfg_first_path),
     .cfg_hold           (sys_cfg_hold),
-    .cfg_valid          (sys_cfg_valid),
     .copy_read_enable   (copy_read_enable),
     .copy_read_addr     (copy_read_addr),
     .copy_read_data     (copy_read_data),
@@ -473,7 +457,6 @@ module cpi (
     .rb_done            (rb_done),
     .rb_data            (rb_data),
     .copy_release       (copy_release),
-    .idle               (back_idle),
     .st_correlating     (st_correlating),
     .st_streaming       (st_streaming),
     .st_hold_granted    (st_hold_granted),

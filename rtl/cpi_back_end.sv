@@ -11,7 +11,6 @@ module cpi_back_end
   input  logic [3:0]               cfg_tap_shift,
   input  logic [7:0]               cfg_first_path,
   input  logic                     cfg_hold,
-  input  logic                     cfg_valid,
 
   output logic                     copy_read_enable,
   output logic [RAM_ADDR_BITS-1:0] copy_read_addr,
@@ -36,7 +35,6 @@ module cpi_back_end
   output logic [RAM_DATA_BITS-1:0] rb_data,
 
   output logic                     copy_release,
-  output logic                     idle,
   output logic                     st_correlating,
   output logic                     st_streaming,
   output logic                     st_hold_granted,
@@ -62,6 +60,9 @@ module cpi_back_end
   logic [2*TAP_ACC_BITS-1:0] bank_tap;
   logic                      bank_shift;
 
+  logic [3:0]                frame_tap_shift;
+  logic [7:0]                frame_first_path;
+
   logic                      response_done;
   logic [FIELD_BITS-1:0]     peak;
   logic [15:0]               response_cycles;
@@ -69,7 +70,7 @@ module cpi_back_end
   // start and hold grant
   // A hold request blocks the start even before it is granted, so that the
   // grant and a start never fall in one cycle.
-  assign start = copy_complete && cfg_valid && !cfg_hold && !hold_granted
+  assign start = copy_complete && !cfg_hold && !hold_granted
               && !correlating && !streaming && !remote_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,8 +87,18 @@ module cpi_back_end
     end
   end
 
-  // idle falls with the start, so a configuration load never meets a start
-  assign idle = !correlating && !streaming && !start;
+  // The frame keeps the settings of its seed, which the configuration holds
+  // until the correlation starts; the correlator takes the code at the start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_tap_shift <= '0;
+      frame_first_path <= '0;
+    end else if (start) begin
+      frame_tap_shift <= cfg_tap_shift;
+      frame_first_path <= cfg_first_path;
+    end
+  end
+
   assign st_correlating = correlating;
   assign st_streaming = streaming;
   assign st_hold_granted = hold_granted;
@@ -118,7 +129,7 @@ module cpi_back_end
     .rst_n             (rst_n),
     .remote_clear      (remote_clear),
     .start             (start),
-    .cfg_tap_shift     (cfg_tap_shift),
+    .cfg_tap_shift     (frame_tap_shift),
     .bank_ready        (bank_ready),
     .bank_base         (bank_base),
     .bank_class        (bank_class),
@@ -140,7 +151,7 @@ module cpi_back_end
     .response_done      (response_done),
     .peak               (peak),
     .response_cycles    (response_cycles),
-    .cfg_first_path     (cfg_first_path),
+    .cfg_first_path     (frame_first_path),
     .resp_read_enable   (resp_read_enable),
     .resp_read_addr     (resp_read_addr),
     .resp_read_data     (resp_read_data),

@@ -1,5 +1,6 @@
 module cpi_config_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int HELD_WIDTH = WIDTH
 ) (
   // source side
   input  logic             src_clk,
@@ -20,30 +21,47 @@ module cpi_config_sync #(
   output logic [WIDTH-1:0] dst_data
 );
 
-  logic             request;
-  logic             request_seen;
-  logic             acknowledge;
-  logic             acknowledge_seen;
-  logic [WIDTH-1:0] held;
-  logic             take;
+  logic                  request;
+  logic                  request_seen;
+  logic                  acknowledge;
+  logic                  acknowledge_seen;
+  logic                  running;
+  logic [HELD_WIDTH-1:0] held;
+  logic [WIDTH-1:0]      word;
+  logic                  take;
 
   // request toggle and held data
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
       request <= 1'b0;
+      running <= 1'b0;
     end else if (src_remote_clear) begin
       request <= 1'b0;
-    end else if (src_send && !src_busy) begin
-      request <= !request;
+      running <= 1'b1;
+    end else begin
+      running <= 1'b1;
+      if (src_send && !src_busy) begin
+        request <= !request;
+      end
     end
   end
 
-  // held data stays put until the acknowledge returns, so the destination may sample it late
+  // The held word changes only with the request toggle. In the source's reset
+  // the destination may still see the last request, so the word stays put.
   always_ff @(posedge src_clk) begin
     if (src_send && !src_busy) begin
-      held <= src_data;
+      held <= src_data[HELD_WIDTH-1:0];
     end
   end
+
+  // bits above HELD_WIDTH are kept stable by the source while a transfer runs
+  generate
+    if (HELD_WIDTH < WIDTH) begin : g_direct
+      assign word = {src_data[WIDTH-1:HELD_WIDTH], held};
+    end else begin : g_held
+      assign word = held;
+    end
+  endgenerate
 
   // toggles take one stage more than the remote reset, so a reset of the far side clears first
   cpi_sync #(
@@ -57,7 +75,7 @@ module cpi_config_sync #(
     .q     (acknowledge_seen)
   );
 
-  assign src_busy = (request != acknowledge_seen) || src_remote_clear;
+  assign src_busy = (request != acknowledge_seen) || src_remote_clear || !running;
 
   cpi_sync #(
     .WIDTH  (1),
@@ -89,14 +107,22 @@ module cpi_config_sync #(
     end
   end
 
-  // a remote reset keeps the last value, so a frame in flight keeps its configuration
+  // a remote reset keeps the last word, so a frame in flight keeps its configuration
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       dst_valid <= 1'b0;
       dst_data <= '0;
     end else if (take) begin
       dst_valid <= 1'b1;
-      dst_data <= held;
+      dst_data <= word;
+    end
+  end
+
+  // the held word is stable whenever the destination may take it
+  always_ff @(posedge src_clk) begin
+    if (src_send && !src_busy) begin
+      assert (request_seen == acknowledge)
+        else $error("held word loaded while the destination could take the last one");
     end
   end
 

@@ -7,8 +7,6 @@ module cpi_fold_control
   input  logic        sample_valid,
   input  logic        seed_load,
   input  logic [15:0] seed_chip,
-  input  logic        cfg_valid,
-  input  logic        cfg_enable,
   input  logic        abort,
   input  logic        fold_done,
   input  logic        clear_done,
@@ -21,7 +19,6 @@ module cpi_fold_control
   output logic        clock_enable,
   output logic        clear_start,
   output logic        copy_start,
-  output logic        idle,
   output logic        seed_ready,
   output logic        st_folding,
   output logic        st_copying,
@@ -186,7 +183,6 @@ module cpi_fold_control
       clock_enable <= 1'b0;
       clear_start <= 1'b0;
       copy_start <= 1'b0;
-      idle <= 1'b0;
       seed_ready <= 1'b0;
       st_folding <= 1'b0;
       st_copying <= 1'b0;
@@ -196,8 +192,7 @@ module cpi_fold_control
       clock_enable <= state_next == FOLD || state_next == DRAIN;
       clear_start <= issue_clear;
       copy_start <= issue_copy;
-      idle <= state_next == IDLE;
-      seed_ready <= state_next == IDLE && cfg_valid && cfg_enable;
+      seed_ready <= state_next == IDLE;
       st_folding <= state_next == WAIT || state_next == FOLD || state_next == DRAIN;
       st_copying <= state_next == COPY;
       st_clearing <= state_next == CLEAR;

@@ -1,4 +1,6 @@
-module cpi_offset_in (
+module cpi_offset_in
+  import cpi_pkg::*;
+(
   // clk_sys side
   input  logic        clk,
   input  logic        rst_n,
@@ -9,6 +11,8 @@ module cpi_offset_in (
   input  logic [23:0] ofs_time,
   input  logic [23:0] ofs_freq,
   input  logic        sys_ready,
+  input  logic [SMP_CONFIG_BITS-1:0] sys_cfg_front,
+  output logic        seed_idle,
 
   // clk_smp side
   input  logic        smp_clk,
@@ -17,13 +21,15 @@ module cpi_offset_in (
   input  logic        seed_ready,
   output logic        seed_load,
   output logic [23:0] seed_time,
-  output logic [23:0] seed_freq
+  output logic [23:0] seed_freq,
+  output logic [SMP_CONFIG_BITS-1:0] seed_cfg
 );
 
   logic seed_ready_seen;
   logic transfer;
   logic transfer_busy;
   logic ready_drop_pending;
+  logic front_empty;
 
   cpi_sync #(
     .WIDTH  (1),
@@ -62,15 +68,32 @@ module cpi_offset_in (
     end
   end
 
-  // seed crossing
+  // No frame is in the front end or on its way there: none since a reset of
+  // either fast domain, or the front end idle again after the last seed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_empty <= 1'b1;
+    end else if (remote_clear) begin
+      front_empty <= 1'b1;
+    end else if (transfer) begin
+      front_empty <= 1'b0;
+    end else if (seed_ready_seen && !ready_drop_pending && !transfer_busy) begin
+      front_empty <= 1'b1;
+    end
+  end
+
+  assign seed_idle = front_empty && !transfer_busy && !ofs_ready;
+
+  // seed crossing, with the front end's configuration as its direct part
   cpi_config_sync #(
-    .WIDTH (48)
+    .WIDTH      (SMP_CONFIG_BITS + 48),
+    .HELD_WIDTH (48)
   ) u_seed_sync (
     .src_clk          (clk),
     .src_rst_n        (rst_n),
     .src_remote_clear (remote_clear),
     .src_send         (transfer),
-    .src_data         ({ofs_freq, ofs_time}),
+    .src_data         ({sys_cfg_front, ofs_freq, ofs_time}),
     .src_busy         (transfer_busy),
     .dst_clk          (smp_clk),
     .dst_rst_n        (smp_rst_n),
@@ -79,7 +102,7 @@ module cpi_offset_in (
     .dst_load         (seed_load),
     .dst_valid        (),
     .dst_pending      (),
-    .dst_data         ({seed_freq, seed_time})
+    .dst_data         ({seed_cfg, seed_freq, seed_time})
   );
 
 endmodule

@@ -32,4 +32,7 @@ package cpi_pkg;
   localparam int REG_ADDR_BITS = 8;
   localparam int REG_DATA_BITS = 16;
 
+  // front end configuration: symbols, kp, ki, chip ratio, copy shift, code
+  localparam int SMP_CONFIG_BITS = 8 + 4 + 4 + 16 + 2 + 2 * CODE_CHIPS;
+
 endpackage

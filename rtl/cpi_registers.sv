@@ -17,15 +17,6 @@ module cpi_registers
   input  logic                     smp_clk,
   input  logic                     smp_rst_n,
   input  logic                     smp_remote_clear,
-  input  logic                     smp_idle,
-  output logic                     smp_cfg_valid,
-  output logic [7:0]               smp_cfg_symbols,
-  output logic [3:0]               smp_cfg_kp,
-  output logic [3:0]               smp_cfg_ki,
-  output logic [15:0]              smp_cfg_chip_ratio,
-  output logic [1:0]               smp_cfg_copy_shift,
-  output logic [2*CODE_CHIPS-1:0]  smp_cfg_code,
-  output logic                     smp_cfg_enable,
   input  logic                     st_folding,
   input  logic                     st_copying,
   input  logic                     st_clearing,
@@ -36,7 +27,8 @@ module cpi_registers
   input  logic                     sys_rst_n,
   input  logic                     sys_remote_clear,
   input  logic                     sys_idle,
-  output logic                     sys_cfg_valid,
+  output logic                     sys_cfg_current,
+  output logic [SMP_CONFIG_BITS-1:0] sys_cfg_front,
   output logic [3:0]               sys_cfg_tap_shift,
   output logic [7:0]               sys_cfg_first_path,
   output logic [2*CODE_CHIPS-1:0]  sys_cfg_code,
@@ -72,9 +64,8 @@ module cpi_registers
   localparam logic [7:0] ADDRESS_FRAME_COUNT = 8'h0d;
   localparam logic [3:0] ADDRESS_CODE_PAGE = 4'h1;
 
-  localparam int SMP_CONFIG_BITS = 1 + 8 + 4 + 4 + 16 + 2 + 2 * CODE_CHIPS;
-  localparam int SYS_CONFIG_BITS = 1 + 4 + 8 + 2 * CODE_CHIPS;
-  localparam int RESULT_BITS = 16 + LAG_BITS + 16;
+  localparam int SYS_CONFIG_BITS = SMP_CONFIG_BITS + 1 + 4 + 8;
+  localparam int RESULT_BITS = 16 + 16 + LAG_BITS + 16;
 
   typedef enum logic [1:0] {
     PORT_IDLE,
@@ -110,24 +101,29 @@ module cpi_registers
   logic [2*CODE_CHIPS-1:0] code_chips;
   logic        gap;
 
-  logic smp_dirty;
-  logic smp_cfg_loaded;
-  logic smp_cfg_pending;
   logic sys_dirty;
-  logic smp_busy;
   logic sys_busy;
-  logic smp_config_write;
   logic sys_config_write;
+  logic sys_unsent;
+  logic sys_unsent_seen;
+  logic sys_cfg_pending;
+  logic sys_cfg_loaded;
+  logic sys_cfg_kept;
+  logic sys_kept_seen;
+  logic sys_needed_last;
+  logic sys_cfg_load;
 
   logic [2:0] smp_status;
+  logic [1:0] smp_clear_delay;
   logic [3:0] sys_status;
   logic       gap_toggle;
   logic       gap_toggle_seen;
   logic       gap_toggle_last;
   logic       gap_event;
 
-  logic                   result_pending;
+  logic [15:0]            result_unsent;
   logic                   result_busy;
+  logic                   result_send;
   logic                   result_load;
   logic [RESULT_BITS-1:0] result_data;
 
@@ -251,7 +247,7 @@ module cpi_registers
     read_value = '0;
     case (request_addr)
       ADDRESS_CTRL: read_value[1:0] = {ctrl_hold, ctrl_enable};
-      ADDRESS_STATUS: read_value[8:0] = {sys_clear, smp_clear || smp_status[2], gap, sys_status[3:1], smp_status[1:0], sys_status[0]};
+      ADDRESS_STATUS: read_value[8:0] = {sys_clear, smp_clear || |smp_clear_delay || smp_status[2], gap, sys_status[3:1], smp_status[1:0], sys_status[0]};
       ADDRESS_SYMBOLS: read_value[7:0] = symbols;
       ADDRESS_LOOP: read_value[7:0] = {loop_ki, loop_kp};
       ADDRESS_CHIP_RATIO: read_value = chip_ratio;
@@ -283,61 +279,46 @@ module cpi_registers
   end
 
   // configuration transfer
-  // a remote reset marks its domain dirty, so the whole configuration goes again when it ends
-  assign smp_config_write = local_write
-                         && (request_addr == ADDRESS_CTRL
+  // The whole configuration goes to clk_sys, which passes the front end's part
+  // on with each seed. A write that leaves CTRL.enable as it is changes nothing
+  // that is sent, so a hold request does not stop the seeds.
+  assign sys_config_write = local_write
+                         && ((request_addr == ADDRESS_CTRL && request_data[0] != ctrl_enable)
                           || request_addr == ADDRESS_SYMBOLS
                           || request_addr == ADDRESS_LOOP
                           || request_addr == ADDRESS_CHIP_RATIO
                           || request_addr == ADDRESS_SCALE
-                          || request_addr[7:4] == ADDRESS_CODE_PAGE);
-
-  assign sys_config_write = local_write
-                         && (request_addr == ADDRESS_CTRL
-                          || request_addr == ADDRESS_SCALE
                           || request_addr == ADDRESS_FIRST_PATH
                           || request_addr[7:4] == ADDRESS_CODE_PAGE);
 
+  // clk_sys asks for the configuration while it holds none, which also covers
+  // a reset of clk_sys that no clk_reg edge saw
+  cpi_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_kept_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .clear (sys_clear),
+    .d     (sys_cfg_kept),
+    .q     (sys_kept_seen)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      smp_dirty <= 1'b1;
+      sys_needed_last <= 1'b0;
       sys_dirty <= 1'b1;
+      sys_unsent <= 1'b1;
     end else begin
-      if (smp_config_write || smp_clear) begin
-        smp_dirty <= 1'b1;
-      end else if (!smp_busy) begin
-        smp_dirty <= 1'b0;
-      end
-      if (sys_config_write || sys_clear) begin
+      sys_needed_last <= !sys_kept_seen;
+      if (sys_config_write || (!sys_kept_seen && !sys_needed_last)) begin
         sys_dirty <= 1'b1;
       end else if (!sys_busy) begin
         sys_dirty <= 1'b0;
       end
+      sys_unsent <= sys_config_write || sys_dirty || sys_busy;
     end
   end
-
-  // A configuration that waits for the idle front end holds the seed back, so
-  // that the first idle cycles never offer a seed under the old CTRL.enable.
-  assign smp_cfg_valid = smp_cfg_loaded && !smp_cfg_pending;
-
-  cpi_config_sync #(
-    .WIDTH (SMP_CONFIG_BITS)
-  ) u_smp_config_sync (
-    .src_clk          (clk),
-    .src_rst_n        (rst_n),
-    .src_remote_clear (smp_clear),
-    .src_send         (smp_dirty),
-    .src_data         ({ctrl_enable, symbols, loop_kp, loop_ki, chip_ratio, copy_shift, code_chips}),
-    .src_busy         (smp_busy),
-    .dst_clk          (smp_clk),
-    .dst_rst_n        (smp_rst_n),
-    .dst_remote_clear (smp_remote_clear),
-    .dst_allow        (smp_idle),
-    .dst_load         (),
-    .dst_valid        (smp_cfg_loaded),
-    .dst_pending      (smp_cfg_pending),
-    .dst_data         ({smp_cfg_enable, smp_cfg_symbols, smp_cfg_kp, smp_cfg_ki, smp_cfg_chip_ratio, smp_cfg_copy_shift, smp_cfg_code})
-  );
 
   cpi_config_sync #(
     .WIDTH (SYS_CONFIG_BITS)
@@ -346,17 +327,45 @@ module cpi_registers
     .src_rst_n        (rst_n),
     .src_remote_clear (sys_clear),
     .src_send         (sys_dirty),
-    .src_data         ({ctrl_enable, tap_shift, first_path, code_chips}),
+    .src_data         ({ctrl_enable, tap_shift, first_path, symbols, loop_kp, loop_ki, chip_ratio, copy_shift, code_chips}),
     .src_busy         (sys_busy),
     .dst_clk          (sys_clk),
     .dst_rst_n        (sys_rst_n),
     .dst_remote_clear (sys_remote_clear),
     .dst_allow        (sys_idle),
-    .dst_load         (),
-    .dst_valid        (sys_cfg_valid),
-    .dst_pending      (),
-    .dst_data         ({sys_cfg_enable, sys_cfg_tap_shift, sys_cfg_first_path, sys_cfg_code})
+    .dst_load         (sys_cfg_load),
+    .dst_valid        (sys_cfg_kept),
+    .dst_pending      (sys_cfg_pending),
+    .dst_data         ({sys_cfg_enable, sys_cfg_tap_shift, sys_cfg_first_path, sys_cfg_front})
   );
+
+  assign sys_cfg_code = sys_cfg_front[2*CODE_CHIPS-1:0];
+
+  // Seeds are offered only under the configuration that clk_reg holds: none
+  // while a write waits at either end, and none after a reset of clk_reg until
+  // its values have arrived.
+  cpi_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_unsent_sync (
+    .clk   (sys_clk),
+    .rst_n (sys_rst_n),
+    .clear (sys_remote_clear),
+    .d     (sys_unsent),
+    .q     (sys_unsent_seen)
+  );
+
+  always_ff @(posedge sys_clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      sys_cfg_loaded <= 1'b0;
+    end else if (sys_remote_clear) begin
+      sys_cfg_loaded <= 1'b0;
+    end else if (sys_cfg_load) begin
+      sys_cfg_loaded <= 1'b1;
+    end
+  end
+
+  assign sys_cfg_current = sys_cfg_loaded && !sys_cfg_pending && !sys_unsent_seen;
 
   // hold request
   // the hold bypasses the idle-gated transfer, so a request is seen while a copy waits for the correlator
@@ -382,6 +391,15 @@ module cpi_registers
     .d     ({st_clearing, st_copying, st_folding}),
     .q     (smp_status)
   );
+
+  // the status synchronizer starts again from 0 when the remote reset ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_clear_delay <= '0;
+    end else begin
+      smp_clear_delay <= {smp_clear_delay[0], smp_clear};
+    end
+  end
 
   cpi_sync #(
     .WIDTH  (4),
@@ -428,18 +446,19 @@ module cpi_registers
   assign gap_event = gap_toggle_seen != gap_toggle_last;
 
   // results
-  // a result may follow the previous one closely, so it waits here until the transfer is free
+  // responses that complete while the previous result still crosses are
+  // counted here and sent with the next result
+  assign result_send = result_unsent != '0;
+
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      result_pending <= 1'b0;
+      result_unsent <= '0;
     end else if (sys_remote_clear) begin
-      result_pending <= 1'b0;
-    end else begin
-      if (result_valid) begin
-        result_pending <= 1'b1;
-      end else if (!result_busy) begin
-        result_pending <= 1'b0;
-      end
+      result_unsent <= '0;
+    end else if (result_send && !result_busy) begin
+      result_unsent <= 16'(result_valid);
+    end else if (result_valid) begin
+      result_unsent <= result_unsent + 1'b1;
     end
   end
 
@@ -449,8 +468,8 @@ module cpi_registers
     .src_clk          (sys_clk),
     .src_rst_n        (sys_rst_n),
     .src_remote_clear (sys_remote_clear),
-    .src_send         (result_pending),
-    .src_data         ({result_peak, result_first_index, result_cycles}),
+    .src_send         (result_send),
+    .src_data         ({result_unsent, result_peak, result_first_index, result_cycles}),
     .src_busy         (result_busy),
     .dst_clk          (clk),
     .dst_rst_n        (rst_n),
@@ -466,7 +485,7 @@ module cpi_registers
     if (!rst_n) begin
       frame_count <= '0;
     end else if (result_load) begin
-      frame_count <= frame_count + 1'b1;
+      frame_count <= frame_count + result_data[RESULT_BITS-1 -: 16];
     end
   end
 

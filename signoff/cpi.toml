@@ -96,7 +96,6 @@ reason = "the copy FIFO's Gray pointers have the binary count's top bit, and syn
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_offset_in.u_seed_sync.request", "u_offset_in.u_seed_sync.acknowledge",
-        "u_registers.u_smp_config_sync.request", "u_registers.u_smp_config_sync.acknowledge",
         "u_registers.u_sys_config_sync.request", "u_registers.u_sys_config_sync.acknowledge",
         "u_registers.u_result_sync.request", "u_registers.u_result_sync.acknowledge",
         "u_registers.u_reply_sync.request", "u_registers.u_reply_sync.acknowledge",
@@ -105,9 +104,15 @@ reason = "request and acknowledge toggles of the toggle handshakes, each through
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_offset_in.u_seed_sync.held*", "u_registers.u_smp_config_sync.held*", "u_registers.u_sys_config_sync.held*",
+from = ["u_offset_in.u_seed_sync.held*", "u_registers.u_sys_config_sync.held*",
         "u_registers.u_result_sync.held*", "u_registers.u_reply_sync.held*", "u_registers.u_readback_sync.held*"]
-reason = "words held in the sending domain until the acknowledge returns, and loaded only behind the synchronized request"
+reason = "words that the sender changes only with the request toggle, once the previous word has been acknowledged and never in its own reset, so they are stable whenever the receiver may take them; taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_sys_config_sync.dst_data*"]
+to = ["u_offset_in.u_seed_sync.dst_data*"]
+reason = "the front end's configuration, sent with each seed straight from clk_sys's copy, which loads only while no frame is between its seed and its last tap and so stays put while a seed crosses; taken only behind the seed's synchronized request"
 
 # status and control levels
 [[crossing]]
@@ -115,8 +120,8 @@ scheme = "synchroniser"
 from = ["u_back_end.st_correlating", "u_back_end.st_hold_granted", "u_back_end.u_tap_output.streaming", "u_offset_in.ofs_ready",
         "u_front_end.u_fold_control.seed_ready", "u_front_end.u_fold_control.st_clearing",
         "u_front_end.u_fold_control.st_copying", "u_front_end.u_fold_control.st_folding",
-        "u_registers.ctrl_hold", "u_registers.gap_toggle"]
-reason = "status levels, the hold request and the gap toggle, each a register of its own domain through a two-stage synchronizer"
+        "u_registers.ctrl_hold", "u_registers.gap_toggle", "u_registers.sys_unsent", "u_registers.u_sys_config_sync.dst_valid"]
+reason = "status levels, the hold request, the gap toggle, the unsent-configuration flag and the configuration-held flag, each a register of its own domain through a two-stage synchronizer"
 
 # clock controllers
 [[crossing]]
@@ -155,7 +160,7 @@ reason = "in capture the tester holds the functional inputs steady from the last
 [[crossing]]
 scheme = "reset"
 from = ["u_smp_reset.stage[1]", "u_sys_reset.stage[1]", "u_reg_reset.stage[1]"]
-reason = "a domain's synchronized reset clears the other domains through a reset synchronizer in each, asserted asynchronously and released on the receiving clock"
+reason = "a domain's synchronized reset clears the other domains through a two-flop synchronizer in each, synchronized in its assertion and its release and applied synchronously"
 
 # asynchronous resets
 [[crossing]]
