@@ -148,12 +148,20 @@ limited to -2^20 to 2^20-1). ``mu`` is ``acc[23:16]``.
 At the frame's start::
 
     acc   = F * 65536
-    integ = clamp((ofs_freq * CHIP_RATIO) >>> 16)
+    integ = clamp((-ofs_freq * CHIP_RATIO) >>> 16)
     P     = 0
 
 ``CHIP_RATIO`` is a register (unsigned, 16 bits) holding the ratio of the chip
 rate to the carrier frequency times 65,536: 5,041 on channel 5, where the
-carrier is 13 times the chip rate. A positive ``ofs_freq`` lets the delay grow.
+carrier is 13 times the chip rate.
+
+The seed rate follows from the carrier offset because each device takes its
+carrier and its chip clock from one reference. ``ofs_freq`` is the received
+carrier's advance per chip, which the derotator removes. A positive value
+means that the transmitter runs fast and its chips arrive early, so the seed
+makes the delay shrink by ``ofs_freq * CHIP_RATIO / 2^40`` samples per chip.
+The negation comes before the shift, which rounds the rate toward minus
+infinity.
 
 In every later cycle j::
 

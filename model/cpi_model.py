@@ -263,7 +263,8 @@ def front_end(frame, samples_i, samples_q, ofs_freq, config, trace):
     fold_i = [0] * LAGS
     fold_q = [0] * LAGS
     acc = frame.fraction * 65536
-    integ = clamp((freq * config.chip_ratio) >> 16, INTEG_LOW, INTEG_HIGH)
+    # a positive ofs_freq is a fast transmitter, whose chips arrive early
+    integ = clamp((-freq * config.chip_ratio) >> 16, INTEG_LOW, INTEG_HIGH)
     pointer = 0
     symbol = 0
     pending = {}

@@ -120,8 +120,10 @@ def ofs_freq_for(ppm):
 
 def add_preamble(stream, first_position, symbols, weights, channel, ppm, carrier_phase,
                  reference_position):
-    # chip m of a path with delay d arrives at first_position + (m + d) * stretch
-    stretch = 1 + ppm * 1e-6
+    # one reference drives the transmitter's carrier and chip clock, so at a positive
+    # ppm its carrier is high and chip m of a path with delay d arrives early, at
+    # first_position + (m + d) * stretch
+    stretch = 1 / (1 + ppm * 1e-6)
     chips = np.tile(np.asarray(weights, dtype=float), symbols + 1)
     longest_delay = max(delay for delay, gain in channel)
     begin = int(math.floor(first_position)) - 2
@@ -290,8 +292,9 @@ def description(built):
         lines.append(f"  {delay:6.2f}  {gain:5.2f}  {angle:5.0f}")
     lines += [
         f"Path amplitude {spec.amplitude} LSB for gain 1, Gaussian noise {spec.noise} LSB rms in each of I and Q,",
-        "quantized to 6 bits. A positive ppm stretches the chip period and rotates the",
-        "samples forward at 13 times that offset of the chip rate.",
+        "quantized to 6 bits. A positive ppm is a fast transmitter, whose carrier and chip",
+        "clock come from one reference. Its chips arrive early and its samples rotate forward",
+        "at 13 times the offset of the chip rate.",
         "",
         "frame  offer  start  w    F    ppm   estimate  ofs_time  ofs_freq  cycles  symbols  up  down  peak   first  saturated",
     ]
@@ -338,25 +341,34 @@ def case_specs():
             full, 12.0, 3.0, 1001),
         CaseSpec(
             "ppm_plus",
-            "One frame of 64 symbols at +40 ppm with at least two upward wraps. The code is a\n"
+            "One frame of 64 symbols at +40 ppm with at least two downward wraps. The code is a\n"
             "delta and both shifts are 0, so every tap equals the fold at its lag.",
             [(model.SYMBOLS, 63), (model.SCALE, 0x0000)],
-            [FrameSpec(3, 240, 40.0)],
+            [FrameSpec(3, 20, 40.0)],
             delta_channel, 12.0, 3.0, 1002, "delta"),
         CaseSpec(
             "ppm_minus",
-            "One frame of 64 symbols at -40 ppm with at least two downward wraps. The code is a\n"
+            "One frame of 64 symbols at -40 ppm with at least two upward wraps. The code is a\n"
             "delta and both shifts are 0, so every tap equals the fold at its lag.",
             [(model.SYMBOLS, 63), (model.SCALE, 0x0000)],
-            [FrameSpec(2, 20, -40.0)],
+            [FrameSpec(2, 240, -40.0)],
             delta_channel, 12.0, 3.0, 1003, "delta"),
+        CaseSpec(
+            "ppm_seed",
+            "Two frames of 256 symbols, the transmitter 40 ppm fast and then 40 ppm slow, with\n"
+            "ofs_freq the true carrier offset. One path at the seed's time, 8 LSB, with little\n"
+            "noise. The integrator of LOOP 0xF4 hardly moves, so the seed's rate must hold the\n"
+            "path at tap 0 through the frame.",
+            [(model.SYMBOLS, 255), (model.LOOP, 0x00F4), (model.SCALE, 0x0803), (model.FIRST_PATH, 0x0080)],
+            [FrameSpec(1, 60, 40.0), FrameSpec(4, 200, -40.0)],
+            [(0.0, 1.00, 30)], 8.0, 1.0, 1007),
         CaseSpec(
             "seed_edges",
             "Four frames of 8 symbols with the window offset at 0 and 5 and the fractional\n"
-            "delay at 0 and 255. A fraction of 0 at -20 ppm wraps downward in cycle 1. Both\n"
+            "delay at 0 and 255. A fraction of 0 at +20 ppm wraps downward in cycle 1. Both\n"
             "shifts are 0 and the strongest taps saturate.",
             [(model.SYMBOLS, 7), (model.SCALE, 0x0000), (model.FIRST_PATH, 0x0060)],
-            [FrameSpec(0, 0, -20.0), FrameSpec(5, 255, 20.0), FrameSpec(5, 0, -20.0), FrameSpec(0, 255, 20.0)],
+            [FrameSpec(0, 0, 20.0), FrameSpec(5, 255, -20.0), FrameSpec(5, 0, 20.0), FrameSpec(0, 255, -20.0)],
             edge_channel, 30.0, 2.0, 1004),
         CaseSpec(
             "short",
@@ -398,10 +410,16 @@ def write_cases(directory, specs):
 def check_case_goals(built):
     name = built.spec.name
     results = [frame.result for frame in built.frames]
-    if name == "ppm_plus" and results[0].wraps_up < 2:
-        raise RuntimeError("ppm_plus has fewer than two upward wraps")
-    if name == "ppm_minus" and results[0].wraps_down < 2:
-        raise RuntimeError("ppm_minus has fewer than two downward wraps")
+    if name == "ppm_plus" and results[0].wraps_down < 2:
+        raise RuntimeError("ppm_plus has fewer than two downward wraps")
+    if name == "ppm_minus" and results[0].wraps_up < 2:
+        raise RuntimeError("ppm_minus has fewer than two upward wraps")
+    if name == "ppm_seed":
+        for number, result in enumerate(results):
+            magnitudes = [model.magnitude(i, q) for i, q in zip(result.taps_i, result.taps_q)]
+            if result.first_index != 0 or magnitudes.index(result.peak) != 0:
+                raise RuntimeError(f"ppm_seed frame {number}: peak at tap {magnitudes.index(result.peak)}, "
+                                   f"first path at tap {result.first_index}, path at tap 0")
     if built.spec.code == "delta":
         for result in results:
             if result.taps_i != result.copy_i or result.taps_q != result.copy_q:
@@ -572,8 +590,8 @@ def check_noise_free_frame():
 def check_pointer_steps():
     problems = []
     writes = [(model.SYMBOLS, 0)] + code_writes([0] * CODE_CHIPS)
-    for freq, fraction, window, symbols in ((8724, 240, 3, 64), (-8724, 20, 0, 64),
-                                            (4362, 255, 5, 3), (-4362, 0, 1, 2)):
+    for freq, fraction, window, symbols in ((-8724, 240, 3, 64), (8724, 20, 0, 64),
+                                            (-4362, 255, 5, 3), (4362, 0, 1, 2)):
         writes[0] = (model.SYMBOLS, symbols - 1)
         config = model.Config.from_writes(writes)
         start = 50
@@ -583,7 +601,7 @@ def check_pointer_steps():
         ofs_time = ((LANES * start + window) << 8) | fraction
         frame = model.run_frame(samples_i, samples_q, start, ofs_time, freq & 0xFFFFFF, config, trace=True)
 
-        integ = (freq * config.chip_ratio) >> 16
+        integ = (-freq * config.chip_ratio) >> 16
         fold_i = [0] * LAGS
         fold_q = [0] * LAGS
         ups = downs = 0
@@ -643,7 +661,7 @@ def check_loop_timing():
         if (row[9], row[10]) != (prompt, normalized):
             problems.append(f"symbol {row[0]}: M {row[9]} Dn {row[10]}, expected {prompt} {normalized}")
             break
-    integ = max(-(1 << 20), min((1 << 20) - 1, (model.signed(freq, 24) * config.chip_ratio) >> 16))
+    integ = max(-(1 << 20), min((1 << 20) - 1, (-model.signed(freq, 24) * config.chip_ratio) >> 16))
     acc = 0
     for cycle, traced_acc, traced_integ, traced_kick, pointer, up, down in frame.cycle_trace:
         kick = 0

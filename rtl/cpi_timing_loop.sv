@@ -101,7 +101,7 @@ module cpi_timing_loop
   logic                               central_boundary;
   logic                               central_end;
 
-  // seed rate, (ofs_freq * CHIP_RATIO) >>> 16, two nibbles of CHIP_RATIO per cycle
+  // seed rate, (-ofs_freq * CHIP_RATIO) >>> 16, two nibbles of CHIP_RATIO per cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_step <= '0;
@@ -111,10 +111,12 @@ module cpi_timing_loop
   end
 
   // the seed arrives one cycle before rate_start, so copies beside the loop
-  // already hold it, and three times it, when the nibble products read them
+  // already hold it, and three times it, when the nibble products read them.
+  // both copies are negated, because a positive ofs_freq is a fast transmitter
+  // whose chips arrive early
   always_ff @(posedge clk) begin
-    seed_single <= PART_BITS'($signed(seed_freq));
-    seed_triple <= PART_BITS'($signed(seed_freq)) * PART_BITS'(3);
+    seed_single <= -PART_BITS'($signed(seed_freq));
+    seed_triple <= -(PART_BITS'($signed(seed_freq)) * PART_BITS'(3));
   end
 
   // a nibble product as two digit multiples and one adder

@@ -1210,6 +1210,12 @@ module cpi_tb;
   // clock offsets at +40 and -40 ppm
   task automatic test_ppm();
     int fraction;
+    int done;
+    int base;
+    int peak;
+    int peak_tap;
+    logic [31:0] taps [LAGS];
+    logic [15:0] value;
 
     power_on();
     ready_mode = 1;
@@ -1221,6 +1227,36 @@ module cpi_tb;
       abort("case ppm_minus has no tap with a negative I ahead of its first path");
     set_first_path(fraction);
     play_loaded(0, 1'b1);
+
+    // seed rate alone holds the path at tap 0
+    ready_mode = 0;
+    load_case("ppm_seed");
+    done = streams_done;
+    base = driven_cycle + 1;
+    start_case(frames, base, 1'b0);
+    write_configuration();
+    for (int f = 0; f < frames; f++) begin
+      // a path found late in the response delays the stream by up to 525 clk_sys
+      // cycles of search, so a wrong first path is reported and not timed out
+      wait_streams(done + f + 1, frame_limit(f, base) + 525.0 * SYS_PERIOD, $sformatf("case %s frame %0d", case_name, f));
+      taps = last_stream_taps;
+      check_results(f, 1'b1);
+
+      peak = 0;
+      peak_tap = 0;
+      for (int i = 0; i < LAGS; i++) begin
+        if (tap_magnitude(taps[i]) > peak) begin
+          peak = tap_magnitude(taps[i]);
+          peak_tap = i;
+        end
+      end
+      read_register(FIRST_INDEX, value);
+      if (peak_tap != 0 || value[8:0] != 9'd0)
+        fail($sformatf("case %s frame %0d, transmitter %s: peak at tap %0d, FIRST_INDEX reads %0d, the path is at tap 0",
+                       case_name, f, seed_freq[f][23] ? "slow" : "fast", peak_tap, value[8:0]));
+      else
+        note($sformatf("case %s frame %0d: peak %0d and first path at tap 0", case_name, f, peak));
+    end
   endtask
 
   // register file
