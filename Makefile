@@ -53,7 +53,7 @@ macros:
 synth: macros
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files, design.json is missing or empty"; exit 1; }
 	$(STAGE) 1_synth --build $(BUILD_DIR) \
-	  $(addprefix --input ,$(RTL_FILES) flow/config.mk $(SRAM_LEF) $(SRAM_LIB)) \
+	  $(addprefix --input ,$(RTL_FILES) flow/config.mk flow/synth.tcl $(SRAM_LEF) $(SRAM_LIB)) \
 	  --script $(SDC_FUNC) \
 	  --env ABC_AREA --env SYNTH_ARGS --env ADDER_MAP_FILE \
 	  --output $(BUILD_DIR)/1_synth.v \

@@ -14,6 +14,7 @@ export ADDITIONAL_LIBS = $(SRAM_LIB)
 override export LIB_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
 
 # synthesis
+export SYNTH_SCRIPT = flow/synth.tcl
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0

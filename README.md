@@ -427,7 +427,7 @@ Weaknesses found so far and not yet answered by a test:
 | `tests/equivalence/` | proofs that the derotator's and Farrow interpolator's product stages give the outputs of the third freeze's RTL |
 | `tests/scan_shift/`, `tests/check_clock/` | the scan shift simulation and the clock script's self-test |
 | `constraints/` | one SDC per mode (func, shift, capture) and their shared parts |
-| `flow/` | synthesis settings for OpenROAD-flow-scripts, the own Tcl stages from floorplan to the hand-off views with their wire values, and the stage wrapper that they use |
+| `flow/` | synthesis settings and script for OpenROAD-flow-scripts, the own Tcl stages from floorplan to the hand-off views with their wire values, and the stage wrapper that they use |
 | `scripts/` | the floorplan and clock checks, the GDS streamer, the layout picture, the IR feed points |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
