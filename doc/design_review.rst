@@ -101,7 +101,7 @@ id     severity  failing case                                     fix           
 =====  ========  ===============================================  ===============================================  ===============================================
 F1     high      The prompt correlator was not built, so the      The prompt correlator is built, and D is         Testbench run test=level: a quarter-chip seed
                  discriminator D = mag(late) - mag(early) grew    shifted right by the leading-one position of     error at full scale and at 1/8 of it, gains
-                 with the signal level and one LOOP setting gave  mag(prompt), so its scale no longer follows the  0.340 and 0.387 (ratio 0.88, limit a factor of
+                 with the signal level and one LOOP setting gave  mag(prompt), so its scale no longer follows the  0.345 and 0.393 (ratio 0.88, limit a factor of
                  a loop gain that differed by the ratio of a      level. The loop latency becomes 15 cycles        two); on the RTL of the first freeze it fails
                  strong preamble to a weak one.                   against the limit of 16.                         with a ratio of 5.97. The model's own level
                                                                                                                    check, and every model-checked run.

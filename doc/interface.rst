@@ -17,7 +17,7 @@ port                      dir   width  function
 ``ofs_valid``             in    1      seed offered
 ``ofs_ready``             out   1      seed taken in a cycle with ``ofs_valid``
 ``ofs_time``              in    24     first chip's position, chips with 8 fractional bits
-``ofs_freq``              in    24     carrier offset, 2^-24 cycle per chip, signed
+``ofs_freq``              in    24     carrier offset, 2^-24 cycle per chip, signed, positive for a fast transmitter
 ``tap_valid``             out   1      tap offered
 ``tap_ready``             in    1      tap taken in a cycle with ``tap_valid``
 ``tap_data``              out   32     tap, I in bits 15 to 0 and Q in bits 31 to 16

@@ -59,7 +59,7 @@ estimates.
 | --- | --- | --- | --- |
 | function against the reference model | every tap bit-exact | 16 bench items pass on the RTL of the fourth freeze; 20 gate-level items pass on the final netlist | sign-off bench and gatesim, cpi-24 |
 | final netlist against the RTL | every register and output | **15 registers and 2 SRAM inputs differ, 1,373 registers unmatched, 266 undecided (rtl check fails)**; the final netlist equals the synthesized one (equiv) | sign-off rtl and equiv, cpi-24 |
-| loop gain over the signal level | within a factor of two | 0.340 at full scale, 0.387 at 1/8 (ratio 0.88) | testbench `test=level` |
+| loop gain over the signal level | within a factor of two | 0.345 at full scale, 0.393 at 1/8 (ratio 0.88) | testbench `test=level` on the fifth freeze |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
 | response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | sign-off bench, cpi-24 |
 | loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
