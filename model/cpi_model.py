@@ -424,13 +424,24 @@ def read_hex(path):
     return [int(line, 16) for line in Path(path).read_text().split()]
 
 
-def read_writes(path):
+# the first group holds the writes before the first seed, and each later group
+# those made before the seed of the next frame
+def read_write_groups(path):
+    groups = []
     writes = []
     for word in read_hex(path):
         if word == CONFIG_END:
-            return writes
-        writes.append((word >> 16, word & 0xFFFF))
-    raise ValueError(f"{path} has no end line {CONFIG_END:06X}")
+            groups.append(writes)
+            writes = []
+        else:
+            writes.append((word >> 16, word & 0xFFFF))
+    if writes or not groups:
+        raise ValueError(f"{path} has no end line {CONFIG_END:06X}")
+    return groups
+
+
+def read_writes(path):
+    return read_write_groups(path)[0]
 
 
 @dataclass
@@ -442,11 +453,13 @@ class Case:
     starts: list
     taps: list
     infos: list
+    frame_writes: list = field(default_factory=list)
 
 
 def load_case(directory, name):
     directory = Path(directory)
-    writes = read_writes(directory / f"{name}.cfg.hex")
+    groups = read_write_groups(directory / f"{name}.cfg.hex")
+    writes = groups[0]
     samples_i, samples_q = decode_samples(read_hex(directory / f"{name}.smp.hex"))
     seeds = []
     for word in read_hex(directory / f"{name}.seed.hex"):
@@ -454,13 +467,16 @@ def load_case(directory, name):
     starts = [word >> 16 for word in read_hex(directory / f"{name}.plan.hex")]
     taps = read_hex(directory / f"{name}.taps.hex")
     infos = read_hex(directory / f"{name}.info.hex")
-    return Case(writes, samples_i, samples_q, seeds, starts, taps, infos)
+    return Case(writes, samples_i, samples_q, seeds, starts, taps, infos, [[]] + groups[1:])
 
 
 def run_case(case, trace=False):
-    config = Config.from_writes(case.writes)
+    writes = list(case.writes)
     frames = []
-    for (offer, ofs_freq, ofs_time), start in zip(case.seeds, case.starts):
+    for number, ((offer, ofs_freq, ofs_time), start) in enumerate(zip(case.seeds, case.starts)):
+        if number < len(case.frame_writes):
+            writes += case.frame_writes[number]
+        config = Config.from_writes(writes)
         frames.append(run_frame(case.samples_i, case.samples_q, start, ofs_time, ofs_freq,
                                 config, trace))
     return frames

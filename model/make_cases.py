@@ -71,6 +71,7 @@ class FrameSpec:
     ppm: float
     estimate_error_ppm: float = 0.0
     start: int = 0
+    writes: list = field(default_factory=list)
 
 
 @dataclass
@@ -95,6 +96,7 @@ class PlannedFrame:
     latest_take: float
     spec: FrameSpec
     result: model.Frame = None
+    config: model.Config = None
 
 
 # seed 76 gives periodic sidelobes of at most 12 against the peak of 85
@@ -184,8 +186,10 @@ class BuiltCase:
 def build_case(spec):
     code = preamble_code() if spec.code == "preamble" else delta_code()
     transmitted = model.code_weights(preamble_code())
-    writes = list(spec.writes) + code_writes(code)
-    config = model.Config.from_writes(writes)
+    first_writes = list(spec.writes) + code_writes(code)
+    writes = first_writes
+    if spec.frames[0].writes:
+        raise RuntimeError(f"{spec.name}: the writes before the first seed belong in the case's own list")
 
     rng = np.random.RandomState(spec.seed)
     positions = LANES * MAX_CYCLES
@@ -198,6 +202,8 @@ def build_case(spec):
     planned = []
     read_end = 0
     for number, frame_spec in enumerate(spec.frames):
+        writes = writes + frame_spec.writes
+        config = model.Config.from_writes(writes)
         offer = timeline.next_offer
         start = max(timeline.next_start, frame_spec.start)
         latest_take = timeline.next_latest_take
@@ -221,18 +227,18 @@ def build_case(spec):
 
         samples_i, samples_q = quantize(stream)
         result = model.run_frame(samples_i, samples_q, start, ofs_time, ofs_freq, config)
-        planned.append(PlannedFrame(offer, start, ofs_time, ofs_freq, latest_take, frame_spec, result))
+        planned.append(PlannedFrame(offer, start, ofs_time, ofs_freq, latest_take, frame_spec, result, config))
         fold_end = start + result.cycles
         read_end = LANES * (fold_end + 2)
         timeline.advance(fold_end)
 
     length = planned[-1].start + planned[-1].result.cycles + TAIL
     samples_i, samples_q = quantize(stream, LANES * length)
-    built = BuiltCase(spec, writes, samples_i, samples_q, planned, math.ceil(timeline.stream_end))
+    built = BuiltCase(spec, first_writes, samples_i, samples_q, planned, math.ceil(timeline.stream_end))
 
     # the kept samples must give the same frames as the samples seen while planning
     for frame in planned:
-        again = model.run_frame(samples_i, samples_q, frame.start, frame.ofs_time, frame.ofs_freq, config)
+        again = model.run_frame(samples_i, samples_q, frame.start, frame.ofs_time, frame.ofs_freq, frame.config)
         if again.tap_words() != frame.result.tap_words():
             raise RuntimeError(f"{spec.name}: frame at {frame.start} changed when the file was cut")
     return built
@@ -245,6 +251,9 @@ def hex_lines(values, digits):
 def case_files(built):
     name = built.spec.name
     config = [(address << 16) | data for address, data in built.writes] + [model.CONFIG_END]
+    if any(frame.spec.writes for frame in built.frames):
+        for frame in built.frames[1:]:
+            config += [(address << 16) | data for address, data in frame.spec.writes] + [model.CONFIG_END]
     seeds = [(frame.offer << 48) | (frame.ofs_freq << 24) | frame.ofs_time for frame in built.frames]
     plans = [frame.start << 16 for frame in built.frames]
     taps = [word for frame in built.frames for word in frame.result.tap_words()]
@@ -281,6 +290,19 @@ def description(built):
         f"Code ({'delta' if spec.code == 'delta' else 'preamble'}): {chips}",
         f"Symbols per frame {config.symbols}, loop kp {config.kp} ki {config.ki}, "
         f"copy shift {config.copy_shift}, tap shift {config.tap_shift}, first path {config.first_path}/256.",
+    ]
+    for number, frame in enumerate(built.frames):
+        if not frame.spec.writes:
+            continue
+        config = frame.config
+        lines += ["", f"Register writes before the seed of frame {number}, after that of frame {number - 1}:"]
+        for address, data in frame.spec.writes:
+            lines.append(f"  {model.REGISTER_NAMES[address]:<12} 0x{address:02x}  0x{data:04x}")
+        code = "as above" if config.code == built.frames[0].config.code else "changed"
+        lines.append(f"Frame {number} then uses symbols {config.symbols}, loop kp {config.kp} ki {config.ki}, "
+                     f"copy shift {config.copy_shift}, tap shift {config.tap_shift}, "
+                     f"first path {config.first_path}/256, code {code}.")
+    lines += [
         "",
         "The transmitted preamble is the preamble code on every fourth chip, repeated for every",
         "symbol, shaped by a triangle pulse two chips wide.",
