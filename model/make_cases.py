@@ -349,6 +349,7 @@ def case_specs():
     short_channel = [(0.0, 0.80, 100), (2.5, 1.00, 0), (6.2, 0.30, -45)]
     edge_channel = [(0.0, 1.00, 60), (2.3, 0.60, -30), (7.7, 0.40, 170)]
     delta_channel = [(0.0, 1.00, 0), (3.6, 0.50, 90)]
+    step_channel = [(0.0, 0.60, 40), (3.0, 1.00, -70), (6.4, 0.35, 150), (13.2, 0.20, 10)]
     return [
         CaseSpec(
             "workload",
@@ -395,6 +396,19 @@ def case_specs():
             [(model.SYMBOLS, 15), (model.LOOP, 0x0063), (model.SCALE, 0x0502), (model.FIRST_PATH, 0x0060)],
             [FrameSpec(4, 100, -15.0, start=3000)],
             weak_first, 12.0, 3.0, 1006),
+        CaseSpec(
+            "reconfig",
+            "Three frames of 8 symbols at +10 ppm, each under a configuration of its own. The\n"
+            "first path, at the seed's time, has 0.6 times the gain of the strongest, three\n"
+            "chips later. Frame 1 is seeded after LOOP 0x52 and SCALE 0x0300 are written, frame 2\n"
+            "after SCALE 0x0502, FIRST_PATH 0xC0, which moves its first path to the strongest, and\n"
+            "the negated code.",
+            [(model.SYMBOLS, 7), (model.SCALE, 0x0401), (model.FIRST_PATH, 0x0060)],
+            [FrameSpec(2, 77, 10.0),
+             FrameSpec(4, 190, 10.0, writes=[(model.LOOP, 0x0052), (model.SCALE, 0x0300)]),
+             FrameSpec(1, 30, 10.0, writes=[(model.SCALE, 0x0502), (model.FIRST_PATH, 0x00C0)]
+                       + code_writes([-chip for chip in preamble_code()]))],
+            step_channel, 12.0, 3.0, 1007),
     ]
 
 
