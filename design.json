@@ -94,7 +94,9 @@
       "+test=sweep_seed +seed=6",
       "+test=sweep_copy +seed=7",
       "+test=sweep_readback +seed=8",
-      "+test=scan_modes +seed=9"
+      "+test=scan_modes +seed=9",
+      "+test=config +seed=11",
+      "+test=crossings +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -196,7 +196,7 @@ module cpi_tb;
   localparam int SMP_LINES_MAX = 65536;
   localparam int FRAMES_MAX = 16;
   localparam int TAP_LINES_MAX = FRAMES_MAX * LAGS;
-  localparam int CFG_LINES_MAX = 64;
+  localparam int CFG_LINES_MAX = 128;
 
   // the top bit of each word marks a line that the file did not fill
   logic [72:0] smp_file [SMP_LINES_MAX];
@@ -218,6 +218,10 @@ module cpi_tb;
   logic [23:0] seed_time [FRAMES_MAX];
   logic [23:0] seed_freq [FRAMES_MAX];
 
+  // register writes made before the seed of a later frame, as lines of the register list
+  int frame_writes_first [FRAMES_MAX];
+  int frame_writes_count [FRAMES_MAX];
+
   function automatic int fold_cycles(int symbols);
     return (LAGS * symbols + 5) / 6;
   endfunction
@@ -228,6 +232,7 @@ module cpi_tb;
 
   task automatic load_case(string name);
     int tap_lines;
+    int line;
 
     for (int i = 0; i < SMP_LINES_MAX; i++)
       smp_file[i] = {1'b1, 72'd0};
@@ -267,6 +272,22 @@ module cpi_tb;
       abort($sformatf("case %s: %0d tap lines for %0d frames", name, tap_lines, frames));
     if (cfg_lines == CFG_LINES_MAX || cfg_file[cfg_lines][24])
       abort($sformatf("case %s: the register list does not end with FFFFFF", name));
+
+    // a group of writes ended by FFFFFF for each frame after the first, if any frame has writes
+    for (int f = 0; f < FRAMES_MAX; f++) begin
+      frame_writes_first[f] = 0;
+      frame_writes_count[f] = 0;
+    end
+    line = cfg_lines + 1;
+    for (int f = 1; f < FRAMES_MAX && line < CFG_LINES_MAX && !cfg_file[line][24]; f++) begin
+      frame_writes_first[f] = line;
+      while (line < CFG_LINES_MAX && !cfg_file[line][24] && cfg_file[line][23:0] != 24'hffffff)
+        line++;
+      if (line == CFG_LINES_MAX || cfg_file[line][24])
+        abort($sformatf("case %s: the writes before frame %0d do not end with FFFFFF", name, f));
+      frame_writes_count[f] = line - frame_writes_first[f];
+      line++;
+    end
 
     for (int f = 0; f < frames; f++) begin
       if (seed_file[f][64] || plan_file[f][32])
@@ -372,6 +393,7 @@ module cpi_tb;
 
   // clocks
   logic shift_clock_on = 1'b0;
+  logic reg_clock_stopped = 1'b0;
 
   initial begin
     wait (settings_done);
@@ -399,6 +421,7 @@ module cpi_tb;
     wait (settings_done);
     #(REG_PERIOD * real'(random_range(0, 999)) / 1000.0);
     forever begin
+      wait (!reg_clock_stopped);
       clk_reg = 1'b1;
       #(REG_PERIOD / 2.0);
       clk_reg = 1'b0;
@@ -532,6 +555,16 @@ module cpi_tb;
   logic [23:0] train_time = '0;
   int train_offers = 0;
 
+  // a floating seed offers a frame of the loaded case with its time renewed in every cycle,
+  // float_lead cycles ahead, so that it can be held at the port for any length of time.
+  // its take moves the sample file under the frame
+  logic float_on = 1'b0;
+  logic float_expected = 1'b0;
+  int float_frame = 0;
+  int float_lead = 200;
+  int float_base = 0;
+  int float_start = 0;
+
   initial begin
     wait (settings_done);
     forever begin
@@ -543,6 +576,11 @@ module cpi_tb;
           ofs_time = train_time + 24'(256 * train_offers);
           ofs_freq = 24'(random32());
           train_offers++;
+        end else if (float_on) begin
+          float_base = driven_cycle + 1 + float_lead - start_cycle[float_frame];
+          ofs_valid = 1'b1;
+          ofs_time = shifted_time(float_frame, float_base);
+          ofs_freq = seed_freq[float_frame];
         end else if (seed_pending) begin
           ofs_valid = 1'b1;
           ofs_time = pending_time;
@@ -597,6 +635,12 @@ module cpi_tb;
   logic ready_barred = 1'b0;
   int barred_cycle = 0;
 
+  // set while ofs_ready must stay low, whether it rises or was never low
+  logic ready_forbidden = 1'b0;
+  logic forbidden_seen = 1'b0;
+  string forbidden_reason = "";
+  real forbidden_since = 0.0;
+
   // clk_smp edges since both fast domains left reset, and their count at the last rise of ofs_ready
   int clear_edges = 0;
   int ready_rise_edges = 0;
@@ -642,6 +686,10 @@ module cpi_tb;
       if (ready_barred)
         fail($sformatf("ofs_ready rose at sample cycle %0d with CTRL.enable clear since sample cycle %0d", driven_cycle, barred_cycle));
     end
+    if (ofs_ready && ready_forbidden && !forbidden_seen) begin
+      forbidden_seen = 1'b1;
+      fail($sformatf("ofs_ready is high %0.1f ns after %s", $realtime - forbidden_since, forbidden_reason));
+    end
     ready_last = ofs_ready;
     seed_taken_last = ofs_valid && ofs_ready;
     if (ofs_valid && ofs_ready) begin
@@ -651,6 +699,14 @@ module cpi_tb;
       seed_take_time = $realtime;
       seed_take_word = ofs_time;
       ready_block_cycle = pending_block;
+      if (float_on) begin
+        float_on = 1'b0;
+        float_start = float_base + start_cycle[float_frame];
+        segment_base = float_base;
+        ready_block_cycle = float_start + fold_cycles(frame_symbols[float_frame]) - 4;
+        if (!float_expected)
+          expect_frames.push_back(-1);
+      end
     end
   endfunction
 
@@ -2079,6 +2135,532 @@ module cpi_tb;
     play_case("short", 1, 1'b1);
   endtask
 
+  // parts of the config and crossings runs, each from power-on
+  string part = "";
+  localparam int FLOAT_LEAD = 200;
+  localparam real FRAMES_LIMIT = 800000.0;
+
+  function automatic logic part_chosen(string name);
+    if (part != "" && part != name)
+      return 1'b0;
+    note($sformatf("part %s", name));
+    return 1'b1;
+  endfunction
+
+  task automatic begin_part(string name);
+    float_on = 1'b0;
+    seed_pending = 1'b0;
+    ready_barred = 1'b0;
+    ready_forbidden = 1'b0;
+    reg_clock_stopped = 1'b0;
+    power_on();
+    ready_mode = 0;
+    load_case(name);
+    write_configuration();
+  endtask
+
+  function automatic void offer_float(int f, int lead, logic expected);
+    float_frame = f;
+    float_lead = lead;
+    float_expected = expected;
+    float_on = 1'b1;
+    if (expected)
+      expect_frames.push_back(f);
+  endfunction
+
+  // a held seed must be taken 10 us after the frames ahead of it have streamed, at the latest
+  task automatic wait_float_take(string what);
+    real settled;
+
+    settled = -1.0;
+    while (float_on) begin
+      if (expect_frames.size() > (float_expected ? 1 : 0) || tap_next != 0)
+        settled = -1.0;
+      else if (settled < 0.0)
+        settled = $realtime;
+      else if ($realtime > settled + 10000.0)
+        abort($sformatf("%s: seed not taken 10 us after the frames ahead of it have streamed", what));
+      #(100.0);
+    end
+    note($sformatf("%s: seed taken at sample cycle %0d, frame of case %s starts at %0d", what, seed_take_cycle, case_name, float_start));
+  endtask
+
+  task automatic wait_ready(real limit_ns, string what);
+    real deadline;
+
+    deadline = $realtime + limit_ns;
+    while (!ofs_ready) begin
+      if ($realtime > deadline)
+        abort($sformatf("%s: ofs_ready still low after %0.0f us", what, limit_ns / 1000.0));
+      @(posedge clk_sys);
+    end
+  endtask
+
+  task automatic wait_status(int bit_index, real limit_ns, string what);
+    logic [15:0] value;
+    real deadline;
+
+    deadline = $realtime + limit_ns;
+    do begin
+      read_register(STATUS, value);
+      if (!value[bit_index] && $realtime > deadline)
+        abort($sformatf("%s: STATUS bit %0d still clear after %0.0f us", what, bit_index, limit_ns / 1000.0));
+    end while (!value[bit_index]);
+  endtask
+
+  task automatic write_frame_configuration(int f);
+    for (int i = 0; i < frame_writes_count[f]; i++)
+      write_register(cfg_file[frame_writes_first[f] + i][23:16], cfg_file[frame_writes_first[f] + i][15:0]);
+  endtask
+
+  // the register list of the case with ofs_ready barred, then CTRL.enable
+  task automatic enable_after_reset();
+    for (int i = 0; i < cfg_lines; i++)
+      write_register(cfg_file[i][23:16], cfg_file[i][15:0]);
+    ready_forbidden = 1'b0;
+    write_register(CTRL, 16'h0001);
+  endtask
+
+  function automatic void forbid_ready(string reason, real since);
+    ready_forbidden = 1'b1;
+    forbidden_seen = 1'b0;
+    forbidden_reason = reason;
+    forbidden_since = since;
+  endfunction
+
+  // the clock stops low at the end of its current period
+  task automatic stop_reg_clock();
+    reg_clock_stopped = 1'b1;
+    #(REG_PERIOD);
+  endtask
+
+  task automatic expect_ready_fall(logic [7:0] addr);
+    real limit;
+
+    limit = $realtime - REG_DRIVE + 4.0 * REG_PERIOD;
+    while ($realtime < limit) begin
+      @(posedge clk_sys);
+      if (!ofs_ready)
+        return;
+    end
+    fail($sformatf("ofs_ready still high four clk_reg cycles after a write of register 0x%02x was acknowledged", addr));
+  endtask
+
+  // writes to an idle block, the seed offered five clk_reg cycles after the last acknowledge
+  task automatic config_idle_writes();
+    begin_part("reconfig");
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take("idle writes, frame 0");
+    wait_expected(FRAMES_LIMIT, "idle writes, frame 0");
+    check_results(0, 1'b1);
+    wait_ready(20000.0, "idle writes");
+
+    for (int i = 0; i < frame_writes_count[1]; i++) begin
+      logic [7:0] addr;
+
+      addr = cfg_file[frame_writes_first[1] + i][23:16];
+      write_register(addr, cfg_file[frame_writes_first[1] + i][15:0]);
+      fork
+        automatic logic [7:0] written = addr;
+        expect_ready_fall(written);
+      join_none
+    end
+    repeat (5)
+      reg_tick();
+    offer_float(1, FLOAT_LEAD, 1'b1);
+    wait_float_take("idle writes, frame 1");
+    wait_expected(FRAMES_LIMIT, "idle writes, frame 1");
+    check_results(1, 1'b1);
+  endtask
+
+  // LOOP and SCALE written while frame A waits for its first chip, 3,000 chips after its seed,
+  // with the seed of frame B held at the port from the last acknowledge on
+  task automatic config_busy_writes();
+    int first;
+
+    begin_part("reconfig");
+    offer_float(0, 500, 1'b1);
+    wait_float_take("busy writes, frame A");
+    first = float_start;
+    repeat (20)
+      reg_tick();
+    write_frame_configuration(1);
+    note($sformatf("LOOP and SCALE written by sample cycle %0d, frame A starts at %0d", driven_cycle, first));
+    offer_float(1, FLOAT_LEAD, 1'b1);
+    wait_float_take("busy writes, frame B");
+    wait_expected(FRAMES_LIMIT, "busy writes");
+    check_results(1, 1'b1);
+  endtask
+
+  // CTRL written 1, 1, 1 and 0 while frame A correlates and the copy of frame B waits for the
+  // copy macro, after which no seed may be taken
+  task automatic config_enable_race();
+    int taken;
+    int target;
+    int started;
+    real cleared;
+    logic [15:0] value;
+
+    begin_part("short");
+    started = streams_started;
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take("enable race, frame A");
+    offer_float(1, FLOAT_LEAD, 1'b1);
+    wait_float_take("enable race, frame B");
+    target = float_start + fold_cycles(frame_symbols[1]) + 64;
+    wait (driven_cycle >= target);
+    read_register(STATUS, value);
+    if (!value[CORRELATING_BIT] || streams_started != started)
+      fail($sformatf("enable race: STATUS reads 0x%04x after the fold of frame B, frame A is not correlating", value));
+
+    repeat (3)
+      write_register(CTRL, 16'h0001);
+    write_register(CTRL, 16'h0000);
+    repeat (4)
+      reg_tick();
+    cleared = $realtime;
+    ready_barred = 1'b1;
+    barred_cycle = driven_cycle;
+    forbid_ready("CTRL.enable was cleared and four clk_reg cycles passed", cleared);
+    taken = seeds_taken;
+    offer_float(0, FLOAT_LEAD, 1'b0);
+    wait_expected(FRAMES_LIMIT, "enable race, frames A and B");
+    #(10000.0);
+    ready_barred = 1'b0;
+    ready_forbidden = 1'b0;
+    if (seeds_taken != taken) begin
+      fail($sformatf("enable race: seed taken at sample cycle %0d, %0.1f us after CTRL.enable was cleared", seed_take_cycle, (seed_take_time - cleared) / 1000.0));
+      return;
+    end
+    note($sformatf("no seed taken in the %0.0f us after CTRL.enable was cleared", ($realtime - cleared) / 1000.0));
+
+    float_expected = 1'b1;
+    expect_frames.push_back(0);
+    write_register(CTRL, 16'h0001);
+    wait_float_take("enable race, frame after CTRL.enable is set again");
+    wait_expected(FRAMES_LIMIT, "enable race, frame after CTRL.enable is set again");
+    check_results(0, 1'b1);
+  endtask
+
+  // four frames back to back, each seed held at the port until taken. the writes made while the
+  // second frame waits for its first chip must reach the third and fourth frames in both domains
+  task automatic config_back_to_back();
+    begin_part("reconfig");
+    write_frame_configuration(1);
+    repeat (40)
+      reg_tick();
+    offer_float(1, FLOAT_LEAD, 1'b1);
+    wait_float_take("back to back, first frame");
+    offer_float(1, FLOAT_LEAD, 1'b1);
+    wait_float_take("back to back, second frame");
+    write_frame_configuration(2);
+    note($sformatf("SCALE, FIRST_PATH and the code written by sample cycle %0d, the second frame starts at %0d", driven_cycle, float_start));
+    offer_float(2, FLOAT_LEAD, 1'b1);
+    wait_float_take("back to back, third frame");
+    offer_float(2, FLOAT_LEAD, 1'b1);
+    wait_float_take("back to back, fourth frame");
+    wait_expected(FRAMES_LIMIT, "back to back");
+    check_results(2, 1'b1);
+  endtask
+
+  // SCALE, FIRST_PATH and the code written 20 clk_reg cycles after the seed, while the frame
+  // folds and the back end is idle
+  task automatic config_fold_writes();
+    int first;
+
+    begin_part("reconfig");
+    write_frame_configuration(1);
+    repeat (40)
+      reg_tick();
+    offer_float(1, 64, 1'b1);
+    wait_float_take("fold writes, folded frame");
+    first = float_start;
+    repeat (20)
+      reg_tick();
+    if (driven_cycle < first)
+      fail($sformatf("fold writes: sample cycle %0d, the fold starts at %0d", driven_cycle, first));
+    write_frame_configuration(2);
+    if (driven_cycle >= first + fold_cycles(frame_symbols[1]))
+      fail($sformatf("fold writes: the writes end at sample cycle %0d, after the fold", driven_cycle));
+    offer_float(2, FLOAT_LEAD, 1'b1);
+    wait_float_take("fold writes, next frame");
+    wait_expected(FRAMES_LIMIT, "fold writes");
+    check_results(2, 1'b1);
+  endtask
+
+  task automatic test_config();
+    if (part_chosen("idle_writes"))
+      config_idle_writes();
+    if (part_chosen("busy_writes"))
+      config_busy_writes();
+    if (part_chosen("enable_race"))
+      config_enable_race();
+    if (part_chosen("back_to_back"))
+      config_back_to_back();
+    if (part_chosen("fold_writes"))
+      config_fold_writes();
+  endtask
+
+  // rst_reg_n for 7 us with ofs_ready high and a seed offered from six clk_sys cycles after the assertion
+  task automatic reg_reset_idle();
+    int taken;
+    real asserted;
+
+    begin_part("reconfig");
+    wait_ready(20000.0, "rst_reg_n with ofs_ready high");
+    @(posedge clk_reg);
+    #(real'(random_range(0, 600)) / 10.0);
+    assert_reset(REG);
+    asserted = $realtime;
+    #(6.0 * SYS_PERIOD);
+    forbid_ready("rst_reg_n was asserted", asserted);
+    taken = seeds_taken;
+    offer_float(0, FLOAT_LEAD, 1'b0);
+    #(7000.0 - 6.0 * SYS_PERIOD);
+    release_reset(REG);
+    #(10000.0);
+    if (seeds_taken != taken) begin
+      ready_forbidden = 1'b0;
+      fail($sformatf("seed taken %0.1f us after rst_reg_n was asserted, CTRL.enable not written since", (seed_take_time - forbidden_since) / 1000.0));
+      return;
+    end
+
+    float_expected = 1'b1;
+    expect_frames.push_back(0);
+    enable_after_reset();
+    wait_float_take("the seed held through rst_reg_n");
+    wait_expected(FRAMES_LIMIT, "the seed held through rst_reg_n");
+    check_results(0, 1'b1);
+  endtask
+
+  // rst_reg_n while a frame folds, released in the fold or after the copy. the frame keeps the
+  // configuration of its seed, and the next seed waits for CTRL.enable to be written again
+  task automatic reg_reset_frame(logic after_copy);
+    int taken;
+    int first;
+    int fold_end;
+    real asserted;
+    string what;
+
+    what = after_copy ? "rst_reg_n from the fold to after the copy" : "rst_reg_n in the fold";
+    begin_part("reconfig");
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take(what);
+    first = float_start;
+    fold_end = first + fold_cycles(frame_symbols[0]);
+    wait (driven_cycle >= first + 40);
+    assert_reset(REG);
+    asserted = $realtime;
+    #(6.0 * SYS_PERIOD);
+    forbid_ready("rst_reg_n was asserted", asserted);
+    taken = seeds_taken;
+    offer_float(0, FLOAT_LEAD, 1'b0);
+    if (after_copy)
+      wait (driven_cycle >= fold_end + 1000);
+    else
+      #(1000.0);
+    release_reset(REG);
+    note($sformatf("%s: released at sample cycle %0d, the fold ends at %0d", what, driven_cycle, fold_end));
+    wait_expected(FRAMES_LIMIT, {what, ", the frame in flight"});
+    #(10000.0);
+    if (seeds_taken != taken) begin
+      ready_forbidden = 1'b0;
+      fail($sformatf("%s: seed taken %0.1f us after the assertion, CTRL.enable not written since", what, (seed_take_time - forbidden_since) / 1000.0));
+      return;
+    end
+
+    float_expected = 1'b1;
+    expect_frames.push_back(0);
+    enable_after_reset();
+    wait_float_take({what, ", the next seed"});
+    wait_expected(FRAMES_LIMIT, {what, ", the next frame"});
+    check_results(0, 1'b1);
+  endtask
+
+  // rst_smp_n or rst_sys_n of 250 ns with clk_reg stopped, each made twice with one configuration
+  // transfer in between, so that one of them meets the request toggle at 0 and one at 1
+  task automatic stopped_clock_resets();
+    logic [15:0] value;
+    logic ready_seen;
+    real restarted;
+    real deadline;
+
+    begin_part("reconfig");
+    wait_ready(20000.0, "stopped clk_reg");
+    for (int which = SMP; which <= SYS; which++) begin
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        if (attempt == 1) begin
+          write_register(SCALE, shadow_value[SCALE]);
+          repeat (40)
+            reg_tick();
+        end
+        repeat (16)
+          reg_tick();
+        stop_reg_clock();
+        #(1000.0 + real'(random_range(0, 4000)));
+        pulse_reset(which, RESET_MIN);
+        #(10000.0 + real'(random_range(0, 30000)));
+        restarted = $realtime;
+        reg_clock_stopped = 1'b0;
+
+        deadline = restarted + 20000.0;
+        while (!ofs_ready && $realtime < deadline)
+          @(posedge clk_sys);
+        ready_seen = ofs_ready;
+        do
+          read_register(STATUS, value);
+        while (!value[READY_BIT] && $realtime < deadline);
+        if (!ready_seen)
+          fail($sformatf("ofs_ready still low 20 us after clk_reg restarted, following %s of 250 ns with clk_reg stopped", reset_name(which)));
+        if (!value[READY_BIT])
+          fail($sformatf("STATUS reads 0x%04x 20 us after clk_reg restarted, following %s of 250 ns with clk_reg stopped", value, reset_name(which)));
+        else
+          note($sformatf("%s with clk_reg stopped: STATUS.ready read 1 %0.1f us after clk_reg restarted", reset_name(which), ($realtime - restarted) / 1000.0));
+
+        // a write sends the configuration again, so that the next attempt starts from a working block
+        if (!ready_seen || !value[READY_BIT]) begin
+          write_register(SCALE, shadow_value[SCALE]);
+          wait_ready(20000.0, "the write after a stopped clk_reg");
+        end
+      end
+    end
+
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take("after the resets with clk_reg stopped");
+    wait_expected(FRAMES_LIMIT, "after the resets with clk_reg stopped");
+    check_results(0, 1'b1);
+  endtask
+
+  // three responses complete while clk_reg is stopped
+  task automatic frame_count_stopped();
+    begin_part("seed_edges");
+    wait_ready(20000.0, "FRAME_COUNT with clk_reg stopped");
+    repeat (16)
+      reg_tick();
+    stop_reg_clock();
+    for (int f = 0; f < 3; f++) begin
+      offer_float(f, FLOAT_LEAD, 1'b1);
+      wait_float_take($sformatf("clk_reg stopped, frame %0d", f));
+    end
+    wait_expected(FRAMES_LIMIT, "frames with clk_reg stopped");
+    #(2000.0);
+    reg_clock_stopped = 1'b0;
+    repeat (100)
+      reg_tick();
+    check_results(2, 1'b1);
+  endtask
+
+  // STATUS read back to back through rst_smp_n of 250 ns and of 2 us and the lane clear after it.
+  // a read comes every fourth clk_reg cycle, so each length is tried at four phases of the reads
+  task automatic smp_reset_status();
+    logic [15:0] value;
+    real lengths [2];
+    real asserted;
+    real released;
+    real acknowledged;
+    logic reading;
+    int misses;
+
+    begin_part("reconfig");
+    wait_ready(20000.0, "smp_reset reads");
+    lengths = '{RESET_MIN, 2000.0};
+    foreach (lengths[k]) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        asserted = 1.0e18;
+        released = 1.0e18;
+        reading = 1'b1;
+        misses = 0;
+        @(posedge clk_reg);
+        fork
+          while (reading) begin
+            read_register(STATUS, value);
+            acknowledged = $realtime - REG_DRIVE;
+            if (acknowledged >= asserted + 4.0 * REG_PERIOD && acknowledged <= released + real'(LANE_CLEAR) * smp_period && !value[SMP_RESET_BIT]) begin
+              misses++;
+              if (acknowledged < released)
+                fail($sformatf("STATUS reads 0x%04x %0.1f ns into rst_smp_n of %0.0f ns", value, acknowledged - asserted, lengths[k]));
+              else
+                fail($sformatf("STATUS reads 0x%04x %0.1f ns after rst_smp_n of %0.0f ns was released, within the lane clear", value, acknowledged - released, lengths[k]));
+            end
+          end
+          begin
+            #(real'(8 + phase) * REG_PERIOD + real'(random_range(10, 500)) / 10.0);
+            assert_reset(SMP);
+            asserted = $realtime;
+            #(lengths[k]);
+            release_reset(SMP);
+            released = $realtime;
+            #(real'(LANE_CLEAR + 100) * smp_period + 2000.0);
+            reading = 1'b0;
+          end
+        join
+        if (misses == 0)
+          note($sformatf("STATUS.smp_reset read 1 from the assertion of rst_smp_n of %0.0f ns to the end of the lane clear", lengths[k]));
+        read_register(STATUS, value);
+        if (value[SMP_RESET_BIT])
+          fail($sformatf("STATUS reads 0x%04x %0.1f us after rst_smp_n of %0.0f ns was released", value, ($realtime - released) / 1000.0, lengths[k]));
+      end
+    end
+  endtask
+
+  // rst_reg_n 5 ns before a clk_reg edge while a FIRST_PATH write waits at the correlating
+  // clk_sys side. the crossing's assertion judges the held word
+  task automatic held_word_reset();
+    begin_part("reconfig");
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take("held word");
+    wait_status(CORRELATING_BIT, 200000.0, "held word");
+    write_register(FIRST_PATH, 16'h0050);
+    repeat (4)
+      reg_tick();
+    @(posedge clk_reg);
+    #(REG_PERIOD - 5.0);
+    assert_reset(REG);
+    #(RESET_MIN);
+    release_reset(REG);
+    wait_expected(FRAMES_LIMIT, "held word");
+    check_results(0, 1'b1);
+  endtask
+
+  task automatic test_crossings();
+    if (part_chosen("reg_reset_idle"))
+      reg_reset_idle();
+    if (part_chosen("reg_reset_fold"))
+      reg_reset_frame(1'b0);
+    if (part_chosen("reg_reset_copy"))
+      reg_reset_frame(1'b1);
+    if (part_chosen("stopped_clock"))
+      stopped_clock_resets();
+    if (part_chosen("frame_count"))
+      frame_count_stopped();
+    if (part_chosen("smp_reset_status"))
+      smp_reset_status();
+
+    // a failed assertion stops the simulation, so this part comes last
+    if (part_chosen("held_word"))
+      held_word_reset();
+  endtask
+
+  // each of these runs has a process of its own, because inlined into the main process
+  // they made one C++ function that more than doubled the bench's compile time
+  initial begin
+    wait (settings_done);
+    if (test_name == "config") begin
+      test_config();
+      #(1000.0);
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "crossings") begin
+      test_crossings();
+      #(1000.0);
+      finish_bench();
+    end
+  end
+
   // watchdog
   initial begin
     real limit_us;
@@ -2087,7 +2669,7 @@ module cpi_tb;
     case (test_name)
       "workload": limit_us = 1500.0;
       "readback", "sweep_copy", "sweep_readback": limit_us = 2500.0;
-      "resets": limit_us = 4000.0;
+      "resets", "config", "crossings": limit_us = 4000.0;
       default: limit_us = 1500.0;
     endcase
     void'($value$plusargs("limit_us=%f", limit_us));
@@ -2099,6 +2681,7 @@ module cpi_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_dir));
+    void'($value$plusargs("part=%s", part));
     if (!$value$plusargs("period_ns=%f", smp_period))
       smp_period = 12.019;
     random_state = (seed * 32'h9e3779b9) ^ 32'h6a09e667;
@@ -2119,6 +2702,7 @@ module cpi_tb;
       "sweep_copy": sweep_copy();
       "sweep_readback": sweep_readback();
       "scan_modes": test_scan_modes();
+      "config", "crossings": wait (finished);
       default: abort($sformatf("unknown test %s", test_name));
     endcase
 
