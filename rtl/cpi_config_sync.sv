@@ -119,14 +119,6 @@ module cpi_config_sync #(
   end
 
   // the held word is stable whenever the destination may take it
-  always_ff @(posedge src_clk) begin
-    if (src_send && !src_busy) begin
-      assert (request_seen == acknowledge)
-        else $error("held word loaded while the destination could take the last one");
-    end
-  end
-
-  // the held word is stable whenever the destination may take it
   // The check starts a source cycle after the destination was reset at one of its own edges,
   // because its flops start at random values in simulation.
   logic destination_reset = 1'b0;
