@@ -839,3 +839,87 @@ work read these rows.
        halfway between its driver and the middle of its loads (FLW-0605).
      - Cpi-24: two nets buffered, no slew miss at the final stage (run
        record Closure-24).
+
+Defects of release 2.0's RTL
+----------------------------
+
+Seven defects of the fourth freeze's RTL were reproduced in RTL simulation
+(issue 27). Each row's testbench check fails on 60d77ed and passes on the
+fifth freeze. Row S4's resend after a clk_smp or clk_sys reset is replaced
+by D1 and D4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - high
+     - The configuration crossings carried one word at a time, and a
+       domain counted its configuration as received when it took the first
+       word while a later write still waited at the source. Writes during
+       a fold reached clk_sys before that frame's correlation, and writes
+       while frames ran back to back could wait for ever. Frames were
+       folded and correlated under different settings, and a seed was
+       taken against a cleared ``CTRL.enable``.
+     - The whole configuration crosses to clk_sys as one word, taken only
+       while no frame is between its seed and its correlation start. The
+       front end's part crosses with the seed, and the correlator takes its
+       settings at the start. An unsent-write flag holds ``ofs_ready`` low.
+     - Testbench run ``test=config``: writes while idle, during a fold,
+       while the front end waits for the copy macro and between
+       back-to-back frames, and ``CTRL.enable`` cleared against a held
+       seed, each frame checked against the model under its seed's
+       configuration (case reconfig).
+   * - D2
+     - high
+     - ``ofs_ready`` stayed high and seeds were taken through
+       ``rst_reg_n``, because the destination kept its valid flag under the
+       remote clear.
+     - The remote clear drops clk_sys's received flag, so ``ofs_ready``
+       falls within a crossing delay. A frame in flight keeps its seed's
+       configuration.
+     - Testbench run ``test=crossings``, parts reg_reset_idle,
+       reg_reset_fold and reg_reset_copy.
+   * - D3
+     - medium
+     - In the source's reset the held word was loaded at every
+       ``clk_reg`` edge while the destination could still take the last
+       request, so it could load a word that was never written.
+     - The held word changes only with the request toggle, never in the
+       source's reset.
+     - An assertion in ``cpi_config_sync`` and ``test=crossings`` part
+       held_word.
+   * - D4
+     - medium
+     - After ``rst_smp_n`` or ``rst_sys_n`` with ``clk_reg`` stopped, the
+       configuration was never sent again.
+     - The front end takes its configuration with each seed. clk_sys asks
+       for the configuration while it holds none.
+     - ``test=crossings`` part stopped_clock.
+   * - D5
+     - medium
+     - ``FRAME_COUNT`` lost responses that completed while an earlier
+       result still crossed, for example with ``clk_reg`` stopped.
+     - Responses are counted in clk_sys and the count is sent with the
+       next result.
+     - ``test=crossings`` part frame_count.
+   * - D6
+     - low
+     - ``STATUS.smp_reset`` read 0 for two ``clk_reg`` cycles after the
+       remote reset ended, while its synchronizer started again.
+     - The remote clear is stretched by two ``clk_reg`` cycles in the bit.
+     - ``test=crossings`` part smp_reset_status.
+   * - D7
+     - high
+     - The timing loop's seed had the wrong sign in the specification,
+       the model, the case generator and the RTL, so a 40 ppm offset put
+       the peak at tap 507 or tap 1.
+     - The seed rate is ``(-ofs_freq * CHIP_RATIO) >>> 16``; the case
+       generator takes carrier and chips from one reference.
+     - ``test=ppm`` case ppm_seed: peak and ``FIRST_INDEX`` at tap 0 at
+       +40 and -40 ppm, taps bit-exact against the model.
