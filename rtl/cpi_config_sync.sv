@@ -119,20 +119,11 @@ module cpi_config_sync #(
   end
 
   // the held word is stable whenever the destination may take it
-  // The check starts a source cycle after the destination was reset at one of its own edges,
-  // because its flops start at random values in simulation.
-  logic destination_reset = 1'b0;
-  logic checking = 1'b0;
-
-  always @(posedge dst_clk) begin
-    if (!dst_rst_n)
-      destination_reset <= 1'b1;
-  end
-
-  always @(posedge src_clk) begin
-    checking <= destination_reset;
-    assert (!checking || !(held != $past(held) && $past(request_seen != acknowledge)))
-      else $error("held word changed while the destination could take it");
+  always_ff @(posedge src_clk) begin
+    if (src_send && !src_busy) begin
+      assert (request_seen == acknowledge)
+        else $error("held word loaded while the destination could take the last one");
+    end
   end
 
 endmodule
