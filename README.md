@@ -181,8 +181,9 @@ changes, and runs two more antenna rounds before the final stage.
   (`+verilator+rand+reset+2`) the frame control's "seed arrived in frame
   state 3" fires before the power-on reset for some Verilator seeds (3 and
   12 among those tried); the bench's one random-start run passes for the
-  seed that sign-off draws. The held-word assertion waits for its
-  destination's reset.
+  seed that sign-off draws. The held-word assertion in `cpi_config_sync`
+  is not gated either and has been run from random starts only in that
+  run.
 - The config test `idle_writes` fails on 60d77ed only at some clock phases,
   and `stopped_clock` meets the old defect only when the request toggle is
   1, so it repeats each reset after one more write.
