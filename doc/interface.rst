@@ -57,7 +57,11 @@ write received, the lanes clear, no frame in its fold or copy, and
 ``CTRL.enable`` set. It falls in the cycle after a transfer and rises again
 when the frame's copy has finished, if the other conditions still hold. A
 configuration write keeps it low until ``clk_sys`` has taken the write, which
-waits until every frame seeded before it has started its correlation. ``ofs_valid`` may be
+waits until every frame seeded before it has started its correlation. The
+write is sent in the ``clk_reg`` cycle after its acknowledge, or once the
+word before it has been taken, and ``clk_reg`` must run for three cycles
+after that for ``ofs_ready`` to rise. If ``clk_reg`` stops earlier,
+``ofs_ready`` stays low until it runs again. ``ofs_valid`` may be
 held high while ``ofs_ready`` is low.
 
 ``rst_smp_n`` and ``rst_sys_n`` both clear ``ofs_ready`` asynchronously, so

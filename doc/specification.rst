@@ -391,7 +391,8 @@ most 525 ``clk_sys`` cycles after the last write plus one cycle for each host
 read in that time. Responses that complete while the previous result is still
 crossing to ``clk_reg``, or while ``clk_reg`` is stopped, are counted in
 ``clk_sys`` and sent with the next result, so ``FRAME_COUNT`` counts each of
-them and the other three registers hold the last one. The stream of taps 0 to 507 then starts, and ``tap_first``
+them and the other three registers hold the last one. A reset of ``clk_sys``
+drops the responses whose count has not yet reached ``clk_reg``. The stream of taps 0 to 507 then starts, and ``tap_first``
 marks the first-path tap.
 
 A host read of the response macro has priority on port 1 and stalls the
@@ -461,9 +462,10 @@ the seed crosses. The correlator takes the code, the tap shift and
 ``FIRST_PATH`` when its correlation starts. A frame therefore uses the
 configuration in force at its seed from its wait for the first chip to its
 last tap. A flag synchronized into ``clk_sys`` shows a write that has not yet
-arrived, and ``ofs_ready`` stays low while it is set, so a write waits for
-the frames seeded before it to start their correlations and the next seed is
-taken under it. ``clk_sys`` asks for the configuration through a second flag
+been sent, and falls two ``clk_reg`` cycles after the send, when the request
+toggle has reached ``clk_sys``. ``ofs_ready`` stays low while the flag is set
+or a sent word waits, so a write waits for the frames seeded before it to
+start their correlations and the next seed is taken under it. ``clk_sys`` asks for the configuration through a second flag
 while it holds none, which also answers a reset of ``clk_sys`` that no
 ``clk_reg`` edge saw.
 

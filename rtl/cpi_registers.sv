@@ -105,6 +105,7 @@ module cpi_registers
   logic sys_busy;
   logic sys_config_write;
   logic sys_unsent;
+  logic sys_unsent_hold;
   logic sys_unsent_seen;
   logic sys_cfg_pending;
   logic sys_cfg_loaded;
@@ -308,6 +309,7 @@ module cpi_registers
     if (!rst_n) begin
       sys_needed_last <= 1'b0;
       sys_dirty <= 1'b1;
+      sys_unsent_hold <= 1'b1;
       sys_unsent <= 1'b1;
     end else begin
       sys_needed_last <= !sys_kept_seen;
@@ -316,7 +318,8 @@ module cpi_registers
       end else if (!sys_busy) begin
         sys_dirty <= 1'b0;
       end
-      sys_unsent <= sys_config_write || sys_dirty || sys_busy;
+      sys_unsent_hold <= sys_config_write || sys_dirty;
+      sys_unsent <= sys_config_write || sys_dirty || sys_unsent_hold;
     end
   end
 
@@ -343,7 +346,9 @@ module cpi_registers
 
   // Seeds are offered only under the configuration that clk_reg holds: none
   // while a write waits at either end, and none after a reset of clk_reg until
-  // its values have arrived.
+  // its values have arrived. The unsent flag falls two clk_reg cycles after the
+  // send, later than the request toggle can reach clk_sys, and from then on the
+  // pending request covers the word, so clk_reg may stop once it has fallen.
   cpi_sync #(
     .WIDTH  (1),
     .STAGES (2)
@@ -448,7 +453,8 @@ module cpi_registers
   // results
   // responses that complete while the previous result still crosses are
   // counted here and sent with the next result
-  assign result_send = result_unsent != '0;
+  // no send in the cycle of a new result, so each word's count includes its own result
+  assign result_send = result_unsent != '0 && !result_valid;
 
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin

@@ -112,7 +112,7 @@ reason = "words that the sender changes only with the request toggle, once the p
 scheme = "qualified"
 from = ["u_registers.u_sys_config_sync.dst_data*"]
 to = ["u_offset_in.u_seed_sync.dst_data*"]
-reason = "the front end's configuration, sent with each seed straight from clk_sys's copy, which loads only while no frame is between its seed and its last tap and so stays put while a seed crosses; taken only behind the seed's synchronized request"
+reason = "the front end's configuration, sent with each seed straight from clk_sys's copy, which loads only while no frame is between its seed and the start of its correlation and so stays put while a seed crosses; taken only behind the seed's synchronized request"
 
 # status and control levels
 [[crossing]]

@@ -2658,6 +2658,45 @@ module cpi_tb;
     check_results(0, 1'b1);
   endtask
 
+  // a configuration write and clk_reg stopped four cycles after its acknowledge, with the
+  // block idle and with a frame in flight: the write reaches clk_sys and ofs_ready rises
+  // while clk_reg stays stopped
+  task automatic stop_after_write();
+    real deadline;
+
+    begin_part("reconfig");
+    wait_ready(20000.0, "stop after write");
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      string what;
+
+      what = attempt == 0 ? "idle" : "frame in flight";
+      if (attempt == 1) begin
+        offer_float(0, FLOAT_LEAD, 1'b1);
+        wait_float_take("stop after write, frame in flight");
+      end
+      write_register(SCALE, shadow_value[SCALE]);
+      repeat (4)
+        reg_tick();
+      stop_reg_clock();
+      if (attempt == 1)
+        wait_expected(FRAMES_LIMIT, "stop after write, frame in flight");
+      deadline = $realtime + 10000.0;
+      while (!ofs_ready && $realtime < deadline)
+        @(posedge clk_sys);
+      if (!ofs_ready)
+        fail($sformatf("stop after write, %s: ofs_ready still low 10 us after clk_reg stopped four cycles after a SCALE write", what));
+      else
+        note($sformatf("stop after write, %s: ofs_ready high with clk_reg stopped", what));
+      reg_clock_stopped = 1'b0;
+
+      // the result crosses once clk_reg runs again
+      repeat (8)
+        reg_tick();
+      if (attempt == 1)
+        check_results(0, 1'b1);
+    end
+  endtask
+
   task automatic test_crossings();
     if (part_chosen("reg_reset_idle"))
       reg_reset_idle();
@@ -2671,6 +2710,8 @@ module cpi_tb;
       frame_count_stopped();
     if (part_chosen("smp_reset_status"))
       smp_reset_status();
+    if (part_chosen("stop_after_write"))
+      stop_after_write();
 
     // a failed assertion stops the simulation, so this part comes last
     if (part_chosen("held_word"))
