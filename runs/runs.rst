@@ -249,4 +249,14 @@ cpi-24                 ECO and final       +0.07     0.00        +0.05      0   
                        stage (make),                                                               0.55 ns (insertion
                        extracted                                                                   fails); sign-off
                                                                                                    FAIL (rtl)
+place-25               detailed placement  -0.96     -46.21      not read   --          --         3.59 m legalised HPWL;    ``2026-12-28-closure-25.rst``
+                       (make, fifth                                                                74,706 cells; 74
+                       freeze before                                                               minutes
+                       b0cd28c)
+cts-25                 clock-tree stage,   -0.33     -1.10       +0.05      --          --         clk_smp 4.36 ns, skew     ``2026-12-28-closure-25.rst``
+                       propagated clocks                                                           0.61 ns (stage report)
+route-global-25        global routing,     -0.40     -2.55       -0.69      0           --         clk_smp skew 1.20 ns,     ``2026-12-28-closure-25.rst``
+                       balance and                                                                 clock slew 2.02 ns
+                       repair, global-                                                             (clock script): branch
+                       route RC                                                                    nets detoured
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

@@ -135,9 +135,15 @@ changes, and runs two more antenna rounds before the final stage.
 
 ### Open items
 
-- The fifth freeze has no signed-off layout yet. Run cpi-25 (`make signoff`
-  from a clean clone of 815e73d, whose RTL synthesizes to the same netlist
-  as main's) had not reached the end of the flow when this text was written.
+- The fifth freeze has no layout yet. Run cpi-25, a trial of `make signoff`
+  from a clean clone of 815e73d (the fifth freeze's RTL before the unsent
+  flag's and the result send's last change), showed that the clock does not
+  survive global routing on the new netlist: seven of clk_smp's branch
+  nets took 2.9 to 4.3 mm of guides for pins 460 to 650 um apart, partly on
+  met1 and met2, and the clock script on the global routes failed clk_smp's
+  and clk_sys's skew (1.20 and 0.77 ns) and the clock-network slew (2.02 ns)
+  (run record Closure-25). Release 2.0's run cpi-24 had 0.48 ns, 0.55 ns
+  and 0.59 ns there. The cause is being traced on that run's databases.
 - clk_smp's insertion delay at ss misses the limit, 4.47 ns against 3.5 ns,
   in the project's clock script (cpi-24). Three attempts at the causes that
   the review of release 1.3 names missed it, so it stays in
