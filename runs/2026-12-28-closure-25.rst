@@ -215,5 +215,23 @@ explain most of the hold misses at global route: the register port's
 inputs on clk_reg (-0.90 ns with placement parasitics), the offset
 input's on clk_sys (-0.58 ns) and scan hops in the front end (-0.42 ns).
 
-Detailed routing and the later stages of cpi-25 were still running when
-this record was written.
+Detailed routing took 5,449 s at 14 threads and ended with no antenna
+violation. On the routed extraction the functional mode read -0.23 ns of
+setup at ss and -0.33 ns of hold, capture -0.63 ns of setup; shift met
+setup. The ECO's repair sessions ended with func at -0.46 ns of setup and
++0.30 ns of hold (new nets without wire), and capture unchanged at -0.63 ns.
+The repair's slew step put its buf_8 on three of the detoured clock branch
+nets (FLW-0605 ``smp_clock_branch_23_n``, ``_22_n``, ``_21_n``), which
+changes the clock tree after its balance. The ECO's routing stage then
+stopped on the detailed placement check::
+
+    [WARNING DPL-0011] Padding check failed (2).
+     u_response_ram/macro_95
+     u_response_ram/macro_96
+    [ERROR DPL-0033] detailed placement checks failed.
+
+so the run has no final database, and sign-off did not run on it. Three
+faults of the flow are open from this run: the clock branch detours at
+global route, the slew step's buffers on clock nets, and the ECO's
+placement leaving two cells beside the response macro against the
+padding rule.

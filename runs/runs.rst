@@ -259,4 +259,8 @@ route-global-25        global routing,     -0.40     -2.55       -0.69      0   
                        balance and                                                                 clock slew 2.02 ns
                        repair, global-                                                             (clock script): branch
                        route RC                                                                    nets detoured
+route-25               detailed routing,   -0.23     -0.57       -0.33      0           not read   5,449 s at 14 threads;    ``2026-12-28-closure-25.rst``
+                       extracted; ECO                                                              no final database
+                       stopped at its
+                       placement check
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================
