@@ -143,7 +143,13 @@ changes, and runs two more antenna rounds before the final stage.
   met1 and met2, and the clock script on the global routes failed clk_smp's
   and clk_sys's skew (1.20 and 0.77 ns) and the clock-network slew (2.02 ns)
   (run record Closure-25). Release 2.0's run cpi-24 had 0.48 ns, 0.55 ns
-  and 0.59 ns there. The cause is being traced on that run's databases.
+  and 0.59 ns there. Its detailed routing ended clean (setup -0.23 ns in
+  func and -0.63 ns in capture at ss on the routed extraction), but the
+  ECO's slew step put buffers on three detoured clock branch nets and the
+  ECO's routing stopped on a padding check beside the response macro
+  (DPL-0033), so it has no final database and sign-off did not run. These
+  three faults of the flow are the next work before the fifth freeze's
+  layout; their causes have not yet been established.
 - clk_smp's insertion delay at ss misses the limit, 4.47 ns against 3.5 ns,
   in the project's clock script (cpi-24). Three attempts at the causes that
   the review of release 1.3 names missed it, so it stays in
