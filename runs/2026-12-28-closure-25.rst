@@ -235,3 +235,30 @@ faults of the flow are open from this run: the clock branch detours at
 global route, the slew step's buffers on clock nets, and the ECO's
 placement leaving two cells beside the response macro against the
 padding rule.
+
+Cause of the branch detours
+---------------------------
+
+The global router does take the branch nets as clock nets (its 2,143 clock
+nets equal STA's clock network) and holds them to met3 and met4 when those
+layers have room. Routed alone, all 37 branch nets stay on met3 and met4 at
+about their pin span. In the full routing the mouth of the root's channel
+(x 600 to 800, y 1,600 to 1,900 um) held 657 of the 1,216 units of overflow
+at the fifth overflow iteration, and 189 nets crossed x 700 um there on
+met3, the layer's capacity. 138 ``u_offset_in/u_seed_sync/dst_data``
+registers, which the fifth freeze added to carry the front end's
+configuration with the seed, sit in that mouth, because they feed only the
+front end but are not members of its placement region. A trial from
+placement to global route with them added to the region::
+
+    front_end {u_front_end/* u_offset_in/u_seed_sync/dst_data*}
+
+(``flow/stages/3_place.tcl``, the region members) gave 0 overflow, 3 of 37
+branch nets over 1.5 times their span (23 before), 389 trunk nets with
+0.3 / 2.3 / 60.5 / 51.9 mm on met1 to met4, clock-network slew 0.585 ns,
+clk_sys 3.80 ns with 0.48 ns of skew, clk_smp 4.63 ns with 0.673 ns of skew
+at ss (fails by 0.073 ns; 0.246 ns at ff), setup -0.23 ns at ss and hold
++0.04 ns at ff at the end of the stage. Placement's ideal-clock WNS became
+-1.15 ns (-0.96 before). The change has not been taken into main: it has
+not been through detailed routing, the ECO or sign-off, and it is the first
+change for the next run.
