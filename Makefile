@@ -39,7 +39,7 @@ LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]
 
 .PHONY: all macros synth floorplan place place_global cts hold route route_global check_clock_global eco_parasitics eco_func eco_shift eco_capture eco eco_antenna final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
-.PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+.PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist clock_control_netlist_self_test four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
 
@@ -269,6 +269,10 @@ clock_control_self_test:
 clock_control_netlist: final
 	bash tests/clock_control/run.sh --netlist $(BUILD_DIR)/6_final.odb
 
+# the same slice with the clk_smp leaf's high phase cut beyond its tolerance, which it must catch
+clock_control_netlist_self_test: final
+	bash tests/clock_control/run.sh --netlist-self-test $(BUILD_DIR)/6_final.odb
+
 four_state:
 	bash tests/four_state/run.sh
 
@@ -296,7 +300,7 @@ early_global: place_global
 # the whole sign-off, and beside it the project's own scripts on the final
 # layout, one after the other; the sign-off run's output goes to its log
 # and its last lines are shown at the end
-SIGNOFF_STEPS := check_clock_final scan_shift check_floorplan_final clock_control clock_control_netlist four_state check_views
+SIGNOFF_STEPS := check_clock_final scan_shift check_floorplan_final clock_control clock_control_netlist clock_control_netlist_self_test four_state check_views
 
 signoff: all
 	@passed=0; failed=0; \

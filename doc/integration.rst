@@ -441,30 +441,37 @@ fall and rise arrivals. The tolerance of a domain is the largest distortion
 at any of its registers, at ss or ff and for the functional clock or
 ``clk_shift``, plus 1 ps for each cell and wire delay on the simulated path,
 since the simulator rounds every delay to 1 ps. The sum is rounded up to the
-next 50 ps. The netlist form measures the distortion again on the database
-and fails when a tolerance no longer covers it.
+next 50 ps.
 
-=========  ==================================  ======  ==============
-domain     largest distortion, run final-6     delays  tolerance (ns)
-=========  ==================================  ======  ==============
-clk_smp    0.775 ns, ss, ``clk_smp``           25      0.80
-clk_sys    0.328 ns, ss, ``clk_shift``         19      0.35
-clk_reg    0.216 ns, ss, ``clk_reg``           17      0.25
-=========  ==================================  ======  ==============
+The netlist form derives each domain's tolerance by this rule from the
+database under test, prints it as a ``tolerance`` line, and judges that
+database's pulses against it at both corners. It also fails when a derived
+tolerance is not the one in force. The zero-delay form judges with the
+tolerances in force (the testbench's ``SMP_TOLERANCE``, ``SYS_TOLERANCE``
+and ``REG_TOLERANCE``). They must be those of the delivered database,
+because a larger figure would pass clipped pulses in that form. The
+tolerances in force are those of run final-6:
 
-On run final-17 the netlist form measured 0.585 ns (clk_smp), 0.615 ns
-(clk_sys) and 0.209 ns (clk_reg) at ss, and failed at ss with clk_sys high
-phases of 7.197 ns (review W5): every heavily loaded stage of the tree
-passed the rising edge later than the falling one. Since run final-18 a
-clkinv_16 follows each fast controller's gate and every tap of clk_smp and
-clk_sys is a clkinv_16, so the branches and the tap pads carry the inverted
-clock and their distortion cancels part of that of the other stages. On
-final-18 the netlist form measures 0.231 ns (clk_smp), 0.292 ns (clk_sys,
-for ``clk_shift``; 0.258 ns for clk_sys itself) and 0.209 ns (clk_reg) at
-ss, and passes at ss and ff. On final-19 it measures 0.247 ns, 0.285 ns
-and 0.194 ns, and passes at ss and ff. With 1 ps for each of its 17 delays,
-the clk_sys tree stays 48 ps inside its tolerance on final-19. The tolerances are kept as
-derived.
+=========  ===============================  ======  ==============
+domain     largest distortion               delays  tolerance (ns)
+=========  ===============================  ======  ==============
+clk_smp    0.775 ns, ss, ``clk_smp``        25      0.80
+clk_sys    0.328 ns, ss, ``clk_shift``      19      0.35
+clk_reg    0.216 ns, ss, ``clk_reg``        17      0.25
+=========  ===============================  ======  ==============
+
+When another database becomes the one delivered, the run name above, the
+three rows and the three testbench constants are taken from the
+``tolerance`` lines of the netlist form on that database.
+
+The slice renames every net that carries the name of a cell, as the
+parasitics stage does, so a database from before that stage matches its
+SPEF. A net of the SPEF that the database still lacks would be timed
+without wire, so the slice then fails. The netlist form's self-test
+(``make clock_control_netlist_self_test``) delays the rise at the clk_smp
+leaf's clock pin in the slow SDF until its functional high phase is 0.1 ns
+shorter than half the period less the tolerance, and it must then fail on
+those high phases.
 
 The simulation is Icarus Verilog with the PDK's cell models in their timing
 form, whose specify blocks take the SDF's cell delays. Interconnect delays

@@ -262,3 +262,50 @@ at ss (fails by 0.073 ns; 0.246 ns at ff), setup -0.23 ns at ss and hold
 -1.15 ns (-0.96 before). The change has not been taken into main: it has
 not been through detailed routing, the ECO or sign-off, and it is the first
 change for the next run.
+
+Controller simulation on the routed database
+--------------------------------------------
+
+The controller simulation's netlist form now derives each domain's
+tolerance from the database under test. It was run on cpi-25's
+``5_route.odb`` with the routed extraction of ``6_eco_parasitics`` as its
+SPEF, because the run has no final database. The first slice read that
+SPEF with a warning for every clock-tree net::
+
+    [WARNING STA-1650] .../6_final_slow.spef line 244069, net sys_clock_branch_28_n not found.
+
+The parasitics stage renames each net that carries the name of its driving
+cell before it extracts, and the routed database still has the old names,
+so the tree was timed without wire. The slice now makes the same renames
+before it reads the SPEF and fails on any such warning. Largest distortion
+in each domain, over its registers and both clocks:
+
+=====================  ======================  ======================
+domain, corner         tree without wire (ns)  tree with wire (ns)
+=====================  ======================  ======================
+clk_smp, ss            0.170                   0.273 (``clk_shift``)
+clk_sys, ss            0.093                   0.261 (``clk_sys``)
+clk_reg, ss            0.154                   0.116 (``clk_shift``)
+clk_smp, ff            0.099                   0.155
+clk_sys, ff            0.039                   0.109
+clk_reg, ff            0.046                   0.033
+=====================  ======================  ======================
+
+With 25, 21 and 15 delays on the simulated paths the derived tolerances
+are 0.30 ns (clk_smp), 0.30 ns (clk_sys) and 0.15 ns (clk_reg). The pulses
+are within them at both corners. The largest high-phase deviations are
+0.275, 0.260 and 0.115 ns at ss and 0.152, 0.110 and 0.032 ns at ff, and
+1,490 patterns ran at each corner. The run fails only because the
+tolerances in force are still final-6's::
+
+    clk_smp tolerance: 0.30 ns derived from this database, 0.80 ns in force
+    0.000 ns: ERROR clk_smp tolerance in force is 0.80 ns, this database gives 0.30 ns
+
+The netlist form took 160 s, with OpenSTA on two threads. Its self-test
+delayed the rise of ``smp_clock_leaf_30/X`` in the slow SDF by 0.661 ns
+and failed with 18,618 errors, among them 1,393 functional high phases of
+5.611 ns, 0.399 ns short of half the period. The testbench before this
+change passed the same slice and SDF against its fixed 0.80 ns ("clk_smp
+0.399 of 0.800"). Only one register per domain is simulated, and the ff
+pulses are judged with a tolerance that ss sets. Release 2.0's database
+has not been run again.

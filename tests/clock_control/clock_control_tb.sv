@@ -209,12 +209,22 @@ module clock_control_tb;
   localparam real REG_PERIOD = 62.5;
   localparam real SHIFT_PERIOD = 40.0;
 
-  // Full-width tolerance on each high and low phase. It covers the largest
-  // duty-cycle distortion of the domain's clock tree at ss and ff in run
-  // final-6, plus 1 ps of rounding for each delay on the simulated path.
+  // Full-width tolerances in force, derived from the tree of run final-6.
+  // The netlist form judges with the tolerances of the database under test
+  // and fails where they are not these.
   localparam real SMP_TOLERANCE = 0.80;
   localparam real SYS_TOLERANCE = 0.35;
   localparam real REG_TOLERANCE = 0.25;
+
+`ifdef NETLIST
+  localparam real SMP_APPLIED_TOLERANCE = `SMP_DERIVED_TOLERANCE;
+  localparam real SYS_APPLIED_TOLERANCE = `SYS_DERIVED_TOLERANCE;
+  localparam real REG_APPLIED_TOLERANCE = `REG_DERIVED_TOLERANCE;
+`else
+  localparam real SMP_APPLIED_TOLERANCE = SMP_TOLERANCE;
+  localparam real SYS_APPLIED_TOLERANCE = SYS_TOLERANCE;
+  localparam real REG_APPLIED_TOLERANCE = REG_TOLERANCE;
+`endif
 
   // Trigger phases, in ns. Each phase is half a step away from the clock
   // edge, because a fall exactly on the edge is a race that the zero-delay
@@ -274,23 +284,17 @@ module clock_control_tb;
     end
     $sdf_annotate(delay_file, dut);
     $display("netlist of corner %s, leaves %s, %s and %s", `SLICE_CORNER, `SMP_LEAF_NAME, `SYS_LEAF_NAME, `REG_LEAF_NAME);
-    check_tolerance("clk_smp", `SMP_FUNC_DISTORTION, `SMP_SHIFT_DISTORTION, `SMP_ARCS, SMP_TOLERANCE);
-    check_tolerance("clk_sys", `SYS_FUNC_DISTORTION, `SYS_SHIFT_DISTORTION, `SYS_ARCS, SYS_TOLERANCE);
-    check_tolerance("clk_reg", `REG_FUNC_DISTORTION, `REG_SHIFT_DISTORTION, `REG_ARCS, REG_TOLERANCE);
+    check_tolerance("clk_smp", SMP_APPLIED_TOLERANCE, SMP_TOLERANCE);
+    check_tolerance("clk_sys", SYS_APPLIED_TOLERANCE, SYS_TOLERANCE);
+    check_tolerance("clk_reg", REG_APPLIED_TOLERANCE, REG_TOLERANCE);
   end
 
-  // the tolerance must still cover the tree of this database
-  task check_tolerance(input string domain, input real functional, input real shift, input integer arcs, input real tolerance);
-    real largest;
+  // tolerances in force must be this database's
+  task check_tolerance(input string domain, input real derived, input real in_force);
     begin
-      largest = functional < 0.0 ? -functional : functional;
-      if (shift > largest)
-        largest = shift;
-      if (-shift > largest)
-        largest = -shift;
-      $display("%0s tree: distortion %0.4f ns and %0d delays, tolerance %0.3f ns", domain, largest, arcs, tolerance);
-      if (largest + 0.001 * $itor(arcs) > tolerance)
-        fail($sformatf("%0s tolerance of %0.3f ns no longer covers the tree", domain, tolerance));
+      $display("%0s tolerance: %0.2f ns derived from this database, %0.2f ns in force", domain, derived, in_force);
+      if (derived - in_force > 0.001 || in_force - derived > 0.001)
+        fail($sformatf("%0s tolerance in force is %0.2f ns, this database gives %0.2f ns", domain, in_force, derived));
     end
   endtask
 `else
@@ -336,11 +340,11 @@ module clock_control_tb;
   // the clk_reg path is a static multiplexer, so test_mode changes only while it is not watched
   reg reg_watching = 1'b0;
 
-  clock_watch #(.FUNC_PERIOD(SMP_PERIOD), .SHIFT_PERIOD(SHIFT_PERIOD), .TOLERANCE(SMP_TOLERANCE), .NAME("clk_smp controller")) smp_watch (
+  clock_watch #(.FUNC_PERIOD(SMP_PERIOD), .SHIFT_PERIOD(SHIFT_PERIOD), .TOLERANCE(SMP_APPLIED_TOLERANCE), .NAME("clk_smp controller")) smp_watch (
     .clk_out(smp_clock), .clk_func(clk_smp), .clk_shift(clk_shift), .enable(watching));
-  clock_watch #(.FUNC_PERIOD(SYS_PERIOD), .SHIFT_PERIOD(SHIFT_PERIOD), .TOLERANCE(SYS_TOLERANCE), .NAME("clk_sys controller")) sys_watch (
+  clock_watch #(.FUNC_PERIOD(SYS_PERIOD), .SHIFT_PERIOD(SHIFT_PERIOD), .TOLERANCE(SYS_APPLIED_TOLERANCE), .NAME("clk_sys controller")) sys_watch (
     .clk_out(sys_clock), .clk_func(clk_sys), .clk_shift(clk_shift), .enable(watching));
-  clock_watch #(.FUNC_PERIOD(REG_PERIOD), .SHIFT_PERIOD(SHIFT_PERIOD), .TOLERANCE(REG_TOLERANCE), .NAME("clk_reg gate")) reg_watch (
+  clock_watch #(.FUNC_PERIOD(REG_PERIOD), .SHIFT_PERIOD(SHIFT_PERIOD), .TOLERANCE(REG_APPLIED_TOLERANCE), .NAME("clk_reg gate")) reg_watch (
     .clk_out(reg_clock), .clk_func(clk_reg), .clk_shift(clk_shift), .enable(reg_watching));
 
   // free-running clocks with unrelated phases
@@ -479,14 +483,14 @@ module clock_control_tb;
         high_first = smp_watch.func_high_time[0];
         high_second = smp_watch.func_high_time[1];
         period = SMP_PERIOD;
-        tolerance = SMP_TOLERANCE;
+        tolerance = SMP_APPLIED_TOLERANCE;
       end else begin
         first = sys_watch.func_rise_time[0];
         second = sys_watch.func_rise_time[1];
         high_first = sys_watch.func_high_time[0];
         high_second = sys_watch.func_high_time[1];
         period = SYS_PERIOD;
-        tolerance = SYS_TOLERANCE;
+        tolerance = SYS_APPLIED_TOLERANCE;
       end
       low = second - first - high_first;
       if (second - first < period - 0.004 || second - first > period + 0.004)
@@ -663,7 +667,8 @@ module clock_control_tb;
              smp_watch.shortest_high, smp_watch.shortest_low, sys_watch.shortest_high, sys_watch.shortest_low,
              reg_watch.shortest_high, reg_watch.shortest_low);
     $display("largest high-phase deviation against tolerance: clk_smp %0.3f of %0.3f, clk_sys %0.3f of %0.3f, clk_reg %0.3f of %0.3f ns",
-             smp_watch.worst_deviation, SMP_TOLERANCE, sys_watch.worst_deviation, SYS_TOLERANCE, reg_watch.worst_deviation, REG_TOLERANCE);
+             smp_watch.worst_deviation, SMP_APPLIED_TOLERANCE, sys_watch.worst_deviation, SYS_APPLIED_TOLERANCE,
+             reg_watch.worst_deviation, REG_APPLIED_TOLERANCE);
     if (errors == 0)
       $display("CLOCK CONTROL PASS");
     else

@@ -40,6 +40,11 @@ define_corners $corner
 read_liberty -corner $corner $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/$library.lib
 read_liberty -corner $corner $::env(SRAM_LIB)
 read_db $database
+
+# A database from before the parasitics stage still has tree nets named after
+# their driving cells, which the SPEF knows only by their new names.
+source $root/flow/stages/net_names.tcl
+rename_instance_named_nets
 read_spef $spef
 set block [ord::get_db_block]
 

@@ -221,8 +221,14 @@ changes, and runs two more antenna rounds before the final stage.
   name of random bytes in the working folder even when it is given a
   report file. Every router call of the ECO passes a file; such files are
   deleted and never committed.
-- The controller simulation's tolerance for clk_sys (0.350 ns) was derived
-  from final-6's tree and is kept; cpi-24's routed tree reads 0.217 ns.
+- The controller simulation's tolerances in force are final-6's (0.80,
+  0.35 and 0.25 ns for clk_smp, clk_sys and clk_reg). The netlist form
+  derives its own from the database under test and fails where they differ
+  from these. It has not been run on release 2.0's database since. On
+  cpi-25's routed database it derives 0.30, 0.30 and 0.15 ns, its pulses
+  are within those at ss and ff, and it fails only on the difference from
+  final-6's figures (run record Closure-25). The new layout's figures are
+  to replace final-6's.
 - The pad balance of the clock-tree stage can still overshoot by a pad's
   own delay, the legs keep 0.1 ns of the 0.3 ns limit for routing, and a
   branch's last stage does not count its taps' load (review C3, C4 and C6).
@@ -270,13 +276,13 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
 | `make equivalence`, `make equivalence_self_test` | the product-stage proofs (about half an hour, not in CI), and the same on copies with one wrong digit bit, which must all fail |
-| `make clock_control_netlist`, `make clock_control_self_test` | the controller simulation on the routed controllers with slow and fast delays, and on a copy with a known fault, which must fail |
+| `make clock_control_netlist`, `make clock_control_self_test`, `make clock_control_netlist_self_test` | the controller simulation on the routed controllers with slow and fast delays and the tolerances derived from that database, on a copy of the controller with a known fault, and on the routed slice with a clipped clk_smp pulse; both copies must fail |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco` routes the changes of the repair sessions `eco_func`, `eco_shift` and `eco_capture`, which repair on the routed extraction `eco_parasitics`) |
 | `make route_global`, `make check_clock_global` | global routing alone, and the clock script on its parasitics at ss and ff, to judge a run before detailed routing |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/cpi/views`: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF per corner and a standalone SDC per mode |
 | `make check_views`, `make pin_table` | the views against the final database, and the pin table of the integration notes written from it |
 | `make check_clock`, `make scan_shift` | the clock script on the clock-tree database, and the scan shift simulation on the final one |
-| `make signoff` | every stage from the committed files, then the whole sign-off and, beside it, the clock script, the scan shift simulation, the floorplan check, the controller simulations on the RTL and the final netlist, the four-state simulation and the view checks; `SIGNOFF_THREADS=8` gives sign-off eight cores, `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
+| `make signoff` | every stage from the committed files, then the whole sign-off and, beside it, the clock script, the scan shift simulation, the floorplan check, the controller simulations on the RTL and the final netlist with the latter's self-test, the four-state simulation and the view checks; `SIGNOFF_THREADS=8` gives sign-off eight cores, `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
 | `make` | every stage and view |
 
 The flow runs at 8 threads (`THREADS`) up to the shift hold stage and at 14
