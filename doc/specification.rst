@@ -916,10 +916,14 @@ Each domain has its own reset pin, ``rst_smp_n``, ``rst_sys_n`` and
 ``rst_reg_n``. A domain's own reset is asserted asynchronously and released
 through a two-flop synchronizer. The flops of a crossing are also cleared by
 the other domain's reset, which is synchronized into this domain in both its
-assertion and its release and applied synchronously, so that a reset of one
-domain never clears a flop that feeds running logic in another at an
-arbitrary time. Incoming toggles and pointers pass one more flop than the
-remote reset, so the reset takes effect first and no stray toggle is seen.
+assertion and its release and applied synchronously. Incoming toggles and
+pointers pass one more flop than the remote reset, so the reset takes effect
+first and no stray toggle is seen. The toggles, their synchronizers and the
+FIFO pointers at both ends of a crossing are in addition reset asynchronously
+by the pins of both domains and released through a synchronizer in their own
+clock, so both ends restart from 0 even when one clock is stopped through the
+other domain's reset. Load pulses and the registers that they load are not
+cleared by this reset.
 
 The minimum length of each reset is four cycles of the slowest functional
 clock in use, 250 ns at ``clk_reg``. Every synchronizer, pipeline and
@@ -938,10 +942,11 @@ rst_smp_n      The fold and copy in flight are abandoned, and so is a
 rst_sys_n      The offset handshake, the copy, the correlation, the
                response and the stream are abandoned, and the copy
                and response macros are free again. The front end
-               abandons its frame and clears the lanes. ``clk_sys``
-               asks for the configuration again, also when
-               ``clk_reg`` is stopped through the reset, and
-               ``ofs_ready`` stays low until it has arrived. A host
+               abandons its frame and clears the lanes. Every
+               assertion marks the configuration unsent in
+               ``clk_reg``, also when ``clk_reg`` is stopped, so it is
+               sent again once ``clk_reg`` runs, and ``ofs_ready``
+               stays low until it has arrived. A host
                access to ``clk_sys`` that was pending is sent again
                once the reset has ended, and acknowledged when it
                completes.
@@ -967,8 +972,9 @@ the AND of ``rst_smp_n`` and ``rst_sys_n``, and its output clears
 ``ofs_ready`` asynchronously, so the port stops taking seeds as soon as
 either pin is asserted. The release passes two ``clk_sys`` flops, and the
 synchronized remote reset and the lane clear hold ``ofs_ready`` low after it.
-Apart from its synchronizer, ``ofs_ready`` is the only flop that a reset of
-another domain clears asynchronously. If the clear from ``rst_smp_n`` meets a
+Apart from the crossing flops above and the unsent flag of the configuration,
+``ofs_ready`` is the only flop that a reset of another domain changes
+asynchronously. If the clear from ``rst_smp_n`` meets a
 ``clk_sys`` edge, the seed handshake can start at that edge. Its far side is
 already in reset and the remote reset clears its near side within three
 cycles, so that seed is abandoned with the frame.

@@ -112,6 +112,50 @@ module cpi (
     .rst_sync_n (reg_rst_n)
   );
 
+  // handshake resets
+  // A crossing's flops at each end are reset by both domains' pins, so both ends
+  // restart from 0 even when one clock is stopped through the other's reset.
+  logic reg_sys_handshake_rst_n;
+  logic sys_reg_handshake_rst_n;
+  logic reg_smp_handshake_rst_n;
+  logic smp_reg_handshake_rst_n;
+  logic smp_sys_handshake_rst_n;
+
+  cpi_reset_sync u_reg_sys_handshake_reset (
+    .clk        (reg_clock),
+    .rst_n      (rst_reg_n && rst_sys_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (reg_sys_handshake_rst_n)
+  );
+
+  cpi_reset_sync u_sys_reg_handshake_reset (
+    .clk        (sys_clock),
+    .rst_n      (rst_sys_n && rst_reg_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (sys_reg_handshake_rst_n)
+  );
+
+  cpi_reset_sync u_reg_smp_handshake_reset (
+    .clk        (reg_clock),
+    .rst_n      (rst_reg_n && rst_smp_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (reg_smp_handshake_rst_n)
+  );
+
+  cpi_reset_sync u_smp_reg_handshake_reset (
+    .clk        (smp_clock),
+    .rst_n      (rst_smp_n && rst_reg_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (smp_reg_handshake_rst_n)
+  );
+
+  cpi_reset_sync u_smp_sys_handshake_reset (
+    .clk        (smp_clock),
+    .rst_n      (rst_smp_n && rst_sys_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (smp_sys_handshake_rst_n)
+  );
+
   // remote resets
   // each domain's synchronized reset is passed on to the other two, so the clear holds until that domain has left reset
   logic smp_sys_clear;
@@ -182,6 +226,8 @@ module cpi (
     .rst_n               (reg_rst_n),
     .smp_clear           (reg_smp_clear),
     .sys_clear           (reg_sys_clear),
+    .smp_handshake_rst_n (reg_smp_handshake_rst_n),
+    .sys_handshake_rst_n (reg_sys_handshake_rst_n),
     .reg_req             (reg_req),
     .reg_ack             (reg_ack),
     .reg_write           (reg_write),
@@ -189,7 +235,7 @@ module cpi (
     .reg_wdata           (reg_wdata),
     .reg_rdata           (reg_rdata),
     .smp_clk             (smp_clock),
-    .smp_rst_n           (smp_rst_n),
+    .smp_rst_n           (smp_reg_handshake_rst_n),
     .smp_remote_clear    (smp_reg_clear),
     .st_folding          (st_folding),
     .st_copying          (st_copying),
@@ -198,6 +244,7 @@ module cpi (
     .sys_clk             (sys_clock),
     .sys_rst_n           (sys_rst_n),
     .sys_remote_clear    (sys_reg_clear),
+    .sys_reg_handshake_rst_n (sys_reg_handshake_rst_n),
     .sys_idle            (sys_idle),
     .sys_cfg_current     (sys_cfg_current),
     .sys_cfg_front       (sys_cfg_front),
@@ -256,6 +303,7 @@ module cpi (
     .seed_idle        (seed_idle),
     .smp_clk          (smp_clock),
     .smp_rst_n        (smp_rst_n),
+    .smp_handshake_rst_n (smp_sys_handshake_rst_n),
     .smp_remote_clear (smp_sys_clear),
     .seed_ready       (seed_ready),
     .seed_load        (seed_load),
@@ -345,13 +393,13 @@ module cpi (
 
   cpi_copy_fifo u_copy_fifo (
     .smp_clk          (smp_clock),
-    .smp_rst_n        (smp_rst_n),
+    .smp_rst_n        (smp_sys_handshake_rst_n),
     .smp_remote_clear (smp_sys_clear),
     .fifo_push        (fifo_push),
     .push_word        (fifo_push_word),
     .fifo_full        (fifo_full),
     .sys_clk          (sys_clock),
-    .sys_rst_n        (sys_rst_n),
+    .sys_rst_n        (offset_rst_n),
     .sys_remote_clear (sys_smp_clear),
     .fifo_pop         (fifo_pop),
     .pop_word         (fifo_pop_word),

@@ -6,6 +6,8 @@ module cpi_registers
   input  logic                     rst_n,
   input  logic                     smp_clear,
   input  logic                     sys_clear,
+  input  logic                     smp_handshake_rst_n,
+  input  logic                     sys_handshake_rst_n,
   input  logic                     reg_req,
   output logic                     reg_ack,
   input  logic                     reg_write,
@@ -26,6 +28,7 @@ module cpi_registers
   input  logic                     sys_clk,
   input  logic                     sys_rst_n,
   input  logic                     sys_remote_clear,
+  input  logic                     sys_reg_handshake_rst_n,
   input  logic                     sys_idle,
   output logic                     sys_cfg_current,
   output logic [SMP_CONFIG_BITS-1:0] sys_cfg_front,
@@ -109,9 +112,6 @@ module cpi_registers
   logic sys_unsent_seen;
   logic sys_cfg_pending;
   logic sys_cfg_loaded;
-  logic sys_cfg_kept;
-  logic sys_kept_seen;
-  logic sys_needed_last;
   logic sys_cfg_load;
 
   logic [2:0] smp_status;
@@ -292,32 +292,23 @@ module cpi_registers
                           || request_addr == ADDRESS_FIRST_PATH
                           || request_addr[7:4] == ADDRESS_CODE_PAGE);
 
-  // clk_sys asks for the configuration while it holds none, which also covers
-  // a reset of clk_sys that no clk_reg edge saw
-  cpi_sync #(
-    .WIDTH  (1),
-    .STAGES (2)
-  ) u_kept_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .clear (sys_clear),
-    .d     (sys_cfg_kept),
-    .q     (sys_kept_seen)
-  );
+  // Every assertion of rst_sys_n sets the flag at once, also with clk_reg
+  // stopped, since clk_sys loses its word and any word still crossing.
+  always_ff @(posedge clk or negedge sys_handshake_rst_n) begin
+    if (!sys_handshake_rst_n) begin
+      sys_dirty <= 1'b1;
+    end else if (sys_config_write) begin
+      sys_dirty <= 1'b1;
+    end else if (!sys_busy) begin
+      sys_dirty <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sys_needed_last <= 1'b0;
-      sys_dirty <= 1'b1;
       sys_unsent_hold <= 1'b1;
       sys_unsent <= 1'b1;
     end else begin
-      sys_needed_last <= !sys_kept_seen;
-      if (sys_config_write || (!sys_kept_seen && !sys_needed_last)) begin
-        sys_dirty <= 1'b1;
-      end else if (!sys_busy) begin
-        sys_dirty <= 1'b0;
-      end
       sys_unsent_hold <= sys_config_write || sys_dirty;
       sys_unsent <= sys_config_write || sys_dirty || sys_unsent_hold;
     end
@@ -327,17 +318,18 @@ module cpi_registers
     .WIDTH (SYS_CONFIG_BITS)
   ) u_sys_config_sync (
     .src_clk          (clk),
-    .src_rst_n        (rst_n),
+    .src_rst_n        (sys_handshake_rst_n),
     .src_remote_clear (sys_clear),
     .src_send         (sys_dirty),
     .src_data         ({ctrl_enable, tap_shift, first_path, symbols, loop_kp, loop_ki, chip_ratio, copy_shift, code_chips}),
     .src_busy         (sys_busy),
     .dst_clk          (sys_clk),
     .dst_rst_n        (sys_rst_n),
+    .dst_handshake_rst_n (sys_reg_handshake_rst_n),
     .dst_remote_clear (sys_remote_clear),
     .dst_allow        (sys_idle),
     .dst_load         (sys_cfg_load),
-    .dst_valid        (sys_cfg_kept),
+    .dst_valid        (),
     .dst_pending      (sys_cfg_pending),
     .dst_data         ({sys_cfg_enable, sys_cfg_tap_shift, sys_cfg_first_path, sys_cfg_front})
   );
@@ -432,14 +424,14 @@ module cpi_registers
     .STAGES (3)
   ) u_gap_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (smp_handshake_rst_n),
     .clear (smp_clear),
     .d     (gap_toggle),
     .q     (gap_toggle_seen)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge smp_handshake_rst_n) begin
+    if (!smp_handshake_rst_n) begin
       gap_toggle_last <= 1'b0;
     end else if (smp_clear) begin
       gap_toggle_last <= 1'b0;
@@ -472,13 +464,14 @@ module cpi_registers
     .WIDTH (RESULT_BITS)
   ) u_result_sync (
     .src_clk          (sys_clk),
-    .src_rst_n        (sys_rst_n),
+    .src_rst_n        (sys_reg_handshake_rst_n),
     .src_remote_clear (sys_remote_clear),
     .src_send         (result_send),
     .src_data         ({result_unsent, result_peak, result_first_index, result_cycles}),
     .src_busy         (result_busy),
     .dst_clk          (clk),
     .dst_rst_n        (rst_n),
+    .dst_handshake_rst_n (sys_handshake_rst_n),
     .dst_remote_clear (sys_clear),
     .dst_allow        (1'b1),
     .dst_load         (result_load),
@@ -513,13 +506,14 @@ module cpi_registers
     .WIDTH (LAG_BITS)
   ) u_readback_sync (
     .src_clk          (clk),
-    .src_rst_n        (rst_n),
+    .src_rst_n        (sys_handshake_rst_n),
     .src_remote_clear (sys_clear),
     .src_send         (readback_send),
     .src_data         (tap_index),
     .src_busy         (readback_busy),
     .dst_clk          (sys_clk),
     .dst_rst_n        (sys_rst_n),
+    .dst_handshake_rst_n (sys_reg_handshake_rst_n),
     .dst_remote_clear (sys_remote_clear),
     .dst_allow        (1'b1),
     .dst_load         (rb_req),
@@ -532,13 +526,14 @@ module cpi_registers
     .WIDTH (RAM_DATA_BITS)
   ) u_reply_sync (
     .src_clk          (sys_clk),
-    .src_rst_n        (sys_rst_n),
+    .src_rst_n        (sys_reg_handshake_rst_n),
     .src_remote_clear (sys_remote_clear),
     .src_send         (rb_done),
     .src_data         (rb_data),
     .src_busy         (),
     .dst_clk          (clk),
     .dst_rst_n        (rst_n),
+    .dst_handshake_rst_n (sys_handshake_rst_n),
     .dst_remote_clear (sys_clear),
     .dst_allow        (1'b1),
     .dst_load         (reply_load),

@@ -120,8 +120,8 @@ scheme = "synchroniser"
 from = ["u_back_end.st_correlating", "u_back_end.st_hold_granted", "u_back_end.u_tap_output.streaming", "u_offset_in.ofs_ready",
         "u_front_end.u_fold_control.seed_ready", "u_front_end.u_fold_control.st_clearing",
         "u_front_end.u_fold_control.st_copying", "u_front_end.u_fold_control.st_folding",
-        "u_registers.ctrl_hold", "u_registers.gap_toggle", "u_registers.sys_unsent", "u_registers.u_sys_config_sync.dst_valid"]
-reason = "status levels, the hold request, the gap toggle, the unsent-configuration flag and the configuration-held flag, each a register of its own domain through a two-stage synchronizer"
+        "u_registers.ctrl_hold", "u_registers.gap_toggle", "u_registers.sys_unsent"]
+reason = "status levels, the hold request, the gap toggle and the unsent-configuration flag, each a register of its own domain through a two-stage synchronizer"
 
 # clock controllers
 [[crossing]]
