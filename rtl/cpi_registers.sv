@@ -490,8 +490,8 @@ module cpi_registers
 
   // response readback
   // a clk_sys reset drops the request in flight, so the access is sent again once the reset ends
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sys_handshake_rst_n) begin
+    if (!sys_handshake_rst_n) begin
       readback_sent <= 1'b0;
     end else if (port_state != PORT_REMOTE || sys_clear) begin
       readback_sent <= 1'b0;
