@@ -2697,6 +2697,152 @@ module cpi_tb;
     end
   endtask
 
+  // rst_sys_n twice with no configuration write, the second pulse of 250 ns asserted some
+  // time after the first was released. clk_sys must ask for the configuration again and
+  // ofs_ready rise within 20 us of the last release, or of the restart of a stopped clk_reg
+  task automatic sys_reset_pair(real first_length, real spacing, logic stopped);
+    logic [15:0] value;
+    logic ready_seen;
+    real asserted;
+    real settled;
+    real deadline;
+    string what;
+    string since;
+
+    what = $sformatf("rst_sys_n of %0.0f ns, then of %0.0f ns asserted %0.1f ns after its release", first_length, RESET_MIN, spacing);
+    since = "the release";
+    if (stopped) begin
+      what = {what, ", clk_reg stopped"};
+      since = "clk_reg restarted";
+    end
+    wait_ready(20000.0, what);
+    if (stopped) begin
+      repeat (16)
+        reg_tick();
+      stop_reg_clock();
+      #(1000.0 + real'(random_range(0, 4000)));
+    end else begin
+      @(posedge clk_reg);
+      #(real'(random_range(0, 624)) / 10.0);
+    end
+
+    pulse_reset(SYS, first_length);
+    #(spacing);
+    asserted = $realtime;
+    pulse_reset(SYS, RESET_MIN);
+    settled = $realtime;
+    if (stopped) begin
+      #(10000.0 + real'(random_range(0, 10000)));
+      reg_clock_stopped = 1'b0;
+      settled = $realtime;
+    end
+
+    deadline = settled + 20000.0;
+    while (!ofs_ready && $realtime < deadline)
+      @(posedge clk_sys);
+    ready_seen = ofs_ready;
+    do
+      read_register(STATUS, value);
+    while (!value[READY_BIT] && $realtime < deadline);
+    if (!ready_seen)
+      fail($sformatf("%s: ofs_ready still low 20 us after %s", what, since));
+    if (!value[READY_BIT])
+      fail($sformatf("%s: STATUS reads 0x%04x 20 us after %s", what, value, since));
+    if (ready_seen && value[READY_BIT])
+      note($sformatf("%s: STATUS.ready read 1 %0.1f us after the second assertion", what, ($realtime - asserted) / 1000.0));
+
+    // a write sends the configuration again, so that the next pair starts from a working block
+    if (!ready_seen || !value[READY_BIT]) begin
+      write_register(SCALE, shadow_value[SCALE]);
+      wait_ready(20000.0, "the write after a pair of rst_sys_n pulses");
+    end
+  endtask
+
+  task automatic sys_reset_pairs();
+    begin_part("reconfig");
+    for (int k = 0; k < 6; k++)
+      sys_reset_pair(RESET_MIN, 40.0 + 40.0 * real'(k) + real'(random_range(0, 399)) / 10.0, 1'b0);
+    sys_reset_pair(1000.0, 125.0, 1'b0);
+    sys_reset_pair(RESET_MIN, real'(random_range(40, 260)), 1'b1);
+  endtask
+
+  // rst_sys_n of 250 ns with clk_reg stopped 16 cycles after the last access, after one
+  // response and after two. when clk_reg runs 10 to 20 us later, FRAME_COUNT must not count
+  // the last result again and the first TAP_I read must answer for its own tap
+  task automatic stopped_sys_reset();
+    logic [15:0] value;
+    int index;
+
+    begin_part("short");
+    for (int f = 0; f < 2; f++) begin
+      wait_ready(20000.0, "rst_sys_n with clk_reg stopped");
+      offer_float(f, FLOAT_LEAD, 1'b1);
+      wait_float_take($sformatf("rst_sys_n with clk_reg stopped, frame %0d", f));
+      wait_expected(FRAMES_LIMIT, "rst_sys_n with clk_reg stopped");
+      check_results(f, 1'b1);
+
+      // a tap read before the stop, and the next tap read first after it
+      index = random_range(0, LAGS - 2);
+      while (model_tap(f, index)[15:0] == model_tap(f, index + 1)[15:0])
+        index = (index + 1) % (LAGS - 1);
+      write_register(TAP_INDEX, 16'(index));
+      read_register(TAP_I, value);
+      if (value != model_tap(f, index)[15:0])
+        fail($sformatf("TAP_I of tap %0d reads %0d, the model gives %0d", index, $signed(value), $signed(model_tap(f, index)[15:0])));
+      read_register(TAP_Q, value);
+
+      repeat (16)
+        reg_tick();
+      stop_reg_clock();
+      #(1000.0 + real'(random_range(0, 4000)));
+      pulse_reset(SYS, RESET_MIN);
+      #(10000.0 + real'(random_range(0, 10000)));
+      reg_clock_stopped = 1'b0;
+
+      read_register(TAP_I, value);
+      if (value != model_tap(f, index + 1)[15:0])
+        fail($sformatf("TAP_I of tap %0d reads %0d after rst_sys_n with clk_reg stopped, the model gives %0d (tap %0d %0d)",
+                       index + 1, $signed(value), $signed(model_tap(f, index + 1)[15:0]), index, $signed(model_tap(f, index)[15:0])));
+      read_register(TAP_Q, value);
+      if (value != model_tap(f, index + 1)[31:16])
+        fail($sformatf("TAP_Q of tap %0d reads %0d after rst_sys_n with clk_reg stopped, the model gives %0d",
+                       index + 1, $signed(value), $signed(model_tap(f, index + 1)[31:16])));
+
+      repeat (100)
+        reg_tick();
+      read_register(FRAME_COUNT, value);
+      if (value != 16'(streams_started - frame_count_base))
+        fail($sformatf("FRAME_COUNT reads %0d after %0d responses, rst_sys_n and a stopped clk_reg", value, streams_started - frame_count_base));
+      else
+        note($sformatf("FRAME_COUNT reads %0d after rst_sys_n with clk_reg stopped", value));
+    end
+  endtask
+
+  // a gap, cleared, then rst_smp_n of 250 ns with clk_reg stopped 16 cycles after the clear.
+  // STATUS.gap must stay 0 when clk_reg runs 10 to 20 us later
+  task automatic stopped_smp_reset();
+    logic [15:0] value;
+
+    begin_part("reconfig");
+    wait_ready(20000.0, "STATUS.gap through rst_smp_n");
+    check_gap();
+
+    repeat (16)
+      reg_tick();
+    stop_reg_clock();
+    #(1000.0 + real'(random_range(0, 4000)));
+    pulse_reset(SMP, RESET_MIN);
+    #(10000.0 + real'(random_range(0, 10000)));
+    reg_clock_stopped = 1'b0;
+    repeat (100)
+      reg_tick();
+    read_register(STATUS, value);
+    if (value != 16'h0001)
+      fail($sformatf("STATUS reads 0x%04x after rst_smp_n with clk_reg stopped, expected 0x0001", value));
+    else
+      note("STATUS reads 0x0001 after rst_smp_n with clk_reg stopped");
+  endtask
+
   task automatic test_crossings();
     if (part_chosen("reg_reset_idle"))
       reg_reset_idle();
@@ -2712,6 +2858,12 @@ module cpi_tb;
       smp_reset_status();
     if (part_chosen("stop_after_write"))
       stop_after_write();
+    if (part_chosen("sys_reset_pairs"))
+      sys_reset_pairs();
+    if (part_chosen("stopped_sys_reset"))
+      stopped_sys_reset();
+    if (part_chosen("stopped_smp_reset"))
+      stopped_smp_reset();
 
     // a failed assertion stops the simulation, so this part comes last
     if (part_chosen("held_word"))
