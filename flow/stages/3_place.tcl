@@ -88,7 +88,10 @@ utl::info FLW 323 "[llength $capture_registers] read capture registers set at th
 # controller in run cts-22e (x 920, y 1,731), which bounds the tree's
 # longest branch; the farthest clk_smp sink there was 2,343 um away. They
 # give 1.33 mm2 for 0.45 mm2 of cells, and the placer's padding raises the
-# density there to 0.52.
+# density there to 0.52. The seed crossing's clk_smp registers, which carry
+# the front end's configuration, join the front end: outside it, in run
+# cpi-25, they filled met3 at the mouth of the clk_smp root's channel and
+# seven of its branch nets detoured by up to 4 mm.
 # The placer honours only exclusive regions, and the legaliser would then
 # push every later buffer out of them, so the regions hold for global
 # placement only and are removed before repair.
@@ -98,7 +101,7 @@ set region_boxes [dict create \
              {400 242 500 2250} {500 142 700 2250}} \
   back_end  {{0 2260 2300 2989}}]
 set region_members [dict create \
-  front_end {u_front_end/*} \
+  front_end {u_front_end/* u_offset_in/u_seed_sync/dst_data*} \
   back_end  {u_back_end/* u_copy_write/* u_registers/*}]
 set region_report [open $report_dir/regions.txt w]
 dict for {name boxes} $region_boxes {

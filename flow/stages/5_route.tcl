@@ -31,8 +31,10 @@ set dbu [$block getDbUnitsPerMicron]
 # would have done that in the strip alone, gave met2 a derated resource of
 # 15,400,049 against 1,258,442 tracks (GRT-0053), so it is not used.
 # The clock layer range binds only the clock nets that reach no register
-# clock pin, which are the trunk and the nets into the clock gates. Leaf
-# nets and the SRAM clock nets use met1 to met4 like signals.
+# clock pin, which are the trunk and the nets into the clock gates, and
+# only while those layers have room: in run cpi-25 branch nets in an
+# overflowing channel took up to 1.7 mm of met1 and met2. Leaf nets and
+# the SRAM clock nets use met1 to met4 like signals.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.2

@@ -82,6 +82,41 @@ dict for {name state} $baseline {
   }
 }
 
+# tie cells against their padding
+# The routing stage's antenna rounds place diodes without the tie cells'
+# padding, and in run cpi-25 two conb_1 cells beside the response macro
+# then failed the placement check. Such a tie cell is legalized again with
+# the changed cells and its nets are rerouted.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && ![dict exists $changed_insts [$inst getName]]} {
+    set box [$inst getBBox]
+    dict lappend ties [$box yMin] [list $inst [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
+  }
+}
+set crowded_ties 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $ties [$box yMin]] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    continue
+  }
+  foreach tie [dict get $ties [$box yMin]] {
+    lassign $tie tie_inst low high
+    if {[$box xMax] > $low && [$box xMin] < $high && ![dict exists $changed_insts [$tie_inst getName]]} {
+      dict set changed_insts [$tie_inst getName] 1
+      foreach iterm [$tie_inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set changed_nets [$net getName] 1
+        }
+      }
+      incr crowded_ties
+    }
+  }
+}
+utl::info FLW 626 "$crowded_ties tie cells within their padding of a neighbour legalized again"
+
 # The incremental router only follows edits made in its own session, so each
 # changed net is marked by taking one pin off and putting it back.
 set nets {}

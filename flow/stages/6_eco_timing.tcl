@@ -153,6 +153,12 @@ if {$mode eq "func"} {
       utl::warn FLW 604 "$net_name is over the slew limit and has no single driver, left as it is"
       continue
     }
+    # A buffer on a clock net would undo the balance of its taps (three
+    # branch nets of run cpi-25), so a clock net is reported and left.
+    if {[sta::is_clock $driver] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      utl::warn FLW 607 "$net_name is a clock net over the slew limit, left to the clock tree"
+      continue
+    }
     set box [[sta::sta_to_db_pin $driver] getBBox]
     set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
