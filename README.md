@@ -85,8 +85,9 @@ and `test=ppm` (design review rows D1 to D7):
   in the sender's reset; an assertion checks it in simulation.
 - After `rst_smp_n` or `rst_sys_n` with `clk_reg` stopped, `ofs_ready` rises
   again without a register write: the front end takes its configuration
-  with each seed, and `clk_sys` asks for the configuration while it holds
-  none.
+  with each seed, and every assertion of `rst_sys_n` marks the
+  configuration unsent in `clk_reg`, so it is sent again after any number
+  of resets, however close together.
 - `FRAME_COUNT` counts every response, also those that complete while an
   earlier result crosses or `clk_reg` is stopped.
 - `STATUS.smp_reset` reads 1 from the assertion of `rst_smp_n` to the end of
@@ -96,7 +97,17 @@ and `test=ppm` (design review rows D1 to D7):
   model and the case generator changed with it, and every case was
   regenerated.
 
-The earlier freezes were at 9854c15, cd0190c, 1328677 and db8c718 (the
+The sixth freeze repairs the two defects of issue 32, each with a
+`test=crossings` part that fails on 084255b and passes now. Two resets of
+`clk_sys` close together no longer lose the configuration
+(`sys_reset_pairs`). The flops at both ends of every crossing's handshake
+(result, readback, configuration, seed and gap toggles, and the copy
+FIFO's pointers) are reset by both domains' reset pins and released
+through a synchronizer in their own clock, so a reset of one domain with
+the other's clock stopped no longer replays the last transfer
+(`stopped_sys_reset`, `stopped_smp_reset`).
+
+The earlier freezes were at 084255b (the fifth), 9854c15, cd0190c, 1328677 and db8c718 (the
 derotator's and Farrow interpolator's products formed from digits, proved
 unchanged on every cycle by `make equivalence`). A later change to the RTL
 needs a reason from a report, a review or a failing test, and its commit
@@ -164,14 +175,14 @@ changes, and runs two more antenna rounds before the final stage.
 
 ### Weaknesses
 
-- A reset of `clk_sys` or `clk_smp` that no `clk_reg` edge sees (with
-  `clk_reg` stopped through it) leaves the toggle crossings into `clk_reg`
-  unaware of it. If the sender's request toggle was 1, `clk_reg` then takes
-  the last result word again, which adds its response count to
-  `FRAME_COUNT` a second time, and a gap toggle of 1 sets `STATUS.gap`.
-  This was found by reading the RTL and has no test; a toggle handshake
-  cannot tell a reset of its sender from a new request without a channel
-  back, which the design does not have.
+- A reset pin of one domain clears the handshake flops of a crossing at the
+  other end asynchronously, while that end's clock may run. If the
+  synchronizer's last stage and the last-seen or acknowledge flop clear a
+  little apart, or a take is in progress, the take can be seen for part of
+  a cycle near an edge, and a result, readback reply or gap event can be
+  half taken. This was found by reading the sixth freeze's RTL. Zero-delay
+  simulation cannot show it and sign-off does not judge reset-domain
+  crossings.
 - Four mutants survive on the fifth freeze, the same four as on the
   third: a lane-valid clear that the 512-cycle lane clear makes harmless
   (`cpi_lane_tags`), the front end's clock gate held open, a power saving
