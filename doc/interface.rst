@@ -54,8 +54,9 @@ A seed is transferred in a ``clk_sys`` cycle in which ``ofs_valid`` and
 that cycle only. ``ofs_ready`` is high only when the front end would start a
 frame with the seed: both fast domains out of reset, every configuration
 write received, the lanes clear, no frame in its fold or copy, and
-``CTRL.enable`` set. It falls in the cycle after a transfer and rises again
-when the frame's copy has finished, if the other conditions still hold. A
+``CTRL.enable`` set. Clearing ``CTRL.enable`` stops new seeds, and frames in
+flight finish. ``ofs_ready`` falls in the cycle after a transfer and rises
+again when the frame's copy has finished, if the other conditions still hold. A
 configuration write keeps it low until ``clk_sys`` has taken the write, which
 waits until every frame seeded before it has started its correlation. The
 write is sent in the ``clk_reg`` cycle after its acknowledge, or once the
@@ -95,9 +96,9 @@ Each complete response is streamed as taps 0 to 507 in order. A tap is taken
 in a ``clk_sys`` cycle with ``tap_valid`` and ``tap_ready`` both high, and the
 tap port holds ``tap_data``, ``tap_index`` and ``tap_first`` stable while
 ``tap_valid`` is high and ``tap_ready`` low. ``tap_first`` is high with exactly
-one tap of each response. ``tap_valid`` falls only after a tap has been taken, and
-can then stay low for a cycle when the host reads the response macro. A new response is not started until the
-stream of the previous one has ended.
+one tap of each response. Within a stream ``tap_valid`` falls only after a
+take, and only for one cycle for each host read of the response macro. A new
+response is not started until the stream of the previous one has ended.
 
 Register port
 ~~~~~~~~~~~~~
@@ -110,9 +111,16 @@ port takes no new access until it has seen ``reg_req`` low. For registers local 
 ``clk_reg``, ``reg_ack`` is high in the second ``clk_reg`` cycle after the first
 cycle in which ``reg_req`` is high. An access that starts within three cycles
 of the release of ``rst_reg_n`` can take two cycles more, while the reset
-synchronizer releases the port. A read of ``TAP_I`` crosses to ``clk_sys`` and
-answers within 12 ``clk_reg`` cycles, or after the reset of ``clk_sys`` has
-ended. Addresses not listed read 0 and ignore writes.
+synchronizer releases the port, and a ``STATUS`` read that starts in that
+time can read 0, because the status synchronizers restart with the domain.
+A read of ``TAP_I`` crosses to ``clk_sys`` and answers within 12 ``clk_reg``
+cycles, or after the reset of ``clk_sys`` has ended. Addresses not listed
+read 0 and ignore writes.
+
+``PEAK``, ``FIRST_INDEX``, ``RESPONSE_CYCLES`` and ``FRAME_COUNT`` show a
+response at most ten ``clk_reg`` cycles after their update in ``clk_sys``,
+counting only the cycles in which ``clk_reg`` runs. A reset of ``clk_sys``
+within that time can drop the response.
 
 Registers
 ---------
@@ -138,6 +146,10 @@ address  name                 access  reset      fields
 0x1f     ``CODE15``
 =======  ===================  ======  =========  ===============================================
 
+Bits outside the listed fields read 0 and ignore writes. Writes of every RW
+register but ``TAP_INDEX`` are configuration writes, except a ``CTRL`` write
+that leaves ``enable`` as it is.
+
 ``STATUS`` fields, each synchronized into ``clk_reg``:
 
 ===  ================  ================================================================
@@ -149,7 +161,8 @@ bit  name              meaning
 3    ``correlating``   the correlator is running, until the peak is known
 4    ``streaming``     the first-path search and the stream, until tap 507 is taken
 5    ``hold_granted``  a hold is granted; the response macro is stable
-6    ``gap``           ``smp_valid`` fell after the first valid cycle; write 1 to clear; 0 after reset
+6    ``gap``           ``smp_valid`` fell after the first valid cycle, cleared by a
+                       write of 1 and by ``rst_reg_n``
 7    ``smp_reset``     clk_smp is in reset or clearing its lanes, from the assertion
                        of ``rst_smp_n`` to the end of the lane clear
 8    ``sys_reset``     clk_sys is in reset
@@ -160,7 +173,8 @@ for 0. Chip 127 does not exist, and its field reads back as written.
 
 ``TAP_INDEX`` counts from 0 to 507 and wraps to 0 after a ``TAP_Q`` read of tap
 507. A write of a value above 507 is taken modulo 512 and reads the word at
-that address of the response macro, which is not part of a response.
+that address of the response macro, which is not part of a response. After a
+``TAP_Q`` read at 508 to 511 it steps by one, from 511 to 0.
 
 Where requests meet
 -------------------

@@ -53,7 +53,11 @@ reset has ended and for at least four more ``clk_smp`` cycles, and must then
 stay high. A low cycle after the first valid one
 sets ``STATUS.gap`` and freezes the chip count for that cycle. A frame that
 is waiting for its first chip or folding is abandoned and the lanes are
-cleared. A copy in progress does not use samples and finishes.
+cleared. A gap at one of the first four ``clk_smp`` edges after a seed's
+handshake comes before the seed has reached ``clk_smp`` and does not abandon
+its frame, and a gap at a later edge does. A gap up to 11 ``clk_smp`` cycles
+after a frame's last cycle abandons it, and a later one does not. A copy in
+progress does not use samples and finishes.
 
 The seed's ``ofs_time`` gives the first chip's sample position against the chip
 count, in chips with 8 fractional bits: ``T = ofs_time[23:8]`` and
@@ -344,7 +348,8 @@ pushes the scaled sum into the copy FIFO. With ``s = SCALE[1:0]``::
 The FIFO holds eight words and crosses to ``clk_sys`` with Gray-coded
 pointers. ``clk_sys`` writes each word to the copy macro at its lag. The copy
 waits while the copy macro is still in use by the correlation of the previous
-frame, and it takes about 520 ``clk_sys`` cycles when the macro is free.
+frame. When the macro is free, ``ofs_ready`` rises at most 528 ``clk_sys``
+cycles after the frame's last cycle, if its other conditions hold.
 
 Correlator
 ----------
@@ -392,8 +397,9 @@ read in that time. Responses that complete while the previous result is still
 crossing to ``clk_reg``, or while ``clk_reg`` is stopped, are counted in
 ``clk_sys`` and sent with the next result, so ``FRAME_COUNT`` counts each of
 them and the other three registers hold the last one. A reset of ``clk_sys``
-drops the responses whose count has not yet reached ``clk_reg``. The stream of taps 0 to 507 then starts, and ``tap_first``
-marks the first-path tap.
+drops the responses whose count has not yet reached ``clk_reg`` (the
+interface description gives that time under Register port). The stream of
+taps 0 to 507 then starts, and ``tap_first`` marks the first-path tap.
 
 A host read of the response macro has priority on port 1 and stalls the
 stream for one cycle. A host read of a tap's I half latches its Q half, so the
@@ -424,26 +430,36 @@ is 3% of each period (0.361, 0.469, 1.875 and 1.2 ns) and hold uncertainty
 Crossings
 ~~~~~~~~~
 
-Every crossing uses one of three schemes: a two-flop synchronizer for a single
-bit, a toggle handshake with held data, or the copy FIFO.
+Every crossing uses one of these schemes: a synchronizer of two or three
+flops for a level or a toggle, a toggle handshake with held data, the copy
+FIFO, or a reset synchronizer, which asserts asynchronously and releases
+through two flops.
 
-==========================  ==============  ===========  ===============
-crossing                    from            to           scheme
-==========================  ==============  ===========  ===============
-offset seed                 clk_sys         clk_smp      toggle, held data
-configuration               clk_reg         clk_sys      toggle, held data
-front end configuration     clk_sys         clk_smp      with the seed
-configuration state         clk_reg,        clk_sys,     synchronizer
-                            clk_sys         clk_reg
-status bits                 clk_smp,        clk_reg      synchronizer
+==========================  ===============  ===============  ==================
+crossing                    from             to               scheme
+==========================  ===============  ===============  ==================
+offset seed                 clk_sys          clk_smp          toggle, held data
+front end configuration     clk_sys          clk_smp          with the seed
+configuration               clk_reg          clk_sys          toggle, held data
+configuration state         clk_reg,         clk_sys,         synchronizer
+                            clk_sys          clk_reg
+hold request                clk_reg          clk_sys          synchronizer
+status bits                 clk_smp,         clk_reg          synchronizer
                             clk_sys
-gap flag and results        clk_smp,        clk_reg      toggle, held data
-                            clk_sys
-response readback           clk_reg         clk_sys      toggle, held data
-fold copy                   clk_smp         clk_sys      Gray-coded FIFO
-front end idle and ready    clk_smp         clk_sys      synchronizer
-copy macro free             clk_sys         clk_smp      synchronizer
-==========================  ==============  ===========  ===============
+gap event                   clk_smp          clk_reg          toggle
+results                     clk_sys          clk_reg          toggle, held data
+response readback request   clk_reg          clk_sys          toggle, held data
+response readback reply     clk_sys          clk_reg          toggle, held data
+fold copy                   clk_smp          clk_sys          Gray-coded FIFO
+front end ready             clk_smp          clk_sys          synchronizer
+remote resets               each domain      the other two    synchronizer
+offset port reset           rst_smp_n,       clk_sys          reset synchronizer
+                            rst_sys_n
+result and gap receivers    rst_sys_n,       clk_reg          reset synchronizer
+                            rst_smp_n
+clock switch handover       clk_shift        clk_smp,         synchronizer,
+                                             clk_sys          both ways
+==========================  ===============  ===============  ==================
 
 Each crossing is timed with ``set_max_delay -ignore_clock_latency`` at the
 smaller of the two periods and ``set_false_path -hold``.
@@ -920,21 +936,28 @@ assertion and its release and applied synchronously, so that a reset of one
 domain never clears a flop that feeds running logic in another at an
 arbitrary time. Incoming toggles and pointers pass one more flop than the
 remote reset, so the reset takes effect first and no stray toggle is seen.
+The receivers in ``clk_reg`` of the result words and the gap events are the
+exception. The sender's reset pin clears them asynchronously, and a reset
+synchronizer in ``clk_reg`` releases them, so that a reset of the sender
+while ``clk_reg`` is stopped does not replay its last toggle.
 
 The minimum length of each reset is four cycles of the slowest functional
 clock in use, 250 ns at ``clk_reg``. Every synchronizer, pipeline and
-handshake that the reset must clear does so within that time. The lane clear
-that follows a ``clk_smp`` or ``clk_sys`` reset takes 512 further ``clk_smp``
-cycles, during which ``ofs_ready`` stays low.
+handshake that the reset must clear does so within that time, with the
+clocks running that the integration notes ask for in their section Resets.
+The lane clear that follows a ``clk_smp`` or ``clk_sys`` reset takes 512
+further ``clk_smp`` cycles, during which ``ofs_ready`` stays low.
 
 =============  ===================================================
 reset alone    effect
 =============  ===================================================
-rst_smp_n      The fold and copy in flight are abandoned, and so is a
+rst_smp_n      The fold and copy in flight are abandoned, and so are a
+               finished copy whose correlation has not started and a
                correlation in progress. The lanes are cleared. A
-               finished response and its stream are kept. The
-               registers keep their values, and the front end takes
-               its configuration with the next seed.
+               response whose peak is known is kept with its
+               first-path search and stream. The registers keep their
+               values, and the front end takes its configuration with
+               the next seed.
 rst_sys_n      The offset handshake, the copy, the correlation, the
                response and the stream are abandoned, and the copy
                and response macros are free again. The front end
@@ -944,7 +967,7 @@ rst_sys_n      The offset handshake, the copy, the correlation, the
                ``ofs_ready`` stays low until it has arrived. A host
                access to ``clk_sys`` that was pending is sent again
                once the reset has ended, and acknowledged when it
-               completes.
+               completes. The registers keep their values.
 rst_reg_n      The registers return to their reset values and a
                pending access is dropped. ``ofs_ready`` falls within
                four ``clk_sys`` cycles of the assertion, and no seed
@@ -954,7 +977,10 @@ rst_reg_n      The registers return to their reset values and a
                so a frame in flight at the assertion completes with
                the configuration of its seed in both domains. The
                reset values reach ``clk_sys`` once every frame in
-               flight has started its correlation.
+               flight has started its correlation. A response
+               completed during the reset, or before the release has
+               reached ``clk_sys``, is not counted and does not update
+               ``PEAK``, ``FIRST_INDEX`` or ``RESPONSE_CYCLES``.
 =============  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset.
@@ -967,8 +993,9 @@ the AND of ``rst_smp_n`` and ``rst_sys_n``, and its output clears
 ``ofs_ready`` asynchronously, so the port stops taking seeds as soon as
 either pin is asserted. The release passes two ``clk_sys`` flops, and the
 synchronized remote reset and the lane clear hold ``ofs_ready`` low after it.
-Apart from its synchronizer, ``ofs_ready`` is the only flop that a reset of
-another domain clears asynchronously. If the clear from ``rst_smp_n`` meets a
+Apart from the receivers in ``clk_reg`` named above and the reset
+synchronizers, ``ofs_ready`` is the only flop that a reset of another domain
+clears asynchronously. If the clear from ``rst_smp_n`` meets a
 ``clk_sys`` edge, the seed handshake can start at that edge. Its far side is
 already in reset and the remote reset clears its near side within three
 cycles, so that seed is abandoned with the frame.
