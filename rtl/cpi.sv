@@ -113,13 +113,12 @@ module cpi (
   );
 
   // handshake resets
-  // A crossing's flops at each end are reset by both domains' pins, so both ends
-  // restart from 0 even when one clock is stopped through the other's reset.
+  // clk_reg may stop through a reset of clk_smp or clk_sys, so the clk_reg end
+  // of each crossing is also reset by the other domain's pin and both ends
+  // restart from 0. clk_smp and clk_sys run through every reset, and their
+  // ends take the synchronized remote clear alone.
   logic reg_sys_handshake_rst_n;
-  logic sys_reg_handshake_rst_n;
   logic reg_smp_handshake_rst_n;
-  logic smp_reg_handshake_rst_n;
-  logic smp_sys_handshake_rst_n;
 
   cpi_reset_sync u_reg_sys_handshake_reset (
     .clk        (reg_clock),
@@ -128,32 +127,11 @@ module cpi (
     .rst_sync_n (reg_sys_handshake_rst_n)
   );
 
-  cpi_reset_sync u_sys_reg_handshake_reset (
-    .clk        (sys_clock),
-    .rst_n      (rst_sys_n && rst_reg_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (sys_reg_handshake_rst_n)
-  );
-
   cpi_reset_sync u_reg_smp_handshake_reset (
     .clk        (reg_clock),
     .rst_n      (rst_reg_n && rst_smp_n),
     .test_mode  (test_mode),
     .rst_sync_n (reg_smp_handshake_rst_n)
-  );
-
-  cpi_reset_sync u_smp_reg_handshake_reset (
-    .clk        (smp_clock),
-    .rst_n      (rst_smp_n && rst_reg_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (smp_reg_handshake_rst_n)
-  );
-
-  cpi_reset_sync u_smp_sys_handshake_reset (
-    .clk        (smp_clock),
-    .rst_n      (rst_smp_n && rst_sys_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (smp_sys_handshake_rst_n)
   );
 
   // remote resets
@@ -235,7 +213,7 @@ module cpi (
     .reg_wdata           (reg_wdata),
     .reg_rdata           (reg_rdata),
     .smp_clk             (smp_clock),
-    .smp_rst_n           (smp_reg_handshake_rst_n),
+    .smp_rst_n           (smp_rst_n),
     .smp_remote_clear    (smp_reg_clear),
     .st_folding          (st_folding),
     .st_copying          (st_copying),
@@ -244,7 +222,6 @@ module cpi (
     .sys_clk             (sys_clock),
     .sys_rst_n           (sys_rst_n),
     .sys_remote_clear    (sys_reg_clear),
-    .sys_reg_handshake_rst_n (sys_reg_handshake_rst_n),
     .sys_idle            (sys_idle),
     .sys_cfg_current     (sys_cfg_current),
     .sys_cfg_front       (sys_cfg_front),
@@ -303,7 +280,6 @@ module cpi (
     .seed_idle        (seed_idle),
     .smp_clk          (smp_clock),
     .smp_rst_n        (smp_rst_n),
-    .smp_handshake_rst_n (smp_sys_handshake_rst_n),
     .smp_remote_clear (smp_sys_clear),
     .seed_ready       (seed_ready),
     .seed_load        (seed_load),
@@ -393,13 +369,13 @@ module cpi (
 
   cpi_copy_fifo u_copy_fifo (
     .smp_clk          (smp_clock),
-    .smp_rst_n        (smp_sys_handshake_rst_n),
+    .smp_rst_n        (smp_rst_n),
     .smp_remote_clear (smp_sys_clear),
     .fifo_push        (fifo_push),
     .push_word        (fifo_push_word),
     .fifo_full        (fifo_full),
     .sys_clk          (sys_clock),
-    .sys_rst_n        (offset_rst_n),
+    .sys_rst_n        (sys_rst_n),
     .sys_remote_clear (sys_smp_clear),
     .fifo_pop         (fifo_pop),
     .pop_word         (fifo_pop_word),

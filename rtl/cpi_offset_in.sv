@@ -17,7 +17,6 @@ module cpi_offset_in
   // clk_smp side
   input  logic        smp_clk,
   input  logic        smp_rst_n,
-  input  logic        smp_handshake_rst_n,
   input  logic        smp_remote_clear,
   input  logic        seed_ready,
   output logic        seed_load,
@@ -91,14 +90,14 @@ module cpi_offset_in
     .HELD_WIDTH (48)
   ) u_seed_sync (
     .src_clk          (clk),
-    .src_rst_n        (port_rst_n),
+    .src_rst_n        (rst_n),
     .src_remote_clear (remote_clear),
     .src_send         (transfer),
     .src_data         ({sys_cfg_front, ofs_freq, ofs_time}),
     .src_busy         (transfer_busy),
     .dst_clk          (smp_clk),
     .dst_rst_n        (smp_rst_n),
-    .dst_handshake_rst_n (smp_handshake_rst_n),
+    .dst_handshake_rst_n (smp_rst_n),
     .dst_remote_clear (smp_remote_clear),
     .dst_allow        (1'b1),
     .dst_load         (seed_load),

@@ -28,7 +28,6 @@ module cpi_registers
   input  logic                     sys_clk,
   input  logic                     sys_rst_n,
   input  logic                     sys_remote_clear,
-  input  logic                     sys_reg_handshake_rst_n,
   input  logic                     sys_idle,
   output logic                     sys_cfg_current,
   output logic [SMP_CONFIG_BITS-1:0] sys_cfg_front,
@@ -325,7 +324,7 @@ module cpi_registers
     .src_busy         (sys_busy),
     .dst_clk          (sys_clk),
     .dst_rst_n        (sys_rst_n),
-    .dst_handshake_rst_n (sys_reg_handshake_rst_n),
+    .dst_handshake_rst_n (sys_rst_n),
     .dst_remote_clear (sys_remote_clear),
     .dst_allow        (sys_idle),
     .dst_load         (sys_cfg_load),
@@ -464,7 +463,7 @@ module cpi_registers
     .WIDTH (RESULT_BITS)
   ) u_result_sync (
     .src_clk          (sys_clk),
-    .src_rst_n        (sys_reg_handshake_rst_n),
+    .src_rst_n        (sys_rst_n),
     .src_remote_clear (sys_remote_clear),
     .src_send         (result_send),
     .src_data         ({result_unsent, result_peak, result_first_index, result_cycles}),
@@ -513,7 +512,7 @@ module cpi_registers
     .src_busy         (readback_busy),
     .dst_clk          (sys_clk),
     .dst_rst_n        (sys_rst_n),
-    .dst_handshake_rst_n (sys_reg_handshake_rst_n),
+    .dst_handshake_rst_n (sys_rst_n),
     .dst_remote_clear (sys_remote_clear),
     .dst_allow        (1'b1),
     .dst_load         (rb_req),
@@ -526,7 +525,7 @@ module cpi_registers
     .WIDTH (RAM_DATA_BITS)
   ) u_reply_sync (
     .src_clk          (sys_clk),
-    .src_rst_n        (sys_reg_handshake_rst_n),
+    .src_rst_n        (sys_rst_n),
     .src_remote_clear (sys_remote_clear),
     .src_send         (rb_done),
     .src_data         (rb_data),
