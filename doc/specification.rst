@@ -981,7 +981,9 @@ rst_reg_n      The registers return to their reset values and a
                flight has started its correlation. A response
                completed during the reset, or before the release has
                reached ``clk_sys``, is not counted and does not update
-               ``PEAK``, ``FIRST_INDEX`` or ``RESPONSE_CYCLES``.
+               ``PEAK``, ``FIRST_INDEX`` or ``RESPONSE_CYCLES``. The
+               reset lasts until the second ``clk_reg`` edge after
+               the release of the pin.
 =============  ===================================================
 
 No port accepts a transfer while the logic behind it is in reset.

@@ -395,6 +395,10 @@ module cpi_tb;
   logic shift_clock_on = 1'b0;
   logic reg_clock_stopped = 1'b0;
 
+  // a part may run clk_reg below 16 MHz
+  real reg_period = REG_PERIOD;
+  real reg_rise_time = -1.0e9;
+
   initial begin
     wait (settings_done);
     #(smp_period * real'(random_range(0, 999)) / 1000.0);
@@ -423,9 +427,10 @@ module cpi_tb;
     forever begin
       wait (!reg_clock_stopped);
       clk_reg = 1'b1;
-      #(REG_PERIOD / 2.0);
+      reg_rise_time = $realtime;
+      #(reg_period / 2.0);
       clk_reg = 1'b0;
-      #(REG_PERIOD / 2.0);
+      #(reg_period / 2.0);
     end
   end
 
@@ -928,7 +933,7 @@ module cpi_tb;
         reg_tick();
 
       crossing = !host_write && host_addr == TAP_I;
-      after_release = $realtime < reg_release_time + 3.0 * REG_PERIOD;
+      after_release = $realtime < reg_release_time + 3.0 * reg_period;
       reg_req = 1'b1;
       reg_write = host_write;
       reg_addr = host_addr;
@@ -946,7 +951,7 @@ module cpi_tb;
         end
         if (reg_ack)
           break;
-        if (!rst_sys_n || $realtime < sys_release_time + 4.0 * REG_PERIOD)
+        if (!rst_sys_n || $realtime < sys_release_time + 4.0 * reg_period)
           sys_cycles = 0;
         else
           sys_cycles++;
@@ -961,7 +966,7 @@ module cpi_tb;
           fail($sformatf("access to register 0x%02x took %0d clk_reg cycles, not two", host_addr, cycles));
         if (crossing && sys_cycles > 12)
           fail($sformatf("TAP_I read took %0d clk_reg cycles, more than 12", sys_cycles));
-        if (crossing && !rst_sys_n && $realtime - sys_assert_time > 3.0 * REG_PERIOD)
+        if (crossing && !rst_sys_n && $realtime - sys_assert_time > 3.0 * reg_period)
           fail("TAP_I read acknowledged while clk_sys is in reset");
         if (host_write && reg_rdata != 16'h0000)
           fail($sformatf("reg_rdata is 0x%04x with the acknowledge of a write", reg_rdata));
@@ -2189,6 +2194,7 @@ module cpi_tb;
     ready_barred = 1'b0;
     ready_forbidden = 1'b0;
     reg_clock_stopped = 1'b0;
+    reg_period = REG_PERIOD;
     power_on();
     ready_mode = 0;
     load_case(name);
@@ -2843,6 +2849,87 @@ module cpi_tb;
       note("STATUS reads 0x0001 after rst_smp_n with clk_reg stopped");
   endtask
 
+  // rst_reg_n clears CTRL.hold, so a response held back by the hold starts a fixed time after the
+  // assertion, which the first pass measures. The second pass releases rst_reg_n just after a
+  // clk_reg edge, 168 to 184 ns ahead of the first tap and so ahead of the second clk_reg edge,
+  // while clk_reg's own reset still holds. clk_reg runs at 8 MHz to widen that window.
+  task automatic reg_release_response();
+    logic [15:0] value;
+    real lead;
+    real asserted;
+    real predicted;
+    real residue;
+    real released;
+    real first_tap;
+    real deadline;
+
+    begin_part("short");
+    reg_period = 2.0 * REG_PERIOD;
+    wait_ready(20000.0, "response in the rst_reg_n release");
+    lead = 0.0;
+    for (int pass = 0; pass < 2; pass++) begin
+      write_register(CTRL, 16'h0003);
+      wait_status(HOLD_BIT, 20000.0, "response in the rst_reg_n release, hold");
+      offer_float(0, FLOAT_LEAD, 1'b1);
+      wait_float_take("response in the rst_reg_n release");
+      wait_ready(200000.0, "response in the rst_reg_n release, copy");
+      #(2000.0);
+
+      // assertion at the clk_sys edge that puts the predicted first tap 52 ns into a clk_reg period
+      do begin
+        @(posedge clk_sys);
+        predicted = $realtime + SYS_DRIVE + lead;
+        residue = predicted - reg_rise_time;
+        residue = residue - reg_period * $floor(residue / reg_period);
+      end while (pass == 1 && (residue < 52.0 - SYS_PERIOD / 2.0 || residue >= 52.0 + SYS_PERIOD / 2.0));
+      #(SYS_DRIVE);
+      assert_reset(REG);
+      asserted = $realtime;
+
+      if (pass == 1) begin
+        released = predicted - residue - reg_period + 1.0;
+        #(released - $realtime);
+        release_reset(REG);
+      end
+
+      deadline = $realtime + 400000.0;
+      while (!tap_valid) begin
+        if ($realtime > deadline)
+          abort("response in the rst_reg_n release: no tap 400 us after the hold was cleared");
+        @(posedge clk_sys);
+      end
+      first_tap = $realtime;
+
+      if (pass == 0) begin
+        lead = first_tap - asserted;
+        wait_expected(FRAMES_LIMIT, "response during rst_reg_n");
+        release_reset(REG);
+        read_register(FRAME_COUNT, value);
+        if (value != 16'h0000)
+          fail($sformatf("FRAME_COUNT reads %0d after a response that completed during rst_reg_n", value));
+        enable_after_reset();
+        wait_ready(20000.0, "response in the rst_reg_n release, second frame");
+        continue;
+      end
+
+      if (first_tap - asserted > lead + 0.5 || first_tap - asserted < lead - 0.5)
+        fail($sformatf("response in the rst_reg_n release: first tap %0.3f ns after the assertion, %0.3f ns in the first pass", first_tap - asserted, lead));
+      if (first_tap >= released - 1.0 + 2.0 * reg_period)
+        fail($sformatf("response in the rst_reg_n release: first tap %0.1f ns after the release, not before the second clk_reg edge", first_tap - released));
+      wait_expected(FRAMES_LIMIT, "response in the rst_reg_n release");
+      repeat (8)
+        reg_tick();
+      read_register(FRAME_COUNT, value);
+      if (value != 16'h0000)
+        fail($sformatf("FRAME_COUNT reads %0d after a response whose first tap came %0.1f ns after rst_reg_n was released, before clk_reg's reset synchronizer released", value, first_tap - released));
+      read_register(PEAK, value);
+      if (value != 16'h0000)
+        fail($sformatf("PEAK reads %0d after a response that completed before clk_reg left reset", value));
+      else
+        note($sformatf("response whose first tap came %0.1f ns after the release of rst_reg_n not counted", first_tap - released));
+    end
+  endtask
+
   task automatic test_crossings();
     if (part_chosen("reg_reset_idle"))
       reg_reset_idle();
@@ -2864,6 +2951,8 @@ module cpi_tb;
       stopped_sys_reset();
     if (part_chosen("stopped_smp_reset"))
       stopped_smp_reset();
+    if (part_chosen("reg_release_response"))
+      reg_release_response();
 
     // a failed assertion stops the simulation, so this part comes last
     if (part_chosen("held_word"))
