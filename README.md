@@ -35,7 +35,7 @@ freeze has been laid out.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 18 bench items pass on the fifth freeze (twelve runs); 20 gate-level items pass on cpi-24's final netlist | sign-off bench; gatesim on cpi-24 |
+| function against the reference model | every tap bit-exact | 18 bench items pass on the sixth freeze (twelve runs); 20 gate-level items pass on cpi-24's final netlist | sign-off bench; gatesim on cpi-24 |
 | final netlist against the RTL | every register and output | the fifth freeze's synthesized netlist passes (see Status); release 2.0's final netlist failed on register names (cpi-24) | sign-off rtl |
 | loop gain over the signal level | within a factor of two | 0.345 at full scale, 0.393 at 1/8 (ratio 0.88) | testbench `test=level`, fifth freeze |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
@@ -43,7 +43,7 @@ freeze has been laid out.
 | loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
 | capture pulses, controller | exactly two, no runt | pass on the RTL and on cpi-24's routed netlist at ss and ff; largest high-phase deviation at ss 0.217 ns against 0.350 ns (clk_sys), 0.275 against 0.800 (clk_smp), 0.111 against 0.250 (clk_reg) | `make clock_control`, `make clock_control_netlist`, cpi-24 |
 | coverage | 90% lines and branches | 98.36% of lines and 98.30% of branches on the fifth freeze | `make coverage` |
-| mutants | 85% of 30, 70% of 20 | 28 of 30 and 18 of 20 caught on the fifth freeze | `make mutants` |
+| mutants | 85% of 30, 70% of 20 | 27 of 30 and 19 of 20 caught on the sixth freeze | `make mutants` |
 | cells | 76,000 allowed | 74,706 after synthesis of the fifth freeze | synthesis, run cpi-25 |
 | utilization | 45% starting | 48.5% of the core | `make check_floorplan_final`, cpi-24 |
 | outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | cpi-24 |
@@ -183,17 +183,33 @@ changes, and runs two more antenna rounds before the final stage.
   half taken. This was found by reading the sixth freeze's RTL. Zero-delay
   simulation cannot show it and sign-off does not judge reset-domain
   crossings.
-- Four mutants survive on the fifth freeze, the same four as on the
-  third: a lane-valid clear that the 512-cycle lane clear makes harmless
-  (`cpi_lane_tags`), the front end's clock gate held open, a power saving
-  only (`cpi_clock_gate`), extra response reads in the tap output's
-  search, which after a clk_sys reset can end the search up to five cycles
-  early with the same result, which the documents allow because they bound
-  the results' latest time only (`cpi_tap_output`), and a remote clear of
-  the `seed_ready` synchronizer that the reset makes redundant
-  (`cpi_sync`). Each was simulated beside the unmutated design with every
-  port compared at every cycle on the third freeze (run record
-  Closure-21); that simulation has not been repeated on the fifth.
+- Four mutants survive on the sixth freeze. Two are those of the fifth
+  freeze: a lane-valid clear that the 512-cycle lane clear makes harmless
+  (`cpi_lane_tags`), and the front end's clock gate held open, a power
+  saving only (`cpi_clock_gate`). Each was simulated beside the unmutated
+  design with every port compared at every cycle on the third freeze (run
+  record Closure-21), and that simulation has not been repeated since.
+  The other two are remote clears that a reset makes redundant. The copy
+  FIFO's write pointer (`cpi_copy_fifo`) needs no clear from the
+  synchronized clk_sys reset in clk_smp, because that clear rises only
+  after an assertion of `rst_sys_n`, which has already cleared the pointer
+  through the handshake reset, and while the clear is high the FIFO reads
+  full, so no push moves the pointer away from 0. The `seed_ready` synchronizer in clk_sys
+  (`cpi_offset_in`) needs no clear from the synchronized clk_smp reset,
+  because `seed_ready` is 0 from the assertion of `rst_smp_n` until the
+  lane clear ends 512 clk_smp cycles after the release, so the synchronizer
+  already holds zeros whenever that clear is high. Both arguments hold with
+  either clock stopped and for any reset length or spacing. A copy of the
+  RTL with assertions of both conditions passed all twelve bench runs, and
+  the clears were high outside the handshake reset in the `resets`,
+  `crossings` and `sweep_copy` runs.
+- Mutant 92 of the sixth freeze's draw (extra response reads in the tap
+  output's search, which can end the first search after a clk_sys reset up
+  to five cycles early with the same result) is caught only because the
+  `test=crossings` part `reg_release_response` cannot place its response:
+  the first tap came 78 ns later than in the part's measuring pass, and the
+  part fails when it cannot judge. The documents allow that difference,
+  since they bound the results' latest time only.
 - If `clk_reg` stops within one cycle of the assertion of `rst_sys_n`, so
   that its remote-reset synchronizer has seen the assertion but not the
   release, the clear reaches the configuration crossing's sender only when
