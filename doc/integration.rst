@@ -59,10 +59,7 @@ pin          domain    minimum length   also needed
 ===========  ========  ===============  ==================================================
 rst_smp_n    clk_smp   250 ns           ``clk_smp`` running, and ``smp_valid`` low until
                                         four ``clk_smp`` cycles after the release
-rst_sys_n    clk_sys   250 ns           ``clk_sys`` running, and ``clk_reg`` either stopped
-                                        from the assertion until two ``clk_sys`` cycles
-                                        after the release or running for at least three
-                                        of its cycles after the assertion
+rst_sys_n    clk_sys   250 ns           ``clk_sys`` running
 rst_reg_n    clk_reg   250 ns           ``clk_reg`` running
 ===========  ========  ===============  ==================================================
 

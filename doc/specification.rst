@@ -934,12 +934,12 @@ through a two-flop synchronizer. The flops of a crossing are also cleared by
 the other domain's reset, which is synchronized into this domain in both its
 assertion and its release and applied synchronously. Incoming toggles and
 pointers pass one more flop than the remote reset, so the reset takes effect
-first and no stray toggle is seen. The toggles, their synchronizers and the
-FIFO pointers at both ends of a crossing are in addition reset asynchronously
-by the pins of both domains and released through a synchronizer in their own
-clock, so both ends restart from 0 even when one clock is stopped through the
-other domain's reset. Load pulses and the registers that they load are not
-cleared by this reset.
+first and no stray toggle is seen. The flops of every toggle handshake and
+the pointers of the copy FIFO, with their synchronizers, are in addition
+reset asynchronously at both ends by the pins of both domains and released
+through a synchronizer in their own clock, so both ends restart from 0 even
+when one clock is stopped through the other domain's reset. Load pulses and
+the registers that they load are not cleared by this reset.
 
 The minimum length of each reset is four cycles of the slowest functional
 clock in use, 250 ns at ``clk_reg``. Every synchronizer, pipeline and
@@ -994,10 +994,11 @@ the AND of ``rst_smp_n`` and ``rst_sys_n``, and its output clears
 ``ofs_ready`` asynchronously, so the port stops taking seeds as soon as
 either pin is asserted. The release passes two ``clk_sys`` flops, and the
 synchronized remote reset and the lane clear hold ``ofs_ready`` low after it.
-Apart from the crossing flops above and the unsent flag of the configuration,
-``ofs_ready`` is the only flop that a reset of another domain changes
-asynchronously. If the clear from ``rst_smp_n`` meets a
-``clk_sys`` edge, the seed handshake can start at that edge. Its far side is
+Apart from the crossing flops above, and the unsent flag of the configuration
+and the sent flag of a ``TAP_I`` read in ``clk_reg``, ``ofs_ready`` is the
+only flop that a reset of another domain changes asynchronously. If the
+clear from ``rst_smp_n`` meets a ``clk_sys`` edge, the seed handshake can
+start at that edge. Its far side is
 already in reset and the remote reset clears its near side within three
 cycles, so that seed is abandoned with the frame.
 ``tap_valid`` is low while ``clk_sys`` is in reset. ``reg_ack`` is low while

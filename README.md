@@ -194,15 +194,6 @@ changes, and runs two more antenna rounds before the final stage.
   (`cpi_sync`). Each was simulated beside the unmutated design with every
   port compared at every cycle on the third freeze (run record
   Closure-21); that simulation has not been repeated on the fifth.
-- If `clk_reg` stops within one cycle of the assertion of `rst_sys_n`, so
-  that its remote-reset synchronizer has seen the assertion but not the
-  release, the clear reaches the configuration crossing's sender only when
-  `clk_reg` runs again, after `clk_sys` may already have taken a word. A
-  write at that moment can then be lost and its held word can change while
-  `clk_sys` could take it (found in a review simulation of the RTL, with a
-  frame in flight at the restart and the request toggle at 1). The
-  specification's minimum reset length assumes the clocks in use keep
-  running through the reset.
 - A reset of `clk_sys` drops the responses whose count has not reached
   `clk_reg`, so with `clk_reg` stopped `FRAME_COUNT` can miss responses
   that completed before the reset (specification, Response and tap
