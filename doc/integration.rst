@@ -41,9 +41,10 @@ final-18 4.52, 4.16 and 3.36 ns, and run final-19 4.66, 3.93 and 3.26 ns. The
 Liberty views give the trees as nominal clock tree path arcs, which are not
 compared with these figures.
 
-``clk_smp`` and ``clk_sys`` must keep running during a reset of their domain
-and during scan shift, because the reset synchronizers and the clock
-switches need their edges. ``clk_shift`` must run through a capture, because
+``clk_smp`` and ``clk_sys`` must keep running during a reset of any domain
+and during scan shift, because the reset synchronizers, the remote clears
+and the clock switches need their edges. ``clk_reg`` may stop during a
+reset of ``clk_smp`` or ``clk_sys``. ``clk_shift`` must run through a capture, because
 the switches hand over on its falling edges.
 
 Resets
@@ -57,10 +58,11 @@ pin to any synchronizer.
 ===========  ========  ===============  ==================================================
 pin          domain    minimum length   also needed
 ===========  ========  ===============  ==================================================
-rst_smp_n    clk_smp   250 ns           ``clk_smp`` running, and ``smp_valid`` low until
-                                        four ``clk_smp`` cycles after the release
-rst_sys_n    clk_sys   250 ns           ``clk_sys`` running
-rst_reg_n    clk_reg   250 ns           ``clk_reg`` running
+rst_smp_n    clk_smp   250 ns           ``clk_smp`` and ``clk_sys`` running, and
+                                        ``smp_valid`` low until four ``clk_smp`` cycles
+                                        after the release
+rst_sys_n    clk_sys   250 ns           ``clk_sys`` and ``clk_smp`` running
+rst_reg_n    clk_reg   250 ns           ``clk_reg``, ``clk_sys`` and ``clk_smp`` running
 ===========  ========  ===============  ==================================================
 
 The minimum is four cycles of the slowest functional clock, ``clk_reg``. It

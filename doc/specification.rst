@@ -455,8 +455,8 @@ front end ready             clk_smp          clk_sys          synchronizer
 remote resets               each domain      the other two    synchronizer
 offset port reset           rst_smp_n,       clk_sys          reset synchronizer
                             rst_sys_n
-handshake flops             both domains'    each end's       reset synchronizer
-                            reset pins       clock
+clk_reg handshake ends      rst_smp_n,       clk_reg          reset synchronizer
+                            rst_sys_n
 clock switch handover       clk_shift        clk_smp,         synchronizer,
                                              clk_sys          both ways
 ==========================  ===============  ===============  ==================
@@ -934,12 +934,12 @@ through a two-flop synchronizer. The flops of a crossing are also cleared by
 the other domain's reset, which is synchronized into this domain in both its
 assertion and its release and applied synchronously. Incoming toggles and
 pointers pass one more flop than the remote reset, so the reset takes effect
-first and no stray toggle is seen. The flops of every toggle handshake and
-the pointers of the copy FIFO, with their synchronizers, are in addition
-reset asynchronously at both ends by the pins of both domains and released
-through a synchronizer in their own clock, so both ends restart from 0 even
-when one clock is stopped through the other domain's reset. Load pulses and
-the registers that they load are not cleared by this reset.
+first and no stray toggle is seen. ``clk_reg`` can be stopped through a reset of
+``clk_smp`` or ``clk_sys``, so the ``clk_reg`` end of every toggle handshake
+with those domains, with its synchronizers, is in addition reset
+asynchronously by the other domain's pin and released through a synchronizer
+in ``clk_reg``. Both ends then restart from 0. Load pulses and the registers
+that they load are not cleared by this reset.
 
 The minimum length of each reset is four cycles of the slowest functional
 clock in use, 250 ns at ``clk_reg``. Every synchronizer, pipeline and
@@ -957,7 +957,8 @@ rst_smp_n      The fold and copy in flight are abandoned, and so are a
                response whose peak is known is kept with its
                first-path search and stream. The registers keep their
                values, and the front end takes its configuration with
-               the next seed.
+               the next seed. A gap less than four ``clk_reg`` cycles
+               before the assertion may not set ``STATUS.gap``.
 rst_sys_n      The offset handshake, the copy, the correlation, the
                response and the stream are abandoned, and the copy
                and response macros are free again. The front end

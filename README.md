@@ -100,11 +100,11 @@ and `test=ppm` (design review rows D1 to D7):
 The sixth freeze repairs the two defects of issue 32, each with a
 `test=crossings` part that fails on 084255b and passes now. Two resets of
 `clk_sys` close together no longer lose the configuration
-(`sys_reset_pairs`). The flops at both ends of every crossing's handshake
-(result, readback, configuration, seed and gap toggles, and the copy
-FIFO's pointers) are reset by both domains' reset pins and released
-through a synchronizer in their own clock, so a reset of one domain with
-the other's clock stopped no longer replays the last transfer
+(`sys_reset_pairs`). The `clk_reg` ends of the handshakes with
+`clk_sys` and `clk_smp` (result, readback, configuration and gap toggles)
+are also reset by the other domain's reset pin and released through a
+synchronizer in `clk_reg`, so a reset of `clk_sys` or `clk_smp` with
+`clk_reg` stopped no longer replays the last transfer
 (`stopped_sys_reset`, `stopped_smp_reset`).
 
 The earlier freezes were at 084255b (the fifth), 9854c15, cd0190c, 1328677 and db8c718 (the
@@ -175,14 +175,21 @@ changes, and runs two more antenna rounds before the final stage.
 
 ### Weaknesses
 
-- A reset pin of one domain clears the handshake flops of a crossing at the
-  other end asynchronously, while that end's clock may run. If the
-  synchronizer's last stage and the last-seen or acknowledge flop clear a
-  little apart, or a take is in progress, the take can be seen for part of
-  a cycle near an edge, and a result, readback reply or gap event can be
-  half taken. This was found by reading the sixth freeze's RTL. Zero-delay
-  simulation cannot show it and sign-off does not judge reset-domain
-  crossings.
+- The reset pin of `clk_sys` or `clk_smp` clears the `clk_reg` end of a
+  crossing asynchronously, while `clk_reg` may run. If the synchronizer's
+  last stage and the last-seen or acknowledge flop clear a little apart, or
+  a take is in progress, the take can be seen for part of a cycle near an
+  edge, and a result, readback reply or gap event can be half taken. This
+  was found by reading the sixth freeze's RTL. Zero-delay simulation cannot
+  show it and sign-off does not judge reset-domain crossings.
+- `clk_smp` and `clk_sys` must run through every reset (integration notes,
+  Resets). A review simulation of the sixth freeze's change with one of
+  them stopped through the other's reset found a copy left misaligned for
+  good, `ofs_ready` held low for good after a seed, frames that complete
+  although the specification abandons them, and, with `clk_sys` stopped
+  through `rst_reg_n`, `ofs_ready` high for five `clk_sys` cycles after the
+  restart. These cases were present on 084255b too. The design learns of a
+  reset of those domains only through the other's clock edges.
 - Four mutants survive on the sixth freeze. Two are those of the fifth
   freeze: a lane-valid clear that the 512-cycle lane clear makes harmless
   (`cpi_lane_tags`), and the front end's clock gate held open, a power
