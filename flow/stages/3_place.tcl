@@ -94,8 +94,8 @@ utl::info FLW 323 "[llength $capture_registers] read capture registers set at th
 # seven of its branch nets detoured by up to 4 mm. The seed's held word,
 # which is clocked by clk_sys, then followed them across the front end
 # (trial p1: 35 clk_sys sinks spread over x 5 to 470 um), so it joins the
-# back end at the offset input's pins. The clk_smp synchronizers and the
-# gap toggle join the front end, because in trial p1 a remote-reset stage
+# back end at the offset input's pins. The clk_smp remote-reset
+# synchronizer and the gap toggle join the front end, because in trial p1 a remote-reset stage
 # and the gap toggle lay in the north strip, 500 um from the clk_smp root,
 # and that stage was the domain's latest sink.
 # The placer honours only exclusive regions, and the legaliser would then
@@ -107,8 +107,7 @@ set region_boxes [dict create \
              {400 242 500 2250} {500 142 700 2250}} \
   back_end  {{0 2260 2300 2989}}]
 set region_members [dict create \
-  front_end {u_front_end/* u_offset_in/u_seed_sync/dst_data* u_smp_remote_reset/* u_smp_reg_handshake_reset/*
-             u_smp_sys_handshake_reset/* u_registers/gap_toggle$*} \
+  front_end {u_front_end/* u_offset_in/u_seed_sync/dst_data* u_smp_remote_reset/* u_registers/gap_toggle$*} \
   back_end  {u_back_end/* u_copy_write/* u_registers/* u_offset_in/u_seed_sync/held*}]
 set region_report [open $report_dir/regions.txt w]
 dict for {name boxes} $region_boxes {
