@@ -2930,6 +2930,77 @@ module cpi_tb;
     end
   endtask
 
+  // frame A's stream held by tap_ready low, frame B copied and waiting behind it, and a SCALE
+  // write waiting at clk_sys for the correlation of B. rst_reg_n is asserted at four phases of
+  // clk_reg with a seed held at the port, and SCALE is written again after each release
+  task automatic reg_reset_pending_write();
+    int taken;
+    int done;
+    real asserted;
+    real offset;
+
+    begin_part("short");
+    ready_mode = 2;
+    done = streams_done;
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take("write behind a waiting frame, frame A");
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take("write behind a waiting frame, frame B");
+    wait_ready(400000.0, "write behind a waiting frame, copy of frame B");
+
+    write_register(SCALE, shadow_value[SCALE]);
+    repeat (8)
+      reg_tick();
+    if (ofs_ready)
+      fail("ofs_ready is high eight clk_reg cycles after a SCALE write, with frame B waiting for its correlation");
+    taken = seeds_taken;
+    offer_float(0, FLOAT_LEAD, 1'b0);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      @(posedge clk_reg);
+      offset = (real'(phase) + real'(random_range(0, 999)) / 1000.0) * REG_PERIOD / 4.0;
+      #(offset);
+      assert_reset(REG);
+      asserted = $realtime;
+      forbid_ready($sformatf("rst_reg_n was asserted %0.1f ns after a clk_reg edge with a SCALE write waiting", offset), asserted);
+      #(RESET_MIN);
+      release_reset(REG);
+      #(2000.0);
+      if (seeds_taken != taken) begin
+        ready_forbidden = 1'b0;
+        fail($sformatf("seed taken %0.1f ns after rst_reg_n was asserted %0.1f ns after a clk_reg edge, with a SCALE write waiting behind frame B",
+                       seed_take_time - asserted, offset));
+        return;
+      end
+
+      write_register(SCALE, shadow_value[SCALE]);
+      repeat (8)
+        reg_tick();
+    end
+
+    // CTRL.enable again, while frame B still holds the writes back
+    for (int i = 0; i < cfg_lines; i++)
+      write_register(cfg_file[i][23:16], cfg_file[i][15:0]);
+    forbid_ready("CTRL.enable was written 1 again with frame B waiting for its correlation", $realtime);
+    write_register(CTRL, 16'h0001);
+    repeat (8)
+      reg_tick();
+    if (seeds_taken != taken) begin
+      ready_forbidden = 1'b0;
+      fail($sformatf("seed taken %0.1f us after CTRL.enable was written, with frame B waiting for its correlation", (seed_take_time - forbidden_since) / 1000.0));
+      return;
+    end
+    note("no seed taken through four assertions of rst_reg_n with a SCALE write waiting behind frame B");
+
+    ready_forbidden = 1'b0;
+    float_expected = 1'b1;
+    expect_frames.push_back(0);
+    ready_mode = 0;
+    wait_float_take("write behind a waiting frame, the seed after CTRL.enable");
+    wait_streams(done + 2, FRAMES_LIMIT, "write behind a waiting frame, frames A and B");
+    check_results(0, 1'b0);
+  endtask
+
   task automatic test_crossings();
     if (part_chosen("reg_reset_idle"))
       reg_reset_idle();
@@ -2953,6 +3024,8 @@ module cpi_tb;
       stopped_smp_reset();
     if (part_chosen("reg_release_response"))
       reg_release_response();
+    if (part_chosen("reg_reset_pending_write"))
+      reg_reset_pending_write();
 
     // a failed assertion stops the simulation, so this part comes last
     if (part_chosen("held_word"))
