@@ -112,27 +112,30 @@ module cpi (
     .rst_sync_n (reg_rst_n)
   );
 
-  // handshake resets
-  // clk_reg may stop through a reset of clk_smp or clk_sys, so the clk_reg end
-  // of each crossing is also reset by the other domain's pin and both ends
-  // restart from 0. clk_smp and clk_sys run through every reset, and their
-  // ends take the synchronized remote clear alone.
-  logic reg_sys_handshake_rst_n;
-  logic reg_smp_handshake_rst_n;
+  // remote reset flags
+  // clk_reg may stop through a reset of clk_smp or clk_sys. Each of those
+  // pins sets a flag in clk_reg at once, and the flag falls at the first
+  // clk_reg edge after the release, so no reset goes unseen. Only a
+  // synchronizer reads a flag; every other clk_reg flop changes on clk_reg
+  // edges and rst_reg_n alone.
+  logic reg_sys_reset_flag;
+  logic reg_smp_reset_flag;
 
-  cpi_reset_sync u_reg_sys_handshake_reset (
-    .clk        (reg_clock),
-    .rst_n      (rst_reg_n && rst_sys_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (reg_sys_handshake_rst_n)
-  );
+  always_ff @(posedge reg_clock or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      reg_sys_reset_flag <= 1'b1;
+    end else begin
+      reg_sys_reset_flag <= 1'b0;
+    end
+  end
 
-  cpi_reset_sync u_reg_smp_handshake_reset (
-    .clk        (reg_clock),
-    .rst_n      (rst_reg_n && rst_smp_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (reg_smp_handshake_rst_n)
-  );
+  always_ff @(posedge reg_clock or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      reg_smp_reset_flag <= 1'b1;
+    end else begin
+      reg_smp_reset_flag <= 1'b0;
+    end
+  end
 
   // remote resets
   // each domain's synchronized reset is passed on to the other two, so the clear holds until that domain has left reset
@@ -159,13 +162,70 @@ module cpi (
     .q     ({sys_reg_clear, sys_smp_clear})
   );
 
+  // clk_reg sees a remote reset through both the domain's synchronized reset
+  // and the pin's flag, which stays visible with clk_reg stopped
+  logic reg_sys_domain_clear;
+  logic reg_smp_domain_clear;
+  logic reg_sys_flag_clear;
+  logic reg_smp_flag_clear;
+
   cpi_sync #(.WIDTH(2)) u_reg_remote_reset (
     .clk   (reg_clock),
     .rst_n (reg_rst_n),
     .clear (1'b0),
     .d     ({!sys_rst_n, !smp_rst_n}),
-    .q     ({reg_sys_clear, reg_smp_clear})
+    .q     ({reg_sys_domain_clear, reg_smp_domain_clear})
   );
+
+  cpi_sync #(.WIDTH(2)) u_reg_remote_flag (
+    .clk   (reg_clock),
+    .rst_n (reg_rst_n),
+    .clear (1'b0),
+    .d     ({reg_sys_reset_flag, reg_smp_reset_flag}),
+    .q     ({reg_sys_flag_clear, reg_smp_flag_clear})
+  );
+
+  assign reg_sys_clear = reg_sys_domain_clear || reg_sys_flag_clear;
+  assign reg_smp_clear = reg_smp_domain_clear || reg_smp_flag_clear;
+
+  // After its reset, clk_sys keeps its ends of the handshakes with clk_reg
+  // clear until clk_reg has cleared its own ends, which it may do long after
+  // if clk_reg was stopped: clk_reg's clear, or its own reset, has to be seen
+  // and then to end. Both ends then start again from 0.
+  logic reg_sys_clearing;
+  logic sys_reg_echo;
+  logic sys_reg_echo_seen;
+  logic sys_reg_wait;
+
+  always_ff @(posedge reg_clock or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_sys_clearing <= 1'b1;
+    end else begin
+      reg_sys_clearing <= reg_sys_clear;
+    end
+  end
+
+  cpi_sync #(.WIDTH(1)) u_sys_reg_echo (
+    .clk   (sys_clock),
+    .rst_n (sys_rst_n),
+    .clear (1'b0),
+    .d     (reg_sys_clearing),
+    .q     (sys_reg_echo)
+  );
+
+  always_ff @(posedge sys_clock or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      sys_reg_echo_seen <= 1'b0;
+      sys_reg_wait <= 1'b1;
+    end else begin
+      if (sys_reg_echo) begin
+        sys_reg_echo_seen <= 1'b1;
+      end
+      if (sys_reg_echo_seen && !sys_reg_echo) begin
+        sys_reg_wait <= 1'b0;
+      end
+    end
+  end
 
   // configuration, status and host readback
   logic [7:0]              smp_cfg_symbols;
@@ -204,8 +264,6 @@ module cpi (
     .rst_n               (reg_rst_n),
     .smp_clear           (reg_smp_clear),
     .sys_clear           (reg_sys_clear),
-    .smp_handshake_rst_n (reg_smp_handshake_rst_n),
-    .sys_handshake_rst_n (reg_sys_handshake_rst_n),
     .reg_req             (reg_req),
     .reg_ack             (reg_ack),
     .reg_write           (reg_write),
@@ -221,7 +279,7 @@ module cpi (
     .gap_pulse           (gap_pulse),
     .sys_clk             (sys_clock),
     .sys_rst_n           (sys_rst_n),
-    .sys_remote_clear    (sys_reg_clear),
+    .sys_remote_clear    (sys_reg_clear || sys_reg_wait),
     .sys_idle            (sys_idle),
     .sys_cfg_current     (sys_cfg_current),
     .sys_cfg_front       (sys_cfg_front),

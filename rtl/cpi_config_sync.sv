@@ -13,7 +13,6 @@ module cpi_config_sync #(
   // destination side
   input  logic             dst_clk,
   input  logic             dst_rst_n,
-  input  logic             dst_handshake_rst_n,
   input  logic             dst_remote_clear,
   input  logic             dst_allow,
   output logic             dst_load,
@@ -83,7 +82,7 @@ module cpi_config_sync #(
     .STAGES (3)
   ) u_request_sync (
     .clk   (dst_clk),
-    .rst_n (dst_handshake_rst_n),
+    .rst_n (dst_rst_n),
     .clear (dst_remote_clear),
     .d     (request),
     .q     (request_seen)
@@ -92,10 +91,11 @@ module cpi_config_sync #(
   assign dst_pending = request_seen != acknowledge;
   assign take = dst_pending && dst_allow && !dst_remote_clear;
 
-  // The toggle state at this end is reset by the source's reset pin as well,
-  // so a source reset with dst_clk stopped leaves no stale request behind.
-  always_ff @(posedge dst_clk or negedge dst_handshake_rst_n) begin
-    if (!dst_handshake_rst_n) begin
+  // A reset of the source reaches this end only as the synchronized remote
+  // clear, which comes at least one dst_clk edge before the request toggle's
+  // return to 0, also when dst_clk was stopped through the source's reset.
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
       acknowledge <= 1'b0;
     end else if (dst_remote_clear) begin
       acknowledge <= 1'b0;
@@ -104,7 +104,6 @@ module cpi_config_sync #(
     end
   end
 
-  // the load pulse keeps the destination's own reset, so a remote pin never cuts a load short
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
       dst_load <= 1'b0;

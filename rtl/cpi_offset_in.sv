@@ -97,7 +97,6 @@ module cpi_offset_in
     .src_busy         (transfer_busy),
     .dst_clk          (smp_clk),
     .dst_rst_n        (smp_rst_n),
-    .dst_handshake_rst_n (smp_rst_n),
     .dst_remote_clear (smp_remote_clear),
     .dst_allow        (1'b1),
     .dst_load         (seed_load),

@@ -6,8 +6,6 @@ module cpi_registers
   input  logic                     rst_n,
   input  logic                     smp_clear,
   input  logic                     sys_clear,
-  input  logic                     smp_handshake_rst_n,
-  input  logic                     sys_handshake_rst_n,
   input  logic                     reg_req,
   output logic                     reg_ack,
   input  logic                     reg_write,
@@ -291,12 +289,13 @@ module cpi_registers
                           || request_addr == ADDRESS_FIRST_PATH
                           || request_addr[7:4] == ADDRESS_CODE_PAGE);
 
-  // Every assertion of rst_sys_n sets the flag at once, also with clk_reg
-  // stopped, since clk_sys loses its word and any word still crossing.
-  always_ff @(posedge clk or negedge sys_handshake_rst_n) begin
-    if (!sys_handshake_rst_n) begin
+  // Every assertion of rst_sys_n sets the flag through the remote clear,
+  // also with clk_reg stopped, since clk_sys loses its word and any word
+  // still crossing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sys_dirty <= 1'b1;
-    end else if (sys_config_write) begin
+    end else if (sys_config_write || sys_clear) begin
       sys_dirty <= 1'b1;
     end else if (!sys_busy) begin
       sys_dirty <= 1'b0;
@@ -317,14 +316,13 @@ module cpi_registers
     .WIDTH (SYS_CONFIG_BITS)
   ) u_sys_config_sync (
     .src_clk          (clk),
-    .src_rst_n        (sys_handshake_rst_n),
+    .src_rst_n        (rst_n),
     .src_remote_clear (sys_clear),
     .src_send         (sys_dirty),
     .src_data         ({ctrl_enable, tap_shift, first_path, symbols, loop_kp, loop_ki, chip_ratio, copy_shift, code_chips}),
     .src_busy         (sys_busy),
     .dst_clk          (sys_clk),
     .dst_rst_n        (sys_rst_n),
-    .dst_handshake_rst_n (sys_rst_n),
     .dst_remote_clear (sys_remote_clear),
     .dst_allow        (sys_idle),
     .dst_load         (sys_cfg_load),
@@ -423,14 +421,14 @@ module cpi_registers
     .STAGES (3)
   ) u_gap_sync (
     .clk   (clk),
-    .rst_n (smp_handshake_rst_n),
+    .rst_n (rst_n),
     .clear (smp_clear),
     .d     (gap_toggle),
     .q     (gap_toggle_seen)
   );
 
-  always_ff @(posedge clk or negedge smp_handshake_rst_n) begin
-    if (!smp_handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       gap_toggle_last <= 1'b0;
     end else if (smp_clear) begin
       gap_toggle_last <= 1'b0;
@@ -470,7 +468,6 @@ module cpi_registers
     .src_busy         (result_busy),
     .dst_clk          (clk),
     .dst_rst_n        (rst_n),
-    .dst_handshake_rst_n (sys_handshake_rst_n),
     .dst_remote_clear (sys_clear),
     .dst_allow        (1'b1),
     .dst_load         (result_load),
@@ -489,8 +486,8 @@ module cpi_registers
 
   // response readback
   // a clk_sys reset drops the request in flight, so the access is sent again once the reset ends
-  always_ff @(posedge clk or negedge sys_handshake_rst_n) begin
-    if (!sys_handshake_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       readback_sent <= 1'b0;
     end else if (port_state != PORT_REMOTE || sys_clear) begin
       readback_sent <= 1'b0;
@@ -505,14 +502,13 @@ module cpi_registers
     .WIDTH (LAG_BITS)
   ) u_readback_sync (
     .src_clk          (clk),
-    .src_rst_n        (sys_handshake_rst_n),
+    .src_rst_n        (rst_n),
     .src_remote_clear (sys_clear),
     .src_send         (readback_send),
     .src_data         (tap_index),
     .src_busy         (readback_busy),
     .dst_clk          (sys_clk),
     .dst_rst_n        (sys_rst_n),
-    .dst_handshake_rst_n (sys_rst_n),
     .dst_remote_clear (sys_remote_clear),
     .dst_allow        (1'b1),
     .dst_load         (rb_req),
@@ -532,7 +528,6 @@ module cpi_registers
     .src_busy         (),
     .dst_clk          (clk),
     .dst_rst_n        (rst_n),
-    .dst_handshake_rst_n (sys_handshake_rst_n),
     .dst_remote_clear (sys_clear),
     .dst_allow        (1'b1),
     .dst_load         (reply_load),
