@@ -441,8 +441,7 @@ crossing                    from             to               scheme
 offset seed                 clk_sys          clk_smp          toggle, held data
 front end configuration     clk_sys          clk_smp          with the seed
 configuration               clk_reg          clk_sys          toggle, held data
-configuration state         clk_reg,         clk_sys,         synchronizer
-                            clk_sys          clk_reg
+configuration unsent flag   clk_reg          clk_sys          synchronizer
 hold request                clk_reg          clk_sys          synchronizer
 status bits                 clk_smp,         clk_reg          synchronizer
                             clk_sys
@@ -481,9 +480,9 @@ last tap. A flag synchronized into ``clk_sys`` shows a write that has not yet
 been sent, and falls two ``clk_reg`` cycles after the send, when the request
 toggle has reached ``clk_sys``. ``ofs_ready`` stays low while the flag is set
 or a sent word waits, so a write waits for the frames seeded before it to
-start their correlations and the next seed is taken under it. ``clk_sys`` asks for the configuration through a second flag
-while it holds none, which also answers a reset of ``clk_sys`` that no
-``clk_reg`` edge saw.
+start their correlations and the next seed is taken under it. A reset of
+``clk_sys`` sets the unsent flag again through the remote clear in
+``clk_reg`` (section Resets), so the word is sent again.
 
 Clock structure
 ~~~~~~~~~~~~~~~
