@@ -923,3 +923,38 @@ by D1 and D4.
        generator takes carrier and chips from one reference.
      - ``test=ppm`` case ppm_seed: peak and ``FIRST_INDEX`` at tap 0 at
        +40 and -40 ppm, taps bit-exact against the model.
+
+Defect of the sixth freeze's RTL
+--------------------------------
+
+One defect of the sixth freeze's RTL (201c203) was reproduced in RTL
+simulation, with the clears of one reset net a little apart as the pin
+timing of the integration notes allows. The row's testbench check fails on
+201c203 and passes on the seventh freeze (dad4216).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D8
+     - high
+     - The pin of ``rst_sys_n`` or ``rst_smp_n`` cleared the ``clk_reg``
+       ends of the handshakes asynchronously while ``clk_reg`` ran, and
+       ``clk_reg`` logic read those flops in the same cycle. With the
+       acknowledge flop cleared 0.2 ns after the request synchronizer, a
+       ``TAP_I`` read pending at ``rst_sys_n`` was acknowledged inside the
+       reset with the previous read's word, and ``STATUS.gap`` read 1
+       after ``rst_smp_n`` with no gap since its clear. A take cut in its
+       setup window could leave a result or reply half loaded.
+     - The ``clk_reg`` ends take ``rst_reg_n`` alone and clear
+       synchronously on the remote clear. Each of the two pins sets a flag
+       in ``clk_reg`` that only a synchronizer reads, so a reset that no
+       ``clk_reg`` edge saw still raises the remote clear. After its
+       reset, clk_sys holds its ends clear until it has seen the clear in
+       ``clk_reg`` begin and end.
+     - Testbench parts <PARTS>.

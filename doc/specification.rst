@@ -432,8 +432,9 @@ Crossings
 
 Every crossing uses one of these schemes: a synchronizer of two or three
 flops for a level or a toggle, a toggle handshake with held data, the copy
-FIFO, or a reset synchronizer, which asserts asynchronously and releases
-through two flops.
+FIFO, a reset synchronizer, which asserts asynchronously and releases
+through two flops, or a flag that a reset pin sets, read through a
+synchronizer.
 
 ==========================  ===============  ===============  ==================
 crossing                    from             to               scheme
@@ -452,10 +453,11 @@ response readback reply     clk_sys          clk_reg          toggle, held data
 fold copy                   clk_smp          clk_sys          Gray-coded FIFO
 front end ready             clk_smp          clk_sys          synchronizer
 remote resets               each domain      the other two    synchronizer
+remote clear in clk_reg     clk_reg          clk_sys          synchronizer
 offset port reset           rst_smp_n,       clk_sys          reset synchronizer
                             rst_sys_n
-clk_reg handshake ends      rst_smp_n,       clk_reg          reset synchronizer
-                            rst_sys_n
+remote reset flags          rst_smp_n,       clk_reg          pin flag,
+                            rst_sys_n                         synchronizer
 clock switch handover       clk_shift        clk_smp,         synchronizer,
                                              clk_sys          both ways
 ==========================  ===============  ===============  ==================
@@ -933,12 +935,26 @@ through a two-flop synchronizer. The flops of a crossing are also cleared by
 the other domain's reset, which is synchronized into this domain in both its
 assertion and its release and applied synchronously. Incoming toggles and
 pointers pass one more flop than the remote reset, so the reset takes effect
-first and no stray toggle is seen. ``clk_reg`` can be stopped through a reset of
-``clk_smp`` or ``clk_sys``, so the ``clk_reg`` end of every toggle handshake
-with those domains, with its synchronizers, is in addition reset
-asynchronously by the other domain's pin and released through a synchronizer
-in ``clk_reg``. Both ends then restart from 0. Load pulses and the registers
-that they load are not cleared by this reset.
+first and no stray toggle is seen.
+
+``clk_reg`` can be stopped through a reset of ``clk_smp`` or ``clk_sys``, and
+a short reset can fall between two of its edges. Each of these two pins
+therefore sets a flag in ``clk_reg`` at once, which falls at the first
+``clk_reg`` edge after the release and is read only by a two-flop
+synchronizer. The remote clear of ``clk_smp`` or ``clk_sys`` in ``clk_reg``
+is raised by that synchronizer or by the synchronized domain reset, so a
+reset that no ``clk_reg`` edge saw still clears the ``clk_reg`` ends of the
+handshakes once ``clk_reg`` runs, ahead of the toggles. These ends take
+``rst_reg_n`` alone and clear synchronously on the remote clear. Apart from
+the two flags, every ``clk_reg`` flop changes only at ``clk_reg`` edges and on
+``rst_reg_n``.
+
+After its own reset, ``clk_sys`` holds its ends of the crossings with
+``clk_reg`` clear until a two-flop synchronizer has shown it the remote clear
+in ``clk_reg``, or ``rst_reg_n``, begin and end. With ``clk_reg`` stopped that
+clear comes only when ``clk_reg`` runs again, long after ``clk_sys`` has left
+reset, and ``clk_sys`` would otherwise take a stale request or send against a
+stale acknowledge. Both ends then restart from 0.
 
 The minimum length of each reset is four cycles of the slowest functional
 clock in use, 250 ns at ``clk_reg``. Every synchronizer, pipeline and
@@ -956,8 +972,10 @@ rst_smp_n      The fold and copy in flight are abandoned, and so are a
                response whose peak is known is kept with its
                first-path search and stream. The registers keep their
                values, and the front end takes its configuration with
-               the next seed. A gap less than four ``clk_reg`` cycles
-               before the assertion may not set ``STATUS.gap``.
+               the next seed. A gap whose low ``smp_valid`` cycle
+               comes less than two ``clk_smp`` cycles and one
+               ``clk_reg`` cycle before the assertion may not set
+               ``STATUS.gap``.
 rst_sys_n      The offset handshake, the copy, the correlation, the
                response and the stream are abandoned, and the copy
                and response macros are free again. The front end
@@ -965,10 +983,11 @@ rst_sys_n      The offset handshake, the copy, the correlation, the
                assertion marks the configuration unsent in
                ``clk_reg``, also when ``clk_reg`` is stopped, so it is
                sent again once ``clk_reg`` runs, and ``ofs_ready``
-               stays low until it has arrived. A host
-               access to ``clk_sys`` that was pending is sent again
-               once the reset has ended, and acknowledged when it
-               completes. The registers keep their values.
+               stays low until it has arrived. A host access to
+               ``clk_sys`` that was pending is sent again once the
+               reset has ended and ``clk_reg`` has cleared its ends,
+               and acknowledged when it completes. The registers
+               keep their values.
 rst_reg_n      The registers return to their reset values and a
                pending access is dropped. ``ofs_ready`` falls within
                four ``clk_sys`` cycles of the assertion, and no seed
@@ -996,9 +1015,9 @@ the AND of ``rst_smp_n`` and ``rst_sys_n``, and its output clears
 ``ofs_ready`` asynchronously, so the port stops taking seeds as soon as
 either pin is asserted. The release passes two ``clk_sys`` flops, and the
 synchronized remote reset and the lane clear hold ``ofs_ready`` low after it.
-Apart from the crossing flops above, and the unsent flag of the configuration
-and the sent flag of a ``TAP_I`` read in ``clk_reg``, ``ofs_ready`` is the
-only flop that a reset of another domain changes asynchronously. If the
+Apart from the two remote reset flags in ``clk_reg``, ``ofs_ready`` and its
+reset synchronizer are the only flops that a reset of another domain changes
+asynchronously. If the
 clear from ``rst_smp_n`` meets a ``clk_sys`` edge, the seed handshake can
 start at that edge. Its far side is
 already in reset and the remote reset clears its near side within three

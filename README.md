@@ -100,18 +100,27 @@ and `test=ppm` (design review rows D1 to D7):
 The sixth freeze repairs the two defects of issue 32, each with a
 `test=crossings` part that fails on 084255b and passes now. Two resets of
 `clk_sys` close together no longer lose the configuration
-(`sys_reset_pairs`). The `clk_reg` ends of the handshakes with
-`clk_sys` and `clk_smp` (result, readback, configuration and gap toggles)
-are also reset by the other domain's reset pin and released through a
-synchronizer in `clk_reg`, so a reset of `clk_sys` or `clk_smp` with
-`clk_reg` stopped no longer replays the last transfer
-(`stopped_sys_reset`, `stopped_smp_reset`).
+(`sys_reset_pairs`), and a reset of `clk_sys` or `clk_smp` with `clk_reg`
+stopped no longer replays the last transfer (`stopped_sys_reset`,
+`stopped_smp_reset`).
 
-The earlier freezes were at 084255b (the fifth), 9854c15, cd0190c, 1328677 and db8c718 (the
-derotator's and Farrow interpolator's products formed from digits, proved
-unchanged on every cycle by `make equivalence`). A later change to the RTL
-needs a reason from a report, a review or a failing test, and its commit
-gives that reason.
+The seventh freeze (dad4216) keeps that repair, and another domain's reset
+pin now changes no `clk_reg` flop but the input of a synchronizer. The
+`clk_reg` ends of the handshakes with `clk_sys` and `clk_smp` (result,
+readback, configuration and gap toggles) take `rst_reg_n` alone and clear
+synchronously on the remote clear. `clk_reg` sees a reset of `clk_sys` or
+`clk_smp` through the synchronized domain reset or through a flag that the
+pin sets at once and that only a synchronizer reads, so a reset that no
+`clk_reg` edge sees still clears those ends when `clk_reg` runs again.
+After its own reset, `clk_sys` keeps its ends of the handshakes with
+`clk_reg` clear until it has seen the clear in `clk_reg`, or `rst_reg_n`,
+begin and end. The testbench parts <PARTS> fail on 201c203 and pass now.
+
+The earlier freezes were at 201c203 (the sixth), 084255b (the fifth),
+9854c15, cd0190c, 1328677 and db8c718 (the derotator's and Farrow
+interpolator's products formed from digits, proved unchanged on every cycle
+by `make equivalence`). A later change to the RTL needs a reason from a
+report, a review or a failing test, and its commit gives that reason.
 
 ### Flow
 
@@ -175,13 +184,6 @@ changes, and runs two more antenna rounds before the final stage.
 
 ### Weaknesses
 
-- The reset pin of `clk_sys` or `clk_smp` clears the `clk_reg` end of a
-  crossing asynchronously, while `clk_reg` may run. If the synchronizer's
-  last stage and the last-seen or acknowledge flop clear a little apart, or
-  a take is in progress, the take can be seen for part of a cycle near an
-  edge, and a result, readback reply or gap event can be half taken. This
-  was found by reading the sixth freeze's RTL. Zero-delay simulation cannot
-  show it and sign-off does not judge reset-domain crossings.
 - `clk_smp` and `clk_sys` must run through every reset (integration notes,
   Resets). A review simulation of the sixth freeze's change with one of
   them stopped through the other's reset found a copy left misaligned for
