@@ -100,7 +100,8 @@ from = ["u_offset_in.u_seed_sync.request", "u_offset_in.u_seed_sync.acknowledge"
         "u_registers.u_result_sync.request", "u_registers.u_result_sync.acknowledge",
         "u_registers.u_reply_sync.request", "u_registers.u_reply_sync.acknowledge",
         "u_registers.u_readback_sync.request", "u_registers.u_readback_sync.acknowledge"]
-reason = "request and acknowledge toggles of the toggle handshakes, each through a three-stage synchronizer"
+gated_by = ["sys_reg_wait"]
+reason = "request and acknowledge toggles of the toggle handshakes, each through a three-stage synchronizer; after its reset clk_sys holds its ends clear until clk_reg has cleared its own"
 
 [[crossing]]
 scheme = "qualified"
@@ -120,8 +121,9 @@ scheme = "synchroniser"
 from = ["u_back_end.st_correlating", "u_back_end.st_hold_granted", "u_back_end.u_tap_output.streaming", "u_offset_in.ofs_ready",
         "u_front_end.u_fold_control.seed_ready", "u_front_end.u_fold_control.st_clearing",
         "u_front_end.u_fold_control.st_copying", "u_front_end.u_fold_control.st_folding",
-        "u_registers.ctrl_hold", "u_registers.gap_toggle", "u_registers.sys_unsent"]
-reason = "status levels, the hold request, the gap toggle and the unsent-configuration flag, each a register of its own domain through a two-stage synchronizer"
+        "u_registers.ctrl_hold", "u_registers.gap_toggle", "u_registers.sys_unsent", "reg_sys_clearing"]
+gated_by = ["sys_reg_wait"]
+reason = "status levels, the hold request, the gap toggle, the unsent-configuration flag and clk_reg's clear of its handshake ends with clk_sys, each a register of its own domain through a two-stage synchronizer"
 
 # clock controllers
 [[crossing]]
