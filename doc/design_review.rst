@@ -898,8 +898,9 @@ by D1 and D4.
      - medium
      - After ``rst_smp_n`` or ``rst_sys_n`` with ``clk_reg`` stopped, the
        configuration was never sent again.
-     - The front end takes its configuration with each seed. clk_sys asks
-       for the configuration while it holds none.
+     - The front end takes its configuration with each seed. Every
+       assertion of ``rst_sys_n`` marks the configuration unsent in
+       ``clk_reg``, so it is sent again.
      - ``test=crossings`` part stopped_clock.
    * - D5
      - medium
@@ -924,13 +925,14 @@ by D1 and D4.
      - ``test=ppm`` case ppm_seed: peak and ``FIRST_INDEX`` at tap 0 at
        +40 and -40 ppm, taps bit-exact against the model.
 
-Defect of the sixth freeze's RTL
---------------------------------
+Defects of the fifth and sixth freezes' RTL
+-------------------------------------------
 
-One defect of the sixth freeze's RTL (201c203) was reproduced in RTL
-simulation, with the clears of one reset net a little apart as the pin
-timing of the integration notes allows. The row's testbench check fails on
-201c203 and passes on the seventh freeze (dad4216).
+Two defects of the fifth freeze's RTL (084255b) and one of the sixth
+freeze's (201c203) were reproduced in RTL simulation, the last with the
+clears of one reset net a little apart as the pin timing of the
+integration notes allows. Each row's testbench check fails on the freeze
+named and passes on the seventh freeze (dad4216).
 
 .. list-table::
    :header-rows: 1
@@ -942,6 +944,25 @@ timing of the integration notes allows. The row's testbench check fails on
      - fix
      - covered by
    * - D8
+     - medium
+     - Two assertions of ``rst_sys_n`` close together lost the
+       configuration for good (084255b). The unsent flag in ``clk_reg``
+       was cleared at the send, and a second reset between the send and
+       the take lost the word at both ends.
+     - Every assertion of ``rst_sys_n`` marks the configuration unsent
+       again.
+     - ``test=crossings`` part sys_reset_pairs.
+   * - D9
+     - medium
+     - A reset of clk_sys or clk_smp with ``clk_reg`` stopped made
+       ``clk_reg`` take the last result word or gap toggle again, so
+       ``FRAME_COUNT`` counted a response twice and ``STATUS.gap`` set with
+       no gap (084255b).
+     - ``clk_reg`` sees every such reset, also one that no ``clk_reg``
+       edge saw, and clears its ends before the toggles' return to 0
+       reaches them.
+     - ``test=crossings`` parts stopped_sys_reset and stopped_smp_reset.
+   * - D10
      - high
      - The pin of ``rst_sys_n`` or ``rst_smp_n`` cleared the ``clk_reg``
        ends of the handshakes asynchronously while ``clk_reg`` ran, and
