@@ -192,26 +192,22 @@ changes, and runs two more antenna rounds before the final stage.
   through `rst_reg_n`, `ofs_ready` high for five `clk_sys` cycles after the
   restart. These cases were present on 084255b too. The design learns of a
   reset of those domains only through the other's clock edges.
-- Four mutants survive on the sixth freeze. Two are those of the fifth
-  freeze: a lane-valid clear that the 512-cycle lane clear makes harmless
+- Three mutants survive on the seventh freeze (`make mutants` on 9418815,
+  28 of 30 and 19 of 20 caught). Two are those of the fifth freeze: a
+  lane-valid clear that the 512-cycle lane clear makes harmless
   (`cpi_lane_tags`), and the front end's clock gate held open, a power
   saving only (`cpi_clock_gate`). Each was simulated beside the unmutated
   design with every port compared at every cycle on the third freeze (run
   record Closure-21), and that simulation has not been repeated since.
-  The other two are remote clears that a reset makes redundant. The copy
-  FIFO's write pointer (`cpi_copy_fifo`) needs no clear from the
-  synchronized clk_sys reset in clk_smp, because that clear rises only
-  after an assertion of `rst_sys_n`, which has already cleared the pointer
-  through the handshake reset, and while the clear is high the FIFO reads
-  full, so no push moves the pointer away from 0. The `seed_ready` synchronizer in clk_sys
-  (`cpi_offset_in`) needs no clear from the synchronized clk_smp reset,
-  because `seed_ready` is 0 from the assertion of `rst_smp_n` until the
-  lane clear ends 512 clk_smp cycles after the release, so the synchronizer
-  already holds zeros whenever that clear is high. Both arguments hold with
-  either clock stopped and for any reset length or spacing. A copy of the
-  RTL with assertions of both conditions passed all twelve bench runs, and
-  the clears were high outside the handshake reset in the `resets`,
-  `crossings` and `sweep_copy` runs.
+  The third is a remote clear that a reset makes redundant. The
+  `seed_ready` synchronizer in clk_sys (`cpi_offset_in`) needs no clear
+  from the synchronized clk_smp reset, because `seed_ready` is 0 from the
+  assertion of `rst_smp_n` until the lane clear ends 512 clk_smp cycles
+  after the release, so the synchronizer already holds zeros whenever that
+  clear is high. The argument holds with either clock stopped and for any
+  reset length or spacing. A copy of the sixth freeze's draft RTL with an
+  assertion of that condition passed all twelve bench runs; it has not
+  been repeated on the seventh freeze.
 - Mutant 92 of the sixth freeze's draw (extra response reads in the tap
   output's search, which can end the first search after a clk_sys reset up
   to five cycles early with the same result) is caught only because the
