@@ -39,7 +39,7 @@ LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]
 
 .PHONY: all macros synth floorplan place place_global cts hold route route_global check_clock_global eco_parasitics eco_func eco_shift eco_capture eco eco_antenna final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
-.PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist clock_control_netlist_self_test four_state early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+.PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist clock_control_netlist_self_test four_state remote_reset early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
 
@@ -276,6 +276,11 @@ clock_control_netlist_self_test: final
 four_state:
 	bash tests/four_state/run.sh
 
+# the clk_reg ends of the crossings with clk_sys and clk_smp, watched in RTL
+# simulation, and two single cases with their clears 0.2 ns apart
+remote_reset:
+	bash tests/remote_reset/run.sh
+
 # product stages against the third freeze's RTL, about half an hour; not a CI step
 equivalence:
 	BUILD_DIR=$(BUILD_DIR) bash tests/equivalence/run.sh
@@ -353,7 +358,7 @@ layout_floorplan: floorplan
 power_sources: floorplan
 	PLACED_DB=$(BUILD_DIR)/2_floorplan.odb POWER_SOURCES=$(BUILD_DIR)/power_sources.toml openroad -exit -no_init scripts/power_sources.tcl
 
-CI_STEPS := model bench coverage mutants clock_control clock_control_self_test four_state place_global early_global layout_floorplan check_floorplan
+CI_STEPS := model bench coverage mutants clock_control clock_control_self_test four_state remote_reset place_global early_global layout_floorplan check_floorplan
 
 ci:
 	@passed=0; failed=0; \

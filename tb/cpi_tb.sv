@@ -2930,6 +2930,157 @@ module cpi_tb;
     end
   endtask
 
+  // a tap whose I differs from the next one's, so that a read answered with the wrong tap shows
+  function automatic int distinct_tap(int f);
+    int index;
+
+    index = random_range(0, LAGS - 2);
+    while (model_tap(f, index)[15:0] == model_tap(f, index + 1)[15:0])
+      index = (index + 1) % (LAGS - 1);
+    return index;
+  endfunction
+
+  // a TAP_I read is taken by the port, and rst_sys_n falls 0.1 ns before the next clk_reg edge
+  // for 300 ns. The reply toggle is at 1 from an earlier read. The read must answer with its own
+  // tap, and only after the release.
+  task automatic sys_reset_read();
+    logic [15:0] value;
+    int index;
+    real acknowledged;
+
+    begin_part("short");
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take("rst_sys_n in a TAP_I read");
+    wait_expected(FRAMES_LIMIT, "rst_sys_n in a TAP_I read");
+    check_results(0, 1'b1);
+
+    index = distinct_tap(0);
+    write_register(TAP_INDEX, 16'(index));
+    read_register(TAP_I, value);
+    if (value != model_tap(0, index)[15:0])
+      fail($sformatf("TAP_I of tap %0d reads 0x%04x, the model gives 0x%04x", index, value, model_tap(0, index)[15:0]));
+    read_register(TAP_Q, value);
+
+    write_register(TAP_INDEX, 16'(index + 1));
+    fork
+      begin
+        read_register(TAP_I, value);
+        acknowledged = $realtime - REG_DRIVE;
+      end
+      begin
+        wait (reg_req);
+        @(posedge clk_reg);
+        #(reg_period - 0.1);
+        pulse_reset(SYS, 300.0);
+      end
+    join
+
+    if (value != model_tap(0, index + 1)[15:0])
+      fail($sformatf("TAP_I of tap %0d reads 0x%04x after rst_sys_n 0.1 ns before a clk_reg edge, the model gives 0x%04x (tap %0d 0x%04x)",
+                     index + 1, value, model_tap(0, index + 1)[15:0], index, model_tap(0, index)[15:0]));
+    if (acknowledged < sys_release_time)
+      fail($sformatf("TAP_I read acknowledged %0.1f ns after rst_sys_n was asserted, inside the reset of 300 ns", acknowledged - sys_assert_time));
+    read_register(TAP_Q, value);
+    if (value != model_tap(0, index + 1)[31:16])
+      fail($sformatf("TAP_Q of tap %0d reads 0x%04x after rst_sys_n 0.1 ns before a clk_reg edge, the model gives 0x%04x",
+                     index + 1, value, model_tap(0, index + 1)[31:16]));
+    note($sformatf("TAP_I read through rst_sys_n 0.1 ns before a clk_reg edge acknowledged %0.1f ns after the release",
+                   acknowledged - sys_release_time));
+    check_results(0, 1'b1);
+  endtask
+
+  // a gap, cleared by a write of 1, and 2 us later rst_smp_n 0.1 ns before a clk_reg edge for
+  // 300 ns. CTRL.enable is cleared first, so that STATUS must read 0 once the lanes are clear.
+  task automatic smp_reset_gap();
+    logic [15:0] value;
+
+    begin_part("reconfig");
+    write_register(CTRL, 16'h0000);
+    check_gap();
+
+    #(2000.0);
+    @(posedge clk_reg);
+    #(reg_period - 0.1);
+    pulse_reset(SMP, 300.0);
+    #(10000.0);
+    read_register(STATUS, value);
+    if (value != 16'h0000)
+      fail($sformatf("STATUS reads 0x%04x 10 us after rst_smp_n 0.1 ns before a clk_reg edge, no gap since the clear", value));
+    else
+      note("STATUS reads 0x0000 after rst_smp_n 0.1 ns before a clk_reg edge");
+  endtask
+
+  // rst_smp_n and rst_sys_n at five phases of clk_reg each, assertion and release both away from
+  // the edges. Ahead of every pulse the crossings that the pin clears have each made an odd
+  // number of transfers since their last clear, so their toggles are at 1: a gap before each
+  // rst_smp_n, and before each rst_sys_n one TAP_I read and the configuration sent again after
+  // the last reset. A response precedes the first and the last rst_sys_n. After each pulse the
+  // reads must answer for their own tap, and FRAME_COUNT, PEAK and STATUS.gap must not move.
+  task automatic remote_reset_phases();
+    real asserts [5];
+    real releases [5];
+    logic [15:0] value;
+    int index;
+    real start;
+
+    begin_part("short");
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take("resets at five phases of clk_reg");
+    wait_expected(FRAMES_LIMIT, "resets at five phases of clk_reg");
+    check_results(0, 1'b1);
+
+    asserts = '{0.1, 0.25, 0.5, 0.75, REG_PERIOD - 0.1};
+    releases = '{REG_PERIOD - 0.1, 0.1, 0.25, 0.5, 0.75};
+    for (int k = 1; k < 4; k++) begin
+      asserts[k] = (asserts[k] + real'(random_range(-100, 100)) / 1000.0) * REG_PERIOD;
+      releases[k + 1] = (releases[k + 1] + real'(random_range(-100, 100)) / 1000.0) * REG_PERIOD;
+    end
+
+    for (int which = SMP; which <= SYS; which++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        if (which == SMP) begin
+          check_gap();
+        end else if (phase == 4) begin
+          offer_float(0, FLOAT_LEAD, 1'b1);
+          wait_float_take("resets at five phases of clk_reg");
+          wait_expected(FRAMES_LIMIT, "resets at five phases of clk_reg");
+          check_results(0, 1'b1);
+        end
+        if (which == SYS && phase == 0) begin
+          index = distinct_tap(0);
+          write_register(TAP_INDEX, 16'(index));
+          read_register(TAP_I, value);
+          if (value != model_tap(0, index)[15:0])
+            fail($sformatf("TAP_I of tap %0d reads 0x%04x, the model gives 0x%04x", index, value, model_tap(0, index)[15:0]));
+          read_register(TAP_Q, value);
+        end
+        repeat (8)
+          reg_tick();
+
+        // the release comes five clk_reg periods after the edge ahead of the assertion
+        @(posedge clk_reg);
+        start = $realtime;
+        #(asserts[phase]);
+        assert_reset(which);
+        #(start + 5.0 * REG_PERIOD + releases[phase] - $realtime);
+        release_reset(which);
+        #(real'(LANE_CLEAR + 100) * smp_period);
+
+        if (which == SYS) begin
+          index = distinct_tap(0);
+          write_register(TAP_INDEX, 16'(index));
+          read_register(TAP_I, value);
+          if (value != model_tap(0, index)[15:0])
+            fail($sformatf("TAP_I of tap %0d reads 0x%04x after rst_sys_n asserted %0.1f ns and released %0.1f ns after a clk_reg edge, the model gives 0x%04x",
+                           index, value, asserts[phase], releases[phase], model_tap(0, index)[15:0]));
+          read_register(TAP_Q, value);
+        end
+        check_results(0, 1'b1);
+      end
+      note($sformatf("%s at five phases of clk_reg: reads, FRAME_COUNT, PEAK and STATUS.gap as before", reset_name(which)));
+    end
+  endtask
+
   task automatic test_crossings();
     if (part_chosen("reg_reset_idle"))
       reg_reset_idle();
@@ -2953,6 +3104,12 @@ module cpi_tb;
       stopped_smp_reset();
     if (part_chosen("reg_release_response"))
       reg_release_response();
+    if (part_chosen("sys_reset_read"))
+      sys_reset_read();
+    if (part_chosen("smp_reset_gap"))
+      smp_reset_gap();
+    if (part_chosen("remote_reset_phases"))
+      remote_reset_phases();
 
     // a failed assertion stops the simulation, so this part comes last
     if (part_chosen("held_word"))
