@@ -978,4 +978,5 @@ named and passes on the seventh freeze (dad4216).
        ``clk_reg`` edge saw still raises the remote clear. After its
        reset, clk_sys holds its ends clear until it has seen the clear in
        ``clk_reg`` begin and end.
-     - Testbench parts <PARTS>.
+     - ``make remote_reset``, and ``test=crossings`` parts
+       sys_reset_read, smp_reset_gap and remote_reset_phases.

@@ -114,7 +114,11 @@ pin sets at once and that only a synchronizer reads, so a reset that no
 `clk_reg` edge sees still clears those ends when `clk_reg` runs again.
 After its own reset, `clk_sys` keeps its ends of the handshakes with
 `clk_reg` clear until it has seen the clear in `clk_reg`, or `rst_reg_n`,
-begin and end. The testbench parts <PARTS> fail on 201c203 and pass now.
+begin and end. The `test=crossings` parts `sys_reset_read`, `smp_reset_gap` and
+`remote_reset_phases` check the ports, and `make remote_reset` watches the
+`clk_reg` ends for a change between `clk_reg` edges and runs two of the
+parts with two flops' clears 0.2 ns apart; the watch and the skewed runs
+fail on 201c203 and pass now.
 
 The earlier freezes were at 201c203 (the sixth), 084255b (the fifth),
 9854c15, cd0190c, 1328677 and db8c718 (the derotator's and Farrow
