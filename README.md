@@ -196,7 +196,7 @@ changes, and runs two more antenna rounds before the final stage.
   through `rst_reg_n`, `ofs_ready` high for five `clk_sys` cycles after the
   restart. These cases were present on 084255b too. The design learns of a
   reset of those domains only through the other's clock edges.
-- Three mutants survive on the seventh freeze (`make mutants` on 9418815,
+- Three mutants survive on the seventh freeze (`make mutants` on 8cf0fd3,
   28 of 30 and 19 of 20 caught). Two are those of the fifth freeze: a
   lane-valid clear that the 512-cycle lane clear makes harmless
   (`cpi_lane_tags`), and the front end's clock gate held open, a power
