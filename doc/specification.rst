@@ -503,6 +503,8 @@ level                   cell                             place and load
 leg                     clkbuf_16, one at the pin and    the path from the pin to the switch,
                         one per further 1,400 um         in equal segments
 leg register buffer     clkbuf_16                        beside the controller's own registers
+register inverter       clkinv_4                         controller, drives the clock pins of
+                                                         its falling-edge registers
 switch                  a22o_4 (clk_reg: mux2_2)         controller
 gate                    sdlclkp_4                        beside the switch
 root inverter           clkinv_16 (clk_smp, clk_sys)     beside the gate

@@ -214,6 +214,27 @@ foreach domain {smp sys} {
   [$root findITerm Y] connect $root_net
 }
 
+# controller clock inverters
+# Synthesis clocks each fast controller's falling-edge registers (pulse
+# count and functional stages) through an inv_1. In run cpi-27 the four
+# registers of clk_sys's controller lay up to 60 um from it, and their
+# clock pins saw 212 ps of slew at tt, so these inverters become clkinv_4.
+set controller_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
+foreach inst [$block getInsts] {
+  if {![string match u_*_clock/* [$inst getName]] || ![string match sky130_fd_sc_hd__inv_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocked 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isClocked]} {
+      incr clocked
+    }
+  }
+  if {$clocked && [$inst swapMaster $controller_inverter]} {
+    utl::info FLW 411 "[$inst getName] sized to clkinv_4 for $clocked register clock pins"
+  }
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
