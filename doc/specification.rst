@@ -509,8 +509,8 @@ switch                  a22o_4 (clk_reg: mux2_2)         controller
 gate                    sdlclkp_4                        beside the switch
 root inverter           clkinv_16 (clk_smp, clk_sys)     beside the gate
 branch                  chain of clkbuf_16, the same     from beside the root towards the middle
-                        number of stages on every        of at most four taps
-                        branch of a domain
+                        number of stages on every        of at most four taps, along the
+                        branch of a domain               shortest way that clears the macros
 tap                     clkinv_16 (clk_reg: clkbuf_16)   middle of a group of sinks, with
                                                          clkbuf_4 pads ahead of early taps
 leaf                    clkbuf_16                        at most 24 free registers on at most

@@ -599,6 +599,105 @@ proc branch_groups {taps depth} {
   return $groups
 }
 
+# branch ways
+# The macros block met1 to met4, so a branch net whose pins lie on either
+# side of a macro column goes around it. In run cpi-27 the branches from
+# the root to the channels inside the west column were set on the straight
+# line, each stage's net went around a macro, and their guides came to 2.2
+# to 2.7 times the pins' spread. The stages of a branch are set along the
+# shortest rectilinear way that clears every macro by way_clearance, and on
+# the straight line where that clears them. On cpi-27's placement the four
+# taps of those branches then left 0.24 to 0.27 ns earlier at global route,
+# without pads, and the placement estimate sees their length, so the
+# clock-tree stage pads them less for a delay that routing adds.
+set way_clearance [expr {round(30.0 * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc inside {box point} {
+  lassign $box left bottom right top
+  lassign $point x y
+  return [expr {$x > $left && $x < $right && $y > $bottom && $y < $top}]
+}
+
+# A macro that holds an end of the way (a tap group's middle can fall on
+# one) does not block it, since the tap is legalised beside it.
+proc way_blocked {way} {
+  set boxes {}
+  foreach box $::macro_boxes {
+    if {![inside $box [lindex $way 0]] && ![inside $box [lindex $way end]]} {
+      lappend boxes $box
+    }
+  }
+  foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    for {set step 0} {$step <= 100} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / 100.0}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / 100.0}]
+      foreach box $boxes {
+        if {[inside $box [list $x $y]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc way_length {way} {
+  set length 0
+  foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+    incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  return $length
+}
+
+proc branch_way {start_x start_y end_x end_y} {
+  set straight [list [list $start_x $start_y] [list $end_x $end_y]]
+  if {![way_blocked $straight]} {
+    return $straight
+  }
+  set ways [list [list [list $start_x $start_y] [list $end_x $start_y] [list $end_x $end_y]] \
+                 [list [list $start_x $start_y] [list $start_x $end_y] [list $end_x $end_y]]]
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    foreach x [list [expr {$left - $::way_clearance}] [expr {$right + $::way_clearance}]] {
+      lappend ways [list [list $start_x $start_y] [list $x $start_y] [list $x $end_y] [list $end_x $end_y]]
+    }
+    foreach y [list [expr {$bottom - $::way_clearance}] [expr {$top + $::way_clearance}]] {
+      lappend ways [list [list $start_x $start_y] [list $start_x $y] [list $end_x $y] [list $end_x $end_y]]
+    }
+  }
+  set best $straight
+  set best_length Inf
+  foreach way $ways {
+    if {![way_blocked $way] && [way_length $way] < $best_length} {
+      set best $way
+      set best_length [way_length $way]
+    }
+  }
+  return $best
+}
+
+# the point at distance along a way
+proc way_point {way distance} {
+  foreach from [lrange $way 0 end-1] to [lrange $way 1 end] {
+    set length [way_length [list $from $to]]
+    if {$distance <= $length || $to eq [lindex $way end]} {
+      set fraction [expr {$length > 0 ? min(1.0, $distance / double($length)) : 0.0}]
+      return [list [expr {round([lindex $from 0] + ([lindex $to 0] - [lindex $from 0]) * $fraction)}] \
+                   [expr {round([lindex $from 1] + ([lindex $to 1] - [lindex $from 1]) * $fraction)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+}
+
 array set tap_names {}
 set macro_pins {}
 set trunk_report [open $report_dir/trunks.txt w]
@@ -678,12 +777,11 @@ foreach {domain root_driver tap_depth branch_depth tap_master} {
     lassign [middle $group] end_x end_y
     set start_x [expr {$root_x + round((14 + 12 * ($index % 4)) * $dbu)}]
     set start_y [expr {$root_y + round((2.72 * (1 + $index / 4)) * $dbu)}]
+    set way [branch_way $start_x $start_y $end_x $end_y]
     set driven $root_net
     for {set stage 0} {$stage < $stages} {incr stage} {
       set name [expr {$stage == 0 ? "${domain}_branch_$index" : "${domain}_branch_${index}_stage_$stage"}]
-      set fraction [expr {$stage / double($stages)}]
-      set x [expr {round($start_x + ($end_x - $start_x) * $fraction)}]
-      set y [expr {round($start_y + ($end_y - $start_y) * $fraction)}]
+      lassign [way_point $way [expr {[way_length $way] * $stage / double($stages)}]] x y
       lassign [clock_cell sky130_fd_sc_hd__clkbuf_16 $name $x $y] stage_inst stage_net
       [$stage_inst findITerm A] connect $driven
       [$stage_inst findITerm X] connect $stage_net
@@ -692,8 +790,9 @@ foreach {domain root_driver tap_depth branch_depth tap_master} {
     foreach point $group {
       [lindex $point 0] connect $driven
     }
-    puts $trunk_report [format "%-18s %4d taps, middle x %7.1f y %7.1f, %5.0f um from the root, %d stages" ${domain}_branch_$index \
-      [llength $group] [to_um $end_x] [to_um $end_y] [to_um [expr {abs($end_x - $root_x) + abs($end_y - $root_y)}]] $stages]
+    puts $trunk_report [format "%-18s %4d taps, middle x %7.1f y %7.1f, %5.0f um from the root, %d stages, way of %5.0f um with %d corners" \
+      ${domain}_branch_$index [llength $group] [to_um $end_x] [to_um $end_y] [to_um [expr {abs($end_x - $root_x) + abs($end_y - $root_y)}]] \
+      $stages [to_um [way_length $way]] [expr {[llength $way] - 2}]]
     incr index
   }
   utl::info FLW 406 "$domain: [llength $points] sinks on $index branches of $stages stages, [llength $taps] taps, $leaf_index leaves and $clone_index gate copies"
