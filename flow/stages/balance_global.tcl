@@ -53,9 +53,43 @@ if {[llength $all_global_taps] == 0} {
   utl::error FLW 511 "no clock taps found for the balance at global route"
 }
 
+# The latest tap without pads of a domain is the target. A tap that leaves
+# more than outlier_gap after every other tap without pads is late by its
+# own wire (review G8: a detoured last-stage net in trial route-22h came 1.3
+# ns after the rest), and padding the domain up to it would raise the
+# insertion of every sink. It is no target; it is reported, and its skew
+# stays visible to the clock script.
+set outlier_gap 0.25
+proc balance_target {domain taps latency round report} {
+  set block [ord::get_db_block]
+  set earliest Inf
+  set latest 0.0
+  set unpadded_taps {}
+  foreach tap $taps {
+    set late [dict get $latency $tap]
+    set earliest [expr {min($earliest, $late)}]
+    set latest [expr {max($latest, $late)}]
+    if {[tap_pad [$block findInst $tap]] eq "NULL"} {
+      lappend unpadded_taps [list $late $tap]
+    }
+  }
+  set unpadded_taps [lsort -real -decreasing -index 0 $unpadded_taps]
+  while {[llength $unpadded_taps] > 1 &&
+         [lindex $unpadded_taps 0 0] - [lindex $unpadded_taps 1 0] > $::outlier_gap} {
+    lassign [lindex $unpadded_taps 0] late tap
+    utl::warn FLW 513 [format "%s leaves at %.3f ns, %.3f ns after the next tap without pads: no balance target" \
+      $tap $late [expr {$late - [lindex $unpadded_taps 1 0]}]]
+    puts $report [format "round %d %-22s leaves at %.3f ns, late by its own wire, no target" $round $tap $late]
+    set unpadded_taps [lrange $unpadded_taps 1 end]
+  }
+  set unpadded [expr {[llength $unpadded_taps] ? [lindex $unpadded_taps 0 0] : 0.0}]
+  puts $report [format "round %d %-10s taps from %.3f to %.3f ns, latest without pads %.3f ns" \
+    $round $domain $earliest $latest $unpadded]
+  return $unpadded
+}
+
 set balance_report [open $report_dir/tap_balance_global.txt w]
 set balance_rounds 4
-set outlier_gap 0.25
 for {set round 0} {$round <= $balance_rounds} {incr round} {
   set latency [global_tap_latencies $all_global_taps]
   set changed 0
@@ -63,34 +97,7 @@ for {set round 0} {$round <= $balance_rounds} {incr round} {
     global_route -start_incremental
   }
   dict for {domain taps} $global_taps {
-    set earliest Inf
-    set latest 0.0
-    set unpadded_taps {}
-    foreach tap $taps {
-      set late [dict get $latency $tap]
-      set earliest [expr {min($earliest, $late)}]
-      set latest [expr {max($latest, $late)}]
-      if {[tap_pad [$block findInst $tap]] eq "NULL"} {
-        lappend unpadded_taps [list $late $tap]
-      }
-    }
-    # A tap that leaves more than outlier_gap after every other tap without
-    # pads is late by its own wire (review G8: a detoured last-stage net in
-    # trial route-22h came 1.3 ns after the rest), and padding the domain up
-    # to it would raise the insertion of every sink. It is no target; it is
-    # reported, and its skew stays visible to the clock script.
-    set unpadded_taps [lsort -real -decreasing -index 0 $unpadded_taps]
-    while {[llength $unpadded_taps] > 1 &&
-           [lindex $unpadded_taps 0 0] - [lindex $unpadded_taps 1 0] > $outlier_gap} {
-      lassign [lindex $unpadded_taps 0] late tap
-      utl::warn FLW 513 [format "%s leaves at %.3f ns, %.3f ns after the next tap without pads: no balance target" \
-        $tap $late [expr {$late - [lindex $unpadded_taps 1 0]}]]
-      puts $balance_report [format "round %d %-22s leaves at %.3f ns, late by its own wire, no target" $round $tap $late]
-      set unpadded_taps [lrange $unpadded_taps 1 end]
-    }
-    set unpadded [expr {[llength $unpadded_taps] ? [lindex $unpadded_taps 0 0] : 0.0}]
-    puts $balance_report [format "round %d %-10s taps from %.3f to %.3f ns, latest without pads %.3f ns" \
-      $round $domain $earliest $latest $unpadded]
+    set unpadded [balance_target $domain $taps $latency $round $balance_report]
     if {$round == $balance_rounds} {
       continue
     }

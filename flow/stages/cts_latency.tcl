@@ -56,6 +56,10 @@ foreach tap [split [string trim [read $input]] \n] {
   foreach iterm [[[output_iterm $inst] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       set leaf [$iterm getInst]
+      # antenna diodes of the global route's repair
+      if {[[$leaf getMaster] getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
       set latest [expr {max($latest, [late_latency [get_pins [$leaf getName]/[[[output_iterm $leaf] getMTerm] getName]]])}]
     }
   }

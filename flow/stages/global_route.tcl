@@ -144,6 +144,46 @@ report_corner_timing $report_dir/timing_global_after_repair.txt
 # The run-time SRAM abstract carries gate areas on its inputs, so nets into
 # the macros are repaired too.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+
+# pads after the antenna repair
+# The antenna repair routes every net that gets a diode again, so a padded
+# tap can leave later than the balance timed it. On cpi-27's placement
+# sys_clock_tap_12 left at 3.492 ns after the repair, against 3.413 ns for
+# the latest tap without pads, and set clk_sys's insertion. The taps are
+# timed once more, and a padded tap later than the latest tap without pads
+# loses its last pad, which changes only the short net beside the tap. No
+# pad is added here, because a new first pad puts a small gate at the end
+# of a branch net and could call for another antenna round.
+set trim_report [open $report_dir/tap_trim_global.txt w]
+for {set round 0} {$round < 4} {incr round} {
+  set latency [global_tap_latencies $all_global_taps]
+  set trimmed {}
+  dict for {domain taps} $global_taps {
+    set unpadded [balance_target $domain $taps $latency $round $trim_report]
+    if {$round == 3} {
+      continue
+    }
+    foreach tap $taps {
+      set inst [$block findInst $tap]
+      if {[tap_pad $inst] ne "NULL" && [dict get $latency $tap] > $unpadded + 0.02} {
+        lappend trimmed $inst
+        puts $trim_report [format "round %d %-22s leaves at %.3f ns, one pad removed" $round $tap [dict get $latency $tap]]
+      }
+    }
+  }
+  flush $trim_report
+  if {![llength $trimmed]} {
+    break
+  }
+  global_route -start_incremental
+  foreach inst $trimmed {
+    remove_pad $inst
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_trim_$round.rpt
+  utl::info FLW 514 "[llength $trimmed] padded taps trimmed after the antenna repair, round $round"
+}
+close $trim_report
+file delete $build_dir/5_route_balance.odb
 check_placement -verbose
 write_guides $report_dir/route.guide
 
