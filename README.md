@@ -146,12 +146,14 @@ placement blockages close during global placement; timing-driven placement
 keeps none of its repair rounds' changes. The clock-tree stage builds the
 whole clock structure of the specification: both legs of each controller
 repeated alike, the inverting root and taps, branches with the same number
-of stages, gate copies and leaves sized to the clock-pin slew limit at tt,
-a clkbuf_8 at every SRAM clock pin fed from a macro tap, and pads only
-ahead of early taps. Global routing (`make route_global`) keeps a fifth of
-met2's tracks back, times every register and macro tap on the global routes
-and pads or trims it, and repairs slew, capacitance and setup on the global
-routes' parasitics; detailed routing (`make route`) starts from its
+of stages set along a way that clears the macros by 30 um, gate copies and
+leaves sized to the clock-pin slew limit at tt, a clkinv_4 for each
+controller's falling-edge registers, a clkbuf_8 at every SRAM clock pin fed
+from a macro tap, and pads only ahead of early taps. Global routing (`make
+route_global`) keeps a fifth of met2's tracks back, times every register
+and macro tap on the global routes and pads or trims it, times the padded
+taps again after the antenna repair and trims those that it made late, and
+repairs slew, capacitance and setup on the global routes' parasitics; detailed routing (`make route`) starts from its
 database. After routing, the ECO extracts the routed database, repairs
 each mode in a session of its own (setup by sizing alone, hold with
 buffers, and a buf_8 on every net still over the slew limit), routes the
