@@ -452,14 +452,14 @@ tolerance is not the one in force. The zero-delay form judges with the
 tolerances in force (the testbench's ``SMP_TOLERANCE``, ``SYS_TOLERANCE``
 and ``REG_TOLERANCE``). They must be those of the delivered database,
 because a larger figure would pass clipped pulses in that form. The
-tolerances in force are those of run final-6:
+tolerances in force are those of run cpi-28:
 
 =========  ===============================  ======  ==============
 domain     largest distortion               delays  tolerance (ns)
 =========  ===============================  ======  ==============
-clk_smp    0.775 ns, ss, ``clk_smp``        25      0.80
-clk_sys    0.328 ns, ss, ``clk_shift``      19      0.35
-clk_reg    0.216 ns, ss, ``clk_reg``        17      0.25
+clk_smp    0.237 ns, ss, ``clk_shift``      19      0.30
+clk_sys    0.214 ns, ss, ``clk_sys``        17      0.25
+clk_reg    0.134 ns, ss, ``clk_reg``        15      0.15
 =========  ===============================  ======  ==============
 
 When another database becomes the one delivered, the run name above, the

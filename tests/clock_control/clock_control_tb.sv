@@ -209,12 +209,12 @@ module clock_control_tb;
   localparam real REG_PERIOD = 62.5;
   localparam real SHIFT_PERIOD = 40.0;
 
-  // Full-width tolerances in force, derived from the tree of run final-6.
+  // Full-width tolerances in force, derived from the tree of run cpi-28.
   // The netlist form judges with the tolerances of the database under test
   // and fails where they are not these.
-  localparam real SMP_TOLERANCE = 0.80;
-  localparam real SYS_TOLERANCE = 0.35;
-  localparam real REG_TOLERANCE = 0.25;
+  localparam real SMP_TOLERANCE = 0.30;
+  localparam real SYS_TOLERANCE = 0.25;
+  localparam real REG_TOLERANCE = 0.15;
 
 `ifdef NETLIST
   localparam real SMP_APPLIED_TOLERANCE = `SMP_DERIVED_TOLERANCE;
