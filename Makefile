@@ -37,7 +37,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow
 
 LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]_*.tcl)))))
 
-.PHONY: all macros synth floorplan place place_global cts hold route route_global check_clock_global eco_parasitics eco_func eco_shift eco_capture eco eco_antenna final gds views view-files check_views check_views_self_test pin_table
+.PHONY: all macros synth floorplan place place_global cts hold route route_global check_clock_global eco_parasitics eco_func eco_shift eco_capture eco eco_antenna eco_scan final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
 .PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist clock_control_netlist_self_test four_state remote_reset early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
@@ -160,8 +160,12 @@ eco: eco_capture
 eco_antenna: eco
 	$(call run_stage,6_eco_antenna,6_eco_antenna,$(BUILD_DIR)/6_eco.odb,$(ROUTE_THREADS))
 
-final: eco_antenna
-	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco_antenna.odb,$(ROUTE_THREADS))
+# synchronizer pairs that the chain stitch left ahead of a lockup latch
+eco_scan: eco_antenna
+	$(call run_stage,6_eco_scan,6_eco_scan,$(BUILD_DIR)/6_eco_antenna.odb,$(ROUTE_THREADS))
+
+final: eco_scan
+	$(call run_stage,6_final,6_final,$(BUILD_DIR)/6_eco_scan.odb,$(ROUTE_THREADS))
 
 # layout, merged with the cells' and the SRAM's own
 PYTHON_EXE ?= python3
@@ -244,6 +248,7 @@ pin_table: final
 5_route: route
 6_eco: eco
 6_eco_antenna: eco_antenna
+6_eco_scan: eco_scan
 6_final: final
 7_views: views
 

@@ -7,7 +7,7 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/summary.tcl
 source [file dirname [info script]]/net_names.tcl
 
-read_db $build_dir/6_eco_antenna.odb
+read_db $build_dir/6_eco_scan.odb
 # the ECO renamed them already; a net added since would be renamed here
 rename_instance_named_nets
 set ::clock_tree_built 1
