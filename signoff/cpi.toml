@@ -75,13 +75,6 @@ modes = ["capture"]
 reason = "in capture the tester strobes the outputs only after the capture pulses, with the clocks stopped, and reads the captured state through the chains in shift"
 
 [[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "the chain outputs carry nothing in functional operation"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_copy_fifo.storage*"]
 reason = "copy FIFO words, read only behind the synchronized write pointer"
