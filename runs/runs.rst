@@ -263,4 +263,28 @@ route-25               detailed routing,   -0.23     -0.57       -0.33      0   
                        extracted; ECO                                                              no final database
                        stopped at its
                        placement check
+cpi-26                 global routing,     -0.19     not read    -0.10      0           --         4,775 s placement;        ``2026-12-29-closure-26.rst``
+                       balance and                                                                 RTL with the
+                       repair, global-                                                             ce0e820 regression
+                       route RC (trial,
+                       4f8f9a7)
+cpi-27                 ECO and final       +0.13     0.00        +0.06      0           0          48%; clk_smp 4.65 /       ``2026-12-29-closure-26.rst``
+                       (make, sixth                                                                0.54 ns; sign-off
+                       freeze)                                                                     failed clocks (tt
+                                                                                                   slew) and crossings
+place-28               detailed placement  -1.18     -88.87      not read   --          --         74,839 cells; 71          ``2026-12-29-closure-26.rst``
+                       (make, seventh                                                              minutes
+                       freeze)
+cts-28                 clock-tree stage,   -0.35     -0.68       +0.04      --          --         clk_smp 4.30 ns (stage    ``2026-12-29-closure-26.rst``
+                       propagated clocks                                                           report, latest sink)
+route-global-28        global routing,     -0.03     -0.07       +0.03      0           --         clk_smp 4.475 / 0.497     ``2026-12-29-closure-26.rst``
+                       balance and                                                                 ns, clk_sys 3.40 /
+                       repair, global-                                                             0.41 ns (clock script)
+                       route RC
+route-28               detailed routing,   +0.03     0.00        +0.05      0           0          3,022 s at 14 threads     ``2026-12-29-closure-26.rst``
+                       extracted
+cpi-28                 ECO, scan swap      +0.03     0.00        +0.06      0           0          48%; clk_smp 4.43 /       ``2026-12-29-closure-26.rst``
+                       and final stage                                                             0.49 ns (insertion
+                       (make), extracted                                                           fails); sign-off
+                                                                                                   VERDICT28
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

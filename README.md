@@ -10,64 +10,54 @@ its first path marked and can be read by the host. The block is one flat
 sky130hd macro, `cpi`, with eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 memories.
 
-![final database of run cpi-24, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-28-final-24.png)
+![final database of run cpi-28, cells coloured by unit: front end green, fold orange, back end blue, registers violet](runs/2026-12-29-final-28.png)
 
-The RTL on main is the **fifth freeze**, which repairs the seven defects of
-release 2.0's RTL (issue 27, design review rows D1 to D7). It has not yet
-been taken through the flow to a signed-off database. **Release 2.0** is the
-database of run cpi-24 on the fourth freeze (commit 7e17505 for its build,
-run record Closure-24); it is **not signed off**: sign-off's verdict was
-SIGNOFF FAIL with 27 groups passed and the rtl check failed, and its RTL has
-the seven defects. The rtl check's failure came from register names that
-the stock synthesis changed (array words renumbered by the memory passes,
-and merged flip-flops left with another register's name), not from a
-difference in function: on a synthesized netlist of the same RTL with the
-project's synthesis script, which keeps the RTL's names, the check passes.
-The fifth freeze's own synthesized netlist passes it too (see below).
+The RTL on main is the **seventh freeze** (dad4216), which repairs the
+seven defects of release 2.0's RTL and the three found since (design review
+rows D1 to D10). Run cpi-28 laid it out from a clean clone with one `make
+signoff` (commit 63e6dbe for its build, run record Closure-26). VERDICT
 Figures that involve an SRAM rest on its typical-only Liberty and are
-estimates. Earlier releases were run final-19 (1.3, commit b6f03f0),
-final-18 (1.2, 8eef8e9), final-17 (1.1, b5bb71c) and final-16 (1.0,
-8d27f47).
-
-In the table, the rows measured on RTL give the fifth freeze's figures; the
-layout rows are release 2.0's (run cpi-24, fourth freeze) until the fifth
-freeze has been laid out.
+estimates. **Release 2.0** is the database of run cpi-24 on the fourth
+freeze (commit 7e17505, run record Closure-24), which failed sign-off's rtl
+check and has the seven defects. Earlier releases were run final-19 (1.3,
+commit b6f03f0), final-18 (1.2, 8eef8e9), final-17 (1.1, b5bb71c) and
+final-16 (1.0, 8d27f47).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| function against the reference model | every tap bit-exact | 18 bench items pass on the sixth freeze (twelve runs); 20 gate-level items pass on cpi-24's final netlist | sign-off bench; gatesim on cpi-24 |
-| final netlist against the RTL | every register and output | the fifth freeze's synthesized netlist passes (see Status); release 2.0's final netlist failed on register names (cpi-24) | sign-off rtl |
+| function against the reference model | every tap bit-exact | 18 bench items pass (twelve runs); 24 gate-level items pass on the synthesized and final netlists | sign-off bench and gatesim, cpi-28 |
+| final netlist against the RTL | every register and output | passes; 15 of 31,853 compare points rest on 20,000 random cycles | sign-off rtl, cpi-28 |
 | loop gain over the signal level | within a factor of two | 0.345 at full scale, 0.393 at 1/8 (ratio 0.88) | testbench `test=level`, fifth freeze |
 | fold throughput | 6 samples every `clk_smp` cycle | 21,705 to 21,717 cycles for 256 symbols against 21,675 planned, including status polling | testbench `test=workload` |
-| response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | sign-off bench, fifth freeze |
+| response time, scaled to 16 accumulators | at most 4,200 cycles | 8,141 at `TAPS` = 8, 4,070 scaled | sign-off bench, cpi-28 |
 | loop latency | at most 16 cycles | 15, asserted in the RTL | every testbench run |
-| capture pulses, controller | exactly two, no runt | pass on the RTL and on cpi-24's routed netlist at ss and ff; largest high-phase deviation at ss 0.217 ns against 0.350 ns (clk_sys), 0.275 against 0.800 (clk_smp), 0.111 against 0.250 (clk_reg) | `make clock_control`, `make clock_control_netlist`, cpi-24 |
-| coverage | 90% lines and branches | 98.36% of lines and 98.30% of branches on the fifth freeze | `make coverage` |
-| mutants | 85% of 30, 70% of 20 | 27 of 30 and 19 of 20 caught on the sixth freeze | `make mutants` |
-| cells | 76,000 allowed | 74,706 after synthesis of the fifth freeze | synthesis, run cpi-25 |
-| utilization | 45% starting | 48.5% of the core | `make check_floorplan_final`, cpi-24 |
-| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | cpi-24 |
-| setup, every mode | 0 ns | meets in func, shift and capture at ss, tt and ff; worst +0.067 ns | sign-off, cpi-24 |
-| hold, every mode | 0 ns | meets in every mode and corner; worst +0.050 ns; removal meets | sign-off, cpi-24 |
-| insertion delay, slow corner | 3.5 ns | **clk_smp 4.47 ns**; clk_sys 3.32 ns, clk_reg 2.75 ns and clk_shift in capture 2.81 ns pass | `make check_clock_final`, cpi-24 |
-| skew per fast domain | 0.6 ns | clk_smp 0.545 ns, clk_sys 0.554 ns at ss; 0.222 and 0.203 ns at ff | `make check_clock_final`, cpi-24 |
-| controller legs | 0.3 ns apart | 0.014 ns and 0.063 ns | `make check_clock_final`, cpi-24 |
-| port skew and clock-pin slew at tt | 0.5 ns, 150 ps | pass, 27 of 27 clock items | sign-off, cpi-24 |
-| clock-network slew | 0.75 ns | 0.594 ns | `make check_clock_final`, cpi-24 |
-| signal slew and capacitance | library and SDC limits | pass, 28 of 28 items | sign-off, cpi-24 |
-| scan chains | eight, within 10%, shift through each | eight of 1,276 to 1,277, each shifts exactly | `make scan_shift`, cpi-24 |
-| static IR drop | 3% per rail | 0.29% on VDD and on VSS | sign-off, cpi-24 |
-| antennas | none | none | sign-off, cpi-24 |
-| routing, DRC, LVS | clean | clean (the SRAMs as black boxes) | sign-off, cpi-24 |
-| crossings | every crossing listed and of its scheme | 20 of 20 items pass on the fourth freeze's crossings | sign-off, cpi-24 |
-| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, cpi-24 |
+| capture pulses, controller | exactly two, no runt | pass on the RTL and on cpi-28's routed netlist at ss and ff; largest high-phase deviation at ss 0.238 ns against 0.30 ns (clk_smp), 0.215 against 0.25 (clk_sys), 0.136 against 0.15 (clk_reg), the tolerances derived from cpi-28 | `make clock_control`, `make clock_control_netlist`, cpi-28 |
+| coverage | 90% lines and branches | 98.39% of lines and 98.34% of branches | sign-off coverage, cpi-28 |
+| mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught | sign-off mutants, cpi-28 |
+| cells | 76,000 allowed | 74,839 after synthesis | sign-off size, cpi-28 |
+| utilization | 45% starting | 48.3% of the core | `make check_floorplan_final`, cpi-28 |
+| outline | at most 7,000,000 um2, about 1.3:1 | core 2,300 x 2,989 um, die 6.99 mm2 | cpi-28 |
+| setup, every mode | 0 ns | meets in func, shift and capture at ss, tt and ff; worst +0.029 ns | sign-off, cpi-28 |
+| hold, every mode | 0 ns | meets in every mode and corner; worst +0.056 ns; removal meets | sign-off, cpi-28 |
+| insertion delay, slow corner | 3.5 ns | **clk_smp 4.43 ns** (release 2.0: 4.47); clk_sys 3.37 ns, clk_reg 2.67 ns and clk_shift in capture 2.73 ns pass | `make check_clock_final`, cpi-28 |
+| skew per fast domain | 0.6 ns | clk_smp 0.489 ns, clk_sys 0.439 ns at ss; 0.188 and 0.157 ns at ff | `make check_clock_final`, cpi-28 |
+| controller legs | 0.3 ns apart | 0.038 ns and 0.015 ns | `make check_clock_final`, cpi-28 |
+| port skew and clock-pin slew at tt | 0.5 ns, 150 ps | pass, 27 of 27 clock items | sign-off, cpi-28 |
+| clock-network slew | 0.75 ns | 0.653 ns | `make check_clock_final`, cpi-28 |
+| signal slew and capacitance | library and SDC limits | pass, 28 of 28 items | sign-off, cpi-28 |
+| scan chains | eight, within 10%, shift through each | eight of 1,257 to 1,258, each shifts exactly | `make scan_shift`, cpi-28 |
+| static IR drop | 3% per rail | 0.28% on VDD, 0.29% on VSS | sign-off, cpi-28 |
+| antennas | none | none | sign-off, cpi-28 |
+| routing, DRC, LVS | clean | clean (the SRAMs as black boxes) | sign-off, cpi-28 |
+| crossings | every crossing listed and of its scheme | 20 of 20 items pass | sign-off, cpi-28 |
+| hand-off views | each view checked | Liberty at ss, tt and ff against flat timing, standalone SDCs, LEF pins and pin order pass | `make check_views`, cpi-28 |
 
 ## Status
 
 ### RTL
 
 The fifth freeze repairs seven defects of the fourth freeze's RTL that
-simulation reproduced (issue 27). Each has a testbench check that fails on
+simulation reproduced. Each has a testbench check that fails on
 60d77ed and passes now, in the bench runs `test=config`, `test=crossings`
 and `test=ppm` (design review rows D1 to D7):
 
@@ -97,7 +87,7 @@ and `test=ppm` (design review rows D1 to D7):
   model and the case generator changed with it, and every case was
   regenerated.
 
-The sixth freeze repairs the two defects of issue 32, each with a
+The sixth freeze repairs two defects of the fifth freeze, each with a
 `test=crossings` part that fails on 084255b and passes now. Two resets of
 `clk_sys` close together no longer lose the configuration
 (`sys_reset_pairs`), and a reset of `clk_sys` or `clk_smp` with `clk_reg`
@@ -132,11 +122,10 @@ Synthesis runs OpenROAD-flow-scripts' Yosys steps from the project's own
 script (`flow/synth.tcl`). Written register arrays become flip-flops before
 the memory passes, and every flip-flop is named after the net it drives
 before cell mapping, so that sign-off's rtl check finds each RTL register
-under its own name. On the fifth freeze's synthesized netlist of run cpi-25
-that check passes in 377 s at three threads: every output, macro input,
-clock and reset and all but 16 of 31,829 compare points are proved, and
-those 16 (bits of the Farrow interpolators' `curve_2` and `a_one_1` and of
-three derotators' phase) rest on 64 random runs of 20,000 cycles.
+under its own name. On cpi-28's final netlist the check passes: every
+output, macro input, clock and reset and all but 15 of 31,853 compare
+points are proved, and those 15 (bits of the Farrow interpolators'
+`a_one_1` and of the derotators' phase) rest on 20,000 random cycles.
 
 The floorplan places the macros in two columns (x 720.36 and 1,545.60 um)
 with a channel on every side. Placement sets every SRAM read-capture
@@ -157,36 +146,25 @@ repairs slew, capacitance and setup on the global routes' parasitics; detailed r
 database. After routing, the ECO extracts the routed database, repairs
 each mode in a session of its own (setup by sizing alone, hold with
 buffers, and a buf_8 on every net still over the slew limit), routes the
-changes, and runs two more antenna rounds before the final stage.
+changes, and runs two more antenna rounds. Where the chain stitch of
+placement left a synchronizer's first stage feeding a lockup latch, the
+stage `6_eco_scan` swaps the pair in its chain and routes the three changed
+nets before the final stage (cpi-28: `u_reg_reset` in chain 0).
 
 ### Open items
 
-- The fifth freeze has no layout yet. Run cpi-25, a trial of `make signoff`
-  from a clean clone of 815e73d (the fifth freeze's RTL before the unsent
-  flag's and the result send's last change), showed that the clock does not
-  survive global routing on the new netlist: seven of clk_smp's branch
-  nets took 2.9 to 4.3 mm of guides for pins 460 to 650 um apart, partly on
-  met1 and met2, and the clock script on the global routes failed clk_smp's
-  and clk_sys's skew (1.20 and 0.77 ns) and the clock-network slew (2.02 ns)
-  (run record Closure-25). Release 2.0's run cpi-24 had 0.48 ns, 0.55 ns
-  and 0.59 ns there. Its detailed routing ended clean (setup -0.23 ns in
-  func and -0.63 ns in capture at ss on the routed extraction), but the
-  ECO's slew step put buffers on three detoured clock branch nets and the
-  ECO's routing stopped on a padding check beside the response macro
-  (DPL-0033), so it has no final database and sign-off did not run. These
-  three faults of the flow are the next work before the fifth freeze's
-  layout; their causes have not yet been established.
-- clk_smp's insertion delay at ss misses the limit, 4.47 ns against 3.5 ns,
-  in the project's clock script (cpi-24). Three attempts at the causes that
-  the review of release 1.3 names missed it, so it stays in
-  `signoff/pending` with its cause: the clock's reach of about 3.9 mm from
-  the west pin through the controller that the leg rule places (review C1).
+- clk_smp's insertion delay at ss misses the limit, 4.43 ns against 3.5 ns,
+  in the project's clock script (cpi-28; release 2.0 had 4.47 ns). The
+  attempts at the causes that the review of release 1.3 names missed it, so
+  it stays in `signoff/pending` with its cause: the clock's reach of about
+  3.9 mm from the west pin through the controller that the leg rule places
+  (review C1).
 - Review rows G5, G7 and G8 (the sample pins' nets along the west edge, one
   met2 reserve for the whole core, clock-net detours in the front end's
   strip) and C3, C4, C6 and C10 are open.
 - No scripts or patches of earlier ECOs or metal changes are left outside
-  the flow: the stages after routing are the flow's own and run on every
-  new layout.
+  the flow: the stages after routing, including the scan-chain swap of
+  `6_eco_scan`, are the flow's own and run on every new layout.
 
 ### Weaknesses
 
@@ -250,14 +228,6 @@ changes, and runs two more antenna rounds before the final stage.
   name of random bytes in the working folder even when it is given a
   report file. Every router call of the ECO passes a file; such files are
   deleted and never committed.
-- The controller simulation's tolerances in force are final-6's (0.80,
-  0.35 and 0.25 ns for clk_smp, clk_sys and clk_reg). The netlist form
-  derives its own from the database under test and fails where they differ
-  from these. It has not been run on release 2.0's database since. On
-  cpi-25's routed database it derives 0.30, 0.30 and 0.15 ns, its pulses
-  are within those at ss and ff, and it fails only on the difference from
-  final-6's figures (run record Closure-25). The new layout's figures are
-  to replace final-6's.
 - The pad balance of the clock-tree stage can still overshoot by a pad's
   own delay, the legs keep 0.1 ns of the 0.3 ns limit for routing, and a
   branch's last stage does not count its taps' load (review C3, C4 and C6).
@@ -308,7 +278,7 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make remote_reset` | test=crossings and test=resets on the RTL with no clk_reg flop allowed to change between clk_reg edges on rst_sys_n or rst_smp_n, and the single TAP_I and STATUS.gap cases with the clears of two flops 0.2 ns apart |
 | `make equivalence`, `make equivalence_self_test` | the product-stage proofs (about half an hour, not in CI), and the same on copies with one wrong digit bit, which must all fail |
 | `make clock_control_netlist`, `make clock_control_self_test`, `make clock_control_netlist_self_test` | the controller simulation on the routed controllers with slow and fast delays and the tolerances derived from that database, on a copy of the controller with a known fault, and on the routed slice with a clipped clk_smp pulse; both copies must fail |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco` routes the changes of the repair sessions `eco_func`, `eco_shift` and `eco_capture`, which repair on the routed extraction `eco_parasitics`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make eco_scan`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco` routes the changes of the repair sessions `eco_func`, `eco_shift` and `eco_capture`, which repair on the routed extraction `eco_parasitics`) |
 | `make route_global`, `make check_clock_global` | global routing alone, and the clock script on its parasitics at ss and ff, to judge a run before detailed routing |
 | `make gds`, `make views` | the GDS, and the hand-off views in `build/cpi/views`: GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF per corner and a standalone SDC per mode |
 | `make check_views`, `make pin_table` | the views against the final database, and the pin table of the integration notes written from it |
