@@ -177,7 +177,21 @@ check also failed on the excepted-endpoint count (12,878 against the
 Result
 ~~~~~~
 
-VERDICT_TEXT
+After the swap, the same ``make signoff`` with ``SIGNOFF_RECORD=--record``
+reran the final stage and the views from ``6_eco_scan``'s database and
+gave::
+
+    SIGNOFF PASS cpi: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup is +0.029 ns at ss and hold +0.056 ns at ff (release 2.0: +0.067
+and +0.050 ns), 27 of 27 clock items and 28 of 28 electrical items pass,
+and the rtl check passes on the final netlist. Beside it, the project's
+clock script failed only on clk_smp's insertion (4.431 ns), and the scan
+shift simulation, the floorplan check, both controller simulations with the
+tolerances derived from this database (0.30, 0.25 and 0.15 ns), the
+netlist form's self-test, the four-state simulation and the view checks
+passed. A CI rehearsal of feacc92 from an empty home passed 12 of 12
+steps in 29 minutes.
 
 Not checked: the skew between the two flops' clears of one reset net is
 modelled only by forcing flops in ``make remote_reset``, not by a timing

@@ -286,5 +286,5 @@ route-28               detailed routing,   +0.03     0.00        +0.05      0   
 cpi-28                 ECO, scan swap      +0.03     0.00        +0.06      0           0          48%; clk_smp 4.43 /       ``2026-12-29-closure-26.rst``
                        and final stage                                                             0.49 ns (insertion
                        (make), extracted                                                           fails); sign-off
-                                                                                                   VERDICT28
+                                                                                                   PASS
 =====================  ==================  ========  ==========  =========  ==========  =========  ========================  ========================

@@ -15,7 +15,11 @@ memories.
 The RTL on main is the **seventh freeze** (dad4216), which repairs the
 seven defects of release 2.0's RTL and the three found since (design review
 rows D1 to D10). Run cpi-28 laid it out from a clean clone with one `make
-signoff` (commit 63e6dbe for its build, run record Closure-26). VERDICT
+signoff` (commit 63e6dbe for its build, run record Closure-26). Sign-off's verdict
+on it is **SIGNOFF PASS** (28 groups passed, lock, frozen, rebuilt, levels,
+faults and the figure record not applicable in the build clone; `signoff
+lock` passes on main). clk_smp's insertion delay in the project's own clock
+script still misses its 3.5 ns limit and stays in `signoff/pending`.
 Figures that involve an SRAM rest on its typical-only Liberty and are
 estimates. **Release 2.0** is the database of run cpi-24 on the fourth
 freeze (commit 7e17505, run record Closure-24), which failed sign-off's rtl
