@@ -242,6 +242,16 @@ nets before the final stage (cpi-28: `u_reg_reset` in chain 0).
   fault only.
 - The flow's wire values were fitted on final-19's netlist and have not
   been fitted again on a routed run of the current flow.
+- The chain stitch of placement can still order a synchronizer's two
+  stages last to first. `6_eco_scan` repairs the order only where the
+  first stage then feeds a lockup latch, which is the case that sign-off's
+  crossings check fails; a first stage that shifts into another domain's
+  flop directly would not be found by it.
+- `make remote_reset` watches a hand-written list of about 30 `clk_reg`
+  registers and groups; a new `clk_reg` register is not watched until it
+  is added. It models the skew of two clears by forcing flops, and its
+  guard that every watched toggle was once at 1 at a pin change has not
+  been seen failing.
 - The ECO's routing session can meet a pin without an access point; the
   Makefile's second attempt reroutes that pin's net and routes clean, which
   takes about ten minutes more.
