@@ -14,14 +14,13 @@ implementation plan. It gives the arithmetic exactly, so that the reference
 model (``model/cpi_model.py``) and the RTL produce the same bits. Ports,
 registers and the ordering of requests are in the interface description.
 
-The RTL is at its fourth freeze, which formed the derotator's and Farrow
-interpolator's products from digits (run record Closure-23); the earlier
-freezes were at 9854c15, cd0190c and 1328677. A later change to the RTL
-needs a reason from a report, a review or a failing test, and its commit
-gives that reason. The review of the first full pass then
-called for the prompt correlator and the normalized discriminator (finding
-1), the reset of ``ofs_ready`` (finding 4) and the registered ``streaming``
-decode (finding 5), and the clock budget for the stronger clock switch.
+The RTL is at its seventh freeze (dad4216); the README lists the earlier
+ones. A later change to the RTL needs a reason from a report, a review or a
+failing test, and its commit gives that reason. The review of the first full
+pass called for the prompt correlator and the normalized discriminator
+(finding 1), the reset of ``ofs_ready`` (finding 4) and the registered
+``streaming`` decode (finding 5), and the clock budget for the stronger
+clock switch.
 
 Normal operation
 ----------------
@@ -779,23 +778,18 @@ Limits not met
 ^^^^^^^^^^^^^^
 
 clk_smp misses the insertion limit of 3.5 ns by about 0.75 ns at the
-clock-tree stage (run cts-20t9), and the budget above plans 3.95 ns for it. No
-stage is far over its plan. The cause is the reach: from the clk_smp pin
-through the controller to the far corners of the front end the clock
-travels about 3.9 mm, and the leg rule fixes the controller's place. clk_sys
-meets its limit at this stage with 0.2 ns in hand, and clk_reg and
-``clk_shift`` in capture with 0.16 ns, which routing may take. None of the
-figures here were routed. On the global routes of run route-23b the clock
-script reads clk_smp 4.556 ns with 0.505 ns of skew, and on the extraction
-of route-22r's final stage, the first run of this structure through
-detailed routing and the ECO, 4.321 ns with 0.533 ns (clk_sys 3.344 ns,
-clk_reg 2.673 ns, clk_shift in capture 2.782 ns; run record Closure-23).
-The database of release 2.0 (run cpi-24, built by make on the fourth
-freeze) reads clk_smp 4.472 ns with 0.545 ns of skew, clk_sys 3.322 ns,
-clk_reg 2.749 ns and clk_shift in capture 2.810 ns (run record
-Closure-24). Three attempts at the causes of this miss were carried to
-global routing without reaching the limit, so it stays in the pending list
-with this cause.
+clock-tree stage (run cts-20t9), and the budget above plans 3.95 ns for it.
+No stage is far over its plan. The cause is the reach: from the clk_smp pin
+through the controller to the far corners of the front end the clock travels
+about 3.9 mm, and the leg rule fixes the controller's place. clk_sys meets
+its limit at this stage with 0.2 ns in hand, and clk_reg and ``clk_shift``
+in capture with 0.16 ns, which routing may take. None of the figures here
+were routed. The delivered database, run cpi-28 on the seventh freeze, reads
+at ss with the extracted parasitics clk_smp 4.431 ns with 0.489 ns of skew,
+clk_sys 3.368 ns, clk_reg 2.669 ns and clk_shift in capture 2.729 ns (run
+record Closure-26). Three attempts at the causes of this miss were carried
+to global routing without reaching the limit (runs route-21p, route-22d and
+route-23b), so it stays in the pending list with this cause.
 
 The front end (sample inputs to the derotator, the timing loop and the code
 correlator) is placed by a region in the west strip beside the west lane
