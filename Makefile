@@ -39,7 +39,7 @@ LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]
 
 .PHONY: all macros synth floorplan place place_global cts hold route route_global check_clock_global eco_parasitics eco_func eco_shift eco_capture eco eco_antenna eco_scan final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
-.PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist clock_control_netlist_self_test four_state remote_reset early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+.PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist clock_control_netlist_self_test four_state remote_reset remote_reset_self_test early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
 
@@ -281,10 +281,14 @@ clock_control_netlist_self_test: final
 four_state:
 	bash tests/four_state/run.sh
 
-# the clk_reg ends of the crossings with clk_sys and clk_smp, watched in RTL
+# the watch list against the RTL, every clk_reg register on it watched in RTL
 # simulation, and two single cases with their clears 0.2 ns apart
 remote_reset:
 	bash tests/remote_reset/run.sh
+
+# bad inputs to the list check, the toggle guard and the watch, which must all fail
+remote_reset_self_test:
+	bash tests/remote_reset/run.sh --self-test
 
 # product stages against the third freeze's RTL, about half an hour; not a CI step
 equivalence:

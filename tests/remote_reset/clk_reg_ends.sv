@@ -59,9 +59,6 @@ module cpi_clk_reg_ends;
     cpi_clk_reg_watch #(.NAME(`"name`")) \
       u_``name (.clock(cpi_tb.dut.reg_clock), .rst_n(cpi_tb.dut.reg_rst_n), .value(signal));
 
-  // A synchronizer's first stage is left out, because nothing but the
-  // synchronizer reads it.
-
   // configuration and readback, sent from clk_reg
   `WATCH(sys_config_request, cpi_tb.dut.u_registers.u_sys_config_sync.request)
   `WATCH(sys_config_running, cpi_tb.dut.u_registers.u_sys_config_sync.running)
@@ -79,10 +76,12 @@ module cpi_clk_reg_ends;
   `WATCH(result_request_seen, cpi_tb.dut.u_registers.u_result_sync.u_request_sync.stage[2:1])
   `WATCH(result_acknowledge, cpi_tb.dut.u_registers.u_result_sync.acknowledge)
   `WATCH(result_load, cpi_tb.dut.u_registers.u_result_sync.dst_load)
+  `WATCH(result_valid, cpi_tb.dut.u_registers.u_result_sync.dst_valid)
   `WATCH(result_data, cpi_tb.dut.u_registers.u_result_sync.dst_data)
   `WATCH(reply_request_seen, cpi_tb.dut.u_registers.u_reply_sync.u_request_sync.stage[2:1])
   `WATCH(reply_acknowledge, cpi_tb.dut.u_registers.u_reply_sync.acknowledge)
   `WATCH(reply_load, cpi_tb.dut.u_registers.u_reply_sync.dst_load)
+  `WATCH(reply_valid, cpi_tb.dut.u_registers.u_reply_sync.dst_valid)
   `WATCH(reply_data, cpi_tb.dut.u_registers.u_reply_sync.dst_data)
 
   // gap event, status and remote resets
@@ -93,6 +92,17 @@ module cpi_clk_reg_ends;
   `WATCH(smp_clear_delay, cpi_tb.dut.u_registers.smp_clear_delay)
   `WATCH(sys_status, cpi_tb.dut.u_registers.u_sys_status_sync.stage[1])
   `WATCH(remote_reset, cpi_tb.dut.u_reg_remote_reset.stage)
+  `WATCH(remote_flag, cpi_tb.dut.u_reg_remote_flag.stage)
+  `WATCH(sys_clearing, cpi_tb.dut.reg_sys_clearing)
+
+  // first synchronizer stages
+  `WATCH(first_stages, {cpi_tb.dut.u_registers.u_sys_config_sync.u_acknowledge_sync.stage[0],
+                        cpi_tb.dut.u_registers.u_readback_sync.u_acknowledge_sync.stage[0],
+                        cpi_tb.dut.u_registers.u_result_sync.u_request_sync.stage[0],
+                        cpi_tb.dut.u_registers.u_reply_sync.u_request_sync.stage[0],
+                        cpi_tb.dut.u_registers.u_gap_sync.stage[0],
+                        cpi_tb.dut.u_registers.u_smp_status_sync.stage[0],
+                        cpi_tb.dut.u_registers.u_sys_status_sync.stage[0]})
 
   // port and registers
   `WATCH(port_state, cpi_tb.dut.u_registers.port_state)
@@ -101,6 +111,12 @@ module cpi_clk_reg_ends;
   `WATCH(frame_count, cpi_tb.dut.u_registers.frame_count)
   `WATCH(tap_index, cpi_tb.dut.u_registers.tap_index)
   `WATCH(control, {cpi_tb.dut.u_registers.ctrl_enable, cpi_tb.dut.u_registers.ctrl_hold, cpi_tb.dut.u_registers.symbols, cpi_tb.dut.u_registers.first_path})
+  `WATCH(settings, {cpi_tb.dut.u_registers.loop_kp, cpi_tb.dut.u_registers.loop_ki, cpi_tb.dut.u_registers.chip_ratio,
+                    cpi_tb.dut.u_registers.copy_shift, cpi_tb.dut.u_registers.tap_shift})
+  `WATCH(code, {cpi_tb.dut.u_registers.code[0], cpi_tb.dut.u_registers.code[1], cpi_tb.dut.u_registers.code[2], cpi_tb.dut.u_registers.code[3],
+                cpi_tb.dut.u_registers.code[4], cpi_tb.dut.u_registers.code[5], cpi_tb.dut.u_registers.code[6], cpi_tb.dut.u_registers.code[7],
+                cpi_tb.dut.u_registers.code[8], cpi_tb.dut.u_registers.code[9], cpi_tb.dut.u_registers.code[10], cpi_tb.dut.u_registers.code[11],
+                cpi_tb.dut.u_registers.code[12], cpi_tb.dut.u_registers.code[13], cpi_tb.dut.u_registers.code[14], cpi_tb.dut.u_registers.code[15]})
 
   `undef WATCH
 

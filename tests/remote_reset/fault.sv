@@ -1,0 +1,14 @@
+module cpi_remote_fault;
+
+  // rst_smp_n clears gap_toggle_last at once, as an asynchronous remote clear would
+  always @(negedge cpi_tb.rst_smp_n) begin
+    if (cpi_tb.dut.reg_rst_n) begin
+      force cpi_tb.dut.u_registers.gap_toggle_last = 1'b0;
+      @(posedge cpi_tb.dut.reg_clock);
+      release cpi_tb.dut.u_registers.gap_toggle_last;
+    end
+  end
+
+endmodule
+
+bind cpi_tb cpi_remote_fault remote_fault ();
