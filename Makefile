@@ -286,7 +286,7 @@ four_state:
 remote_reset:
 	bash tests/remote_reset/run.sh
 
-# bad inputs to the list check, the toggle guard and the watch, which must all fail
+# bad inputs to the list check, the assertion guard and the watch, which must all fail
 remote_reset_self_test:
 	bash tests/remote_reset/run.sh --self-test
 

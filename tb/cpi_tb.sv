@@ -2188,6 +2188,13 @@ module cpi_tb;
     return 1'b1;
   endfunction
 
+  function automatic logic part_named(string name);
+    if (part != name)
+      return 1'b0;
+    note($sformatf("part %s", name));
+    return 1'b1;
+  endfunction
+
   task automatic begin_part(string name);
     float_on = 1'b0;
     seed_pending = 1'b0;
@@ -3152,6 +3159,133 @@ module cpi_tb;
     end
   endtask
 
+  // TAP_I reads with rst_smp_n, then rst_sys_n, asserted for 250 ns in the middle of each of the
+  // 11 clk_reg cycles that follow the edge that registers the request, so that the reset meets
+  // the request in flight and the load of the reply in clk_reg. Every read must answer for its
+  // own tap.
+  task automatic remote_reset_reads();
+    logic [15:0] value;
+    int index;
+
+    begin_part("short");
+    offer_float(0, FLOAT_LEAD, 1'b1);
+    wait_float_take("resets in TAP_I reads");
+    wait_expected(FRAMES_LIMIT, "resets in TAP_I reads");
+    check_results(0, 1'b1);
+
+    for (int which = SMP; which <= SYS; which++) begin
+      for (int cycle = 1; cycle <= 11; cycle++) begin
+        index = distinct_tap(0);
+        write_register(TAP_INDEX, 16'(index));
+        fork
+          read_register(TAP_I, value);
+          begin
+            wait (reg_req);
+            @(posedge clk_reg);
+            #((real'(cycle) - 0.5) * reg_period);
+            pulse_reset(which, RESET_MIN);
+          end
+        join
+        if (value != model_tap(0, index)[15:0])
+          fail($sformatf("TAP_I of tap %0d reads 0x%04x with %s asserted in clk_reg cycle %0d of the read, the model gives 0x%04x",
+                         index, value, reset_name(which), cycle, model_tap(0, index)[15:0]));
+        read_register(TAP_Q, value);
+        if (value != model_tap(0, index)[31:16])
+          fail($sformatf("TAP_Q of tap %0d reads 0x%04x with %s asserted in clk_reg cycle %0d of the TAP_I read, the model gives 0x%04x",
+                         index, value, reset_name(which), cycle, model_tap(0, index)[31:16]));
+      end
+      note($sformatf("TAP_I reads with %s asserted in clk_reg cycles 1 to 11 of the read answer for their own taps", reset_name(which)));
+    end
+    #(real'(LANE_CLEAR + 100) * smp_period);
+    check_results(0, 1'b1);
+  endtask
+
+  // a gap sets STATUS.gap, which must hold through rst_sys_n, rst_smp_n and both together, each
+  // of 250 ns at a random phase of clk_reg, and fall on a write of 1
+  task automatic remote_reset_gap();
+    int pins [3];
+    logic [15:0] value;
+
+    begin_part("reconfig");
+    read_register(STATUS, value);
+    gap_known = 1'b1;
+    gap_expected = 1'b0;
+    gap_request = 1'b1;
+    wait (!gap_request);
+    repeat (4)
+      reg_tick();
+    gap_expected = 1'b1;
+    read_register(STATUS, value);
+
+    pins = '{SYS, SMP, SMP | SYS};
+    foreach (pins[i]) begin
+      @(posedge clk_reg);
+      #(real'(random_range(1, 624)) / 10.0);
+      pulse_reset(pins[i], RESET_MIN);
+      repeat (8)
+        reg_tick();
+      read_register(STATUS, value);
+      if (value[GAP_BIT])
+        note($sformatf("STATUS.gap held through %s", pins[i] == (SMP | SYS) ? "rst_smp_n and rst_sys_n together" : reset_name(pins[i])));
+    end
+
+    write_register(STATUS, 16'h0040);
+    read_register(STATUS, value);
+  endtask
+
+  // clk_reg stopped from a seed's take until its response streams, so that the result waits at
+  // the input of clk_reg's synchronizer, and then stepped one edge at a time with a reset pulse
+  // of 250 ns after each of ten edges. Every state of the result crossing in clk_reg thus meets
+  // an assertion of rst_smp_n. rst_sys_n joins it from edge 1, 4 or 7 on, one response each, so
+  // that its first assertion meets the state after each of edges 1 to 9 once. A result that
+  // rst_sys_n drops is not counted, and the results must be the frame's once any response has
+  // been counted.
+  task automatic remote_reset_results();
+    logic [15:0] value;
+    int started;
+    int counted;
+    int first_sys;
+
+    begin_part("short");
+    counted = 0;
+    for (int k = 0; k < 3; k++) begin
+      first_sys = 1 + 3 * k;
+      wait_ready(20000.0, "resets in the result crossing");
+      started = streams_started;
+      offer_float(0, FLOAT_LEAD, 1'b1);
+      wait_float_take("resets in the result crossing");
+      stop_reg_clock();
+      wait (streams_started > started);
+      #(1000.0);
+
+      for (int edge_count = 1; edge_count <= 10; edge_count++) begin
+        reg_clock_stopped = 1'b0;
+        @(posedge clk_reg);
+        reg_clock_stopped = 1'b1;
+        #(reg_period + real'(random_range(100, 1000)) / 10.0);
+        pulse_reset(edge_count >= first_sys ? SMP | SYS : SMP, RESET_MIN);
+        #(real'(random_range(100, 1000)) / 10.0);
+      end
+      reg_clock_stopped = 1'b0;
+      wait_expected(FRAMES_LIMIT, "resets in the result crossing");
+
+      read_register(FRAME_COUNT, value);
+      if (value == 16'(streams_started - 1 - frame_count_base)) begin
+        frame_count_base++;
+        note($sformatf("result dropped by rst_sys_n from clk_reg edge %0d of its crossing", first_sys));
+      end else if (value == 16'(streams_started - frame_count_base)) begin
+        counted++;
+        note($sformatf("result counted with rst_sys_n from clk_reg edge %0d of its crossing", first_sys));
+      end else begin
+        fail($sformatf("FRAME_COUNT reads %0d after %0d responses, the last with rst_sys_n from clk_reg edge %0d of its result's crossing",
+                       value, streams_started - frame_count_base, first_sys));
+        frame_count_base = streams_started - int'(value);
+      end
+      if (counted > 0)
+        check_results(0, 1'b1);
+    end
+  endtask
+
   task automatic test_crossings();
     if (part_chosen("reg_reset_idle"))
       reg_reset_idle();
@@ -3183,6 +3317,15 @@ module cpi_tb;
       smp_reset_gap();
     if (part_chosen("remote_reset_phases"))
       remote_reset_phases();
+    if (part_chosen("remote_reset_reads"))
+      remote_reset_reads();
+    if (part_chosen("remote_reset_gap"))
+      remote_reset_gap();
+
+    // Its three responses take 0.5 ms, so this part runs only when it is named, to keep the
+    // bench's own runs of test=crossings short. make remote_reset runs it.
+    if (part_named("remote_reset_results"))
+      remote_reset_results();
 
     // a failed assertion stops the simulation, so this part comes last
     if (part_chosen("held_word"))

@@ -13,6 +13,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--design", required=True, help="flattened design from yosys write_json")
 parser.add_argument("--watch", required=True, help="bind module with the WATCH lines")
 parser.add_argument("--left-out", required=True, help="registers left out, one per line with a reason")
+parser.add_argument("--write-watch", help="copy of the bind module without the watches that name no clk_reg register")
 arguments = parser.parse_args()
 
 problems = []
@@ -110,18 +111,31 @@ def resolve(term, where):
 
 
 # watched registers
-text = re.sub(r"//.*", "", open(arguments.watch).read())
+source = open(arguments.watch).read()
+text = re.sub(r"//.*", "", source)
+watch_call = r"`WATCH\(\s*(\w+)\s*,\s*([^()]*?)\s*\)"
 watched = {}
-for label, signal in re.findall(r"`WATCH\(\s*(\w+)\s*,\s*([^()]*?)\s*\)", text):
+unresolved = set()
+for label, signal in re.findall(watch_call, text):
     for term in signal.strip("{} \n").split(","):
         term = re.sub(r"\s+", "", term)
         if not term.startswith("cpi_tb.dut."):
             problem(f"watch {label}: {term} is outside cpi_tb.dut")
+            unresolved.add(label)
             continue
-        for name in resolve(term[len("cpi_tb.dut."):], f"watch {label}"):
+        found = resolve(term[len("cpi_tb.dut."):], f"watch {label}")
+        if not found:
+            unresolved.add(label)
+        for name in found:
             watched[name] = label
 if not watched:
     problem(f"no WATCH line found in {arguments.watch}")
+
+# Another RTL (RTL=) may lack some watched registers. The bench is then built
+# without those watches, so that the simulation still runs beside this failure.
+if arguments.write_watch:
+    kept = re.sub(watch_call, lambda match: "" if match.group(1) in unresolved else match.group(0), source)
+    open(arguments.write_watch, "w").write(kept)
 
 # registers left out
 left_out = {}

@@ -8,9 +8,13 @@ module cpi_clk_reg_watch #(
 );
 
   real edge_time = -1.0;
+  real change_time = -1.0;
   logic [WIDTH-1:0] last;
-  int pin_changes = 0;
-  int pin_changes_set = 0;
+  logic [WIDTH-1:0] previous;
+  int sys_asserts = 0;
+  int sys_asserts_set = 0;
+  int smp_asserts = 0;
+  int smp_asserts_set = 0;
 
   always @(posedge clock)
     edge_time = $realtime;
@@ -34,20 +38,39 @@ module cpi_clk_reg_watch #(
     if (cpi_tb.monitors_on && rst_n === 1'b1 && $realtime != edge_time)
       cpi_tb.fail($sformatf("%s changed from 0x%0h to 0x%0h %0.3f ns after a clk_reg edge, %0.3f ns after a change of rst_sys_n (now %b) or rst_smp_n (now %b)",
                             NAME, last, value, $realtime - edge_time, $realtime - pin_time(), cpi_tb.rst_sys_n, cpi_tb.rst_smp_n));
+    previous = last;
     last = value;
+    change_time = $realtime;
   end
 
-  // how often the flop held a 1 when a remote reset pin changed, so a clear could be seen
-  always @(cpi_tb.rst_sys_n or cpi_tb.rst_smp_n) begin
+  // A clear that the pin makes in its own time step may reach the watch
+  // before or after the assertion does, so the value ahead of that step counts.
+  function automatic logic set_at_assertion();
+    if (change_time == $realtime)
+      return previous != '0;
+    return last != '0;
+  endfunction
+
+  // how often the flop held a 1 when a remote reset pin fell, so that a clear could be seen
+  always @(negedge cpi_tb.rst_sys_n) begin
     if (cpi_tb.monitors_on && rst_n === 1'b1) begin
-      pin_changes++;
-      if (last != '0)
-        pin_changes_set++;
+      sys_asserts++;
+      if (set_at_assertion())
+        sys_asserts_set++;
+    end
+  end
+
+  always @(negedge cpi_tb.rst_smp_n) begin
+    if (cpi_tb.monitors_on && rst_n === 1'b1) begin
+      smp_asserts++;
+      if (set_at_assertion())
+        smp_asserts_set++;
     end
   end
 
   final
-    $display("clk_reg end %s: set at %0d of %0d changes of rst_sys_n and rst_smp_n", NAME, pin_changes_set, pin_changes);
+    $display("clk_reg end %s: set at %0d of %0d assertions of rst_sys_n and %0d of %0d assertions of rst_smp_n",
+             NAME, sys_asserts_set, sys_asserts, smp_asserts_set, smp_asserts);
 
 endmodule
 

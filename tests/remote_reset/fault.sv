@@ -9,6 +9,15 @@ module cpi_remote_fault;
     end
   end
 
+  // rst_sys_n clears result_load at once
+  always @(negedge cpi_tb.rst_sys_n) begin
+    if (cpi_tb.dut.reg_rst_n) begin
+      force cpi_tb.dut.u_registers.u_result_sync.dst_load = 1'b0;
+      @(posedge cpi_tb.dut.reg_clock);
+      release cpi_tb.dut.u_registers.u_result_sync.dst_load;
+    end
+  end
+
 endmodule
 
 bind cpi_tb cpi_remote_fault remote_fault ();

@@ -8,6 +8,7 @@ here=$root/tests/remote_reset
 rtl=${RTL:-$root/rtl}
 out=$root/build/verif/remote_reset
 jobs=${JOBS:-3}
+bound_watch=$here/clk_reg_ends.sv
 sram=${PDK_ROOT:-}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 sram_lib=${PDK_ROOT:-}/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 cell_lib=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -48,25 +49,63 @@ write_design() {
 }
 
 check_list() {
-  python3 "$here/check_watch.py" --design "$1" --watch "$2" --left-out "$3"
+  python3 "$here/check_watch.py" --design "$1" --watch "$2" --left-out "$3" ${4:+--write-watch "$4"}
 }
 
 check_design() {
-  write_design "$1" "$2" && check_list "$2" "$3" "$4"
+  write_design "$1" "$2" && check_list "$2" "$3" "$4" "${5:-}"
 }
 
-# a toggle that no pin change met at 1 would hide its clear
-toggles="sys_config_request readback_request result_request_seen result_acknowledge reply_request_seen reply_acknowledge gap_toggle_seen gap_toggle_last"
-
-check_toggles() {
-  local missed=0
-  for toggle in $toggles; do
-    if ! grep -q "^clk_reg end $toggle: set at [1-9]" "$1"; then
-      echo "remote_reset: $toggle was never 1 at a change of rst_sys_n or rst_smp_n"
-      missed=$((missed + 1))
-    fi
-  done
-  return $missed
+# A watched flop that was 0 at every assertion of a pin could not show a
+# clear by that pin, so each must have held a 1 at one of each, summed over
+# the logs given.
+check_assertions() {
+  local watch=$1
+  shift
+  awk -v watch_file="$watch" '
+    FNR == 1 && FILENAME == watch_file { reading_watch = 1 }
+    FNR == 1 && FILENAME != watch_file { reading_watch = 0 }
+    reading_watch {
+      if (match($0, /`WATCH\( *[A-Za-z0-9_]+/)) {
+        name = substr($0, RSTART, RLENGTH)
+        sub(/`WATCH\( */, "", name)
+        names[++count] = name
+      }
+      next
+    }
+    /^clk_reg end [A-Za-z0-9_]+: set at [0-9]+ of [0-9]+ assertions of rst_sys_n and [0-9]+ of [0-9]+ assertions of rst_smp_n$/ {
+      name = $3
+      sub(/:$/, "", name)
+      logged[name] = 1
+      sys_set[name] += $6
+      smp_set[name] += $13
+    }
+    END {
+      missed = 0
+      if (count == 0) {
+        print "remote_reset: no WATCH line found in " watch_file
+        missed++
+      }
+      for (i = 1; i <= count; i++) {
+        name = names[i]
+        if (!(name in logged)) {
+          print "remote_reset: " name " has no count of pin assertions in the logs"
+          missed++
+          continue
+        }
+        if (sys_set[name] == 0) {
+          print "remote_reset: " name " was never 1 at an assertion of rst_sys_n"
+          missed++
+        }
+        if (smp_set[name] == 0) {
+          print "remote_reset: " name " was never 1 at an assertion of rst_smp_n"
+          missed++
+        }
+      }
+      if (missed > 0)
+        exit 1
+      print "remote_reset: each of the " count " watches held a 1 at an assertion of rst_sys_n and at one of rst_smp_n"
+    }' "$watch" "$@"
 }
 
 build_bench() {
@@ -78,7 +117,7 @@ build_bench() {
     -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --top-module cpi_tb --Mdir "$folder/obj" -o bench -j "$jobs" --build-jobs "$jobs" \
     "$out/sram.v" "$here/cells.sv" "$rtl/cpi_pkg.sv" $(ls "$rtl"/*.sv | grep -v cpi_pkg.sv) \
-    "$root/tb/cpi_tb.sv" "$here/clk_reg_ends.sv" "$@" > "$folder/build.log" 2>&1 \
+    "$root/tb/cpi_tb.sv" "$bound_watch" "$@" > "$folder/build.log" 2>&1 \
     || { tail -n 40 "$folder/build.log"; fail "the build in $folder failed"; }
 }
 
@@ -193,34 +232,49 @@ EOF
   expect left_out_stale "u_registers.gap_flag names no clk_reg register" "check failed, 1 problems" -- \
     check_list "$test_out/design.json" "$here/clk_reg_ends.sv" "$test_out/left_out_stale.txt"
 
-  # toggle guard, logs with one toggle never set and one toggle missing
-  for toggle in $toggles; do
-    echo "clk_reg end $toggle: set at 3 of 9 changes of rst_sys_n and rst_smp_n"
-  done > "$test_out/toggles_good.log"
-  sed -e 's/^\(clk_reg end gap_toggle_last\): set at 3/\1: set at 0/' "$test_out/toggles_good.log" > "$test_out/toggles_unset.log"
-  grep -v "^clk_reg end reply_request_seen:" "$test_out/toggles_good.log" > "$test_out/toggles_missing.log"
-  if check_toggles "$test_out/toggles_good.log" > /dev/null; then
-    echo "self-test: a log with every toggle set passes the toggle guard"
+  # assertion guard, with the counts split over two logs, then one flop never 1 at an
+  # assertion of rst_sys_n and one flop with no count
+  sed -n 's/^ *`WATCH(\([A-Za-z0-9_]*\),.*/\1/p' "$here/clk_reg_ends.sv" > "$test_out/watched.txt"
+  while read -r name; do
+    echo "clk_reg end $name: set at 3 of 9 assertions of rst_sys_n and 0 of 7 assertions of rst_smp_n"
+  done < "$test_out/watched.txt" > "$test_out/assertions_sys.log"
+  while read -r name; do
+    echo "clk_reg end $name: set at 0 of 9 assertions of rst_sys_n and 2 of 7 assertions of rst_smp_n"
+  done < "$test_out/watched.txt" > "$test_out/assertions_smp.log"
+  sed -e 's/^\(clk_reg end readback_sent\): set at 3/\1: set at 0/' "$test_out/assertions_sys.log" > "$test_out/assertions_unset.log"
+  grep -v "^clk_reg end result_load:" "$test_out/assertions_sys.log" > "$test_out/assertions_missing_sys.log"
+  grep -v "^clk_reg end result_load:" "$test_out/assertions_smp.log" > "$test_out/assertions_missing_smp.log"
+  if check_assertions "$here/clk_reg_ends.sv" "$test_out/assertions_sys.log" "$test_out/assertions_smp.log" > /dev/null; then
+    echo "self-test: logs with every watched flop set at an assertion of each pin pass the assertion guard ($(wc -l < "$test_out/watched.txt") watches)"
   else
-    echo "self-test: a log with every toggle set fails the toggle guard"
+    echo "self-test: logs with every watched flop set at an assertion of each pin fail the assertion guard"
     missed=$((missed + 1))
   fi
-  expect toggles_unset "gap_toggle_last was never 1 at a change" -- check_toggles "$test_out/toggles_unset.log"
-  expect toggles_missing "reply_request_seen was never 1 at a change" -- check_toggles "$test_out/toggles_missing.log"
+  expect assertions_unset "readback_sent was never 1 at an assertion of rst_sys_n" -- \
+    check_assertions "$here/clk_reg_ends.sv" "$test_out/assertions_unset.log" "$test_out/assertions_smp.log"
+  expect assertions_missing "result_load has no count of pin assertions in the logs" -- \
+    check_assertions "$here/clk_reg_ends.sv" "$test_out/assertions_missing_sys.log" "$test_out/assertions_missing_smp.log"
 
-  # watch, with rst_smp_n clearing gap_toggle_last at once
-  # one short part needs no optimized model, and -O0 builds it in a third of the time
+  # watch, with rst_smp_n clearing gap_toggle_last and rst_sys_n clearing result_load at once
+  # two short parts need no optimized model, and -O0 builds it in a third of the time
   build_bench "$test_out/watch" "$here/fault.sv" -CFLAGS -O0
-  run_one "$test_out/watch/obj/bench" "$test_out/watch.log" +test=crossings +seed=12 +part=smp_reset_gap
-  if grep -q "ERROR gap_toggle_last changed from 0x1 to 0x0 [0-9.]* ns after a clk_reg edge, 0.000 ns after a change of rst_sys_n" "$test_out/watch.log" \
-    && grep -q "^BENCH FAIL" "$test_out/watch.log"; then
-    grep -m 3 "ERROR" "$test_out/watch.log"
-    echo "self-test: the forced clear failed the watch as it should"
-  else
-    grep -m 10 "ERROR\|BENCH" "$test_out/watch.log" || true
-    echo "self-test: the forced clear was not caught by the watch, log in $test_out/watch.log"
-    missed=$((missed + 1))
-  fi
+  faults=(
+    "gap_toggle_last smp_reset_gap"
+    "result_load remote_reset_results"
+  )
+  for fault in "${faults[@]}"; do
+    read -r flop part <<< "$fault"
+    run_one "$test_out/watch/obj/bench" "$test_out/watch_$part.log" +test=crossings +seed=12 +part="$part"
+    if grep -q "ERROR $flop changed from 0x1 to 0x0 [0-9.]* ns after a clk_reg edge, 0.000 ns after a change of rst_sys_n" "$test_out/watch_$part.log" \
+      && grep -q "^BENCH FAIL" "$test_out/watch_$part.log"; then
+      grep -m 3 "ERROR" "$test_out/watch_$part.log"
+      echo "self-test: the forced clear of $flop failed the watch in part $part as it should"
+    else
+      grep -m 10 "ERROR\|BENCH" "$test_out/watch_$part.log" || true
+      echo "self-test: the forced clear of $flop was not caught by the watch in part $part, log in $test_out/watch_$part.log"
+      missed=$((missed + 1))
+    fi
+  done
 
   [[ $missed -eq 0 ]] || fail "self-test: $missed bad inputs were not caught or the real inputs failed"
   echo "REMOTE RESET SELF-TEST PASS"
@@ -229,19 +283,25 @@ fi
 
 failed=0
 
-if ! check_design "$rtl" "$out/design.json" "$here/clk_reg_ends.sv" "$here/left_out.txt"; then
+# The bench is built with the watches whose registers the design has, which
+# are all of them unless the list check fails.
+cp "$here/clk_reg_ends.sv" "$out/clk_reg_ends.sv"
+if ! check_design "$rtl" "$out/design.json" "$here/clk_reg_ends.sv" "$here/left_out.txt" "$out/clk_reg_ends.sv"; then
   failed=$((failed + 1))
 fi
+bound_watch=$out/clk_reg_ends.sv
 
 build_bench "$out"
 
 # The watched flops are checked in the whole of test=crossings, whose last
-# parts drive rst_sys_n and rst_smp_n against a running clk_reg, and in
-# test=resets. The two single cases then run again with the acknowledge and
-# last-seen flops cleared 0.2 ns after the pin.
+# parts drive rst_sys_n and rst_smp_n against a running clk_reg, in its part
+# remote_reset_results, which steps clk_reg through a result's crossing, and
+# in test=resets. The two single cases then run again with the acknowledge
+# and last-seen flops cleared 0.2 ns after the pin.
 runs=(
   "+test=crossings +seed=12"
   "+test=resets +seed=5 +verilator+rand+reset+2"
+  "+test=crossings +seed=12 +part=remote_reset_results"
   "+test=crossings +seed=12 +part=sys_reset_read +reset_skew_ns=0.2"
   "+test=crossings +seed=12 +part=smp_reset_gap +reset_skew_ns=0.2"
 )
@@ -267,9 +327,12 @@ for index in "${!runs[@]}"; do
   fi
 done
 
-missed=0
-check_toggles "$out/run0.log" || missed=$?
-failed=$((failed + missed))
+# the two runs of test=crossings that cover every pin assertion
+if ! check_assertions "$bound_watch" "$out/run0.log" "$out/run2.log" > "$out/assertions.txt"; then
+  missed=$(grep -c "^remote_reset: " "$out/assertions.txt" || true)
+  failed=$((failed + (missed > 0 ? missed : 1)))
+fi
+cat "$out/assertions.txt"
 
 [[ $failed -eq 0 ]] || fail "$failed checks failed"
 echo "REMOTE RESET PASS"
