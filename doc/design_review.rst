@@ -979,4 +979,5 @@ named and passes on the seventh freeze (dad4216).
        reset, clk_sys holds its ends clear until it has seen the clear in
        ``clk_reg`` begin and end.
      - ``make remote_reset``, and ``test=crossings`` parts
-       sys_reset_read, smp_reset_gap and remote_reset_phases.
+       sys_reset_read, smp_reset_gap, remote_reset_phases,
+       remote_reset_reads, remote_reset_gap and remote_reset_results.

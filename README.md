@@ -249,17 +249,24 @@ nets before the final stage (cpi-28: `u_reg_reset` in chain 0).
   flop directly would not be found by it.
 - `make remote_reset` watches every `clk_reg` flop of the RTL except the
   two remote reset flags and the `rst_reg_n` synchronizer (80 of 83
-  registers, 849 bits), and fails when a `clk_reg` register is neither
-  watched nor left out with a reason in the test's list. The registers are
-  read from the design that Yosys flattens, so the check relies on
-  `read_slang` naming each flop after its variable, and a `clk_reg` array
-  kept as a memory fails it instead of being listed. A watched flop that
-  is 0 at every pin change cannot show a clear. Only the eight handshake
-  toggles must have been 1 at one, and `readback_sent`, `result_load`,
-  `reply_load` and `gap` were 1 at none of the 101 pin changes of
-  `test=crossings` (seed 12). The skew of two clears is modelled by forcing flops.
-  `make remote_reset_self_test` shows the list check, the toggle guard and
-  the watch failing on bad inputs.
+  registers, 849 bits, in 39 watches), and fails when a `clk_reg` register
+  is neither watched nor left out with a reason in the test's list. The
+  registers are read from the design that Yosys flattens, so the check
+  relies on `read_slang` naming each flop after its variable, and a
+  `clk_reg` array kept as a memory fails it instead of being listed. Every
+  watch must have held a 1 at an assertion of `rst_sys_n` and at one of
+  `rst_smp_n` in `test=crossings` (seed 12) or its part
+  `remote_reset_results`, which steps a stopped `clk_reg` through a
+  result's crossing. On 8d8004f all 39 do, but `result_load` and
+  `reply_load` only at one or two assertions of each pin, a watch of
+  several bits counts as set when any bit is 1, and releases are not
+  counted. `remote_reset_results` runs only when named, so the bench's own
+  runs do not include it. The skew of two clears is modelled by forcing
+  flops. On the sixth freeze (201c203) the list check fails with six
+  problems and all five runs fail (281, 38, 20, 12 and 4 errors), with
+  `readback_sent` now among the flops that `rst_sys_n` clears at once.
+  `make remote_reset_self_test` shows the list check, the assertion guard
+  and the watch failing on bad inputs.
 - The ECO's routing session can meet a pin without an access point; the
   Makefile's second attempt reroutes that pin's net and routes clean, which
   takes about ten minutes more.
@@ -297,7 +304,7 @@ with NumPy, and the sky130A PDK in `$PDK_ROOT`. Sign-off is the installed
 | `make model` | regenerates every test case and compares it with `tests/cases/`, plus the model's self-checks |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/cpi.toml --only` the bench, coverage or mutants |
 | `make clock_control`, `make four_state` | the controller simulation and the four-state simulation |
-| `make remote_reset`, `make remote_reset_self_test` | the watch list checked against every clk_reg flop of the RTL, test=crossings and test=resets on the RTL with no watched flop allowed to change between clk_reg edges on rst_sys_n or rst_smp_n, and the single TAP_I and STATUS.gap cases with the clears of two flops 0.2 ns apart; and the list check, the toggle guard and the watch on bad inputs (an RTL copy with an extra clk_reg register or array, lists with an entry dropped or wrong, logs with a toggle unset or missing, a clear forced on rst_smp_n), which must all fail |
+| `make remote_reset`, `make remote_reset_self_test` | the watch list checked against every clk_reg flop of the RTL, test=crossings, its part remote_reset_results and test=resets on the RTL with no watched flop allowed to change between clk_reg edges on rst_sys_n or rst_smp_n and every watched flop 1 at an assertion of each pin, and the single TAP_I and STATUS.gap cases with the clears of two flops 0.2 ns apart; and the list check, the assertion guard and the watch on bad inputs (an RTL copy with an extra clk_reg register or array, lists with an entry dropped or wrong, logs with a flop never 1 at an assertion or missing, clears forced on rst_smp_n and rst_sys_n), which must all fail |
 | `make equivalence`, `make equivalence_self_test` | the product-stage proofs (about half an hour, not in CI), and the same on copies with one wrong digit bit, which must all fail |
 | `make clock_control_netlist`, `make clock_control_self_test`, `make clock_control_netlist_self_test` | the controller simulation on the routed controllers with slow and fast delays and the tolerances derived from that database, on a copy of the controller with a known fault, and on the routed slice with a clipped clk_smp pulse; both copies must fail |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make hold`, `make route`, `make eco`, `make eco_antenna`, `make eco_scan`, `make final` | the flow stages; each reruns only when the content of its inputs changes (`eco` routes the changes of the repair sessions `eco_func`, `eco_shift` and `eco_capture`, which repair on the routed extraction `eco_parasitics`) |
