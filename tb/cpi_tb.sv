@@ -2118,6 +2118,10 @@ module cpi_tb;
         abort("case short frame 0: no tap offered");
       #(200.0);
     end
+
+    // the result may reach clk_reg up to ten cycles after the stream starts
+    repeat (10)
+      reg_tick();
     check_results(0, 1'b0);
 
     // functional state is not judged from here until the next reset
