@@ -286,6 +286,12 @@ four_state:
 remote_reset:
 	bash tests/remote_reset/run.sh
 
+# the surviving mutants simulated beside the design on every bench run and a second seed, with
+# the seed_ready clear condition asserted (about ten minutes on three cores, not a CI step)
+.PHONY: lockstep
+lockstep:
+	bash tests/lockstep/run.sh
+
 # product stages against the third freeze's RTL, about half an hour; not a CI step
 equivalence:
 	BUILD_DIR=$(BUILD_DIR) bash tests/equivalence/run.sh
