@@ -39,7 +39,7 @@ LAST_STAGE := $(lastword $(basename $(notdir $(sort $(wildcard flow/stages/[2-7]
 
 .PHONY: all macros synth floorplan place place_global cts hold route route_global check_clock_global eco_parasitics eco_func eco_shift eco_capture eco eco_antenna eco_scan final gds views view-files check_views check_views_self_test pin_table
 .PHONY: signoff_run check_floorplan_final check_clock check_clock_final test_check_clock scan_shift scan_shift_self_test
-.PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist clock_control_netlist_self_test four_state remote_reset remote_reset_self_test early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
+.PHONY: orfs-synth model bench coverage mutants equivalence equivalence_self_test clock_control clock_control_self_test clock_control_netlist clock_control_netlist_self_test four_state remote_reset remote_reset_self_test lockstep early early_global layout_floorplan check_floorplan power_sources ci signoff validate clean
 
 all: $(if $(LAST_STAGE),$(LAST_STAGE),synth)
 
@@ -289,6 +289,11 @@ remote_reset:
 # bad inputs to the list check, the assertion guard and the watch, which must all fail
 remote_reset_self_test:
 	bash tests/remote_reset/run.sh --self-test
+
+# the surviving mutants simulated beside the design on every bench run and a second seed, with
+# the seed_ready clear condition asserted (about ten minutes on three cores, not a CI step)
+lockstep:
+	bash tests/lockstep/run.sh
 
 # product stages against the third freeze's RTL, about half an hour; not a CI step
 equivalence:
