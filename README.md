@@ -188,13 +188,13 @@ nets before the final stage (cpi-28: `u_reg_reset` in chain 0).
   testbench check catches them, because none changes what the specification
   or the interface description promises. The documents do not say when the
   front end's gate is closed, and the testbench may not look inside the
-  design. `make lockstep` on 4f627a8 simulated each beside the unmutated
+  design. `make lockstep` on 7255d10 simulated each beside the unmutated
   design, with every output port compared 1 ps after each clock edge, in the
   twelve bench runs and in each again with its seed raised by 100. None of
-  the 10,420,023 samples differed for any of the three. The same runs assert
+  the 10,550,311 samples differed for any of the three. The same runs assert
   in a bound checker that the `seed_ready` synchronizer and its input are 0
-  at every clk_sys edge with its remote clear high (4,118 edges in 10 of the
-  24 runs, no violation). A third synchronizer stage planted in a copy
+  at every clk_sys edge with its remote clear high (4,534 edges, no
+  violation). A third synchronizer stage planted in a copy
   differs at `ofs_ready` in all 24 runs, and a copy whose `seed_ready` is
   high during the lane clear fails the assertion in 10. The argument needs
   `clk_sys` running through the reset and the lane clear, as the integration
